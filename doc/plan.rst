@@ -1,0 +1,498 @@
+..
+   ==========================================================================
+   plan.rst : Wigtown-GCR specification, floorplan and clocking
+   ==========================================================================
+
+==========================================
+Wigtown-GCR Golay pair correlator datasheet
+==========================================
+
+1. Design
+=========
+
+Wigtown-GCR is the Golay complementary-pair correlator of an automotive lidar
+receiver, built in IHP SG13G2. The receiver has eight avalanche photodiode
+(APD) lines. Laser shots alternate the A and B codes of a length-32 Golay
+pair. For each line the A shot's correlation profile of 1,024 bins is held in
+an SRAM, moved by the line's range-rate offset when the B shot arrives, and
+added to the B correlation, so that the sidelobes of the pair cancel. A
+detector keeps the three strongest maxima above threshold, and the top merges
+the detections of all lines onto one output. A bin is 0.28 m, one sample of
+the 533.3 MS/s converter.
+
+The design has two levels. The partition ``gcr_part`` serves two lines and is
+placed four times. The top ``gcr_top`` holds the four partitions, the sample
+input and distribution, the shot sequencer, the detection merger, the
+range-rate estimator with its four SRAMs, and the AHB-Lite register file.
+
+The sizing constant ``LINES_PER_PART`` in ``gcr_pkg`` is 2. The architecture
+accepts 1 to 3, but the estimator SRAMs hold exactly 8 lines of 512 azimuth
+steps, so a value of 3 stops elaboration (section 6.4). The chip has
+``4 * LINES_PER_PART`` lines.
+
+Table 1 gives the main figures.
+
+.. table:: Table 1. Main figures
+
+   ==============================  ======================================
+   Figure                          Value
+   ==============================  ======================================
+   Lines                           8 (4 partitions of 2)
+   Sample clock ``clk_smp``        133.33 MHz (7.5 ns), 4 samples a line
+   Bus clock ``hclk``              100 MHz (10 ns), asynchronous
+   Bins per profile                1,024 (0 to 1,023)
+   Profile time                    256 cycles, all lines in parallel
+   Nominal shot period             1,333 cycles (10 us)
+   Listening window                265 words (1,055 samples used)
+   Input to pair sum latency       9 or 10 cycles (limit 13)
+   SRAMs                           12 of RM_IHPSG13_1P_256x64_c2_bm_bist
+   ==============================  ======================================
+
+2. Data formats
+===============
+
+2.1 Samples
+-----------
+
+A sample word on ``smp_data[255:0]`` holds four signed 8-bit samples for each
+line. Line ``l`` and sample ``s`` (0 is the oldest) sit at
+``smp_data[32*l + 8*s +: 8]``. With word index ``t``, the word holds samples
+``x_l(4t)`` to ``x_l(4t+3)``. A word with ``smp_valid`` low inside a
+listening window is taken as four zero samples on every line and is counted in
+``GAPS``. Words outside a window are ignored.
+
+2.2 Golay pair
+--------------
+
+The pair is built by the recursion ``A_0 = B_0 = (1)``,
+``A_n = A_(n-1) ++ B_(n-1)`` and ``B_n = A_(n-1) ++ (-B_(n-1))``, five times,
+so that delays ``D_n = 2^(n-1)`` and all weights are +1. Chip ``i`` (0 first
+in time) of each code is given below.
+
+.. table:: Table 2. Golay pair, chips 0 to 31
+
+   ====  ==================================
+   Code  Chips
+   ====  ==================================
+   a     ``+++-++-++++---+-+++-++-+---+++-+``
+   b     ``+++-++-++++---+----+--+-+++---+-``
+   ====  ==================================
+
+The aperiodic autocorrelations of a and b add to 64 at zero lag and to 0 at
+every other lag.
+
+2.3 Correlation and bins
+------------------------
+
+For a window whose first sample is ``x(s0)``, bin ``k`` of the A shot's
+correlation on a line is
+
+``A(k) = sum_(i=0..31) a(i) * x(s0 + k + i)``,   ``k = 0 .. 1023``
+
+and ``B(k)`` is the same with b on the B shot's samples. The last sample of
+bin ``k``'s code window is ``x(s0 + k + 31)``. A bin fits in 13 bits
+(-4,096 to 4,064). Arithmetic is exact throughout.
+
+The correlator computes both codes with five butterflies. Starting from
+``xa_0 = xb_0 = x``, stage ``n`` (``n = 1 .. 5``, ``D_n = 1, 2, 4, 8, 16``)
+forms
+
+``xa_n(m) = xa_(n-1)(m - D_n) + xb_(n-1)(m)``
+
+``xb_n(m) = xa_(n-1)(m - D_n) - xb_(n-1)(m)``
+
+and ``xa_5(m) = A(m - s0 - 31)``, ``xb_5(m) = B(m - s0 - 31)``. Stage ``n``
+has ``8 + n`` bits.
+
+2.4 Store word
+--------------
+
+The store of a line is 256 words of 64 bits. Word ``j`` holds bins ``4j`` to
+``4j+3``, bin ``4j+r`` in bits ``16r+15`` to ``16r``, each a 13-bit value sign
+extended to 16 bits. The A shot writes all 256 words, in order. The B shot reads
+them.
+
+2.5 Offset and motion alignment
+-------------------------------
+
+The range-rate offset ``o`` of a line is a signed 8-bit value in eighths of a
+bin (-16 to +15.875 bins). It moves the stored A profile towards larger bins
+by ``o/8``. With ``u = -o`` as a 9-bit signed value, ``q = u >>> 3`` (floor,
+-16 to +16) and ``f = u & 7``, the moved profile is
+
+``S(k) = (8 - f) * Az(k + q) + f * Az(k + q + 1)``
+
+``A'(k) = S(k) >>> 3``  (floor of ``S(k)/8``)
+
+where ``Az(n) = A(n)`` for ``0 <= n <= 1023`` and 0 outside, so that the read
+never wraps at the profile edges. For ``o = 0``, ``A'(k) = A(k)``.
+
+2.6 Pair sum
+------------
+
+The pair-summed profile of a line is ``P(k) = B(k) + A'(k)``, a 14-bit signed
+value carried in 16 bits. A point target of sample amplitude ``s`` that does
+not move between the shots gives ``P = 64s`` at its bin and 0 at every other
+bin of its code window.
+
+2.7 Maxima and lists
+--------------------
+
+Bin ``k`` is a maximum when ``P(k) > P(k-1)``, ``P(k) >= P(k+1)`` and
+``P(k) > T``, where ``T`` is ``THRESHOLD`` taken as an unsigned 16-bit value,
+and ``P(-1)`` and ``P(1024)`` are minus infinity. The line's list holds the
+three maxima with the largest ``P``, sorted by ``P`` descending, equal values
+by lower bin first. Rank 0 is the strongest. A list can hold 0 to 3 entries.
+
+2.8 Link beats
+--------------
+
+The partition sends each finished list to the top over its 32-bit credit link
+as a header beat and then one beat per entry.
+
+.. table:: Table 3. Link beats
+
+   =========  ==========  ===================================================
+   Beat       Bits        Field
+   =========  ==========  ===================================================
+   Header     31          1
+   Header     30          Line within the partition (0 or 1)
+   Header     29:28       Entry count, 0 to 3
+   Header     27:19       Azimuth step of the pair
+   Header     18:16       0
+   Header     15:0        Pair index
+   Entry      31          0
+   Entry      30:29       Rank, 0 to 2
+   Entry      28          Ghost flag, reserved, 0
+   Entry      27:26       0
+   Entry      25:16       Bin
+   Entry      15:0        ``P`` at the bin
+   =========  ==========  ===================================================
+
+2.9 Detection record
+--------------------
+
+Every list that reaches the top gives at least one 64-bit record on
+``det_data``: one for each entry, or one empty record when the list has none.
+
+.. table:: Table 4. Detection record
+
+   =======  ================================================================
+   Bits     Field
+   =======  ================================================================
+   15:0     ``P`` at the bin, signed (0 in an empty record)
+   25:16    Bin (0 in an empty record)
+   27:26    Rank 0 to 2, or 3 for an empty record
+   30:28    Line, ``2 * partition + line within the partition``
+   31       Last record of the list
+   40:32    Azimuth step
+   56:41    Pair index
+   62:57    0
+   63       Ghost flag, reserved, 0
+   =======  ================================================================
+
+3. Shot sequencer
+=================
+
+3.1 Shots and pairs
+-------------------
+
+The sequencer counts the shot period in cycles of ``clk_smp``. A shot starts
+with a one-cycle pulse on ``las_trigger``, and ``las_code_sel`` (0 for A, 1 for
+B) changes in that same cycle and holds until the next pulse. Shots alternate
+A and B, beginning with A, and a pair is an A shot with the B shot that
+follows it. Call the trigger cycle of a shot cycle 0 of that shot.
+
+The listening window of a shot is the 265 words at ``smp_data`` in cycles
+``WIN_DELAY`` to ``WIN_DELAY + 264``. The window's first sample on every line
+is sample ``PHASE`` of its first word, so ``s0 = 4 * t0 + PHASE`` with ``t0``
+the first word's index. Bins 0 to 1,023 use samples ``s0`` to ``s0 + 1054``,
+which lie inside the 265 words for every phase.
+
+Shots are fired while the committed ``CTRL.RUN`` is 1. Each shot lasts
+``SHOT_PERIOD`` cycles, and the next shot's trigger follows in the next cycle.
+When ``RUN`` is committed 0, the sequencer stops at the end of the B shot that
+completes the current pair. The allowed ranges are ``SHOT_PERIOD`` of 320 to
+65,535 and ``WIN_DELAY`` of 8 to ``SHOT_PERIOD - 300``. Outside them the
+detections are undefined, but every interface keeps its protocol.
+
+3.2 Pair index and azimuth step
+-------------------------------
+
+The pair index counts pairs from 0 after ``rst_smp_n``, 16 bits, wrapping. The
+azimuth step runs from 0 to ``AZ_LAST`` and advances by one at each pair; a
+frame is the pairs of steps 0 to ``AZ_LAST``. Neither is cleared when the
+sequencer stops. A committed change of ``AZ_LAST`` restarts the step at 0.
+
+3.3 Configuration commit
+------------------------
+
+Configuration reaches ``clk_smp`` as one snapshot of all configuration
+registers (section 6.5). The sequencer commits a waiting snapshot at a pair
+boundary, which is the last cycle of a B shot, or any cycle while it is
+stopped. ``RUN``, ``SHOT_PERIOD``, ``WIN_DELAY``, ``THRESHOLD``, ``PHASE``,
+``RR_SCALE`` and ``GHOST_WIN`` take effect from the next shot, an A shot.
+``AZ_LAST`` commits only at a frame boundary, the pair boundary after step
+``AZ_LAST``, or while stopped. A write therefore never splits a pair, a
+profile or a frame. A snapshot that arrives before the earlier one has been
+committed replaces it, except that an ``AZ_LAST`` not yet committed is kept
+until a frame boundary and then takes the latest value.
+
+4. Partition
+============
+
+4.1 Ports and timing
+--------------------
+
+Every partition port other than ``clk_smp`` is registered on both sides of the
+boundary. ``seq_start`` is high in the cycle in which the window's first word
+is on the partition's ``smp_data``, three cycles after that word was on the
+top's ``smp_data``. ``seq_shot_b``, ``seq_pair`` and ``seq_step`` are valid
+with it. ``cfg_threshold``, ``cfg_phase`` and ``cfg_ghost_win`` are stable from
+8 cycles before ``seq_start`` until the partition's ``sts_busy`` has fallen.
+The partition registers ``rr_offset`` with ``seq_start`` of a B shot.
+
+4.2 Input aligner
+-----------------
+
+The aligner registers the ports, zeroes the samples of a word whose
+``smp_valid`` is low, and forms from each word and the one before it a word
+that begins one sample ahead of ``s0``. The correlator then emits bins ``4j``
+to ``4j+3`` in lanes 0 to 3 of one cycle, for ``j = 0 .. 255``.
+
+4.3 Golay correlator
+--------------------
+
+Each line has a four-lane correlator of the five butterflies of section 2.3 in
+three register stages. Delays of 1 and 2 samples take lanes from the same
+cycle and the last lanes of the previous cycle, and delays of 4, 8 and 16 are
+whole cycles, 31 delayed values in all. ``seq_shot_b`` selects the ``xa`` or
+``xb`` output for the window.
+
+4.4 Profile store and motion aligner
+------------------------------------
+
+In an A window the line writes word ``j`` of its store when bins ``4j`` to
+``4j+3`` leave the correlator. In a B window the motion aligner reads the store
+ahead of the correlator, by the SRAM's cycle and its own three stages: a read
+register at the SRAM pins, a window of two words with the selection of five
+bins by ``q``, and the interpolation by ``f``. The pair sum ``P`` is then
+registered beside the B correlation. Reads outside words 0 to 255 give zero.
+The store's memory enable is low outside these accesses.
+
+4.5 Detector
+------------
+
+The detector takes ``P`` four bins a cycle, finds maxima by section 2.7,
+comparing across lanes and with the last lane of the previous cycle, and keeps
+a sorted list of three. At the end of the profile the list is finished. Each
+line has two list buffers: the one being filled and one waiting to be sent. If
+a line's previous list is still waiting when the next one is finished, the new
+list is dropped whole and ``sts_drop`` pulses for one cycle. A dropped list
+sends nothing, so the estimator takes no range for that step.
+
+4.6 Link sender
+---------------
+
+The sender sends waiting lists as in section 2.8, line 0 before line 1 when
+both wait. It keeps a credit count that starts at 8 (the merger's FIFO depth),
+sends a beat only with a credit, spends one per beat and regains one for each
+cycle that ``lnk_credit`` is high.
+
+4.7 Busy
+--------
+
+``sts_busy`` rises in the cycle after the partition registers ``seq_start``.
+It falls only when the window's pipeline has drained (the last store write of
+an A shot, or the last pair-summed bin of a B shot has left the detector),
+no list waits, and the credit count is back at 8. A credit is therefore never
+returned to a stopped partition.
+
+5. Range-rate estimator
+=======================
+
+The estimator keeps last frame's strongest range for each line and azimuth
+step in four SRAMs of 256 by 64 bits. SRAM ``p`` holds the lines of partition
+``p``. The entry for line ``2p + m`` at step ``s`` is in word ``s >> 1``, bits
+``16e + 15`` to ``16e``, with ``e = 2 * (s & 1) + m``. An entry holds a valid
+bit (15), two zero bits (14:13) and the range in eighths of a bin (12:0),
+which is the rank 0 bin times 8.
+
+The estimator takes one event for each list, when the list's last record
+leaves on ``det_data``. For the line ``l`` and step ``s`` of the list it reads
+the old entry ``E`` and writes the new one, which is valid with range
+``r = 8 * bin`` when the list has an entry and invalid otherwise. The line's
+offset becomes
+
+``o = clamp(floor((r - E.range) * RR_SCALE / 65536), -128, 127)``
+
+when the list has an entry, ``E`` is valid and the frame-valid flag is set,
+and 0 otherwise. ``RR_SCALE`` is unsigned. ``rr_offset`` of line ``l`` takes
+``o`` at most 40 cycles after the list's last record transfers, and holds it
+until the line's next event. A dropped list makes no event.
+
+The frame-valid flag is cleared by ``rst_smp_n`` and by a committed change of
+``AZ_LAST``. At each later frame boundary it is set. Entries never written,
+including words that read as unknown after power-up, therefore never reach
+``rr_offset``.
+
+The estimator holds ``4 * LINES_PER_PART * 512`` entries within its capacity
+of 4,096 by an elaboration assertion, so ``LINES_PER_PART`` of 3 stops
+elaboration.
+
+6. Top
+======
+
+6.1 Sample input and distribution
+---------------------------------
+
+The input bank registers ``smp_valid`` and ``smp_data`` at the west edge. Two
+further register stages carry each partition's 64 bits, with the ``seq_``
+signals beside them, so that all four partitions see their window in the same
+cycle.
+
+6.2 Detection merger
+--------------------
+
+For each partition the merger has a link receiver and an 8-beat FIFO. Each beat
+that it takes from a FIFO returns one credit by a one-cycle pulse on
+``lnk_credit``. Lists are taken whole, round robin over the partitions, and
+each entry beat is joined with its header into a record (section 2.9) in the
+``det_`` output register. ``det_valid`` holds with ``det_data`` until a cycle
+with ``det_ready`` high. Records of one line keep their order. The order between
+partitions is free.
+
+6.3 Status counters
+-------------------
+
+``DROPS`` counts ``sts_drop`` pulses of all partitions and ``GAPS`` counts
+window words with ``smp_valid`` low. Both saturate at 65,535 and clear only on
+``rst_smp_n``.
+
+6.4 Estimator capacity
+----------------------
+
+The four estimator SRAMs hold 4,096 entries of 16 bits, exactly 8 lines by 512
+steps. Three lines per partition would need 6,144 entries, six SRAMs and a
+384-bit sample input, which the floorplan cannot hold.
+
+6.5 Configuration and status crossing
+-------------------------------------
+
+The register file runs on ``hclk``. A write to a configuration register marks
+the configuration changed. While it is marked and no request is up, the
+``hclk`` side copies the registers into a snapshot register and raises its
+request, and it holds the snapshot stable while the request is up. The
+``clk_smp`` side takes the snapshot after a two-stage synchronizer and
+acknowledges it. The snapshot then waits for the commit of section 3.3.
+After ``hresetn`` ends the configuration is marked changed, so the reset values
+are sent. After ``rst_smp_n`` ends the ``clk_smp`` side asks for a snapshot
+through a synchronized request level, and no shot is fired before one is
+committed.
+
+Status moves the other way. The ``hclk`` side requests a status snapshot
+continuously, and the ``clk_smp`` side answers each request with a copy of
+``STATUS``, ``PAIR``, ``DROPS`` and ``GAPS``. Status reads return the last
+copy returned and never wait on ``clk_smp``.
+
+7. Clocks and clock gating
+==========================
+
+``clk_smp`` (7.5 ns) enters at the west edge and ``hclk`` (10 ns) at the north
+edge. The two are asynchronous, and every crossing between them uses the
+synchronizers and handshakes of section 6.5. The modes are ``func`` and scan
+``shift``, in which both clocks run at 40 ns.
+
+Each partition's ``clk_smp`` is gated at the top by a clock gate with test
+enable, placed at the clock root. Its enable is registered beside the gate.
+The gate opens 8 cycles before the partition's ``seq_start`` and closes when
+the sequencer has seen that window's ``sts_busy`` high and then low. During
+``rst_smp_n`` and for 8 cycles after it every gate is open, so that the
+partitions clear. The input bank and distribution gate opens 4 cycles before
+the window and closes 3 cycles after it. The merger and ``det_`` register, the
+estimator, and the configuration shadows have their own gates, opened by work
+that is waiting for them. The ``hclk`` register file is gated and opened by a
+transfer that selects it.
+
+The always-on logic is the ``clk_smp`` trunk and root, the clock pins of the
+gates, the sequencer, the enable and crossing registers, and the AHB bus
+interface. ``scan_en`` opens every gate.
+
+8. Resets
+=========
+
+``rst_smp_n`` and ``hresetn`` are active low, asserted asynchronously and
+released synchronously. ``rst_smp_n`` passes a two-stage synchronizer at the
+top, whose output resets the top's ``clk_smp`` logic and drives each
+partition's ``rst_smp_n``. ``hresetn`` is used as the bus delivers it, released
+in step with ``hclk``, so that a transfer in the first cycle after reset is
+accepted. ``test_mode`` holds both resets inactive.
+
+.. table:: Table 5. Resets
+
+   ==============  =========================  =================================================
+   Reset           Minimum length             Effect
+   ==============  =========================  =================================================
+   ``rst_smp_n``   4 cycles of ``clk_smp``    Every ``clk_smp`` register, both levels. Shots
+                                              stop, lists and records in flight are lost,
+                                              ``det_valid`` falls, offsets are 0, the
+                                              frame-valid flag and the counters clear. A new
+                                              snapshot is requested, and shots resume at pair
+                                              0 and step 0 once one with ``RUN`` set commits.
+   ``hresetn``     4 cycles of ``hclk``       The register file and the ``hclk`` side of the
+                                              crossings. The reset values (``RUN`` 0) are sent
+                                              as a snapshot, so shots stop at the next pair
+                                              boundary. Status reads return 0 until the next
+                                              status copy.
+   ==============  =========================  =================================================
+
+No port accepts a transfer while the logic behind it is in reset: the
+``smp_`` and ``det_ready`` inputs are ignored and ``det_valid`` and
+``las_trigger`` are low under ``rst_smp_n``, and the register file ignores the
+bus under ``hresetn``. The lengths cover the two-stage synchronizers and the
+handshakes of section 6.5 at either clock. A reset of one domain alone leaves
+the other running, and its half of each handshake restarts from the levels
+that it then sees.
+
+9. Latency
+==========
+
+Requirement 9 allows 13 cycles from the top's ``smp_data`` to the pair-summed
+bin for the last sample of a bin's code window. Table 6 gives the stages.
+
+.. table:: Table 6. Latency from the top's input to the pair sum
+
+   ==================================================  ======
+   Stage                                               Cycles
+   ==================================================  ======
+   Top input register                                  1
+   Sample distribution                                 2
+   Partition input register and aligner                2
+   Golay correlator, five butterflies in three stages  3
+   Pair sum with the moved A profile                   1
+   Total                                               9
+   ==================================================  ======
+
+A phase other than 1 takes one sample of each aligned word from the word
+before, which adds one cycle for bins in lane 0, so the worst case is 10.
+
+10. Verification numbers
+========================
+
+The bench runs the sequencer at a ``SHOT_PERIOD`` of 400 cycles for short
+runs, and at 1,333 for the sustained workload. A profile takes 256 cycles
+(figure ``profile_cycles``, from the first store write or pair sum of a window
+to its last). Table 7 lists the numbers that a bench needs and that are not
+given above.
+
+.. table:: Table 7. Bench numbers
+
+   ==================================================  ======================
+   Item                                                Value
+   ==================================================  ======================
+   Merger FIFO depth and initial credit count          8
+   Partition gate lead before ``seq_start``            8 cycles
+   Estimator update after the last record transfers    at most 40 cycles
+   Status copy age at a read                           at most 40 ``hclk``
+                                                       cycles
+   ==================================================  ======================

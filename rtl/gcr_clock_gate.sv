@@ -1,0 +1,19 @@
+// ============================================================================
+// gcr_clock_gate.sv : integrated clock gate with test enable
+// ============================================================================
+
+module gcr_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_icg (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
