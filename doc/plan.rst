@@ -3,9 +3,9 @@
    plan.rst : Wigtown-GCR specification, floorplan and clocking
    ==========================================================================
 
-==========================================
+===========================================
 Wigtown-GCR Golay pair correlator datasheet
-==========================================
+===========================================
 
 1. Design
 =========

@@ -1,0 +1,73 @@
+..
+   ==========================================================================
+   design_review.rst : plan review findings and their coverage
+   ==========================================================================
+
+=========================
+Design review of the plan
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was worked as a concrete case
+and fixed in the plan, and its row names the test or run that covers it. A
+run named ``test=NAME`` is a run of the top-level testbench.
+
+.. table:: Table 1. Serious findings
+
+   ====  ============================================  ========  ============================================  ==================================
+   ID    Failing case                                  Severity  Fix                                           Test or run
+   ====  ============================================  ========  ============================================  ==================================
+   R1    The partition gate closes while the merger    Serious   sts_busy falls only with the credit count     test=backpressure: det_ready low
+         still pops records, so credits returned to a            back at the FIFO depth, and the gate closes   for 40 cycles at each profile end
+         stopped partition are lost and its link                 only after the sequencer has seen sts_busy    over 20 shots
+         stalls for good.                                        high and then low.
+   R2    The gate closes while the last 6 to 8 words   Serious   sts_busy rises with the window start and      test=edges: targets in bins 1,000
+         are still in the pipeline, so bins 992 to               falls only after the pipeline has drained.    to 1,023 on an A and B pair
+         1,023 are never stored or summed.                       Input gates close 3 cycles after the window.
+   R3    The idle limit compared idle power with       Serious   Ratio of the idle trace over the sustained    Idle-power script on the final
+         window power, which eases it about fourfold.            workload average, always-on set budgeted,     netlists (not yet run)
+                                                                 every other bank behind a unit gate.
+   R4    Configuration crosses without a commit        Serious   One snapshot committed at a pair boundary     test=config, test=reset_smp,
+         point: a phase written between A and B                  (azimuth count at a frame boundary), re-      test=reset_bus
+         misaligns B, a threshold splits a profile, a            requested after rst_smp_n, reset values sent
+         lowered azimuth count runs the step to 511,             after hresetn, hresetn used as delivered.
+         and a transfer right after hresetn is lost.
+   R5    Estimator SRAM words never written read as    Serious   Valid bit in each entry and a frame-valid     test=first_frame. The four-state
+         unknown and reach rr_offset and det_valid.              flag. The offset is 0 unless all are valid.   Icarus run is not yet written.
+   R6    Three lines per partition need 6,144          Serious   Capacity stated in the plan and held by an    Elaboration with LINES_PER_PART of
+         estimator entries against 4,096.                        elaboration assertion.                        3, seen to fail
+   R7    Under long backpressure a list is rewritten   Serious   Double-buffered lists. A new list is dropped  test=backpressure: det_ready low
+         while the sender still holds it, so one                 whole when the previous one is unsent, and    for 8,000 cycles
+         record mixes two pairs.                                 DROPS counts it.
+   ====  ============================================  ========  ============================================  ==================================
+
+The minor findings are fixed in the plan in the same way.
+
+.. table:: Table 2. Minor findings
+
+   ====  ============================================  ========  ============================================  ==================================
+   ID    Failing case                                  Severity  Fix                                           Test or run
+   ====  ============================================  ========  ============================================  ==================================
+   M1    A store read wraps at the profile edges.      Minor     A bins outside 0 to 1,023 read as zero.       test=edges
+   M2    Neighbours of bins 0 and 1,023 come from      Minor     Outside neighbours are minus infinity. A      test=edges
+         outside the profile, and equal neighbours               maximum is greater than its left neighbour
+         are dropped or reported twice.                          and at least its right one, ties by lower
+                                                                 bin.
+   M3    Bins come out one lane off.                   Minor     The aligner starts one sample ahead of the    Every bench run with targets
+                                                                 window.
+   M4    The partition had no reset pin.               Minor     rst_smp_n is a partition pin from the top     test=reset_smp
+                                                                 synchronizer, timed across the boundary.
+   M5    A wrapped offset turns +16 bins into -16,     Minor     Saturated signed byte, reciprocal register,   test=edges
+         the offset needs a divide, and the shot                 whole-cycle shot period, pair index in the
+         period is not whole.                                    records.
+   M6    SRAM input hold is 1.05 ns at the slow        Minor     SRAM clocks taken about 0.7 ns early, delay   Clock tree stage (not yet run)
+         corner.                                                 cells as the fallback.
+   M7    A 40 um SRAM halo does not fit, and the       Minor     Halos of about 10 um, spine height from the   Partition floorplan run
+         outline held the top at 58%.                            synthesized area.
+   M8    The north channel overflows at the stock      Minor     No rows, rails or via stacks in it, and a     Top global route (not yet run)
+         layer adjustment.                                       lower adjustment.
+   M9    A chain between clock branches about 2 ns     Minor     Lockup latches between branches.              Scan stitching (not yet run)
+         apart fails shift hold.
+   M10   Top tree padding was said to cut the port     Minor     None needed, because port budgets count from  Signoff timing of the top (not yet
+         budgets.                                                the mean clock arrival.                       run)
+   ====  ============================================  ========  ============================================  ==================================
