@@ -274,11 +274,12 @@ whole cycles, 31 delayed values in all. ``seq_shot_b`` selects the ``xa`` or
 
 In an A window the line writes word ``j`` of its store when bins ``4j`` to
 ``4j+3`` leave the correlator. In a B window the motion aligner reads the store
-ahead of the correlator, by the SRAM's cycle and its own three stages: a read
-register at the SRAM pins, a window of two words with the selection of five
-bins by ``q``, and the interpolation by ``f``. The pair sum ``P`` is then
-registered beside the B correlation. Reads outside words 0 to 255 give zero.
-The store's memory enable is low outside these accesses.
+ahead of the correlator, by the SRAM's cycle and its own four stages: a read
+register at the SRAM pins, the selection of five bins by ``q`` from a window
+of two words, the slope between neighbouring bins, and the interpolation by
+``f``. The pair sum ``P`` is then registered beside the B correlation. A B
+window reads the 257 words from ``q >>> 2`` on, and words outside 0 to 255 are
+not accessed and read as zero. The store's memory enable is low outside these accesses.
 
 4.5 Detector
 ------------
@@ -473,8 +474,9 @@ bin for the last sample of a bin's code window. Table 6 gives the stages.
    Total                                               9
    ==================================================  ======
 
-A phase other than 1 takes one sample of each aligned word from the word
-before, which adds one cycle for bins in lane 0, so the worst case is 10.
+At phase 1 each aligned word is one input word. At the other phases an
+aligned word spans two input words, and a bin whose last sample lies in the
+earlier one waits a cycle more, so the worst case is 10.
 
 10. Verification numbers
 ========================

@@ -70,15 +70,16 @@ package gcr_pkg;
     logic [3:0]  ghost_win;
   } config_t;
 
-  localparam config_t CONFIG_RESET = '{
-    run:         1'b0,
-    shot_period: RESET_SHOT_PERIOD,
-    win_delay:   RESET_WIN_DELAY,
-    threshold:   RESET_THRESHOLD,
-    phase:       2'd0,
-    az_last:     RESET_AZ_LAST,
-    rr_scale:    RESET_RR_SCALE,
-    ghost_win:   4'd0
+  // Fields in declaration order; a named pattern is not read by every simulator
+  localparam config_t CONFIG_RESET = {
+    1'b0,
+    RESET_SHOT_PERIOD,
+    RESET_WIN_DELAY,
+    RESET_THRESHOLD,
+    2'd0,
+    RESET_AZ_LAST,
+    RESET_RR_SCALE,
+    4'd0
   };
 
   // ---------------------------------------------------------------- status copy
