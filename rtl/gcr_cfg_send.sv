@@ -1,0 +1,83 @@
+// ============================================================================
+// gcr_cfg_send.sv : configuration snapshot sender on hclk
+// ============================================================================
+
+module gcr_cfg_send
+  import gcr_pkg::*;
+(
+  input  logic    hclk,
+  input  logic    hclk_regs,
+  input  logic    reset_n,
+  input  logic    regs_enable,
+
+  input  config_t registers,
+  input  logic    config_write,
+
+  // Snapshot handshake with the clk_smp side
+  output config_t snapshot,
+  output logic    request,
+  input  logic    ack,
+  input  logic    want,
+
+  output logic    pending,
+  output logic    busy
+);
+
+  logic ack_sync;
+  logic want_sync;
+  logic changed;
+  logic send;
+
+  // ---------------------------------------------------------------- synchronizers
+  gcr_sync u_sync_ack (
+    .clk   (hclk),
+    .rst_n (reset_n),
+    .d     (ack),
+    .q     (ack_sync)
+  );
+
+  gcr_sync u_sync_want (
+    .clk   (hclk),
+    .rst_n (reset_n),
+    .d     (want),
+    .q     (want_sync)
+  );
+
+  // ---------------------------------------------------------------- send
+  // A new snapshot goes out only when the previous handshake has fully
+  // returned to idle.
+  assign send = (changed || want_sync) && !request && !ack_sync && regs_enable;
+
+  // The configuration counts as changed after reset, so that the reset
+  // values are sent.
+  always_ff @(posedge hclk_regs or negedge reset_n) begin
+    if (!reset_n) begin
+      changed <= 1'b1;
+      request <= 1'b0;
+    end else begin
+      if (config_write) begin
+        changed <= 1'b1;
+      end else if (send) begin
+        changed <= 1'b0;
+      end
+
+      if (send) begin
+        request <= 1'b1;
+      end else if (ack_sync) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+  // No reset, so that a reset of this side alone never changes the
+  // snapshot while the other side may be taking it.
+  always_ff @(posedge hclk_regs) begin
+    if (send) begin
+      snapshot <= registers;
+    end
+  end
+
+  assign pending = changed || request;
+  assign busy    = changed || request || ack_sync || want_sync;
+
+endmodule
