@@ -232,6 +232,8 @@ registers (section 6.5). The sequencer commits a waiting snapshot at a pair
 boundary, which is the last cycle of a B shot, or any cycle while it is
 stopped. ``RUN``, ``SHOT_PERIOD``, ``WIN_DELAY``, ``THRESHOLD``, ``PHASE``,
 ``RR_SCALE`` and ``GHOST_WIN`` take effect from the next shot, an A shot.
+A snapshot that arrives in the cycle of a commit waits for the next one. An
+``AZ_LAST`` commit with an unchanged value clears nothing.
 ``AZ_LAST`` commits only at a frame boundary, the pair boundary after step
 ``AZ_LAST``, or while stopped. A write therefore never splits a pair, a
 profile or a frame. A snapshot that arrives before the earlier one has been
@@ -248,8 +250,9 @@ Every partition port other than ``clk_smp`` is registered on both sides of the
 boundary. ``seq_start`` is high in the cycle in which the window's first word
 is on the partition's ``smp_data``, three cycles after that word was on the
 top's ``smp_data``. ``seq_shot_b``, ``seq_pair`` and ``seq_step`` are valid
-with it. ``cfg_threshold``, ``cfg_phase`` and ``cfg_ghost_win`` are stable from
-8 cycles before ``seq_start`` until the partition's ``sts_busy`` has fallen.
+with it. ``cfg_threshold``, ``cfg_phase`` and ``cfg_ghost_win`` come straight from the
+committed configuration, so they change only at a pair boundary or while the
+sequencer is stopped.
 The partition registers ``rr_offset`` with ``seq_start`` of a B shot.
 
 4.2 Input aligner
@@ -320,7 +323,9 @@ bit (15), two zero bits (14:13) and the range in eighths of a bin (12:0),
 which is the rank 0 bin times 8.
 
 The estimator takes one event for each list, when the list's last record
-leaves on ``det_data``. For the line ``l`` and step ``s`` of the list it reads
+enters the ``det_`` output stage. Events wait in a queue of four and are
+served one every two cycles (a read, then a masked write). The merger holds a
+list's last record back while the queue is full. For the line ``l`` and step ``s`` of the list it reads
 the old entry ``E`` and writes the new one, which is valid with range
 ``r = 8 * bin`` when the list has an entry and invalid otherwise. The line's
 offset becomes
@@ -328,14 +333,20 @@ offset becomes
 ``o = clamp(floor((r - E.range) * RR_SCALE / 65536), -128, 127)``
 
 when the list has an entry, ``E`` is valid and the frame-valid flag is set,
-and 0 otherwise. ``RR_SCALE`` is unsigned. ``rr_offset`` of line ``l`` takes
-``o`` at most 40 cycles after the list's last record transfers, and holds it
-until the line's next event. A dropped list makes no event.
+and 0 otherwise. ``RR_SCALE`` is unsigned. A list with no entry writes an
+all-zero entry. ``rr_offset`` of line ``l`` takes ``o`` at most 40 cycles
+after the list's last record transfers, and holds it until the line's next
+event. A dropped list makes no event.
 
 The frame-valid flag is cleared by ``rst_smp_n`` and by a committed change of
-``AZ_LAST``. At each later frame boundary it is set. Entries never written,
-including words that read as unknown after power-up, therefore never reach
-``rr_offset``.
+``AZ_LAST``. At each later frame boundary it is set. After ``rst_smp_n`` and
+after each committed change of ``AZ_LAST`` the estimator also writes every
+word of its SRAMs to zero, which takes 256 cycles, sets every offset to 0, and
+holds events back until it ends. Entries never written, including words that
+read as unknown after power-up, therefore never reach ``rr_offset``, and an
+entry left unwritten by a list dropped in the first frame reads as invalid.
+The sweep ends long before the next B window, so the 40-cycle bound above
+applies to every event that follows a B window.
 
 The estimator holds ``4 * LINES_PER_PART * 512`` entries within its capacity
 of 4,096 by an elaboration assertion, so ``LINES_PER_PART`` of 3 stops
@@ -357,10 +368,14 @@ cycle.
 
 For each partition the merger has a link receiver and an 8-beat FIFO. Each beat
 that it takes from a FIFO returns one credit by a one-cycle pulse on
-``lnk_credit``. Lists are taken whole, round robin over the partitions, and
+``lnk_credit``. A list is taken only when all its beats are in the FIFO.
+Lists are taken whole, round robin starting after the partition served last,
+and
 each entry beat is joined with its header into a record (section 2.9) in the
 ``det_`` output register. ``det_valid`` holds with ``det_data`` until a cycle
-with ``det_ready`` high. Records of one line keep their order. The order between
+with ``det_ready`` high. ``det_ready`` drives the output register and its
+skid register directly, which valid and ready need, so it is the one clocked
+port that meets logic before a register. Records of one line keep their order. The order between
 partitions is free.
 
 6.3 Status counters
