@@ -13,7 +13,9 @@ Wigtown-GCR interface definition
 The top ``gcr_top`` has the ports below. Samples and the clock ``clk_smp``
 enter on the west edge, detections and the laser controls leave on the east
 edge, and the AHB-Lite bus with ``hclk`` is on the north edge. Scan pins use
-the south edge. Every clocked port is registered at the boundary.
+the south edge. Every clocked port is registered at the boundary, except
+``det_ready``, which drives the ``det_`` output register and its skid register
+directly.
 
 .. table:: Table 1. Top ports
 
