@@ -1,0 +1,64 @@
+{
+  "top": "gcr_top",
+  "files": [
+    "rtl/gcr_pkg.sv",
+    "rtl/gcr_sync.sv",
+    "rtl/gcr_reset_sync.sv",
+    "rtl/gcr_clock_gate.sv",
+    "rtl/gcr_sram.sv",
+    "rtl/gcr_part_input.sv",
+    "rtl/gcr_window_control.sv",
+    "rtl/gcr_golay.sv",
+    "rtl/gcr_store_port.sv",
+    "rtl/gcr_motion.sv",
+    "rtl/gcr_detect.sv",
+    "rtl/gcr_link_tx.sv",
+    "rtl/gcr_part.sv",
+    "rtl/gcr_smp_in.sv",
+    "rtl/gcr_smp_dist.sv",
+    "rtl/gcr_seq.sv",
+    "rtl/gcr_gates.sv",
+    "rtl/gcr_link_rx.sv",
+    "rtl/gcr_merge.sv",
+    "rtl/gcr_rate.sv",
+    "rtl/gcr_regs.sv",
+    "rtl/gcr_cfg_send.sv",
+    "rtl/gcr_cfg_take.sv",
+    "rtl/gcr_status_count.sv",
+    "rtl/gcr_status_cdc.sv",
+    "rtl/gcr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_smp", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "hclk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "gcr_tb",
+    "files": ["tb/gcr_model_pkg.sv", "tb/gcr_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=edges",
+      "+test=backpressure",
+      "+test=config",
+      "+test=reset_smp",
+      "+test=reset_bus",
+      "+test=reset_min +verilator+rand+reset+2",
+      "+test=first_frame +verilator+rand+reset+2",
+      "+test=ahb",
+      "+test=gaps"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/gcr_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "gcr_part"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/gcr_top/config.mk", "sdc": ["flow/gcr_top/func.sdc", "flow/gcr_top/shift.sdc"]},
+  "goal": {"figure": "bench_profile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,2103 @@
+// ============================================================================
+// gcr_tb.sv : self-checking top-level testbench of gcr_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module gcr_tb;
+  import gcr_model_pkg::*;
+
+  // ==========================================================================
+  // Bench settings
+  // ==========================================================================
+
+  // A write must reach the sequencer this many cycles before a pair boundary
+  // to commit there, so the bench keeps its writes clear of the margin.
+  localparam int COMMIT_MARGIN    = 50;
+  localparam int STOPPED_COMMIT   = 40;
+  localparam int RATE_LATENCY     = 40;
+  localparam int CAPTURE_DELAY    = 3;
+  localparam int START_DEADLINE   = 300;
+  localparam int WAIT_LIMIT       = 4000;
+  localparam int MOST_PRINTED     = 40;
+  localparam int HISTORY_KEPT     = 8;
+  localparam real HCLK_PERIOD_NS  = 10.0;
+  localparam real WATCHDOG_NS     = 2_000_000.0;
+
+  typedef enum int {SCENE_FIXED, SCENE_DRIFT, SCENE_RANDOM, SCENE_DISTINCT, SCENE_EDGES} scene_t;
+  typedef enum int {READY_ALWAYS, READY_PROFILE_STALL, READY_HOLD, READY_RANDOM} ready_t;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic         clk_smp;
+  logic         rst_smp_n;
+  logic         smp_valid;
+  logic [255:0] smp_data;
+  logic         det_valid;
+  logic [63:0]  det_data;
+  logic         det_ready;
+  logic         las_code_sel;
+  logic         las_trigger;
+  logic         hclk;
+  logic         hresetn;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic         scan_en;
+  logic         test_mode;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  gcr_top dut (
+    .clk_smp      (clk_smp),
+    .rst_smp_n    (rst_smp_n),
+    .smp_valid    (smp_valid),
+    .smp_data     (smp_data),
+    .det_valid    (det_valid),
+    .det_data     (det_data),
+    .det_ready    (det_ready),
+    .las_code_sel (las_code_sel),
+    .las_trigger  (las_trigger),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hrdata       (hrdata),
+    .hresp        (hresp),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- run
+  string  test_name;
+  int     errors;
+  real    smp_period_ns;
+  longint cycle;
+  bit     smp_judged;
+  bit     bus_judged;
+  bit     smp_reset_level;
+  int     smp_reset_cycles;
+  code_t  code_a;
+  code_t  code_b;
+
+  // ---------------------------------------------------------------- configuration model
+  settings_t registers;
+  settings_t committed;
+  settings_t pending_values;
+  settings_t inflight_values;
+  bit        pending;
+  longint    pending_cycle;
+  bit        inflight_valid;
+  longint    inflight_expiry;
+  bit        az_waiting;
+  logic [8:0] az_waiting_value;
+  longint    start_deadline;
+  bit        start_overdue;
+
+  // ---------------------------------------------------------------- sequencer model
+  bit        seq_running;
+  bit        resync;
+  longint    expected_trigger;
+  bit        next_b;
+  bit        trigger_previous;
+  bit        code_known;
+  bit        code_last;
+  int        model_pair;
+  int        model_step;
+  int        last_pair;
+  int        last_step;
+  bit        frame_valid;
+  int        triggers;
+  int        boundaries;
+  int        pair_serial;
+
+  // ---------------------------------------------------------------- current shot
+  bit        shot_active;
+  bit        shot_b;
+  longint    shot_start;
+  settings_t shot_settings;
+  settings_t pair_settings;
+  int        shot_pair;
+  int        shot_step;
+  int        drive_samples  [LINES][WINDOW_SAMPLES];
+  int        window_samples [LINES][WINDOW_SAMPLES];
+  bit        gap_word       [WINDOW_WORDS];
+
+  // ---------------------------------------------------------------- profiles
+  profile_t  stored_profile [LINES];
+  bit        stored_valid;
+  int        stored_pair;
+
+  // ---------------------------------------------------------------- scenes
+  scene_t    scene;
+  int        noise_level;
+  int        gap_percent;
+  bit        edge_gaps;
+  bit        outside_random_valid;
+  int        base_bin   [LINES][3];
+  int        base_amp   [LINES][3];
+  int        drift      [LINES];
+  int        bins_a     [LINES][$];
+  int        amps_a     [LINES][$];
+  int        bins_b     [LINES][$];
+  int        amps_b     [LINES][$];
+
+  // ---------------------------------------------------------------- estimator model
+  bit        entry_known [LINES][AZIMUTH_STEPS];
+  bit        entry_valid [LINES][AZIMUTH_STEPS];
+  int        entry_range [LINES][AZIMUTH_STEPS];
+  longint    entry_cycle [LINES][AZIMUTH_STEPS];
+  rate_event offset_history    [LINES][$];
+  rate_event unevaluated       [$];
+  rate_event capture_base      [LINES];
+  rate_event capture_ambiguous [LINES][$];
+  bit        capture_in_flight [LINES];
+  longint    flag_cycle  [$];
+  int        flag_value  [$];
+  longint    scale_cycle [$];
+  int        scale_value [$];
+
+  // ---------------------------------------------------------------- detections
+  ready_t       ready_mode;
+  bit           ready_hold;
+  int           stall_lead;
+  int           stall_length;
+  bit           ready_now;
+  bit           previous_valid;
+  bit           previous_ready;
+  logic [63:0]  previous_data;
+  expected_list expected [LINES][$];
+  logic [63:0]  partial  [LINES][$];
+  int           open_line;
+  bit           line_seen      [LINES];
+  int           line_seen_pair [LINES];
+  bit           drops_allowed;
+  int           drops_model;
+  int           gaps_model;
+  int           lists_seen;
+  int           records_seen;
+  int           lists_matched;
+  int           matched_in_pair [int];
+  int           offsets_at_top;
+  int           offsets_at_bottom;
+  int           offsets_nonzero;
+  bit           bin_reported [BINS];
+
+  // ---------------------------------------------------------------- figures
+  bit     measure_profile;
+  int     profile_cycles;
+  int     record_latency;
+  real    workload_from_ns;
+  real    workload_to_ns;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    real given;
+    clk_smp = 1'b0;
+    smp_period_ns = 7.5;
+    if ($value$plusargs("period_ns=%f", given))
+      smp_period_ns = given;
+    forever begin
+      #(smp_period_ns / 2.0);
+      clk_smp = ~clk_smp;
+    end
+  end
+
+  // hclk starts out of phase with clk_smp, so the two never share an edge
+  initial begin
+    hclk = 1'b0;
+    #1.3;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= MOST_PRINTED)
+      $display("BENCH ERROR %0.1f ns, cycle %0d, test %s: %s", $realtime, cycle, test_name, text);
+    if (errors == MOST_PRINTED)
+      $display("BENCH ERROR further errors are counted, not printed");
+  endfunction
+
+  task automatic finish_bench();
+    $display("SUMMARY test %s: %0d lists seen, %0d matched, %0d records, model drops %0d, gaps %0d",
+             test_name, lists_seen, lists_matched, records_seen, drops_model, gaps_model);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog: the test did not finish");
+    finish_bench();
+  end
+
+  // ==========================================================================
+  // Model history
+  // ==========================================================================
+
+  function automatic void set_flag(bit value);
+    if (value != frame_valid) begin
+      flag_cycle.push_back(cycle);
+      flag_value.push_back(value);
+    end
+    frame_valid = value;
+  endfunction
+
+  function automatic void note_scale(int value);
+    if (scale_value.size() == 0 || scale_value[$] != value) begin
+      scale_cycle.push_back(cycle);
+      scale_value.push_back(value);
+    end
+  endfunction
+
+  // Values that a history holds at any time from first to last
+  function automatic void values_between(input longint times [$], input int values [$], input longint first,
+                                         input longint last, output int found [$]);
+    int at_first;
+    found.delete();
+    at_first = values.size() > 0 ? values[0] : 0;
+    foreach (times[index])
+      if (times[index] <= first)
+        at_first = values[index];
+    found.push_back(at_first);
+    foreach (times[index])
+      if (times[index] > first && times[index] <= last)
+        found.push_back(values[index]);
+  endfunction
+
+  // ==========================================================================
+  // Configuration model
+  // ==========================================================================
+
+  function automatic void model_bus_write(logic [11:0] address, logic [31:0] data, logic [2:0] size);
+    if (!hresetn || size != 3'd2)
+      return;
+    if (register_write(registers, address, data)) begin
+      pending        = 1'b1;
+      pending_values = registers;
+      pending_cycle  = cycle;
+    end
+  endfunction
+
+  // After rst_smp_n and a committed change of AZ_LAST the estimator writes
+  // every entry to zero and sets every offset to 0. An event still queued
+  // when this starts may land on either side of it.
+  function automatic void rate_sweep();
+    rate_event cleared;
+    for (int line = 0; line < LINES; line++) begin
+      for (int step = 0; step < AZIMUTH_STEPS; step++) begin
+        entry_known[line][step] = !(entry_cycle[line][step] > cycle - RATE_LATENCY - 5 && cycle > RATE_LATENCY);
+        entry_valid[line][step] = 1'b0;
+        entry_range[line][step] = 0;
+      end
+      cleared = new();
+      cleared.cycle     = cycle;
+      cleared.evaluated = 1'b1;
+      cleared.offsets.push_back(0);
+      offset_history[line].push_back(cleared);
+    end
+  endfunction
+
+  function automatic void commit_all(settings_t values);
+    if (values.az_last != committed.az_last) begin
+      model_step = 0;
+      set_flag(1'b0);
+      rate_sweep();
+    end
+    committed  = values;
+    az_waiting = 1'b0;
+    note_scale(committed.rr_scale);
+    if (committed.run && !seq_running) begin
+      start_deadline = cycle + START_DEADLINE;
+      start_overdue  = 1'b0;
+    end
+  endfunction
+
+  // While stopped, a snapshot commits in any cycle
+  function automatic void commit_stopped();
+    if (pending) begin
+      commit_all(pending_values);
+      pending = 1'b0;
+    end else if (az_waiting) begin
+      settings_t values;
+      values         = committed;
+      values.az_last = az_waiting_value;
+      commit_all(values);
+    end
+  endfunction
+
+  function automatic void pair_boundary();
+    bit frame_end;
+    frame_end = (model_step == int'(committed.az_last));
+    if (pending) begin
+      if (pending_cycle <= cycle - COMMIT_MARGIN) begin
+        logic [8:0] kept;
+        kept      = committed.az_last;
+        committed = pending_values;
+        committed.az_last = kept;
+        // The AZ_LAST of every snapshot waits for a frame boundary, even
+        // when unchanged, and STATUS bit 2 stays set until then
+        az_waiting       = 1'b1;
+        az_waiting_value = pending_values.az_last;
+        note_scale(committed.rr_scale);
+        pending = 1'b0;
+      end else begin
+        fail($sformatf("bench schedule: a write %0d cycles before a pair boundary has no defined commit",
+                       cycle - pending_cycle));
+      end
+    end
+    last_pair  = model_pair;
+    last_step  = model_step;
+    model_pair = (model_pair + 1) & 16'hFFFF;
+    if (frame_end) begin
+      model_step = 0;
+      if (az_waiting && az_waiting_value != committed.az_last) begin
+        committed.az_last = az_waiting_value;
+        az_waiting = 1'b0;
+        set_flag(1'b0);
+        rate_sweep();
+      end else begin
+        az_waiting = 1'b0;
+        set_flag(1'b1);
+      end
+    end else begin
+      model_step = model_step + 1;
+    end
+    boundaries++;
+  endfunction
+
+  // ==========================================================================
+  // Resets seen by the model
+  // ==========================================================================
+
+  function automatic void model_smp_reset();
+    seq_running      = 1'b0;
+    resync           = 1'b0;
+    expected_trigger = -1;
+    shot_active      = 1'b0;
+    stored_valid     = 1'b0;
+    code_known       = 1'b0;
+    trigger_previous = 1'b0;
+    model_pair       = 0;
+    model_step       = 0;
+    last_pair        = 0;
+    last_step        = 0;
+    committed        = SETTINGS_RESET;
+    az_waiting       = 1'b0;
+    start_overdue    = 1'b1;
+    inflight_valid   = 1'b0;
+    set_flag(1'b0);
+    for (int line = 0; line < LINES; line++) begin
+      expected[line].delete();
+      partial[line].delete();
+      offset_history[line].delete();
+      capture_ambiguous[line].delete();
+      capture_base[line] = null;
+      line_seen[line] = 1'b0;
+      for (int step = 0; step < AZIMUTH_STEPS; step++) begin
+        entry_known[line][step] = 1'b1;
+        entry_valid[line][step] = 1'b0;
+        entry_range[line][step] = 0;
+      end
+    end
+    unevaluated.delete();
+    open_line      = -1;
+    previous_valid = 1'b0;
+    drops_model    = 0;
+    gaps_model     = 0;
+  endfunction
+
+  function automatic void model_smp_release();
+    smp_judged = 1'b1;
+    pending        = 1'b1;
+    pending_values = registers;
+    pending_cycle  = cycle;
+  endfunction
+
+  function automatic void model_bus_reset();
+    if (pending) begin
+      inflight_valid  = 1'b1;
+      inflight_values = pending_values;
+      inflight_expiry = cycle + 1000000;
+    end
+    pending   = 1'b0;
+    registers = SETTINGS_RESET;
+  endfunction
+
+  function automatic void model_bus_release();
+    bus_judged     = 1'b1;
+    pending        = 1'b1;
+    pending_values = registers;
+    pending_cycle  = cycle;
+    if (inflight_valid)
+      inflight_expiry = cycle + 150;
+  endfunction
+
+  // ==========================================================================
+  // Scenes of targets, as echoes of the shot's code
+  // ==========================================================================
+
+  function automatic int wrap_bin(int bin);
+    int span;
+    span = 900;
+    bin = bin - 60;
+    bin = bin % span;
+    if (bin < 0)
+      bin += span;
+    return bin + 60;
+  endfunction
+
+  function automatic void add_target(int line, bit to_b, int bin, int amplitude);
+    if (to_b) begin
+      bins_b[line].push_back(bin);
+      amps_b[line].push_back(amplitude);
+    end else begin
+      bins_a[line].push_back(bin);
+      amps_a[line].push_back(amplitude);
+    end
+  endfunction
+
+  function automatic int edge_track(int serial);
+    case (serial)
+      1:       return 400;
+      2:       return 440;
+      3:       return 400;
+      4:       return 403;
+      5:       return 398;
+      6:       return 398;
+      default: return 410;
+    endcase
+  endfunction
+
+  // Targets for both shots of the pair numbered serial within the test
+  function automatic void plan_pair(int serial);
+    for (int line = 0; line < LINES; line++) begin
+      bins_a[line].delete();
+      amps_a[line].delete();
+      bins_b[line].delete();
+      amps_b[line].delete();
+    end
+    for (int line = 0; line < LINES; line++) begin
+      case (scene)
+        SCENE_FIXED: begin
+          for (int target = 0; target < 3; target++) begin
+            add_target(line, 1'b0, base_bin[line][target], base_amp[line][target]);
+            add_target(line, 1'b1, base_bin[line][target], base_amp[line][target]);
+          end
+        end
+        SCENE_DRIFT: begin
+          for (int target = 0; target < 3; target++) begin
+            add_target(line, 1'b0, wrap_bin(base_bin[line][target] + drift[line] * serial), base_amp[line][target]);
+            add_target(line, 1'b1, wrap_bin(base_bin[line][target] + drift[line] * serial), base_amp[line][target]);
+          end
+        end
+        SCENE_RANDOM: begin
+          int count;
+          int bin;
+          int amplitude;
+          count = $urandom_range(3, 0);
+          for (int target = 0; target < count; target++) begin
+            bin       = $urandom_range(BINS - 1, 0);
+            amplitude = $urandom_range(70, 18);
+            add_target(line, 1'b0, bin, amplitude);
+            add_target(line, 1'b1, bin, amplitude);
+          end
+        end
+        SCENE_DISTINCT: begin
+          add_target(line, 1'b0, 60 + 50 * (serial % 18) + 3 * line, 60);
+          add_target(line, 1'b1, 60 + 50 * (serial % 18) + 3 * line, 60);
+          add_target(line, 1'b0, 980 - 23 * (serial % 15) - 5 * line, 40);
+          add_target(line, 1'b1, 980 - 23 * (serial % 15) - 5 * line, 40);
+        end
+        SCENE_EDGES: begin
+          if (serial == 0) begin
+            // Bins 1,000 to 1,023 over the eight lines
+            for (int target = 0; target < 3; target++) begin
+              add_target(line, 1'b0, 1000 + 8 * target + line, 70 - 10 * target);
+              add_target(line, 1'b1, 1000 + 8 * target + line, 70 - 10 * target);
+            end
+          end else begin
+            int track;
+            int edge_bin;
+            track = edge_track(serial) + 8 * line;
+            add_target(line, 1'b0, track, 90);
+            add_target(line, 1'b1, track, 90);
+            case (serial)
+              // Offset -128 here, so the moved profile reads past bin 1,023
+              2:       edge_bin = (line < 4) ? 5 + line : 1023 - (line - 4);
+              // Offset +127 here, so the moved profile reads below bin 0
+              3:       edge_bin = (line < 4) ? 1020 - line : line - 4;
+              default: edge_bin = (line % 2 == 0) ? line / 2 : 1023 - line / 2;
+            endcase
+            add_target(line, 1'b0, edge_bin, 50);
+            add_target(line, 1'b1, edge_bin, 50);
+          end
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic int clip_sample(int value);
+    if (value > 127)
+      return 127;
+    if (value < -128)
+      return -128;
+    return value;
+  endfunction
+
+  // Window samples of every line for the shot that has just started
+  function automatic void build_window();
+    int sum;
+    int phase;
+    phase = int'(shot_settings.phase);
+    for (int word = 0; word < WINDOW_WORDS; word++) begin
+      gap_word[word] = (gap_percent > 0) && ($urandom_range(99, 0) < gap_percent);
+      if (edge_gaps && (word == 0 || word == WINDOW_WORDS - 1) && pair_serial % 2 == 0)
+        gap_word[word] = 1'b1;
+    end
+    for (int line = 0; line < LINES; line++) begin
+      for (int sample = 0; sample < WINDOW_SAMPLES; sample++)
+        drive_samples[line][sample] = (noise_level > 0) ? $urandom_range(2 * noise_level, 0) - noise_level : 0;
+      if (shot_b) begin
+        foreach (bins_b[line][index])
+          for (int i = 0; i < CODE_LENGTH; i++)
+            drive_samples[line][phase + bins_b[line][index] + i] += amps_b[line][index] * code_b[i];
+      end else begin
+        foreach (bins_a[line][index])
+          for (int i = 0; i < CODE_LENGTH; i++)
+            drive_samples[line][phase + bins_a[line][index] + i] += amps_a[line][index] * code_a[i];
+      end
+      for (int sample = 0; sample < WINDOW_SAMPLES; sample++) begin
+        sum = clip_sample(drive_samples[line][sample]);
+        drive_samples[line][sample]  = sum;
+        window_samples[line][sample] = gap_word[sample / 4] ? 0 : sum;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Sample input
+  // ==========================================================================
+
+  function automatic void drive_noise();
+    smp_valid = outside_random_valid ? 1'($urandom_range(1, 0)) : 1'b1;
+    for (int part = 0; part < 8; part++)
+      smp_data[32 * part +: 32] = $urandom();
+  endfunction
+
+  function automatic void drive_sample_word();
+    longint relative;
+    int word;
+    relative = cycle - shot_start;
+    if (shot_active && relative >= shot_settings.win_delay && relative < shot_settings.win_delay + WINDOW_WORDS) begin
+      word = int'(relative) - int'(shot_settings.win_delay);
+      if (gap_word[word]) begin
+        drive_noise();
+        smp_valid = 1'b0;
+        if (gaps_model < 65535)
+          gaps_model++;
+      end else begin
+        smp_valid = 1'b1;
+        for (int line = 0; line < LINES; line++)
+          for (int sample = 0; sample < 4; sample++)
+            smp_data[32 * line + 8 * sample +: 8] = 8'(drive_samples[line][4 * word + sample]);
+      end
+    end else begin
+      drive_noise();
+    end
+  endfunction
+
+  // ==========================================================================
+  // Laser outputs and shots
+  // ==========================================================================
+
+  function automatic void start_shot(bit is_b);
+    shot_active = 1'b1;
+    shot_b      = is_b;
+    shot_start  = cycle;
+    if (!is_b) begin
+      pair_settings = committed;
+      shot_pair     = model_pair;
+      shot_step     = model_step;
+      plan_pair(pair_serial);
+    end
+    shot_settings = pair_settings;
+    triggers++;
+    build_window();
+  endfunction
+
+  function automatic void on_trigger();
+    bit code;
+    code = las_code_sel;
+    if (seq_running) begin
+      if (cycle != expected_trigger)
+        fail($sformatf("las_trigger %0d cycles after the expected shot start", cycle - expected_trigger));
+      if (code != next_b)
+        fail($sformatf("las_code_sel is %0d at a shot that must be %s", code, next_b ? "B" : "A"));
+      start_shot(next_b);
+      return;
+    end
+    if (!resync) begin
+      // The design may take a waiting snapshot sooner than the model does
+      if (!committed.run && pending && pending_values.run)
+        commit_stopped();
+      if (!committed.run && inflight_valid && inflight_values.run) begin
+        commit_all(inflight_values);
+        inflight_valid = 1'b0;
+      end
+      if (!committed.run)
+        fail("las_trigger while stopped with RUN 0");
+      if (code != 1'b0)
+        fail("the first shot after a stop or reset is not an A shot");
+    end
+    resync      = 1'b0;
+    seq_running = 1'b1;
+    start_shot(code);
+  endfunction
+
+  function automatic void watch_laser();
+    if (las_trigger) begin
+      if (trigger_previous)
+        fail("las_trigger high for two cycles");
+      else
+        on_trigger();
+      code_known = 1'b1;
+      code_last  = las_code_sel;
+    end else begin
+      if (seq_running && cycle == expected_trigger) begin
+        fail("no las_trigger at the expected shot start");
+        seq_running = 1'b0;
+        shot_active = 1'b0;
+        resync      = 1'b1;
+      end
+      if (code_known && las_code_sel != code_last)
+        fail("las_code_sel changed without a trigger");
+    end
+    trigger_previous = las_trigger;
+  endfunction
+
+  // ==========================================================================
+  // Estimator model
+  // ==========================================================================
+
+  function automatic void evaluate_event(rate_event event_seen);
+    int flags  [$];
+    int scales [$];
+    values_between(flag_cycle, flag_value, event_seen.cycle, event_seen.cycle + RATE_LATENCY, flags);
+    values_between(scale_cycle, scale_value, event_seen.cycle, event_seen.cycle + RATE_LATENCY, scales);
+    foreach (flags[flag_index])
+      foreach (scales[scale_index]) begin
+        if (event_seen.count == 0 || flags[flag_index] == 0)
+          event_seen.add_offset(0);
+        else if (!event_seen.entry_known)
+          event_seen.unknown = 1'b1;
+        else if (!event_seen.entry_valid)
+          event_seen.add_offset(0);
+        else
+          event_seen.add_offset(rate_offset(event_seen.range_new, event_seen.entry_range, scales[scale_index]));
+      end
+    event_seen.evaluated = 1'b1;
+  endfunction
+
+  function automatic void evaluate_due();
+    while (unevaluated.size() > 0 && unevaluated[0].cycle + RATE_LATENCY < cycle) begin
+      evaluate_event(unevaluated[0]);
+      void'(unevaluated.pop_front());
+    end
+  endfunction
+
+  function automatic void rate_update(int line, int step, detection_list seen);
+    rate_event event_seen;
+    event_seen = new();
+    event_seen.cycle       = cycle;
+    event_seen.step        = step;
+    event_seen.count       = seen.count;
+    event_seen.range_new   = (seen.count > 0) ? 8 * seen.bin[0] : 0;
+    event_seen.entry_known = entry_known[line][step];
+    event_seen.entry_valid = entry_valid[line][step];
+    event_seen.entry_range = entry_range[line][step];
+    entry_known[line][step] = 1'b1;
+    entry_valid[line][step] = (seen.count > 0);
+    entry_range[line][step] = event_seen.range_new;
+    entry_cycle[line][step] = cycle;
+    offset_history[line].push_back(event_seen);
+    if (offset_history[line].size() > HISTORY_KEPT)
+      void'(offset_history[line].pop_front());
+    unevaluated.push_back(event_seen);
+  endfunction
+
+  // The partition takes rr_offset with seq_start, three cycles after the
+  // window's first word. Events within the estimator's latency of it may
+  // arrive on either side.
+  function automatic void capture_offsets();
+    longint taken;
+    taken = shot_start + shot_settings.win_delay + CAPTURE_DELAY;
+    for (int line = 0; line < LINES; line++) begin
+      capture_base[line] = null;
+      capture_ambiguous[line].delete();
+      capture_in_flight[line] = (expected[line].size() > 0 || partial[line].size() > 0);
+      foreach (offset_history[line][index]) begin
+        if (offset_history[line][index].cycle < taken - RATE_LATENCY - 2)
+          capture_base[line] = offset_history[line][index];
+        else if (offset_history[line][index].cycle <= taken + 2)
+          capture_ambiguous[line].push_back(offset_history[line][index]);
+      end
+    end
+  endfunction
+
+  // The estimator takes a list's event when its last record enters the det_
+  // output stage, so a list still waiting there at the capture may already
+  // have moved the offset. With the flag and the scale set, that is unknown.
+  function automatic void offsets_for(int line, output int offsets [$], output bit unknown);
+    int flags [$];
+    offsets.delete();
+    unknown = 1'b0;
+    values_between(flag_cycle, flag_value, shot_start, cycle, flags);
+    if (capture_in_flight[line] && (frame_valid || flags.size() > 1) && committed.rr_scale != 0)
+      unknown = 1'b1;
+    if (capture_base[line] == null) begin
+      offsets.push_back(0);
+    end else begin
+      if (!capture_base[line].evaluated)
+        evaluate_event(capture_base[line]);
+      unknown |= capture_base[line].unknown;
+      foreach (capture_base[line].offsets[index])
+        offsets.push_back(capture_base[line].offsets[index]);
+    end
+    foreach (capture_ambiguous[line][event_index]) begin
+      if (!capture_ambiguous[line][event_index].evaluated)
+        evaluate_event(capture_ambiguous[line][event_index]);
+      unknown |= capture_ambiguous[line][event_index].unknown;
+      foreach (capture_ambiguous[line][event_index].offsets[index])
+        offsets.push_back(capture_ambiguous[line][event_index].offsets[index]);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Window end, profiles and expected lists
+  // ==========================================================================
+
+  function automatic void window_end();
+    profile_t profile;
+    profile_t summed;
+    int offsets [$];
+    bit unknown;
+    expected_list wanted;
+    detection_list found;
+    for (int line = 0; line < LINES; line++) begin
+      correlate(window_samples[line], int'(shot_settings.phase), shot_b, profile);
+      if (!shot_b) begin
+        stored_profile[line] = profile;
+        continue;
+      end
+      wanted = new();
+      wanted.line       = line;
+      wanted.pair       = shot_pair;
+      wanted.step       = shot_step;
+      wanted.phase      = int'(shot_settings.phase);
+      wanted.window_end = cycle;
+      offsets_for(line, offsets, unknown);
+      if (!stored_valid || stored_pair != shot_pair) begin
+        fail($sformatf("bench: no A profile for pair %0d", shot_pair));
+        unknown = 1'b1;
+      end
+      wanted.unknown = unknown;
+      if (unknown)
+        $display("NOTE cycle %0d: line %0d pair %0d has an offset that no model can know; its list is not compared",
+                 cycle, line, shot_pair);
+      foreach (offsets[index]) begin
+        pair_sum(profile, stored_profile[line], offsets[index], summed);
+        found = find_maxima(summed, int'(shot_settings.threshold));
+        wanted.add_candidate(offsets[index], found);
+      end
+      if (offsets.size() == 1 && !unknown) begin
+        if (offsets[0] == 127)
+          offsets_at_top++;
+        if (offsets[0] == -128)
+          offsets_at_bottom++;
+        if (offsets[0] != 0)
+          offsets_nonzero++;
+      end
+      expected[line].push_back(wanted);
+    end
+    if (!shot_b) begin
+      stored_valid = 1'b1;
+      stored_pair  = shot_pair;
+    end
+  endfunction
+
+  function automatic void shot_progress();
+    longint relative;
+    if (!shot_active)
+      return;
+    relative = cycle - shot_start;
+    if (shot_b && relative == shot_settings.win_delay + CAPTURE_DELAY + 3)
+      capture_offsets();
+    if (relative == shot_settings.win_delay + WINDOW_WORDS)
+      window_end();
+    if (relative == shot_settings.shot_period - 1) begin
+      shot_active   = 1'b0;
+      if (!shot_b) begin
+        expected_trigger = cycle + 1;
+        next_b           = 1'b1;
+      end else begin
+        pair_boundary();
+        pair_serial++;
+        if (committed.run) begin
+          expected_trigger = cycle + 1;
+          next_b           = 1'b0;
+        end else begin
+          seq_running      = 1'b0;
+          expected_trigger = -1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void stopped_work();
+    if (seq_running)
+      return;
+    if (pending && cycle >= pending_cycle + STOPPED_COMMIT)
+      commit_stopped();
+    else if (!pending && az_waiting)
+      commit_stopped();
+    if (inflight_valid && cycle > inflight_expiry)
+      inflight_valid = 1'b0;
+    if (committed.run && !start_overdue && cycle > start_deadline) begin
+      fail("no shot within 300 cycles of a committed RUN");
+      start_overdue = 1'b1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Detection records
+  // ==========================================================================
+
+  function automatic void complete_list(int line);
+    detection_list seen;
+    logic [63:0] word;
+    int pair;
+    int step;
+    int found_at;
+    expected_list wanted;
+    seen = new();
+    word = partial[line][0];
+    pair = record_pair(word);
+    step = record_step(word);
+    lists_seen++;
+
+    // Fields of the list's records
+    if (partial[line].size() == 1 && record_rank(word) == 3) begin
+      if (record_value(word) != 0 || record_bin(word) != 0)
+        fail($sformatf("empty record of line %0d carries value %0d and bin %0d", line, record_value(word), record_bin(word)));
+    end else begin
+      if (partial[line].size() > LIST_LENGTH)
+        fail($sformatf("list of line %0d has %0d records", line, partial[line].size()));
+      foreach (partial[line][index]) begin
+        word = partial[line][index];
+        if (record_rank(word) != index)
+          fail($sformatf("record %0d of a list of line %0d has rank %0d", index, line, record_rank(word)));
+        if (record_pair(word) != pair || record_step(word) != step)
+          fail($sformatf("list of line %0d mixes pair %0d step %0d with pair %0d step %0d",
+                         line, pair, step, record_pair(word), record_step(word)));
+        if (index < LIST_LENGTH) begin
+          seen.bin[index]   = record_bin(word);
+          seen.value[index] = record_value(word);
+        end
+      end
+      seen.count = (partial[line].size() > LIST_LENGTH) ? LIST_LENGTH : partial[line].size();
+    end
+    partial[line].delete();
+
+    // Line 0 of a partition first for the same pair
+    if (line % 2 == 0 && line_seen[line + 1] && line_seen_pair[line + 1] == pair)
+      fail($sformatf("line %0d's list of pair %0d left after line %0d's", line, pair, line + 1));
+    line_seen[line]      = 1'b1;
+    line_seen_pair[line] = pair;
+
+    // Expected list, in pair order within a line
+    found_at = -1;
+    foreach (expected[line][index])
+      if (found_at < 0 && expected[line][index].pair == pair)
+        found_at = index;
+    if (found_at < 0) begin
+      fail($sformatf("list of line %0d for pair %0d step %0d was not expected: %s", line, pair, step, seen.image()));
+      rate_update(line, step, seen);
+      return;
+    end
+    for (int index = 0; index < found_at; index++) begin
+      if (!drops_allowed)
+        fail($sformatf("list of line %0d for pair %0d never arrived", line, expected[line][0].pair));
+      drops_model++;
+      void'(expected[line].pop_front());
+    end
+    wanted = expected[line].pop_front();
+    if (step != wanted.step)
+      fail($sformatf("list of line %0d pair %0d has step %0d, expected %0d", line, pair, step, wanted.step));
+    if (!wanted.accepts(seen)) begin
+      string offsets;
+      offsets = "";
+      foreach (wanted.offsets[index])
+        offsets = {offsets, $sformatf(" %0d", wanted.offsets[index])};
+      fail($sformatf("line %0d pair %0d step %0d: list %s, expected %s (offsets%s)",
+                     line, pair, step, seen.image(), wanted.image(), offsets));
+    end else begin
+      lists_matched++;
+      if (!wanted.unknown) begin
+        if (matched_in_pair.exists(pair))
+          matched_in_pair[pair]++;
+        else
+          matched_in_pair[pair] = 1;
+        for (int rank = 0; rank < seen.count; rank++)
+          bin_reported[seen.bin[rank]] = 1'b1;
+        if (measure_profile && matched_in_pair[pair] == LINES) begin
+          int first_word;
+          int last_word;
+          first_word = (34 + wanted.phase) / 4;
+          last_word  = (1054 + wanted.phase) / 4;
+          profile_cycles = last_word - first_word + 1;
+          if (cycle - wanted.window_end + 1 > record_latency)
+            record_latency = int'(cycle - wanted.window_end + 1);
+        end
+      end
+    end
+    rate_update(line, step, seen);
+  endfunction
+
+  function automatic void take_record(logic [63:0] word);
+    int line;
+    records_seen++;
+    line = record_line(word);
+    if (record_spare(word) != 6'd0)
+      fail($sformatf("record bits 62:57 are %0h", record_spare(word)));
+    if (record_ghost(word))
+      fail("record ghost flag is set");
+    if (open_line >= 0 && line != open_line) begin
+      fail($sformatf("a record of line %0d inside a list of line %0d", line, open_line));
+      partial[open_line].delete();
+    end
+    partial[line].push_back(word);
+    if (record_last(word)) begin
+      open_line = -1;
+      complete_list(line);
+    end else begin
+      open_line = line;
+      if (record_rank(word) == 3)
+        fail($sformatf("empty record of line %0d is not the last of its list", line));
+    end
+  endfunction
+
+  function automatic void watch_records();
+    longint relative;
+    relative = cycle - shot_start;
+    case (ready_mode)
+      READY_ALWAYS:        ready_now = 1'b1;
+      READY_HOLD:          ready_now = ready_hold;
+      READY_RANDOM:        ready_now = ($urandom_range(3, 0) != 0);
+      READY_PROFILE_STALL: ready_now = !(shot_active
+                                         && relative >= shot_settings.win_delay + WINDOW_WORDS + stall_lead
+                                         && relative < shot_settings.win_delay + WINDOW_WORDS + stall_lead + stall_length);
+      default:             ready_now = 1'b1;
+    endcase
+    det_ready = ready_now;
+
+    if (previous_valid && !previous_ready) begin
+      if (!det_valid)
+        fail("det_valid fell before its record transferred");
+      else if (det_data != previous_data)
+        fail($sformatf("det_data changed from %h to %h before the record transferred", previous_data, det_data));
+    end
+    if (det_valid && ready_now)
+      take_record(det_data);
+    previous_valid = det_valid;
+    previous_ready = ready_now;
+    previous_data  = det_data;
+  endfunction
+
+  // ==========================================================================
+  // One clk_smp cycle, its inputs driven and its outputs judged
+  // ==========================================================================
+
+  // A clock that starts at 1 falls at time 0, before the bench is set up
+  always @(negedge clk_smp) begin
+    if ($realtime > 0.0)
+      smp_cycle();
+  end
+
+  task automatic smp_cycle();
+    cycle++;
+    if (!rst_smp_n) begin
+      if (smp_reset_level)
+        model_smp_reset();
+      smp_reset_level = 1'b0;
+      smp_reset_cycles++;
+      if (smp_judged && smp_reset_cycles > 1) begin
+        if (det_valid)
+          fail("det_valid high under rst_smp_n");
+        if (las_trigger)
+          fail("las_trigger high under rst_smp_n");
+      end
+      drive_noise();
+      smp_valid = 1'($urandom_range(1, 0));
+      det_ready = 1'($urandom_range(1, 0));
+    end else begin
+      if (!smp_reset_level) begin
+        model_smp_release();
+        smp_reset_level = 1'b1;
+      end
+      smp_reset_cycles = 0;
+      if (!smp_judged) begin
+        drive_noise();
+        det_ready = 1'($urandom_range(1, 0));
+      end else begin
+        watch_laser();
+        drive_sample_word();
+        shot_progress();
+        watch_records();
+        evaluate_due();
+        stopped_work();
+      end
+    end
+  endtask
+
+  always @(negedge hclk) begin
+    if ($realtime > 0.0 && bus_judged && hresetn) begin
+      if (hreadyout !== 1'b1)
+        fail("hreadyout is not 1");
+      if (hresp !== 1'b0)
+        fail("hresp is not OKAY");
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  task automatic bus_idle_phase();
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    haddr  = 12'h000;
+    hsize  = 3'd2;
+  endtask
+
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] data, input logic [2:0] size = 3'd2);
+    @(negedge hclk);
+    hsel   = 1'b1;
+    haddr  = address;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize  = size;
+    @(negedge hclk);
+    bus_idle_phase();
+    hwdata = data;
+    model_bus_write(address, data, size);
+  endtask
+
+  task automatic bus_read(input logic [11:0] address, output logic [31:0] data);
+    @(negedge hclk);
+    hsel   = 1'b1;
+    haddr  = address;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    @(negedge hclk);
+    bus_idle_phase();
+    hwdata = $urandom();
+    data   = hrdata;
+  endtask
+
+  task automatic bus_expect(input logic [11:0] address, input logic [31:0] wanted, input string what);
+    logic [31:0] data;
+    bus_read(address, data);
+    if (data !== wanted)
+      fail($sformatf("%s: read %08h at %03h, expected %08h", what, data, address, wanted));
+  endtask
+
+  task automatic wait_bus(int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  task automatic wait_smp(int count);
+    repeat (count) @(negedge clk_smp);
+  endtask
+
+  // ==========================================================================
+  // Waits on the sequencer
+  // ==========================================================================
+
+  task automatic wait_shot(bit is_b, int relative);
+    int waited;
+    waited = 0;
+    while (!(shot_active && shot_b == is_b && cycle - shot_start == relative)) begin
+      @(negedge clk_smp);
+      waited++;
+      if (waited > WAIT_LIMIT) begin
+        fail($sformatf("no %s shot reached cycle %0d", is_b ? "B" : "A", relative));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_pairs(int count);
+    int target;
+    int waited;
+    target = boundaries + count;
+    waited = 0;
+    while (boundaries < target) begin
+      @(negedge clk_smp);
+      waited++;
+      if (waited > WAIT_LIMIT * count) begin
+        fail($sformatf("%0d pairs did not finish", count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_trigger();
+    int target;
+    int waited;
+    target = triggers + 1;
+    waited = 0;
+    while (triggers < target) begin
+      @(negedge clk_smp);
+      waited++;
+      if (waited > WAIT_LIMIT) begin
+        fail("no shot started");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_stopped();
+    int waited;
+    waited = 0;
+    while (seq_running || shot_active) begin
+      @(negedge clk_smp);
+      waited++;
+      if (waited > 8 * WAIT_LIMIT) begin
+        fail("the sequencer did not stop");
+        return;
+      end
+    end
+  endtask
+
+  // Waits for every expected list. One that never arrives is a drop or an error.
+  task automatic drain(int quiet_limit = 1500);
+    int quiet;
+    int seen_before;
+    int waiting;
+    quiet = 0;
+    forever begin
+      waiting = 0;
+      for (int line = 0; line < LINES; line++)
+        waiting += expected[line].size();
+      if (waiting == 0 && open_line < 0)
+        break;
+      seen_before = records_seen;
+      @(negedge clk_smp);
+      quiet = (records_seen != seen_before) ? 0 : quiet + 1;
+      if (quiet >= quiet_limit)
+        break;
+    end
+    for (int line = 0; line < LINES; line++) begin
+      while (expected[line].size() > 0) begin
+        if (!drops_allowed)
+          fail($sformatf("list of line %0d for pair %0d never arrived", line, expected[line][0].pair));
+        drops_model++;
+        void'(expected[line].pop_front());
+      end
+    end
+    if (open_line >= 0) begin
+      fail($sformatf("list of line %0d never finished", open_line));
+      partial[open_line].delete();
+      open_line = -1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic configure(int period, int delay, int threshold, int phase, int az_last, int scale);
+    bus_write(ADDR_SHOT_PERIOD, period);
+    bus_write(ADDR_WIN_DELAY, delay);
+    bus_write(ADDR_THRESHOLD, threshold);
+    bus_write(ADDR_PHASE, phase);
+    bus_write(ADDR_AZ_LAST, az_last);
+    bus_write(ADDR_RR_SCALE, scale);
+  endtask
+
+  task automatic start_run();
+    bus_write(ADDR_CTRL, 32'd1);
+    wait_trigger();
+  endtask
+
+  // Clears RUN early in an A shot, so that it commits at the end of the pair
+  task automatic stop_run();
+    if (seq_running) begin
+      if (!(shot_active && !shot_b))
+        wait_shot(1'b0, 20);
+    end
+    bus_write(ADDR_CTRL, 32'd0);
+    wait_stopped();
+  endtask
+
+  task automatic finish_run();
+    stop_run();
+    drain();
+    check_status_quiet();
+  endtask
+
+  // Status once the copy has caught up with a stopped sequencer
+  task automatic check_status_quiet();
+    logic [31:0] data;
+    int pair;
+    int step;
+    wait_bus(80);
+    bus_read(ADDR_STATUS, data);
+    if (data[0] || data[1] || data[2] || data[3] || data[7:4] != 4'd0 || data[31:9] != 23'd0)
+      fail($sformatf("STATUS %08h when stopped and settled", data));
+    if (data[8] != frame_valid)
+      fail($sformatf("STATUS frame valid is %0d, expected %0d", data[8], frame_valid));
+    bus_read(ADDR_PAIR, data);
+    pair = int'(data[15:0]);
+    step = int'(data[24:16]);
+    if (data[31:25] != 7'd0)
+      fail($sformatf("PAIR %08h has bits above 24", data));
+    if (pair != model_pair && pair != last_pair)
+      fail($sformatf("PAIR pair index %0d, expected %0d (next) or %0d (last)", pair, model_pair, last_pair));
+    if (step != model_step && step != last_step)
+      fail($sformatf("PAIR step %0d, expected %0d (next) or %0d (last)", step, model_step, last_step));
+    bus_expect(ADDR_DROPS, drops_model, "DROPS");
+    bus_expect(ADDR_GAPS, gaps_model, "GAPS");
+  endtask
+
+  task automatic check_status_bits(logic [31:0] mask, logic [31:0] wanted, string what);
+    logic [31:0] data;
+    bus_read(ADDR_STATUS, data);
+    if ((data & mask) != (wanted & mask))
+      fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", what, data, wanted, mask));
+  endtask
+
+  // Resets are applied 1 ns after an edge of their own clock and held for
+  // at least the given number of that clock's cycles
+  task automatic pulse_smp_reset(int cycles);
+    realtime began;
+    began = $realtime;
+    rst_smp_n = 1'b0;
+    repeat (cycles) @(posedge clk_smp);
+    while ($realtime - began < cycles * smp_period_ns)
+      @(posedge clk_smp);
+    #1;
+    rst_smp_n = 1'b1;
+  endtask
+
+  task automatic pulse_bus_reset(int cycles);
+    realtime began;
+    began = $realtime;
+    hresetn = 1'b0;
+    model_bus_reset();
+    bus_idle_phase();
+    repeat (cycles) @(posedge hclk);
+    while ($realtime - began < cycles * HCLK_PERIOD_NS)
+      @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    model_bus_release();
+  endtask
+
+  task automatic smp_reset_now(int cycles);
+    @(posedge clk_smp);
+    #1;
+    pulse_smp_reset(cycles);
+  endtask
+
+  task automatic bus_reset_now(int cycles);
+    @(posedge hclk);
+    #1;
+    pulse_bus_reset(cycles);
+  endtask
+
+  task automatic both_resets_now(int cycles);
+    @(posedge hclk);
+    #1;
+    fork
+      pulse_smp_reset(cycles);
+      pulse_bus_reset(cycles);
+    join
+  endtask
+
+  task automatic power_up();
+    both_resets_now(8);
+    wait_bus(60);
+  endtask
+
+  function automatic void set_fixed_scene();
+    scene = SCENE_FIXED;
+    for (int line = 0; line < LINES; line++) begin
+      base_bin[line][0] = 150 + 40 * line;
+      base_amp[line][0] = 60;
+      base_bin[line][1] = 500 + 13 * line;
+      base_amp[line][1] = 45;
+      base_bin[line][2] = 820 - 9 * line;
+      base_amp[line][2] = 30;
+    end
+  endfunction
+
+  function automatic void set_drift_scene();
+    scene = SCENE_DRIFT;
+    for (int line = 0; line < LINES; line++) begin
+      for (int target = 0; target < 3; target++) begin
+        base_bin[line][target] = 80 + 300 * target + $urandom_range(200, 0);
+        base_amp[line][target] = $urandom_range(70, 20);
+      end
+      drift[line] = int'($urandom_range(4, 0)) - 2;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Sustained workload at the nominal 10 us shot period. profile_cycles is
+  // the number of consecutive input cycles that carry one profile's bins,
+  // from the window word that completes the code windows of bins 0 to 3 to
+  // the word that completes those of bins 1,020 to 1,023. It is taken from
+  // the window timing that the design's las_trigger set, and only once every
+  // line's list of that B shot has matched the model, which shows that the
+  // design took all 1,024 bins from those words at the rate they arrived.
+  // record_latency is the cycles from the window's end at smp_data to the
+  // last record of its lists.
+  task automatic run_workload();
+    power_up();
+    set_drift_scene();
+    noise_level     = 3;
+    measure_profile = 1'b1;
+    configure(1333, 16, 1024, 2, 1, 2048);
+    start_run();
+    workload_from_ns = $realtime;
+    wait_pairs(3);
+    stop_run();
+    workload_to_ns = $realtime;
+    drain();
+    check_status_quiet();
+    if (profile_cycles == 0)
+      fail("no B shot of the workload matched on every line");
+    $display("FIGURE profile_cycles %0d", profile_cycles);
+    $display("FIGURE record_latency %0d", record_latency);
+    $display("FIGURE workload_from_ns %0d", longint'(workload_from_ns));
+    $display("FIGURE workload_to_ns %0d", longint'(workload_to_ns));
+  endtask
+
+  // Idle trace with RUN 0, no window and a few bus reads
+  task automatic run_idle();
+    real idle_from;
+    power_up();
+    configure(1333, 16, 1024, 0, 511, 128);
+    wait_smp(200);
+    idle_from = $realtime;
+    for (int round = 0; round < 8; round++) begin
+      wait_smp(500);
+      bus_expect(ADDR_ID, ID_VALUE, "ID");
+      check_status_bits(32'h0000_01FF, 32'h0, "idle");
+    end
+    if (triggers != 0)
+      fail("shots were fired in the idle run");
+    if (records_seen != 0)
+      fail("records left in the idle run");
+    $display("FIGURE idle_from_ns %0d", longint'(idle_from));
+    $display("FIGURE idle_to_ns %0d", longint'($realtime));
+    check_status_quiet();
+  endtask
+
+  // Offsets at both limits, edge bins, and bins 1,000 to 1,023
+  task automatic run_edges();
+    power_up();
+    scene       = SCENE_EDGES;
+    noise_level = 1;
+    configure(400, 100, 1024, 3, 0, 65535);
+    start_run();
+    wait_pairs(8);
+    finish_run();
+    if (offsets_at_top == 0)
+      fail("no B shot was moved by an offset of +127");
+    if (offsets_at_bottom == 0)
+      fail("no B shot was moved by an offset of -128");
+    for (int bin = 1000; bin < BINS; bin++)
+      if (!bin_reported[bin])
+        fail($sformatf("bin %0d was never reported", bin));
+    if (!bin_reported[0])
+      fail("bin 0 was never reported");
+    $display("NOTE offsets applied: %0d at +127, %0d at -128, %0d nonzero", offsets_at_top, offsets_at_bottom, offsets_nonzero);
+  endtask
+
+  // Short stalls at each profile end, then one long stall with drops
+  task automatic run_backpressure();
+    int serial_first;
+    power_up();
+    set_fixed_scene();
+    noise_level = 2;
+
+    // Stalls of 40 cycles, busy bits clear before every window
+    configure(500, 100, 1024, 1, 511, 128);
+    ready_mode   = READY_PROFILE_STALL;
+    stall_lead   = 8;
+    stall_length = 40;
+    start_run();
+    for (int shot = 0; shot < 20; shot++) begin
+      bit is_b;
+      is_b = (shot % 2 == 1);
+      if (shot > 0)
+        wait_shot(is_b, 100 - 6);
+      check_status_bits(32'h0000_00F0, 32'h0, "busy before a window");
+      wait_shot(is_b, 250);
+      check_status_bits(32'h0000_00F0, 32'h0000_00F0, "busy inside a window");
+    end
+    stop_run();
+    ready_mode = READY_ALWAYS;
+    drain();
+    check_status_quiet();
+    if (drops_model != 0)
+      fail("lists were dropped under 40-cycle stalls");
+
+    // A stall of 8,000 cycles
+    scene         = SCENE_DISTINCT;
+    drops_allowed = 1'b1;
+    configure(400, 16, 1024, 0, 511, 128);
+    start_run();
+    serial_first = pair_serial;
+    wait_shot(1'b1, 16 + WINDOW_WORDS + 4);
+    ready_mode = READY_HOLD;
+    ready_hold = 1'b0;
+    wait_smp(8000);
+    ready_mode = READY_ALWAYS;
+    wait_pairs(2);
+    stop_run();
+    drain();
+    check_status_quiet();
+    if (drops_model == 0)
+      fail("the long stall dropped no list, so the drop count was not tested");
+    $display("NOTE long stall: %0d pairs, %0d lists dropped", pair_serial - serial_first, drops_model);
+  endtask
+
+  // Writes of PHASE, THRESHOLD and AZ_LAST away from their commit points
+  task automatic run_config();
+    power_up();
+    set_fixed_scene();
+    noise_level = 2;
+    configure(400, 8, 1024, 0, 3, 0);
+    start_run();
+
+    // PHASE in pair 0, mid-window of the A shot
+    wait_shot(1'b0, 100);
+    bus_write(ADDR_PHASE, 2);
+    wait_bus(60);
+    check_status_bits(32'h0000_0004, 32'h0000_0004, "snapshot waiting mid-pair");
+    wait_pairs(1);
+
+    // THRESHOLD in pair 1, mid-window of the B shot
+    wait_shot(1'b0, 200);
+    check_status_bits(32'h0000_0004, 32'h0000_0004, "AZ_LAST of the snapshot waiting for the frame boundary");
+    wait_shot(1'b1, 150);
+    bus_write(ADDR_THRESHOLD, 2500);
+    wait_pairs(1);
+
+    // AZ_LAST below the current step, in pair 2
+    wait_shot(1'b0, 50);
+    check_status_bits(32'h0000_0100, 32'h0, "frame valid in the first frame");
+    bus_write(ADDR_AZ_LAST, 1);
+    wait_pairs(2);
+
+    // Two AZ_LAST writes in pair 4, before the next frame boundary
+    wait_shot(1'b0, 50);
+    check_status_bits(32'h0000_0100, 32'h0, "frame valid after an AZ_LAST change");
+    bus_write(ADDR_AZ_LAST, 2);
+    wait_shot(1'b1, 100);
+    bus_write(ADDR_AZ_LAST, 3);
+    bus_write(ADDR_SHOT_PERIOD, 420);
+    bus_write(ADDR_WIN_DELAY, 40);
+    wait_pairs(6);
+
+    // Pair 10, after the frame that followed the change
+    wait_shot(1'b0, 200);
+    check_status_bits(32'h0000_0105, 32'h0000_0101, "running with frame valid, nothing waiting");
+    finish_run();
+
+    // A restart keeps the pair index and the step
+    start_run();
+    wait_pairs(1);
+    finish_run();
+    if (model_step == 0)
+      fail("bench: the restart was expected to resume mid-frame");
+  endtask
+
+  // rst_smp_n alone in mid-traffic, and offsets of 0 in the frame after it
+  task automatic run_reset_smp();
+    logic [31:0] data;
+    int nonzero_before;
+    power_up();
+    set_drift_scene();
+    // One target above the first threshold, three above the one written
+    // under rst_smp_n, on every line
+    for (int line = 0; line < LINES; line++) begin
+      drift[line]       = (line % 2 == 0) ? 2 : -2;
+      base_amp[line][0] = 60;
+      base_amp[line][1] = 40;
+      base_amp[line][2] = 25;
+    end
+    noise_level = 2;
+    gap_percent = 2;
+    configure(400, 16, 3000, 1, 1, 16384);
+    start_run();
+    wait_pairs(5);
+    if (offsets_nonzero == 0)
+      fail("bench: no nonzero offset before the reset");
+    bus_read(ADDR_GAPS, data);
+    if (data == 32'd0)
+      fail("GAPS is 0 before rst_smp_n although gaps were driven");
+    gap_percent = 0;
+    wait_shot(1'b1, 150);
+    fork
+      smp_reset_now(10);
+    join_none
+
+    // A transfer under rst_smp_n completes normally
+    wait_bus(1);
+    bus_write(ADDR_THRESHOLD, 1024);
+    bus_read(ADDR_STATUS, data);
+    if (rst_smp_n !== 1'b0)
+      fail("bench: the transfers did not fall under rst_smp_n");
+    @(posedge rst_smp_n);
+    bus_expect(ADDR_SHOT_PERIOD, 400, "first hclk cycle after rst_smp_n");
+    bus_expect(ADDR_THRESHOLD, 1024, "write under rst_smp_n");
+    wait_bus(80);
+    check_status_bits(32'h0000_0100, 32'h0, "frame valid after rst_smp_n");
+    bus_expect(ADDR_DROPS, 0, "DROPS after rst_smp_n");
+    bus_expect(ADDR_GAPS, 0, "GAPS after rst_smp_n");
+    nonzero_before = offsets_nonzero;
+    wait_pairs(2);
+    if (offsets_nonzero != nonzero_before)
+      fail("bench: the first frame after rst_smp_n expected nonzero offsets");
+    wait_pairs(2);
+    finish_run();
+  endtask
+
+  // hresetn alone in mid-traffic, with a write in its first cycle after
+  task automatic run_reset_bus();
+    logic [31:0] data;
+    power_up();
+    set_fixed_scene();
+    noise_level = 2;
+    configure(400, 16, 1024, 0, 3, 128);
+    start_run();
+    wait_pairs(2);
+    wait_shot(1'b0, 100);
+    fork
+      bus_reset_now(6);
+      begin
+        // A write under hresetn is ignored
+        wait_bus(2);
+        bus_write(ADDR_GHOST_WIN, 7);
+      end
+    join
+    bus_write(ADDR_THRESHOLD, 2000);
+    bus_read(ADDR_PAIR, data);
+    if (data != 32'd0 && data != {7'd0, 9'(model_step), 16'(model_pair)})
+      fail($sformatf("PAIR %08h straight after hresetn, expected 0 or the live copy", data));
+    bus_expect(ADDR_THRESHOLD, 2000, "write in the first cycle after hresetn");
+    bus_expect(ADDR_CTRL, 0, "CTRL after hresetn");
+    bus_expect(ADDR_SHOT_PERIOD, 1333, "SHOT_PERIOD after hresetn");
+    bus_expect(ADDR_WIN_DELAY, 16, "WIN_DELAY after hresetn");
+    bus_expect(ADDR_PHASE, 0, "PHASE after hresetn");
+    bus_expect(ADDR_AZ_LAST, 511, "AZ_LAST after hresetn");
+    bus_expect(ADDR_RR_SCALE, 128, "RR_SCALE after hresetn");
+    bus_expect(ADDR_GHOST_WIN, 0, "GHOST_WIN after hresetn");
+    bus_expect(ADDR_ID, ID_VALUE, "ID after hresetn");
+
+    // The pair in progress completes, then the reset values stop the shots
+    wait_stopped();
+    drain();
+    check_status_quiet();
+    configure(400, 16, 1024, 0, 3, 128);
+    start_run();
+    wait_pairs(2);
+    finish_run();
+  endtask
+
+  // Resets at their minimum length, from a random start, and in each cycle
+  // of a snapshot transfer
+  task automatic run_reset_min();
+    // Random start with no reset yet, so nothing is judged
+    rst_smp_n = 1'b1;
+    hresetn   = 1'b1;
+    for (int count = 0; count < 40; count++) begin
+      @(negedge hclk);
+      hsel   = 1'($urandom_range(1, 0));
+      haddr  = 12'($urandom_range(15, 0) * 4);
+      htrans = 2'($urandom_range(3, 0));
+      hwrite = 1'($urandom_range(1, 0));
+      hwdata = $urandom();
+    end
+    bus_idle_phase();
+
+    // Both together
+    both_resets_now(4);
+    wait_bus(80);
+    bus_expect(ADDR_ID, ID_VALUE, "ID after both resets");
+    bus_expect(ADDR_CTRL, 0, "CTRL after both resets");
+    bus_expect(ADDR_SHOT_PERIOD, 1333, "SHOT_PERIOD after both resets");
+    check_status_quiet();
+    scene       = SCENE_RANDOM;
+    noise_level = 2;
+    configure(320, 16, 1024, 0, 511, 128);
+    start_run();
+    wait_pairs(1);
+
+    // rst_smp_n alone, mid-window
+    wait_shot(1'b1, 100);
+    smp_reset_now(4);
+    bus_expect(ADDR_CTRL, 1, "CTRL after rst_smp_n alone");
+    wait_trigger();
+    wait_pairs(1);
+
+    // hresetn alone, mid-window
+    wait_shot(1'b0, 100);
+    bus_reset_now(4);
+    bus_expect(ADDR_CTRL, 0, "CTRL after hresetn alone");
+    wait_stopped();
+    drain();
+    check_status_quiet();
+
+    // rst_smp_n in each cycle of a snapshot transfer that sets RUN
+    configure(320, 16, 1024, 0, 511, 128);
+    wait_bus(60);
+    for (int delay = 0; delay < 16; delay++) begin
+      bus_write(ADDR_CTRL, 1);
+      @(negedge hclk);
+      repeat (delay) @(posedge clk_smp);
+      #1;
+      pulse_smp_reset(4);
+      wait_trigger();
+      if (shot_active && shot_b)
+        fail("the first shot after rst_smp_n is a B shot");
+      bus_write(ADDR_CTRL, 0);
+      wait_stopped();
+      drain();
+      wait_bus(60);
+    end
+    check_status_quiet();
+
+    // hresetn in each cycle of a snapshot transfer that sets RUN
+    for (int delay = 0; delay < 12; delay++) begin
+      bus_write(ADDR_CTRL, 1);
+      @(negedge hclk);
+      repeat (delay) @(posedge hclk);
+      #1;
+      pulse_bus_reset(4);
+      wait_smp(200);
+      wait_stopped();
+      drain();
+      configure(320, 16, 1024, 0, 511, 128);
+      start_run();
+      stop_run();
+      drain();
+      wait_bus(60);
+    end
+    check_status_quiet();
+
+    // Both in each cycle of a snapshot transfer
+    for (int delay = 0; delay < 12; delay++) begin
+      bus_write(ADDR_CTRL, 1);
+      @(negedge hclk);
+      repeat (delay) @(posedge hclk);
+      #1;
+      fork
+        pulse_smp_reset(4);
+        pulse_bus_reset(4);
+      join
+      wait_smp(200);
+      configure(320, 16, 1024, 0, 511, 128);
+      start_run();
+      stop_run();
+      drain();
+      wait_bus(60);
+    end
+    check_status_quiet();
+  endtask
+
+  // Offsets of 0 in the first frame after reset, and not in the second
+  task automatic run_first_frame();
+    power_up();
+    set_drift_scene();
+    for (int line = 0; line < LINES; line++)
+      drift[line] = (line % 2 == 0) ? 2 : -3;
+    noise_level = 2;
+    configure(400, 16, 1024, 0, 1, 16384);
+    start_run();
+    wait_pairs(1);
+    wait_shot(1'b0, 200);
+    check_status_bits(32'h0000_0100, 32'h0, "frame valid in the first frame");
+    wait_pairs(1);
+    if (offsets_nonzero != 0)
+      fail("bench: nonzero offset expected in the first frame");
+    wait_shot(1'b0, 200);
+    check_status_bits(32'h0000_0100, 32'h0000_0100, "frame valid in the second frame");
+    wait_pairs(3);
+    finish_run();
+    if (offsets_nonzero == 0)
+      fail("bench: the second frame applied no nonzero offset");
+  endtask
+
+  // Register file reset values, masks, ignored writes and pipelining
+  task automatic run_ahb();
+    logic [31:0] data;
+    logic [11:0] unmapped [7];
+    logic [11:0] writable [8];
+    logic [31:0] masks    [8];
+    bit seen_busy;
+    bit mapped;
+    unmapped = '{12'h024, 12'h028, 12'h02C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+    writable = '{ADDR_CTRL, ADDR_SHOT_PERIOD, ADDR_WIN_DELAY, ADDR_THRESHOLD, ADDR_PHASE, ADDR_AZ_LAST,
+                 ADDR_RR_SCALE, ADDR_GHOST_WIN};
+    masks    = '{32'h1, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'h3, 32'h1FF, 32'hFFFF, 32'hF};
+    power_up();
+    wait_bus(80);
+
+    // Reset values and ID
+    bus_expect(ADDR_ID, ID_VALUE, "ID");
+    foreach (writable[index])
+      bus_expect(writable[index], register_value(SETTINGS_RESET, writable[index], mapped), "reset value");
+    check_status_quiet();
+    foreach (unmapped[index])
+      bus_expect(unmapped[index], 32'd0, "unmapped read");
+
+    // Field masks, with RUN kept at 0
+    for (int index = 1; index < 8; index++) begin
+      bus_write(writable[index], 32'hFFFF_FFFF);
+      bus_expect(writable[index], masks[index], "all-ones write");
+    end
+    bus_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    bus_expect(ADDR_CTRL, 32'd0, "CTRL upper bits");
+    configure(400, 16, 1024, 0, 3, 128);
+    bus_write(ADDR_GHOST_WIN, 5);
+
+    // Read-only and unmapped writes are ignored and do not alias
+    bus_write(ADDR_ID, 32'd0);
+    bus_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    bus_write(ADDR_PAIR, 32'hFFFF_FFFF);
+    bus_write(ADDR_DROPS, 32'hFFFF_FFFF);
+    bus_write(ADDR_GAPS, 32'hFFFF_FFFF);
+    foreach (unmapped[index])
+      bus_write(unmapped[index], 32'hFFFF_FFFF);
+    bus_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    foreach (writable[index])
+      bus_expect(writable[index], register_value(registers, writable[index], mapped), "after ignored writes");
+    foreach (unmapped[index])
+      bus_expect(unmapped[index], 32'd0, "unmapped after a write");
+    wait_bus(80);
+    bus_expect(ADDR_DROPS, 0, "DROPS after a write");
+    bus_expect(ADDR_GAPS, 0, "GAPS after a write");
+    bus_expect(ADDR_PAIR, 0, "PAIR after a write");
+
+    // Byte and halfword writes are ignored
+    bus_write(ADDR_THRESHOLD, 32'h0000_0055, 3'd0);
+    bus_write(ADDR_THRESHOLD, 32'h0000_1234, 3'd1);
+    bus_expect(ADDR_THRESHOLD, 1024, "non-word writes");
+
+    // IDLE and BUSY transfers, and transfers without hsel
+    @(negedge hclk);
+    hsel = 1'b1; haddr = ADDR_THRESHOLD; htrans = 2'b00; hwrite = 1'b1; hsize = 3'd2;
+    @(negedge hclk);
+    hwdata = 32'd77;
+    htrans = 2'b01;
+    @(negedge hclk);
+    hwdata = 32'd78;
+    hsel   = 1'b0;
+    htrans = 2'b10;
+    @(negedge hclk);
+    bus_idle_phase();
+    hwdata = 32'd79;
+    bus_expect(ADDR_THRESHOLD, 1024, "IDLE, BUSY and unselected transfers");
+
+    // An address phase is taken only with hready high
+    @(negedge hclk);
+    hsel = 1'b1; haddr = ADDR_THRESHOLD; htrans = 2'b10; hwrite = 1'b1; hsize = 3'd2;
+    hready = 1'b0;
+    hwdata = 32'd91;
+    @(negedge hclk);
+    bus_idle_phase();
+    hwdata = 32'd92;
+    @(negedge hclk);
+    hready = 1'b1;
+    hwdata = 32'd93;
+    bus_expect(ADDR_THRESHOLD, 1024, "address phase under hready low");
+
+    // SEQ transfers count as transfers
+    @(negedge hclk);
+    hsel = 1'b1; haddr = ADDR_THRESHOLD; htrans = 2'b11; hwrite = 1'b1; hsize = 3'd2;
+    @(negedge hclk);
+    bus_idle_phase();
+    hwdata = 32'd1200;
+    model_bus_write(ADDR_THRESHOLD, 32'd1200, 3'd2);
+    bus_expect(ADDR_THRESHOLD, 1200, "SEQ write");
+
+    // Write and read in the next transfer, then two writes in a row
+    @(negedge hclk);
+    hsel = 1'b1; haddr = ADDR_THRESHOLD; htrans = 2'b10; hwrite = 1'b1; hsize = 3'd2;
+    @(negedge hclk);
+    hwdata = 32'd1111;
+    model_bus_write(ADDR_THRESHOLD, 32'd1111, 3'd2);
+    haddr  = ADDR_THRESHOLD;
+    hwrite = 1'b0;
+    @(negedge hclk);
+    bus_idle_phase();
+    data = hrdata;
+    if (data != 32'd1111)
+      fail($sformatf("read after a write in the previous transfer returned %0d", data));
+    @(negedge hclk);
+    hsel = 1'b1; haddr = ADDR_SHOT_PERIOD; htrans = 2'b10; hwrite = 1'b1; hsize = 3'd2;
+    @(negedge hclk);
+    hwdata = 32'd500;
+    model_bus_write(ADDR_SHOT_PERIOD, 32'd500, 3'd2);
+    @(negedge hclk);
+    bus_idle_phase();
+    hwdata = 32'd330;
+    model_bus_write(ADDR_SHOT_PERIOD, 32'd330, 3'd2);
+    bus_expect(ADDR_SHOT_PERIOD, 330, "second of two writes");
+
+    // STATUS bit 1 rises with a snapshot and falls when it is acknowledged
+    bus_write(ADDR_THRESHOLD, 1024);
+    seen_busy = 1'b0;
+    for (int count = 0; count < 6; count++) begin
+      bus_read(ADDR_STATUS, data);
+      seen_busy |= data[1];
+    end
+    if (!seen_busy)
+      fail("STATUS bit 1 never rose after a write");
+    wait_bus(60);
+    check_status_bits(32'h0000_0006, 32'h0, "snapshot acknowledged and committed");
+
+    // Short run with the later SHOT_PERIOD, and status while running
+    set_fixed_scene();
+    noise_level = 2;
+    start_run();
+    wait_shot(1'b1, 150);
+    check_status_bits(32'h0000_00F1, 32'h0000_00F1, "running inside a window");
+    bus_read(ADDR_PAIR, data);
+    if (data[15:0] != 16'(shot_pair) || data[24:16] != 9'(shot_step))
+      fail($sformatf("PAIR %08h while pair %0d step %0d runs", data, shot_pair, shot_step));
+    finish_run();
+  endtask
+
+  // Words without smp_valid inside windows are zero samples and are counted
+  task automatic run_gaps();
+    power_up();
+    scene                = SCENE_RANDOM;
+    noise_level          = 3;
+    gap_percent          = 8;
+    edge_gaps            = 1'b1;
+    outside_random_valid = 1'b1;
+    ready_mode           = READY_RANDOM;
+    configure(400, 16, 1024, 3, 511, 128);
+    start_run();
+    wait_pairs(3);
+    finish_run();
+    if (gaps_model == 0)
+      fail("bench: no gap was driven");
+  endtask
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+
+  // Every variable is set here, so that no run depends on its start state.
+  // The runs start in a process of their own, because Verilator's lifetime
+  // optimization otherwise carries these values past the runs' waits.
+  initial begin
+    rst_smp_n = 1'b0;
+    hresetn   = 1'b0;
+    smp_valid = 1'b0;
+    smp_data  = '0;
+    det_ready = 1'b1;
+    hsel      = 1'b0;
+    haddr     = '0;
+    htrans    = '0;
+    hwrite    = 1'b0;
+    hsize     = 3'd2;
+    hwdata    = '0;
+    hready    = 1'b1;
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+
+    errors           = 0;
+    cycle            = 0;
+    smp_judged       = 1'b0;
+    bus_judged       = 1'b0;
+    smp_reset_level  = 1'b1;
+    smp_reset_cycles = 0;
+    golay_codes(code_a, code_b);
+
+    registers        = SETTINGS_RESET;
+    committed        = SETTINGS_RESET;
+    pending_values   = SETTINGS_RESET;
+    inflight_values  = SETTINGS_RESET;
+    pending          = 1'b0;
+    pending_cycle    = 0;
+    inflight_valid   = 1'b0;
+    inflight_expiry  = 0;
+    az_waiting       = 1'b0;
+    az_waiting_value = '0;
+    start_deadline   = 0;
+    start_overdue    = 1'b1;
+
+    seq_running         = 1'b0;
+    resync              = 1'b0;
+    expected_trigger    = -1;
+    next_b              = 1'b0;
+    trigger_previous    = 1'b0;
+    code_known          = 1'b0;
+    code_last           = 1'b0;
+    model_pair          = 0;
+    model_step          = 0;
+    last_pair           = 0;
+    last_step           = 0;
+    frame_valid         = 1'b0;
+    triggers            = 0;
+    boundaries          = 0;
+    pair_serial         = 0;
+
+    shot_active   = 1'b0;
+    shot_b        = 1'b0;
+    shot_start    = 0;
+    shot_settings = SETTINGS_RESET;
+    pair_settings = SETTINGS_RESET;
+    shot_pair     = 0;
+    shot_step     = 0;
+    stored_valid  = 1'b0;
+    stored_pair   = 0;
+    for (int line = 0; line < LINES; line++) begin
+      for (int sample = 0; sample < WINDOW_SAMPLES; sample++) begin
+        drive_samples[line][sample]  = 0;
+        window_samples[line][sample] = 0;
+      end
+      for (int bin = 0; bin < BINS; bin++)
+        stored_profile[line][bin] = 0;
+      for (int step = 0; step < AZIMUTH_STEPS; step++) begin
+        entry_known[line][step] = 1'b0;
+        entry_valid[line][step] = 1'b0;
+        entry_range[line][step] = 0;
+        entry_cycle[line][step] = 0;
+      end
+      for (int target = 0; target < 3; target++) begin
+        base_bin[line][target] = 0;
+        base_amp[line][target] = 0;
+      end
+      drift[line]          = 0;
+      capture_base[line]   = null;
+      capture_in_flight[line] = 1'b0;
+      line_seen[line]      = 1'b0;
+      line_seen_pair[line] = 0;
+    end
+    for (int word = 0; word < WINDOW_WORDS; word++)
+      gap_word[word] = 1'b0;
+    for (int bin = 0; bin < BINS; bin++)
+      bin_reported[bin] = 1'b0;
+
+    scene                = SCENE_FIXED;
+    noise_level          = 2;
+    gap_percent          = 0;
+    edge_gaps            = 1'b0;
+    outside_random_valid = 1'b0;
+
+    flag_cycle.push_back(0);
+    flag_value.push_back(0);
+    scale_cycle.push_back(0);
+    scale_value.push_back(int'(SETTINGS_RESET.rr_scale));
+
+    ready_mode        = READY_ALWAYS;
+    ready_hold        = 1'b1;
+    stall_lead        = 0;
+    stall_length      = 0;
+    ready_now         = 1'b1;
+    previous_valid    = 1'b0;
+    previous_ready    = 1'b1;
+    previous_data     = '0;
+    open_line         = -1;
+    drops_allowed     = 1'b0;
+    drops_model       = 0;
+    gaps_model        = 0;
+    lists_seen        = 0;
+    records_seen      = 0;
+    lists_matched     = 0;
+    offsets_at_top    = 0;
+    offsets_at_bottom = 0;
+    offsets_nonzero   = 0;
+    measure_profile   = 1'b0;
+    profile_cycles    = 0;
+    record_latency    = 0;
+    workload_from_ns  = 0.0;
+    workload_to_ns    = 0.0;
+  end
+
+  initial begin
+    #0.001;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (model_faults() != 0)
+      fail("the reference model fails its own self-check");
+
+    case (test_name)
+      "workload":     run_workload();
+      "idle":         run_idle();
+      "edges":        run_edges();
+      "backpressure": run_backpressure();
+      "config":       run_config();
+      "reset_smp":    run_reset_smp();
+      "reset_bus":    run_reset_bus();
+      "reset_min":    run_reset_min();
+      "first_frame":  run_first_frame();
+      "ahb":          run_ahb();
+      "gaps":         run_gaps();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
