@@ -15,6 +15,7 @@ module gcr_cfg_send
 
   // Snapshot handshake with the clk_smp side
   output config_t snapshot,
+  output logic    snapshot_full,
   output logic    request,
   input  logic    ack,
   input  logic    want,
@@ -71,9 +72,13 @@ module gcr_cfg_send
 
   // No reset, so that a reset of this side alone never changes the
   // snapshot while the other side may be taking it.
+  // A snapshot sent while the clk_smp side asks for one is marked full, so
+  // that the clk_smp side can tell it from one that was already in flight
+  // when its reset ended.
   always_ff @(posedge hclk_regs) begin
     if (send) begin
-      snapshot <= registers;
+      snapshot      <= registers;
+      snapshot_full <= want_sync;
     end
   end
 

@@ -12,6 +12,7 @@ module gcr_cfg_take
 
   // Snapshot handshake with the hclk side
   input  config_t snapshot,
+  input  logic    snapshot_full,
   input  logic    request,
   output logic    ack,
   output logic    want,
@@ -29,7 +30,9 @@ module gcr_cfg_take
 );
 
   logic    request_sync;
+  logic    released;
   logic    take;
+  logic    keep;
   logic    commit;
   logic    az_commit;
 
@@ -59,12 +62,22 @@ module gcr_cfg_take
     end
   end
 
-  // A full snapshot is asked for after every reset of this side.
+  // A full snapshot is asked for once this side's reset has ended, so that
+  // it carries every write made before then. A snapshot that was already in
+  // flight is acknowledged and dropped.
+  assign keep = take && (snapshot_full || !want);
+
   always_ff @(posedge clk_smp or negedge reset_n) begin
     if (!reset_n) begin
-      want <= 1'b1;
-    end else if (take) begin
-      want <= 1'b0;
+      released <= 1'b0;
+      want     <= 1'b0;
+    end else begin
+      released <= 1'b1;
+      if (!released) begin
+        want <= 1'b1;
+      end else if (take && snapshot_full) begin
+        want <= 1'b0;
+      end
     end
   end
 
@@ -83,14 +96,14 @@ module gcr_cfg_take
       waiting_config <= CONFIG_RESET;
       az_waiting     <= 1'b0;
     end else begin
-      if (take) begin
+      if (keep) begin
         waiting        <= 1'b1;
         waiting_config <= snapshot;
       end else if (commit) begin
         waiting <= 1'b0;
       end
 
-      if (take) begin
+      if (keep) begin
         az_waiting <= 1'b1;
       end else if (az_commit) begin
         az_waiting <= 1'b0;

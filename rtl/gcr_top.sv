@@ -75,6 +75,7 @@ module gcr_top
   // ---------------------------------------------------------------- sequencer and configuration
   config_t                            registers;
   config_t                            snapshot;
+  logic                               snapshot_full;
   // RUN acts through next_run
   // verilator lint_off UNUSEDSIGNAL
   config_t                            committed;
@@ -321,18 +322,19 @@ module gcr_top
   );
 
   gcr_cfg_send u_cfg_send (
-    .hclk         (hclk),
-    .hclk_regs    (hclk_regs),
-    .reset_n      (bus_reset_n),
-    .regs_enable  (regs_enable),
-    .registers    (registers),
-    .config_write (config_write),
-    .snapshot     (snapshot),
-    .request      (snapshot_request),
-    .ack          (snapshot_ack),
-    .want         (snapshot_want),
-    .pending      (config_pending),
-    .busy         (send_busy)
+    .hclk          (hclk),
+    .hclk_regs     (hclk_regs),
+    .reset_n       (bus_reset_n),
+    .regs_enable   (regs_enable),
+    .registers     (registers),
+    .config_write  (config_write),
+    .snapshot      (snapshot),
+    .snapshot_full (snapshot_full),
+    .request       (snapshot_request),
+    .ack           (snapshot_ack),
+    .want          (snapshot_want),
+    .pending       (config_pending),
+    .busy          (send_busy)
   );
 
   gcr_cfg_take u_cfg_take (
@@ -341,6 +343,7 @@ module gcr_top
     .reset_n        (smp_reset_n),
     .config_enable  (config_enable),
     .snapshot       (snapshot),
+    .snapshot_full  (snapshot_full),
     .request        (snapshot_request),
     .ack            (snapshot_ack),
     .want           (snapshot_want),
