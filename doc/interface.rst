@@ -119,7 +119,8 @@ data phase, so a read in the next transfer returns the new value.
    0x020    ``GHOST_WIN``    RW      0             3:0: reserved ghost-suppression window
    0x030    ``STATUS``       RO      0             0: running, 1: snapshot not yet
                                                    acknowledged, 2: snapshot waiting for
-                                                   commit, 7:4: ``sts_busy`` of partitions 0
+                                                   commit (until its AZ_LAST
+                                                   commits, changed or not), 7:4: ``sts_busy`` of partitions 0
                                                    to 3, 8: frame valid
    0x034    ``PAIR``         RO      0             15:0: pair index, 24:16: azimuth step
    0x038    ``DROPS``        RO      0             15:0: dropped lists, saturating

@@ -406,10 +406,26 @@ are sent. After ``rst_smp_n`` ends the ``clk_smp`` side asks for a snapshot
 through a synchronized request level, and no shot is fired before one is
 committed.
 
+The ``clk_smp`` side raises its request level in the first cycle after its
+reset ends. The ``hclk`` side marks each snapshot that it sends while that
+request is up as full, and after a reset the ``clk_smp`` side acknowledges
+and drops every snapshot until a full one arrives. The first snapshot
+committed after ``rst_smp_n`` therefore carries every write completed before
+the reset ended. A full snapshot still in flight when a second reset of
+``clk_smp`` ends is taken as it is, so a write made during that second reset
+may wait for the next snapshot.
+
+A write commits at a pair boundary when its data phase ended at least 50
+cycles of ``clk_smp`` before it. Writes closer to the boundary may commit
+there or at the next one. The offset that a partition takes with a B window
+may come from an estimator event up to 42 cycles before its ``seq_start``.
+
 Status moves the other way. The ``hclk`` side requests a status snapshot
 continuously, and the ``clk_smp`` side answers each request with a copy of
 ``STATUS``, ``PAIR``, ``DROPS`` and ``GAPS``. Status reads return the last
-copy returned and never wait on ``clk_smp``.
+copy returned and never wait on ``clk_smp``. While the sequencer is stopped,
+``PAIR`` shows either the last pair or the next one, and after ``hresetn`` it
+reads 0 until the first copy returns.
 
 7. Clocks and clock gating
 ==========================
