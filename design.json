@@ -51,7 +51,8 @@
       "+test=reset_min +verilator+rand+reset+2",
       "+test=first_frame +verilator+rand+reset+2",
       "+test=ahb",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=motion"
     ]
   },
   "spec": "doc/plan.rst",

@@ -48,10 +48,11 @@
       "+test=config",
       "+test=reset_smp",
       "+test=reset_bus",
-      "+test=reset_min",
-      "+test=first_frame",
+      "+test=reset_min +verilator+rand+reset+2",
+      "+test=first_frame +verilator+rand+reset+2",
       "+test=ahb",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=motion"
     ]
   },
   "spec": "doc/plan.rst",

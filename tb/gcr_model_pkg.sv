@@ -216,6 +216,15 @@ package gcr_model_pkg;
       return 1'b1;
     endfunction
 
+    // Two entries in one store word of four bins
+    function bit shares_word();
+      for (int first = 0; first < count; first++)
+        for (int second = first + 1; second < count; second++)
+          if (bin[first] / 4 == bin[second] / 4)
+            return 1'b1;
+      return 1'b0;
+    endfunction
+
     function string image();
       string text;
       if (count == 0)

@@ -21,10 +21,22 @@ module gcr_tb;
   localparam int WAIT_LIMIT       = 4000;
   localparam int MOST_PRINTED     = 40;
   localparam int HISTORY_KEPT     = 8;
+  localparam int MOTION_PAIRS     = 260;
   localparam real HCLK_PERIOD_NS  = 10.0;
-  localparam real WATCHDOG_NS     = 2_000_000.0;
+  localparam real WATCHDOG_NS     = 4_000_000.0;
 
-  typedef enum int {SCENE_FIXED, SCENE_DRIFT, SCENE_RANDOM, SCENE_DISTINCT, SCENE_EDGES} scene_t;
+  // The output register and its skid register hold at most two records that
+  // have not transferred.
+  localparam int OUTPUT_STAGE     = 2;
+
+  // Range change of the tracked target from one pair to the next, in bins.
+  // With RR_SCALE at 8,192 it becomes the next offset in eighths, so the
+  // steps give every fraction with q of 0 and of -1.
+  localparam int TRACK_STEPS [16] = '{2, -6, 5, -1, 8, -3, 0, -7, 4, -2, 7, -5, 1, -4, 6, 3};
+  localparam int TRACK_LOW        = 560;
+  localparam int TRACK_HIGH       = 900;
+
+  typedef enum int {SCENE_FIXED, SCENE_DRIFT, SCENE_RANDOM, SCENE_DISTINCT, SCENE_EDGES, SCENE_SLOPE} scene_t;
   typedef enum int {READY_ALWAYS, READY_PROFILE_STALL, READY_HOLD, READY_RANDOM} ready_t;
 
   // ==========================================================================
@@ -158,6 +170,7 @@ module gcr_tb;
   int        base_bin   [LINES][3];
   int        base_amp   [LINES][3];
   int        drift      [LINES];
+  int        track_bin  [LINES];
   int        bins_a     [LINES][$];
   int        amps_a     [LINES][$];
   int        bins_b     [LINES][$];
@@ -203,6 +216,9 @@ module gcr_tb;
   int           offsets_at_bottom;
   int           offsets_nonzero;
   bit           bin_reported [BINS];
+  bit           fraction_seen [LINES][8];
+  int           same_word_lists;
+  int           late_lists;
 
   // ---------------------------------------------------------------- figures
   bit     measure_profile;
@@ -491,6 +507,14 @@ module gcr_tb;
     end
   endfunction
 
+  function automatic int fold_track(int bin);
+    if (bin > TRACK_HIGH)
+      return bin - 300;
+    if (bin < TRACK_LOW)
+      return bin + 300;
+    return bin;
+  endfunction
+
   function automatic int edge_track(int serial);
     case (serial)
       1:       return 400;
@@ -566,6 +590,23 @@ module gcr_tb;
             add_target(line, 1'b0, edge_bin, 50);
             add_target(line, 1'b1, edge_bin, 50);
           end
+        end
+        SCENE_SLOPE: begin
+          int amplitude;
+          int low_bin;
+          // Strongest target on a track that sets the next offset
+          track_bin[line] = fold_track(track_bin[line] + TRACK_STEPS[(serial + 3 * line) % 16]);
+          amplitude = $urandom_range(100, 80);
+          add_target(line, 1'b0, track_bin[line], amplitude);
+          add_target(line, 1'b1, track_bin[line], amplitude);
+          // Two targets two bins apart, so that one word holds two maxima
+          low_bin = 4 * (30 + 10 * line + 3 * (serial % 7)) + serial % 2;
+          amplitude = $urandom_range(60, 35);
+          add_target(line, 1'b0, low_bin, amplitude);
+          add_target(line, 1'b1, low_bin, amplitude);
+          amplitude = $urandom_range(60, 35);
+          add_target(line, 1'b0, low_bin + 2, amplitude);
+          add_target(line, 1'b1, low_bin + 2, amplitude);
         end
         default: ;
       endcase
@@ -761,6 +802,22 @@ module gcr_tb;
     unevaluated.push_back(event_seen);
   endfunction
 
+  // The estimator takes a list's event when its last record enters the det_
+  // output stage. A list that has not begun to transfer is taken already
+  // only if all its records fit in that stage.
+  function automatic bit list_may_be_taken(int line);
+    if (partial[line].size() > 0)
+      return 1'b1;
+    foreach (expected[line][index]) begin
+      if (expected[line][index].unknown)
+        return 1'b1;
+      foreach (expected[line][index].candidates[candidate])
+        if (expected[line][index].candidates[candidate].count <= OUTPUT_STAGE)
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // The partition takes rr_offset with seq_start, three cycles after the
   // window's first word. Events within the estimator's latency of it may
   // arrive on either side.
@@ -770,7 +827,9 @@ module gcr_tb;
     for (int line = 0; line < LINES; line++) begin
       capture_base[line] = null;
       capture_ambiguous[line].delete();
-      capture_in_flight[line] = (expected[line].size() > 0 || partial[line].size() > 0);
+      capture_in_flight[line] = list_may_be_taken(line);
+      if (expected[line].size() > 0 && !capture_in_flight[line])
+        late_lists++;
       foreach (offset_history[line][index]) begin
         if (offset_history[line][index].cycle < taken - RATE_LATENCY - 2)
           capture_base[line] = offset_history[line][index];
@@ -780,9 +839,8 @@ module gcr_tb;
     end
   endfunction
 
-  // The estimator takes a list's event when its last record enters the det_
-  // output stage, so a list still waiting there at the capture may already
-  // have moved the offset. With the flag and the scale set, that is unknown.
+  // A list that may have been taken at the capture may already have moved
+  // the offset. With the flag and the scale set, that is unknown.
   function automatic void offsets_for(int line, output int offsets [$], output bit unknown);
     int flags [$];
     offsets.delete();
@@ -846,6 +904,7 @@ module gcr_tb;
         wanted.add_candidate(offsets[index], found);
       end
       if (offsets.size() == 1 && !unknown) begin
+        fraction_seen[line][(-offsets[0]) & 7] = 1'b1;
         if (offsets[0] == 127)
           offsets_at_top++;
         if (offsets[0] == -128)
@@ -985,6 +1044,8 @@ module gcr_tb;
           matched_in_pair[pair] = 1;
         for (int rank = 0; rank < seen.count; rank++)
           bin_reported[seen.bin[rank]] = 1'b1;
+        if (seen.shares_word())
+          same_word_lists++;
         if (measure_profile && matched_in_pair[pair] == LINES) begin
           int first_word;
           int last_word;
@@ -1391,6 +1452,12 @@ module gcr_tb;
     end
   endfunction
 
+  function automatic void set_slope_scene();
+    scene = SCENE_SLOPE;
+    for (int line = 0; line < LINES; line++)
+      track_bin[line] = 600 + 32 * line;
+  endfunction
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1514,6 +1581,28 @@ module gcr_tb;
     if (drops_model == 0)
       fail("the long stall dropped no list, so the drop count was not tested");
     $display("NOTE long stall: %0d pairs, %0d lists dropped", pair_serial - serial_first, drops_model);
+
+    // Stalls from a B window's end into the next B window, so that the
+    // offsets move after the partition has taken them for that window
+    set_slope_scene();
+    drops_allowed = 1'b0;
+    noise_level   = 2;
+    configure(400, 16, 1024, 0, 0, 8192);
+    start_run();
+    wait_pairs(2);
+    for (int round = 0; round < 4; round++) begin
+      wait_shot(1'b1, 16 + WINDOW_WORDS);
+      ready_mode = READY_HOLD;
+      ready_hold = 1'b0;
+      wait_shot(1'b1, 16 + CAPTURE_DELAY + 20);
+      ready_mode = READY_ALWAYS;
+      wait_pairs(1);
+    end
+    stop_run();
+    drain();
+    check_status_quiet();
+    if (late_lists == 0)
+      fail("bench: no B window started before the previous lists were sent");
   endtask
 
   // Writes of PHASE, THRESHOLD and AZ_LAST away from their commit points
@@ -1782,6 +1871,47 @@ module gcr_tb;
     finish_run();
     if (offsets_nonzero == 0)
       fail("bench: the second frame applied no nonzero offset");
+
+    // AZ_LAST changes that commit while the lists of the B window before
+    // them leave, so that their events meet the clear. Each round has a pair
+    // that sets the flag, one with moving offsets that ends in the change,
+    // and the two pairs of the frame after it, whose offsets must be 0.
+    // WIN_DELAY moves the lists across the pair boundary one cycle a round.
+    set_slope_scene();
+    configure(400, 100, 1024, 0, 0, 8192);
+    start_run();
+    for (int round = 0; round < 6; round++) begin
+      wait_pairs(1);
+      wait_shot(1'b0, 50);
+      bus_write(ADDR_AZ_LAST, 1);
+      wait_pairs(2);
+      wait_shot(1'b0, 50);
+      bus_write(ADDR_AZ_LAST, 0);
+      bus_write(ADDR_WIN_DELAY, 99 - round);
+      wait_pairs(1);
+    end
+    finish_run();
+  endtask
+
+  // Every offset fraction on every line, with two maxima in one word, over
+  // enough pairs that the pair index passes 256
+  task automatic run_motion();
+    power_up();
+    set_slope_scene();
+    noise_level = 2;
+    configure(320, 16, 1024, 1, 0, 8192);
+    start_run();
+    wait_pairs(MOTION_PAIRS);
+    finish_run();
+    for (int line = 0; line < LINES; line++)
+      for (int fraction = 0; fraction < 8; fraction++)
+        if (!fraction_seen[line][fraction])
+          fail($sformatf("bench: line %0d never applied an offset with fraction %0d", line, fraction));
+    if (same_word_lists < MOTION_PAIRS)
+      fail($sformatf("bench: only %0d lists held two maxima of one word", same_word_lists));
+    if (model_pair <= 256)
+      fail($sformatf("bench: the pair index reached only %0d", model_pair));
+    $display("NOTE motion: %0d pairs, %0d lists with two maxima of one word", pair_serial, same_word_lists);
   endtask
 
   // Register file reset values, masks, ignored writes and pipelining
@@ -1940,6 +2070,14 @@ module gcr_tb;
     finish_run();
     if (gaps_model == 0)
       fail("bench: no gap was driven");
+
+    // Long shots and a long stop, with smp_valid low outside the windows
+    configure(1000, 16, 1024, 3, 511, 128);
+    start_run();
+    wait_pairs(1);
+    finish_run();
+    wait_smp(1500);
+    check_status_quiet();
   endtask
 
   // ==========================================================================
@@ -2030,6 +2168,9 @@ module gcr_tb;
         base_amp[line][target] = 0;
       end
       drift[line]          = 0;
+      track_bin[line]      = 0;
+      for (int fraction = 0; fraction < 8; fraction++)
+        fraction_seen[line][fraction] = 1'b0;
       capture_base[line]   = null;
       capture_in_flight[line] = 1'b0;
       line_seen[line]      = 1'b0;
@@ -2069,6 +2210,8 @@ module gcr_tb;
     offsets_at_top    = 0;
     offsets_at_bottom = 0;
     offsets_nonzero   = 0;
+    same_word_lists   = 0;
+    late_lists        = 0;
     measure_profile   = 1'b0;
     profile_cycles    = 0;
     record_latency    = 0;
@@ -2095,6 +2238,7 @@ module gcr_tb;
       "first_frame":  run_first_frame();
       "ahb":          run_ahb();
       "gaps":         run_gaps();
+      "motion":       run_motion();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
