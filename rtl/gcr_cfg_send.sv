@@ -27,6 +27,7 @@ module gcr_cfg_send
   logic ack_sync;
   logic want_sync;
   logic changed;
+  logic released;
   logic send;
 
   // ---------------------------------------------------------------- synchronizers
@@ -46,16 +47,20 @@ module gcr_cfg_send
 
   // ---------------------------------------------------------------- send
   // A new snapshot goes out only when the previous handshake has fully
-  // returned to idle.
-  assign send = (changed || want_sync) && !request && !ack_sync && regs_enable;
+  // returned to idle, and never during reset, so that the snapshot holds
+  // still while a clk_smp side that saw the last request may take it.
+  assign send = (changed || want_sync) && !request && !ack_sync && released && regs_enable;
 
   // The configuration counts as changed after reset, so that the reset
   // values are sent.
   always_ff @(posedge hclk_regs or negedge reset_n) begin
     if (!reset_n) begin
-      changed <= 1'b1;
-      request <= 1'b0;
+      released <= 1'b0;
+      changed  <= 1'b1;
+      request  <= 1'b0;
     end else begin
+      released <= 1'b1;
+
       if (config_write) begin
         changed <= 1'b1;
       end else if (send) begin
