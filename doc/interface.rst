@@ -101,7 +101,8 @@ The register file answers every transfer with no wait state and an OKAY
 response. Addresses are byte offsets, and registers are 32 bits wide. Unused
 bits and unmapped addresses read as 0 and ignore writes. A write whose
 ``hsize`` is not a word (2) is ignored. A write takes effect at the end of its
-data phase, so a read in the next transfer returns the new value.
+data phase, so a read in the next transfer returns the new value. ``hrdata`` is
+defined only in the data phase of a read.
 
 .. table:: Table 3. Register map
 

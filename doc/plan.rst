@@ -343,10 +343,12 @@ The frame-valid flag is cleared by ``rst_smp_n`` and by a committed change of
 after each committed change of ``AZ_LAST`` the estimator also writes every
 word of its SRAMs to zero, which takes 256 cycles, sets every offset to 0, and
 holds events back until it ends. Entries never written, including words that
-read as unknown after power-up, therefore never reach ``rr_offset``, and an
-entry left unwritten by a list dropped in the first frame reads as invalid.
-The sweep ends long before the next B window, so the 40-cycle bound above
-applies to every event that follows a B window.
+read as unknown after power-up, therefore never reach ``rr_offset``. An event
+taken before the clear is written after it, so an entry of the old frame can
+stay valid when the matching list of the first new frame is dropped. Offsets
+are 0 from the clear until the first event after it. Events held back during
+the clear can be late by up to its 256 cycles. Every other event meets the
+40-cycle bound above.
 
 The estimator holds ``4 * LINES_PER_PART * 512`` entries within its capacity
 of 4,096 by an elaboration assertion, so ``LINES_PER_PART`` of 3 stops
@@ -375,7 +377,8 @@ each entry beat is joined with its header into a record (section 2.9) in the
 ``det_`` output register. ``det_valid`` holds with ``det_data`` until a cycle
 with ``det_ready`` high. ``det_ready`` drives the output register and its
 skid register directly, which valid and ready need, so it is the one clocked
-port that meets logic before a register. Records of one line keep their order. The order between
+port that meets logic before a register. The output stage holds at most two
+records that have not transferred. Records of one line keep their order. The order between
 partitions is free.
 
 6.3 Status counters
