@@ -200,6 +200,72 @@ foreach register [all_registers -edge_triggered] {
 judge [expr {$scan > 0 && [llength $plain] == 0}] \
   "scan flops $scan, plain flops [llength $plain] [lrange $plain 0 4]"
 
+# Each chain runs from scan_in to scan_out through scan inputs alone, past
+# buffers and lockup latches, and the chains share the flops evenly
+proc passes_scan {cell} {
+  foreach pattern {sg13g2_buf_* sg13g2_dlygate* sg13g2_dllrq_1} {
+    if {[string match $pattern $cell]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[info exists target_scan_chains]} {
+  set chained 0
+  set lengths {}
+  set broken {}
+  for {set chain 0} {$chain < $target_scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set ended 0
+    while {!$ended} {
+      # Scan inputs and the scan_out port reached from this net
+      set next {}
+      set reached_port 0
+      set nets [list $net]
+      while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach bterm [$current getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            set reached_port 1
+          }
+        }
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set cell [[$inst getMaster] getName]
+          if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend next $inst
+          } elseif {[passes_scan $cell] && [[$iterm getMTerm] getName] in {A D}} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      if {[llength $next] == 1 && !$reached_port} {
+        incr length
+        set net [[[lindex $next 0] findITerm Q] getNet]
+      } else {
+        set ended 1
+        if {!$reached_port || [llength $next] > 0} {
+          lappend broken "chain $chain after $length flops"
+        }
+      }
+    }
+    lappend lengths $length
+    incr chained $length
+  }
+  judge [expr {[llength $broken] == 0 && $chained == $scan &&
+               [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+    "scan chains [llength $lengths] of $lengths flops, $chained of $scan chained (target $target_scan_chains) $broken"
+}
+
 # ---------------------------------------------------------------- layers
 # Signal routing ends at the target layer, and the grid uses no layer above
 # the supply pin layer

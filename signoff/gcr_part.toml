@@ -59,3 +59,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones at the floorplan and the chains are stitched in layout"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes between clock branches of different latency"

@@ -20,5 +20,6 @@ set target_top_signal_layer  Metal5
 set target_supply_pin_layer  TopMetal1
 
 # ---------------------------------------------------------------- scan
-# Every flip-flop is a scan flop
+# Every flip-flop is a scan flop, in four balanced chains
 set target_scan_flop_pattern sg13g2_sdf*
+set target_scan_chains       4

@@ -1,0 +1,95 @@
+# ============================================================================
+# global_route.tcl : gcr_part global route, repair, antennas and fill
+# ============================================================================
+
+set ::clock_tree_built 1
+set stage_input $::env(BUILD_DIR)/cts.odb
+source flow/common/open.tcl
+
+set reports $build/reports
+
+# ---------------------------------------------------------------- port diodes
+# The level above sees this block through an abstract without antenna
+# values, so its long nets into the block's inputs get a diode here,
+# beside the pin
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set diode [odb::dbInst_create $block $diode_master "port_diode_$diodes"]
+  [$diode findITerm A] connect $net
+  $diode setLocation [$box xMin] [[$block getCoreArea] yMin]
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+puts "Port diodes $diodes"
+global_connect
+detailed_placement
+
+# ---------------------------------------------------------------- global route
+# Fails on overflow, so that a congested floorplan stops here
+pin_access
+global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ---------------------------------------------------------------- repair on routed estimates
+# Slew, capacitance and fanout first, then setup and hold, each followed by
+# an incremental route of the nets that changed. The margins cover the
+# extracted wires, which came out about a fifth above the estimate, and
+# sign-off's 12% more capacitance at the slow corner. Wires over 400 um get
+# buffers whatever their load, because the nets that cross line 0's SRAM
+# by a side channel ran from single-strength gates with slews near the
+# limit once extracted.
+repair_design -slew_margin 30 -cap_margin 35 -max_wire_length 400
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.30 -repair_tns 100
+repair_timing -hold  -hold_margin  0.08
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt
+
+# ---------------------------------------------------------------- antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas -report_file $reports/global_route_antennas.rpt
+
+# ---------------------------------------------------------------- fill
+# Plain fill cells only, because decap cells break Metal1 spacing on this
+# kit. Placed before detailed routing, they are routed around.
+global_connect
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -global_routing
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 3 -corner slow > $reports/global_route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 3 > $reports/global_route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.rpt
+report_design_area
+
+# ---------------------------------------------------------------- results
+write_db $build/global_routed.odb
