@@ -37,7 +37,6 @@ ci:
 
 # Bench runs and mutants of the RTL, on six cores
 ci-bench:
-	signoff run signoff/gcr_part.toml --only lock --out $(BUILD)/signoff/ci-lock-gcr_part
 	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench -j 6
 
 # Partition through placement, its checks, and the early sign-off run

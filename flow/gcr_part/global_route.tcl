@@ -27,6 +27,56 @@ foreach bterm [$block getBTerms] {
   incr diodes
 }
 puts "Port diodes $diodes"
+
+# ---------------------------------------------------------------- SRAM read pins
+# The SRAM drives 64 fF at most. A read net with a load more than 40 um
+# from the pin gets a buffer beside the pin, because the repairs below
+# place their buffers towards the loads and left such nets over the limit.
+set dbu          [$block getDbUnitsPerMicron]
+set read_reach   40.0
+set read_master  [[ord::get_db] findMaster sg13g2_buf_4]
+set read_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [$box yMin]
+    set loads {}
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $pin} {
+        continue
+      }
+      lappend loads $load
+      lassign [[$load getInst] getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $read_reach * $dbu} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $read_master "store_read_buffer_$read_buffers"]
+    set output [odb::dbNet_create $block "store_read_buffer_${read_buffers}_x"]
+    foreach load $loads {
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $pin_x [expr {$pin_y - 5 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    incr read_buffers
+  }
+}
+puts "SRAM read buffers $read_buffers"
+
 global_connect
 detailed_placement
 
