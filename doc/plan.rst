@@ -532,3 +532,26 @@ given above.
    Status copy age at a read                           at most 40 ``hclk``
                                                        cycles
    ==================================================  ======================
+
+11. Size and line count
+=======================
+
+The first full synthesis gave the counts in Table 8. Two lines a partition
+give 79,283 synthesized cells and 94,000 or so once placed with scan, ties and
+repair buffers, against the planned 85,000, and exactly the 12 SRAMs of the
+plan. One line a partition would give about 45,000 cells and 8 SRAMs, and
+three lines do not fit the estimator (section 6.4), so ``LINES_PER_PART``
+stays at 2.
+
+.. table:: Table 8. Synthesized size, slow-corner library
+
+   ==========  ======  ==========  ===========  ==========  =====
+   Level       Cells   Flip-flops  Area (um2)   Estimate    SRAMs
+   ==========  ======  ==========  ===========  ==========  =====
+   gcr_part    16,118  2,864       264,460      18,000      2
+   gcr_top     14,811  3,626       281,406      13,000      4
+   Chip        79,283  15,082                   85,000      12
+   ==========  ======  ==========  ===========  ==========  =====
+
+The top's floorplan is derived in floorplan.rst and the partition's port
+budgets in budgets.rst.

@@ -3,9 +3,9 @@
    gcr_part_clock.rst : clock tree and early SRAM clocks of the partition
    ==========================================================================
 
-=================================================
+==================================================
 gcr_part clock tree and SRAM clock lead (runs 8-9)
-=================================================
+==================================================
 
 1. Tree
 =======
@@ -77,6 +77,7 @@ inputs.
    8    tree, estimated        0.30 ns         -0.03 ns
    9    tree, estimated        0.64 ns         0.54 ns
    9    routed, extracted      0.77 ns         0.83 ns
+   14   routed, extracted      0.79 ns         0.87 ns
    ===  =====================  ==============  ==============
 
 The routed branch is faster than its estimate, because the router takes it

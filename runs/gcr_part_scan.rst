@@ -3,9 +3,9 @@
    gcr_part_scan.rst : scan chains of the partition
    ==========================================================================
 
-===========================
+============================
 gcr_part scan chains (run 7)
-===========================
+============================
 
 1. Chains
 =========

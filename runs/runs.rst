@@ -9,23 +9,40 @@ Runs
 
 The table lists each flow run that decided something. Slack is at the slow
 corner for setup and over both corners for hold, with ideal clocks before
-the clock tree. Overflow is the global router's total at that stage, and
-area is the placed standard-cell area.
+the clock tree, propagated clocks after it, and the kit's nominal
+extraction at the final stage. Overflow is the global router's total at
+that stage, and area is the standard-cell area without fill.
 
 .. table:: Table 1. Runs
 
-   ===  ========  ===============================  ========  ======  ======  ========  =====  ========  ===========================
-   No.  Level     Change                           Stage     WNS     TNS     Hold      Over-  Area      Record
-                                                                             WNS       flow   (um2)
-   ===  ========  ===============================  ========  ======  ======  ========  =====  ========  ===========================
-   1    gcr_part  First floorplan, 40 um side      placed    +1.53   0.00    -0.67     258    314,465   gcr_part_channels.rst
+   ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
+   No.  Level     Change                           Stage     WNS     TNS     Hold      Over-  DRC   Area      Record
+                                                                             WNS       flow         (um2)
+   ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
+   1    gcr_part  First floorplan, 40 um side      placed    +1.53   0.00    -0.67     258          314,465   gcr_part_channels.rst
                   channels with rows
-   2    gcr_part  Channels without rows            placed    +1.31   0.00    -0.68     557    314,454   gcr_part_channels.rst
-   3    gcr_part  Line 1 fenced into its band      global    failed                                     gcr_part_fences.rst
-   4    gcr_part  Metal2 adjustment 0.65 to 0.50   placed    +0.80   0.00    -0.67     358              gcr_part_channels.rst
-   5    gcr_part  50 um side channels              placed    +1.50   0.00    -0.64     0                gcr_part_channels.rst
-   6    gcr_part  60 um side channels, RTL of      placed    +0.99   0.00    -0.68     0      323,402   gcr_part_channels.rst
+   2    gcr_part  Channels without rows            placed    +1.31   0.00    -0.68     557          314,454   gcr_part_channels.rst
+   3    gcr_part  Line 1 fenced into its band      global    failed                                           gcr_part_fences.rst
+   4    gcr_part  Metal2 adjustment 0.65 to 0.50   placed    +0.80   0.00    -0.67     358                    gcr_part_channels.rst
+   5    gcr_part  50 um side channels              placed    +1.50   0.00    -0.64     0                      gcr_part_channels.rst
+   6    gcr_part  60 um side channels, RTL of      placed    +0.99   0.00    -0.68     0            323,402   gcr_part_channels.rst
                   16,118 cells
-   ===  ========  ===============================  ========  ======  ======  ========  =====  ========  ===========================
+   7    gcr_part  Four scan chains stitched        placed    -0.039  -0.805  -0.64                  327,457   gcr_part_scan.rst
+                  after global placement
+   8    gcr_part  Clock tree, SRAM branches from   cts       +0.110  0.00    +0.056                           gcr_part_clock.rst
+                  the port, delay cell padding
+   9    gcr_part  Line 0 SRAM tapped on the tree,  final     +0.211  0.00    +0.057    0      0     366,112   gcr_part_route.rst
+                  line 1 branch buf_16 at 500 um
+   10   gcr_part  Long clock nets buffered         cts       +0.112  0.00    -0.372                 365,325   gcr_part_route.rst
+                  after timing repair
+   11   gcr_part  Clock nets buffered before the   final     +0.351  0.00    +0.020    0      0     367,067   gcr_part_route.rst
+                  SRAM branches, 20% margins
+   12   gcr_part  Margins 30% slew, 35% cap        final     +0.182  0.00    +0.030    0      0     367,226   gcr_part_route.rst
+   13   gcr_part  Wires over 400 um buffered       final     +0.374  0.00    +0.021    0      0     371,071   gcr_part_route.rst
+   14   gcr_part  Buffers at 12 SRAM read pins     final     +0.373  0.00    +0.033    0      0     371,214   gcr_part_route.rst
+   15   gcr_top   Spine floorplan, Metal2 0.30     placed    +0.221  0.00    -0.423    0            351,315   gcr_top_channels.rst
+                  and Metal4 0.10 adjustments
+   ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
 
-No run has reached detailed routing, so no DRC count is given.
+DRC is the detailed router's count of violations at the end of the run.
+The sign-off figures of the routed runs are in their records.

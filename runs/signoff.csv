@@ -5,15 +5,15 @@ gcr_part,bench_profile_cycles,256
 gcr_part,bench_record_latency,60
 gcr_part,bench_workload_from_ns,960
 gcr_part,bench_workload_to_ns,80933
-gcr_part,cell_area_um2,371072
+gcr_part,cell_area_um2,371215
 gcr_part,core_area_um2,749012
 gcr_part,die_area_um2,763871
 gcr_part,excepted_endpoints,0
 gcr_part,exceptions,4
-gcr_part,hold_slack_ns,0.01895
+gcr_part,hold_slack_ns,0.025978
 gcr_part,period_ns,7.5
-gcr_part,power_mw,9.93232
-gcr_part,setup_slack_ns,0.308489
+gcr_part,power_mw,9.93254
+gcr_part,setup_slack_ns,0.281791
 gcr_part,synth_cells,16118
 gcr_part,timed_endpoints,12082
-gcr_part,wire_length_um,859696
+gcr_part,wire_length_um,859953

@@ -64,3 +64,9 @@ reason = "scan flops replace the plain ones at the floorplan and the chains are 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between clock branches of different latency"
+
+# The ghost-suppression window reaches the partition at freeze, unread
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_ghost_win"]
+reason = "reserved ghost-suppression window, read only by the later ECO"
