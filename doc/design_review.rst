@@ -60,13 +60,13 @@ The minor findings are fixed in the plan in the same way.
    M5    A wrapped offset turns +16 bins into -16,     Minor     Saturated signed byte, reciprocal register,   test=edges
          the offset needs a divide, and the shot                 whole-cycle shot period, pair index in the
          period is not whole.                                    records.
-   M6    SRAM input hold is 1.05 ns at the slow        Minor     SRAM clocks taken about 0.7 ns early, delay   Clock tree stage (not yet run)
+   M6    SRAM input hold is 1.05 ns at the slow        Minor     SRAM clocks taken about 0.7 ns early, delay   Partition clock tree, runs 8 to 14
          corner.                                                 cells as the fallback.
    M7    A 40 um SRAM halo does not fit, and the       Minor     Halos of about 10 um, spine height from the   Partition floorplan run
          outline held the top at 58%.                            synthesized area.
-   M8    The north channel overflows at the stock      Minor     No rows, rails or via stacks in it, and a     Top global route (not yet run)
+   M8    The north channel overflows at the stock      Minor     No rows, rails or via stacks in it, and a     Top global route, run 15 (overflow 0)
          layer adjustment.                                       lower adjustment.
-   M9    A chain between clock branches about 2 ns     Minor     Lockup latches between branches.              Scan stitching (not yet run)
+   M9    A chain between clock branches about 2 ns     Minor     Lockup latches between branches.              Partition scan stitching, run 7
          apart fails shift hold.
    M10   Top tree padding was said to cut the port     Minor     None needed, because port budgets count from  Signoff timing of the top (not yet
          budgets.                                                the mean clock arrival.                       run)
