@@ -116,7 +116,7 @@ defined only in the data phase of a read.
    0x010    ``THRESHOLD``    RW      1,024         15:0: detection threshold, unsigned
    0x014    ``PHASE``        RW      0             1:0: sample phase
    0x018    ``AZ_LAST``      RW      511           8:0: last azimuth step of a frame
-   0x01C    ``RR_SCALE``     RW      128           15:0: offset scale, unsigned, over 65,536
+   0x01C    ``RR_SCALE``     RW      64            15:0: offset scale, unsigned, over 65,536
    0x020    ``GHOST_WIN``    RW      0             3:0: reserved ghost-suppression window
    0x030    ``STATUS``       RO      0             0: running, 1: snapshot not yet
                                                    acknowledged, 2: snapshot waiting for

@@ -138,11 +138,16 @@ bin of its code window.
 2.7 Maxima and lists
 --------------------
 
-Bin ``k`` is a maximum when ``P(k) > P(k-1)``, ``P(k) >= P(k+1)`` and
-``P(k) > T``, where ``T`` is ``THRESHOLD`` taken as an unsigned 16-bit value,
-and ``P(-1)`` and ``P(1024)`` are minus infinity. The line's list holds the
-three maxima with the largest ``P``, sorted by ``P`` descending, equal values
-by lower bin first. Rank 0 is the strongest. A list can hold 0 to 3 entries.
+Bin ``k`` is a maximum when ``P(k) > P(k-1)``, ``P(k) > T``, and the first
+bin after ``k`` whose ``P`` differs from ``P(k)`` is lower than ``P(k)``.
+``T`` is ``THRESHOLD`` taken as an unsigned 16-bit value, and ``P(-1)`` and
+``P(1024)`` are minus infinity, so a run of equal bins that reaches bin 1,023
+counts as falling. A flat top of equal bins therefore gives one maximum, at
+its lowest bin, and a shoulder of equal bins on a rising edge gives none
+(for ``P`` of 400, 700, 700, 900, 300 at bins 100 to 104, only bin 103).
+The line's list holds the three maxima with the largest ``P``, sorted by
+``P`` descending, equal values by lower bin first. Rank 0 is the strongest.
+A list can hold 0 to 3 entries.
 
 2.8 Link beats
 --------------
@@ -230,15 +235,17 @@ sequencer stops. A committed change of ``AZ_LAST`` restarts the step at 0.
 Configuration reaches ``clk_smp`` as one snapshot of all configuration
 registers (section 6.5). The sequencer commits a waiting snapshot at a pair
 boundary, which is the last cycle of a B shot, or any cycle while it is
-stopped. ``RUN``, ``SHOT_PERIOD``, ``WIN_DELAY``, ``THRESHOLD``, ``PHASE``,
-``RR_SCALE`` and ``GHOST_WIN`` take effect from the next shot, an A shot.
-A snapshot that arrives in the cycle of a commit waits for the next one. An
-``AZ_LAST`` commit with an unchanged value clears nothing.
-``AZ_LAST`` commits only at a frame boundary, the pair boundary after step
-``AZ_LAST``, or while stopped. A write therefore never splits a pair, a
-profile or a frame. A snapshot that arrives before the earlier one has been
-committed replaces it, except that an ``AZ_LAST`` not yet committed is kept
-until a frame boundary and then takes the latest value.
+stopped. ``RUN``, ``SHOT_PERIOD``, ``WIN_DELAY``, ``THRESHOLD``, ``PHASE`` and
+``GHOST_WIN`` take effect from the next shot, an A shot. A snapshot that
+arrives in the cycle of a commit waits for the next one.
+``AZ_LAST`` and ``RR_SCALE`` belong to the frame, so they commit together,
+only at a frame boundary (the pair boundary after step ``AZ_LAST``) or while
+stopped. An ``AZ_LAST`` commit with an unchanged value clears nothing. A
+write therefore never splits a pair, a profile or a frame, and the scale in
+use always matches the step count in use. A snapshot that arrives before
+the earlier one has been committed replaces it, except that ``AZ_LAST`` and
+``RR_SCALE`` not yet committed are kept until a frame boundary and then take
+the latest values.
 
 4. Partition
 ============
@@ -322,33 +329,52 @@ step in four SRAMs of 256 by 64 bits. SRAM ``p`` holds the lines of partition
 bit (15), two zero bits (14:13) and the range in eighths of a bin (12:0),
 which is the rank 0 bin times 8.
 
+In the cycle after each B shot's trigger the estimator retires the pair's
+step ``s``. It reads word ``s >> 1`` of every
+SRAM, keeps each line's entry for step ``s`` in a holding register of parity
+``s & 1`` tagged with the pair index, and then writes those entries as all
+zero, that is invalid. A retire takes a read and a write cycle and goes ahead of any
+waiting event. The events of the pair before have arrived by then, even in
+a frame of one pair, and the pair's own events come after its B window.
+
 The estimator takes one event for each list, when the list's last record
 enters the ``det_`` output stage. Events wait in a queue of four and are
-served one every two cycles (a read, then a masked write). The merger holds a
-list's last record back while the queue is full. For the line ``l`` and step ``s`` of the list it reads
-the old entry ``E`` and writes the new one, which is valid with range
-``r = 8 * bin`` when the list has an entry and invalid otherwise. The line's
-offset becomes
+served in order, one at most every two cycles, each by one masked write. The
+merger holds a list's last record back while the queue is full. An event is
+current when the holding registers of its step's parity are tagged with the
+list's own pair. For the line ``l`` of a current event, the old entry ``E``
+is the line's holding register, and the new entry is written, valid with
+range ``r = 8 * bin`` when the list has an entry and all zero otherwise. An
+event that is not current, because backpressure held its list past the next
+retire of the same parity, writes nothing and counts ``E`` as invalid. The
+line's offset becomes
 
 ``o = clamp(floor((r - E.range) * RR_SCALE / 65536), -128, 127)``
 
 when the list has an entry, ``E`` is valid and the frame-valid flag is set,
-and 0 otherwise. ``RR_SCALE`` is unsigned. A list with no entry writes an
-all-zero entry. ``rr_offset`` of line ``l`` takes ``o`` at most 40 cycles
+and 0 otherwise. ``rr_offset`` of line ``l`` takes ``o`` at most 40 cycles
 after the list's last record transfers, and holds it until the line's next
-event. A dropped list makes no event.
+event. A dropped list makes no event, so the entry of its step stays
+invalid from the retire, and the step's offset in the next frame is 0.
+
+``r - E.range`` is the motion over one frame, which lasts
+``2 * (AZ_LAST + 1)`` shot periods, while the A and B shots of a pair are one
+shot period apart. ``RR_SCALE`` is therefore unsigned and set to
+``65536 / (2 * (AZ_LAST + 1))``, rounded. Its reset value of 64 matches the
+reset ``AZ_LAST`` of 511. With 16 steps (``RR_SCALE`` of 2,048), a target
+that moves 32 bins per frame gives ``o`` of 8, one bin between A and B.
 
 The frame-valid flag is cleared by ``rst_smp_n`` and by a committed change of
 ``AZ_LAST``. At each later frame boundary it is set. After ``rst_smp_n`` and
 after each committed change of ``AZ_LAST`` the estimator also writes every
-word of its SRAMs to zero, which takes 256 cycles, sets every offset to 0, and
-holds events back until it ends. Entries never written, including words that
-read as unknown after power-up, therefore never reach ``rr_offset``. An event
-taken before the clear is written after it, so an entry of the old frame can
-stay valid when the matching list of the first new frame is dropped. Offsets
-are 0 from the clear until the first event after it. Events held back during
-the clear can be late by up to its 256 cycles. Every other event meets the
-40-cycle bound above.
+word of its SRAMs to zero, which takes 256 cycles, sets every offset to 0,
+clears the holding registers' tags, and holds retires and events back until
+it ends. Entries never written, including words that read as unknown after
+power-up, therefore never reach ``rr_offset``, and an event of the old frame
+that is written after the clear is retired before the new frame can use it.
+Offsets are 0 from the clear until the first event after it. Events held
+back during the clear can be late by up to its 256 cycles. Every other event
+meets the 40-cycle bound above.
 
 The estimator holds ``4 * LINES_PER_PART * 512`` entries within its capacity
 of 4,096 by an elaboration assertion, so ``LINES_PER_PART`` of 3 stops

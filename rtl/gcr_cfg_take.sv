@@ -88,8 +88,9 @@ module gcr_cfg_take
   assign az_change = az_commit && (waiting_config.az_last != committed.az_last);
 
   // ---------------------------------------------------------------- shadows
-  // A later snapshot replaces a waiting one. The azimuth count waits on its
-  // own for a frame boundary and then takes the latest value.
+  // A later snapshot replaces a waiting one. The azimuth count and the
+  // offset scale wait on their own for a frame boundary and then take the
+  // latest values.
   always_ff @(posedge clk_config or negedge reset_n) begin
     if (!reset_n) begin
       waiting        <= 1'b0;
@@ -121,12 +122,12 @@ module gcr_cfg_take
         committed.win_delay   <= waiting_config.win_delay;
         committed.threshold   <= waiting_config.threshold;
         committed.phase       <= waiting_config.phase;
-        committed.rr_scale    <= waiting_config.rr_scale;
         committed.ghost_win   <= waiting_config.ghost_win;
       end
 
       if (az_commit) begin
-        committed.az_last <= waiting_config.az_last;
+        committed.az_last  <= waiting_config.az_last;
+        committed.rr_scale <= waiting_config.rr_scale;
       end
     end
   end

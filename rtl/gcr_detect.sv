@@ -36,6 +36,13 @@ module gcr_detect
   logic                                above_left;
   logic                                above_right;
   logic                                above_threshold;
+  logic                                equal_left;
+  logic                                run_rose;
+  logic [9:0]                          run_start;
+  logic                                carry_rose;
+  logic [9:0]                          carry_start;
+  logic [LANES-1:0]                    lane_rose;
+  logic [LANES-1:0][9:0]               lane_start;
   logic [LANES-1:0]                    maximum;
   logic [1:0]                          first_lane;
   logic [1:0]                          last_lane;
@@ -65,9 +72,15 @@ module gcr_detect
   end
 
   // ---------------------------------------------------------------- maxima compare
-  // Bins -1 and 1024 count as minus infinity. A maximum is above its left
-  // neighbour, at least its right one, and above the unsigned threshold.
+  // Bins -1 and 1024 count as minus infinity. A run of equal bins is a
+  // maximum, reported at its lowest bin, when it is entered by a rise, left
+  // by a fall and above the unsigned threshold. Each lane carries its run's
+  // first bin and whether the run rose, from the lane before or from the
+  // last lane of the previous word, so that a shoulder on a rising edge is
+  // never taken for a peak.
   always_comb begin
+    run_rose  = carry_rose;
+    run_start = carry_start;
     for (int lane = 0; lane < LANES; lane++) begin
       value = held[lane];
       if (lane == 0) begin
@@ -81,9 +94,16 @@ module gcr_detect
         right = held[lane+1];
       end
       above_left      = (value > left) || (lane == 0 && compare_first);
-      above_right     = (value >= right) || (lane == LANES-1 && compare_last);
+      equal_left      = (value == left) && !(lane == 0 && compare_first);
+      above_right     = (value > right) || (lane == LANES-1 && compare_last);
       above_threshold = !value[BIN_BITS] && (16'(value[BIN_BITS-1:0]) > threshold);
-      maximum[lane]   = above_left && above_right && above_threshold;
+      if (!equal_left) begin
+        run_rose  = above_left;
+        run_start = {compare_index, 2'(lane)};
+      end
+      lane_rose[lane]  = run_rose;
+      lane_start[lane] = run_start;
+      maximum[lane]    = run_rose && above_right && above_threshold;
     end
 
     first_lane = '0;
@@ -100,6 +120,12 @@ module gcr_detect
     end
   end
 
+  // ---------------------------------------------------------------- run carry
+  always_ff @(posedge clk) begin
+    carry_rose  <= lane_rose[LANES-1];
+    carry_start <= lane_start[LANES-1];
+  end
+
   // ---------------------------------------------------------------- candidate registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,8 +139,8 @@ module gcr_detect
   always_ff @(posedge clk) begin
     candidate_value[0] <= held[first_lane][BIN_BITS-1:0];
     candidate_value[1] <= held[last_lane][BIN_BITS-1:0];
-    candidate_bin[0]   <= {compare_index, first_lane};
-    candidate_bin[1]   <= {compare_index, last_lane};
+    candidate_bin[0]   <= lane_start[first_lane];
+    candidate_bin[1]   <= lane_start[last_lane];
   end
 
   // ---------------------------------------------------------------- list merge

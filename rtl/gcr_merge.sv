@@ -23,6 +23,7 @@ module gcr_merge
   output logic                   event_push,
   output logic [2:0]             event_line,
   output logic [STEP_BITS-1:0]   event_step,
+  output logic [PAIR_BITS-1:0]   event_pair,
   output logic                   event_found,
   output logic [9:0]             event_bin,
   input  logic [2:0]             event_free,
@@ -212,6 +213,7 @@ module gcr_merge
   assign event_push  = event_offer && det_ready;
   assign event_line  = det_data[30:28];
   assign event_step  = det_data[40:32];
+  assign event_pair  = det_data[56:41];
   assign event_found = det_data[27:26] != 2'd3;
   assign event_bin   = det_bin;
 

@@ -56,7 +56,7 @@ package gcr_pkg;
   localparam logic [15:0] RESET_WIN_DELAY   = 16'd16;
   localparam logic [15:0] RESET_THRESHOLD   = 16'd1024;
   localparam logic [8:0]  RESET_AZ_LAST     = 9'd511;
-  localparam logic [15:0] RESET_RR_SCALE    = 16'd128;
+  localparam logic [15:0] RESET_RR_SCALE    = 16'd64;
 
   // ---------------------------------------------------------------- configuration snapshot
   typedef struct packed {

@@ -15,6 +15,7 @@ module gcr_rate
   input  logic                            push,
   input  logic [2:0]                      push_line,
   input  logic [STEP_BITS-1:0]            push_step,
+  input  logic [PAIR_BITS-1:0]            push_pair,
   input  logic                            push_found,
   input  logic [9:0]                      push_bin,
   output logic [2:0]                      free,
@@ -25,6 +26,12 @@ module gcr_rate
   // Clear of every entry
   input  logic                            sweep_request,
   output logic                            sweep_start,
+
+  // Retire of the step of each pair
+  input  logic                            retire_request,
+  input  logic [STEP_BITS-1:0]            retire_step,
+  input  logic [PAIR_BITS-1:0]            retire_pair,
+  output logic                            retire_start,
 
   output logic [LINES*OFFSET_BITS-1:0]    rr_offset,
   output logic                            busy
@@ -45,20 +52,24 @@ module gcr_rate
 
   localparam logic [2:0] PART_LINES = 3'(LINES_PER_PART);
 
+  // Slots of the even steps in a word, one for each line of a partition
+  localparam logic [SLOTS-1:0] EVEN_SLOTS = SLOTS'((1 << LINES_PER_PART) - 1);
+
   typedef struct packed {
     logic [2:0]           line;
     logic [STEP_BITS-1:0] step;
+    logic [PAIR_BITS-1:0] pair;
     logic                 found;
     logic [9:0]           bin;
   } event_t;
 
   typedef struct packed {
-    logic       valid;
-    logic [2:0] line;
-    logic [1:0] part;
-    logic [1:0] slot;
-    logic       found;
-    logic [9:0] bin;
+    logic                 valid;
+    logic [2:0]           line;
+    logic                 parity;
+    logic                 current;
+    logic                 found;
+    logic [9:0]           bin;
   } stage_t;
 
   event_t              queue [QUEUE_DEPTH];
@@ -67,9 +78,17 @@ module gcr_rate
   logic [2:0]          level;
   event_t              head;
   logic                issue;
+  logic [1:0]          issue_part;
+  logic [1:0]          issue_slot;
+  logic                issue_current;
 
   logic                sweep_active;
   logic [7:0]          sweep_address;
+
+  logic                retire_read;
+  logic                retire_arrive;
+  logic                retire_parity;
+  logic [PAIR_BITS-1:0] retired_pair;
 
   logic [RATE_SRAMS-1:0] memory_enable;
   logic                memory_write;
@@ -78,18 +97,21 @@ module gcr_rate
   logic [SLOTS-1:0]    memory_slot;
   logic [WORD_BITS-1:0] memory_mask;
   logic [WORD_BITS-1:0] read_data [RATE_SRAMS];
-  logic [WORD_BITS-1:0] read_word [RATE_SRAMS];
-
-  stage_t              access;
-  stage_t              arrive;
-  stage_t              compare;
-  stage_t              issue_stage;
-
-  logic [WORD_BITS-1:0] compare_word;
   // Bits 14:13 of an entry are always 0
   // verilator lint_off UNUSEDSIGNAL
-  logic [ENTRY_BITS-1:0] old_entry;
+  logic [ENTRY_BITS-1:0] read_entry [2][LINES];
   // verilator lint_on UNUSEDSIGNAL
+
+  // Holding registers by step parity and line, valid in bit 13 and range
+  // in bits 12:0
+  logic [13:0]         holding [2][LINES];
+  logic [1:0]          tag_valid;
+  logic [PAIR_BITS-1:0] tag_pair [2];
+
+  stage_t              issue_stage;
+  stage_t              lookup;
+
+  logic [13:0]         old_entry;
   logic signed [13:0]  difference_next;
 
   logic                difference_valid;
@@ -122,7 +144,7 @@ module gcr_rate
   // cycle, so that det_ready reaches only the pointer and the level.
   always_ff @(posedge clk) begin
     if (offer) begin
-      queue[queue_write] <= {push_line, push_step, push_found, push_bin};
+      queue[queue_write] <= {push_line, push_step, push_pair, push_found, push_bin};
     end
   end
 
@@ -143,13 +165,14 @@ module gcr_rate
   end
 
   // ---------------------------------------------------------------- sweep
-  // The sweep waits for events in flight, so that no offset computed
-  // before it lands after it.
+  // The sweep waits for events and retires in flight, so that no offset
+  // computed before it lands after it and no word read before it is
+  // tagged after it.
   assign sweep_start = sweep_request
                        && !sweep_active
-                       && !access.valid
-                       && !arrive.valid
-                       && !compare.valid
+                       && !retire_read
+                       && !retire_arrive
+                       && !lookup.valid
                        && !difference_valid
                        && !partial_valid
                        && !sum_valid
@@ -170,18 +193,57 @@ module gcr_rate
     end
   end
 
+  // ---------------------------------------------------------------- retire
+  // A read of the step's word in every SRAM, then a write of zero to the
+  // step's entries. The retire waits for the sweep and goes ahead of every
+  // event that has not been issued.
+  assign retire_start = retire_request && !sweep_request && !sweep_active && enable;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      retire_read   <= 1'b0;
+      retire_arrive <= 1'b0;
+      retire_parity <= 1'b0;
+      retired_pair  <= '0;
+    end else begin
+      retire_read   <= retire_start;
+      retire_arrive <= retire_read;
+      if (retire_start) begin
+        retire_parity <= retire_step[0];
+        retired_pair  <= retire_pair;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- issue
-  // One event every two cycles: a read of its word, then a masked write of
-  // its new entry. The write does not depend on the old entry.
-  assign issue = level != '0 && !access.valid && !sweep_active && !sweep_request;
+  // One event at most every two cycles, each a masked write of its new
+  // entry. An event issued in the cycle before a retire starts is written
+  // before the retire reads. No event issues until the retire's tag is
+  // written.
+  assign issue = level != '0
+                 && !lookup.valid
+                 && !retire_request
+                 && !retire_read
+                 && !retire_arrive
+                 && !sweep_active
+                 && !sweep_request;
+
+  // An event is current while the holding register of its step's parity
+  // still holds its own pair's retire. A later event of an older pair, held
+  // back by backpressure, writes nothing and gives offset 0, so its step
+  // stays invalid from the newer retire.
+  assign issue_current = tag_valid[head.step[0]] && tag_pair[head.step[0]] == head.pair;
+
+  assign issue_part = 2'(head.line / PART_LINES);
+  assign issue_slot = 2'(3'(head.step[0]) * PART_LINES + head.line % PART_LINES);
 
   always_comb begin
     issue_stage = '0;
     if (issue) begin
       issue_stage.valid = 1'b1;
       issue_stage.line  = head.line;
-      issue_stage.part  = 2'(head.line / PART_LINES);
-      issue_stage.slot  = 2'(3'(head.step[0]) * PART_LINES + head.line % PART_LINES);
+      issue_stage.parity  = head.step[0];
+      issue_stage.current = issue_current;
       issue_stage.found = head.found;
       issue_stage.bin   = head.bin;
     end
@@ -189,13 +251,9 @@ module gcr_rate
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      access  <= '0;
-      arrive  <= '0;
-      compare <= '0;
+      lookup <= '0;
     end else begin
-      access  <= issue_stage;
-      arrive  <= access;
-      compare <= arrive;
+      lookup <= issue_stage;
     end
   end
 
@@ -213,14 +271,20 @@ module gcr_rate
       memory_address <= sweep_address;
       memory_entry   <= '0;
       memory_slot    <= '1;
-    end else if (issue) begin
-      memory_enable  <= RATE_SRAMS'(1) << issue_stage.part;
+    end else if (retire_start) begin
+      memory_enable  <= '1;
       memory_write   <= 1'b0;
-      memory_address <= head.step[STEP_BITS-1:1];
-    end else if (access.valid) begin
+      memory_address <= retire_step[STEP_BITS-1:1];
+    end else if (retire_read) begin
       memory_write   <= 1'b1;
-      memory_entry   <= {access.found, 2'b00, access.found ? {access.bin, 3'b000} : 13'd0};
-      memory_slot    <= SLOTS'(1) << access.slot;
+      memory_entry   <= '0;
+      memory_slot    <= retire_parity ? EVEN_SLOTS << LINES_PER_PART : EVEN_SLOTS;
+    end else if (issue) begin
+      memory_enable  <= issue_current ? RATE_SRAMS'(1) << issue_part : '0;
+      memory_write   <= 1'b1;
+      memory_address <= head.step[STEP_BITS-1:1];
+      memory_entry   <= {head.found, 2'b00, head.found ? {head.bin, 3'b000} : 13'd0};
+      memory_slot    <= SLOTS'(1) << issue_slot;
     end else begin
       memory_enable  <= '0;
       memory_write   <= 1'b0;
@@ -234,8 +298,6 @@ module gcr_rate
   end
 
   // ---------------------------------------------------------------- SRAMs
-  // A_DOUT settles late in the cycle after the read, so it goes straight
-  // into a read register.
   for (genvar part = 0; part < RATE_SRAMS; part++) begin : u_mem
     gcr_sram u_sram (
       .clk        (clk),
@@ -246,23 +308,61 @@ module gcr_rate
       .write_mask (memory_mask),
       .read_data  (read_data[part])
     );
+  end
 
-    always_ff @(posedge clk or negedge reset_n) begin
-      if (!reset_n) begin
-        read_word[part] <= '0;
-      end else if (arrive.valid && arrive.part == 2'(part)) begin
-        read_word[part] <= read_data[part];
+  // ---------------------------------------------------------------- holding registers
+  // A_DOUT settles late in the cycle after the read, so each holding
+  // register takes its entry from fixed SRAM bits, behind its load enable
+  // alone.
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int line = 0; line < LINES; line++) begin
+        read_entry[parity][line] = read_data[line / LINES_PER_PART]
+                                            [ENTRY_BITS*(parity*LINES_PER_PART + line%LINES_PER_PART) +: ENTRY_BITS];
       end
     end
   end
 
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int line = 0; line < LINES; line++) begin
+          holding[parity][line] <= '0;
+        end
+      end
+    end else if (retire_arrive) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int line = 0; line < LINES; line++) begin
+          if (retire_parity == 1'(parity)) begin
+            holding[parity][line] <= {read_entry[parity][line][15], read_entry[parity][line][12:0]};
+          end
+        end
+      end
+    end
+  end
+
+  // The tag is the pair whose retire the register holds
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tag_valid <= '0;
+      for (int parity = 0; parity < 2; parity++) begin
+        tag_pair[parity] <= '0;
+      end
+    end else if (sweep_start) begin
+      tag_valid <= '0;
+    end else if (retire_arrive) begin
+      tag_valid[retire_parity] <= 1'b1;
+      tag_pair[retire_parity]  <= retired_pair;
+    end
+  end
+
   // ---------------------------------------------------------------- range difference
-  // The offset is used only when the list has an entry, the old entry is
-  // valid and a whole frame has been written since the last clear, so an
-  // unknown word never reaches rr_offset.
-  assign compare_word    = read_word[compare.part];
-  assign old_entry       = compare_word[ENTRY_BITS*compare.slot +: ENTRY_BITS];
-  assign difference_next = $signed({1'b0, compare.bin, 3'b000}) - $signed({1'b0, old_entry[12:0]});
+  // The offset is used only when the list has an entry, the event is
+  // current, its holding register has a valid entry, and a whole frame has
+  // been written since the last clear, so an unknown word never reaches
+  // rr_offset.
+  assign old_entry       = holding[lookup.parity][lookup.line];
+  assign difference_next = $signed({1'b0, lookup.bin, 3'b000}) - $signed({1'b0, old_entry[12:0]});
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -271,9 +371,9 @@ module gcr_rate
       difference_use   <= 1'b0;
       difference       <= '0;
     end else begin
-      difference_valid <= compare.valid;
-      difference_line  <= compare.line;
-      difference_use   <= compare.found && old_entry[15] && frame_valid;
+      difference_valid <= lookup.valid;
+      difference_line  <= lookup.line;
+      difference_use   <= lookup.found && lookup.current && old_entry[13] && frame_valid;
       difference       <= difference_next;
     end
   end
@@ -354,9 +454,9 @@ module gcr_rate
 
   assign busy = level != '0
                 || sweep_active
-                || access.valid
-                || arrive.valid
-                || compare.valid
+                || retire_read
+                || retire_arrive
+                || lookup.valid
                 || difference_valid
                 || partial_valid
                 || sum_valid

@@ -44,6 +44,10 @@ module gcr_seq
   output logic                 frame_valid,
   output logic                 sweep_request,
   input  logic                 sweep_start,
+  output logic                 retire_request,
+  output logic [STEP_BITS-1:0] retire_step,
+  output logic [PAIR_BITS-1:0] retire_pair,
+  input  logic                 retire_start,
 
   output logic                 running
 );
@@ -145,6 +149,25 @@ module gcr_seq
       sweep_request <= 1'b1;
     end else if (sweep_start) begin
       sweep_request <= 1'b0;
+    end
+  end
+
+  // Each pair retires its step in the estimator from the cycle after the
+  // B shot's trigger. The previous pair's lists have all been sent by then,
+  // even with a one-pair frame, and the pair's own lists come later. The
+  // request is held here, on the ungated clock, until the estimator takes
+  // it.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      retire_request <= 1'b0;
+      retire_step    <= '0;
+      retire_pair    <= '0;
+    end else if (las_trigger && shot_b) begin
+      retire_request <= 1'b1;
+      retire_step    <= step;
+      retire_pair    <= pair;
+    end else if (retire_start) begin
+      retire_request <= 1'b0;
     end
   end
 

@@ -99,6 +99,10 @@ module gcr_top
   logic                               frame_valid;
   logic                               sweep_request;
   logic                               sweep_start;
+  logic                               retire_request;
+  logic [STEP_BITS-1:0]               retire_step;
+  logic [PAIR_BITS-1:0]               retire_pair;
+  logic                               retire_start;
 
   logic [PARTS-1:0]                   busy;
   status_t                            status_live;
@@ -121,6 +125,7 @@ module gcr_top
   logic                               event_push;
   logic [2:0]                         event_line;
   logic [STEP_BITS-1:0]               event_step;
+  logic [PAIR_BITS-1:0]               event_pair;
   logic                               event_found;
   logic [9:0]                         event_bin;
   logic [2:0]                         event_free;
@@ -138,7 +143,13 @@ module gcr_top
 
   // ---------------------------------------------------------------- clock gates
   assign merge_request  = hold || (|part_request) || merge_busy;
-  assign rate_request   = merge_request || rate_busy || sweep_request;
+  // The B shot's trigger opens the estimator gate for the cycle after it,
+  // in which the pair's retire starts.
+  assign rate_request   = merge_request
+                          || rate_busy
+                          || sweep_request
+                          || retire_request
+                          || (las_trigger && las_code_sel);
   assign config_request = hold || take_busy;
   assign regs_request   = select || send_busy;
 
@@ -177,32 +188,36 @@ module gcr_top
 
   // ---------------------------------------------------------------- shot sequencer
   gcr_seq u_seq (
-    .clk           (clk_smp),
-    .reset_n       (smp_reset_n),
-    .shot_period   (committed.shot_period),
-    .win_delay     (committed.win_delay),
-    .az_last       (committed.az_last),
-    .next_run      (next_run),
-    .az_change     (az_change),
-    .pair_end      (pair_end),
-    .frame_end     (frame_end),
-    .stopped       (stopped),
-    .las_trigger   (las_trigger),
-    .las_code_sel  (las_code_sel),
-    .bank_start    (bank_start),
-    .bank_shot_b   (bank_shot_b),
-    .bank_pair     (bank_pair),
-    .bank_step     (bank_step),
-    .window_word   (window_word),
-    .sts_busy      (sts_busy),
-    .busy          (busy),
-    .hold          (hold),
-    .part_request  (part_request),
-    .input_request (input_request),
-    .frame_valid   (frame_valid),
-    .sweep_request (sweep_request),
-    .sweep_start   (sweep_start),
-    .running       (running)
+    .clk            (clk_smp),
+    .reset_n        (smp_reset_n),
+    .shot_period    (committed.shot_period),
+    .win_delay      (committed.win_delay),
+    .az_last        (committed.az_last),
+    .next_run       (next_run),
+    .az_change      (az_change),
+    .pair_end       (pair_end),
+    .frame_end      (frame_end),
+    .stopped        (stopped),
+    .las_trigger    (las_trigger),
+    .las_code_sel   (las_code_sel),
+    .bank_start     (bank_start),
+    .bank_shot_b    (bank_shot_b),
+    .bank_pair      (bank_pair),
+    .bank_step      (bank_step),
+    .window_word    (window_word),
+    .sts_busy       (sts_busy),
+    .busy           (busy),
+    .hold           (hold),
+    .part_request   (part_request),
+    .input_request  (input_request),
+    .frame_valid    (frame_valid),
+    .sweep_request  (sweep_request),
+    .sweep_start    (sweep_start),
+    .retire_request (retire_request),
+    .retire_step    (retire_step),
+    .retire_pair    (retire_pair),
+    .retire_start   (retire_start),
+    .running        (running)
   );
 
   // ---------------------------------------------------------------- partitions
@@ -273,6 +288,7 @@ module gcr_top
     .event_push  (event_push),
     .event_line  (event_line),
     .event_step  (event_step),
+    .event_pair  (event_pair),
     .event_found (event_found),
     .event_bin   (event_bin),
     .event_free  (event_free),
@@ -281,22 +297,27 @@ module gcr_top
 
   // ---------------------------------------------------------------- range-rate estimator
   gcr_rate u_rate (
-    .clk           (clk_rate),
-    .reset_n       (smp_reset_n),
-    .enable        (rate_enable),
-    .offer         (event_offer),
-    .push          (event_push),
-    .push_line     (event_line),
-    .push_step     (event_step),
-    .push_found    (event_found),
-    .push_bin      (event_bin),
-    .free          (event_free),
-    .frame_valid   (frame_valid),
-    .rr_scale      (committed.rr_scale),
-    .sweep_request (sweep_request),
-    .sweep_start   (sweep_start),
-    .rr_offset     (rr_offset),
-    .busy          (rate_busy)
+    .clk            (clk_rate),
+    .reset_n        (smp_reset_n),
+    .enable         (rate_enable),
+    .offer          (event_offer),
+    .push           (event_push),
+    .push_line      (event_line),
+    .push_step      (event_step),
+    .push_pair      (event_pair),
+    .push_found     (event_found),
+    .push_bin       (event_bin),
+    .free           (event_free),
+    .frame_valid    (frame_valid),
+    .rr_scale       (committed.rr_scale),
+    .sweep_request  (sweep_request),
+    .sweep_start    (sweep_start),
+    .retire_request (retire_request),
+    .retire_step    (retire_step),
+    .retire_pair    (retire_pair),
+    .retire_start   (retire_start),
+    .rr_offset      (rr_offset),
+    .busy           (rate_busy)
   );
 
   // ---------------------------------------------------------------- configuration crossing
