@@ -46,8 +46,12 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         masters.add(cell.name)
         cell.clear()
+# A hardened block's layout holds its own copies of the kit's cells, so a
+# cell that is read again replaces the first copy instead of doubling it
+replace = db.LoadLayoutOptions()
+replace.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
 for path in arguments.gds:
-    layout.read(path)
+    layout.read(path, replace)
 
 # Top cell alone, with every cell that it places. Some of the SRAM's own
 # cells are empty in the kit's layout, so only the placed masters must have

@@ -101,6 +101,30 @@ report_tns -digits 3
 # limit once extracted.
 repair_design -slew_margin 30 -cap_margin 35 -max_wire_length 400
 
+# The wire-length repair also buffers long clock leaves, with a small
+# buffer that left two flops of a leaf at 182 ps of slew. Such buffers
+# get the strength of the tree's own.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq "sg13g2_buf_16" ||
+      [string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isSequential]} {
+      $inst swapMaster $clock_buffer
+      incr resized
+      break
+    }
+  }
+}
+puts "Clock leaf buffers resized $resized"
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt

@@ -305,6 +305,39 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # scan_replace can't follow on this kit. Chains are stitched later.
 scan_replace
 
+# ---------------------------------------------------------------- gate enable registers
+# Each partition gate's enable register sits in the same row, just past
+# the gate on the side away from the centre, so that the enable arrives
+# with the gate's own clock
+foreach index [dict keys $part_places] {
+  lassign [dict get $part_places $index] row column
+  set gate [find_inst $block sg13g2_slgcp_1 "u_gates/g_part_gate\\\[$index\\\].*"]
+  # A register that resets to 1 is a reset flop with an inverter after it
+  set net [[$gate findITerm GATE] getNet]
+  set driver ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(inv|buf)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+    error "the enable of [$gate getName] is not driven by a register"
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_width [[$gate getMaster] getWidth]
+  set flop_width [[$driver getMaster] getWidth]
+  set x [expr {$column eq "west" ? $gate_x - $flop_width : $gate_x + $gate_width}]
+  place_inst -name [$driver getName] -location [list [expr {double($x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+    -orientation [$gate getOrient] -status FIRM
+}
+
 # ---------------------------------------------------------------- results
 report_design_area
 write_db $build/floorplan.odb

@@ -2,7 +2,7 @@
 # place.tcl : gcr_top timing repair and detailed placement
 # ============================================================================
 
-set stage_input $::env(BUILD_DIR)/global.odb
+set stage_input $::env(BUILD_DIR)/scan.odb
 source flow/common/open.tcl
 
 estimate_parasitics -placement

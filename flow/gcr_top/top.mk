@@ -20,7 +20,8 @@ TOP_SHARED := flow/gcr_top/settings.tcl flow/gcr_top/func.sdc \
               $(TOP_PART_VIEWS)/gcr_part_slow.lib $(TOP_PART_VIEWS)/gcr_part_fast.lib
 TOP_STAGE  := env NUM_CORES=$(NUM_CORES) TOP_SYNTH=$(TOP_SYNTH) scripts/run_stage.sh gcr_top $(TOP_BUILD)
 
-.PHONY: floorplan-gcr_top pdn-gcr_top global-gcr_top place-gcr_top report-gcr_top
+.PHONY: floorplan-gcr_top pdn-gcr_top global-gcr_top scan-gcr_top place-gcr_top report-gcr_top
+.PHONY: cts-gcr_top global_route-gcr_top detail_route-gcr_top final-gcr_top
 
 floorplan-gcr_top: synth-gcr_top views-gcr_part
 	scripts/stamp.sh $(TOP_BUILD)/stamps/floorplan.stamp \
@@ -40,11 +41,51 @@ global-gcr_top: pdn-gcr_top
 	  -o $(TOP_BUILD)/global.odb \
 	  -- $(TOP_STAGE) flow/gcr_top/global.tcl
 
-place-gcr_top: global-gcr_top
+# Chains stitched after global placement, so that they follow the cells
+scan-gcr_top: global-gcr_top
+	scripts/stamp.sh $(TOP_BUILD)/stamps/scan.stamp \
+	  -i $(TOP_BUILD)/global.odb flow/gcr_top/scan.tcl $(TOP_SHARED) \
+	  -o $(TOP_BUILD)/scan.odb $(TOP_BUILD)/scan_chains.txt \
+	  -- $(TOP_STAGE) flow/gcr_top/scan.tcl
+
+place-gcr_top: scan-gcr_top
 	scripts/stamp.sh $(TOP_BUILD)/stamps/place.stamp \
-	  -i $(TOP_BUILD)/global.odb flow/gcr_top/place.tcl $(TOP_SHARED) \
+	  -i $(TOP_BUILD)/scan.odb flow/gcr_top/place.tcl $(TOP_SHARED) \
 	  -o $(TOP_BUILD)/placed.odb \
 	  -- $(TOP_STAGE) flow/gcr_top/place.tcl
+
+cts-gcr_top: place-gcr_top
+	scripts/stamp.sh $(TOP_BUILD)/stamps/cts.stamp \
+	  -i $(TOP_BUILD)/placed.odb flow/gcr_top/cts.tcl $(TOP_SHARED) \
+	  -o $(TOP_BUILD)/cts.odb \
+	  -- $(TOP_STAGE) flow/gcr_top/cts.tcl
+
+# Global route, its timing repair, antenna diodes and fill cells
+global_route-gcr_top: cts-gcr_top
+	scripts/stamp.sh $(TOP_BUILD)/stamps/global_route.stamp \
+	  -i $(TOP_BUILD)/cts.odb flow/gcr_top/global_route.tcl $(TOP_SHARED) \
+	  -o $(TOP_BUILD)/global_routed.odb \
+	  -- $(TOP_STAGE) flow/gcr_top/global_route.tcl
+
+detail_route-gcr_top: global_route-gcr_top
+	scripts/stamp.sh $(TOP_BUILD)/stamps/detail_route.stamp \
+	  -i $(TOP_BUILD)/global_routed.odb flow/gcr_top/detail_route.tcl $(TOP_SHARED) \
+	  -o $(TOP_BUILD)/routed.odb \
+	  -- $(TOP_STAGE) flow/gcr_top/detail_route.tcl
+
+# Final database, netlist, DEF and GDS with the partitions' layouts, and
+# extracted timing
+TOP_MACRO_LEFS = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_PART_VIEWS)/gcr_part.lef
+TOP_MACRO_GDS  = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(BUILD)/gcr_part/final.gds
+
+final-gcr_top: detail_route-gcr_top
+	scripts/stamp.sh $(TOP_BUILD)/stamps/final.stamp \
+	  -i $(TOP_BUILD)/routed.odb flow/gcr_top/final.tcl scripts/stream_gds.py $(BUILD)/gcr_part/final.gds $(TOP_SHARED) \
+	  -o $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds \
+	  -- sh -c 'QT_QPA_PLATFORM=offscreen $(TOP_STAGE) flow/gcr_top/final.tcl && \
+	            $$PYTHON_EXE scripts/stream_gds.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds \
+	              --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) --gds $(KIT_GDS) $(TOP_MACRO_GDS) \
+	              > $(TOP_BUILD)/logs/stream_gds.log 2>&1'
 
 # Timing, global-route congestion and a picture of the placed top
 report-gcr_top: place-gcr_top
@@ -52,6 +93,15 @@ report-gcr_top: place-gcr_top
 	  -i $(TOP_BUILD)/placed.odb flow/gcr_top/report.tcl $(TOP_SHARED) \
 	  -o $(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/placed.png \
 	  -- env QT_QPA_PLATFORM=offscreen $(TOP_STAGE) flow/gcr_top/report.tcl
+
+# Constraints, macros, supplies, floorplan and scan targets of the placed
+# top
+.PHONY: check-gcr_top
+check-gcr_top: place-gcr_top
+	env NUM_CORES=$(NUM_CORES) TOP_SYNTH=$(TOP_SYNTH) CHECK_DB=$(TOP_BUILD)/placed.odb \
+	  scripts/run_stage.sh gcr_top $(TOP_BUILD) flow/common/check_stage.tcl
+	env NUM_CORES=$(NUM_CORES) TOP_SYNTH=$(TOP_SYNTH) CHECK_DB=$(TOP_BUILD)/placed.odb \
+	  scripts/run_stage.sh gcr_top $(TOP_BUILD) scripts/check_floorplan.tcl
 
 # ---------------------------------------------------------------- early sign-off
 # Constraints of both modes on the synthesized netlist, with the
