@@ -27,6 +27,45 @@ $(eval $(call synth_rules,gcr_top,$(BUILD)/synth_top,design.json))
 
 include flow/gcr_top/top.mk
 
+# ---------------------------------------------------------------- own checks
+# Each prints one PASS or FAIL line and fails on a miss. The results are
+# in build/checks.
+CHECKS := $(BUILD)/checks
+
+.PHONY: checks four_state_sim latency scan_shift_sim flat_timing idle_power
+checks: four_state_sim latency scan_shift_sim flat_timing idle_power check-gcr_part check-gcr_top
+
+four_state_sim:
+	scripts/four_state_sim.sh $(CHECKS)/four_state_sim
+
+latency:
+	scripts/latency.sh $(CHECKS)/latency
+
+scan_shift_sim: final-gcr_part final-gcr_top
+	scripts/scan_shift_sim.sh gcr_part $(CHECKS)/scan_shift_sim/gcr_part
+	scripts/scan_shift_sim.sh gcr_top $(CHECKS)/scan_shift_sim/gcr_top
+
+flat_timing: final-gcr_part final-gcr_top
+	scripts/flat_timing.sh $(CHECKS)/flat_timing
+
+idle_power: final-gcr_part final-gcr_top
+	scripts/idle_power.sh $(CHECKS)/idle_power
+
+# ---------------------------------------------------------------- sign-off
+# Every level from its RTL to GDS, the partition's whole run before the
+# top's, then the own checks. Not part of CI: it takes hours.
+.PHONY: signoff signoff-gcr_part signoff-gcr_top
+signoff:
+	$(MAKE) signoff-gcr_part
+	$(MAKE) signoff-gcr_top
+	$(MAKE) -k checks
+
+signoff-gcr_part: final-gcr_part views-gcr_part
+	signoff run signoff/gcr_part.toml -j 8
+
+signoff-gcr_top: final-gcr_top
+	signoff run signoff/gcr_top.toml -j 8
+
 # ---------------------------------------------------------------- continuous integration
 # The test command: bench and mutants beside the partition's flow, then the
 # top's early sign-off run on its netlist with the placed partition's views
@@ -35,9 +74,9 @@ ci:
 	$(MAKE) -j2 ci-bench ci-flow
 	$(MAKE) ci-top
 
-# Bench runs and mutants of the RTL, on six cores
+# Bench runs, mutants and coverage of the RTL, on six cores
 ci-bench:
-	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench -j 6
+	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench -j 6
 
 # Partition through placement, its checks, and the early sign-off run
 ci-flow: check-gcr_part
