@@ -32,8 +32,8 @@ run named ``test=NAME`` is a run of the top-level testbench.
          misaligns B, a threshold splits a profile, a            requested after rst_smp_n, reset values sent
          lowered azimuth count runs the step to 511,             after hresetn, hresetn used as delivered.
          and a transfer right after hresetn is lost.
-   R5    Estimator SRAM words never written read as    Serious   Valid bit in each entry and a frame-valid     test=first_frame. The four-state
-         unknown and reach rr_offset and det_valid.              flag. The offset is 0 unless all are valid.   Icarus run is not yet written.
+   R5    Estimator SRAM words never written read as    Serious   Valid bit in each entry and a frame-valid     test=first_frame, and
+         unknown and reach rr_offset and det_valid.              flag. The offset is 0 unless all are valid.   scripts/four_state_sim.sh
    R6    Three lines per partition need 6,144          Serious   Capacity stated in the plan and held by an    Elaboration with LINES_PER_PART of
          estimator entries against 4,096.                        elaboration assertion.                        3, seen to fail
    R7    Under long backpressure a list is rewritten   Serious   Double-buffered lists. A new list is dropped  test=backpressure: det_ready low
@@ -70,4 +70,33 @@ The minor findings are fixed in the plan in the same way.
          apart fails shift hold.
    M10   Top tree padding was said to cut the port     Minor     None needed, because port budgets count from  Signoff timing of the top (not yet
          budgets.                                                the mean clock arrival.                       run)
+   ====  ============================================  ========  ============================================  ==================================
+
+A second review read the plan against the requirements and worked six
+further cases through it. Four held and were fixed in the plan, the RTL and
+the reference model. Two were already handled by the plan, and their tests
+were added.
+
+.. table:: Table 3. Second review
+
+   ====  ============================================  ========  ============================================  ==================================
+   ID    Failing case                                  Severity  Fix                                           Test or run
+   ====  ============================================  ========  ============================================  ==================================
+   S1    The scale register was the reciprocal of the  Serious   RR_SCALE is 65,536 over the shot periods of   test=motion: 16 steps
+         step count, so the offset was twice the                 a frame, reset value 64.
+         motion between the A and B shots.
+   S2    An hresetn during a snapshot transfer could   Serious   None needed: the snapshot and the status      test=reset_min
+         commit a mix of reset and written values.               copy have no reset and load only while their
+                                                                 handshake is idle.
+   S3    A dropped list left an entry from two frames  Serious   Each pair's step is retired at its B shot     test=first_frame
+         before, or never written, to be used as                 into holding registers tagged with the pair,
+         valid.                                                  and the SRAM entries are written invalid.
+   S4    An estimator event late under backpressure    Serious   None needed: the partition registers          test=backpressure
+         could change rr_offset in the middle of a B             rr_offset with the B shot's seq_start.
+         profile.
+   S5    RR_SCALE committed at a pair boundary, up to  Serious   RR_SCALE commits with AZ_LAST at a frame      test=config
+         a frame before the step count it belongs to.            boundary.
+   S6    A shoulder of equal bins on a rising edge     Serious   A run of equal bins is a maximum only when a  test=edges
+         was reported as a maximum.                              rise enters it and a fall leaves it, at its
+                                                                 lowest bin.
    ====  ============================================  ========  ============================================  ==================================

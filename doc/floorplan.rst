@@ -214,3 +214,32 @@ gate's output.
 The four branches differ by less than 10 um, so the tree balances them with
 equal buffering. ``hclk`` enters at the north channel's mouth with the bus,
 and the register file lies at the top of the north strip below it.
+
+The partition gates are not sinks of the top's tree. A trunk of its own
+leaves the clock port through one buffer, runs in the 12 um gap between the
+backs of the spine's SRAMs, where no rows lie, and ends in a buffer beside
+the gates. Each gate's branch runs up or down the centre gap and then along
+the partition's pin edge, with a buffer every 400 um and one beside the
+clock pin. The tree builder balances the top's registers alone, with
+obstruction awareness, because the band leaves rows only in its centre and
+end gaps.
+
+A partition's registers are clocked the insertion delay of its slow view
+(1.50 ns) after its clock pin. The clock-tree stage compares their mean
+arrival with that of the top's registers and pads the root of the top's
+tree with delay cells or buffers until the two are within 0.1 ns, so that
+the port budgets of both levels count from nearly the same edge. The
+estimator SRAMs are clocked from the rate gate ahead of the estimator's
+registers, through the centre gap and along their pin edge, aiming at the
+plan's lead of 0.7 ns.
+
+6. Scan
+=======
+
+The top's own flops form four chains, stitched after global placement in
+strips of four rows across the die: ``scan_in[16]`` to ``scan_in[18]`` hold
+the ``clk_smp`` flops in three parts of equal length and ``scan_in[19]``
+the ``hclk`` flops. A lockup latch sits wherever a chain passes from one
+clock branch to another, and each synchronizer's first stage is followed
+by its own second stage. Chains 0 to 15 pass through the partitions,
+``scan_in[4p+c]`` to the partition ``p``'s chain ``c``.

@@ -119,6 +119,11 @@ module gcr_rate
   logic                difference_use;
   logic signed [13:0]  difference;
 
+  logic                digit_valid;
+  logic [2:0]          digit_line;
+  logic                digit_use;
+  logic signed [15:0]  digit [8];
+
   logic                partial_valid;
   logic [2:0]          partial_line;
   logic                partial_use;
@@ -174,6 +179,7 @@ module gcr_rate
                        && !retire_arrive
                        && !lookup.valid
                        && !difference_valid
+                       && !digit_valid
                        && !partial_valid
                        && !sum_valid
                        && enable;
@@ -378,8 +384,29 @@ module gcr_rate
     end
   end
 
-  // ---------------------------------------------------------------- scale, three stages
-  // The product is summed from four products by nibbles of RR_SCALE.
+  // ---------------------------------------------------------------- scale, four stages
+  // The product is summed from eight products by two-bit digits of
+  // RR_SCALE, then four by nibbles. The estimator's logic is spread along
+  // the spine between its SRAMs, and a whole nibble product in one cycle
+  // missed timing by 0.4 ns there.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      digit_valid <= 1'b0;
+      digit_line  <= '0;
+      digit_use   <= 1'b0;
+      for (int position = 0; position < 8; position++) begin
+        digit[position] <= '0;
+      end
+    end else begin
+      digit_valid <= difference_valid;
+      digit_line  <= difference_line;
+      digit_use   <= difference_use;
+      for (int position = 0; position < 8; position++) begin
+        digit[position] <= 16'(difference) * $signed({14'd0, rr_scale[2*position +: 2]});
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       partial_valid <= 1'b0;
@@ -389,11 +416,11 @@ module gcr_rate
         partial[nibble] <= '0;
       end
     end else begin
-      partial_valid <= difference_valid;
-      partial_line  <= difference_line;
-      partial_use   <= difference_use;
+      partial_valid <= digit_valid;
+      partial_line  <= digit_line;
+      partial_use   <= digit_use;
       for (int nibble = 0; nibble < 4; nibble++) begin
-        partial[nibble] <= 18'(difference) * $signed({14'd0, rr_scale[4*nibble +: 4]});
+        partial[nibble] <= 18'(digit[2*nibble]) + (18'(digit[2*nibble+1]) <<< 2);
       end
     end
   end
@@ -458,6 +485,7 @@ module gcr_rate
                 || retire_arrive
                 || lookup.valid
                 || difference_valid
+                || digit_valid
                 || partial_valid
                 || sum_valid
                 || memory_enable != '0;

@@ -4,7 +4,7 @@
    ==========================================================================
 
 ============================================
-gcr_part routing and sign-off (runs 9 to 14)
+gcr_part routing and sign-off (runs 9 to 17)
 ============================================
 
 1. Flow
@@ -131,11 +131,32 @@ Sign-off's other figures for run 14 are 9.93 mW at the typical corner,
 0.04% static drop with the supplies fed over every TopMetal1 pin, 0.57 ns
 of clock skew and 0.14 ns of port skew.
 
+2.4 Runs 16 and 17, detector plateaus and a clock leaf
+------------------------------------------------------
+
+Run 16 rebuilt the partition from synthesis with the detector's plateau
+rule (plan section 2.7). The final stage met timing on the nominal
+extraction (+0.302 ns setup, +0.010 ns hold), and sign-off's physical
+checks passed but for one clock slew:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 181.73 ps (at most 150), u_line[0].u_motion/read_word[16]$_DFF_P_/CLK; 2 of 2904 pins over
+
+The two flops hang on a clock leaf that the wire-length repair after
+global routing had buffered with an ``sg13g2_buf_4`` (``max_length5982``),
+which drove 220 um of wire. Buffers that this repair puts on a clock leaf
+are now swapped to ``sg13g2_buf_16``, the tree's own strength. Run 17
+resized four of them and passed the clock check; its final stage gave
++0.261 ns setup and +0.034 ns hold on the nominal extraction, with a mean
+register clock latency of 1.586 ns slow and 0.723 ns fast.
+
 3. Not checked
 ==============
 
 Sign-off's drop figure feeds each rail over all its pins, so it says little
 about the partition's share of the drop at the top. The DRC run left out
 the density rules. The flow's own final timing uses one nominal extraction for both corners,
-so only sign-off judges the corners' RC. No scan shift simulation has run
-on the final netlist.
+so only sign-off judges the corners' RC. The scan shift simulation
+(``scripts/scan_shift_sim.sh``) has run on run 17's final netlist and
+shifted every chain back after exactly its length.

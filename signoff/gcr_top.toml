@@ -5,6 +5,10 @@
 include = "signoff/gcr_top.limits.toml"
 design  = "design.json"
 
+# The top's decks read four partitions and the spine, about five times the
+# partition's area
+patience = 4
+
 [files]
 synth = "build/synth_top/synth/1_2_yosys.v"
 odb   = "build/gcr_top/final.odb"
@@ -141,13 +145,7 @@ what   = "constant_output"
 names  = ["det_data[57]", "det_data[58]", "det_data[59]", "det_data[60]", "det_data[61]", "det_data[62]"]
 reason = "unused bits of the detection record, zero by its format"
 
-# The top's own chains 16 to 19 are stitched in layout
 [[allow]]
-what   = "constant_output"
-names  = ["scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
-reason = "chain outputs of the top's own registers, tied low until the chains are stitched"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]"]
-reason = "chain inputs of the top's own registers, unread until the chains are stitched"
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes between clock branches of different latency"

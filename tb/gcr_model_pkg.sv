@@ -52,7 +52,7 @@ package gcr_model_pkg;
     threshold:   16'd1024,
     phase:       2'd0,
     az_last:     9'd511,
-    rr_scale:    16'd128,
+    rr_scale:    16'd64,
     ghost_win:   4'd0
   };
 
@@ -239,15 +239,23 @@ package gcr_model_pkg;
     endfunction
   endclass
 
+  // A run of equal bins is a maximum at its lowest bin when it is entered by
+  // a rise and left by a fall, bins -1 and 1,024 counting as minus infinity
   function automatic detection_list find_maxima(input profile_t summed, input int threshold);
     detection_list found;
     bit left_lower;
-    bit right_not_higher;
+    bit right_lower;
+    int next;
     found = new();
     for (int k = 0; k < BINS; k++) begin
-      left_lower       = (k == 0) || (summed[k] > summed[k - 1]);
-      right_not_higher = (k == BINS - 1) || (summed[k] >= summed[k + 1]);
-      if (left_lower && right_not_higher && summed[k] > threshold)
+      left_lower = (k == 0) || (summed[k] > summed[k - 1]);
+      if (!left_lower || summed[k] <= threshold)
+        continue;
+      next = k + 1;
+      while (next < BINS && summed[next] == summed[k])
+        next++;
+      right_lower = (next == BINS) || (summed[next] < summed[k]);
+      if (right_lower)
         found.offer(k, summed[k]);
     end
     return found;
@@ -317,30 +325,99 @@ package gcr_model_pkg;
     return int'(scaled);
   endfunction
 
-  // One estimator event: the entry read, the range written, and the offsets
-  // that the committed scale and frame-valid flag allow within its latency
+  // One estimator entry as the model knows it. An entry that an event of
+  // open order may or may not have written is either its value or invalid.
+  typedef struct packed {
+    bit valid;
+    bit or_invalid;
+    int range;
+  } entry_t;
+
+  localparam entry_t ENTRY_INVALID = '{valid: 1'b0, or_invalid: 1'b0, range: 0};
+
+  // The values that an entry may hold
+  function automatic void entry_choices(input entry_t entry, output entry_t choices [$]);
+    choices.delete();
+    if (!entry.valid) begin
+      choices.push_back(ENTRY_INVALID);
+      return;
+    end
+    choices.push_back('{valid: 1'b1, or_invalid: 1'b0, range: entry.range});
+    if (entry.or_invalid)
+      choices.push_back(ENTRY_INVALID);
+  endfunction
+
+  // The entry of a write that an open order may have left out
+  function automatic entry_t entry_or_invalid(entry_t entry);
+    if (entry.valid)
+      entry.or_invalid = 1'b1;
+    return entry;
+  endfunction
+
+  // One estimator event. It is current when the holding registers of its
+  // step's parity hold its own pair's retire at its service, and stale
+  // otherwise. Both are possible when its service may fall on either side
+  // of the next retire of that parity or of a clear. Whether a stale event
+  // met a valid holding register or a retire of its own step, and whether
+  // the retire of a current one read an entry that only such stale events
+  // had reached, tell the bench that a case was exercised.
   class rate_event;
     longint cycle;
+    longint earliest;
+    longint latest;
+    int     line;
+    int     pair;
     int     step;
     int     count;
     int     range_new;
-    bit     entry_known;
-    bit     entry_valid;
-    int     entry_range;
+    bit     may_current;
+    bit     may_stale;
+    entry_t held;
+    bit     written_retired;
+    bit     stale_held_valid;
+    bit     stale_same_step;
+    bit     stale_written;
     bit     evaluated;
-    bit     unknown;
     int     offsets [$];
 
     function new();
-      cycle       = 0;
-      step        = 0;
-      count       = 0;
-      range_new   = 0;
-      entry_known = 1'b0;
-      entry_valid = 1'b0;
-      entry_range = 0;
-      evaluated   = 1'b0;
-      unknown     = 1'b0;
+      cycle            = 0;
+      earliest         = 0;
+      latest           = 0;
+      line             = 0;
+      pair             = 0;
+      step             = 0;
+      count            = 0;
+      range_new        = 0;
+      may_current      = 1'b0;
+      may_stale        = 1'b0;
+      held             = ENTRY_INVALID;
+      written_retired  = 1'b0;
+      stale_held_valid = 1'b0;
+      stale_same_step  = 1'b0;
+      stale_written    = 1'b0;
+      evaluated        = 1'b0;
+    endfunction
+
+    function entry_t written();
+      entry_t entry;
+      entry       = ENTRY_INVALID;
+      entry.valid = (count > 0);
+      entry.range = (count > 0) ? range_new : 0;
+      return entry;
+    endfunction
+
+    // The holding register when current, invalid when stale
+    function void old_entries(output entry_t choices [$]);
+      entry_t held_choices [$];
+      choices.delete();
+      if (may_current) begin
+        entry_choices(held, held_choices);
+        foreach (held_choices[index])
+          choices.push_back(held_choices[index]);
+      end
+      if (may_stale)
+        choices.push_back(ENTRY_INVALID);
     endfunction
 
     function void add_offset(int offset);
@@ -348,6 +425,35 @@ package gcr_model_pkg;
         if (offsets[index] == offset)
           return;
       offsets.push_back(offset);
+    endfunction
+  endclass
+
+  // A change of the holding registers' tag: a retire, which tags one parity
+  // with its pair and holds each line's entry of its step, or a clear,
+  // which leaves both parities without a tag
+  class rate_retire;
+    longint earliest;
+    longint latest;
+    bit     clear;
+    int     pair;
+    int     step;
+    entry_t held          [LINES];
+    bit     stale_written [LINES];
+
+    function new();
+      earliest = 0;
+      latest   = 0;
+      clear    = 1'b0;
+      pair     = -1;
+      step     = 0;
+      for (int line = 0; line < LINES; line++) begin
+        held[line]          = ENTRY_INVALID;
+        stale_written[line] = 1'b0;
+      end
+    endfunction
+
+    function bit touches(int parity);
+      return clear || (step & 1) == parity;
     endfunction
   endclass
 
@@ -360,16 +466,20 @@ package gcr_model_pkg;
     int            phase;
     longint        window_end;
     bit            unknown;
+    int            physical_bin;
+    int            physical_value;
     int            offsets    [$];
     detection_list candidates [$];
 
     function new();
-      line       = 0;
-      pair       = 0;
-      step       = 0;
-      phase      = 0;
-      window_end = 0;
-      unknown    = 1'b0;
+      line           = 0;
+      pair           = 0;
+      step           = 0;
+      phase          = 0;
+      window_end     = 0;
+      unknown        = 1'b0;
+      physical_bin   = -1;
+      physical_value = 0;
     endfunction
 
     function void add_candidate(int offset, detection_list found);
@@ -436,6 +546,37 @@ package gcr_model_pkg;
     if (rate_offset(8, 0, 128) != 0)
       faults++;
     if (rate_offset(0, 8, 128) != -1)
+      faults++;
+
+    // Scale of a frame, and the example of 16 steps
+    if (65536 / (2 * (int'(SETTINGS_RESET.az_last) + 1)) != int'(SETTINGS_RESET.rr_scale))
+      faults++;
+    if (rate_offset(8 * 32, 0, 2048) != 8)
+      faults++;
+
+    // Maxima of a shoulder, and of flat tops at both profile edges
+    faults += maxima_faults();
+    return faults;
+  endfunction
+
+  function automatic int maxima_faults();
+    profile_t summed;
+    detection_list found;
+    int faults;
+    faults = 0;
+    summed = '{default: 0};
+    summed[100] = 400;
+    summed[101] = 700;
+    summed[102] = 700;
+    summed[103] = 900;
+    summed[104] = 300;
+    summed[0]    = 500;
+    summed[1]    = 500;
+    summed[1021] = 500;
+    summed[1022] = 500;
+    summed[1023] = 500;
+    found = find_maxima(summed, 250);
+    if (found.count != 3 || found.bin[0] != 103 || found.bin[1] != 0 || found.bin[2] != 1021)
       faults++;
     return faults;
   endfunction

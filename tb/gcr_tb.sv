@@ -21,6 +21,7 @@ module gcr_tb;
   localparam int WAIT_LIMIT       = 4000;
   localparam int MOST_PRINTED     = 40;
   localparam int HISTORY_KEPT     = 8;
+  localparam int RETIRES_KEPT     = 32;
   localparam int MOTION_PAIRS     = 260;
   localparam real HCLK_PERIOD_NS  = 10.0;
   localparam real WATCHDOG_NS     = 4_000_000.0;
@@ -28,6 +29,7 @@ module gcr_tb;
   // The output register and its skid register hold at most two records that
   // have not transferred.
   localparam int OUTPUT_STAGE     = 2;
+  localparam int RATE_QUEUE       = 4;
 
   // Range change of the tracked target from one pair to the next, in bins.
   // With RR_SCALE at 8,192 it becomes the next offset in eighths, so the
@@ -36,7 +38,20 @@ module gcr_tb;
   localparam int TRACK_LOW        = 560;
   localparam int TRACK_HIGH       = 900;
 
-  typedef enum int {SCENE_FIXED, SCENE_DRIFT, SCENE_RANDOM, SCENE_DISTINCT, SCENE_EDGES, SCENE_SLOPE} scene_t;
+  // First pair of the moving scene, the third frame of 16 steps, whose pair
+  // sum is held to the physical value
+  localparam int MOVING_FIRST_CHECKED = 32;
+
+  // Threshold pair of the snapshot test. Their bits 6 to 11 differ, and the
+  // targets of 1,984, 2,048 and 2,112 tell every mix of them from both.
+  localparam int LEVEL_LOW        = 1984;
+  localparam int LEVEL_HIGH       = 2048;
+
+  // A sweep of reset starts, in cycles of the reset's own clock side
+  localparam int SWEEP_OFFSETS    = 14;
+
+  typedef enum int {SCENE_FIXED, SCENE_DRIFT, SCENE_RANDOM, SCENE_DISTINCT, SCENE_EDGES, SCENE_SLOPE,
+                    SCENE_MOVING, SCENE_LEVELS, SCENE_PLATEAU} scene_t;
   typedef enum int {READY_ALWAYS, READY_PROFILE_STALL, READY_HOLD, READY_RANDOM} ready_t;
 
   // ==========================================================================
@@ -124,6 +139,10 @@ module gcr_tb;
   longint    inflight_expiry;
   bit        az_waiting;
   logic [8:0] az_waiting_value;
+  logic [15:0] scale_waiting_value;
+  bit        loose_boundary;
+  bit        stop_allowed;
+  int        threshold_other;
   longint    start_deadline;
   bit        start_overdue;
 
@@ -150,6 +169,7 @@ module gcr_tb;
   longint    shot_start;
   settings_t shot_settings;
   settings_t pair_settings;
+  int        pair_threshold_other;
   int        shot_pair;
   int        shot_step;
   int        drive_samples  [LINES][WINDOW_SAMPLES];
@@ -175,12 +195,27 @@ module gcr_tb;
   int        amps_a     [LINES][$];
   int        bins_b     [LINES][$];
   int        amps_b     [LINES][$];
+  int        pulse_sample_a [LINES][$];
+  int        pulse_value_a  [LINES][$];
+  int        pulse_sample_b [LINES][$];
+  int        pulse_value_b  [LINES][$];
+  int        moving_first;
+  int        empty_serial;
+  int        plateau_count  [LINES];
+  int        plateau_bin    [LINES][3];
+  int        plateau_value  [LINES][3];
 
   // ---------------------------------------------------------------- estimator model
-  bit        entry_known [LINES][AZIMUTH_STEPS];
-  bit        entry_valid [LINES][AZIMUTH_STEPS];
-  int        entry_range [LINES][AZIMUTH_STEPS];
-  longint    entry_cycle [LINES][AZIMUTH_STEPS];
+  entry_t     rate_entry   [LINES][AZIMUTH_STEPS];
+  bit         last_valid   [LINES][AZIMUTH_STEPS];
+  int         last_range   [LINES][AZIMUTH_STEPS];
+  bit         dropped_step [LINES][AZIMUTH_STEPS];
+  bit         stale_step   [LINES][AZIMUTH_STEPS];
+  rate_retire retires      [$];
+  longint     clear_start;
+  longint     clear_end;
+  int         clear_lists;
+  longint     record_cycles [$];
   rate_event offset_history    [LINES][$];
   rate_event unevaluated       [$];
   rate_event capture_base      [LINES];
@@ -219,6 +254,21 @@ module gcr_tb;
   bit           fraction_seen [LINES][8];
   int           same_word_lists;
   int           late_lists;
+  int           physical_checks;
+  int           plateau_checks;
+  detection_list level_old  [LINES];
+  detection_list level_new  [LINES];
+  int           level_pair  [LINES];
+  int           level_outcomes [3];
+  int           copy_reads  [2];
+  int           drop_followups;
+  int           stale_offsets;
+  int           stale_events;
+  int           open_events;
+  int           stale_captures;
+  int           stale_entry_checks;
+  int           early_scale_events;
+  int           window_changes;
 
   // ---------------------------------------------------------------- figures
   bit     measure_profile;
@@ -268,6 +318,7 @@ module gcr_tb;
   task automatic finish_bench();
     $display("SUMMARY test %s: %0d lists seen, %0d matched, %0d records, model drops %0d, gaps %0d",
              test_name, lists_seen, lists_matched, records_seen, drops_model, gaps_model);
+    $display("SUMMARY estimator events: %0d stale, %0d of open order", stale_events, open_events);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -330,32 +381,54 @@ module gcr_tb;
   endfunction
 
   // After rst_smp_n and a committed change of AZ_LAST the estimator writes
-  // every entry to zero and sets every offset to 0. An event still queued
-  // when this starts may land on either side of it.
-  function automatic void rate_sweep();
-    rate_event cleared;
+  // every entry to zero, clears the holding registers' tags and sets every
+  // offset to 0. An event that may still wait then may be served after the
+  // clear, so it may be stale.
+  function automatic void rate_clear();
+    rate_event  cleared;
+    rate_retire change;
     for (int line = 0; line < LINES; line++) begin
       for (int step = 0; step < AZIMUTH_STEPS; step++) begin
-        entry_known[line][step] = !(entry_cycle[line][step] > cycle - RATE_LATENCY - 5 && cycle > RATE_LATENCY);
-        entry_valid[line][step] = 1'b0;
-        entry_range[line][step] = 0;
+        rate_entry[line][step] = ENTRY_INVALID;
+        stale_step[line][step] = 1'b0;
+      end
+      foreach (offset_history[line][index]) begin
+        rate_event seen;
+        seen = offset_history[line][index];
+        seen.written_retired = 1'b1;
+        if (seen.may_current && seen.latest >= cycle) begin
+          seen.may_stale = 1'b1;
+          seen.evaluated = 1'b0;
+        end
       end
       cleared = new();
       cleared.cycle     = cycle;
+      cleared.earliest  = cycle;
+      cleared.latest    = cycle;
+      cleared.line      = line;
       cleared.evaluated = 1'b1;
       cleared.offsets.push_back(0);
       offset_history[line].push_back(cleared);
     end
+    change = new();
+    change.clear    = 1'b1;
+    change.earliest = cycle;
+    change.latest   = cycle + 3;
+    note_tag_change(change);
+    clear_start = cycle;
+    clear_end   = cycle + 256 + 12;
+    clear_lists = 0;
   endfunction
 
   function automatic void commit_all(settings_t values);
     if (values.az_last != committed.az_last) begin
       model_step = 0;
       set_flag(1'b0);
-      rate_sweep();
+      rate_clear();
     end
-    committed  = values;
-    az_waiting = 1'b0;
+    committed       = values;
+    az_waiting      = 1'b0;
+    threshold_other = -1;
     note_scale(committed.rr_scale);
     if (committed.run && !seq_running) begin
       start_deadline = cycle + START_DEADLINE;
@@ -370,26 +443,40 @@ module gcr_tb;
       pending = 1'b0;
     end else if (az_waiting) begin
       settings_t values;
-      values         = committed;
-      values.az_last = az_waiting_value;
+      values          = committed;
+      values.az_last  = az_waiting_value;
+      values.rr_scale = scale_waiting_value;
       commit_all(values);
     end
   endfunction
 
   function automatic void pair_boundary();
     bit frame_end;
-    frame_end = (model_step == int'(committed.az_last));
-    if (pending) begin
+    frame_end       = (model_step == int'(committed.az_last));
+    threshold_other = -1;
+    if (loose_boundary) begin
+      // A snapshot that hresetn met may or may not commit here. The next
+      // pair runs with either threshold, or the reset values stop it.
+      loose_boundary  = 1'b0;
+      stop_allowed    = 1'b1;
+      if (inflight_valid)
+        threshold_other = int'(inflight_values.threshold);
+      else if (pending)
+        threshold_other = int'(pending_values.threshold);
+    end else if (pending) begin
       if (pending_cycle <= cycle - COMMIT_MARGIN) begin
-        logic [8:0] kept;
-        kept      = committed.az_last;
-        committed = pending_values;
-        committed.az_last = kept;
-        // The AZ_LAST of every snapshot waits for a frame boundary, even
-        // when unchanged, and STATUS bit 2 stays set until then
-        az_waiting       = 1'b1;
-        az_waiting_value = pending_values.az_last;
-        note_scale(committed.rr_scale);
+        logic [8:0]  kept_az_last;
+        logic [15:0] kept_scale;
+        kept_az_last       = committed.az_last;
+        kept_scale         = committed.rr_scale;
+        committed          = pending_values;
+        committed.az_last  = kept_az_last;
+        committed.rr_scale = kept_scale;
+        // AZ_LAST and RR_SCALE of every snapshot wait for a frame boundary,
+        // even when unchanged, and STATUS bit 2 stays set until then
+        az_waiting          = 1'b1;
+        az_waiting_value    = pending_values.az_last;
+        scale_waiting_value = pending_values.rr_scale;
         pending = 1'b0;
       end else begin
         fail($sformatf("bench schedule: a write %0d cycles before a pair boundary has no defined commit",
@@ -401,11 +488,14 @@ module gcr_tb;
     model_pair = (model_pair + 1) & 16'hFFFF;
     if (frame_end) begin
       model_step = 0;
+      if (az_waiting)
+        committed.rr_scale = scale_waiting_value;
+      note_scale(committed.rr_scale);
       if (az_waiting && az_waiting_value != committed.az_last) begin
         committed.az_last = az_waiting_value;
         az_waiting = 1'b0;
         set_flag(1'b0);
-        rate_sweep();
+        rate_clear();
       end else begin
         az_waiting = 1'b0;
         set_flag(1'b1);
@@ -445,12 +535,18 @@ module gcr_tb;
       capture_base[line] = null;
       line_seen[line] = 1'b0;
       for (int step = 0; step < AZIMUTH_STEPS; step++) begin
-        entry_known[line][step] = 1'b1;
-        entry_valid[line][step] = 1'b0;
-        entry_range[line][step] = 0;
+        rate_entry[line][step]   = ENTRY_INVALID;
+        last_valid[line][step]   = 1'b0;
+        dropped_step[line][step] = 1'b0;
+        stale_step[line][step]   = 1'b0;
       end
     end
+    retires.delete();
+    record_cycles.delete();
     unevaluated.delete();
+    loose_boundary  = 1'b0;
+    stop_allowed    = 1'b0;
+    threshold_other = -1;
     open_line      = -1;
     previous_valid = 1'b0;
     drops_model    = 0;
@@ -462,6 +558,7 @@ module gcr_tb;
     pending        = 1'b1;
     pending_values = registers;
     pending_cycle  = cycle;
+    rate_clear();
   endfunction
 
   function automatic void model_bus_reset();
@@ -534,7 +631,13 @@ module gcr_tb;
       amps_a[line].delete();
       bins_b[line].delete();
       amps_b[line].delete();
+      pulse_sample_a[line].delete();
+      pulse_value_a[line].delete();
+      pulse_sample_b[line].delete();
+      pulse_value_b[line].delete();
     end
+    if (serial == empty_serial)
+      return;
     for (int line = 0; line < LINES; line++) begin
       case (scene)
         SCENE_FIXED: begin
@@ -608,8 +711,210 @@ module gcr_tb;
           add_target(line, 1'b0, low_bin + 2, amplitude);
           add_target(line, 1'b1, low_bin + 2, amplitude);
         end
+        SCENE_MOVING: begin
+          int moved;
+          moved = 2 * (serial - moving_first);
+          add_target(line, 1'b0, base_bin[line][0] + moved, base_amp[line][0]);
+          add_target(line, 1'b1, base_bin[line][0] + moved + 1, base_amp[line][0]);
+        end
+        SCENE_LEVELS: begin
+          for (int target = 0; target < 3; target++) begin
+            add_target(line, 1'b0, base_bin[line][target], base_amp[line][target]);
+            add_target(line, 1'b1, base_bin[line][target], base_amp[line][target]);
+          end
+        end
+        SCENE_PLATEAU: plan_plateaus(line);
         default: ;
       endcase
+    end
+  endfunction
+
+  // Equal point targets on consecutive bins give a run of equal pair sums
+  function automatic void add_run(int line, int first_bin, int count, int amplitude);
+    for (int bin = first_bin; bin < first_bin + count; bin++) begin
+      add_target(line, 1'b0, bin, amplitude);
+      add_target(line, 1'b1, bin, amplitude);
+    end
+  endfunction
+
+  function automatic void add_pulse(int line, bit to_b, int sample, int value);
+    if (to_b) begin
+      pulse_sample_b[line].push_back(sample);
+      pulse_value_b[line].push_back(value);
+    end else begin
+      pulse_sample_a[line].push_back(sample);
+      pulse_value_a[line].push_back(value);
+    end
+  endfunction
+
+  // P of exactly 400, 700, 700, 900 and 300 from the first bin on. Targets
+  // of 6, 11, 11, 14 and 5 give multiples of 64, and three sample pulses in
+  // each shot add 16, -4, -4, 4 and -20 to them and at most 20 elsewhere.
+  function automatic void add_shoulder(int line, int first_bin);
+    add_target(line, 1'b0, first_bin, 6);
+    add_target(line, 1'b1, first_bin, 6);
+    add_run(line, first_bin + 1, 2, 11);
+    add_target(line, 1'b0, first_bin + 3, 14);
+    add_target(line, 1'b1, first_bin + 3, 14);
+    add_target(line, 1'b0, first_bin + 4, 5);
+    add_target(line, 1'b1, first_bin + 4, 5);
+    add_pulse(line, 1'b0, first_bin + 22, -5);
+    add_pulse(line, 1'b1, first_bin + 22, 5);
+    add_pulse(line, 1'b0, first_bin + 13, -4);
+    add_pulse(line, 1'b1, first_bin + 13, -4);
+    add_pulse(line, 1'b0, first_bin + 26, 1);
+    add_pulse(line, 1'b1, first_bin + 26, -1);
+  endfunction
+
+  // Runs of equal bins for each line. set_plateau_scene lists the maxima
+  // that they give at a threshold of 250.
+  function automatic void plan_plateaus(int line);
+    case (line)
+      0: begin
+        add_shoulder(line, 100);
+        add_run(line, 203, 2, 10);
+        add_run(line, 299, 8, 8);
+      end
+      1: begin
+        add_run(line, 0, 3, 12);
+        add_run(line, 1020, 4, 12);
+        add_target(line, 1'b0, 500, 14);
+        add_target(line, 1'b1, 500, 14);
+        add_run(line, 501, 2, 11);
+        add_target(line, 1'b0, 503, 5);
+        add_target(line, 1'b1, 503, 5);
+      end
+      2: begin
+        add_run(line, 700, 1, 10);
+        add_run(line, 400, 1, 10);
+        add_run(line, 600, 1, 10);
+        add_run(line, 900, 1, 10);
+      end
+      3: begin
+        add_run(line, 100, 2, 14);
+        add_run(line, 205, 2, 12);
+        add_run(line, 310, 2, 10);
+        add_run(line, 415, 2, 16);
+      end
+      4: begin
+        add_shoulder(line, 6);
+        add_run(line, 600, 10, 8);
+        add_run(line, 610, 1, 10);
+      end
+      5: begin
+        add_run(line, 300, 4, 10);
+        add_run(line, 200, 1, 10);
+        add_run(line, 800, 1, 10);
+        add_run(line, 900, 1, 10);
+      end
+      6: begin
+        add_run(line, 0, 6, 9);
+        add_run(line, 1016, 8, 9);
+      end
+      default: begin
+        add_shoulder(line, 1019);
+        add_run(line, 800, 1, 12);
+        add_run(line, 801, 2, 6);
+        add_run(line, 803, 1, 12);
+      end
+    endcase
+  endfunction
+
+  function automatic void set_plateau_scene();
+    int listed_bins   [LINES][3];
+    int listed_values [LINES][3];
+    int listed_counts [LINES];
+    scene  = SCENE_PLATEAU;
+    listed_bins   = '{'{103, 203, 299}, '{500, 0, 1020}, '{400, 600, 700}, '{415, 100, 205},
+                      '{9, 610, 0}, '{200, 300, 800}, '{0, 1016, 0}, '{1022, 800, 803}};
+    listed_values = '{'{900, 640, 512}, '{896, 768, 768}, '{640, 640, 640}, '{1024, 896, 768},
+                      '{900, 640, 0}, '{640, 640, 640}, '{576, 576, 0}, '{900, 768, 768}};
+    listed_counts = '{3, 3, 3, 3, 2, 3, 2, 3};
+    for (int line = 0; line < LINES; line++) begin
+      plateau_count[line] = listed_counts[line];
+      for (int rank = 0; rank < 3; rank++) begin
+        plateau_bin[line][rank]   = listed_bins[line][rank];
+        plateau_value[line][rank] = listed_values[line][rank];
+      end
+    end
+  endfunction
+
+  // The model's list against the one written out from the rule
+  function automatic void check_plateau(int line, detection_list found);
+    detection_list written;
+    written = new();
+    written.count = plateau_count[line];
+    for (int rank = 0; rank < written.count; rank++) begin
+      written.bin[rank]   = plateau_bin[line][rank];
+      written.value[rank] = plateau_value[line][rank];
+    end
+    plateau_checks++;
+    if (!found.same_as(written))
+      fail($sformatf("model: plateaus of line %0d give %s, the rule gives %s", line, found.image(), written.image()));
+  endfunction
+
+  // Three targets at 1,984, 2,048 and 2,112, so that every threshold made
+  // of the bits of two written ones, other than those two, gives a list of
+  // its own
+  function automatic void set_levels_scene();
+    scene = SCENE_LEVELS;
+    for (int line = 0; line < LINES; line++) begin
+      base_bin[line][0] = 100 + 40 * line;
+      base_bin[line][1] = 420 + 37 * line;
+      base_bin[line][2] = 730 + 31 * line;
+      base_amp[line][0] = 31;
+      base_amp[line][1] = 32;
+      base_amp[line][2] = 33;
+    end
+  endfunction
+
+  function automatic void check_levels(int line, profile_t summed, int first, int second);
+    detection_list first_list;
+    detection_list second_list;
+    detection_list mixed_list;
+    int differ;
+    int mixed;
+    first_list  = find_maxima(summed, first);
+    second_list = find_maxima(summed, second);
+    differ      = first ^ second;
+    level_old[line]  = first_list;
+    level_new[line]  = second_list;
+    level_pair[line] = shot_pair;
+    if (first_list.same_as(second_list))
+      fail($sformatf("bench: line %0d gives one list for thresholds %0d and %0d", line, first, second));
+    for (int choice = 0; choice < 65536; choice++) begin
+      if ((choice & ~differ) != 0)
+        continue;
+      mixed = (first & ~differ) | choice;
+      if (mixed == first || mixed == second)
+        continue;
+      mixed_list = find_maxima(summed, mixed);
+      if (mixed_list.same_as(first_list) || mixed_list.same_as(second_list))
+        fail($sformatf("bench: line %0d cannot tell threshold %0d from %0d or %0d", line, mixed, first, second));
+    end
+  endfunction
+
+  // Whether an event after the partition took the offset moves the line's
+  // offset inside the window
+  function automatic void window_offset_change(int line, int captured [$], bit unknown);
+    longint taken;
+    bit moved;
+    taken = shot_start + shot_settings.win_delay + CAPTURE_DELAY;
+    if (unknown || captured.size() != 1)
+      return;
+    foreach (offset_history[line][index]) begin
+      rate_event seen;
+      seen = offset_history[line][index];
+      if (seen.cycle <= taken + 2 || seen.cycle + RATE_LATENCY > cycle)
+        continue;
+      if (!seen.evaluated)
+        evaluate_event(seen);
+      moved = 1'b1;
+      foreach (seen.offsets[offset_index])
+        if (seen.offsets[offset_index] == captured[0])
+          moved = 1'b0;
+      if (moved)
+        window_changes++;
     end
   endfunction
 
@@ -638,10 +943,14 @@ module gcr_tb;
         foreach (bins_b[line][index])
           for (int i = 0; i < CODE_LENGTH; i++)
             drive_samples[line][phase + bins_b[line][index] + i] += amps_b[line][index] * code_b[i];
+        foreach (pulse_sample_b[line][index])
+          drive_samples[line][phase + pulse_sample_b[line][index]] += pulse_value_b[line][index];
       end else begin
         foreach (bins_a[line][index])
           for (int i = 0; i < CODE_LENGTH; i++)
             drive_samples[line][phase + bins_a[line][index] + i] += amps_a[line][index] * code_a[i];
+        foreach (pulse_sample_a[line][index])
+          drive_samples[line][phase + pulse_sample_a[line][index]] += pulse_value_a[line][index];
       end
       for (int sample = 0; sample < WINDOW_SAMPLES; sample++) begin
         sum = clip_sample(drive_samples[line][sample]);
@@ -692,10 +1001,13 @@ module gcr_tb;
     shot_b      = is_b;
     shot_start  = cycle;
     if (!is_b) begin
-      pair_settings = committed;
-      shot_pair     = model_pair;
-      shot_step     = model_step;
+      pair_settings        = committed;
+      pair_threshold_other = threshold_other;
+      shot_pair            = model_pair;
+      shot_step            = model_step;
       plan_pair(pair_serial);
+    end else begin
+      rate_retire_step(shot_step, shot_pair);
     end
     shot_settings = pair_settings;
     triggers++;
@@ -705,6 +1017,7 @@ module gcr_tb;
   function automatic void on_trigger();
     bit code;
     code = las_code_sel;
+    stop_allowed = 1'b0;
     if (seq_running) begin
       if (cycle != expected_trigger)
         fail($sformatf("las_trigger %0d cycles after the expected shot start", cycle - expected_trigger));
@@ -740,7 +1053,18 @@ module gcr_tb;
       code_known = 1'b1;
       code_last  = las_code_sel;
     end else begin
-      if (seq_running && cycle == expected_trigger) begin
+      if (seq_running && cycle == expected_trigger && stop_allowed) begin
+        // The reset values committed at the loose boundary
+        level_outcomes[2]++;
+        stop_allowed = 1'b0;
+        seq_running  = 1'b0;
+        expected_trigger = -1;
+        if (pending) begin
+          commit_all(pending_values);
+          pending = 1'b0;
+        end
+        inflight_valid = 1'b0;
+      end else if (seq_running && cycle == expected_trigger) begin
         fail("no las_trigger at the expected shot start");
         seq_running = 1'b0;
         shot_active = 1'b0;
@@ -757,45 +1081,203 @@ module gcr_tb;
   // ==========================================================================
 
   function automatic void evaluate_event(rate_event event_seen);
-    int flags  [$];
-    int scales [$];
-    values_between(flag_cycle, flag_value, event_seen.cycle, event_seen.cycle + RATE_LATENCY, flags);
-    values_between(scale_cycle, scale_value, event_seen.cycle, event_seen.cycle + RATE_LATENCY, scales);
+    int     flags   [$];
+    int     scales  [$];
+    entry_t choices [$];
+    values_between(flag_cycle, flag_value, event_seen.earliest, event_seen.latest, flags);
+    values_between(scale_cycle, scale_value, event_seen.earliest, event_seen.latest, scales);
+    event_seen.old_entries(choices);
     foreach (flags[flag_index])
-      foreach (scales[scale_index]) begin
-        if (event_seen.count == 0 || flags[flag_index] == 0)
-          event_seen.add_offset(0);
-        else if (!event_seen.entry_known)
-          event_seen.unknown = 1'b1;
-        else if (!event_seen.entry_valid)
-          event_seen.add_offset(0);
-        else
-          event_seen.add_offset(rate_offset(event_seen.range_new, event_seen.entry_range, scales[scale_index]));
-      end
+      foreach (scales[scale_index])
+        foreach (choices[entry_index]) begin
+          if (event_seen.count == 0 || flags[flag_index] == 0 || scales[scale_index] == 0 || !choices[entry_index].valid)
+            event_seen.add_offset(0);
+          else
+            event_seen.add_offset(rate_offset(event_seen.range_new, choices[entry_index].range, scales[scale_index]));
+        end
     event_seen.evaluated = 1'b1;
   endfunction
 
   function automatic void evaluate_due();
-    while (unevaluated.size() > 0 && unevaluated[0].cycle + RATE_LATENCY < cycle) begin
+    while (unevaluated.size() > 0 && unevaluated[0].latest < cycle) begin
       evaluate_event(unevaluated[0]);
       void'(unevaluated.pop_front());
     end
   endfunction
 
-  function automatic void rate_update(int line, int step, detection_list seen);
+  function automatic bit clear_running();
+    return cycle < clear_end;
+  endfunction
+
+  function automatic void note_tag_change(rate_retire change);
+    retires.push_back(change);
+    if (retires.size() > RETIRES_KEPT)
+      void'(retires.pop_front());
+  endfunction
+
+  // A retire in the cycle after each B shot's trigger, or once a clear has
+  // ended. An event of the same parity and another pair whose service may
+  // still come is stale if it comes after the retire, and then its entry
+  // is not written.
+  function automatic void rate_retire_step(int step, int pair);
+    rate_retire retire;
+    int parity;
+    parity = step & 1;
+    retire = new();
+    retire.pair     = pair;
+    retire.step     = step;
+    retire.earliest = cycle;
+    retire.latest   = cycle + 2;
+    if (clear_running()) begin
+      retire.earliest = (cycle > clear_start + 256) ? cycle : clear_start + 256;
+      retire.latest   = clear_end;
+    end
+    for (int line = 0; line < LINES; line++) begin
+      foreach (offset_history[line][index]) begin
+        rate_event seen;
+        seen = offset_history[line][index];
+        if ((seen.step & 1) != parity || seen.pair == pair || !seen.may_current || seen.latest < retire.earliest)
+          continue;
+        if (!seen.may_stale)
+          open_events++;
+        seen.may_stale = 1'b1;
+        seen.evaluated = 1'b0;
+        if (!seen.written_retired)
+          rate_entry[line][seen.step] = entry_or_invalid(rate_entry[line][seen.step]);
+      end
+      retire.held[line]          = rate_entry[line][step];
+      retire.stale_written[line] = stale_step[line][step];
+      rate_entry[line][step]     = ENTRY_INVALID;
+      stale_step[line][step]     = 1'b0;
+      foreach (offset_history[line][index])
+        if (offset_history[line][index].step == step)
+          offset_history[line][index].written_retired = 1'b1;
+    end
+    note_tag_change(retire);
+  endfunction
+
+  // Whether the event finds its own pair's tag, another one or none, at a
+  // service from its earliest cycle to now. Retires still to come are
+  // applied to it when they happen.
+  function automatic void rate_order(rate_event event_seen);
+    int         parity;
+    rate_retire settled;
+    rate_retire possible [$];
+    parity = event_seen.step & 1;
+    settled = null;
+    foreach (retires[index]) begin
+      if (!retires[index].touches(parity))
+        continue;
+      if (retires[index].latest < event_seen.earliest)
+        settled = retires[index];
+      else if (retires[index].earliest <= cycle)
+        possible.push_back(retires[index]);
+    end
+    possible.push_front(settled);
+    foreach (possible[index]) begin
+      if (possible[index] != null && !possible[index].clear && possible[index].pair == event_seen.pair) begin
+        event_seen.may_current   = 1'b1;
+        event_seen.held          = possible[index].held[event_seen.line];
+        event_seen.stale_written = possible[index].stale_written[event_seen.line];
+      end else begin
+        event_seen.may_stale = 1'b1;
+        if (possible[index] != null && possible[index].held[event_seen.line].valid)
+          event_seen.stale_held_valid = 1'b1;
+        if (possible[index] != null && !possible[index].clear && possible[index].step == event_seen.step)
+          event_seen.stale_same_step = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void rate_write(rate_event event_seen);
+    entry_t written;
+    written = event_seen.written();
+    if (event_seen.may_stale)
+      written = entry_or_invalid(written);
+    foreach (retires[index]) begin
+      rate_retire change;
+      change = retires[index];
+      if (change.latest < event_seen.earliest || change.earliest > cycle)
+        continue;
+      if (change.clear) begin
+        event_seen.written_retired = 1'b1;
+      end else if (change.step == event_seen.step && change.pair != event_seen.pair) begin
+        change.held[event_seen.line] = entry_or_invalid(written);
+        event_seen.written_retired = 1'b1;
+      end
+    end
+    if (!event_seen.written_retired) begin
+      rate_entry[event_seen.line][event_seen.step] = written;
+      stale_step[event_seen.line][event_seen.step] = 1'b0;
+    end
+  endfunction
+
+  function automatic void rate_update(int line, int step, int pair, detection_list seen, longint finished);
     rate_event event_seen;
+    entry_t    choices [$];
     event_seen = new();
-    event_seen.cycle       = cycle;
-    event_seen.step        = step;
-    event_seen.count       = seen.count;
-    event_seen.range_new   = (seen.count > 0) ? 8 * seen.bin[0] : 0;
-    event_seen.entry_known = entry_known[line][step];
-    event_seen.entry_valid = entry_valid[line][step];
-    event_seen.entry_range = entry_range[line][step];
-    entry_known[line][step] = 1'b1;
-    entry_valid[line][step] = (seen.count > 0);
-    entry_range[line][step] = event_seen.range_new;
-    entry_cycle[line][step] = cycle;
+    event_seen.cycle     = cycle;
+    event_seen.line      = line;
+    event_seen.pair      = pair;
+    event_seen.step      = step;
+    event_seen.count     = seen.count;
+    event_seen.range_new = (seen.count > 0) ? 8 * seen.bin[0] : 0;
+    event_seen.latest    = cycle + RATE_LATENCY;
+    if (clear_running())
+      event_seen.latest += 256;
+
+    // The last record entered the output stage once the record two before
+    // it had left, and not before its list was finished
+    event_seen.earliest = finished;
+    if (record_cycles.size() >= 3 && record_cycles[record_cycles.size() - 3] > event_seen.earliest)
+      event_seen.earliest = record_cycles[record_cycles.size() - 3];
+
+    // Current or stale, and the old entry
+    rate_order(event_seen);
+    event_seen.old_entries(choices);
+    if (!event_seen.may_current)
+      stale_events++;
+    else if (event_seen.may_stale)
+      open_events++;
+
+    // An entry that a stale event after a retire of its own step would have
+    // written under a tag of the step, and that the retire of this event's
+    // pair read
+    if (event_seen.may_current && !event_seen.may_stale && event_seen.stale_written && seen.count > 0 && frame_valid
+        && committed.rr_scale != 0)
+      stale_entry_checks++;
+    if (!event_seen.may_current && event_seen.stale_same_step && seen.count > 0)
+      stale_step[line][step] = 1'b1;
+
+    // A step whose list was dropped in the last frame has no valid entry
+    if (dropped_step[line][step]) begin
+      dropped_step[line][step] = 1'b0;
+      drop_followups++;
+      foreach (choices[index])
+        if (choices[index].valid)
+          fail($sformatf("model: line %0d step %0d has a valid entry one frame after its list was dropped", line, step));
+      if (last_valid[line][step] && seen.count > 0
+          && rate_offset(event_seen.range_new, last_range[line][step], int'(committed.rr_scale)) != 0)
+        stale_offsets++;
+    end
+
+    // A scale waiting for the frame boundary that would give another offset
+    if (az_waiting && scale_waiting_value != committed.rr_scale && frame_valid && seen.count > 0)
+      foreach (choices[index])
+        if (choices[index].valid
+            && rate_offset(event_seen.range_new, choices[index].range, int'(scale_waiting_value))
+               != rate_offset(event_seen.range_new, choices[index].range, int'(committed.rr_scale)))
+          early_scale_events++;
+
+    // Entry written by a current event. A clear since its earliest service
+    // has written it to zero either way, and a retire of its step since
+    // then has read it or not.
+    if (event_seen.may_current)
+      rate_write(event_seen);
+    if (seen.count > 0) begin
+      last_valid[line][step] = 1'b1;
+      last_range[line][step] = event_seen.range_new;
+    end
     offset_history[line].push_back(event_seen);
     if (offset_history[line].size() > HISTORY_KEPT)
       void'(offset_history[line].pop_front());
@@ -848,19 +1330,25 @@ module gcr_tb;
     values_between(flag_cycle, flag_value, shot_start, cycle, flags);
     if (capture_in_flight[line] && (frame_valid || flags.size() > 1) && committed.rr_scale != 0)
       unknown = 1'b1;
+
+    // An offset taken from a stale event alone, which the holding register
+    // of its parity would have moved
+    if (capture_base[line] != null && capture_ambiguous[line].size() == 0 && !capture_base[line].may_current
+        && capture_base[line].stale_held_valid && capture_base[line].count > 0 && frame_valid
+        && committed.rr_scale != 0)
+      stale_captures++;
+
     if (capture_base[line] == null) begin
       offsets.push_back(0);
     end else begin
       if (!capture_base[line].evaluated)
         evaluate_event(capture_base[line]);
-      unknown |= capture_base[line].unknown;
       foreach (capture_base[line].offsets[index])
         offsets.push_back(capture_base[line].offsets[index]);
     end
     foreach (capture_ambiguous[line][event_index]) begin
       if (!capture_ambiguous[line][event_index].evaluated)
         evaluate_event(capture_ambiguous[line][event_index]);
-      unknown |= capture_ambiguous[line][event_index].unknown;
       foreach (capture_ambiguous[line][event_index].offsets[index])
         offsets.push_back(capture_ambiguous[line][event_index].offsets[index]);
     end
@@ -874,9 +1362,13 @@ module gcr_tb;
     profile_t profile;
     profile_t summed;
     int offsets [$];
+    int thresholds [$];
     bit unknown;
     expected_list wanted;
     detection_list found;
+    thresholds.push_back(int'(shot_settings.threshold));
+    if (pair_threshold_other >= 0 && pair_threshold_other != int'(shot_settings.threshold))
+      thresholds.push_back(pair_threshold_other);
     for (int line = 0; line < LINES; line++) begin
       correlate(window_samples[line], int'(shot_settings.phase), shot_b, profile);
       if (!shot_b) begin
@@ -900,9 +1392,20 @@ module gcr_tb;
                  cycle, line, shot_pair);
       foreach (offsets[index]) begin
         pair_sum(profile, stored_profile[line], offsets[index], summed);
-        found = find_maxima(summed, int'(shot_settings.threshold));
-        wanted.add_candidate(offsets[index], found);
+        foreach (thresholds[threshold_index]) begin
+          found = find_maxima(summed, thresholds[threshold_index]);
+          wanted.add_candidate(offsets[index], found);
+        end
+        if (scene == SCENE_PLATEAU && offsets.size() == 1 && !unknown)
+          check_plateau(line, found);
+        if (scene == SCENE_LEVELS && thresholds.size() == 2)
+          check_levels(line, summed, thresholds[0], thresholds[1]);
       end
+      if (scene == SCENE_MOVING && pair_serial - moving_first >= MOVING_FIRST_CHECKED) begin
+        wanted.physical_bin   = bins_b[line][0];
+        wanted.physical_value = 64 * amps_b[line][0];
+      end
+      window_offset_change(line, offsets, unknown);
       if (offsets.size() == 1 && !unknown) begin
         fraction_seen[line][(-offsets[0]) & 7] = 1'b1;
         if (offsets[0] == 127)
@@ -1003,6 +1506,15 @@ module gcr_tb;
     end
     partial[line].delete();
 
+    // No event is served during a clear, so the queue of four and the two
+    // records of the output stage bound the lists that leave meanwhile
+    if (cycle > clear_start + 2 && cycle + 12 < clear_end) begin
+      clear_lists++;
+      if (clear_lists == RATE_QUEUE + OUTPUT_STAGE + 1)
+        fail($sformatf("%0d lists left during an estimator clear, more than its queue and the output stage hold",
+                       clear_lists));
+    end
+
     // Line 0 of a partition first for the same pair
     if (line % 2 == 0 && line_seen[line + 1] && line_seen_pair[line + 1] == pair)
       fail($sformatf("line %0d's list of pair %0d left after line %0d's", line, pair, line + 1));
@@ -1016,16 +1528,34 @@ module gcr_tb;
         found_at = index;
     if (found_at < 0) begin
       fail($sformatf("list of line %0d for pair %0d step %0d was not expected: %s", line, pair, step, seen.image()));
-      rate_update(line, step, seen);
+      rate_update(line, step, pair, seen, 0);
       return;
     end
     for (int index = 0; index < found_at; index++) begin
       if (!drops_allowed)
         fail($sformatf("list of line %0d for pair %0d never arrived", line, expected[line][0].pair));
       drops_model++;
+      dropped_step[line][expected[line][0].step] = 1'b1;
       void'(expected[line].pop_front());
     end
     wanted = expected[line].pop_front();
+
+    // Which of the two thresholds the pair after a loose boundary ran with
+    if (level_old[line] != null && level_pair[line] == pair) begin
+      if (seen.same_as(level_old[line]))
+        level_outcomes[0]++;
+      else if (seen.same_as(level_new[line]))
+        level_outcomes[1]++;
+      level_old[line] = null;
+    end
+
+    // Pair sum at the moving target against the physical value 64 s
+    if (wanted.physical_bin >= 0) begin
+      physical_checks++;
+      if (seen.count == 0 || seen.bin[0] != wanted.physical_bin || seen.value[0] != wanted.physical_value)
+        fail($sformatf("line %0d pair %0d: A and B do not add at the target, list %s, expected rank 0 at %0d:%0d",
+                       line, pair, seen.image(), wanted.physical_bin, wanted.physical_value));
+    end
     if (step != wanted.step)
       fail($sformatf("list of line %0d pair %0d has step %0d, expected %0d", line, pair, step, wanted.step));
     if (!wanted.accepts(seen)) begin
@@ -1057,12 +1587,15 @@ module gcr_tb;
         end
       end
     end
-    rate_update(line, step, seen);
+    rate_update(line, step, pair, seen, wanted.window_end);
   endfunction
 
   function automatic void take_record(logic [63:0] word);
     int line;
     records_seen++;
+    record_cycles.push_back(cycle);
+    if (record_cycles.size() > 4)
+      void'(record_cycles.pop_front());
     line = record_line(word);
     if (record_spare(word) != 6'd0)
       fail($sformatf("record bits 62:57 are %0h", record_spare(word)));
@@ -1301,6 +1834,7 @@ module gcr_tb;
         if (!drops_allowed)
           fail($sformatf("list of line %0d for pair %0d never arrived", line, expected[line][0].pair));
         drops_model++;
+        dropped_step[line][expected[line][0].step] = 1'b1;
         void'(expected[line].pop_front());
       end
     end
@@ -1452,6 +1986,15 @@ module gcr_tb;
     end
   endfunction
 
+  function automatic void set_moving_scene();
+    scene        = SCENE_MOVING;
+    moving_first = pair_serial;
+    for (int line = 0; line < LINES; line++) begin
+      base_bin[line][0] = 100 + 70 * line;
+      base_amp[line][0] = 40 + 4 * line;
+    end
+  endfunction
+
   function automatic void set_slope_scene();
     scene = SCENE_SLOPE;
     for (int line = 0; line < LINES; line++)
@@ -1532,6 +2075,17 @@ module gcr_tb;
     if (!bin_reported[0])
       fail("bin 0 was never reported");
     $display("NOTE offsets applied: %0d at +127, %0d at -128, %0d nonzero", offsets_at_top, offsets_at_bottom, offsets_nonzero);
+
+    // Runs of equal bins, without noise and with every offset at 0. The
+    // change of AZ_LAST clears the offsets that the run above left.
+    set_plateau_scene();
+    noise_level = 0;
+    configure(400, 16, 250, 3, 1, 0);
+    start_run();
+    wait_pairs(2);
+    finish_run();
+    if (plateau_checks < 2 * LINES)
+      fail($sformatf("bench: only %0d plateau lists were checked", plateau_checks));
   endtask
 
   // Short stalls at each profile end, then one long stall with drops
@@ -1598,15 +2152,35 @@ module gcr_tb;
       ready_mode = READY_ALWAYS;
       wait_pairs(1);
     end
+
+    // Stalls over two pairs, so that one pair's lists fill the merger and
+    // the next pair's wait in the partitions, released inside the B window
+    // of the pair after. The events then move the offsets that this window
+    // has already taken.
+    for (int round = 0; round < 4; round++) begin
+      wait_shot(1'b1, 16 + WINDOW_WORDS);
+      ready_mode = READY_HOLD;
+      ready_hold = 1'b0;
+      wait_pairs(1);
+      wait_shot(1'b0, 10);
+      check_status_bits(32'h0000_00F0, 32'h0000_00F0, "partitions busy with waiting lists");
+      wait_shot(1'b1, 16 + CAPTURE_DELAY + 60 + 50 * round);
+      ready_mode = READY_ALWAYS;
+      wait_pairs(1);
+    end
     stop_run();
     drain();
     check_status_quiet();
     if (late_lists == 0)
       fail("bench: no B window started before the previous lists were sent");
+    if (window_changes == 0)
+      fail("bench: no estimator event moved an offset inside a B window");
+    $display("NOTE %0d offsets moved inside a B window", window_changes);
   endtask
 
   // Writes of PHASE, THRESHOLD and AZ_LAST away from their commit points
   task automatic run_config();
+    int waiting;
     power_up();
     set_fixed_scene();
     noise_level = 2;
@@ -1654,6 +2228,46 @@ module gcr_tb;
     finish_run();
     if (model_step == 0)
       fail("bench: the restart was expected to resume mid-frame");
+
+    // RR_SCALE written mid-frame, first alone and then with AZ_LAST. Each
+    // takes effect only at the frame boundary, and the targets move so that
+    // the written scale would give other offsets before it.
+    set_drift_scene();
+    for (int line = 0; line < LINES; line++)
+      drift[line] = (line % 2 == 0) ? 2 : -3;
+    configure(400, 16, 1024, 0, 3, 4096);
+    start_run();
+    wait_pairs(9);
+    wait_shot(1'b0, 100);
+    bus_write(ADDR_RR_SCALE, 16384);
+    wait_pairs(4);
+    wait_shot(1'b0, 100);
+    bus_write(ADDR_AZ_LAST, 2);
+    bus_write(ADDR_RR_SCALE, 65535);
+
+    // The frame's last pair has no targets, and its eight lists of one
+    // record each are held until the clear that the AZ_LAST change starts,
+    // so that more of them wait than the estimator's queue holds
+    wait_pairs(1);
+    while (model_step != int'(committed.az_last))
+      wait_pairs(1);
+    empty_serial = pair_serial;
+    wait_shot(1'b1, 16 + WINDOW_WORDS);
+    ready_mode = READY_HOLD;
+    ready_hold = 1'b0;
+    wait_shot(1'b0, 20);
+    waiting = 0;
+    for (int line = 0; line < LINES; line++)
+      waiting += expected[line].size();
+    if (waiting <= RATE_QUEUE + OUTPUT_STAGE)
+      fail($sformatf("bench: only %0d lists waited for the clear", waiting));
+    ready_mode   = READY_ALWAYS;
+    empty_serial = -1;
+    wait_pairs(6);
+    finish_run();
+    if (early_scale_events == 0)
+      fail("bench: no event before a frame boundary would have moved differently with the written scale");
+    $display("NOTE %0d events met a waiting scale that gives another offset", early_scale_events);
   endtask
 
   // rst_smp_n alone in mid-traffic, and offsets of 0 in the frame after it
@@ -1735,7 +2349,7 @@ module gcr_tb;
     bus_expect(ADDR_WIN_DELAY, 16, "WIN_DELAY after hresetn");
     bus_expect(ADDR_PHASE, 0, "PHASE after hresetn");
     bus_expect(ADDR_AZ_LAST, 511, "AZ_LAST after hresetn");
-    bus_expect(ADDR_RR_SCALE, 128, "RR_SCALE after hresetn");
+    bus_expect(ADDR_RR_SCALE, 64, "RR_SCALE after hresetn");
     bus_expect(ADDR_GHOST_WIN, 0, "GHOST_WIN after hresetn");
     bus_expect(ADDR_ID, ID_VALUE, "ID after hresetn");
 
@@ -1848,11 +2462,89 @@ module gcr_tb;
       wait_bus(60);
     end
     check_status_quiet();
+
+    // A reset of one side around a take by the other
+    sweep_bus_reset_at_take();
+    sweep_smp_reset_at_copy();
+  endtask
+
+  // hresetn from each clk_smp cycle around the clk_smp side's take of a
+  // THRESHOLD snapshot written just before a pair boundary. The next pair
+  // runs with the old or the new threshold, never a mix of their bits, and
+  // the reset values then stop the shots.
+  task automatic sweep_bus_reset_at_take();
+    int old_value;
+    int new_value;
+    set_levels_scene();
+    noise_level = 0;
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      old_value = (offset % 2 == 0) ? LEVEL_LOW : LEVEL_HIGH;
+      new_value = (offset % 2 == 0) ? LEVEL_HIGH : LEVEL_LOW;
+      configure(320, 16, old_value, 0, 511, 0);
+      start_run();
+      wait_shot(1'b1, 320 - 14);
+      loose_boundary = 1'b1;
+      bus_write(ADDR_THRESHOLD, new_value);
+      repeat (offset) @(posedge clk_smp);
+      #1;
+      pulse_bus_reset(4);
+      wait_stopped();
+      drain();
+    end
+    check_status_quiet();
+    $display("NOTE hresetn sweep: lists of %0d lines with the old threshold, %0d with the new, %0d stops at once",
+             level_outcomes[0], level_outcomes[1], level_outcomes[2]);
+    if (level_outcomes[0] == 0 || level_outcomes[1] == 0)
+      fail("bench: the hresetn sweep did not give both the old and the new threshold");
+  endtask
+
+  // rst_smp_n from each clk_smp cycle of a status copy's handshake, with
+  // GAPS and PAIR holding values that a mix of two copies would change
+  task automatic sweep_smp_reset_at_copy();
+    logic [31:0] gaps_before;
+    logic [31:0] pair_before;
+    logic [31:0] data;
+    scene       = SCENE_RANDOM;
+    noise_level = 2;
+    gap_percent = 6;
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      configure(320, 16, 1024, 0, 511, 64);
+      start_run();
+      wait_pairs(1);
+      stop_run();
+      drain();
+      wait_bus(60);
+      bus_read(ADDR_GAPS, gaps_before);
+      bus_read(ADDR_PAIR, pair_before);
+      if (gaps_before == 0 || pair_before == 0)
+        fail("bench: GAPS and PAIR must be nonzero before the reset");
+      repeat (offset) @(posedge clk_smp);
+      #1;
+      pulse_smp_reset(4);
+      for (int read = 0; read < 6; read++) begin
+        bus_read(ADDR_GAPS, data);
+        if (data != gaps_before && data != 0)
+          fail($sformatf("GAPS %08h after rst_smp_n is neither the copy before, %08h, nor 0", data, gaps_before));
+        copy_reads[data == 0]++;
+        bus_read(ADDR_PAIR, data);
+        if (data != pair_before && data != 0)
+          fail($sformatf("PAIR %08h after rst_smp_n is neither the copy before, %08h, nor 0", data, pair_before));
+        wait_bus(4);
+      end
+      check_status_quiet();
+    end
+    gap_percent = 0;
+    $display("NOTE rst_smp_n sweep: GAPS read %0d times as the copy before, %0d times as 0", copy_reads[0], copy_reads[1]);
+    if (copy_reads[0] == 0 || copy_reads[1] == 0)
+      fail("bench: the reads after rst_smp_n did not see both the copy before and the new one");
   endtask
 
   // Offsets of 0 in the first frame after reset, and not in the second
   task automatic run_first_frame();
+    run_drops();
+    run_stale();
     power_up();
+    offsets_nonzero = 0;
     set_drift_scene();
     for (int line = 0; line < LINES; line++)
       drift[line] = (line % 2 == 0) ? 2 : -3;
@@ -1893,13 +2585,111 @@ module gcr_tb;
     finish_run();
   endtask
 
+  // Stale events. det_ready is held low from a B window over three pairs,
+  // so that the first pair's lists fill the merger, the second pair's wait
+  // in the partitions and the third pair's are dropped.
+  //
+  // In a frame of four steps det_ready rises just after the fourth pair's
+  // retire, so that the first two pairs' events are stale. The second
+  // pair's events are then the last of their lines before the fourth
+  // pair's B window, which must take offsets of 0, while the holding
+  // registers of their parity hold valid entries. WIN_DELAY leaves the
+  // lists time to leave before that window.
+  //
+  // In frames of one pair det_ready rises after the drop, before the next
+  // retire of the same step. The stale events must leave that step's entry
+  // invalid, so the next pair's events give offsets of 0.
+  task automatic run_stale();
+    power_up();
+    set_drift_scene();
+    for (int line = 0; line < LINES; line++) begin
+      drift[line]       = (line % 2 == 0) ? 3 : -2;
+      base_amp[line][0] = 60;
+      base_amp[line][1] = 50;
+      base_amp[line][2] = 40;
+    end
+    noise_level   = 2;
+    drops_allowed = 1'b1;
+    configure(600, 250, 1024, 0, 3, 8192);
+    start_run();
+    wait_pairs(6);
+    wait_shot(1'b1, 200);
+    ready_mode = READY_HOLD;
+    ready_hold = 1'b0;
+    wait_pairs(3);
+    wait_shot(1'b1, 6);
+    ready_mode = READY_ALWAYS;
+    wait_pairs(3);
+    finish_run();
+    if (stale_captures == 0)
+      fail("bench: no B window took its offsets from stale events alone");
+
+    // Frames of one pair
+    configure(600, 250, 1024, 0, 0, 32768);
+    start_run();
+    wait_pairs(3);
+    wait_shot(1'b1, 200);
+    ready_mode = READY_HOLD;
+    ready_hold = 1'b0;
+    wait_pairs(2);
+    wait_shot(1'b1, 250 + WINDOW_WORDS + 60);
+    ready_mode = READY_ALWAYS;
+    wait_pairs(3);
+    finish_run();
+    drops_allowed = 1'b0;
+    if (stale_entry_checks == 0)
+      fail("bench: no retire read an entry that only stale events of its step had reached");
+    $display("NOTE stale events: %0d in all, %0d lines took their offset from one, %0d events followed one",
+             stale_events, stale_captures, stale_entry_checks);
+  endtask
+
+  // Lists dropped in the first frame after power-up and in the third frame.
+  // det_ready is held low over two pairs, so that the first pair's lists
+  // fill the merger, the second pair's wait in the partitions and the
+  // third pair's are dropped. In the next frame that step's entry is
+  // invalid, so its event gives an offset of 0, where the SRAM's power-up
+  // contents or the range of two frames before would give another.
+  task automatic run_drops();
+    power_up();
+    set_drift_scene();
+    for (int line = 0; line < LINES; line++)
+      drift[line] = (line % 2 == 0) ? 3 : -2;
+    noise_level   = 2;
+    drops_allowed = 1'b1;
+    configure(400, 16, 1024, 0, 3, 8192);
+    ready_mode = READY_HOLD;
+    ready_hold = 1'b0;
+    start_run();
+    wait_pairs(2);
+    wait_shot(1'b1, 16 + WINDOW_WORDS + 60);
+    ready_mode = READY_ALWAYS;
+    wait_pairs(7);
+    wait_shot(1'b1, 16);
+    ready_mode = READY_HOLD;
+    ready_hold = 1'b0;
+    wait_pairs(2);
+    wait_shot(1'b1, 16 + WINDOW_WORDS + 60);
+    ready_mode = READY_ALWAYS;
+    wait_pairs(6);
+    finish_run();
+    drops_allowed = 1'b0;
+    if (drops_model == 0)
+      fail("bench: the stalls dropped no list");
+    if (drop_followups == 0)
+      fail("bench: no step dropped in one frame came round in the next");
+    if (stale_offsets == 0)
+      fail("bench: no dropped step had a range of two frames before that would move its offset");
+    $display("NOTE drops: %0d lists dropped, %0d steps followed in the next frame, %0d with an older range",
+             drops_model, drop_followups, stale_offsets);
+  endtask
+
   // Every offset fraction on every line, with two maxima in one word, over
   // enough pairs that the pair index passes 256
   task automatic run_motion();
     power_up();
     set_slope_scene();
     noise_level = 2;
-    configure(320, 16, 1024, 1, 0, 8192);
+    configure(400, 16, 1024, 1, 0, 8192);
     start_run();
     wait_pairs(MOTION_PAIRS);
     finish_run();
@@ -1912,6 +2702,18 @@ module gcr_tb;
     if (model_pair <= 256)
       fail($sformatf("bench: the pair index reached only %0d", model_pair));
     $display("NOTE motion: %0d pairs, %0d lists with two maxima of one word", pair_serial, same_word_lists);
+
+    // 16 steps with the scale of 65,536 / 32, and a target that moves one
+    // bin every shot period. From the third frame the offset is 8, so the
+    // pair sums at the B shot's bin to 64 s, judged without the model.
+    set_moving_scene();
+    noise_level = 0;
+    configure(320, 16, 1024, 1, 15, 2048);
+    start_run();
+    wait_pairs(3 * 16);
+    finish_run();
+    if (physical_checks < 16 * LINES)
+      fail($sformatf("bench: only %0d lists were held to the physical pair sum", physical_checks));
   endtask
 
   // Register file reset values, masks, ignored writes and pipelining
@@ -2122,6 +2924,13 @@ module gcr_tb;
     inflight_expiry  = 0;
     az_waiting       = 1'b0;
     az_waiting_value = '0;
+    scale_waiting_value = '0;
+    loose_boundary   = 1'b0;
+    stop_allowed     = 1'b0;
+    threshold_other  = -1;
+    clear_start      = 0;
+    clear_end        = 0;
+    clear_lists      = 0;
     start_deadline   = 0;
     start_overdue    = 1'b1;
 
@@ -2146,6 +2955,9 @@ module gcr_tb;
     shot_start    = 0;
     shot_settings = SETTINGS_RESET;
     pair_settings = SETTINGS_RESET;
+    pair_threshold_other = -1;
+    moving_first  = 0;
+    empty_serial  = -1;
     shot_pair     = 0;
     shot_step     = 0;
     stored_valid  = 1'b0;
@@ -2158,11 +2970,13 @@ module gcr_tb;
       for (int bin = 0; bin < BINS; bin++)
         stored_profile[line][bin] = 0;
       for (int step = 0; step < AZIMUTH_STEPS; step++) begin
-        entry_known[line][step] = 1'b0;
-        entry_valid[line][step] = 1'b0;
-        entry_range[line][step] = 0;
-        entry_cycle[line][step] = 0;
+        rate_entry[line][step]   = ENTRY_INVALID;
+        last_valid[line][step]   = 1'b0;
+        last_range[line][step]   = 0;
+        dropped_step[line][step] = 1'b0;
+        stale_step[line][step]   = 1'b0;
       end
+      plateau_count[line]  = 0;
       for (int target = 0; target < 3; target++) begin
         base_bin[line][target] = 0;
         base_amp[line][target] = 0;
@@ -2212,6 +3026,23 @@ module gcr_tb;
     offsets_nonzero   = 0;
     same_word_lists   = 0;
     late_lists        = 0;
+    physical_checks   = 0;
+    plateau_checks    = 0;
+    level_outcomes    = '{0, 0, 0};
+    copy_reads        = '{0, 0};
+    for (int line = 0; line < LINES; line++) begin
+      level_old[line]  = null;
+      level_new[line]  = null;
+      level_pair[line] = -1;
+    end
+    drop_followups    = 0;
+    stale_offsets     = 0;
+    stale_events      = 0;
+    open_events       = 0;
+    stale_captures    = 0;
+    stale_entry_checks = 0;
+    early_scale_events = 0;
+    window_changes    = 0;
     measure_profile   = 1'b0;
     profile_cycles    = 0;
     record_latency    = 0;
