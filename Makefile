@@ -67,8 +67,9 @@ signoff-gcr_top: final-gcr_top
 	signoff run signoff/gcr_top.toml -j 8
 
 # ---------------------------------------------------------------- continuous integration
-# The test command: bench and mutants beside the partition's flow, then the
-# top's early sign-off run on its netlist with the placed partition's views
+# The test command: bench, mutants and coverage beside the partition's flow,
+# then the top's early sign-off run on its netlist and its placement checks,
+# both with the placed partition's views
 .PHONY: ci ci-bench ci-flow ci-top
 ci:
 	$(MAKE) -j2 ci-bench ci-flow
@@ -83,4 +84,4 @@ ci-flow: check-gcr_part
 	signoff run signoff/gcr_part.toml --early $(BUILD)/gcr_part/placed.odb
 
 ci-top: ci-flow
-	$(MAKE) early-gcr_top VIEWS_FROM=placed
+	$(MAKE) early-gcr_top check-gcr_top VIEWS_FROM=placed

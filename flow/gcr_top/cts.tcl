@@ -40,8 +40,12 @@ foreach clock {clk_smp hclk} {
 }
 
 # ---------------------------------------------------------------- register trees
-# Liberty's fanout limit of 8 binds the tree too, so clusters hold 8 sinks
+# Liberty's fanout limit of 8 binds the tree too, so clusters hold 8 sinks.
+# The spine's SRAMs and the partitions leave no rows under most of the
+# tree's straight runs: without obstruction awareness its buffers were
+# legalized up to 866 um from where the tree put them.
 clock_tree_synthesis \
+  -obstruction_aware \
   -sink_clustering_enable \
   -sink_clustering_size     8 \
   -distance_between_buffers 100 \
@@ -95,6 +99,17 @@ proc buffer_route {name start_net route} {
   return $net
 }
 
+# A point 6 um outside a macro pin's edge, where the rows are
+proc pin_outside {iterm} {
+  global dbu
+  lassign [pin_centre $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  if {abs($y * $dbu - [$box yMax]) < abs($y * $dbu - [$box yMin])} {
+    return [list $x [expr {[$box yMax] / double($dbu) + 6.0}]]
+  }
+  return [list $x [expr {[$box yMin] / double($dbu) - 6.0}]]
+}
+
 proc pin_centre {iterm} {
   global dbu
   set box [$iterm getBBox]
@@ -117,8 +132,10 @@ proc measure_top {} {
 }
 
 # ---------------------------------------------------------------- partition branch
-# From the clock port along the spine's centre line to the gates, and from
-# each gate to its partition's clock pin
+# From the clock port along the gap between the backs of the spine's SRAMs
+# to the gates, and from each gate up or down the centre gap and along the
+# partition's pin edge to its clock pin. The trunk has no rows between the
+# port and the centre gap, so it is buffered at its two ends only.
 set ::clock_tree_built 1
 set port_net [[$block findBTerm clk_smp] getNet]
 set port_box [lindex [[lindex [[$block findBTerm clk_smp] getBPins] 0] getBoxes] 0]
@@ -132,7 +149,7 @@ foreach gate $part_gates {
   set gate_x [expr {$gate_x + $x / double($dbu) / [llength $part_gates]}]
   set gate_y [expr {$gate_y + $y / double($dbu) / [llength $part_gates]}]
 }
-set gate_net [buffer_route part_trunk $port_net [list $port_x $port_y $gate_x $port_y $gate_x $gate_y]]
+set gate_net [place_buffer part_trunk_0 $branch_buffer $port_net [expr {$port_x + 12.0}] $port_y]
 set gate_net [place_buffer part_trunk_gates $branch_buffer $gate_net $gate_x [expr {$gate_y + 4.0}]]
 foreach gate $part_gates {
   [$gate findITerm CLK] connect $gate_net
@@ -152,9 +169,9 @@ foreach gate $part_gates {
     error "gate [$gate getName] drives no partition"
   }
   lassign [pin_centre [$gate findITerm GCLK]] x0 y0
-  lassign [pin_centre $part_pin] x1 y1
+  lassign [pin_outside $part_pin] x1 y1
   $part_pin disconnect
-  set net [buffer_route "part_branch_$index" $gated [list $x0 $y0 $x1 $y0 $x1 $y1]]
+  set net [buffer_route "part_branch_$index" $gated [list $x0 $y0 $x0 $y1 $x1 $y1]]
   set net [place_buffer "part_branch_${index}_pin" $pin_buffer $net $x1 $y1]
   $part_pin connect $net
   lappend part_pins "[[$part_pin getInst] getName]/[[$part_pin getMTerm] getName]"
@@ -249,7 +266,7 @@ while {[llength $frontier] > 0} {
     }
     set inst [$iterm getInst]
     set output [$inst findITerm X]
-    if {[string match clkbuf_* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend rate_buffers $inst
       lappend frontier [$output getNet]
     } elseif {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
@@ -263,6 +280,9 @@ set rate_sum 0.0
 foreach pin $rate_flops {
   set rate_sum [expr {$rate_sum + [clock_arrival $pin clk_smp]}]
 }
+if {[llength $rate_flops] == 0} {
+  error "no registers found below the estimator clock gate"
+}
 set rate_latency [expr {$rate_sum / [llength $rate_flops]}]
 set store_target [expr {$rate_latency - $store_lead}]
 puts [format "Estimator registers %d, mean clock %.3f ns, SRAM target %.3f ns" \
@@ -272,6 +292,7 @@ set gate_arrival [clock_arrival "[$rate_gate getName]/GCLK" clk_smp]
 foreach store $stores {
   set clock_pin [$store findITerm A_CLK]
   lassign [pin_centre $clock_pin] pin_x pin_y
+  lassign [pin_outside $clock_pin] outside_x outside_y
   set index [regsub {^.*u_mem\\?\[(\d+)\\?\].*$} [$store getName] {\1}]
   set name "store_clock_$index"
 
@@ -293,11 +314,12 @@ foreach store $stores {
     set branch_net [[$tap findITerm X] getNet]
     puts [format "%s taps %s at %.3f ns" $name [$tap getName] $tap_arrival]
   } else {
+    # By the centre gap, since the SRAMs of the spine block a straight route
     lassign [pin_centre [$rate_gate findITerm GCLK]] x0 y0
-    set branch_net [buffer_route $name $rate_net [list $x0 $y0 $pin_x $y0 $pin_x $pin_y]]
+    set branch_net [buffer_route $name $rate_net [list $x0 $y0 $gate_x $y0 $gate_x $outside_y $pin_x $outside_y]]
     puts [format "%s starts at the estimator clock gate, %.3f ns" $name $gate_arrival]
   }
-  set pin_net [place_buffer "${name}_pin" $pin_buffer $branch_net $pin_x [expr {$pin_y - 6.0}]]
+  set pin_net [place_buffer "${name}_pin" $pin_buffer $branch_net $pin_x $outside_y]
   $clock_pin connect $pin_net
 }
 detailed_placement
@@ -315,6 +337,17 @@ foreach store $stores {
 # scan enable is free here, so that shift paths get hold repair too.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold  -hold_margin  0.08
+
+global_connect
+detailed_placement
+
+# The tree's buffers and the hold buffers are legalized into the dense
+# input bank and spine, which moved some cells hundreds of um and cost the
+# estimator's scale stage 2 ns. Setup is repaired again on the legal
+# placement, and hold after it with a smaller margin.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold  -hold_margin  0.05
 
 global_connect
 detailed_placement

@@ -306,12 +306,13 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 scan_replace
 
 # ---------------------------------------------------------------- gate enable registers
-# Each partition gate's enable register sits in the same row, just past
-# the gate on the side away from the centre, so that the enable arrives
-# with the gate's own clock
+# The centre gap holds the gates but not their registers beside them, so
+# each enable register sits in the next row away from the centre, on its
+# gate's side of the gap's middle
 foreach index [dict keys $part_places] {
   lassign [dict get $part_places $index] row column
   set gate [find_inst $block sg13g2_slgcp_1 "u_gates/g_part_gate\\\[$index\\\].*"]
+
   # A register that resets to 1 is a reset flop with an inverter after it
   set net [[$gate findITerm GATE] getNet]
   set driver ""
@@ -330,12 +331,17 @@ foreach index [dict keys $part_places] {
   if {$driver eq "" || ![[$driver getMaster] isSequential]} {
     error "the enable of [$gate getName] is not driven by a register"
   }
-  lassign [$gate getLocation] gate_x gate_y
-  set gate_width [[$gate getMaster] getWidth]
-  set flop_width [[$driver getMaster] getWidth]
-  set x [expr {$column eq "west" ? $gate_x - $flop_width : $gate_x + $gate_width}]
-  place_inst -name [$driver getName] -location [list [expr {double($x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
-    -orientation [$gate getOrient] -status FIRM
+
+  set flop_width [expr {double([[$driver getMaster] getWidth]) / $dbu}]
+  set row_index [expr {round(($centre_y - $core_y0) / $row_height) + ($row eq "north" ? 2 : -3)}]
+  set y [expr {$core_y0 + $row_index * $row_height}]
+  set orient [expr {$row_index % 2 == 0 ? "R0" : "MX"}]
+  if {$column eq "west"} {
+    set x [expr {floor(($centre_x - $flop_width) / $site_width) * $site_width}]
+  } else {
+    set x [expr {ceil($centre_x / $site_width) * $site_width}]
+  }
+  place_inst -name [$driver getName] -location [list $x $y] -orientation $orient -status FIRM
 }
 
 # ---------------------------------------------------------------- results

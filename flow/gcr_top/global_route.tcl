@@ -110,16 +110,16 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # ---------------------------------------------------------------- repair on routed estimates
-# Slew, capacitance and fanout first, then setup and hold, each followed by
-# an incremental route of the nets that changed. The margins cover the
+# Slew, capacitance and fanout first, then setup and hold. The margins cover the
 # extracted wires, which came out about a fifth above the estimate, and
-# sign-off's 12% more capacitance at the slow corner. Wires over 400 um get
-# buffers whatever their load, as in the partition.
-repair_design -slew_margin 30 -cap_margin 35 -max_wire_length 400
+# sign-off's 12% more capacitance at the slow corner. Unlike the
+# partition, long wires get no buffers for their length alone: at the top
+# that repair ran for over 18 minutes without an end.
+repair_design -slew_margin 30 -cap_margin 35
 
-# The wire-length repair also buffers long clock leaves, with a small
-# buffer that left two flops of a leaf at 182 ps of slew. Such buffers
-# get the strength of the tree's own.
+# The repair also buffers long clock leaves, with a small buffer that left
+# two partition flops at 182 ps of slew. Such buffers get the strength of
+# the tree's own.
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set resized 0
 foreach inst [$block getInsts] {
@@ -141,17 +141,14 @@ foreach inst [$block getInsts] {
 }
 puts "Clock leaf buffers resized $resized"
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
-
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.30 -repair_tns 100
 repair_timing -hold  -hold_margin  0.08
 
-global_route -start_incremental
+# An incremental route after each repair took over 20 minutes here, against
+# four for a whole route, so the repaired design is routed again whole
+global_connect
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt
+global_route -congestion_report_file $reports/global_route_congestion_repaired.rpt
 
 # ---------------------------------------------------------------- antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

@@ -8,7 +8,12 @@ source flow/common/open.tcl
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- electrical repair
-repair_design
+# Nets between the spine's strips cross the SRAM band only at the centre
+# and end gaps, so their routes run far longer than placement estimates
+# them. Slew and capacitance are repaired here with margins. A wire-length
+# limit as well put 2,114 buffers into the gaps, whose global route then
+# did not converge.
+repair_design -slew_margin 20 -cap_margin 20
 
 # ---------------------------------------------------------------- setup repair
 # Ideal clocks, clk_smp at 7.5 ns and hclk at 10 ns, slow corner, with the
