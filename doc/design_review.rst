@@ -24,8 +24,8 @@ run named ``test=NAME`` is a run of the top-level testbench.
    R2    The gate closes while the last 6 to 8 words   Serious   sts_busy rises with the window start and      test=edges: targets in bins 1,000
          are still in the pipeline, so bins 992 to               falls only after the pipeline has drained.    to 1,023 on an A and B pair
          1,023 are never stored or summed.                       Input gates close 3 cycles after the window.
-   R3    The idle limit compared idle power with       Serious   Ratio of the idle trace over the sustained    Idle-power script on the final
-         window power, which eases it about fourfold.            workload average, always-on set budgeted,     netlists (not yet run)
+   R3    The idle limit compared idle power with       Serious   Ratio of the idle trace over the sustained    scripts/idle_power.sh on the final
+         window power, which eases it about fourfold.            workload average, always-on set budgeted,     netlists, run 23: 12.3%
                                                                  every other bank behind a unit gate.
    R4    Configuration crosses without a commit        Serious   One snapshot committed at a pair boundary     test=config, test=reset_smp,
          point: a phase written between A and B                  (azimuth count at a frame boundary), re-      test=reset_bus
@@ -68,8 +68,10 @@ The minor findings are fixed in the plan in the same way.
          layer adjustment.                                       lower adjustment.
    M9    A chain between clock branches about 2 ns     Minor     Lockup latches between branches.              Partition scan stitching, run 7
          apart fails shift hold.
-   M10   Top tree padding was said to cut the port     Minor     None needed, because port budgets count from  Signoff timing of the top (not yet
-         budgets.                                                the mean clock arrival.                       run)
+   M10   Top tree padding was said to cut the port     Minor     None needed, because port budgets count from  Top sign-off and scripts/
+         budgets.                                                the mean clock arrival.                       flat_timing.sh, run 23: the top's
+                                                                                                               registers lag the partitions' by
+                                                                                                               0.64 ns after routing, still open
    ====  ============================================  ========  ============================================  ==================================
 
 A second review read the plan against the requirements and worked six

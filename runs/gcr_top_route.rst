@@ -109,10 +109,38 @@ of the top, with these misses standing.
 Setup is at the slow corner and hold over both corners, on placement
 estimates at the clock-tree stage and on global-route estimates after it.
 
-3. Next
+3. Sign-off of run 23
+=====================
+
+The final stage gave -6.020 ns setup and -0.537 ns hold on the kit's
+nominal extraction, with no routing violation and no antenna fault. The
+whole sign-off run passed DRC and LVS (the partitions as black boxes,
+each passed in its own run), the levels check, bench, gate-level runs,
+coverage (99.8% of lines, 99.7% of branches) and mutants (27 of 30, 17 of
+20), and the static drop (0.26%). It failed on:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -7.1988 ns (at least 0), u_seq/bank_pair[0]$_DFFE_PN0P_/Q to u_seq/bank_pair[15]$_DFFE_PN0P_/D; 342 of 8759 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.30733 ns (at least 0), scan_in[17] to u_merge/g_link[2].u_link_rx/entries_due[1]$_DFFE_PN0P_/SCD; 6 of 8754 endpoints miss
+   fail slew/func/slow_1p08V_125C: 174 pins over; worst part_diode_294/A 8.368 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 76 pins over; worst place8053/X 1615 fF (at most 600)
+   fail port_skew/func/slow_1p08V_125C/clk_smp: 0.96292 ns (at most 0.5), u_smp_in/bank_data[183]$_DFF_PN0_/CLK at 4.4, mean 3.437
+
+Flat timing of both levels with every partition's SPEF
+(``scripts/flat_timing.sh``) gave -6.019 ns setup and -0.733 ns hold, and
+measured the top's registers at 3.319 ns mean clock arrival against 2.681
+ns for the partitions' at the slow corner: the padding that matched them
+at the clock-tree stage does not hold once the top's tree is routed. The
+scan shift simulation passed on all 20 chains of the final netlists, and
+the idle-power script measured 12.3% of the sustained workload.
+
+4. Next
 =======
 
 The band-crossing nets need buffers placed in the gaps that their routes
 actually take, before global routing: a repair by estimated Steiner length
 does not see the detour, and a wire-length limit filled the gaps. The
-partition-to-top link paths also need hold margin at the fast corner.
+partition-to-top link paths also need hold margin at the fast corner, and
+the padding of the top's tree must be judged on routed parasitics. The
+last misses are then for an ECO stage on the routed database.

@@ -17,3 +17,23 @@ gcr_part,setup_slack_ns,0.445971
 gcr_part,synth_cells,17076
 gcr_part,timed_endpoints,12234
 gcr_part,wire_length_um,911674
+gcr_top,bench_idle_from_ns,2310
+gcr_top,bench_idle_to_ns,32551
+gcr_top,bench_profile_cycles,256
+gcr_top,bench_record_latency,60
+gcr_top,bench_workload_from_ns,960
+gcr_top,bench_workload_to_ns,80933
+gcr_top,cell_area_um2,451323
+gcr_top,core_area_um2,4.17306e+06
+gcr_top,die_area_um2,4.26747e+06
+gcr_top,die_aspect_ratio,1.20536
+gcr_top,excepted_endpoints,614
+gcr_top,exceptions,16
+gcr_top,hold_slack_ns,-0.307331
+gcr_top,max_delays_ns,7.5
+gcr_top,period_ns,7.5
+gcr_top,power_mw,59.4643
+gcr_top,setup_slack_ns,-7.19882
+gcr_top,synth_cells,15555
+gcr_top,timed_endpoints,20280
+gcr_top,wire_length_um,2.18672e+06

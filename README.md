@@ -11,53 +11,75 @@ copies of the hardened partition `gcr_part` (two lines each), the shot
 sequencer, the detection merger, the range-rate estimator over four SRAMs and
 the AHB-Lite register file.
 
-![Routed partition gcr_part, run 14](runs/gcr_part_final.png)
+![Routed partition gcr_part, run 17](runs/gcr_part_final.png)
 
-The design is **not signed off**. The partition `gcr_part` is routed and its
-whole `signoff run` passes every check but one (`structure`, the reserved
-ghost-window input, now listed under `[[allow]]` and passing alone). The top
-`gcr_top` is synthesized and placed at full size on the partition's views;
-its clock tree, routing, GDS and whole sign-off run are still to come. The
-open items stand in `signoff/pending`.
+![Routed top gcr_top, run 23, mostly its power grid](runs/gcr_top_final.png)
+
+The design is **not signed off**. The partition `gcr_part` passes its whole
+`signoff run` (SIGNOFF PASS, run 17). The top `gcr_top` has been taken
+through scan, clock tree, routing and GDS once (run 23), and its whole
+sign-off run passes DRC, LVS, the levels check, the bench, coverage and
+mutants but misses setup, hold, slew, capacitance and port skew, chiefly on
+nets that cross the spine's SRAM band without buffers. The misses stand in
+`signoff/pending` with their figures, and `runs/gcr_top_route.rst` gives
+their cause. Flat timing across both levels was run and fails for the same
+nets.
+
+RTL freeze: the RTL of both levels is frozen at commit 51ecaa4. From there
+on an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ## Status
 
-Figures are at the slow corner (1.08 V, 125 C) with setup uncertainty
-0.2 ns and 5% derates. Partition figures are from its whole sign-off run 14
-(commit b3b463f, extracted parasitics); top figures are from its placement
-(ideal clocks, commit a973581). Run records are in `runs/`.
+Figures are at the slow corner (1.08 V, 125 C) for setup and over the slow
+and fast corners for hold, with setup uncertainty 0.2 ns and 5% derates.
+Partition figures are from its whole sign-off run (run 17, commit 51ecaa4).
+Top figures are from its whole sign-off run on run 23 (commit 004a05d). Run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_smp` setup, partition | slack >= 0 at 7.5 ns | +0.282 ns | gcr_part sign-off, run 14 |
-| Hold, partition, both corners | slack >= 0 | +0.026 ns | gcr_part sign-off, run 14 |
-| `clk_smp` setup, top, placed | slack >= 0 | +0.221 ns (ideal clocks) | gcr_top placement, runs/gcr_top_channels.rst |
-| Hold, top | slack >= 0 | -0.423 ns, not yet repaired (ideal clocks) | gcr_top placement |
-| Static IR drop, partition | 1.5% | 0.04% (fed at every TopMetal1 pin) | gcr_part sign-off, run 14 |
-| DRC and LVS, partition | clean | clean | gcr_part sign-off, run 14 |
+| `clk_smp` setup, partition | slack >= 0 at 7.5 ns | +0.446 ns | gcr_part sign-off, run 17 |
+| Hold, partition | slack >= 0 | +0.077 ns | gcr_part sign-off, run 17 |
+| Static IR drop, partition | 1.5% | 0.036% (fed at every TopMetal1 pin) | gcr_part sign-off, run 17 |
+| DRC and LVS, partition | clean | clean | gcr_part sign-off, run 17 |
+| Partition power, typical corner | | 10.3 mW | gcr_part sign-off, run 17 |
+| `clk_smp` setup, top | slack >= 0 at 7.5 ns | -7.199 ns (342 endpoints), open | gcr_top sign-off, run 23 |
+| Hold, top | slack >= 0 | -0.307 ns (6 endpoints at the slow corner, 58 at the fast), open | gcr_top sign-off, run 23 |
+| Slew and capacitance, top | Liberty limits | 174 pins over slew, 76 over capacitance, open | gcr_top sign-off, run 23 |
+| Port skew, top | 0.5 ns | 0.96 ns on the input bank, open | gcr_top sign-off, run 23 |
+| Static IR drop, top | 1.5% | 0.26% (VSS), 0.19% (VDD) (fed at its 40 TopMetal2 pin shapes) | gcr_top sign-off, run 23 |
+| DRC and LVS, top with the partitions as black boxes | clean | clean | gcr_top sign-off, run 23 |
+| Top power, typical corner, sustained workload | | 59.5 mW | gcr_top sign-off, run 23 |
 | Partition utilization at placement | 52% | 51.2% | runs/runs.rst, run 6 |
-| Top utilization at placement | 54% | 54.1% | runs/gcr_top_channels.rst |
-| Top aspect ratio | 1.5 | 1.17 (1,881.6 by 2,203.7 um) | gcr_top floorplan |
-| Channel between partitions | 30 um | 29.76 um | gcr_top floorplan |
-| Cells, synthesized | 18,000 a partition, 13,000 top | 16,118 a partition, 14,811 top (79,283 in all) | synthesis |
+| Top utilization at placement | 54% | 53.8% | `make check-gcr_top`, run 23 |
+| Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um) | `make check-gcr_top`, run 23 |
+| Channel between partitions | 30 um | 29.76 um | `make check-gcr_top`, run 23 |
+| Cells, synthesized | 18,000 a partition, 13,000 top | 16,090 a partition, 15,555 top | synthesis, run 17 and 23 |
 | SRAMs | 12 | 12 | synthesis |
 | Profile time | 256 cycles | 256 | bench `test=workload` |
-| Input to pair sum latency | 13 cycles | 9 to 10 by the plan's count; the script is not written | |
-| Idle power ratio | 15% | not measured yet | |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | CI mutant run |
+| Input to pair sum latency | 13 cycles | 10 at worst (9 to 10 over the four phases) | `scripts/latency.sh` |
+| Four-state run from reset through two frames | no unknown control output | none | `scripts/four_state_sim.sh` |
+| Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches | `scripts/scan_shift_sim.sh`, run 23 |
+| Idle power ratio, standard cells | 15% | 12.3% (6.87 mW idle against 55.9 mW sustained workload; always-on set 77% of idle) | `scripts/idle_power.sh`, run 23 |
+| Flat timing across both levels | slack >= 0 | -6.019 ns setup (func, slow), -0.733 ns hold; top registers 3.32 ns mean against the partitions' 2.68 ns | `scripts/flat_timing.sh`, run 23 |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (partition run); top run passes | sign-off runs 17 and 23 |
+| Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | sign-off runs 17 and 23 |
 
 ## Use
 
 The tools are those of the machine image: OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, KLayout, the IHP SG13G2
-kit in `$PDK_ROOT`, and the sign-off command `signoff`, which the project
-needs and which alone judges sign-off.
+(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
+the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off command `signoff`, which
+the project needs and which alone judges sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, mutants, the partition through global placement with its checks, and the early sign-off runs of both levels |
+| `make ci` | The test command: bench, mutants and coverage, the partition through global placement with its checks, and the top's early sign-off run and placement checks |
 | `make place-gcr_part` | Partition synthesis, floorplan, grid, scan flops and placement |
-| `make place-gcr_top` | Top synthesis, floorplan, grid and placement on the partition's views |
+| `make final-gcr_part views-gcr_part` | The partition routed, with its GDS, LEF and Liberty at three corners |
+| `make final-gcr_top` | The top routed on the partition's views, with its GDS |
+| `make checks` | The project's own checks: four-state run, latency, scan shift, flat timing, idle power, floorplan and scan targets |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, then the own checks (hours; not in CI) |
 
 `build/` is a working folder; each stage is rerun only when the content of its
 inputs changes.
@@ -68,5 +90,6 @@ inputs changes.
 - `doc/interface.rst`: ports, registers, records and the outcome of requests
   that meet.
 - `doc/budgets.rst`: the partition's port budgets and their derivation.
+- `doc/floorplan.rst`: the top's floorplan, grid, clocking and scan.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/`: the run table and a record of each run that decided something.
