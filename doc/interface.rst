@@ -165,3 +165,31 @@ except where the order is stated to be free.
    ``hresetn`` during a window                 The window and its lists complete. The reset
                                                values commit at the next pair boundary.
    ==========================================  ====================================================
+
+5. Ghost-suppression ECO
+========================
+
+The ghost-suppression ECO (plan, section 12) gives a meaning to the window
+field and the ghost bit that the frozen design reserves. Table 5 lists the
+places where they appear. Every other port and register keeps its frozen
+definition.
+
+.. table:: Table 5. Fields changed by the ECO
+
+   =====================  ============================  ================================================
+   Field                  Frozen design                 ECO design
+   =====================  ============================  ================================================
+   ``GHOST_WIN`` 3:0      Reserved, read by nothing     Window of ``4 * GHOST_WIN`` bins. 0 turns the
+                                                        suppression and the flag off.
+   ``cfg_ghost_win``      Unread                        Registered at the partition's port, window of
+                                                        both lines' detectors
+   Entry beat bit 28      0                             Ghost flag of the entry
+   ``det_data`` bit 63    0 in every record             Ghost flag, 1 for the kept clipped maximum of
+                                                        each group and 0 otherwise, also 0 in an empty
+                                                        record
+   =====================  ============================  ================================================
+
+``GHOST_WIN`` commits with the other configuration fields at a pair
+boundary (plan, section 3.3), so both shots of a pair use one window. In the
+ECO design every list leaves the partition one cycle later than at freeze,
+and ``sts_busy`` falls one cycle later, whatever the window.

@@ -581,3 +581,233 @@ stays at 2.
 
 The top's floorplan is derived in floorplan.rst and the partition's port
 budgets in budgets.rst.
+
+12. Ghost-suppression ECO
+=========================
+
+This section specifies a change made after sign-off as an ECO. Sections 1
+to 11 describe the frozen design, which make still builds. The ECO design is
+built from a patched copy of the RTL and differs only inside the partition.
+
+12.1 Change
+-----------
+
+A strong echo, such as that of a retroreflector, can drive its samples to
+the converter's rails. The clipped echo no longer holds its code alone. Under
+an ambient level, for example, the level vanishes where the echo clips, and
+that hole correlates with both codes. The pair sum cancels the code's own
+sidelobes but not the hole's, which lie within the code length of the echo
+and which the detector reports as returns.
+
+The ECO marks each pair-summed bin whose input held a full-scale sample,
+keeps only the strongest of the clipped maxima that lie close together, and
+flags the one that it keeps. The window is set by the ``GHOST_WIN`` field,
+which reaches each partition's ``cfg_ghost_win`` pins, and the flag is the
+reserved detection bit (entry bit 28, record bit 63). Both exist at freeze.
+
+12.2 Clipped bins
+-----------------
+
+A sample is full scale when its code is +127 or -128. A word without
+``smp_valid`` inside a window gives zero samples, which are never full
+scale. Bin ``k`` of a shot's correlation is clipped when its code window,
+samples ``s0 + k`` to ``s0 + k + 31`` of that shot, holds a full-scale sample.
+
+The input of the pair-summed bin ``k`` is bin ``k`` of the B shot and the A
+bins that ``A'(k)`` takes a share of (section 2.5): bin ``k + q``, and bin
+``k + q + 1`` when ``f`` is not 0. An A bin outside 0 to 1,023 reads as zero
+and is not clipped. ``P(k)`` is clipped when any of these bins is. A maximum
+(section 2.7) is clipped when its bin is, which for a flat top is its lowest
+bin, the one that is reported.
+
+12.3 Clip flags in the store
+----------------------------
+
+The A shot's 1,024 flags must be kept until its B shot, beside the bins in
+the store. A store word keeps four 13-bit bins sign-extended to 16 bits
+(section 2.4), and the motion aligner reads only the 13 value bits. In
+the ECO design, bit ``16r + 15`` of word ``j`` holds the clip flag of A bin
+``4j + r`` in place of the top sign copy, and bits ``16r + 14`` and
+``16r + 13`` remain sign copies. The flags are written with their bins and
+are read with them through the aligner's two-word window and bin select,
+so they need no storage of their own.
+
+Table 9 compares this with the other places for the flags, per line. The
+array and list figures are estimates, since only the chosen form was
+synthesized.
+
+.. table:: Table 9. Storage of the A shot's clip flags, per line
+
+   ============================  ==============  ===================================
+   Storage                       Cells           Remark
+   ============================  ==============  ===================================
+   Bit 15 of each store field    24 flip-flops   Chosen. The flops carry the read
+                                                 flags to the pair sum.
+   256 x 4 register array        over 3,000      1,024 flip-flops, each with a load
+                                                 enable and a tie cell for its
+                                                 reset pin, and a 256 to 1 read
+                                                 select
+   1,024 x 1 register array      over 3,000      As above, with five flags read
+                                                 from any position
+   List of four clipped runs     about 250       Two 10-bit bounds per run. A fifth
+                                                 run would have no place, so the
+                                                 rule would need an overflow case.
+   ============================  ==============  ===================================
+
+12.4 Groups and suppression
+---------------------------
+
+The window ``W`` is ``4 * GHOST_WIN`` bins. Clipped maxima are taken in order
+of bin. The first one starts a group. Each later one joins the current
+group when its bin is at most ``W`` above the bin of the group's strongest
+member so far, and starts a new group otherwise. Only the strongest member
+of each group is kept, and its entry carries the ghost flag. Of equal
+values, the lower bin is the stronger. The other members are suppressed and
+take no place in the list, so the list holds the three strongest maxima
+that are not suppressed, in the order of section 2.7, and a real return
+is not lost to a ghost.
+
+The strength comparison is needed because the sidelobes of a clipped echo
+are clipped maxima themselves, since their code windows overlap the echo. A
+maximum whose input held no full-scale sample carries no clipping error, so
+it is never suppressed and never flagged. A clipped maximum that the
+detector meets before the stronger peak of its group is suppressed when
+that peak arrives, and its place in the list is given back.
+
+Table 10 gives the window for some values of ``GHOST_WIN``. A window of 32
+bins reaches every sidelobe of a clipped echo.
+
+.. table:: Table 10. Window
+
+   ============  ==========================================
+   GHOST_WIN     Window ``W``
+   ============  ==========================================
+   0             None. No group is formed and no flag set.
+   1             4 bins
+   8             32 bins, the code length
+   15            60 bins
+   ============  ==========================================
+
+The rule settles the cases in Table 11.
+
+.. table:: Table 11. Ghost-suppression cases
+
+   ==============================  ==================================================
+   Case                            Outcome
+   ==============================  ==================================================
+   ``GHOST_WIN`` of 0              Lists and records are exactly those of the frozen
+                                   design, every ghost flag 0.
+   Peaks at most ``W`` apart       One group. Only the stronger is kept and flagged.
+   Peaks more than ``W`` apart     Two groups, both kept and flagged, also where
+                                   their windows overlap. A clipped maximum between
+                                   them joins the first group when it lies within
+                                   ``W`` of that group's strongest member, and
+                                   otherwise starts the second.
+   New strongest member            Distances to later clipped maxima count from it.
+   Equal peaks in one group        The lower bin is kept.
+   Peak at or below THRESHOLD      It is not a maximum, so it joins no group and
+                                   suppresses nothing.
+   Unclipped maximum near a peak   Kept, without a flag, also within ``W``.
+   Profile edges                   Only bins 0 to 1,023 hold maxima, so a group near
+                                   an edge has no members beyond it. A clipped peak
+                                   at bin 0 or 1,023 is treated like any other.
+   Lines                           Each line forms its own groups.
+   ==============================  ==================================================
+
+12.5 Ghost flag
+---------------
+
+Entry bit 28 (Table 3) and record bit 63 (Table 4) are 1 for the kept member
+of each group and 0 for every other entry, for an empty record, and always
+while ``GHOST_WIN`` is 0. The merger already copies entry bit 28 into record
+bit 63, so the top is unchanged.
+
+12.6 Pipeline
+-------------
+
+Beside each correlator, a count of the samples since the last full-scale one
+gives each lane's flag for the window that ends at its sample, and three
+registers hold it level with the correlation. The A shot writes the flags
+into the store with its bins. In the B shot the motion aligner carries the
+read flags through its stages, combines the two shares of each moved bin,
+and adds the B shot's flag at the pair sum. ``cfg_ghost_win`` is registered
+at the port like ``cfg_threshold``.
+
+The detector holds the strongest member of the current group (value and
+bin) for each line. A held peak goes to the list when a clipped maximum
+more than ``W`` above it arrives, or in the cycle after the profile's last
+word, so every list is finished one cycle later than at freeze, whatever
+the window, and ``sts_busy`` falls one cycle later. A flat top can end in
+the same word as the next clipped maximum more than ``W`` above its first
+bin, and it then goes to the list at once, beside any held peak that leaves
+in that cycle. The latency of section 9 is unchanged, and every added cell
+sits behind the partition's clock gate, so the idle power of section 7 is
+unchanged too.
+
+12.7 Size
+---------
+
+Table 12 compares the partition synthesized with the frozen flow settings,
+before and after the change.
+
+.. table:: Table 12. Synthesized partition, slow-corner library
+
+   ==========  ======  ==========  ===========
+   Design      Cells   Flip-flops  Area (um2)
+   ==========  ======  ==========  ===========
+   Frozen      17,076  2,902       275,812
+   ECO         18,784  3,064       294,111
+   Added       1,708   162         18,299
+   ==========  ======  ==========  ===========
+
+Each line adds 17 flops beside its correlator, 24 in its motion aligner and
+35 in its detector, and the partition adds 6 in the link sender and 4 at
+the port.
+Most of the added logic is the detector's group compares and the list
+merge's sixth source. The frozen partition's standard cells fill 71% of its
+row area after routing (385,444 of 540,383 um2), so the change takes it to
+about 75% before repair, an estimate. The ECO's own target allows 2,400
+added cells per partition: the 1,708 above, a tie cell for each new flop
+without a reset, and room for repair.
+
+12.8 Verification
+-----------------
+
+The reference model follows this section. The testbench runs five cases,
+each as ``+test=ghost +case=NAME``, which a generator writes into
+``tests/cases``. The generator has a model of the rule of its own, and it
+checks that each case tells the rule from variants that break one part of
+it. Table 13 lists the cases.
+
+.. table:: Table 13. Ghost-suppression cases of the testbench
+
+   ===============  ==========================================================
+   Case             Content and check
+   ===============  ==========================================================
+   retro            A retroreflector echo of 240 under an ambient level of 110
+                    on every line, two pairs at a window of 32 bins. No record
+                    away from a real return, and 16 flags. The frozen design
+                    fails it.
+   retro_window0    The same with ``GHOST_WIN`` of 0. The frozen lists, with
+                    32 ghost records and no flag. The frozen design passes it.
+   overlap          Clipped peaks 12 to 40 bins apart at a window of 16 bins,
+                    equal peaks, a full-scale sample at either end of a code
+                    window in one shot, and flat tops. A window of 4 bins in
+                    the second pair. In the third, a kept peak equal to a
+                    later return, and two maxima of one word after a held
+                    peak.
+   edges            Clipped peaks within 12 bins of either edge, clipped in
+                    both shots or only in the A shot, and offsets of 4 to 10
+                    eighths of a bin either way.
+   lines            A clipped peak on one line of each partition beside normal
+                    returns at the same bins on the other.
+   ===============  ==========================================================
+
+These five runs and all twelve frozen runs pass on the ECO RTL. The ECO's
+sign-off configuration keeps seven of the frozen runs beside the five,
+within the bench's limit of twelve. With them the mutant check on the ECO
+RTL catches 29 of the 30 mutants drawn over all modules and 19 of the 20 in
+control logic. Both survivors lie in logic that the change leaves as it
+was, and both survive in the frozen design's own mutant run: a lost reset
+of ``sts_drop`` and the store access flag held high outside a window. The
+ECO netlist, its physical change and its sign-off have not been run.
