@@ -26,6 +26,8 @@ $(eval $(call stage_rules,gcr_part,$(BUILD)/gcr_part))
 $(eval $(call synth_rules,gcr_top,$(BUILD)/synth_top,design.json))
 
 include flow/gcr_top/top.mk
+include flow/handoff.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------- own checks
 # Each prints one PASS or FAIL line and fails on a miss. The results are

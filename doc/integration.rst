@@ -1,0 +1,420 @@
+..
+   ==========================================================================
+   integration.rst : Wigtown-GCR integration notes for the chip
+   ==========================================================================
+
+=============================
+Wigtown-GCR integration notes
+=============================
+
+1. Design
+=========
+
+Wigtown-GCR is the Golay complementary-pair correlator of an automotive lidar
+receiver in IHP SG13G2. It takes four signed 8-bit samples a cycle from each
+of eight APD lines at 133.33 MHz, correlates each line's A and B shots of a
+length-32 Golay pair, moves the stored A profile by the line's range-rate
+offset, adds the pair and reports the three strongest maxima of each line on
+a 64-bit valid/ready output. The top ``gcr_top`` holds four copies of the
+hardened partition ``gcr_part`` (two lines each) in two rows on either side
+of a horizontal spine. The spine holds the sample distribution, the shot
+sequencer, the detection merger, the range-rate estimator with its four
+SRAMs and the AHB-Lite register file. The chip places ``gcr_top`` as one hard
+macro of 1,881.60 by 2,268.00 um, delivered as GDS with the partitions
+inside. The partition's views are delivered as well, for flat timing and
+for checks inside the top.
+
+2. Top pins
+===========
+
+The signal pins sit on the die edge, 0.20 um wide and 0.80 um deep, each on
+a routing track. Samples and ``clk_smp`` enter on the west edge, detections
+and laser outputs leave on the east edge, the bus is on the north edge and
+the scan pins are on the south edge. The north and south pins sit at the
+mouths of the 29.76 um channels between the partitions (x = 925.92 to
+955.68 um).
+
+The spine holds, from south to north, the south logic strip (y = 869.40 to
+1,005.48 um), the band of estimator SRAMs (1,005.48 to 1,262.52 um) and the
+north logic strip (1,262.52 to 1,398.60 um). The west and east pins sit in
+the logic strips, so that no pin is at the height of the SRAM stacks, whose
+band blocks Metal1 to Metal4. Table 1 gives the order along each edge.
+Buses run from the lowest bit up unless the table says otherwise.
+
+.. table:: Table 1. Top pin order
+
+   ============  ================================================  ==========  =====================  ===================
+   Edge          Order                                             Layer       Pitch (um)             Span (um)
+   ============  ================================================  ==========  =====================  ===================
+   West          ``smp_data[0]`` to ``smp_data[127]``, north to    Metal3      0.42 or 0.84,          y 1,394.40 to
+                 south, in the north strip                                     0.75 on average        1,299.06
+   West          ``smp_valid``, ``clk_smp``, ``rst_smp_n``, north  Metal3      1.68                   y 1,289.40 to
+                 to south, in the north strip                                                         1,286.04
+   West          ``smp_data[128]`` to ``smp_data[255]``, north to  Metal3      0.84 or 1.26,          y 1,005.06 to
+                 south, in the south strip                                     1.04 on average        873.60
+   East          ``det_ready``, ``det_valid``, ``det_data[63]``    Metal3      1.68                   y 1,386.84 to
+                 down to ``det_data[0]``, ``las_code_sel``,                                           1,274.28
+                 ``las_trigger``, north to south, in the north
+                 strip
+   North         ``hclk``, ``hresetn``, ``hsel``, ``hwrite``,      Metal2 and  0.48 or 0.96 between   x 926.88 to
+                 ``hready``, ``htrans``, ``hsize``, ``haddr``,     Metal4 in   places, 0.65 on        954.72
+                 ``hwdata``, ``hreadyout``, ``hresp``,             turn        average
+                 ``hrdata``, west to east
+   South         ``scan_en``, ``test_mode``, then ``scan_in[i]``   Metal2 and  1.44 between places    x 926.88 to
+                 and ``scan_out[i]`` for i from 0 to 19, west to   Metal4 in   (0.96 at two)          954.72
+                 east                                              turn
+   ============  ================================================  ==========  =====================  ===================
+
+On the north and south edges the pins alternate between Metal2 and Metal4
+in the order given, and each Metal2 pin shares its place with the Metal4 pin
+that follows it (``hclk`` on Metal2 and ``hresetn`` on Metal4 at x = 926.88
+um, for example).
+
+The first routed top (run 23) was placed before this pin plan. In its files
+``smp_valid``, ``clk_smp`` and ``rst_smp_n`` lie at y = 1,132.32 to 1,135.68
+um and the 68 east pins at y = 1,077.72 to 1,190.28 um, at the height of the
+SRAM band. The order is the same.
+
+3. Partition pins
+=================
+
+The partition's 178 signal pins lie in one row on its south edge, on Metal2
+at a pitch of 4.32 um, from x = 74.88 um (``scan_in[0]``) to x = 839.52 um
+(``scan_out[3]``). Samples run lane by lane, as the store's data bits do
+along the SRAM edge, with both lines' samples of a lane side by side. The
+clock sits near the centre, and the link and status pins are at the east
+end. Table 2 gives the order from west to east in partition coordinates.
+
+.. table:: Table 2. Partition pin order
+
+   =====  ========================================================  ==========
+   Group  Pins                                                      First x
+                                                                    (um)
+   =====  ========================================================  ==========
+   1      ``scan_in[0]`` to ``scan_in[3]``                          74.88
+   2      Lanes 0 and 1: ``smp_data[0:7]``, ``smp_data[32:39]``,    92.16
+          ``smp_data[8:15]``, ``smp_data[40:47]``
+   3      ``smp_valid``, ``seq_start``, ``seq_shot_b``              230.40
+   4      ``seq_pair[0:15]``                                        243.36
+   5      ``seq_step[0:8]``                                         312.48
+   6      ``cfg_phase[0:1]``                                        351.36
+   7      ``cfg_threshold[0:15]``                                   360.00
+   8      ``cfg_ghost_win[0:3]``                                    429.12
+   9      ``rst_smp_n``, ``test_mode``, ``scan_en``                 446.40
+   10     ``clk_smp``                                               459.36
+   11     ``rr_offset[0:15]``                                       463.68
+   12     Lanes 2 and 3: ``smp_data[16:23]``, ``smp_data[48:55]``,  532.80
+          ``smp_data[24:31]``, ``smp_data[56:63]``
+   13     ``lnk_credit``, ``lnk_valid``                             671.04
+   14     ``lnk_data[0:31]``                                        679.68
+   15     ``sts_busy``, ``sts_drop``                                817.92
+   16     ``scan_out[0]`` to ``scan_out[3]``                        826.56
+   =====  ========================================================  ==========
+
+Each bit range runs from its lowest bit, one pin a pitch. Bit
+``32*m + 8*s + b`` of ``smp_data`` is bit ``b`` of sample ``s`` of the
+partition's line ``m``. The south row is placed in MX, which mirrors the pins onto the
+spine side and keeps their order from west to east, so all four copies
+present the same order to the spine.
+
+4. Port budgets
+===============
+
+4.1 Top
+-------
+
+Every clocked top port is registered at the boundary, except ``det_ready``,
+which drives the ``det_`` output register and its skid register directly.
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 10 fF in the
+constraints of both modes. Table 3 gives the functional budgets, the delay
+outside the top in ns.
+
+.. table:: Table 3. Top port budgets, functional mode
+
+   =================================================  =======  =====  =====  ======  ======
+   Ports                                              Clock    Input  Input  Output  Output
+                                                               max    min    max     min
+   =================================================  =======  =====  =====  ======  ======
+   ``smp_valid``, ``smp_data``                        clk_smp  3.00   0.00
+   ``det_ready``                                      clk_smp  3.75   0.00
+   ``det_valid``, ``det_data``                        clk_smp                3.75    0.00
+   ``las_code_sel``, ``las_trigger``                  clk_smp                3.40    0.00
+   ``hresetn``, ``hsel``, ``haddr``, ``htrans``,      hclk     4.00   0.00
+   ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+   ``hreadyout``, ``hrdata``, ``hresp``               hclk                   4.00    0.00
+   ``scan_en``, ``test_mode``                         clk_smp  1.00   0.00
+   ``scan_in[0:18]``, ``scan_out[0:18]``              clk_smp  3.75   0.00   3.75    0.00
+   ``scan_in[19]``, ``scan_out[19]``                  hclk     5.00   0.00   5.00    0.00
+   =================================================  =======  =====  =====  ======  ======
+
+``scan_en`` and ``test_mode`` must be static while the clocks run in
+functional mode. ``rst_smp_n`` reaches only the two stages of the top's
+reset synchronizer, so it has no budget against a clock. Its path is
+bounded to 7.5 ns without clock latency and has no hold check, in both
+modes. ``hresetn`` is timed as a bus input and must be released in step
+with ``hclk``.
+
+In scan shift both clocks run at 40 ns, and each port except ``rst_smp_n``
+has 10.0 ns outside as its maximum and 0.0 ns as its minimum, against the
+clock of Table 3. The top's sign-off limits take the figures of Table 3 for
+the sample, detection, laser and bus ports as the least maximum and 0 ns as
+the largest minimum. The test pins are held to 1.0 ns in and 3.75 ns out,
+and in shift each port to 25% of the period.
+
+4.2 Partition
+-------------
+
+Every partition port other than ``clk_smp`` is registered on both sides of
+the boundary, and each side takes half the period. ``rst_smp_n`` has the
+data budget, so that its recovery and removal are timed across the
+boundary. The same budgets hold in all four placements. Table 4 gives them
+in ns, outside the partition, for all ports but the clock.
+
+.. table:: Table 4. Partition port budgets
+
+   ======  ==========  ==========  ==========  ==========
+   Mode    Input max   Input min   Output max  Output min
+   ======  ==========  ==========  ==========  ==========
+   func    3.75        -0.15       3.75        -0.35
+   shift   10.0        -0.15       10.0        -0.35
+   ======  ==========  ==========  ==========  ==========
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 10 fF, the input of
+the top's first repeater. The derivation is given in gcr_part port budgets,
+section 2.
+
+4.3 Clock tree assumed
+----------------------
+
+A budget counts from the mean arrival of its clock at the registers of the
+level, not from the clock pin. The constraints take as reference the clock
+pin of the register nearest that mean at each corner, or the ideal clock
+before the tree is built. A sample budget of 3.00 ns therefore allows the
+data to reach the top's pin 3.00 ns after the clock edge reaches the top's
+registers at their mean arrival. Sign-off also holds the registers on port
+paths within 0.5 ns of their level's mean.
+
+The partition's minimums allow for 0.30 ns of skew, at both corners,
+between the top's boundary registers and the partition's mean arrival. The
+top's tree must therefore clock its boundary registers within 0.30 ns of
+the partition's registers, which its final database places 1.586 ns (slow
+corner) and 0.723 ns (fast corner) after its ``clk_smp`` pin. Each
+partition's clock comes from a clock gate of its own at the top's clock
+root, so the top pads its root to that insertion delay.
+
+5. Clocks and resets
+====================
+
+The two clocks are asynchronous, and each crossing between them uses a
+two-stage synchronizer or a handshake whose paths are bounded to 7.5 ns
+without clock latency. Table 5 gives the clocks.
+
+.. table:: Table 5. Clocks
+
+   ===========  =====  ===================  ========  ===========  ===================================
+   Clock        Edge   Functional period    Shift     Uncertainty  Clocks
+                                            period    setup, hold
+   ===========  =====  ===================  ========  ===========  ===================================
+   ``clk_smp``  west   7.5 ns (133.33 MHz)  40 ns     0.20, 0.05   The top's sample-side logic, and
+                                                      ns           each partition through a clock
+                                                                   gate at the root
+   ``hclk``     north  10.0 ns (100 MHz)    40 ns     0.20, 0.05   The register file and the bus side
+                                                      ns           of the crossings
+   ===========  =====  ===================  ========  ===========  ===================================
+
+``scan_en`` opens all clock gates. Both resets are active low and asserted
+asynchronously, and ``test_mode`` holds both inactive. Table 6 gives their
+minimum lengths, which cover the synchronizers and the handshakes between
+the clocks. What each reset clears is given in Wigtown-GCR Golay pair
+correlator datasheet, section 8.
+
+.. table:: Table 6. Resets
+
+   ===============  ==========================  ==============================================
+   Reset            Minimum length              Release
+   ===============  ==========================  ==============================================
+   ``rst_smp_n``    4 cycles of ``clk_smp``     Through the top's two-stage synchronizer,
+                                                which also drives each partition's
+                                                ``rst_smp_n``
+   ``hresetn``      4 cycles of ``hclk``        Used as delivered, so it must be released in
+                                                step with ``hclk``. A transfer in the first
+                                                cycle after the release is accepted.
+   ===============  ==========================  ==============================================
+
+6. Supplies
+===========
+
+Both levels have one supply ``VDD`` and one ground ``VSS``. The SRAMs'
+``VDDARRAY!`` joins ``VDD`` at both levels. Table 7 gives the supply pins.
+
+.. table:: Table 7. Supply pins
+
+   ==========  ==========  =============================================================
+   Level       Layer       Pins
+   ==========  ==========  =============================================================
+   gcr_top     TopMetal2   Horizontal straps 4.00 um wide from one side of the core
+                           ring to the other, a ``VDD`` and a ``VSS`` strap each
+                           60.00 um, ``VSS`` 4.00 um below ``VDD``
+   gcr_part    TopMetal1   Vertical straps 2.20 um wide from the south edge to
+                           y = 854.50 um, 12 pairs at a pitch of 75.60 um, ``VSS``
+                           4.00 um west of ``VDD``, the first ``VSS`` at x = 13.70 um
+   ==========  ==========  =============================================================
+
+The chip feeds the top at its TopMetal2 straps. These straps cross the
+partitions, and a via joins them to each partition's TopMetal1 straps at
+each crossing, so a partition is fed only through its pins. In the spine
+the top has TopMetal1 strap pairs of its own at the partition's pitch,
+set so that each channel lies midway between two pairs, and these feed the
+Metal1 rails of the rows. The channels hold no rails or via stacks. The
+partitions cut the top's upright straps, so a core ring of TopMetal2 and
+TopMetal1 joins the ends of all TopMetal2 straps, and the spine and both
+partition rows form one grid. Over each SRAM, Metal5 straps 2.00 um wide at
+a pitch of 15.00 um cross its Metal4 supply pins and reach TopMetal1, at
+both levels. The static drop limit of 3% per rail is shared, 1.5% in the
+partition and 1.5% at the top.
+
+7. Partition abstract
+=====================
+
+The partition's LEF is written from its final database with all occupied
+layers blocked. Table 8 gives what it contains.
+
+.. table:: Table 8. Partition abstract
+
+   ===================  ==============================================================
+   Item                 Value
+   ===================  ==============================================================
+   Macro                ``gcr_part``, class BLOCK
+   Size                 914.40 by 858.06 um
+   Signal pins          178 on the south edge, Metal2, 0.20 by 0.80 um (section 3)
+   Supply pins          TopMetal1 straps (section 6)
+   Blocked layers       Metal1 to TopMetal1, from x = 4.80 to 911.19 um and from
+                        y = 0 to 854.50 um
+   Free for the top     TopMetal2 over the whole block, and all layers in the strips
+                        outside the blockage (4.80 um at the west edge, 3.22 um at the
+                        east edge, 3.56 um at the north edge)
+   Orientations         R0 in the north row and MX in the south row (FS in DEF). The
+                        LEF gives no symmetry, and no other orientation is used.
+   ===================  ==============================================================
+
+Table 9 gives the four placements in the top. The origin is the lower left
+corner of the placed partition.
+
+.. table:: Table 9. Partition placements
+
+   ====================  =====  ======  ===========  ==================
+   Instance              Row    Column  Orientation  Origin (um)
+   ====================  =====  ======  ===========  ==================
+   ``g_part[0].u_part``  north  west    R0           11.52, 1,398.60
+   ``g_part[1].u_part``  north  east    R0           955.68, 1,398.60
+   ``g_part[2].u_part``  south  west    MX           11.52, 11.34
+   ``g_part[3].u_part``  south  east    MX           955.68, 11.34
+   ====================  =====  ======  ===========  ==================
+
+Its Liberty views are written from the same routed database with the kit's
+nominal extraction and propagated clocks, one corner a session, under a
+constraint that sets the clock alone. The level above adds drive, load,
+uncertainty and derates itself. Timing the top with these views leaves out
+the paths inside the partition, so the boundary is confirmed by flat timing
+of both levels' netlists and SPEF.
+
+8. Hand-off files
+=================
+
+``make handoff`` writes the hand-off views to ``build/handoff``. By default
+it takes them from the ECO build (``build/eco``) after the ECO stage's
+targets, and ``make handoff HANDOFF_FROM=frozen`` takes them from the frozen
+build after ``final-gcr_part``, ``views-gcr_part`` and ``final-gcr_top``.
+The SDC files come from the flow's constraints in both cases. The target
+fails when a file is missing or empty, and then leaves the earlier
+hand-off as it was. Table 10 lists the files, each source within the build
+folder except the constraints, which come from the repository.
+
+.. table:: Table 10. Hand-off files
+
+   ==========================  ===================================================  ===================================
+   File                        Content                                              Source
+   ==========================  ===================================================  ===================================
+   ``gds/gcr_part.gds``        Partition layout, top cell ``gcr_part``              ``gcr_part/final.gds``
+   ``gds/gcr_top.gds``         Top layout with the four partitions and the SRAMs,   ``gcr_top/final.gds``
+                               top cell ``gcr_top``
+   ``lef/gcr_part.lef``        Partition abstract (section 7)                       ``gcr_part/views/gcr_part.lef``
+   ``lib/gcr_part_slow.lib``   Partition timing, 1.08 V, 125 C                      ``gcr_part/views/gcr_part_slow.lib``
+   ``lib/gcr_part_typ.lib``    Partition timing, 1.20 V, 25 C                       ``gcr_part/views/gcr_part_typ.lib``
+   ``lib/gcr_part_fast.lib``   Partition timing, 1.32 V, -40 C (SRAMs at -55 C)     ``gcr_part/views/gcr_part_fast.lib``
+   ``netlist/gcr_part.v``      Routed partition netlist without fill cells          ``gcr_part/final.v``
+   ``netlist/gcr_top.v``       Routed top netlist without fill cells, with the      ``gcr_top/final.v``
+                               partitions as instances of ``gcr_part``
+   ``spef/gcr_part.spef``      Partition parasitics                                 ``gcr_part/final.spef``
+   ``spef/gcr_top.spef``       Top parasitics                                       ``gcr_top/final.spef``
+   ``sdc/gcr_part_func.sdc``   Partition, functional mode                           ``flow/gcr_part/func.sdc``
+   ``sdc/gcr_part_shift.sdc``  Partition, scan shift                                ``flow/gcr_part/shift.sdc``
+   ``sdc/gcr_top_func.sdc``    Top, functional mode                                 ``flow/gcr_top/func.sdc``
+   ``sdc/gcr_top_shift.sdc``   Top, scan shift                                      ``flow/gcr_top/shift.sdc``
+   ``MANIFEST``                Each file with its source and SHA-256
+   ==========================  ===================================================  ===================================
+
+Each SPEF is the flow's one extraction with the kit's nominal rules, which
+the flow uses at both corners. Sign-off extracts the slow and fast corners
+itself, and those files are not part of the hand-off. In flat timing each
+partition copy reads ``gcr_part.spef`` under its instance path.
+
+The SDC files source the sign-off tool's ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which sets the reference pin of section 4.3, so a
+session that reads them needs that file. The functional files hold
+``scan_en`` and ``test_mode`` at 0 only when the environment variable
+``SIGNOFF_MODE`` is set, as sign-off and flat timing set it, because the
+flow's own sessions leave the test pins free.
+
+The copying has been run on the frozen build, which holds the first routed
+top (run 23). The ECO build does not exist yet, so ``make handoff`` stops
+at the missing ECO targets until the ECO stage defines them.
+
+9. Idle power
+=============
+
+*To be completed from the final runs.*
+
+This section will record the idle ratio of the signed-off top: the average
+standard-cell power of an idle trace over that of the sustained workload,
+against the limit of 15%, with the always-on share of the idle power. The
+first routed top (run 23) gave 12.3%, 6.87 mW idle against 55.9 mW.
+
+10. ECO record
+==============
+
+*To be completed from the final runs.*
+
+This section will record the ghost-suppression ECO: the change, the cells
+that it added beside each store, the comparison of partition outline, pins
+and SRAM placement with the frozen database, the retroreflector case on the
+RTL and the ECO netlist, and the ECO build's sign-off.
+
+11. Known misses
+================
+
+*To be completed from the final runs.*
+
+Table 11 lists the open items as they stand, all from the first routed top
+(run 23). They come from nets that cross the spine's SRAM band without
+buffers, as described in gcr_top scan, clock tree and routing (runs 18 to
+23), section 3.
+
+.. table:: Table 11. Open items, run 23
+
+   =================  ======================================================================
+   Item               Figure
+   =================  ======================================================================
+   Top setup          -7.20 ns at the slow corner, 342 endpoints, ``u_seq/bank_pair`` to
+                      itself
+   Top hold           -0.31 ns, ``scan_in[17]`` to the scan data pin of a link receiver
+   Slew and           174 pins over the slew limit (worst 8.37 ns against 2.51 ns) and 76
+   capacitance        over the capacitance limit (worst 1,615 fF against 600 fF), slow
+                      corner
+   Port skew          0.96 ns against 0.5 ns at the slow corner, on the input bank
+                      registers ``u_smp_in/bank_data`` (24 of 408 port registers over)
+   Flat timing        Setup -6.019 ns (functional, slow corner, ``u_seq/bank_pair``) and
+                      hold -0.733 ns (scan data pin of a link receiver). The top's
+                      registers are clocked 0.64 ns after the partitions' at the slow
+                      corner, beyond the 0.30 ns of section 4.3.
+   =================  ======================================================================
