@@ -34,14 +34,17 @@ include eco/eco.mk
 # in build/checks.
 CHECKS := $(BUILD)/checks
 
-.PHONY: checks four_state_sim latency scan_shift_sim flat_timing idle_power
-checks: four_state_sim latency scan_shift_sim flat_timing idle_power check-gcr_part check-gcr_top
+.PHONY: checks four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power
+checks: four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power check-gcr_part check-gcr_top
 
 four_state_sim:
 	scripts/four_state_sim.sh $(CHECKS)/four_state_sim
 
 latency:
 	scripts/latency.sh $(CHECKS)/latency
+
+gate_bench:
+	scripts/gate_bench.sh $(CHECKS)/gate_bench
 
 scan_shift_sim: final-gcr_part final-gcr_top
 	scripts/scan_shift_sim.sh gcr_part $(CHECKS)/scan_shift_sim/gcr_part
@@ -75,7 +78,7 @@ signoff-gcr_top: final-gcr_top
 .PHONY: ci ci-bench ci-flow ci-top
 ci:
 	$(MAKE) -j2 ci-bench ci-flow
-	$(MAKE) ci-top
+	$(MAKE) ci-top gate_bench
 
 # Bench runs, mutants and coverage of the RTL, on six cores
 ci-bench:

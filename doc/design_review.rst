@@ -102,3 +102,75 @@ were added.
          was reported as a maximum.                              rise enters it and a fall leaves it, at its
                                                                  lowest bin.
    ====  ============================================  ========  ============================================  ==================================
+
+The mutant check of sign-off left survivors at both levels, which were
+worked against the plan in the same way. Three of them change behaviour that
+the plan defines, and a fourth case is one that an earlier version of the
+plan allowed. Table 4 lists them with one weakness of the bench found while
+working them. Each new test was seen to fail on a copy of the RTL with the
+change made by hand, and passes on the RTL as it stands.
+
+.. table:: Table 4. Mutant survivors and bench findings
+
+   ====  ============================================  ========  ============================================  ==================================
+   ID    Failing case                                  Severity  Fix                                           Test or run
+   ====  ============================================  ========  ============================================  ==================================
+   V1    A maximum at bin 0 is compared with bin -1,   Minor     None needed: the first compare of a B window  test=edges: P of 64 at bin 0 and of
+         which the correlator forms from samples                 takes bin -1 as minus infinity. The bench     128 at bin -1 on every line
+         before the window, and is lost when bin -1              now drives a full-scale sample just before
+         is larger.                                              bin 0's code window.
+   V2    A window count that runs on while its         Serious   None needed: the count stops at the window's  test=backpressure: 700-cycle stalls
+         partition stays busy repeats the schedule               last value until the next window start.       at a shot period of 1,000
+         past 512 cycles, rewriting the store or                 No bench run had held a partition busy that
+         finishing a second list.                                long after its window.
+   V3    The register file gate, or the merger and     Minor     None needed in the RTL. The sign-off bench    gcr_gate_tb with test=workload, on
+         estimator gates, stay open through idle,                does not reach inside the design, so an RTL   the RTL only, run by hand
+         which no port shows and which only raises               bench around it checks every unit gate
+         idle power.                                             closed through the idle parts of the
+                                                                 workload's shots 2 to 6.
+   V4    A list dropped in the first frame after an    Serious   The clear removes the holding registers'      test=first_frame: drop after a
+         AZ_LAST change leaves the old frame's entry,            tags, so an event of the old frame writes     clear, offsets 0 in the next frame
+         written after the clear, valid for the next             nothing, and the first retire of the step
+         frame.                                                  writes it invalid. Either alone holds, and
+                                                                 the run fails only with both removed.
+   ====  ============================================  ========  ============================================  ==================================
+
+With these tests the mutant check catches 27 of 30 over all modules and 17
+of 20 in control logic at the top, and 28 of 30 and 16 of 20 in the
+partition. One partition survivor, in the detector's candidate order, was
+proved equivalent in the run before and left undecided in this one. The gate
+faults of V3 still survive there, because only the RTL gate bench sees them.
+The other survivors change nothing at the ports or in the state that the
+plan names, with the exception noted for the store enable, so they have no
+test. Table 5 gives the reasons.
+
+.. table:: Table 5. Equivalent mutant survivors
+
+   ==========  ============================================  ============================================================
+   Level       Change                                        Reason
+   ==========  ============================================  ============================================================
+   Top         Input bank ``bank_valid`` loses its reset     Every gate is open under rst_smp_n, so the bank loads
+                                                             smp_valid in each reset cycle. It is read only in window
+                                                             words, and no window starts before a snapshot commits.
+   Partition   ``sts_drop`` or ``sts_busy`` loses its reset  The partition clock runs under rst_smp_n, and its first edge
+                                                             loads 0 from registers in reset. The top's registers that
+                                                             take them are in reset at the same time.
+   Both        ``merge_valid`` set outside B windows         The detector's clock is off outside B windows. Inside one,
+                                                             the extra merges come before the list is cleared, and the
+                                                             values left in empty slots are never sent.
+   Both        Store access held for the whole B window      Accesses before the reads fall outside the store and are not
+                                                             enabled. At offsets of 33 eighths and more, up to three
+                                                             reads of words 253 to 255 follow the 257th, and their data
+                                                             reach the pair sum after the detector's last compare. Only
+                                                             the plan's rule that the store enable is low outside the
+                                                             window's reads is broken, a matter of power that no bench
+                                                             checks.
+   Partition   ``running`` held high after the window's      The count then stays at the window's last value, so no flag
+               last count                                    of the schedule repeats, and the next window start reloads
+                                                             both.
+   Partition   ``!candidate_valid[0]`` stuck at 0 in the     Candidate 1 is never valid without candidate 0, so the term
+               detector's candidate order                    never decides the order.
+   Top         ``hrdata`` loaded in every hclk cycle         hrdata is defined only in a read's data phase, and there it
+                                                             holds the value loaded at the end of the address phase, as
+                                                             before.
+   ==========  ============================================  ============================================================

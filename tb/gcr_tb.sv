@@ -51,7 +51,7 @@ module gcr_tb;
   localparam int SWEEP_OFFSETS    = 14;
 
   typedef enum int {SCENE_FIXED, SCENE_DRIFT, SCENE_RANDOM, SCENE_DISTINCT, SCENE_EDGES, SCENE_SLOPE,
-                    SCENE_MOVING, SCENE_LEVELS, SCENE_PLATEAU} scene_t;
+                    SCENE_MOVING, SCENE_LEVELS, SCENE_PLATEAU, SCENE_FIRST_BIN} scene_t;
   typedef enum int {READY_ALWAYS, READY_PROFILE_STALL, READY_HOLD, READY_RANDOM} ready_t;
 
   // ==========================================================================
@@ -209,6 +209,7 @@ module gcr_tb;
   entry_t     rate_entry   [LINES][AZIMUTH_STEPS];
   bit         last_valid   [LINES][AZIMUTH_STEPS];
   int         last_range   [LINES][AZIMUTH_STEPS];
+  bit         last_cleared [LINES][AZIMUTH_STEPS];
   bit         dropped_step [LINES][AZIMUTH_STEPS];
   bit         stale_step   [LINES][AZIMUTH_STEPS];
   rate_retire retires      [$];
@@ -263,6 +264,8 @@ module gcr_tb;
   int           copy_reads  [2];
   int           drop_followups;
   int           stale_offsets;
+  int           cleared_offsets;
+  int           first_bin_lists;
   int           stale_events;
   int           open_events;
   int           stale_captures;
@@ -537,6 +540,7 @@ module gcr_tb;
       for (int step = 0; step < AZIMUTH_STEPS; step++) begin
         rate_entry[line][step]   = ENTRY_INVALID;
         last_valid[line][step]   = 1'b0;
+        last_cleared[line][step] = 1'b0;
         dropped_step[line][step] = 1'b0;
         stale_step[line][step]   = 1'b0;
       end
@@ -724,6 +728,15 @@ module gcr_tb;
           end
         end
         SCENE_PLATEAU: plan_plateaus(line);
+        SCENE_FIRST_BIN: begin
+          // P of 64 at bin 0 and 128 further on. The B shot's full-scale
+          // sample just before the window gives bin -1 a P of 128.
+          add_target(line, 1'b0, 0, 1);
+          add_target(line, 1'b1, 0, 1);
+          add_target(line, 1'b0, 500 + 8 * line, 2);
+          add_target(line, 1'b1, 500 + 8 * line, 2);
+          add_pulse(line, 1'b1, -1, 127);
+        end
         default: ;
       endcase
     end
@@ -1257,8 +1270,11 @@ module gcr_tb;
         if (choices[index].valid)
           fail($sformatf("model: line %0d step %0d has a valid entry one frame after its list was dropped", line, step));
       if (last_valid[line][step] && seen.count > 0
-          && rate_offset(event_seen.range_new, last_range[line][step], int'(committed.rr_scale)) != 0)
+          && rate_offset(event_seen.range_new, last_range[line][step], int'(committed.rr_scale)) != 0) begin
         stale_offsets++;
+        if (last_cleared[line][step] && frame_valid)
+          cleared_offsets++;
+      end
     end
 
     // A scale waiting for the frame boundary that would give another offset
@@ -1275,8 +1291,9 @@ module gcr_tb;
     if (event_seen.may_current)
       rate_write(event_seen);
     if (seen.count > 0) begin
-      last_valid[line][step] = 1'b1;
-      last_range[line][step] = event_seen.range_new;
+      last_valid[line][step]   = 1'b1;
+      last_range[line][step]   = event_seen.range_new;
+      last_cleared[line][step] = clear_running();
     end
     offset_history[line].push_back(event_seen);
     if (offset_history[line].size() > HISTORY_KEPT)
@@ -1576,6 +1593,8 @@ module gcr_tb;
           bin_reported[seen.bin[rank]] = 1'b1;
         if (seen.shares_word())
           same_word_lists++;
+        if (scene == SCENE_FIRST_BIN && seen.count > 0 && seen.bin[seen.count - 1] == 0)
+          first_bin_lists++;
         if (measure_profile && matched_in_pair[pair] == LINES) begin
           int first_word;
           int last_word;
@@ -2086,6 +2105,18 @@ module gcr_tb;
     finish_run();
     if (plateau_checks < 2 * LINES)
       fail($sformatf("bench: only %0d plateau lists were checked", plateau_checks));
+
+    // A maximum at bin 0 below its neighbour outside the profile, without
+    // noise and with every offset at 0. PHASE 2 puts that neighbour's
+    // sample inside the window's first word.
+    scene       = SCENE_FIRST_BIN;
+    noise_level = 0;
+    configure(400, 16, 40, 2, 1, 0);
+    start_run();
+    wait_pairs(2);
+    finish_run();
+    if (first_bin_lists < 2 * LINES)
+      fail($sformatf("bench: only %0d lists held bin 0 beside a larger bin -1", first_bin_lists));
   endtask
 
   // Short stalls at each profile end, then one long stall with drops
@@ -2116,6 +2147,22 @@ module gcr_tb;
     check_status_quiet();
     if (drops_model != 0)
       fail("lists were dropped under 40-cycle stalls");
+
+    // Stalls of 700 cycles in long shots, so that the partitions stay busy
+    // for more than 512 cycles after a B window starts, with no window
+    // after it in that time
+    configure(1000, 16, 1024, 1, 511, 128);
+    ready_mode   = READY_PROFILE_STALL;
+    stall_length = 700;
+    start_run();
+    for (int round = 0; round < 2; round++) begin
+      wait_shot(1'b1, 900);
+      check_status_bits(32'h0000_00F0, 32'h0000_00F0, "busy late in a stalled B shot");
+    end
+    stop_run();
+    ready_mode = READY_ALWAYS;
+    drain();
+    check_status_quiet();
 
     // A stall of 8,000 cycles
     scene         = SCENE_DISTINCT;
@@ -2583,6 +2630,57 @@ module gcr_tb;
       wait_pairs(1);
     end
     finish_run();
+    run_cleared_drop();
+  endtask
+
+  // A list dropped in the first frame after an AZ_LAST change, at the step
+  // whose events of the old frame waited for the change's clear. The last
+  // pair of a frame of three steps holds its lists until the clear has
+  // started, so that their events are written after it, if at all. In the
+  // first frame of four steps, det_ready is held low from the first pair's
+  // B window, so that the third pair's lists are dropped. The next frame's
+  // event at that step then finds an invalid entry and the flag set, and
+  // gives an offset of 0, where the old frame's range would give another.
+  task automatic run_cleared_drop();
+    power_up();
+    set_drift_scene();
+    for (int line = 0; line < LINES; line++)
+      drift[line] = (line % 2 == 0) ? 3 : -2;
+    noise_level   = 2;
+    drops_allowed = 1'b1;
+    configure(400, 16, 1024, 0, 2, 8192);
+    start_run();
+    wait_pairs(4);
+    while (model_step != 2)
+      wait_pairs(1);
+
+    // Last pair of the old frame
+    wait_shot(1'b0, 50);
+    bus_write(ADDR_AZ_LAST, 3);
+    wait_shot(1'b1, 16 + WINDOW_WORDS);
+    ready_mode = READY_HOLD;
+    ready_hold = 1'b0;
+    wait_shot(1'b0, 20);
+    if (!clear_running())
+      fail("bench: the estimator clear was not running when the held lists were released");
+    ready_mode = READY_ALWAYS;
+
+    // First frame after the change, its step 2 dropped
+    wait_shot(1'b1, 16 + WINDOW_WORDS);
+    ready_mode = READY_HOLD;
+    ready_hold = 1'b0;
+    wait_pairs(2);
+    wait_shot(1'b1, 16 + WINDOW_WORDS + 60);
+    ready_mode = READY_ALWAYS;
+
+    // Second frame, to the B window after its step 2
+    wait_pairs(5);
+    finish_run();
+    drops_allowed = 1'b0;
+    if (cleared_offsets == 0)
+      fail("bench: no step dropped after a clear had a range from before it that would move its offset");
+    $display("NOTE cleared drops: %0d steps dropped after a clear were followed with a range from before it",
+             cleared_offsets);
   endtask
 
   // Stale events. det_ready is held low from a B window over three pairs,
@@ -2973,6 +3071,7 @@ module gcr_tb;
         rate_entry[line][step]   = ENTRY_INVALID;
         last_valid[line][step]   = 1'b0;
         last_range[line][step]   = 0;
+        last_cleared[line][step] = 1'b0;
         dropped_step[line][step] = 1'b0;
         stale_step[line][step]   = 1'b0;
       end
@@ -3037,6 +3136,8 @@ module gcr_tb;
     end
     drop_followups    = 0;
     stale_offsets     = 0;
+    cleared_offsets   = 0;
+    first_bin_lists   = 0;
     stale_events      = 0;
     open_events       = 0;
     stale_captures    = 0;
