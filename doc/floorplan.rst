@@ -10,167 +10,147 @@ gcr_top floorplan and clocking
 1. Outline
 ==========
 
-The top is a rectangle built around a horizontal spine. Two partitions sit
-north of the spine in R0 and two south of it in MX, so that the pin edge of
-every copy faces the spine and all four share one pin order. The channel
-between the two partitions of a row is the only gap in the partition rows.
-The north channel carries the AHB-Lite bus from the north edge and the south
-channel the scan pins from the south edge. Samples and ``clk_smp`` enter at
-the west end of the spine, and detections and the laser outputs leave at its
-east end.
-
-The outline follows from the partition's abstract, the channel and the spine
-height of section 2. The floorplan script reads the partition and SRAM sizes
-from their views, so the outline moves with the partition. Table 1 gives the
-sizes for the partition abstract of 914.40 by 835.38 um.
+The top is a rectangle built around a horizontal spine. Two partitions of
+914.40 by 858.06 um sit north of it in R0 and two south of it in MX, so
+every pin edge faces the spine and all four present one pin order. A plain
+channel of 29.76 um between the partitions of a row carries the AHB-Lite
+bus from the north edge, or the scan pins from the south edge. The outline
+was fixed at RTL freeze, and the spine takes the height that the
+partitions and the core ring's margin leave (Table 1).
 
 .. table:: Table 1. Outline
 
-   ===================  ==========================================  ===========
-   Item                 Derivation                                  Size
-   ===================  ==========================================  ===========
-   Core width           2 x 914.40 (partitions) + 29.76 (channel)   1,858.56 um
-   Core height          2 x 835.38 (partitions) + 510.30 (spine)    2,181.06 um
-   Die                  core + 11.52 um at west and east,           1,881.60 x
-                        11.34 um at north and south (core ring)     2,203.74 um
-   Aspect ratio         2,203.74 / 1,881.60 (limit 1.5)             1.171
-   ===================  ==========================================  ===========
+   ============  ===============================================  ======================
+   Item          Derivation                                       Size
+   ============  ===============================================  ======================
+   Die           fixed at RTL freeze, core width + 2 x 11.52      1,881.60 x 2,268.00 um
+   Aspect ratio  2,268.00 / 1,881.60 (limit 1.5)                  1.205
+   Core          2 x 914.40 + 29.76 by 2,268.00 - 2 x 11.34       1,858.56 x 2,245.32 um
+   Spine         2,245.32 - 2 x 858.06                            529.20 um
+   ============  ===============================================  ======================
 
-The partition width is the control that holds the aspect ratio. The spine
-would have to grow to 1,128 um before the ratio reached 1.5.
+Utilization is the synthesized standard-cell area over the free rows,
+which leave out partitions, SRAMs, keep-outs and channels (Table 2).
+
+.. table:: Table 2. Utilization
+
+   ======================================  ====================
+   Figure                                  Value
+   ======================================  ====================
+   Synthesized standard-cell area          298,993 um2
+   Strip rows, 70 of 3.78 x 1,858.56 um    491,775 um2
+   Corridor rows, 68 of 3.78 x 248.64 um   63,910 um2
+   Utilization (target 54% +- 1)           53.8% of 555,685 um2
+   ======================================  ====================
 
 2. Spine
 ========
 
-2.1 Layout
-----------
+From south to north the spine holds the logic strip of the south
+partitions (36 rows from 869.40 um), the band of estimator SRAMs (68 rows
+from 1,005.48 um) and the north strip (36 rows to 1,398.60 um). The band is
+two SRAMs of 118.78 um, their 11.92 um back gap and a keep-out row at each
+pin edge. Each strip keeps its row at the partitions' edge clear.
 
-The spine holds, from south to north, the logic strip of the south
-partitions, two rows of estimator SRAMs back to back, and the logic strip of
-the north partitions. The north SRAM row is in MX with its pins up and the
-south row in R0 with its pins down, so each row faces its own strip. SRAM
-``p`` holds the lines of partition ``p`` and sits in the column of that
-partition. A gap at the centre of each SRAM row holds the clock root and the
-four partition clock gates.
+The SRAMs stand in two stacks at the band's ends, SRAM ``p`` holding the
+lines of partition ``p`` in its row and column. SRAMs 0 and 1 (north, MX,
+pins up) have their lower left corners at y 1,139.96 um and SRAMs 2 and 3
+(south, R0, pins down) at 1,009.26 um, at x 21.60 um (west) or 1,075.20 um
+(east). Each faces its own strip, where its read registers are placed.
 
-.. table:: Table 2. Spine, south to north
+The corridor between the stacks, 816.08 to 1,065.20 um (249.12 um), holds
+rows. An SRAM blocks Metal1 to Metal4, and Metal5, the only signal layer
+over it, runs east to west. With the outer ends of the stacks (0 to
+21.60 um and 1,859.68 to 1,881.60 um) blocked on Metal2 and Metal4, the
+corridor is the only crossing. Every net between the strips therefore has
+one path, near the placer's straight line and beside rows for buffers, and
+repair sized on global routes holds after a whole reroute.
 
-   ===========================  ========  ===================================
-   Band                         Height    Content
-   ===========================  ========  ===================================
-   South strip                  124.74    33 rows, the first kept clear at
-                                          the partitions' pin edge
-   SRAM band                    257.04    68 rows: keep-out, south SRAMs
-                                          (R0), 11.92 um back gap, north
-                                          SRAMs (MX), keep-out
-   North strip                  128.52    34 rows, the last kept clear at
-                                          the partitions' pin edge
-   Total                        510.30
-   ===========================  ========  ===================================
+3. Centre column
+================
 
-The SRAM band is the two SRAMs (2 x 118.78 um), a keep-out of one row
-(3.78 um) on each pin edge and at least the 10 um halo between the rows,
-rounded up to whole rows. Across the band, each SRAM takes its width and a
-10 um halo on both sides, 804.48 um. The rest, 249.60 um, holds rows: a
-40.32 um centre gap and an end of 104.64 um at each side.
+The units shared by both rows (``u_seq``, ``u_merge``, ``u_cfg_send``,
+``u_cfg_take``, ``u_rate``, ``u_regs``, ``u_status_cdc``,
+``u_status_count``, ``u_reset_sync``, ``u_gates``) are placed in a centre
+column, the corridor and the strips above and below it. Their link
+receivers (``u_merge/g_link*``), SRAM wrappers and holding registers
+(``u_rate/u_mem*``, ``u_rate/holding*``), tie cells and every register with
+a top port or a partition pin on a data net stay free, to be placed at
+their pins and loads. The other 8,154 cells, 138,994 um2 after scan
+replacement, take 45% of the column's rows, which sets its width (Table 3).
 
-2.2 Utilization
----------------
+.. table:: Table 3. Centre column width
 
-Utilization is the standard-cell area of the synthesized netlist over the
-row area in which standard cells may be placed. Partitions, SRAMs, their
-keep-outs and the plain channels hold no rows and are left out. The strips
-take the row area that the band does not provide, in whole rows, and the
-north strip takes the odd row.
+   =================  =====================================  =====================
+   Figure             Derivation                             Value
+   =================  =====================================  =====================
+   Rows needed        138,994 / 0.45                         308,876 um2
+   Corridor rows      249.12 x 257.04                        64,034 um2
+   Strip rows' width  (308,876 - 64,034) / (2 x 132.30)      925.33 um
+   Column             925.33 + 2 x 24, centred, to sites     453.60 to 1,427.52 um
+   =================  =====================================  =====================
 
-.. table:: Table 3. Utilization
+The column is 973.92 um wide, and its cells are placed inside 24 um
+margins because legalization moved some at its edge by up to 20 um. After
+scan replacement and tie cells the top's cells fill 64% of the spine's
+rows, but at that density the shared units' own nets filled the strips'
+horizontal tracks. Of the densities tried, 45% left the least overflow
+(run record of runs 24 to 28, section 2.5).
 
-   ======================================  ==============
-   Figure                                  Value
-   ======================================  ==============
-   Synthesized standard-cell area          281,412 um2
-   Row area at 54%                         521,133 um2
-   Band rows, 257.04 x 249.60 um           64,157 um2
-   Strip rows, 65 of 3.78 x 1,858.56 um    456,648 um2
-   Row area placed                         520,559 um2
-   Utilization                             54.1%
-   ======================================  ==============
+Placement regions failed here. A region of the spine's height diverged
+(GPL-0019 at -111.7%, GPL-0305), and one of the core's height put 1,100
+column cells on the partitions. After a first global placement, each column
+cell therefore moves to the point of the column's rows that matches its
+share of the column cells' area west and south of it. The column cells are
+legalized alone and held fixed while the rest is placed again. After each
+later legalization a cell pushed out trades places with the nearest cell
+of its row inside the column. The floorplan check, which the current build
+passes, holds every column cell of the placed database within the column
+and both stack ends blocked on Metal2 and Metal4. Later trades (two after
+the clock tree) are not checked.
 
-The row area placed is smaller than the sum because the rows beside the
-SRAMs end on whole sites.
+4. Channels, pins and layers
+============================
 
-3. Channels and pins
-====================
+A channel holds no rows, rails or via stacks. With the 4.80 um and 3.22 um
+that the partition abstract leaves free at its sides, 78 tracks can be
+routed on each of Metal2 and Metal4, and the north channel's 88 nets take
+56% of the 156. Pins sit on the die edge in interface order, on tracks at
+most four apart, on Metal3 at the west and east and on Metal2 and Metal4
+in turn at the north and south (Table 4, west and east from north down).
 
-3.1 Channel tracks
-------------------
+.. table:: Table 4. Pin placement
 
-The channel between the partitions of a row is 29.76 um, 62 tracks of the
-0.48 um pitch on each of Metal2 and Metal4. The partition abstract leaves
-4.80 um at each side free of obstructions, so the routable width is 39.36 um,
-82 tracks a layer and 164 on the two vertical layers together. The channel
-holds no rows, rails or via stacks, and the top's TopMetal1 straps are set so
-that the channel lies midway between two strap pairs (section 4).
+   ===================  ===============================  ====  ====================  ===============
+   Edge                 Ports                            Pins  Span (um)             Mean spacing
+   ===================  ===============================  ====  ====================  ===============
+   West, north strip    ``smp_data[127:0]``              128   1,299.06 to 1,394.40  0.75 um
+   West, above band     clock, reset and valid           3     1,286.04 to 1,289.40  1.68 um
+   West, south strip    ``smp_data[255:128]``            128   873.60 to 1,005.06    1.04 um
+   East, north strip    ``det_*``, ``las_*``             68    1,274.28 to 1,386.84  1.68 um
+   North channel mouth  AHB-Lite, ``hclk``, ``hresetn``  88    926.88 to 954.72      0.65 um a layer
+   South channel mouth  scan and test                    42    926.88 to 954.72      1.39 um a layer
+   ===================  ===============================  ====  ====================  ===============
 
-.. table:: Table 4. Channel demand
+Samples enter in their partitions' strip, and no pin sits at a stack's height.
 
-   ================  =====  ====================================================
-   Channel           Nets   Content
-   ================  =====  ====================================================
-   North             88     AHB-Lite (52 inputs, 34 outputs), ``hclk``,
-                            ``hresetn``
-   South             42     ``scan_in``, ``scan_out``, ``scan_en``,
-                            ``test_mode``
-   ================  =====  ====================================================
+Signals use Metal2 to Metal5, and Metal1 for pin access only. Global
+routing sets aside 0.30 of Metal2, 0.30 of Metal3, 0.10 of Metal4 and 0.15
+of Metal5 (0.50, 0.50, 0.15 and 0.15 in the partition). Because the
+channels use Metal2 and Metal4 alone and a region adjustment can only lower
+capacity, those layers are set for the channels. Metal3 keeps more because
+the column's units cross the 132 um of strip rows on horizontal tracks.
 
-The north channel takes 88 of 164 tracks, or 54%. Of the 88 nets, 19 inputs
-are not decoded by the register file (``haddr[1:0]``, ``htrans[0]`` and
-``hwdata[31:16]``) and six outputs are constant, so 69 nets carry signals.
-Global routing keeps 70% of Metal2 and 90% of Metal4 at the top, against
-50% and 85% in the partition, because the channels need the vertical
-tracks and a region adjustment of this router can only lower capacity.
-
-3.2 Pins
---------
-
-Pins sit on the die edge in the order of the top's interface, each on a
-track and at most four tracks from the next. The west and east edges use
-Metal3, and the north and south edges Metal2 and Metal4 in turn.
-
-.. table:: Table 5. Pin placement
-
-   =============  ===================================  =====  ===========  =========
-   Edge           Ports                                Pins   Span         Spacing
-   =============  ===================================  =====  ===========  =========
-   West, north    ``smp_data[127:0]``                  128    124.74 um    0.97 um
-   West, centre   ``smp_valid``, ``clk_smp``,          3      10.00 um     1.68 um
-                  ``rst_smp_n``
-   West, south    ``smp_data[255:128]``                128    120.96 um    0.95 um
-   East, centre   ``det_*``, ``las_*``                 68     257.04 um    1.68 um
-   North          AHB-Lite, ``hclk``, ``hresetn``      88     28.76 um     0.65 um
-                                                                            a layer
-   South          scan and test                        42     28.76 um     1.37 um
-                                                                            a layer
-   =============  ===================================  =====  ===========  =========
-
-The samples of the north partitions enter at the height of the north strip
-and those of the south partitions at the south strip, so no sample crosses
-the SRAM band. The partition pins span 764.6 um of each partition's 914.40 um
-edge, centred, at a pitch of 4.32 um.
-
-4. Power grid
+5. Power grid
 =============
 
-Standard cells are fed by Metal1 rails in the spine rows. Upright TopMetal1
-straps over the spine join the rails, and horizontal TopMetal2 straps across
-the whole core join the TopMetal1 straps and the partitions' TopMetal1 supply
-pins. The partitions cut the upright straps, so a core ring in the die
-margin joins the ends of every TopMetal2 strap and makes the spine and both
-partition rows one grid. The TopMetal2 straps are the top's supply pins. Each SRAM has Metal5
-straps across its Metal4 supply pins, which reach the TopMetal1 straps above.
-The array supply ``VDDARRAY!`` joins ``VDD``.
+Upright TopMetal1 straps feed the spine's Metal1 rails, and horizontal
+TopMetal2 straps, the top's supply pins, join them and the partitions'
+TopMetal1 pins. A core ring joins the TopMetal2 straps' ends, since the
+partitions cut the upright straps. Metal5 straps join each SRAM's Metal4
+supply pins to TopMetal1, and ``VDDARRAY!`` joins ``VDD`` (Table 5).
 
-.. table:: Table 6. Grid
+.. table:: Table 5. Grid
 
    =========  ===========  ======  ========  ========  =========================
    Layer      Direction    Width   Spacing   Pitch     Reach
@@ -183,63 +163,83 @@ The array supply ``VDDARRAY!`` joins ``VDD``.
    TopMetal2  ring sides   4.00    2.00                1.00 um outside the core
    =========  ===========  ======  ========  ========  =========================
 
-A TopMetal1 strap pair spans 8.40 um, which leaves 67.20 um between pairs.
-The offset puts the channel's centre midway between two pairs, with 18.72 um
-clear on each side, so the TopMetal2 straps cross the channel without vias.
-The static drop budget is 1.5% at the top, as stated in the plan.
+The TopMetal1 offset leaves each channel 18.72 um clear of the strap pairs
+beside it. The static drop limit of 3% per rail is shared, 1.5% at the top.
 
-5. Clocking
+6. Clocking
 ===========
 
-``clk_smp`` enters at the centre of the west edge, between the two sample
-groups, and runs to the clock root in the centre gap of the SRAM band. The
-four partition clock gates are fixed in that gap, the gates of the north
-partitions one row above its centre and those of the south partitions two
-rows below, west or east after the column of their partition. Each gate's
-output reaches the ``clk_smp`` pin of its partition, which lies 459.36 um
-from the partition's west edge. Table 7 gives the distances from each
-gate's output.
+The four partition clock gates have a trunk of their own. It leaves the
+``clk_smp`` port through a ``sg13g2_buf_16`` and runs along the north strip
+to the corridor's centre, buffered every 400 um. The gates are fixed there,
+the north partitions' one row above the band's centre line and the south
+ones two rows below, with their enable registers in the next row outward.
+Each branch runs up or down the corridor and along its partition's pin
+edge, buffered every 400 um and at the pin, for 727 um (west) or 721 um
+(east), and equal buffering balances them. The tree builder balances the
+top's registers alone, and three steps follow.
 
-.. table:: Table 7. Partition clock branches
+- The unit gates' registers are brought to the free registers' mean. A late
+  gate is fed from an earlier point of the tree, and an early one gets
+  delay cells or buffers behind it.
+- The estimator SRAMs are clocked from the estimator's gate, through the
+  corridor or from a buffer within 150 um, aiming at 0.70 ns ahead of its
+  registers for the read path and input hold. That gate is fed earlier
+  still, by what its SRAMs lack of their lead.
+- A partition's registers are clocked 1.50 ns (its slow view's insertion
+  delay) after its clock pin. The top's root is padded until the levels'
+  mean arrivals are within 0.10 ns, by a ``sg13g2_buf_16`` that drives the
+  root's loads (a delay cell there added 1.3 ns at once) and cells ahead.
 
-   ===========  ==================  ==================  ============  ==========  ===========
-   Partition    Gate output         Clock pin           Horizontal    Vertical    Manhattan
-   ===========  ==================  ==================  ============  ==========  ===========
-   0 (NW)       938.36, 1,105.64    470.88, 1,357.42    467 um        252 um      719 um
-   1 (NE)       953.72, 1,105.64    1,415.04, 1,357.42  461 um        252 um      713 um
-   2 (SW)       938.36, 1,094.32    470.88, 846.32      467 um        248 um      715 um
-   3 (SE)       953.72, 1,094.32    1,415.04, 846.32    461 um        248 um      709 um
-   ===========  ==================  ==================  ============  ==========  ===========
+Table 6 gives the clock-tree stage's mean slow-corner arrivals, which are
+placement estimates.
 
-The four branches differ by less than 10 um, so the tree balances them with
-equal buffering. ``hclk`` enters at the north channel's mouth with the bus,
-and the register file lies at the top of the north strip below it.
+.. table:: Table 6. Clock arrival at the clock-tree stage
 
-The partition gates are not sinks of the top's tree. A trunk of its own
-leaves the clock port through one buffer, runs in the 12 um gap between the
-backs of the spine's SRAMs, where no rows lie, and ends in a buffer beside
-the gates. Each gate's branch runs up or down the centre gap and then along
-the partition's pin edge, with a buffer every 400 um and one beside the
-clock pin. The tree builder balances the top's registers alone, with
-obstruction awareness, because the band leaves rows only in its centre and
-end gaps.
+   ==================================  =========  ========  ========
+   Sinks                               Registers  Before    After
+   ==================================  =========  ========  ========
+   Free registers                      227        1.821 ns
+   ``u_gate_config`` (one cell)        162        2.418 ns  1.869 ns
+   ``u_gate_input``                    993        2.375 ns  1.912 ns
+   ``u_gate_merge``                    1,406      2.876 ns  2.231 ns
+   ``u_gate_rate``                     822        3.268 ns  2.285 ns
+   Estimator SRAMs, latest                                  1.755 ns
+   Top registers, root padding                    2.237 ns  2.848 ns
+   Partition registers, root padding              3.052 ns  2.807 ns
+   ==================================  =========  ========  ========
 
-A partition's registers are clocked the insertion delay of its slow view
-(1.50 ns) after its clock pin. The clock-tree stage compares their mean
-arrival with that of the top's registers and pads the root of the top's
-tree with delay cells or buffers until the two are within 0.1 ns, so that
-the port budgets of both levels count from nearly the same edge. The
-estimator SRAMs are clocked from the rate gate ahead of the estimator's
-registers, through the centre gap and along their pin edge, aiming at the
-plan's lead of 0.7 ns.
+The root padding adds about 0.61 ns to every arrival at the top. The
+merger's and estimator's registers stay 0.41 and 0.46 ns after the free
+registers, since the tree has no earlier point for their gates, and the
+SRAMs lead by only 0.53 ns. After repair the worst slacks are +0.030 ns
+(setup) and +0.074 ns (hold). Routed, the top's tree came out 0.5 ns slower
+than estimated while the partition branches did not. The global-route stage
+therefore measures both levels again and delays the earlier one when they
+differ by over 0.10 ns. This floorplan has no global-route figures yet.
 
-6. Scan
+7. Scan
 =======
 
-The top's own flops form four chains, stitched after global placement in
-strips of four rows across the die: ``scan_in[16]`` to ``scan_in[18]`` hold
-the ``clk_smp`` flops in three parts of equal length and ``scan_in[19]``
-the ``hclk`` flops. A lockup latch sits wherever a chain passes from one
-clock branch to another, and each synchronizer's first stage is followed
-by its own second stage. Chains 0 to 15 pass through the partitions,
-``scan_in[4p+c]`` to the partition ``p``'s chain ``c``.
+The top's flops form four chains, stitched after global placement by
+walking each clock branch in strips of four rows. Chains 16 to 18 hold the
+``clk_smp`` flops in three equal parts (1,199, 1,200 and 1,203) and chain
+19 the 270 ``hclk`` flops. A lockup latch sits wherever a chain changes
+clock branch, and each synchronizer's first stage is followed by its own
+second. ``scan_in[4p+c]`` feeds partition ``p``'s chain ``c``.
+
+8. East partition orientation
+=============================
+
+Placing the east partitions in MY and R180 would turn all four link pin
+groups to the corridor. R0 and MX are kept for these reasons:
+
+- The west partitions' link pins (``lnk_*``, ``sts_*``, 683 to 834 um)
+  already lie in the column. In MY the east ones would lie at 1,048 to
+  1,199 um and bring their receivers, about 30,800 um2 each, into it too.
+  The column would then be 65% full, the density at which its nets filled
+  the strips' tracks.
+- An east receiver's path to the merger is one 7.5 ns cycle from register
+  to register, of which up to about 0.8 mm of buffered wire takes 0.7 ns.
+- MY would move each east partition's sample pins about 155 um further
+  from the west input.

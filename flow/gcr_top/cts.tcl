@@ -132,10 +132,9 @@ proc measure_top {} {
 }
 
 # ---------------------------------------------------------------- partition branch
-# From the clock port along the gap between the backs of the spine's SRAMs
-# to the gates, and from each gate up or down the centre gap and along the
-# partition's pin edge to its clock pin. The trunk has no rows between the
-# port and the centre gap, so it is buffered at its two ends only.
+# From the clock port along the north strip to the corridor and down to the
+# gates, buffered along the way, and from each gate up or down the corridor
+# and along the partition's pin edge to its clock pin
 set ::clock_tree_built 1
 set port_net [[$block findBTerm clk_smp] getNet]
 set port_box [lindex [[lindex [[$block findBTerm clk_smp] getBPins] 0] getBoxes] 0]
@@ -149,8 +148,9 @@ foreach gate $part_gates {
   set gate_x [expr {$gate_x + $x / double($dbu) / [llength $part_gates]}]
   set gate_y [expr {$gate_y + $y / double($dbu) / [llength $part_gates]}]
 }
-set gate_net [place_buffer part_trunk_0 $branch_buffer $port_net [expr {$port_x + 12.0}] $port_y]
-set gate_net [place_buffer part_trunk_gates $branch_buffer $gate_net $gate_x [expr {$gate_y + 4.0}]]
+set trunk_net [buffer_route part_trunk $port_net \
+  [list [expr {$port_x + 12.0}] $port_y $gate_x $port_y $gate_x [expr {$gate_y + 4.0}]]]
+set gate_net [place_buffer part_trunk_gates $branch_buffer $trunk_net $gate_x [expr {$gate_y + 4.0}]]
 foreach gate $part_gates {
   [$gate findITerm CLK] connect $gate_net
 }
@@ -177,60 +177,6 @@ foreach gate $part_gates {
   lappend part_pins "[[$part_pin getInst] getName]/[[$part_pin getMTerm] getName]"
 }
 detailed_placement
-
-# ---------------------------------------------------------------- partition insertion delay
-# The partition's registers are clocked its view's insertion delay after
-# its clock pin. The top's registers are brought to the same mean arrival
-# by delay cells between the clock port and the root of their tree.
-set part_insertion 0.0
-set view [open $part_views/${part_master}_slow.lib]
-set text [read $view]
-close $view
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> part_insertion]} {
-  error "no max_clock_tree_path in the partition's slow view"
-}
-
-proc partition_arrival {} {
-  global part_pins part_insertion
-  set sum 0.0
-  foreach pin $part_pins {
-    set sum [expr {$sum + [clock_arrival $pin clk_smp]}]
-  }
-  return [expr {$sum / [llength $part_pins] + $part_insertion}]
-}
-
-set top_latency  [measure_top]
-set part_latency [partition_arrival]
-puts [format "Before padding: top registers %.3f ns, partition registers %.3f ns (pin + %.3f ns), slow" \
-  $top_latency $part_latency $part_insertion]
-
-# The port net's only other load is the root of the top's tree
-set root_pins {}
-foreach iterm [$port_net getITerms] {
-  if {[[$iterm getInst] getName] eq "part_trunk_0"} {
-    continue
-  }
-  lappend root_pins $iterm
-}
-
-# A delay cell adds about 0.6 ns at the slow corner and a buffer about
-# 0.1 ns, so the cells are chosen by what is still missing
-set pad_count 0
-set pad_net $port_net
-while {$part_latency - $top_latency > 0.10 && $pad_count < 12} {
-  set pad_master [expr {$part_latency - $top_latency > 0.50 ? $delay_master : $branch_buffer}]
-  set pad_net [place_buffer "top_clock_pad_$pad_count" $pad_master $pad_net \
-    [expr {$port_x + 4.0 * $pad_count}] [expr {$port_y - 8.0}]]
-  foreach iterm $root_pins {
-    $iterm connect $pad_net
-  }
-  incr pad_count
-  detailed_placement
-  set top_latency  [measure_top]
-  set part_latency [partition_arrival]
-}
-puts [format "After %d delay cells: top registers %.3f ns, partition registers %.3f ns, slow" \
-  $pad_count $top_latency $part_latency]
 
 # ---------------------------------------------------------------- early SRAM clocks
 # Each estimator SRAM is clocked 0.7 ns before the estimator's registers,
@@ -266,7 +212,7 @@ while {[llength $frontier] > 0} {
     }
     set inst [$iterm getInst]
     set output [$inst findITerm X]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend rate_buffers $inst
       lappend frontier [$output getNet]
     } elseif {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
@@ -314,7 +260,7 @@ foreach store $stores {
     set branch_net [[$tap findITerm X] getNet]
     puts [format "%s taps %s at %.3f ns" $name [$tap getName] $tap_arrival]
   } else {
-    # By the centre gap, since the SRAMs of the spine block a straight route
+    # Through the corridor, the band's only crossing
     lassign [pin_centre [$rate_gate findITerm GCLK]] x0 y0
     set branch_net [buffer_route $name $rate_net [list $x0 $y0 $gate_x $y0 $gate_x $outside_y $pin_x $outside_y]]
     puts [format "%s starts at the estimator clock gate, %.3f ns" $name $gate_arrival]
@@ -330,6 +276,236 @@ foreach store $stores {
   set arrival [clock_arrival "[$store getName]/A_CLK" clk_smp]
   puts [format "%-40s clock %.3f ns slow, %.3f ns before the estimator registers (target %.2f)" \
     [$store getName] $arrival [expr {$rate_latency - $arrival}] $store_lead]
+}
+
+# ---------------------------------------------------------------- gated branches
+# The tree builder balances a gated branch against the free registers only
+# coarsely: the configuration gate's registers were clocked 0.8 ns after
+# the sequencer's. Each unit gate's registers are brought to the free
+# registers' mean arrival. A late gate is fed from an earlier point of the
+# tree, and any gate that is then early gets cells between it and its tree.
+# From the corridor to an SRAM's clock pin at the middle of its edge, the
+# branch alone takes about as long as the estimator's tree below its gate,
+# so that gate is fed earlier by what the SRAMs lack of their lead too.
+
+# Clock pins of the registers below a net, through the tree's buffers
+proc registers_below {net} {
+  set pins {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      } elseif {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin clk_smp]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The net up the tree from a clock pin whose driver's input is at least
+# lead ns earlier than the pin
+proc earlier_net {iterm lead} {
+  set pin_arrival [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" clk_smp]
+  set net [$iterm getNet]
+  set found ""
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return $found
+    }
+    set net [[$driver findITerm A] getNet]
+    set found $net
+    if {[clock_arrival "[$driver getName]/A" clk_smp] <= $pin_arrival - $lead} {
+      return $found
+    }
+  }
+}
+
+# Cells between a gate and its tree's first buffers until the registers'
+# mean reaches the target; loads matching skip stay on the gate
+proc pad_gate {gate target name {skip ""}} {
+  global delay_master branch_buffer
+  set gated [[$gate findITerm GCLK] getNet]
+  set pins [registers_below $gated]
+  set tree_pins {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && ($skip eq "" || ![string match $skip [[$iterm getInst] getName]])} {
+      lappend tree_pins $iterm
+    }
+  }
+  lassign [pin_centre [$gate findITerm GCLK]] x y
+  set count 0
+  set net $gated
+  set mean [mean_arrival $pins]
+  while {$target - $mean > 0.05 && $count < 16} {
+    set master [expr {$target - $mean > 0.50 ? $delay_master : $branch_buffer}]
+    set net [place_buffer "${name}_$count" $master $net [expr {$x + 4.0 * $count}] [expr {$y + 4.0}]]
+    foreach iterm $tree_pins {
+      $iterm connect $net
+    }
+    incr count
+    detailed_placement
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+  }
+  return [list $count $mean]
+}
+
+read_sdc flow/$level/func.sdc
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set unit_gates {}
+set gated_pins {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match {u_gates/g_part_gate*} $name]} {
+    continue
+  }
+  set times [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/CLK"] vertices] 0] rise]
+  if {[dict exists $times clk_smp]} {
+    lappend unit_gates $inst
+    lappend gated_pins {*}[registers_below [[$inst findITerm GCLK] getNet]]
+  }
+}
+set free_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && [$inst findITerm CLK] ne "NULL"} {
+    set pin "[$inst getName]/CLK"
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    if {[dict exists $times clk_smp] && [lsearch -exact $gated_pins $pin] < 0} {
+      lappend free_pins $pin
+    }
+  }
+}
+set free_latency [mean_arrival $free_pins]
+puts [format "Free registers %d, mean clock %.3f ns slow" [llength $free_pins] $free_latency]
+
+# The estimator's gate is fed earlier still, by what its SRAM branches lack
+# of their lead, and its padding skips those branches
+proc store_arrivals {} {
+  global stores
+  set latest 0.0
+  foreach store $stores {
+    set latest [expr {max($latest, [clock_arrival "[$store getName]/A_CLK" clk_smp])}]
+  }
+  return $latest
+}
+
+foreach gate $unit_gates {
+  set name [lindex [split [string map {\\ {}} [$gate getName]] /] 1]
+  set pins [registers_below [[$gate findITerm GCLK] getNet]]
+  set before [mean_arrival $pins]
+  set earlier [expr {$before - $free_latency}]
+  set skip ""
+  if {$gate eq $rate_gate} {
+    set skip store_clock_*
+    set earlier [expr {max($earlier, [store_arrivals] - ($free_latency - $store_lead))}]
+  }
+  if {$earlier > 0.15} {
+    set source [earlier_net [$gate findITerm CLK] $earlier]
+    if {$source ne ""} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $source
+      estimate_parasitics -placement
+    }
+  }
+  lassign [pad_gate $gate $free_latency "${name}_clock_pad" $skip] count after
+  puts [format "%-16s %4d registers, mean clock %.3f ns, now %.3f ns after %d cells" \
+    $name [llength $pins] $before $after $count]
+}
+puts [format "Estimator SRAMs clocked at %.3f ns at the latest, target %.3f ns" \
+  [store_arrivals] [expr {$free_latency - $store_lead}]]
+
+# ---------------------------------------------------------------- partition insertion delay
+# The partition's registers are clocked its view's insertion delay after
+# its clock pin. The top's registers are brought to the same mean arrival
+# by delay cells between the clock port and the root of their tree.
+set part_insertion 0.0
+set view [open $part_views/${part_master}_slow.lib]
+set text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> part_insertion]} {
+  error "no max_clock_tree_path in the partition's slow view"
+}
+
+proc partition_arrival {} {
+  global part_pins part_insertion
+  set sum 0.0
+  foreach pin $part_pins {
+    set sum [expr {$sum + [clock_arrival $pin clk_smp]}]
+  }
+  return [expr {$sum / [llength $part_pins] + $part_insertion}]
+}
+
+set top_latency  [measure_top]
+set part_latency [partition_arrival]
+puts [format "Before padding: top registers %.3f ns, partition registers %.3f ns (pin + %.3f ns), slow" \
+  $top_latency $part_latency $part_insertion]
+
+# The port net's only other load is the root of the top's tree
+set root_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[[$iterm getInst] getName] eq "part_trunk_0"} {
+    continue
+  }
+  lappend root_pins $iterm
+}
+
+# A delay cell adds about 0.6 ns at the slow corner and a buffer about
+# 0.1 ns, so the cells are chosen by what is still missing. A strong
+# buffer drives the root's loads, and each further cell goes ahead of the
+# chain, next to the port.
+set pad_count 0
+set chain_input ""
+while {$part_latency - $top_latency > 0.10 && $pad_count < 12} {
+  if {$chain_input eq ""} {
+    set pad_net [place_buffer "top_clock_root" $branch_buffer $port_net $port_x [expr {$port_y - 8.0}]]
+    foreach iterm $root_pins {
+      $iterm connect $pad_net
+    }
+    set chain_input [[$block findInst top_clock_root] findITerm A]
+  } else {
+    set pad_master [expr {$part_latency - $top_latency > 0.50 ? $delay_master : $branch_buffer}]
+    set pad_net [place_buffer "top_clock_pad_$pad_count" $pad_master $port_net \
+      [expr {$port_x + 4.0 * $pad_count}] [expr {$port_y - 8.0}]]
+    $chain_input connect $pad_net
+    set chain_input [[$block findInst "top_clock_pad_$pad_count"] findITerm A]
+  }
+  incr pad_count
+  detailed_placement
+  set top_latency  [measure_top]
+  set part_latency [partition_arrival]
+}
+puts [format "After %d delay cells: top registers %.3f ns, partition registers %.3f ns, slow" \
+  $pad_count $top_latency $part_latency]
+
+read_sdc flow/$level/func.sdc
+estimate_parasitics -placement
+foreach store $stores {
+  puts [format "%-40s clock %.3f ns slow" [$store getName] [clock_arrival "[$store getName]/A_CLK" clk_smp]]
 }
 
 # ---------------------------------------------------------------- timing repair
@@ -351,6 +527,7 @@ repair_timing -hold  -hold_margin  0.05
 
 global_connect
 detailed_placement
+hold_column $block
 optimize_mirroring
 check_placement -verbose
 

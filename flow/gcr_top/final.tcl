@@ -50,5 +50,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 check_antennas -report_file $reports/final_antennas.rpt
 report_design_area
 
-# ---------------------------------------------------------------- picture
-save_image -width 480 [file normalize $build/final.png]

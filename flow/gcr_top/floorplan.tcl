@@ -35,38 +35,31 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # ---------------------------------------------------------------- outline
-# Two partitions a row with the channel between them set the width. The
-# spine between the rows holds, from south to north, the south logic strip,
-# the SRAM band (two SRAM rows back to back) and the north logic strip.
+# Two partitions a row with the channel between them set the width, and
+# the frozen outline the spine's height. The spine holds, from south to
+# north, the south logic strip, the SRAM band and the north logic strip.
 set core_width [expr {2 * $part_width + $channel}]
+if {abs($core_width + 2 * $die_margin_x - $die_width) > 0.005} {
+  error [format "partitions give a die %.2f um wide, not %.2f" [expr {$core_width + 2 * $die_margin_x}] $die_width]
+}
+set spine_height [expr {$die_height - 2 * $die_margin_y - 2 * $part_height}]
 
 # SRAM band in whole rows: a pin-edge keep-out, an SRAM, the back-to-back
 # gap, an SRAM and a pin-edge keep-out
 set band_height [expr {ceil((2 * $halo_pin_edge + 2 * $sram_height + $halo) / $row_height) * $row_height}]
 
-# Rows of the band lie only beside the SRAMs: at both ends and in the
-# centre gap
-set keepout_width [expr {$sram_width + 2 * $halo}]
-set end_gap [expr {floor(($core_width - 2 * $keepout_width - $centre_gap) / 2 / $site_width) * $site_width}]
-set band_rows_width [expr {2 * $end_gap + $centre_gap}]
-
-# The strips take the rest of the row area at the target utilization, in
-# whole rows, each with one row kept clear at the partitions' pin edge. The
-# north strip takes the odd row, since the register file sits there too.
-set row_area  [expr {$cell_area / $utilization}]
-set strip_rows [expr {round(($row_area - $band_height * $band_rows_width) / $core_width / $row_height)}]
-set north_rows [expr {($strip_rows + 1) / 2 + round($part_halo / $row_height)}]
-set south_rows [expr {$strip_rows / 2 + round($part_halo / $row_height)}]
-set north_strip [expr {$north_rows * $row_height}]
-set south_strip [expr {$south_rows * $row_height}]
-set spine_height [expr {$south_strip + $band_height + $north_strip}]
+# The strips share the rest of the spine evenly, each with one row kept
+# clear at the partitions' pin edge
+set strip_rows  [expr {round(($spine_height - $band_height) / $row_height)}]
+set south_strip [expr {($strip_rows / 2) * $row_height}]
+set north_strip [expr {$spine_height - $band_height - $south_strip}]
 
 set core_x0 $die_margin_x
 set core_y0 $die_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + 2 * $part_height + $spine_height}]
-set die_x1  [expr {$core_x1 + $die_margin_x}]
-set die_y1  [expr {$core_y1 + $die_margin_y}]
+set die_x1  $die_width
+set die_y1  $die_height
 
 # Spine edges, from south to north
 set spine_y0 [expr {$core_y0 + $part_height}]
@@ -117,14 +110,13 @@ dict for {index place} $part_places {
 }
 
 # ---------------------------------------------------------------- SRAMs
-# Back to back in the band: the north row in MX with pins up, the south row
-# in R0 with pins down, each against its own strip
-set sram_x(west) [expr {$core_x0 + $end_gap + $halo}]
-set sram_x(east) [expr {$core_x1 - $end_gap - $halo - $sram_width}]
+# Two stacks of two at the band's ends, back to back: the north SRAM in MX
+# with pins up, the south one in R0 with pins down, each against its own
+# strip. The corridor between the stacks is the only way across the band.
+set sram_x(west) [expr {round(($core_x0 + $halo) / $site_width) * $site_width}]
+set sram_x(east) [expr {floor(($core_x1 - $halo - $sram_width) / $site_width) * $site_width}]
 set sram_y(south) [expr {$band_y0 + $halo_pin_edge}]
 set sram_y(north) [expr {$band_y1 - $halo_pin_edge - $sram_height}]
-set sram_x(west) [expr {round($sram_x(west) / $site_width) * $site_width}]
-set sram_x(east) [expr {round($sram_x(east) / $site_width) * $site_width}]
 
 dict for {index place} $sram_places {
   lassign $place row column
@@ -136,15 +128,15 @@ dict for {index place} $sram_places {
 }
 
 # Hard keep-outs around each SRAM, as far as the band's edge on its pin side
-# and across the whole gap between the two rows on its back
+# and across the whole gap between the two of a stack on its back
 set back_gap [expr {$band_height - 2 * $halo_pin_edge - 2 * $sram_height}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - round($halo * $dbu)}]
-  set x1 [expr {[$box xMax] + round($halo * $dbu)}]
+  set x0 [expr {max([$box xMin] - round($halo * $dbu), round($core_x0 * $dbu))}]
+  set x1 [expr {min([$box xMax] + round($halo * $dbu), round($core_x1 * $dbu))}]
   if {[$inst getOrient] eq "MX"} {
     set y0 [expr {[$box yMin] - round($back_gap * $dbu)}]
     set y1 [expr {round($band_y1 * $dbu)}]
@@ -154,20 +146,30 @@ foreach inst [$block getInsts] {
   }
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
+set corridor_x0 [expr {$sram_x(west) + $sram_width + $halo}]
+set corridor_x1 [expr {$sram_x(east) - $halo}]
+puts [format "Corridor %.2f to %.2f um, %.2f um wide" $corridor_x0 $corridor_x1 [expr {$corridor_x1 - $corridor_x0}]]
+
+# The halo and die margin beyond each stack's outer end would be a second
+# crossing of the band, hundreds of um from the corridor, and a reroute can
+# move a net from one to the other. Both upright layers are blocked there.
+set tech [[ord::get_db] getTech]
+foreach layer {Metal2 Metal4} {
+  set tech_layer [$tech findLayer $layer]
+  odb::dbObstruction_create $block $tech_layer \
+    0 [expr {round($band_y0 * $dbu)}] [expr {round($sram_x(west) * $dbu)}] [expr {round($band_y1 * $dbu)}]
+  odb::dbObstruction_create $block $tech_layer \
+    [expr {round(($sram_x(east) + $sram_width) * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+    [expr {round($die_x1 * $dbu)}] [expr {round($band_y1 * $dbu)}]
+}
 
 # ---------------------------------------------------------------- rows
 # Rows stay only in the spine: across both strips, less one row at each
-# partition pin edge, and in the band beside the SRAMs. The channels and
-# the partitions get none.
-set west_keepout_x0 [expr {$sram_x(west) - $halo}]
-set west_keepout_x1 [expr {$sram_x(west) + $sram_width + $halo}]
-set east_keepout_x0 [expr {$sram_x(east) - $halo}]
-set east_keepout_x1 [expr {$sram_x(east) + $sram_width + $halo}]
+# partition pin edge, and in the corridor. The channels and the partitions
+# get none.
 set row_regions [list \
   [list $core_x0 [expr {$spine_y0 + $part_halo}] $core_x1 $band_y0] \
-  [list $core_x0 $band_y0 $west_keepout_x0 $band_y1] \
-  [list $west_keepout_x1 $band_y0 $east_keepout_x0 $band_y1] \
-  [list $east_keepout_x1 $band_y0 $core_x1 $band_y1] \
+  [list $corridor_x0 $band_y0 $corridor_x1 $band_y1] \
   [list $core_x0 $band_y1 $core_x1 [expr {$spine_y1 - $part_halo}]]]
 
 # Each row is cut to the regions that hold it whole in height, keeping its
@@ -220,9 +222,9 @@ foreach row [$block getRows] {
 puts [format "Rows %d, %.0f um2; utilization %.1f%%" [llength [$block getRows]] $free_area [expr {100 * $cell_area / $free_area}]]
 
 # ---------------------------------------------------------------- clock gates
-# The four partition clock gates sit at the spine centre, in the gap
-# between the SRAMs, each on the side of its partition row
-set centre_x [expr {($west_keepout_x1 + $east_keepout_x0) / 2}]
+# The four partition clock gates sit at the spine centre, in the corridor,
+# each on the side of its partition row
+set centre_x [expr {($corridor_x0 + $corridor_x1) / 2}]
 set centre_y [expr {($band_y0 + $band_y1) / 2}]
 set gate_step 10.0
 foreach index [dict keys $part_places] {
@@ -278,14 +280,16 @@ if {$placed_pins != [llength [$block getBTerms]]} {
   error "pin groups name $placed_pins of [llength [$block getBTerms]] ports"
 }
 
-# Samples at the west end of each strip, clock and reset between them;
-# detections and laser outputs at the east end of the band; the bus and
-# the scan pins at the channel mouths
-set pin_margin 0.5
-place_edge_pins [dict get $groups west_north]  west  $pin_layer_side $band_y1 [expr {$spine_y1 - $part_halo}]
-place_edge_pins [dict get $groups west_centre] west  $pin_layer_side [expr {$centre_y - 5}] [expr {$centre_y + 5}]
-place_edge_pins [dict get $groups west_south]  west  $pin_layer_side [expr {$spine_y0 + $part_halo}] $band_y0
-place_edge_pins [dict get $groups east_centre] east  $pin_layer_side $band_y0 $band_y1
+# Samples at the west end of each strip, with the clock, reset and valid
+# at the north strip's band side; detections and laser outputs at the east
+# end of the north strip; the bus and the scan pins at the channel mouths.
+# No pin sits at the height of an SRAM stack.
+set pin_margin  0.5
+set clock_pins [list [expr {$band_y1 + 20}] [expr {$band_y1 + 30}]]
+place_edge_pins [dict get $groups west_north] west  $pin_layer_side [expr {$band_y1 + 36}] [expr {$spine_y1 - $part_halo}]
+place_edge_pins [dict get $groups west_clock] west  $pin_layer_side {*}$clock_pins
+place_edge_pins [dict get $groups west_south] west  $pin_layer_side [expr {$spine_y0 + $part_halo}] $band_y0
+place_edge_pins [dict get $groups east_north] east  $pin_layer_side [expr {$band_y1 + 4}] [expr {$spine_y1 - $part_halo}]
 place_edge_pins [dict get $groups north]       north $pin_layers_end [expr {$channel_x0 + $pin_margin}] [expr {$channel_x1 - $pin_margin}]
 place_edge_pins [dict get $groups south]       south $pin_layers_end [expr {$channel_x0 + $pin_margin}] [expr {$channel_x1 - $pin_margin}]
 
@@ -306,9 +310,8 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 scan_replace
 
 # ---------------------------------------------------------------- gate enable registers
-# The centre gap holds the gates but not their registers beside them, so
-# each enable register sits in the next row away from the centre, on its
-# gate's side of the gap's middle
+# Each enable register sits in the next row away from the centre, on its
+# gate's side of the corridor's middle
 foreach index [dict keys $part_places] {
   lassign [dict get $part_places $index] row column
   set gate [find_inst $block sg13g2_slgcp_1 "u_gates/g_part_gate\\\[$index\\\].*"]
@@ -343,6 +346,35 @@ foreach index [dict keys $part_places] {
   }
   place_inst -name [$driver getName] -location [list $x $y] -orientation $orient -status FIRM
 }
+
+# ---------------------------------------------------------------- centre column
+# The shared units' area after scan replacement at the column's
+# utilization sets its width: the corridor's rows and those of both strips
+# within the column. The column's box and its cells are kept in the
+# database for placement and its check.
+set column_cells [column_insts $block]
+set column_area 0.0
+foreach inst $column_cells {
+  set master [$inst getMaster]
+  set column_area [expr {$column_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  odb::dbIntProperty_create $inst column_cell 1
+}
+
+# Cells are placed inside a margin on each side, since legalization moved
+# some at the column's edge up to 20 um
+set column_margin 24.0
+set corridor_rows [expr {($corridor_x1 - $corridor_x0) * $band_height}]
+set strip_row_height [expr {$south_strip + $north_strip - 2 * $part_halo}]
+set column_width [expr {($column_area / $column_utilization - $corridor_rows) / $strip_row_height}]
+set column_width [expr {max($column_width, $corridor_x1 - $corridor_x0) + 2 * $column_margin}]
+set column_x0 [expr {floor(($centre_x - $column_width / 2) / $site_width) * $site_width}]
+set column_x1 [expr {ceil(($centre_x + $column_width / 2) / $site_width) * $site_width}]
+foreach {name value} [list column_x0 $column_x0 column_x1 $column_x1 column_margin $column_margin \
+                           band_y0 $band_y0 band_y1 $band_y1 corridor_x0 $corridor_x0 corridor_x1 $corridor_x1] {
+  odb::dbDoubleProperty_create $block $name $value
+}
+puts [format "Centre column %d cells, %.0f um2 at %.1f%%: %.2f to %.2f um, %.2f um wide" \
+  [llength $column_cells] $column_area [expr {100 * $column_utilization}] $column_x0 $column_x1 [expr {$column_x1 - $column_x0}]]
 
 # ---------------------------------------------------------------- results
 report_design_area

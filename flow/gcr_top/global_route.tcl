@@ -109,6 +109,110 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# ---------------------------------------------------------------- partition clock balance
+# The tree was balanced against the partitions' insertion delay on
+# placement estimates. Routed, the top's tree came out 0.5 ns slower than
+# estimated while the partition branches did not, so the two are measured
+# again on the global routes and the earlier side is delayed: the
+# partitions by delay cells ahead of their gates' driver, the top by cells
+# ahead of its tree's root.
+proc view_insertion {corner} {
+  global part_views part_master
+  set view [open $part_views/${part_master}_$corner.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+    error "no max_clock_tree_path in the partition's $corner view"
+  }
+  return $insertion
+}
+
+proc clock_balance {} {
+  global block
+  set result {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::sram_master} {
+        set pin [get_pins "[$inst getName]/clk_smp"]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set sum [expr {$sum + [dict get $times clk_smp $corner] * 1e9}]
+        incr count
+      }
+    }
+    set part [expr {$sum / $count + [view_insertion $corner]}]
+    set top [mean_clock_arrival clk_smp $corner]
+    dict set result $corner [list $top $part]
+    puts [format "Clock balance, %s corner: top registers %.3f ns, partition registers %.3f ns, top later by %.3f ns" \
+      $corner $top $part [expr {$top - $part}]]
+  }
+  return $result
+}
+
+# Cells in series ahead of pins on one net, each driving the next
+proc delay_chain {name iterms masters} {
+  global block dbu
+  set net [[lindex $iterms 0] getNet]
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  set count 0
+  foreach master $masters {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_$count"]
+    set output [odb::dbNet_create $block "${name}_${count}_clk"]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {$x + round(4 * $count * $dbu)}] $y
+    $inst setPlacementStatus PLACED
+    set net $output
+    incr count
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# The loads of the top's tree root: past the port's padding cells, all but
+# the partition trunk
+proc top_root_pins {} {
+  global block
+  set net [[$block findBTerm clk_smp] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "part_trunk_0"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [regexp {^top_clock_(pad_[0-9]+|root)$} [[[lindex $loads 0] getInst] getName]]} {
+      set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+      continue
+    }
+    return $loads
+  }
+}
+
+read_sdc flow/$level/func.sdc
+estimate_parasitics -global_routing
+set balance [clock_balance]
+lassign [dict get $balance slow] top_latency part_latency
+set late [expr {$top_latency - $part_latency}]
+
+# A delay cell adds about 0.6 ns at the slow corner and a buffer about 0.1
+set delay_cells [expr {int(abs($late) / 0.6)}]
+set buffers [expr {int(round((abs($late) - 0.6 * $delay_cells) / 0.1))}]
+set masters [concat [lrepeat $delay_cells sg13g2_dlygate4sd3_1] [lrepeat $buffers sg13g2_buf_8]]
+if {$late > 0.10} {
+  delay_chain part_clock_pad [list [[$block findInst part_trunk_gates] findITerm A]] $masters
+  puts "Partition branches delayed by [llength $masters] cells: $masters"
+} elseif {$late < -0.10} {
+  delay_chain top_clock_route_pad [top_root_pins] $masters
+  puts "Top tree delayed by [llength $masters] cells: $masters"
+}
+global_connect
+detailed_placement
+
 # ---------------------------------------------------------------- repair on routed estimates
 # Slew, capacitance and fanout first, then setup and hold. The margins cover the
 # extracted wires, which came out about a fifth above the estimate, and
@@ -148,7 +252,11 @@ repair_timing -hold  -hold_margin  0.08
 # four for a whole route, so the repaired design is routed again whole
 global_connect
 detailed_placement
+hold_column $block
 global_route -congestion_report_file $reports/global_route_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+clock_balance
 
 # ---------------------------------------------------------------- antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

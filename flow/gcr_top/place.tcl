@@ -8,11 +8,8 @@ source flow/common/open.tcl
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- electrical repair
-# Nets between the spine's strips cross the SRAM band only at the centre
-# and end gaps, so their routes run far longer than placement estimates
-# them. Slew and capacitance are repaired here with margins. A wire-length
-# limit as well put 2,114 buffers into the gaps, whose global route then
-# did not converge.
+# Slew and capacitance with margins for the routes' detours around the
+# SRAM stacks and partition keep-outs
 repair_design -slew_margin 20 -cap_margin 20
 
 # ---------------------------------------------------------------- setup repair
@@ -23,6 +20,7 @@ repair_timing -setup -repair_tns 100
 # ---------------------------------------------------------------- legalization
 global_connect
 detailed_placement
+hold_column $block
 optimize_mirroring
 check_placement -verbose
 

@@ -29,7 +29,8 @@ utl::redirectFileEnd
 report_design_area
 
 # ---------------------------------------------------------------- congestion
-global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $reports/congestion.rpt
 
 # ---------------------------------------------------------------- picture
-save_image -width 640 [file normalize $build/placed.png]
+# Drawn from the DEF by scripts/layout_picture.py
+write_def $build/placed.def

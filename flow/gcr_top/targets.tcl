@@ -48,10 +48,15 @@ set target_pin_layers {
 }
 
 # ---------------------------------------------------------------- clock gates
-# Partition clock gates in the centre gap of the SRAM band, each with its
+# Partition clock gates in the corridor across the SRAM band, each with its
 # enable register beside it (Manhattan distance between centres, in um)
 set target_gate_cell        sg13g2_slgcp_1
 set target_enable_distance  50.0
+
+# ---------------------------------------------------------------- centre column
+# The shared units stay in the centre column, and the band's ends are
+# blocked on these layers
+set target_column_layers {Metal2 Metal4}
 
 # ---------------------------------------------------------------- layers
 set target_top_signal_layer      Metal5

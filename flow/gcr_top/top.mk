@@ -80,19 +80,24 @@ TOP_MACRO_GDS  = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds 
 
 final-gcr_top: detail_route-gcr_top
 	scripts/stamp.sh $(TOP_BUILD)/stamps/final.stamp \
-	  -i $(TOP_BUILD)/routed.odb flow/gcr_top/final.tcl scripts/stream_gds.py $(BUILD)/gcr_part/final.gds $(TOP_SHARED) \
+	  -i $(TOP_BUILD)/routed.odb flow/gcr_top/final.tcl scripts/stream_gds.py scripts/layout_picture.py \
+	     $(BUILD)/gcr_part/final.gds $(TOP_SHARED) \
 	  -o $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds \
-	  -- sh -c 'QT_QPA_PLATFORM=offscreen $(TOP_STAGE) flow/gcr_top/final.tcl && \
+	  -- sh -c '$(TOP_STAGE) flow/gcr_top/final.tcl && \
 	            $$PYTHON_EXE scripts/stream_gds.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds \
 	              --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) --gds $(KIT_GDS) $(TOP_MACRO_GDS) \
-	              > $(TOP_BUILD)/logs/stream_gds.log 2>&1'
+	              > $(TOP_BUILD)/logs/stream_gds.log 2>&1 && \
+	            $$PYTHON_EXE scripts/layout_picture.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final.png \
+	              --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) --width 800'
 
 # Timing, global-route congestion and a picture of the placed top
 report-gcr_top: place-gcr_top
 	scripts/stamp.sh $(TOP_BUILD)/stamps/report.stamp \
-	  -i $(TOP_BUILD)/placed.odb flow/gcr_top/report.tcl $(TOP_SHARED) \
+	  -i $(TOP_BUILD)/placed.odb flow/gcr_top/report.tcl scripts/layout_picture.py $(TOP_SHARED) \
 	  -o $(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/placed.png \
-	  -- env QT_QPA_PLATFORM=offscreen $(TOP_STAGE) flow/gcr_top/report.tcl
+	  -- sh -c '$(TOP_STAGE) flow/gcr_top/report.tcl && \
+	            $$PYTHON_EXE scripts/layout_picture.py $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png \
+	              --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) --width 800'
 
 # Constraints, macros, supplies, floorplan and scan targets of the placed
 # top
