@@ -174,3 +174,59 @@ test. Table 5 gives the reasons.
                                                              holds the value loaded at the end of the address phase, as
                                                              before.
    ==========  ============================================  ============================================================
+
+The top's floorplan was changed after its first routed run, which missed
+setup on nets that crossed the band of estimator SRAMs through three gaps.
+The plan's floorplan section was amended to two SRAM stacks at the spine's
+ends, one corridor between them and a centre column for the shared units,
+and one reviewer with the requirements and the amended plan worked cases
+through it (F1). The floorplan as built departs from the plan: its column is
+974 um wide at 45% of its rows, against about 420 um, because at the
+spine's density the shared units' own nets filled the strips' horizontal
+tracks. A second reviewer, with the requirements, the plan and the
+floorplan document alone, worked cases through the built floorplan (G1 to
+G10). Findings without a run are open.
+
+.. table:: Table 6. Review of the top floorplan
+
+   ====  ============================================  ========  ============================================  ==================================
+   ID    Failing case                                  Severity  Fix                                           Test or run
+   ====  ============================================  ========  ============================================  ==================================
+   F1    The corridor (249.6 by 257.0 um) cannot hold  Serious   A centre column of both strips and the        Run 28: check-gcr_top holds 8,154
+         the shared units, and cells left in the                 corridor, sized from the shared units'        shared cells in the column; global
+         strips cross the band 870 to 1,281 um                   area, seeded after a first placement and      route of run 29 (open: overflow)
+         round for a 270 um straight line.                       held by a placement check. Both stack ends
+                                                                 blocked on Metal2 and Metal4.
+   G1    The west link receivers and half of the       Serious   Judge the column's width by the global        Open: run 29's global-route
+         boundary registers also sit in the column's             route's overflow in the strips and            overflow
+         rows, so its real density is about 65%,                 corridor, and report the column's whole
+         not 45%.                                                density from the placed database.
+   G2    ``det_`` registers behind the merger gate     Serious   Feed the port registers' gates from ahead of  Open: top sign-off, port budgets
+         late by the root padding and 0.5 ns of                  the root padding.
+         routed tree, miss the 3.75 ns output budget
+         by 0.09 to 0.29 ns.
+   G3    Boundary register groups arrive up to 0.375   Serious   A skew group for the top's boundary           Open: scripts/flat_timing.sh
+         ns before the partitions' registers, beyond             registers targeted at the partitions'
+         the 0.30 ns budget, so hold into a                      registers.
+         partition is about -0.08 ns before repair.
+   G4    Column cells up to 380 um from the corridor   Serious   Place cells with loads in both strips in or   Open: global-route repair of run 29
+         route 677 um more than the placer's line                near the corridor, and one-row senders in
+         when they cross the band.                               their own strip.
+   G5    Placed utilization is 64% after scan and tie  Minor     Report the placed figure beside the           check-gcr_top reports 53.8%
+         cells, against the 54% that sized the                   synthesized one. The outline is frozen.       synthesized
+         outline.
+   G6    The SRAMs lead their registers by 0.53 ns,    Minor     Own SRAM clock branch ahead of the root       Open: hold repair count at
+         not 0.70, so up to 512 SRAM inputs need                 padding, or count the delay cells.            global route
+         hold delay cells.
+   G7    The root padding before the unit gates        Minor     Padding behind the gates of the boundary      Open: scripts/idle_power.sh
+         switches in idle.                                       registers only.
+   G8    An east link receiver can feed a merger cell  Minor     Place the merger's first stage beside the     Open: top sign-off
+         at the column's far corner, 1.82 mm (1.64               column's east edge.
+         ns), not 0.8 mm.
+   G9    The column check reads only the placed        Minor     Run the check on later databases too.         Open
+         database, though cells are traded back
+         after the clock tree and global route.
+   G10   The clock-tree table's register counts and    Minor     Correct the figures.                          doc/floorplan.rst
+         mean do not add up (3,610 against 3,602
+         flops on the chains).
+   ====  ============================================  ========  ============================================  ==================================

@@ -3,9 +3,9 @@
    gcr_top_floorplan.rst : SRAM stacks, corridor and centre column
    ==========================================================================
 
-===================================================
-gcr_top floorplan at the band's cause (runs 24 to 28)
-===================================================
+=====================================================
+gcr_top floorplan at the band's cause (runs 24 to 29)
+=====================================================
 
 1. Cause and change
 ===================
@@ -126,22 +126,56 @@ estimates after the clock tree:
    worst slack max 0.030
    worst slack min 0.074
 
+2.7 Runs 28 and 29, global route
+--------------------------------
+
+Run 28's global route, with the layers' placement adjustments, had not
+removed its overflow after 50 iterations, took the tree's non-default rule
+off one clock net and started 50 more, and was stopped after 40 minutes.
+Run 29 gave the router more of each layer (Metal2 0.15, Metal3 0.15,
+Metal4 0.05, Metal5 0.10), took the rule off the tree's 68 nets before
+routing, and allowed 30 iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          174707         94717           54.21%             1 /  3 / 4316
+   Metal3          204442        145701           71.27%             8 /  2 / 6806
+   Metal4          204086         72091           35.32%             1 /  4 / 3049
+   Metal5          216514         90262           41.69%             6 /  0 / 593
+   Total           799749        402771           50.36%            16 /  9 / 14764
+   worst slack max -14.738
+
+The overflow lies in the tiles along the macros' pin edges, not in the
+strips' open rows: 6,256 along the south partitions' pin edge at x 0 to 900
+um, 2,920 along the north partitions' at x 900 to 1,800 um, 4,351 on the
+SRAMs' pin edges in the band, and 1,237 in the strips. The setup figure
+comes from routes that pass through those tiles and is not a timing result.
+Run 23's routed design, stripped of its wires and routed again with run
+29's settings, had no overflow after 25 s, with 2.44 m of wire against run
+29's 3.74 m: the redesigned placement needs 53% more wire, from the column
+and from every crossing taking the corridor.
+
 3. Results
 ==========
 
-.. table:: Table 2. Runs 24 to 28
+.. table:: Table 2. Runs 24 to 29
 
    ===  =====================================  ========  =======  ======  ======
    Run  Change                                 Stage     WNS      TNS     Hold
    ===  =====================================  ========  =======  ======  ======
-   24   Column cells held overlapping          global    diverged
+   24   Column cells held overlapping          global    failed
    25   Column cells dealt to rows             placed    -0.268   -0.683  -0.408
    26   Cells moved by their share of area     cts       -1.101   -34.88  +0.077
-   27   Gated branches balanced                cts       stopped
+   27   Gated branches balanced                cts       failed
    28   Column at 45%, strong root buffer      cts       +0.030   0.00    +0.074
+   29   More tracks for the router, no tree    global    failed
+        rule: overflow 14,764
    ===  =====================================  ========  =======  ======  ======
 
 The merger's and estimator's gates stay 0.41 and 0.46 ns after the free
 registers, because the tree has no earlier point for them, and the SRAMs
 lead the estimator's registers by 0.53 ns of the 0.7 planned. Neither was
-fixed in these runs.
+fixed in these runs. The new floorplan has not been routed without
+overflow, so it has no detailed route, extraction or sign-off run, and the
+top's sign-off figures remain those of run 23.

@@ -42,18 +42,28 @@ that stage, and area is the standard-cell area without fill.
    14   gcr_part  Buffers at 12 SRAM read pins     final     +0.373  0.00    +0.033    0      0     371,214   gcr_part_route.rst
    15   gcr_top   Spine floorplan, Metal2 0.30     placed    +0.221  0.00    -0.423    0            351,315   gcr_top_channels.rst
                   and Metal4 0.10 adjustments
-   16   gcr_part  Detector plateau rule           final     +0.302  0.00    +0.010    0      0               gcr_part_route.rst
-   17   gcr_part  Clock leaf buffers at buf_16    final     +0.261  0.00    +0.034    0      0     385,444   gcr_part_route.rst
-   18   gcr_top   Scan chains, first clock tree   cts       -2.198  -6.35   +0.051                           gcr_top_route.rst
-   19   gcr_top   Setup repaired after            cts       -0.356  -0.36   +0.051                           gcr_top_route.rst
+   16   gcr_part  Detector plateau rule            final     +0.302  0.00    +0.010    0      0               gcr_part_route.rst
+   17   gcr_part  Clock leaf buffers at buf_16     final     +0.261  0.00    +0.034    0      0     385,444   gcr_part_route.rst
+   18   gcr_top   Scan chains, first clock tree    cts       -2.198  -6.35   +0.051                           gcr_top_route.rst
+   19   gcr_top   Setup repaired after             cts       -0.356  -0.36   +0.051                           gcr_top_route.rst
                   legalization
-   20   gcr_top   Trunk and branches by the gaps, global    -5.139  -655.9  -0.917    0                      gcr_top_route.rst
+   20   gcr_top   Trunk and branches by the gaps,  global    -5.139  -655.9  -0.917    0                      gcr_top_route.rst
                   two-bit scale digits
-   21   gcr_top   Wire-length repair at           global    stopped                   >0                     gcr_top_route.rst
+   21   gcr_top   Wire-length repair at            global    failed                    >0                     gcr_top_route.rst
                   placement
-   22   gcr_top   Slew and load margins at        global    -1.202  -87.7   -0.411    0                      gcr_top_route.rst
+   22   gcr_top   Slew and load margins at         global    -1.202  -87.7   -0.411    0                      gcr_top_route.rst
                   placement
-   23   gcr_top   Whole route after the repairs   final     -6.020  -545.9  -0.537    0      0               gcr_top_route.rst
+   23   gcr_top   Whole route after the repairs    final     -6.020  -545.9  -0.537    0      0               gcr_top_route.rst
+   24   gcr_top   SRAM stacks, corridor, column    global    failed                                           gcr_top_floorplan.rst
+                  cells held overlapping
+   25   gcr_top   Column cells dealt to rows       placed    -0.268  -0.683  -0.408    >0                     gcr_top_floorplan.rst
+   26   gcr_top   Column cells moved by their      cts       -1.101  -34.88  +0.077                           gcr_top_floorplan.rst
+                  share of the area
+   27   gcr_top   Gated branches balanced          cts       failed                                           gcr_top_floorplan.rst
+   28   gcr_top   Column at 45%, strong root       cts       +0.030  0.00    +0.074    >0                     gcr_top_floorplan.rst
+                  buffer
+   29   gcr_top   More tracks for the router,      global                              14764                  gcr_top_floorplan.rst
+                  no tree rule
    ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run.

@@ -11,19 +11,28 @@ copies of the hardened partition `gcr_part` (two lines each), the shot
 sequencer, the detection merger, the range-rate estimator over four SRAMs and
 the AHB-Lite register file.
 
-![Routed partition gcr_part, run 17](runs/gcr_part_final.png)
-
-![Routed top gcr_top, run 23, mostly its power grid](runs/gcr_top_final.png)
+![Top gcr_top placed on the redesigned floorplan, run 28: partitions, SRAM stacks at the spine's ends, cells in the strips and corridor; supply grid hidden](runs/gcr_top_placed.png)
 
 The design is **not signed off**. The partition `gcr_part` passes its whole
-`signoff run` (SIGNOFF PASS, run 17). The top `gcr_top` has been taken
-through scan, clock tree, routing and GDS once (run 23), and its whole
-sign-off run passes DRC, LVS, the levels check, the bench, coverage and
-mutants but misses setup, hold, slew, capacitance and port skew, chiefly on
-nets that cross the spine's SRAM band without buffers. The misses stand in
-`signoff/pending` with their figures, and `runs/gcr_top_route.rst` gives
-their cause. Flat timing across both levels was run and fails for the same
-nets.
+`signoff run` (SIGNOFF PASS, run 17). The top `gcr_top` was routed once on
+its first floorplan (run 23): its whole sign-off run passes DRC, LVS, the
+levels check, the bench, coverage and mutants, but misses setup, hold,
+slew, capacitance and port skew on nets that crossed the spine's SRAM band
+through three gaps without buffers (picture: `runs/gcr_top_final.png`).
+The floorplan was then redesigned at that cause: the four estimator SRAMs
+stand in two stacks at the spine's ends, so that the band has one crossing,
+and the shared units sit in a centre column held by a placement check. It
+places and builds its clock tree with setup met on placement estimates
+(run 28), but its global route still overflows (run 29: 14,764 tiles over,
+against none for run 23's placement), so it has no routed or signed-off
+figure yet. The misses stand in `signoff/pending` with their figures;
+`runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give the causes.
+
+The ghost-suppression ECO is specified (`doc/plan.rst` section 12), its RTL
+and bench changes are patches in `eco/`, and its bench, mutants and the
+retroreflector case pass on the ECO RTL; the retroreflector case fails on
+the frozen RTL, as it must. Release 1.0 has not been made, because no level
+but the partition has given SIGNOFF PASS.
 
 RTL freeze: the RTL of both levels is frozen at commit 51ecaa4. From there
 on an RTL change needs a reason from a report, a review or a failing test,
@@ -34,7 +43,9 @@ written in its commit.
 Figures are at the slow corner (1.08 V, 125 C) for setup and over the slow
 and fast corners for hold, with setup uncertainty 0.2 ns and 5% derates.
 Partition figures are from its whole sign-off run (run 17, commit 51ecaa4).
-Top figures are from its whole sign-off run on run 23 (commit 004a05d). Run records are in `runs/`.
+Top figures are from its whole sign-off run on run 23 (commit 004a05d), the
+last routed top; the redesigned floorplan's figures are from runs 28 and 29
+(commit 1d0f09e and after). Run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,9 +62,11 @@ Top figures are from its whole sign-off run on run 23 (commit 004a05d). Run reco
 | DRC and LVS, top with the partitions as black boxes | clean | clean | gcr_top sign-off, run 23 |
 | Top power, typical corner, sustained workload | | 59.5 mW | gcr_top sign-off, run 23 |
 | Partition utilization at placement | 52% | 51.2% | runs/runs.rst, run 6 |
-| Top utilization at placement | 54% | 53.8% | `make check-gcr_top`, run 23 |
-| Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um) | `make check-gcr_top`, run 23 |
-| Channel between partitions | 30 um | 29.76 um | `make check-gcr_top`, run 23 |
+| Top utilization at placement | 54% | 53.8% synthesized area over free rows (64% placed, after scan and tie cells) | `make check-gcr_top`, run 28 |
+| Top global route, redesigned floorplan | no overflow | 14,764 tiles over (Metal3 6,806, Metal2 4,316), open | global route, run 29 |
+| Shared units in the centre column | all | 8,154 of 8,154 cells inside 453.6 to 1,427.5 um | `make check-gcr_top`, run 28 |
+| Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um, the outline frozen at RTL freeze) | `make check-gcr_top`, run 28 |
+| Channel between partitions | 30 um | 29.76 um | `make check-gcr_top`, run 28 |
 | Cells, synthesized | 18,000 a partition, 13,000 top | 16,090 a partition, 15,555 top | synthesis, run 17 and 23 |
 | SRAMs | 12 | 12 | synthesis |
 | Profile time | 256 cycles | 256 | bench `test=workload` |
@@ -62,7 +75,9 @@ Top figures are from its whole sign-off run on run 23 (commit 004a05d). Run reco
 | Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches | `scripts/scan_shift_sim.sh`, run 23 |
 | Idle power ratio, standard cells | 15% | 12.3% (6.87 mW idle against 55.9 mW sustained workload; always-on set 77% of idle) | `scripts/idle_power.sh`, run 23 |
 | Flat timing across both levels | slack >= 0 | -6.019 ns setup (func, slow), -0.733 ns hold; top registers 3.32 ns mean against the partitions' 2.68 ns | `scripts/flat_timing.sh`, run 23 |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (partition run); top run passes | sign-off runs 17 and 23 |
+| Mutants, all modules and control | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20; top 27 of 30, 17 of 20 (survivors listed in `doc/design_review.rst`) | `signoff run --only bench,mutants`, commit b23f9b3 |
+| Unit clock gates closed through the idle trace | every gate | all, 4,665 `clk_smp` and 3,499 `hclk` idle cycles | `scripts/gate_bench.sh`, commit b23f9b3 |
+| Retroreflector case, ECO RTL | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged (frozen RTL: 32 ghost records, 0 flagged) | ECO bench, commit 3a4f14b |
 | Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | sign-off runs 17 and 23 |
 
 ## Use
@@ -78,7 +93,9 @@ the project needs and which alone judges sign-off.
 | `make place-gcr_part` | Partition synthesis, floorplan, grid, scan flops and placement |
 | `make final-gcr_part views-gcr_part` | The partition routed, with its GDS, LEF and Liberty at three corners |
 | `make final-gcr_top` | The top routed on the partition's views, with its GDS |
-| `make checks` | The project's own checks: four-state run, latency, scan shift, flat timing, idle power, floorplan and scan targets |
+| `make checks` | The project's own checks: four-state run, latency, unit gate bench, scan shift, flat timing, idle power, floorplan and scan targets |
+| `make eco-src` | The ghost-suppression ECO's sources: the frozen RTL and bench with the patches in `eco/` applied, in `build/eco/src` |
+| `make handoff` | The hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC by mode) in `build/handoff`, from the ECO build or, with `HANDOFF_FROM=frozen`, the frozen one |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, then the own checks (hours; not in CI) |
 
 `build/` is a working folder; each stage is rerun only when the content of its
@@ -91,5 +108,7 @@ inputs changes.
   that meet.
 - `doc/budgets.rst`: the partition's port budgets and their derivation.
 - `doc/floorplan.rst`: the top's floorplan, grid, clocking and scan.
+- `doc/integration.rst`: notes for chip integration: pin orders, port budgets,
+  clocks, resets, supplies, the partition's abstract and the hand-off views.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/`: the run table and a record of each run that decided something.
