@@ -101,8 +101,9 @@ detailed_placement
 # ---------------------------------------------------------------- global route
 # The layers keep more of their tracks than at placement: with the layers'
 # own adjustments the router had not removed its overflow after two rounds
-# of 50 iterations (run 28). What overflow remains is reported and left to
-# the detailed router, as after the repaired design's whole reroute below.
+# of 50 iterations (run 28). What overflow remains here is reported, and
+# the repaired design's whole reroute below stops the stage on overflow, so
+# that a congested floorplan goes no further.
 foreach {layer adjustment} {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -273,7 +274,7 @@ repair_timing -hold  -hold_margin  0.08
 global_connect
 detailed_placement
 hold_column $block
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -congestion_iterations 30 \
   -congestion_report_file $reports/global_route_congestion_repaired.rpt -verbose
 
 estimate_parasitics -global_routing
