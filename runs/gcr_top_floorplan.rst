@@ -4,7 +4,7 @@
    ==========================================================================
 
 =====================================================
-gcr_top floorplan at the band's cause (runs 24 to 29)
+gcr_top floorplan at the band's cause (runs 24 to 30)
 =====================================================
 
 1. Cause and change
@@ -156,10 +156,33 @@ Run 23's routed design, stripped of its wires and routed again with run
 29's 3.74 m: the redesigned placement needs 53% more wire, from the column
 and from every crossing taking the corridor.
 
+2.8 Run 30, smaller clock buffers
+---------------------------------
+
+The placements without a column and with the column at 45%, routed globally
+with run 29's settings before any clock tree, both ended without overflow
+(30 iterations). The overflow of run 29 therefore came from the clock-tree
+stage, which had added 1,393 cells, 878 of them ``sg13g2_buf_16`` tree
+buffers, and moved 3,749 cells more than 20 um in legalization. Run 30
+builds the tree below its root from ``sg13g2_buf_4`` and ``sg13g2_buf_8``
+only (777 ``sg13g2_buf_8``), with 367 hold buffers; the clock-tree stage
+met setup (+0.066 ns) and hold (+0.075 ns) on placement estimates, and the
+first global route left a sixth of run 29's overflow:
+
+.. code-block:: text
+
+   Metal2          174707         86254           49.37%             1 /  2 / 597
+   Metal3          204442        130104           63.64%             4 /  1 / 460
+   Metal4          204086         62931           30.84%             2 /  2 / 1059
+   Metal5          216514         84397           38.98%             4 /  0 / 166
+   Total           799749        363686           45.48%            11 /  5 / 2282
+   Clock balance, slow corner: top registers 2.987 ns, partition registers 2.780 ns, top later by 0.207 ns
+   Clock balance, fast corner: top registers 1.411 ns, partition registers 1.275 ns, top later by 0.135 ns
+
 3. Results
 ==========
 
-.. table:: Table 2. Runs 24 to 29
+.. table:: Table 2. Runs 24 to 30
 
    ===  =====================================  ========  =======  ======  ======
    Run  Change                                 Stage     WNS      TNS     Hold
@@ -171,6 +194,8 @@ and from every crossing taking the corridor.
    28   Column at 45%, strong root buffer      cts       +0.030   0.00    +0.074
    29   More tracks for the router, no tree    global    failed
         rule: overflow 14,764
+   30   Tree below the root from buf_4 and     global    failed
+        buf_8: overflow 2,282
    ===  =====================================  ========  =======  ======  ======
 
 The merger's and estimator's gates stay 0.41 and 0.46 ns after the free

@@ -64,6 +64,8 @@ that stage, and area is the standard-cell area without fill.
                   buffer
    29   gcr_top   More tracks for the router,      global                              14764                  gcr_top_floorplan.rst
                   no tree rule
+   30   gcr_top   Clock tree below the root from   global                              2282                   gcr_top_floorplan.rst
+                  buf_4 and buf_8
    ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run.

@@ -41,6 +41,9 @@ foreach clock {clk_smp hclk} {
 
 # ---------------------------------------------------------------- register trees
 # Liberty's fanout limit of 8 binds the tree too, so clusters hold 8 sinks.
+# Below the root the tree uses the smaller buffers: with buf_16 as well it
+# placed 878 of them, and the global route overflowed at the pin edges that
+# its cells crowded (run 29).
 # The spine's SRAMs and the partitions leave no rows under most of the
 # tree's straight runs: without obstruction awareness its buffers were
 # legalized up to 866 um from where the tree put them.
@@ -50,7 +53,7 @@ clock_tree_synthesis \
   -sink_clustering_size     8 \
   -distance_between_buffers 100 \
   -root_buf                 sg13g2_buf_16 \
-  -buf_list                 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list                 {sg13g2_buf_4 sg13g2_buf_8} \
   -repair_clock_nets
 
 repair_clock_nets -max_wire_length 250

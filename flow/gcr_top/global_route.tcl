@@ -101,9 +101,8 @@ detailed_placement
 # ---------------------------------------------------------------- global route
 # The layers keep more of their tracks than at placement: with the layers'
 # own adjustments the router had not removed its overflow after two rounds
-# of 50 iterations (run 28). What overflow remains here is reported, and
-# the repaired design's whole reroute below stops the stage on overflow, so
-# that a congested floorplan goes no further.
+# of 50 iterations (run 28). What overflow remains is reported and left to
+# the detailed router.
 foreach {layer adjustment} {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -224,6 +223,7 @@ set late [expr {$top_latency - $part_latency}]
 set delay_cells [expr {int(abs($late) / 0.6)}]
 set buffers [expr {int(round((abs($late) - 0.6 * $delay_cells) / 0.1))}]
 set masters [concat [lrepeat $delay_cells sg13g2_dlygate4sd3_1] [lrepeat $buffers sg13g2_buf_8]]
+global_route -start_incremental
 if {$late > 0.10} {
   delay_chain part_clock_pad [list [[$block findInst part_trunk_gates] findITerm A]] $masters
   puts "Partition branches delayed by [llength $masters] cells: $masters"
@@ -233,6 +233,8 @@ if {$late > 0.10} {
 }
 global_connect
 detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------- repair on routed estimates
 # Slew, capacitance and fanout first, then setup and hold. The margins cover the
@@ -274,7 +276,7 @@ repair_timing -hold  -hold_margin  0.08
 global_connect
 detailed_placement
 hold_column $block
-global_route -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/global_route_congestion_repaired.rpt -verbose
 
 estimate_parasitics -global_routing

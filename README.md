@@ -22,10 +22,11 @@ through three gaps without buffers (picture: `runs/gcr_top_final.png`).
 The floorplan was then redesigned at that cause: the four estimator SRAMs
 stand in two stacks at the spine's ends, so that the band has one crossing,
 and the shared units sit in a centre column held by a placement check. It
-places and builds its clock tree with setup met on placement estimates
-(run 28), but its global route still overflows (run 29: 14,764 tiles over,
-against none for run 23's placement), so it has no routed or signed-off
-figure yet. The misses stand in `signoff/pending` with their figures;
+places and builds its clock tree with setup and hold met on placement
+estimates (run 30), and routes globally without overflow before the clock
+tree, but the tree's cells crowd the macros' pin edges: with a tree of
+smaller buffers the global route still leaves 2,282 tiles over (run 30,
+against 14,764 in run 29), so it has no routed or signed-off figure yet. The misses stand in `signoff/pending` with their figures;
 `runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give the causes.
 
 The ghost-suppression ECO is specified (`doc/plan.rst` section 12), its RTL
@@ -63,7 +64,8 @@ last routed top; the redesigned floorplan's figures are from runs 28 and 29
 | Top power, typical corner, sustained workload | | 59.5 mW | gcr_top sign-off, run 23 |
 | Partition utilization at placement | 52% | 51.2% | runs/runs.rst, run 6 |
 | Top utilization at placement | 54% | 53.8% synthesized area over free rows (64% placed, after scan and tie cells) | `make check-gcr_top`, run 28 |
-| Top global route, redesigned floorplan | no overflow | 14,764 tiles over (Metal3 6,806, Metal2 4,316), open | global route, run 29 |
+| Top global route, redesigned floorplan | no overflow | 2,282 tiles over (Metal4 1,059, Metal2 597, Metal3 460), open | global route, run 30 |
+| Top clock balance on global routes | top within 0.30 ns of the partitions | top later by 0.207 ns (slow), 0.135 ns (fast), before the branch padding | global route, run 30 |
 | Shared units in the centre column | all | 8,154 of 8,154 cells inside 453.6 to 1,427.5 um | `make check-gcr_top`, run 28 |
 | Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um, the outline frozen at RTL freeze) | `make check-gcr_top`, run 28 |
 | Channel between partitions | 30 um | 29.76 um | `make check-gcr_top`, run 28 |
