@@ -179,6 +179,13 @@ first global route left a sixth of run 29's overflow:
    Clock balance, slow corner: top registers 2.987 ns, partition registers 2.780 ns, top later by 0.207 ns
    Clock balance, fast corner: top registers 1.411 ns, partition registers 1.275 ns, top later by 0.135 ns
 
+Two ``sg13g2_buf_8`` were then put ahead of the partition gates' driver,
+and the incremental global route of those two nets had not ended after 30
+minutes, so the stage's repair, whole reroute, detailed route and sign-off
+of run 30 were not reached in this run. Measuring the balance on the global
+routes but padding before the first route, on the figure of the run
+before, avoids that route.
+
 3. Results
 ==========
 
