@@ -4,7 +4,7 @@
    ==========================================================================
 
 =====================================================
-gcr_top floorplan at the band's cause (runs 24 to 30)
+gcr_top floorplan at the band's cause (runs 24 to 34)
 =====================================================
 
 1. Cause and change
@@ -17,7 +17,9 @@ the band's ends, so that the band has one crossing, the corridor between
 the stacks (816.08 to 1,065.20 um), and blocks Metal2 and Metal4 beyond each
 stack's outer end. The units that serve both rows of partitions go in a
 centre column around the corridor. All runs below use 8 threads, the same
-netlist (15,555 cells) and the outline fixed at RTL freeze.
+netlist (15,555 cells) and the outline fixed at RTL freeze. Runs 31 to 34
+ran on the partition rebuilt from commit 3dd4f0d, whose whole sign-off run
+gave SIGNOFF PASS with run 17's figures.
 
 2. Runs
 =======
@@ -186,10 +188,126 @@ of run 30 were not reached in this run. Measuring the balance on the global
 routes but padding before the first route, on the figure of the run
 before, avoids that route.
 
+2.9 Run 30, where the overflow lies
+-----------------------------------
+
+After the clock tree the corridor's rows were 92.9% full (59,356 of
+63,910 um2 of cells), against 71.6% and 72.2% in the strips. Run 30's
+clock-tree database, routed again without the partition diodes and SRAM
+read buffers, left 1,135 tiles over (Metal2 203, Metal3 267, Metal4 484,
+Metal5 181), and 2,282 with them. Almost all of it lies in tiles of no
+capacity over the SRAMs, 612 over the east stack and 203 over the west:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+        srcs: net:clknet_5_12_0_clk_input
+        comment: capacity:0 usage:1 overflow:1
+
+Of the nets with pins on both sides of the band, 226 span it and 114 lie
+wholly east or west of the corridor, among them merger nets whose pins are
+250 to 320 um from it and clock nets up to 683 um long. All four SRAMs
+share the same 118 input nets (address, write data, the rate unit's memory
+slot and entry), and since the stacks stand back to back with pins facing
+both strips, each such bus crosses the band. The SRAM pins lie inside the
+band (y 1,009.3 and 1,258.5 um), so a pin counts on the side that it faces.
+
+A trial stage then put a buffer at the corridor's side for the far-side
+loads of each such net, and a copy of the driving clock buffer beside the
+far-side sinks of each clock net (192 buffers and 61 copies). It did not
+help: 2,265 tiles over without the diodes and read buffers, 2,989 with
+them, and setup -8.13 ns on the global routes. The guides showed the maze
+routes wandering inside the corridor, because its cells take the upright
+tracks that every crossing needs.
+
+2.10 Run 31, a routing channel in the corridor
+----------------------------------------------
+
+Run 31 kept rows only along the corridor's sides and left its middle
+130 um (875.52 to 1,005.52 um) as a channel with a hard placement
+blockage, and the crossing stage above put 230 buffers and 85 clock
+buffer copies at the corridor. The shared units then needed a column
+1,100.16 um wide at 45%, against 973.9 um before. The clock-tree stage
+met hold (+0.080 ns) with setup at -0.206 ns, but the first global route
+was far worse than run 30's:
+
+.. code-block:: text
+
+   Metal2          175109        110961           63.37%             1 /  4 / 9305
+   Metal3          204580        163610           79.97%            13 /  1 / 13899
+   Metal4          204622         86359           42.20%             3 /  5 / 3301
+   Metal5          216786        105579           48.70%             8 /  1 / 1398
+   Total           801097        466509           58.23%            25 / 11 / 27903
+   [INFO GRT-0018] Total wirelength: 4399581 um
+
+The wire grew to 4.40 m, the strips' tiles overflowed on Metal3, and the
+router spilled 15,890 tiles over the partitions. The channel also took
+33,435 um2 of rows, so the floorplan check failed on utilization:
+
+.. code-block:: text
+
+   FAIL  utilization 57.3% = 298993 um2 synthesized over 522250 um2 of free rows (target 54.0% +- 1.0)
+
+A soft blockage over the channel keeps the rows and the utilization
+(53.8%), but the global placer ignores it and put 1,254 cells
+(19,574 um2) there. The channel and the crossing stage were dropped.
+The stage's padding step, run without its incremental route, also
+stopped on ``EST-0104 inconsistent parasitics state``, so the
+incremental route stays and the stage now ends after the first route if
+that leaves any congested tile.
+
+2.11 Runs 32 and 33, diodes and crossings
+-----------------------------------------
+
+Every partition input already has a port diode inside the partition, so
+run 32 left the top's diodes at those 556 pins out and kept the 152
+beside the gates that partition outputs drive. On run 30's floorplan and
+tree (clock-tree stage setup +0.066 ns, hold +0.075 ns) the first global
+route still left 2,096 tiles over (Metal2 447, Metal3 266, Metal4 1,239,
+Metal5 144), 1,642 of them upright in tiles of no capacity over the two
+stacks. About 65 nets make them, each through some 32 tiles of the band:
+
+.. code-block:: text
+
+   u_rate/net12109: place12110/X (424.6, 1275.8) to u_mem[0] A_ADDR[6] (397.9, 1258.6)
+                    and u_mem[2] A_ADDR[6] (397.9, 1009.4)
+   clknet_4_0_0_clk_input: clkbuf_4_0_0_clk_input/X (287.8, 1268.2) to wire13453/A (290.2, 1003.6)
+
+Both ends of each such edge of the net's Steiner tree lie over the same
+stack, and the router keeps an edge near its own box, so it never looks
+for the corridor 400 um away. Run 33 put a buffer in the far strip at
+the corridor's mouth for the far loads of nets whose pins all lie east or
+west of the corridor (192 buffers, 61 clock buffer copies), which left
+3,146 tiles
+over: the nets that span the corridor, such as the threshold bits that
+reach all four partitions from a driver in the corridor, still had
+Steiner edges from strip to strip over a stack.
+
+2.12 Run 34, crossings at the corridor's mouth
+----------------------------------------------
+
+Run 34 gave every net with pins in both strips a buffer for its far
+loads that lie away from the corridor, at the corridor's mouth in the
+far strip (294 buffers, 64 clock buffer copies). The crossings over the
+stacks fell to 1,612 upright tiles, but the total rose to 4,934 (Metal3
+2,341), because each far part now runs along its strip, and the router
+spilled 2,215 tiles over the partitions. The worst nets were the sample
+buses to the east partitions:
+
+.. code-block:: text
+
+   g_part[3].part_smp_data[57]: u_dist/smp_data[57] Q (288.7, 882.6) to g_part[3] smp_data[57] (1596.5, 869.0)
+   g_part[1].part_smp_data[56]: u_dist/smp_data[56] Q (509.5, 1321.1) to g_part[1] smp_data[56] (1592.2, 1399.0)
+
+The distribution registers of the east partitions sit beside the input
+bank at the west edge, so their buses run 1,100 to 1,300 um along the
+strips, where the column's cells already take most of Metal3. The
+crossing stage was dropped again, and the stage keeps run 32's form.
+
 3. Results
 ==========
 
-.. table:: Table 2. Runs 24 to 30
+.. table:: Table 2. Runs 24 to 34
 
    ===  =====================================  ========  =======  ======  ======
    Run  Change                                 Stage     WNS      TNS     Hold
@@ -203,6 +321,14 @@ before, avoids that route.
         rule: overflow 14,764
    30   Tree below the root from buf_4 and     global    failed
         buf_8: overflow 2,282
+   31   Routing channel in the corridor,       global    -8.719   -2327   -0.803
+        crossing buffers: overflow 27,903
+   32   No top diodes at partition inputs:     global    failed
+        overflow 2,096
+   33   Crossing buffers for nets wholly       global    failed
+        east or west: overflow 3,146
+   34   Crossing buffers for every strip-to-   global    failed
+        strip net: overflow 4,934
    ===  =====================================  ========  =======  ======  ======
 
 The merger's and estimator's gates stay 0.41 and 0.46 ns after the free
@@ -210,4 +336,16 @@ registers, because the tree has no earlier point for them, and the SRAMs
 lead the estimator's registers by 0.53 ns of the 0.7 planned. Neither was
 fixed in these runs. The new floorplan has not been routed without
 overflow, so it has no detailed route, extraction or sign-off run, and the
-top's sign-off figures remain those of run 23.
+top's sign-off figures remain those of run 23. Run 31's slack figures
+come from routes with overflow and are not timing results.
+
+Runs 29 to 34 show two causes that the floorplan still has. The stacks
+stand back to back with their pins facing both strips, and placement
+puts connected cells on both sides of a stack, so Steiner edges cross the
+band where it is blocked. And the strips carry the long east-west buses
+of the sample distribution beside the column's own wiring. Neither a
+tree of smaller buffers, fewer diodes, a routing channel nor crossing
+buffers after placement removed the overflow. What was not tried: SRAM
+pins that face a channel of their own between the two macros of a stack,
+and keeping each partition's distribution registers beside its own pins,
+both of which change the floorplan before placement.

@@ -66,6 +66,14 @@ that stage, and area is the standard-cell area without fill.
                   no tree rule
    30   gcr_top   Clock tree below the root from   global                              2282                   gcr_top_floorplan.rst
                   buf_4 and buf_8
+   31   gcr_top   Routing channel in the corridor  global    -8.719  -2327   -0.803    27903                  gcr_top_floorplan.rst
+                  and crossing buffers
+   32   gcr_top   No top diodes at partition       global                              2096                   gcr_top_floorplan.rst
+                  inputs
+   33   gcr_top   Crossing buffers for nets        global                              3146                   gcr_top_floorplan.rst
+                  wholly east or west
+   34   gcr_top   Crossing buffers for every       global                              4934                   gcr_top_floorplan.rst
+                  strip-to-strip net
    ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run.

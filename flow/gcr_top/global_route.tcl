@@ -9,9 +9,10 @@ source flow/common/open.tcl
 set reports $build/reports
 
 # ---------------------------------------------------------------- partition diodes
-# The partitions are seen through abstracts without antenna values, so a
-# net into a partition input gets a diode beside that pin, and a net from a
-# partition output gets one beside each gate that it drives
+# The partitions are seen through abstracts without antenna values. Every
+# partition input has its own port diode inside the partition, so only a
+# net from a partition output gets diodes, one beside each gate that it
+# drives.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc place_diode {net x y} {
@@ -31,10 +32,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$pin isInputSignal]} {
-      set box [$pin getBBox]
-      place_diode $net [$box xMin] [$box yMin]
-    } elseif {[$pin isOutputSignal]} {
+    if {[$pin isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load getInst] ne $inst && [$load isInputSignal]} {
           lassign [[$load getInst] getLocation] x y
@@ -119,8 +117,22 @@ foreach net [$block getNets] {
 }
 puts "Non-default rules taken off $ndr_nets nets"
 pin_access
+file delete $reports/global_route_congestion.rpt
 global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/global_route_congestion.rpt -verbose
+
+# Repair and the whole reroute take longer than the route, and on
+# overflowing routes their figures mean nothing, so the stage ends here
+set overflow_tiles 0
+if {[file exists $reports/global_route_congestion.rpt]} {
+  set report [open $reports/global_route_congestion.rpt]
+  set overflow_tiles [regexp -all {violation type} [read $report]]
+  close $report
+}
+if {$overflow_tiles > 0} {
+  write_db $build/global_first.odb
+  error "first global route left $overflow_tiles congested tiles, see $reports/global_route_congestion.rpt"
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
