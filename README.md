@@ -24,9 +24,14 @@ stand in two stacks at the spine's ends, so that the band has one crossing,
 and the shared units sit in a centre column held by a placement check. It
 places and builds its clock tree with setup and hold met on placement
 estimates (run 30), and routes globally without overflow before the clock
-tree, but the tree's cells crowd the macros' pin edges: with a tree of
-smaller buffers the global route still leaves 2,282 tiles over (run 30,
-against 14,764 in run 29), so it has no routed or signed-off figure yet. The misses stand in `signoff/pending` with their figures;
+tree, but not after it: the best global route leaves 2,096 tiles over
+(run 32). Most of them are Steiner edges that cross the band straight
+over the back-to-back SRAM stacks, away from the corridor, and the rest
+lie in the strips, which carry the sample buses east beside the column's
+wiring. A tree of smaller buffers, a routing channel in the corridor,
+fewer diodes and crossing buffers after placement (runs 30 to 34) did not
+remove the overflow, so the redesigned top has no routed or signed-off
+figure. The misses stand in `signoff/pending` with their figures;
 `runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give the causes.
 
 The ghost-suppression ECO is specified (`doc/plan.rst` section 12), its RTL
@@ -43,7 +48,9 @@ written in its commit.
 
 Figures are at the slow corner (1.08 V, 125 C) for setup and over the slow
 and fast corners for hold, with setup uncertainty 0.2 ns and 5% derates.
-Partition figures are from its whole sign-off run (run 17, commit 51ecaa4).
+Partition figures are from its whole sign-off run (run 17, commit 51ecaa4),
+and a rebuild of the partition from commit 3dd4f0d gave SIGNOFF PASS with
+the same figures.
 Top figures are from its whole sign-off run on run 23 (commit 004a05d), the
 last routed top; the redesigned floorplan's figures are from runs 28 and 29
 (commit 1d0f09e and after). Run records are in `runs/`.
@@ -64,7 +71,7 @@ last routed top; the redesigned floorplan's figures are from runs 28 and 29
 | Top power, typical corner, sustained workload | | 59.5 mW | gcr_top sign-off, run 23 |
 | Partition utilization at placement | 52% | 51.2% | runs/runs.rst, run 6 |
 | Top utilization at placement | 54% | 53.8% synthesized area over free rows (64% placed, after scan and tie cells) | `make check-gcr_top`, run 28 |
-| Top global route, redesigned floorplan | no overflow | 2,282 tiles over (Metal4 1,059, Metal2 597, Metal3 460), open | global route, run 30 |
+| Top global route, redesigned floorplan | no overflow | 2,096 tiles over (Metal4 1,239, Metal2 447, Metal3 266, Metal5 144), open | global route, run 32 (commit 35c363e) |
 | Top clock balance on global routes | top within 0.30 ns of the partitions | top later by 0.207 ns (slow), 0.135 ns (fast), before the branch padding | global route, run 30 |
 | Shared units in the centre column | all | 8,154 of 8,154 cells inside 453.6 to 1,427.5 um | `make check-gcr_top`, run 28 |
 | Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um, the outline frozen at RTL freeze) | `make check-gcr_top`, run 28 |
