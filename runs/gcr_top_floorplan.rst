@@ -4,7 +4,7 @@
    ==========================================================================
 
 =====================================================
-gcr_top floorplan at the band's cause (runs 24 to 34)
+gcr_top floorplan at the band's cause (runs 24 to 35)
 =====================================================
 
 1. Cause and change
@@ -304,10 +304,27 @@ bank at the west edge, so their buses run 1,100 to 1,300 um along the
 strips, where the column's cells already take most of Metal3. The
 crossing stage was dropped again, and the stage keeps run 32's form.
 
+2.13 Trial 35, stacks face to face
+----------------------------------
+
+A trial floorplan turned the two SRAMs of each stack to face each other
+across 60 um of rows, so that their pins meet the corridor along the
+band and no SRAM net has to cross it. It ran in a scratch copy on the
+placed partition's views and is not committed. The band grew to
+328.86 um, the strips shrank to 98.28 and 102.06 um, the rows came to
+530,119 um2 (56.4% by the floorplan's count, beyond the check's 55%),
+and the clock-tree stage could not legalize the input bank's registers
+at the west edge:
+
+.. code-block:: text
+
+   [INFO DPL-0035]  u_smp_in/bank_data\[168\]$_DFF_PN0_
+   [ERROR DPL-0036] Detailed placement failed.
+
 3. Results
 ==========
 
-.. table:: Table 2. Runs 24 to 34
+.. table:: Table 2. Runs 24 to 35
 
    ===  =====================================  ========  =======  ======  ======
    Run  Change                                 Stage     WNS      TNS     Hold
@@ -329,6 +346,8 @@ crossing stage was dropped again, and the stage keeps run 32's form.
         east or west: overflow 3,146
    34   Crossing buffers for every strip-to-   global    failed
         strip net: overflow 4,934
+   35   Stacks face to face (trial, not        cts       failed
+        committed)
    ===  =====================================  ========  =======  ======  ======
 
 The merger's and estimator's gates stay 0.41 and 0.46 ns after the free
@@ -345,7 +364,7 @@ puts connected cells on both sides of a stack, so Steiner edges cross the
 band where it is blocked. And the strips carry the long east-west buses
 of the sample distribution beside the column's own wiring. Neither a
 tree of smaller buffers, fewer diodes, a routing channel nor crossing
-buffers after placement removed the overflow. What was not tried: SRAM
-pins that face a channel of their own between the two macros of a stack,
-and keeping each partition's distribution registers beside its own pins,
-both of which change the floorplan before placement.
+buffers after placement removed the overflow. Stacks whose pins face
+a channel of their own (trial 35) need more of the spine than the frozen
+outline leaves the strips. Keeping each partition's distribution
+registers beside its own pins was not tried.

@@ -74,6 +74,8 @@ that stage, and area is the standard-cell area without fill.
                   wholly east or west
    34   gcr_top   Crossing buffers for every       global                              4934                   gcr_top_floorplan.rst
                   strip-to-strip net
+   35   gcr_top   SRAM stacks face to face         cts       failed                                           gcr_top_floorplan.rst
+                  (trial)
    ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run.
