@@ -368,3 +368,16 @@ buffers after placement removed the overflow. Stacks whose pins face
 a channel of their own (trial 35) need more of the spine than the frozen
 outline leaves the strips. Keeping each partition's distribution
 registers beside its own pins was not tried.
+
+Run 34's database shows that the tiles over the stacks take the spine's
+excess rather than nets without another way. ``bank_valid`` runs from the
+input bank (251.8, 1283.3) to a load in the corridor (823.0, 1143.5),
+and a crossing buffer that the legalizer pushed into the corridor
+(863.0, 1030.0) feeds a register at (310.3, 973.4). Both have a legal L
+along the strip and down the corridor, and both were routed over a stack
+instead, which the router does when the legal tiles are full as well.
+The redesigned placement needs about half as much wire again as run 23's
+(section 2.7), and the strips and corridor do not hold it. The next
+attempt should cut that wire at placement, for example with the SRAMs
+back in the band with its gaps and the crossing nets buffered at the
+gaps, where run 23 needed 2.44 m.
