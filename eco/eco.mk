@@ -14,3 +14,118 @@ eco-src:
 	  -o $(ECO_SRC)/rtl/gcr_clip.sv $(ECO_SRC)/tb/gcr_ghost_tb.svh \
 	  -- sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ \
 	            && for patch in $(ECO_PATCHES); do patch -p1 -s -N -r - --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done'
+
+# ============================================================================
+# Partition
+# ============================================================================
+
+ECO_PART := $(BUILD)/eco/gcr_part
+
+# ---------------------------------------------------------------- synthesis
+# The frozen partition's settings, with the patched copy's file list in
+# place of the frozen one
+ECO_PART_SYNTH        := $(ECO_PART)/synth
+ECO_PART_DESIGN       := designs/gcr_part_eco.json
+ECO_PART_SYNTH_INPUTS := $(shell python3 scripts/design_files.py $(ECO_PART_DESIGN)) \
+                         $(ECO_PART_DESIGN) flow/gcr_part/config.mk $(wildcard flow/gcr_part/*.sdc) \
+                         flow/common/synth.mk
+ECO_PART_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(PROJECT_ROOT)/flow/gcr_part/config.mk \
+                 VERILOG_FILES="$(addprefix $(PROJECT_ROOT)/,$(shell python3 scripts/design_files.py $(ECO_PART_DESIGN)))" \
+                 PROJECT_ROOT=$(PROJECT_ROOT) \
+                 WORK_HOME=$(PROJECT_ROOT)/$(ECO_PART) \
+                 RESULTS_DIR=$(PROJECT_ROOT)/$(ECO_PART_SYNTH) \
+                 LOG_DIR=$(PROJECT_ROOT)/$(ECO_PART_SYNTH)/logs \
+                 REPORTS_DIR=$(PROJECT_ROOT)/$(ECO_PART_SYNTH)/reports \
+                 OBJECTS_DIR=$(PROJECT_ROOT)/$(ECO_PART_SYNTH)/objects \
+                 NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco-synth-gcr_part
+eco-synth-gcr_part: eco-src
+	scripts/stamp.sh $(ECO_PART)/stamps/synth.stamp \
+	  -i $(ECO_PART_SYNTH_INPUTS) \
+	  -o $(ECO_PART_SYNTH)/1_2_yosys.v \
+	  -- sh -c '$(ECO_PART_ORFS) clean_synth && $(ECO_PART_ORFS) $(PROJECT_ROOT)/$(ECO_PART_SYNTH)/1_2_yosys.v'
+	python3 scripts/synth_count.py $(ECO_PART_SYNTH)/reports/synth_stat.txt \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  | tee $(ECO_PART)/synth_count.txt
+
+# ---------------------------------------------------------------- layout stages
+# The stages start from the frozen partition's final database and scan
+# chains, and write everything under the ECO's own build folder. Each stamp
+# covers the stage's script, the frozen settings and constraints, and the
+# content of the files that it reads. ECO_PART_FROZEN names the target that
+# builds the frozen start, and may be emptied where that build stands.
+ECO_PART_FROZEN ?= final-gcr_part
+ECO_PART_START  := $(BUILD)/gcr_part/final.odb
+ECO_PART_CHAINS := $(BUILD)/gcr_part/scan_chains.txt
+ECO_PART_SHARED := flow/gcr_part/settings.tcl flow/gcr_part/func.sdc flow/common/open.tcl \
+                   flow/common/routing.tcl scripts/run_stage.sh
+ECO_PART_STAGE  := env NUM_CORES=$(NUM_CORES) ECO_START=$(ECO_PART_START) ECO_CHAINS=$(ECO_PART_CHAINS) \
+                   scripts/run_stage.sh gcr_part $(ECO_PART)
+ECO_PART_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_PART_VIEWS   := $(ECO_PART)/views/gcr_part.lef $(ECO_PART)/views/gcr_part_slow.lib \
+                    $(ECO_PART)/views/gcr_part_typ.lib $(ECO_PART)/views/gcr_part_fast.lib
+
+.PHONY: eco-gcr_part eco-cones-gcr_part eco-patch-gcr_part eco-route-gcr_part
+.PHONY: eco-final-gcr_part eco-views-gcr_part eco-scan_shift_sim-gcr_part
+
+eco-gcr_part: eco-views-gcr_part
+
+# Changed cones: the frozen final netlist against the ECO netlist, flattened
+# with the database's names
+eco-cones-gcr_part: eco-synth-gcr_part $(ECO_PART_FROZEN)
+	scripts/stamp.sh $(ECO_PART)/stamps/cones.stamp \
+	  -i $(ECO_PART_SYNTH)/1_2_yosys.v $(BUILD)/gcr_part/final.v eco/gcr_part_netlist.tcl \
+	     eco/gcr_part_cones.py $(ECO_PART_SHARED) \
+	  -o $(ECO_PART)/cones.tcl $(ECO_PART)/cones.txt \
+	  -- sh -c '$(ECO_PART_STAGE) eco/gcr_part_netlist.tcl && \
+	            python3 eco/gcr_part_cones.py $(BUILD)/gcr_part/final.v $(ECO_PART)/synth_flat.v \
+	              --liberty $(ECO_PART_LIBERTY) \
+	              --macro-lef $(foreach macro,$(gcr_part_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) \
+	              --patch $(ECO_PART)/cones.tcl --report $(ECO_PART)/cones.txt'
+
+# Netlist patch, placement, scan, repair, global route, antennas and fill
+eco-patch-gcr_part: eco-cones-gcr_part
+	scripts/stamp.sh $(ECO_PART)/stamps/patch.stamp \
+	  -i $(ECO_PART_START) $(ECO_PART_CHAINS) $(ECO_PART)/cones.tcl eco/gcr_part_patch.tcl $(ECO_PART_SHARED) \
+	  -o $(ECO_PART)/patched.odb $(ECO_PART)/scan_chains.txt \
+	  -- $(ECO_PART_STAGE) eco/gcr_part_patch.tcl
+
+eco-route-gcr_part: eco-patch-gcr_part
+	scripts/stamp.sh $(ECO_PART)/stamps/route.stamp \
+	  -i $(ECO_PART)/patched.odb eco/gcr_part_route.tcl $(ECO_PART_SHARED) \
+	  -o $(ECO_PART)/routed.odb \
+	  -- $(ECO_PART_STAGE) eco/gcr_part_route.tcl
+
+# The frozen final stage and GDS stream, on the ECO's routed database
+eco-final-gcr_part: eco-route-gcr_part
+	scripts/stamp.sh $(ECO_PART)/stamps/final.stamp \
+	  -i $(ECO_PART)/routed.odb flow/gcr_part/final.tcl scripts/stream_gds.py $(ECO_PART_SHARED) \
+	  -o $(ECO_PART)/final.odb $(ECO_PART)/final.v $(ECO_PART)/final.gds $(ECO_PART)/final.spef \
+	  -- sh -c 'QT_QPA_PLATFORM=offscreen $(ECO_PART_STAGE) flow/gcr_part/final.tcl && \
+	            $$PYTHON_EXE scripts/stream_gds.py $(ECO_PART)/final.def $(ECO_PART)/final.gds \
+	              --lef $(KIT_LEFS) $(foreach macro,$(gcr_part_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) \
+	              --gds $(KIT_GDS) $(foreach macro,$(gcr_part_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds) \
+	              > $(ECO_PART)/logs/stream_gds.log 2>&1'
+
+# The frozen views script, each corner in a session of its own
+eco-views-gcr_part: eco-final-gcr_part
+	scripts/stamp.sh $(ECO_PART)/stamps/views.stamp \
+	  -i $(ECO_PART)/final.odb flow/gcr_part/views.tcl flow/gcr_part/views.sdc scripts/run_stage.sh \
+	  -o $(ECO_PART_VIEWS) \
+	  -- sh -c 'for corner in slow typ fast; do \
+	              env NUM_CORES=$(NUM_CORES) VIEWS_CORNER=$$corner VIEWS_DB=$(ECO_PART)/final.odb \
+	                scripts/run_stage.sh gcr_part $(ECO_PART) flow/gcr_part/views.tcl || exit 1; \
+	              cp $(ECO_PART)/logs/views.log $(ECO_PART)/logs/views_$$corner.log; \
+	            done'
+
+# Scan shift through every chain of the ECO's final netlist
+eco-scan_shift_sim-gcr_part: eco-final-gcr_part
+	scripts/scan_shift_sim.sh --netlist $(ECO_PART)/final.v --chains $(ECO_PART)/scan_chains.txt \
+	  gcr_part $(BUILD)/eco/checks/scan_shift_sim/gcr_part
+
+# ---------------------------------------------------------------- sign-off
+.PHONY: signoff-gcr_part_eco
+signoff-gcr_part_eco: eco-views-gcr_part
+	signoff run signoff/gcr_part_eco.toml -j 8

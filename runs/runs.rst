@@ -76,6 +76,9 @@ that stage, and area is the standard-cell area without fill.
                   strip-to-strip net
    35   gcr_top   SRAM stacks face to face         cts       failed                                           gcr_top_floorplan.rst
                   (trial)
+   36   gcr_part  Ghost-suppression ECO patch      global    +0.241  0.00    +0.084    303                    gcr_part_eco.rst
+                  stage (run E), antenna repair
+                  stopped on congestion
    ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run.
