@@ -37,7 +37,11 @@ figure. The misses stand in `signoff/pending` with their figures;
 The ghost-suppression ECO is specified (`doc/plan.rst` section 12), its RTL
 and bench changes are patches in `eco/`, and its bench, mutants and the
 retroreflector case pass on the ECO RTL; the retroreflector case fails on
-the frozen RTL, as it must. Release 1.0 has not been made, because no level
+the frozen RTL, as it must. Its physical stage on the frozen partition
+database (`make eco-patch-gcr_part`) does not finish yet: the new detector
+nets that cross line 0's SRAM leave 303 global-route tiles over, and the
+antenna repair stops on that congestion (run 36), so the ECO has no routed
+database, views or sign-off (`runs/gcr_part_eco.rst`). Release 1.0 has not been made, because no level
 but the partition has given SIGNOFF PASS.
 
 RTL freeze: the RTL of both levels is frozen at commit 51ecaa4. From there
@@ -103,6 +107,7 @@ the project needs and which alone judges sign-off.
 | `make final-gcr_part views-gcr_part` | The partition routed, with its GDS, LEF and Liberty at three corners |
 | `make final-gcr_top` | The top routed on the partition's views, with its GDS |
 | `make checks` | The project's own checks: four-state run, latency, unit gate bench, scan shift, flat timing, idle power, floorplan and scan targets |
+| `make eco-patch-gcr_part` | The ECO's changed cones, patched, placed, repaired and routed globally on the frozen partition database, in `build/eco/gcr_part` (the route, final and views targets follow it) |
 | `make eco-src` | The ghost-suppression ECO's sources: the frozen RTL and bench with the patches in `eco/` applied, in `build/eco/src` |
 | `make handoff` | The hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC by mode) in `build/handoff`, from the ECO build or, with `HANDOFF_FROM=frozen`, the frozen one |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, then the own checks (hours; not in CI) |
