@@ -194,7 +194,7 @@ G10). Findings without a run are open.
    ====  ============================================  ========  ============================================  ==================================
    F1    The corridor (249.6 by 257.0 um) cannot hold  Serious   A centre column of both strips and the        Run 28: check-gcr_top holds 8,154
          the shared units, and cells left in the                 corridor, sized from the shared units'        shared cells in the column; global
-         strips cross the band 870 to 1,281 um                   area, seeded after a first placement and      routes of runs 30 to 34 (open:
+         strips cross the band 870 to 1,281 um                   area, seeded after a first placement and      routes of runs 30 to 37 (open:
          round for a 270 um straight line.                       held by a placement check. Both stack ends    2,096 tiles over at best, run 32)
                                                                  blocked on Metal2 and Metal4.
    G1    The west link receivers and half of the       Serious   Judge the column's width by the global        Open: run 30's global-route

@@ -321,10 +321,80 @@ at the west edge:
    [INFO DPL-0035]  u_smp_in/bank_data\[168\]$_DFF_PN0_
    [ERROR DPL-0036] Detailed placement failed.
 
+2.14 Where the overflow comes from, and run 37
+---------------------------------------------
+
+Run 32's databases were routed globally again in scratch sessions, with
+the stage's settings and 30 iterations, leaving out one source of demand
+at a time. The clock nets were left out by marking them special, which
+the router skips. Table 2 gives the result.
+
+.. table:: Table 2. First global route of run 32 by source
+
+   ==============================================  =====  ===========
+   Database and nets routed                        Tiles  Wire (m)
+   ==============================================  =====  ===========
+   Placed, before the clock tree                      12  2.73
+   Clock tree, clock nets left out                   181  2.95
+   As above, with the 152 partition diodes           488  3.03
+   As above, with the 199 SRAM read buffers alone    667  3.10
+   As above, with diodes and read buffers            665  3.12
+   Clock tree, every net, no diodes or buffers     1,054  3.20
+   Clock tree, the stage as committed              2,096  not read
+   ==============================================  =====  ===========
+
+The placed design routes, so the overflow comes in at the clock-tree
+stage and after it. Its clock nets add 0.26 m of wire and about 870
+tiles, and the diodes and read buffers add about 480 more, mostly by
+crowding the strips' rows at the SRAM pin edges. The read buffers of the
+north SRAMs were placed 5 um inside their macros and legalized out of
+them; putting them 5 um above the pin edge instead changed nothing
+(741 tiles, within the router's spread from run to run).
+
+Run 37 gave each clock net with registers in both strips a root buffer
+for each strip at the corridor's mouth and built one tree below each
+(``clock_tree_synthesis -clk_nets``), so that no clock trunk crosses a
+stack, and then padded the earlier tree of each pair until the strips'
+mean arrivals met (2 to 5 cells). The clock-tree stage met setup
+(+0.055 ns) and hold (+0.073 ns, 291 hold buffers) on placement
+estimates, but the first global route was no better:
+
+.. code-block:: text
+
+   Metal2          174707         87804           50.26%             1 /  2 / 488
+   Metal3          204442        132293           64.71%             3 /  1 / 424
+   Metal4          204086         66671           32.67%             2 /  2 / 1184
+   Metal5          216514         85788           39.62%             3 /  0 / 196
+   Total           799749        372556           46.58%             9 /  5 / 2292
+   [INFO GRT-0018] Total wirelength: 3418567 um
+
+Without diodes and read buffers it left 1,749 tiles (3.35 m) against run
+32's 1,054, because each strip's trees now start at the corridor and run
+their trunks along the strips, whose horizontal tracks were already the
+scarce ones. The clock change was not kept. The 79 nets that make run
+37's upright overflow over the stacks are mostly cells that the repairs
+added, each placed on the other side of a stack from its loads:
+
+.. code-block:: text
+
+   u_rate/u_mem[1].u_sram/net12071: place12072 (1698, 1003) to u_mem[1] (1676, 1259) and (1856, 1259)
+   u_merge/net10538: place10539 (1378, 977) to u_merge/_2136_ (1378, 1310)
+   net13762: hold13764 (1065, 1140) to g_part[3].u_dist (1273, 943) and g_part[1].u_dist (1265, 1336)
+   g_part[3].u_dist/middle_pair[14]: register at (1264, 1283) to g_part[3].u_dist/seq_pair[14] (1260, 882)
+
+The placement's repair buffers the SRAMs' shared input buses and the
+merger's nets along straight lines, the hold repair does the same, and
+the column's cells east and west of the corridor (x 1,065 to 1,427 um and
+453 to 816 um) lie over and under the stacks in both strips. Such a net
+needs a detour of 300 um or more to the corridor, outside the box in
+which the router searches, so it is routed over the stack. The router's
+second engine (``global_route -use_cugr``) on run 32's database was far
+worse (18,394 overflow, 11,494 nets) and was not pursued.
+
 3. Results
 ==========
 
-.. table:: Table 2. Runs 24 to 35
+.. table:: Table 3. Runs 24 to 37
 
    ===  =====================================  ========  =======  ======  ======
    Run  Change                                 Stage     WNS      TNS     Hold
@@ -348,6 +418,8 @@ at the west edge:
         strip net: overflow 4,934
    35   Stacks face to face (trial, not        cts       failed
         committed)
+   37   A clock tree for each strip, roots at  global    failed
+        the corridor: overflow 2,292
    ===  =====================================  ========  =======  ======  ======
 
 The merger's and estimator's gates stay 0.41 and 0.46 ns after the free
@@ -381,3 +453,15 @@ The redesigned placement needs about half as much wire again as run 23's
 attempt should cut that wire at placement, for example with the SRAMs
 back in the band with its gaps and the crossing nets buffered at the
 gaps, where run 23 needed 2.44 m.
+
+Run 37 and the sessions of section 2.14 narrow this down. The placed
+design routes (12 tiles), so the strips and corridor hold the logic's
+own wire, and what overflows is what the clock-tree stage and the
+global-route stage add: the clock nets, the repairs' buffers, the
+diodes and the read buffers, about 0.4 m of wire in all, which lands in
+the strips' horizontal tracks or crosses a stack. Every attempt that
+moved the band's crossings into the corridor (runs 31, 33, 34 and 37)
+moved that wire into the strips and overflowed there instead. Seven
+different attempts on this floorplan have missed a global route without
+overflow, so the top's timing, electrical and clock targets stay open in
+``signoff/pending`` with run 23's figures, the last routed top.

@@ -79,6 +79,8 @@ that stage, and area is the standard-cell area without fill.
    36   gcr_part  Ghost-suppression ECO patch      global    +0.241  0.00    +0.084    303                    gcr_part_eco.rst
                   stage (run E), antenna repair
                   stopped on congestion
+   37   gcr_top   A clock tree for each strip,     global                              2292                   gcr_top_floorplan.rst
+                  roots at the corridor's mouth
    ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run.

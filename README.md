@@ -29,10 +29,12 @@ tree, but not after it: the best global route leaves 2,096 tiles over
 over the back-to-back SRAM stacks, away from the corridor, and the rest
 lie in the strips, which carry the sample buses east beside the column's
 wiring. A tree of smaller buffers, a routing channel in the corridor,
-fewer diodes and crossing buffers after placement (runs 30 to 34) did not
-remove the overflow, so the redesigned top has no routed or signed-off
-figure. The misses stand in `signoff/pending` with their figures;
-`runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give the causes.
+fewer diodes, crossing buffers after placement and a clock tree for each
+strip (runs 30 to 34 and 37) did not remove the overflow. The placed
+design itself routes with 12 tiles over; what overflows is the wire that
+the clock tree, the repairs and the diodes add after placement. The
+redesigned top therefore has no routed or signed-off figure. The misses
+stand in `signoff/pending` with their figures; `runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give the causes.
 
 The ghost-suppression ECO is specified (`doc/plan.rst` section 12), its RTL
 and bench changes are patches in `eco/`, and its bench, mutants and the
