@@ -198,7 +198,9 @@ The partition's minimums allow for 0.30 ns of skew, at both corners,
 between the top's boundary registers and the partition's mean arrival. The
 top's tree must therefore clock its boundary registers within 0.30 ns of
 the partition's registers, which its final database places 1.586 ns (slow
-corner) and 0.723 ns (fast corner) after its ``clk_smp`` pin. Each
+corner) and 0.723 ns (fast corner) after its ``clk_smp`` pin on average.
+The views give a latest clock tree path of 1.501 ns (slow) and 0.657 ns
+(fast), which the top's tree takes as the insertion delay. Each
 partition's clock comes from a clock gate of its own at the top's clock
 root, so the top pads its root to that insertion delay.
 
@@ -366,55 +368,96 @@ session that reads them needs that file. The functional files hold
 ``SIGNOFF_MODE`` is set, as sign-off and flat timing set it, because the
 flow's own sessions leave the test pins free.
 
-The copying has been run on the frozen build, which holds the first routed
-top (run 23). The ECO build does not exist yet, so ``make handoff`` stops
-at the missing ECO targets until the ECO stage defines them.
+The copying was run once on the frozen build of the first routed top (run
+23). The flow now builds the redesigned top, whose global route stops on
+overflow, so ``make handoff`` stops at the missing top database from
+either source, and the ECO build also lacks its routed partition.
 
 9. Idle power
 =============
 
-*To be completed from the final runs.*
+The idle ratio is the standard-cell power of an idle trace over that of
+the sustained workload, both at the typical corner, from a simulation of
+the routed netlists with their parasitics (``scripts/idle_power.sh``). The
+idle trace is the part of a shot period after the lists have left. The
+limit is 15%. Table 11 gives the figures of the last routed top (run 23).
+They do not yet describe the redesigned top, which has not been routed.
 
-This section will record the idle ratio of the signed-off top: the average
-standard-cell power of an idle trace over that of the sustained workload,
-against the limit of 15%, with the always-on share of the idle power. The
-first routed top (run 23) gave 12.3%, 6.87 mW idle against 55.9 mW.
+.. table:: Table 11. Idle power, run 23
+
+   ==============================  ===========
+   Figure                          Value
+   ==============================  ===========
+   Sustained workload              55.9 mW
+   Idle trace                      6.87 mW
+   Idle ratio                      12.3%
+   Always-on share of idle power   77%
+   ==============================  ===========
 
 10. ECO record
 ==============
 
-*To be completed from the final runs.*
+The ghost-suppression ECO (plan, section 12) marks each pair-summed bin
+whose input held a full-scale sample, keeps only the strongest of the
+clipped maxima that lie within ``4 * GHOST_WIN`` bins of each other, and
+flags the one that it keeps in record bit 63 (link entry bit 28). A
+``GHOST_WIN`` of 0 gives exactly the frozen behaviour, and the top is
+unchanged. Its RTL and bench changes are
+patches in ``eco/``. On the RTL it passes the bench, the mutants and the
+retroreflector case (no ghost record, 16 flagged records, against 32 ghost
+records and no flag on the frozen RTL).
 
-This section will record the ghost-suppression ECO: the change, the cells
-that it added beside each store, the comparison of partition outline, pins
-and SRAM placement with the frozen database, the retroreflector case on the
-RTL and the ECO netlist, and the ECO build's sign-off.
+The physical ECO on the frozen partition database (``make
+eco-patch-gcr_part``) compares the frozen and patched netlists endpoint by
+endpoint, copies the changed registers' fan-in cones into the database,
+places the new cells and repairs timing. The stage does not
+finish yet. Its best run (run 36) left 303 global-route tiles over line
+0's SRAM from new detector nets that cross it, reached +0.241 ns setup and
++0.084 ns hold on global-route wires, and stopped in the antenna repair.
+The ECO therefore has no routed database, views or sign-off, and the
+comparison with the frozen outline, pins and SRAM placement has not been
+run by sign-off. The patch copies 2,685 gates and adds 162 registers,
+against a goal of at most 2,400 added cells. The record is
+``runs/gcr_part_eco.rst``.
 
 11. Known misses
 ================
 
-*To be completed from the final runs.*
+Table 12 lists what is open. The record of each is in ``runs/`` and the
+pending rows in ``signoff/pending``.
 
-Table 11 lists the open items as they stand, all from the first routed top
-(run 23). They come from nets that cross the spine's SRAM band without
-buffers, as described in gcr_top scan, clock tree and routing (runs 18 to
-23), section 3.
+.. table:: Table 12. Open items
 
-.. table:: Table 11. Open items, run 23
+   ======================  ==============================================================
+   Item                    Figure and cause
+   ======================  ==============================================================
+   Top global route        The redesigned floorplan's first global route leaves 2,096
+                           tiles over at best (run 32). The placed design routes, and the
+                           overflow comes from the clock tree, the repairs' buffers, the
+                           diodes and the SRAM read buffers (run 37). The redesigned top
+                           has no routed database, GDS, netlist or SPEF.
+   Top setup               -7.20 ns at the slow corner, 342 endpoints,
+                           ``u_seq/bank_pair`` to itself (run 23, first floorplan)
+   Top hold                -0.31 ns, ``scan_in[17]`` to the scan data pin of a link
+                           receiver (run 23)
+   Slew and capacitance    174 pins over the slew limit (worst 8.37 ns against 2.51 ns)
+                           and 76 over the capacitance limit (worst 1,615 fF against
+                           600 fF), slow corner (run 23)
+   Port skew               0.96 ns against 0.5 ns at the slow corner, on the input bank
+                           registers ``u_smp_in/bank_data`` (run 23)
+   Flat timing             Setup -6.019 ns and hold -0.733 ns. The top's registers were
+                           clocked 0.64 ns after the partitions' at the slow corner,
+                           beyond the 0.30 ns of section 4.3 (run 23).
+   Partition ECO           No routed database: 303 global-route tiles over line 0's SRAM
+                           (run 36), and 2,685 copied gates against the goal of 2,400
+                           added cells (section 10)
+   Top ECO build           Not built, since it needs the ECO partition's views and a
+                           routed top.
+   Hand-off                ``make handoff`` stops at the missing top database, with either
+                           source.
+   ======================  ==============================================================
 
-   =================  ======================================================================
-   Item               Figure
-   =================  ======================================================================
-   Top setup          -7.20 ns at the slow corner, 342 endpoints, ``u_seq/bank_pair`` to
-                      itself
-   Top hold           -0.31 ns, ``scan_in[17]`` to the scan data pin of a link receiver
-   Slew and           174 pins over the slew limit (worst 8.37 ns against 2.51 ns) and 76
-   capacitance        over the capacitance limit (worst 1,615 fF against 600 fF), slow
-                      corner
-   Port skew          0.96 ns against 0.5 ns at the slow corner, on the input bank
-                      registers ``u_smp_in/bank_data`` (24 of 408 port registers over)
-   Flat timing        Setup -6.019 ns (functional, slow corner, ``u_seq/bank_pair``) and
-                      hold -0.733 ns (scan data pin of a link receiver). The top's
-                      registers are clocked 0.64 ns after the partitions' at the slow
-                      corner, beyond the 0.30 ns of section 4.3.
-   =================  ======================================================================
+The run 23 figures come from nets that crossed the first floorplan's SRAM
+band without buffers (gcr_top scan, clock tree and routing, section 3).
+Release 1.0 has not been made, because only the partition has given
+SIGNOFF PASS.
