@@ -345,8 +345,11 @@ the router skips. Table 2 gives the result.
 
 The placed design routes, so the overflow comes in at the clock-tree
 stage and after it. Its clock nets add 0.26 m of wire and about 870
-tiles, and the diodes and read buffers add about 480 more, mostly by
-crowding the strips' rows at the SRAM pin edges. The read buffers of the
+tiles, 685 of them upright over the stacks (582 over the east one), where
+the tree's trunks run from strip to strip. The diodes and read buffers
+add about 480 more, most of them over the east stack beside the corridor
+(x 1,000 to 1,300 um), and only about 200 tiles of any version lie in the
+strips' own rows. The read buffers of the
 north SRAMs were placed 5 um inside their macros and legalized out of
 them; putting them 5 um above the pin edge instead changed nothing
 (741 tiles, within the router's spread from run to run).
