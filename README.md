@@ -34,7 +34,8 @@ strip (runs 30 to 34 and 37) did not remove the overflow. The placed
 design itself routes with 12 tiles over; what overflows is the wire that
 the clock tree, the repairs and the diodes add after placement. The
 redesigned top therefore has no routed or signed-off figure. The misses
-stand in `signoff/pending` with their figures; `runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give the causes.
+stand in `signoff/pending` with their figures; `runs/gcr_top_route.rst`
+and `runs/gcr_top_floorplan.rst` give the causes.
 
 The ghost-suppression ECO is specified (`doc/plan.rst` section 12), its RTL
 and bench changes are patches in `eco/`, and its bench, mutants and the
@@ -78,6 +79,7 @@ last routed top; the redesigned floorplan's figures are from runs 28 and 29
 | Partition utilization at placement | 52% | 51.2% | runs/runs.rst, run 6 |
 | Top utilization at placement | 54% | 53.8% synthesized area over free rows (64% placed, after scan and tie cells) | `make check-gcr_top`, run 28 |
 | Top global route, redesigned floorplan | no overflow | 2,096 tiles over (Metal4 1,239, Metal2 447, Metal3 266, Metal5 144), open | global route, run 32 (commit 35c363e) |
+| Top global route of the placed design, before the clock tree | no overflow | 12 tiles over (Metal5), 2.73 m of wire | scratch route of run 32's placed database (section 2.14 of `runs/gcr_top_floorplan.rst`) |
 | Top clock balance on global routes | top within 0.30 ns of the partitions | top later by 0.207 ns (slow), 0.135 ns (fast), before the branch padding | global route, run 30 |
 | Shared units in the centre column | all | 8,154 of 8,154 cells inside 453.6 to 1,427.5 um | `make check-gcr_top`, run 28 |
 | Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um, the outline frozen at RTL freeze) | `make check-gcr_top`, run 28 |
