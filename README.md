@@ -44,8 +44,13 @@ the frozen RTL, as it must. Its physical stage on the frozen partition
 database (`make eco-patch-gcr_part`) does not finish yet: the new detector
 nets that cross line 0's SRAM leave 303 global-route tiles over, and the
 antenna repair stops on that congestion (run 36), so the ECO has no routed
-database, views or sign-off (`runs/gcr_part_eco.rst`). Release 1.0 has not been made, because no level
-but the partition has given SIGNOFF PASS.
+database, views or sign-off (`runs/gcr_part_eco.rst`).
+
+Release 1.0 has not been made, because no level but the partition has
+given SIGNOFF PASS. The partition alone also meets the release bars:
+`signoff run signoff/gcr_part.toml --release` gave SIGNOFF PASS at commit
+43130ef, on the partition rebuilt from 3dd4f0d, whose inputs are unchanged
+since.
 
 RTL freeze: the RTL of both levels is frozen at commit 51ecaa4. From there
 on an RTL change needs a reason from a report, a review or a failing test,
@@ -69,6 +74,7 @@ last routed top; the redesigned floorplan's figures are from runs 28 and 29
 | Static IR drop, partition | 1.5% | 0.036% (fed at every TopMetal1 pin) | gcr_part sign-off, run 17 |
 | DRC and LVS, partition | clean | clean | gcr_part sign-off, run 17 |
 | Partition power, typical corner | | 10.3 mW | gcr_part sign-off, run 17 |
+| Release bars, partition | nothing open | SIGNOFF PASS (`--release`) | gcr_part, commit 43130ef |
 | `clk_smp` setup, top | slack >= 0 at 7.5 ns | -7.199 ns (342 endpoints), open | gcr_top sign-off, run 23 |
 | Hold, top | slack >= 0 | -0.307 ns (6 endpoints at the slow corner, 58 at the fast), open | gcr_top sign-off, run 23 |
 | Slew and capacitance, top | Liberty limits | 174 pins over slew, 76 over capacitance, open | gcr_top sign-off, run 23 |
