@@ -216,7 +216,9 @@ SRAMs lead by only 0.53 ns. After repair the worst slacks are +0.030 ns
 (setup) and +0.074 ns (hold). Routed, the top's tree came out 0.5 ns slower
 than estimated while the partition branches did not. The global-route stage
 therefore measures both levels again and delays the earlier one when they
-differ by over 0.10 ns. This floorplan has no global-route figures yet.
+differ by over 0.10 ns. The global route of this floorplan overflows
+after the tree is built (section 9), so the routed tree has not been
+measured.
 
 7. Scan
 =======
@@ -243,3 +245,30 @@ groups to the corridor. R0 and MX are kept for these reasons:
   to register, of which up to about 0.8 mm of buffered wire takes 0.7 ns.
 - MY would move each east partition's sample pins about 155 um further
   from the west input.
+
+9. Routing capacity
+===================
+
+The floorplan has been judged at the first global route only. Table 6
+gives the figures of run 32's databases (``runs/gcr_top_floorplan.rst``,
+section 2.14).
+
+.. table:: Table 6. First global route, run 32
+
+   ==========================================  ===========  =========
+   Database                                    Tiles over   Wire (m)
+   ==========================================  ===========  =========
+   Placed, before the clock tree               12           2.73
+   Clock tree, clock nets left out             181          2.95
+   Clock tree, every net                       1,054        3.20
+   Clock tree with diodes and read buffers     2,096        not read
+   ==========================================  ===========  =========
+
+The placed design fits the spine's tracks. The clock tree's trunks cross
+the stacks from strip to strip, and the diodes, the SRAM read buffers and
+the repairs' buffers crowd the corridor's mouths, so the first route after
+the tree spills over the stacks, where the tiles have no capacity. Moving
+those crossings into the corridor (runs 31, 33, 34 and 37) only moved the
+excess into the strips. The outline leaves the spine about 0.4 m of wire
+short of what the top needs after placement, so the floorplan does not
+route as it stands.
