@@ -269,6 +269,6 @@ the stacks from strip to strip, and the diodes, the SRAM read buffers and
 the repairs' buffers crowd the corridor's mouths, so the first route after
 the tree spills over the stacks, where the tiles have no capacity. Moving
 those crossings into the corridor (runs 31, 33, 34 and 37) only moved the
-excess into the strips. The outline leaves the spine about 0.4 m of wire
-short of what the top needs after placement, so the floorplan does not
-route as it stands.
+excess into the strips. The stages after placement add about 0.5 m of
+wire, and the tracks near the corridor do not hold it, so the floorplan
+does not route as it stands.
