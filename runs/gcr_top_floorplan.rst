@@ -385,6 +385,15 @@ added, each placed on the other side of a stack from its loads:
    net13762: hold13764 (1065, 1140) to g_part[3].u_dist (1273, 943) and g_part[1].u_dist (1265, 1336)
    g_part[3].u_dist/middle_pair[14]: register at (1264, 1283) to g_part[3].u_dist/seq_pair[14] (1260, 882)
 
+The SRAMs' read paths add to the corridor's load. The holding registers
+(``u_rate/holding*``) are left out of the column, but the load-enable
+gates in front of them belong to ``u_rate`` and are held in it, so in run
+32's placement the 56 used ``A_DOUT`` bits of each SRAM run 300 to 500 um
+to gates at the corridor (``A_DOUT[32]`` of SRAM 0 from (446, 1258) to
+``u_rate/_6881_`` at (875, 1086)), through buffers that the placement's
+repair put on them. The plan puts a register at each SRAM's pin edge.
+Freeing those gates from the column was not tried.
+
 The placement's repair buffers the SRAMs' shared input buses and the
 merger's nets along straight lines, the hold repair does the same, and
 the column's cells east and west of the corridor (x 1,065 to 1,427 um and
