@@ -181,7 +181,7 @@ The plan's floorplan section was amended to two SRAM stacks at the spine's
 ends, one corridor between them and a centre column for the shared units,
 and one reviewer with the requirements and the amended plan worked cases
 through it (F1). The floorplan as built departs from the plan: its column is
-974 um wide at 45% of its rows, against about 420 um, because at the
+945 um wide at 45% of its rows, against about 420 um, because at the
 spine's density the shared units' own nets filled the strips' horizontal
 tracks. A second reviewer, with the requirements, the plan and the
 floorplan document alone, worked cases through the built floorplan (G1 to
@@ -192,10 +192,10 @@ G10). Findings without a run are open.
    ====  ============================================  ========  ============================================  ==================================
    ID    Failing case                                  Severity  Fix                                           Test or run
    ====  ============================================  ========  ============================================  ==================================
-   F1    The corridor (249.6 by 257.0 um) cannot hold  Serious   A centre column of both strips and the        Run 28: check-gcr_top holds 8,154
+   F1    The corridor (249.6 by 257.0 um) cannot hold  Serious   A centre column of both strips and the        Run 38: check-gcr_top holds 7,930
          the shared units, and cells left in the                 corridor, sized from the shared units'        shared cells in the column; global
-         strips cross the band 870 to 1,281 um                   area, seeded after a first placement and      routes of runs 30 to 37 (open:
-         round for a 270 um straight line.                       held by a placement check. Both stack ends    2,096 tiles over at best, run 32)
+         strips cross the band 870 to 1,281 um                   area, seeded after a first placement and      routes of runs 30 to 40 (open:
+         round for a 270 um straight line.                       held by a placement check. Both stack ends    871 tiles over at best, run 38)
                                                                  blocked on Metal2 and Metal4.
    G1    The west link receivers and half of the       Serious   Judge the column's width by the global        Open: run 30's global-route
          boundary registers also sit in the column's             route's overflow in the strips and            overflow

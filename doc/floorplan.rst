@@ -74,9 +74,11 @@ The units shared by both rows (``u_seq``, ``u_merge``, ``u_cfg_send``,
 ``u_status_count``, ``u_reset_sync``, ``u_gates``) are placed in a centre
 column, the corridor and the strips above and below it. Their link
 receivers (``u_merge/g_link*``), SRAM wrappers and holding registers
-(``u_rate/u_mem*``, ``u_rate/holding*``), tie cells and every register with
-a top port or a partition pin on a data net stay free, to be placed at
-their pins and loads. The other 8,154 cells, 138,994 um2 after scan
+(``u_rate/u_mem*``, ``u_rate/holding*``) with the gates that feed only
+their data pins, tie cells and every register with a top port or a
+partition pin on a data net stay free, to be placed at their pins and
+loads, so that each SRAM's read data goes straight into its holding
+registers at the pin edge. The other 7,930 cells, 135,510 um2 after scan
 replacement, take 45% of the column's rows, which sets its width (Table 3).
 
 .. table:: Table 3. Centre column width
@@ -84,13 +86,13 @@ replacement, take 45% of the column's rows, which sets its width (Table 3).
    =================  =====================================  =====================
    Figure             Derivation                             Value
    =================  =====================================  =====================
-   Rows needed        138,994 / 0.45                         308,876 um2
+   Rows needed        135,510 / 0.45                         301,133 um2
    Corridor rows      249.12 x 257.04                        64,034 um2
-   Strip rows' width  (308,876 - 64,034) / (2 x 132.30)      925.33 um
-   Column             925.33 + 2 x 24, centred, to sites     453.60 to 1,427.52 um
+   Strip rows' width  (301,133 - 64,034) / (2 x 132.30)      896.07 um
+   Column             896.07 + 2 x 24, centred, to sites     468.48 to 1,413.12 um
    =================  =====================================  =====================
 
-The column is 973.92 um wide, and its cells are placed inside 24 um
+The column is 944.64 um wide, and its cells are placed inside 24 um
 margins because legalization moved some at its edge by up to 20 um. After
 scan replacement and tie cells the top's cells fill 64% of the spine's
 rows, but at that density the shared units' own nets filled the strips'
@@ -249,11 +251,11 @@ groups to the corridor. R0 and MX are kept for these reasons:
 9. Routing capacity
 ===================
 
-The floorplan has been judged at the first global route only. Table 6
-gives the figures of run 32's databases (``runs/gcr_top_floorplan.rst``,
+The floorplan has been judged at the first global route only. Table 7
+gives the figures of run 32's and run 38's databases (``runs/gcr_top_floorplan.rst``,
 section 2.14).
 
-.. table:: Table 6. First global route, run 32
+.. table:: Table 7. First global route, runs 32 and 38
 
    ==========================================  ===========  =========
    Database                                    Tiles over   Wire (m)
@@ -262,13 +264,15 @@ section 2.14).
    Clock tree, clock nets left out             181          2.95
    Clock tree, every net                       1,054        3.20
    Clock tree with diodes and read buffers     2,096        not read
+   As above, read paths at the pins (run 38)   871          3.20
    ==========================================  ===========  =========
 
 The placed design fits the spine's tracks. The clock tree's trunks cross
 the stacks from strip to strip, and the diodes, the SRAM read buffers and
 the repairs' buffers crowd the corridor's mouths, so the first route after
-the tree spills over the stacks, where the tiles have no capacity. Moving
-those crossings into the corridor (runs 31, 33, 34 and 37) only moved the
-excess into the strips. The stages after placement add about 0.5 m of
+the tree spills over the stacks, where the tiles have no capacity. Placing
+the SRAM read paths at the pin edges (run 38) halved the overflow. Moving
+the remaining crossings into the corridor (runs 31, 33, 34, 37, 39 and 40)
+only moved the excess into the strips or the corridor. The stages after placement add about 0.5 m of
 wire, and the tracks near the corridor do not hold it, so the floorplan
 does not route as it stands.

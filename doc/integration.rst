@@ -431,11 +431,12 @@ pending rows in ``signoff/pending``.
    ======================  ==============================================================
    Item                    Figure and cause
    ======================  ==============================================================
-   Top global route        The redesigned floorplan's first global route leaves 2,096
-                           tiles over at best (run 32). The placed design routes, and the
+   Top global route        The redesigned floorplan's first global route leaves 871
+                           tiles over at best (run 38). The placed design routes, and the
                            overflow comes from the clock tree, the repairs' buffers, the
-                           diodes and the SRAM read buffers (run 37). The redesigned top
-                           has no routed database, GDS, netlist or SPEF.
+                           diodes and the SRAM read buffers, gathered over the east stack
+                           beside the corridor (runs 37 to 40). The redesigned top has no
+                           routed database, GDS, netlist or SPEF.
    Top setup               -7.20 ns at the slow corner, 342 endpoints,
                            ``u_seq/bank_pair`` to itself (run 23, first floorplan)
    Top hold                -0.31 ns, ``scan_in[17]`` to the scan data pin of a link

@@ -403,10 +403,69 @@ which the router searches, so it is routed over the stack. The router's
 second engine (``global_route -use_cugr``) on run 32's database was far
 worse (18,394 overflow, 11,494 nets) and was not pursued.
 
+2.15 Run 38, the SRAM read paths at the pin edge
+------------------------------------------------
+
+Run 38 leaves out of the column every gate whose output goes only to the
+data pins of free registers, which are the load-enable gates in front of
+the 224 holding registers. They are then placed with their registers
+beside the SRAMs' pin edges, and the column shrank from 8,154 to 7,930
+cells (944.64 um wide). The clock-tree stage met setup (+0.056 ns) and
+hold (+0.067 ns, 421 hold buffers) on placement estimates, the SRAMs
+needed 155 read buffers instead of 199, and the first global route left
+less than half of run 32's overflow:
+
+.. code-block:: text
+
+   Total           799749        353230           44.17%             5 /  4 / 886
+   [INFO GRT-0018] Total wirelength: 3196058 um
+   first global route left 871 congested tiles
+
+Of the 871 tiles, 608 lie upright over the stacks (588 over the east one)
+and 110 in the strips' rows. They come from 42 nets, each routed straight
+over a stack: repair buffers on the far side of a stack from their loads,
+merger cells of the column east of the corridor in both strips, two
+clock-tree nets, and configuration bits from the corridor to the east
+partitions' pins in both rows:
+
+.. code-block:: text
+
+   u_rate/u_mem[1].u_sram/net11965: place11966 (1791, 1003) to u_mem[1] (1620, 1259) and (1800, 1259)
+   committed[34]: u_cfg_take/committed[34] (962, 1101) to g_part[1] (1329, 1399) and g_part[3] (1329, 869)
+   clknet_5_17_0_clk_merge: clkbuf_5_17_0_clk_merge (1449, 1268) to wire13210 (1459, 1003)
+
+2.16 Run 39, crossing buffers before the repairs
+------------------------------------------------
+
+Run 39 put run 34's crossing buffer on run 38's placement before the
+electrical repair, so that the repair would buffer legal topologies: every
+net with loads across the band from its driver and away from the corridor
+reached those loads through a buffer at the corridor's mouth on their
+side (303 buffers). The first global route left 4,426 overflow on 3.44 m
+of wire, 1,340 tiles of it spilled horizontally over the partitions and
+223 in the north strip at the corridor's mouth, where the buffers and
+their strip runs gathered, while the repair still made 1,293 upright
+tiles over the east stack from the remaining nets. The change was not
+kept.
+
+2.17 Run 40, crossing buffers after the first route
+---------------------------------------------------
+
+Run 40 kept run 38's placement and tree and gave a crossing buffer only to
+the 42 nets that run 38's first route took over a stack, found in its
+congestion report (33 buffers, the rest being clock nets or nets without
+loads away from the corridor), and then routed the whole design again.
+The second route left 938 overflow (918 tiles) on 3.13 m of wire, with
+592 upright tiles over the east stack again, now from other nets of the
+same units (``u_merge``, ``u_rate``, ``g_part[3].u_dist``) and 71 tiles
+in the corridor. The tiles over the east stack take whatever the corridor
+and the column's east part do not hold, whichever nets those are. The
+change was not kept, and the stage keeps run 38's form.
+
 3. Results
 ==========
 
-.. table:: Table 3. Runs 24 to 37
+.. table:: Table 3. Runs 24 to 40
 
    ===  =====================================  ========  =======  ======  ======
    Run  Change                                 Stage     WNS      TNS     Hold
@@ -432,6 +491,12 @@ worse (18,394 overflow, 11,494 nets) and was not pursued.
         committed)
    37   A clock tree for each strip, roots at  global    failed
         the corridor: overflow 2,292
+   38   Read-path gates at the SRAM pins:      global    failed
+        overflow 886
+   39   Crossing buffers before the repairs:   global    failed
+        overflow 4,426
+   40   Crossing buffers for the nets routed   global    failed
+        over a stack: overflow 938
    ===  =====================================  ========  =======  ======  ======
 
 The merger's and estimator's gates stay 0.41 and 0.46 ns after the free
@@ -477,3 +542,11 @@ moved that wire into the strips and overflowed there instead. Seven
 different attempts on this floorplan have missed a global route without
 overflow, so the top's timing, electrical and clock targets stay open in
 ``signoff/pending`` with run 23's figures, the last routed top.
+
+Run 38 then halved the overflow (871 tiles) by placing the SRAM read
+paths at the pin edges, as the plan has them, and is the stage as it
+stands. What is left gathers over the east stack beside the corridor,
+under the column's east part, where the merger, the estimator and the
+east partitions' distribution registers connect both strips. Crossing
+buffers, whether for every such net (run 39) or for the nets routed over
+the stack (run 40), moved the excess rather than removing it.

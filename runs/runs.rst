@@ -81,6 +81,12 @@ that stage, and area is the standard-cell area without fill.
                   stopped on congestion
    37   gcr_top   A clock tree for each strip,     global                              2292                   gcr_top_floorplan.rst
                   roots at the corridor's mouth
+   38   gcr_top   SRAM read-path gates at the pin  global                              886                    gcr_top_floorplan.rst
+                  edges, out of the column
+   39   gcr_top   Crossing buffers before the      global                              4426                   gcr_top_floorplan.rst
+                  repairs
+   40   gcr_top   Crossing buffers for the nets    global                              938                    gcr_top_floorplan.rst
+                  routed over a stack
    ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run.

@@ -82,11 +82,44 @@ proc column_insts {block} {
     if {!$free && [$master isSequential] && [at_boundary $inst]} {
       set free 1
     }
+    if {!$free && ![$master isSequential] && [feeds_free_register $inst]} {
+      set free 1
+    }
     if {!$free} {
       lappend insts $inst
     }
   }
   return $insts
+}
+
+# A gate whose output goes only to the data pins of free registers, such as
+# the load-enable gate in front of an SRAM's holding register, stays with
+# its register at the pin edge
+proc feeds_free_register {inst} {
+  global column_free
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      set name [string map {\\ {}} [[$load getInst] getName]]
+      set matched 0
+      foreach pattern $column_free {
+        if {[string match $pattern $name]} {
+          set matched 1
+        }
+      }
+      if {!$matched || [[$load getMTerm] getName] ne "D"} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
 }
 
 # A register with a port or a partition pin on one of its nets

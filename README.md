@@ -23,19 +23,18 @@ The floorplan was then redesigned at that cause: the four estimator SRAMs
 stand in two stacks at the spine's ends, so that the band has one crossing,
 and the shared units sit in a centre column held by a placement check. It
 places and builds its clock tree with setup and hold met on placement
-estimates (run 30), and routes globally without overflow before the clock
-tree, but not after it: the best global route leaves 2,096 tiles over
-(run 32). Most of them are Steiner edges that cross the band straight
-over the back-to-back SRAM stacks, away from the corridor, and the rest
-lie in the strips, which carry the sample buses east beside the column's
-wiring. A tree of smaller buffers, a routing channel in the corridor,
-fewer diodes, crossing buffers after placement and a clock tree for each
-strip (runs 30 to 34 and 37) did not remove the overflow. The placed
-design itself routes with 12 tiles over; what overflows is the wire that
-the clock tree, the repairs and the diodes add after placement. The
-redesigned top therefore has no routed or signed-off figure. The misses
-stand in `signoff/pending` with their figures; `runs/gcr_top_route.rst`
-and `runs/gcr_top_floorplan.rst` give the causes.
+estimates. Before the clock tree it routes globally with 12 tiles over,
+but not after it. With the SRAM read paths placed at the
+pin edges, the best global route leaves 871 tiles over (run 38), most of
+them upright over the east SRAM stack beside the corridor, where the
+column's east part joins both strips and the router spills what the
+corridor does not hold. A tree of smaller buffers, a routing channel in
+the corridor, fewer diodes, a clock tree for each strip and crossing
+buffers at the corridor's mouths (runs 30 to 34, 37, 39 and 40) did not
+remove the overflow. The redesigned top therefore has no routed or
+signed-off figure. The misses stand in `signoff/pending` with their
+figures; `runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give
+the causes.
 
 The ghost-suppression ECO is specified (`doc/plan.rst` section 12), its RTL
 and bench changes are patches in `eco/`, and its bench, mutants and the
@@ -84,10 +83,10 @@ last routed top; the redesigned floorplan's figures are from runs 28 and 29
 | Top power, typical corner, sustained workload | | 59.5 mW | gcr_top sign-off, run 23 |
 | Partition utilization at placement | 52% | 51.2% | runs/runs.rst, run 6 |
 | Top utilization at placement | 54% | 53.8% synthesized area over free rows (64% placed, after scan and tie cells) | `make check-gcr_top`, run 28 |
-| Top global route, redesigned floorplan | no overflow | 2,096 tiles over (Metal4 1,239, Metal2 447, Metal3 266, Metal5 144), open | global route, run 32 (commit 35c363e) |
+| Top global route, redesigned floorplan | no overflow | 871 tiles over, 886 overflow (Metal4 472, Metal2 182, Metal3 137, Metal5 95), open | global route, run 38 |
 | Top global route of the placed design, before the clock tree | no overflow | 12 tiles over (Metal5), 2.73 m of wire | scratch route of run 32's placed database (section 2.14 of `runs/gcr_top_floorplan.rst`) |
 | Top clock balance on global routes | top within 0.30 ns of the partitions | top later by 0.207 ns (slow), 0.135 ns (fast), before the branch padding | global route, run 30 |
-| Shared units in the centre column | all | 8,154 of 8,154 cells inside 453.6 to 1,427.5 um | `make check-gcr_top`, run 28 |
+| Shared units in the centre column | all | 7,930 of 7,930 cells inside 468.48 to 1,413.12 um | `make check-gcr_top`, run 38 |
 | Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um, the outline frozen at RTL freeze) | `make check-gcr_top`, run 28 |
 | Channel between partitions | 30 um | 29.76 um | `make check-gcr_top`, run 28 |
 | Cells, synthesized | 18,000 a partition, 13,000 top | 16,090 a partition, 15,555 top | synthesis, run 17 and 23 |
