@@ -252,8 +252,8 @@ groups to the corridor. R0 and MX are kept for these reasons:
 ===================
 
 The floorplan has been judged at the first global route only. Table 7
-gives the figures of run 32's and run 38's databases (``runs/gcr_top_floorplan.rst``,
-section 2.14).
+gives the figures of run 32's and run 38's databases
+(``runs/gcr_top_floorplan.rst``, sections 2.14 and 2.15).
 
 .. table:: Table 7. First global route, runs 32 and 38
 
@@ -273,6 +273,6 @@ the repairs' buffers crowd the corridor's mouths, so the first route after
 the tree spills over the stacks, where the tiles have no capacity. Placing
 the SRAM read paths at the pin edges (run 38) halved the overflow. Moving
 the remaining crossings into the corridor (runs 31, 33, 34, 37, 39 and 40)
-only moved the excess into the strips or the corridor. The stages after placement add about 0.5 m of
-wire, and the tracks near the corridor do not hold it, so the floorplan
-does not route as it stands.
+only moved the excess into the strips or the corridor. The stages after
+placement add about 0.5 m of wire, and the tracks near the corridor do
+not hold it, so the floorplan does not route as it stands.
