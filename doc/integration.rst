@@ -410,23 +410,39 @@ records and no flag on the frozen RTL).
 The physical ECO on the frozen partition database (``make
 eco-patch-gcr_part``) compares the frozen and patched netlists endpoint by
 endpoint, copies the changed registers' fan-in cones into the database,
-places the new cells and repairs timing. The stage does not
-finish yet. Its best run (run 36) left 303 global-route tiles over line
-0's SRAM from new detector nets that cross it, reached +0.241 ns setup and
-+0.084 ns hold on global-route wires, and stopped in the antenna repair.
-The ECO therefore has no routed database, views or sign-off, and the
-comparison with the frozen outline, pins and SRAM placement has not been
-run by sign-off. The patch copies 2,685 gates and adds 162 registers,
-against a goal of at most 2,400 added cells. The record is
-``runs/gcr_part_eco.rst``.
+places the new cells and repairs timing. Its latest run (run G) routes
+without violations, and sign-off's frozen check finds no change outside
+the detectors, the link sender and the window control, with the outline,
+pins, pin order and SRAM placement kept. It does not sign off. Table 12
+gives its figures. The record is ``runs/gcr_part_eco.rst``.
+
+.. table:: Table 12. ECO partition, run G
+
+   ==========================  ==============================================
+   Figure                      Value
+   ==========================  ==============================================
+   Cells added                 3,502 (goal at most 2,400)
+   Cells removed               1,368
+   Cells resized               20
+   Cells moved                 3,165, all in the excepted units
+   Nets rerouted               17,236
+   Setup, slow corner          -1.203 ns, 229 endpoints
+   Hold                        +0.019 ns at the fast corner
+   Port skew                   0.534 ns against 0.5 ns
+   Equivalence                 77 registers differ from the ECO netlist
+   Scan shift, final netlist   pass, 4 chains, 3,064 flops
+   ==========================  ==============================================
+
+The views of the ECO partition were not built, so the top's ECO build
+has not been made.
 
 11. Known misses
 ================
 
-Table 12 lists what is open. The record of each is in ``runs/`` and the
+Table 13 lists what is open. The record of each is in ``runs/`` and the
 pending rows in ``signoff/pending``.
 
-.. table:: Table 12. Open items
+.. table:: Table 13. Open items
 
    ======================  ==============================================================
    Item                    Figure and cause
@@ -449,9 +465,9 @@ pending rows in ``signoff/pending``.
    Flat timing             Setup -6.019 ns and hold -0.733 ns. The top's registers were
                            clocked 0.64 ns after the partitions' at the slow corner,
                            beyond the 0.30 ns of section 4.3 (run 23).
-   Partition ECO           No routed database: 303 global-route tiles over line 0's SRAM
-                           (run 36), and 2,685 copied gates against the goal of 2,400
-                           added cells (section 10)
+   Partition ECO           Routed (run G) but not signed off: setup -1.203 ns, port skew
+                           0.534 ns, 77 registers not equivalent, 3,502 added cells
+                           against 2,400 (section 10)
    Top ECO build           Not built, since it needs the ECO partition's views and a
                            routed top.
    Hand-off                ``make handoff`` stops at the missing top database, with either

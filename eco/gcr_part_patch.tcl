@@ -390,13 +390,9 @@ lock_frozen 0
 # ---------------------------------------------------------------- bands
 # An SRAM blocks Metal1 to Metal4, so a net between the bands above and
 # below line 0's SRAM must take a side channel, which the frozen nets
-# already fill. The new cells and released gates of each unit go to the
-# one band, or stay split, whichever leaves the fewest of their nets
-# spanning two bands, and are placed again within it with the other bands
-# blocked. Then each cell
-# moves to the band in which the fewest of its nets would span two, in
-# rounds, starting at the median height of its nets' pins there. Nets of
-# more than 16 pins (reset, scan enable, wide selects) are left out.
+# already fill. The new cells and released gates are given bands so that
+# as few of their nets as possible span two, and each cell that changes
+# band is legalized there.
 set band_cells $new_cells
 foreach name [array names released_frozen] {
   lappend band_cells [$block findInst $name]
@@ -437,40 +433,50 @@ proc band_range {band} {
 }
 
 array set new_band {}
-array set new_y {}
 foreach inst $band_cells {
-  lassign [center $inst] x y
-  set new_band($inst) [band $y]
-  set new_y($inst) $y
+  set new_band($inst) [band [lindex [center $inst] 1]]
 }
 
+# Each touched net keeps its band cells and the bands of its other pins,
+# which stay. Ports are on the south edge.
 set touched_nets {}
-array set touched {}
+array set net_cells {}
+array set net_fixed {}
+array set net_small {}
 foreach inst $band_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![info exists touched($net)] && [$net getSigType] ni {POWER GROUND CLOCK}} {
-      set touched($net) 1
-      lappend touched_nets $net
+    if {$net eq "NULL" || [info exists net_cells($net)] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
     }
-  }
-}
-proc crossing_nets {} {
-  global touched_nets new_band
-  set count 0
-  foreach net $touched_nets {
-    set bands {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[info exists new_band($inst)]} {
-        lappend bands $new_band($inst)
+    set cells {}
+    set fixed {}
+    foreach pin [$net getITerms] {
+      set other [$pin getInst]
+      if {[info exists new_band($other)]} {
+        lappend cells $other
       } else {
-        set box [$iterm getBBox]
-        lappend bands [band [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set box [$pin getBBox]
+        lappend fixed [band [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
     }
-    foreach bterm [$net getBTerms] {
-      lappend bands 0
+    if {[llength [$net getBTerms]] > 0} {
+      lappend fixed 0
+    }
+    lappend touched_nets $net
+    set net_cells($net) [lsort -unique $cells]
+    set net_fixed($net) [lsort -unique $fixed]
+    set net_small($net) [expr {[llength [$net getITerms]] <= 16}]
+  }
+}
+
+proc crossing_nets {} {
+  global touched_nets net_cells net_fixed new_band
+  set count 0
+  foreach net $touched_nets {
+    set bands $net_fixed($net)
+    foreach inst $net_cells($net) {
+      lappend bands $new_band($inst)
     }
     if {[llength [lsort -unique $bands]] > 1} {
       incr count
@@ -480,189 +486,222 @@ proc crossing_nets {} {
 }
 set crossing_before [crossing_nets]
 
-# Row area and cell area of each band, for the log
+# Row area of each band
 array set row_area {}
-array set cell_area {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_band [band [expr {([$box yMin] + [$box yMax]) / 2}]]
   if {![info exists row_area($row_band)]} {
     set row_area($row_band) 0.0
-    set cell_area($row_band) 0.0
   }
   set row_area($row_band) [expr {$row_area($row_band) + double([$box dx]) * [$box dy]}]
 }
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
+set row_bands [lsort -integer [array names row_area]]
+
+# ---------------------------------------------------------------- endpoint bands
+# A gate goes to the band of the endpoints that its output reaches
+# (registers, SRAM pins, ports and the frozen cells that stay), so that a
+# cone stays in one band and mostly register outputs span an SRAM. In the
+# run before this rule the placer left line 1's detector cones on both
+# sides of line 0's SRAM, and 303 global-route tiles over it overflowed.
+# A gate that reaches two bands goes where most of its small nets lie.
+set new_registers {}
+array set is_register {}
+foreach flop $new_flops {
+  set inst [lindex $flop 0]
+  lappend new_registers $inst
+  set is_register($inst) 1
+}
+
+set band_gates {}
+array set gate_loads {}
+array set gate_nets {}
+foreach inst $band_cells {
+  if {[info exists is_register($inst)]} {
     continue
   }
-  set inst_band [band [lindex [center $inst] 1]]
-  if {[info exists cell_area($inst_band)]} {
-    set cell_area($inst_band) [expr {$cell_area($inst_band) + double([$master getWidth]) * [$master getHeight]}]
-  }
-}
-foreach band [lsort [array names row_area]] {
-  puts [format "Band %d: rows %.0f%% filled after the first placement" $band [expr {100.0 * $cell_area($band) / $row_area($band)}]]
-}
-
-# Units, a tie cell going with its load's
-array set unit {}
-foreach inst $band_cells {
-  set name [$inst getName]
+  lappend band_gates $inst
+  set loads {}
+  set nets {}
   foreach iterm [$inst getITerms] {
-    if {[string match eco_tie* $name] && [$iterm isOutputSignal]} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load getInst] ne $inst} {
-          set name [[$load getInst] getName]
-        }
-      }
-    }
-  }
-  lappend unit([string range $name 0 [expr {[string last / $name] - 1}]]) $inst
-}
-
-foreach key [lsort [array names unit]] {
-  set split_bands {}
-  foreach inst $unit($key) {
-    lappend split_bands $new_band($inst)
-  }
-  set best split
-  set best_cost [crossing_nets]
-  for {set band 0} {$band <= [llength $srams]} {incr band} {
-    lassign [band_range $band] low high
-    if {$high <= $low || ![info exists row_area($band)]} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![info exists net_cells($net)]} {
       continue
     }
-    foreach inst $unit($key) {
-      set new_band($inst) $band
+    if {$net_small($net)} {
+      lappend nets $net
     }
-    set cost [crossing_nets]
-    if {$cost < $best_cost} {
-      set best $band
-      set best_cost $cost
+    if {![$iterm isOutputSignal]} {
+      continue
     }
-  }
-  if {$best eq "split"} {
-    foreach inst $unit($key) old $split_bands {
-      set new_band($inst) $old
+    foreach other $net_cells($net) {
+      if {$other ne $inst} {
+        lappend loads $other
+      }
     }
-    continue
+    lappend loads {*}$net_fixed($net)
   }
-  foreach inst $unit($key) old $split_bands {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    if {[info exists cell_area($old)]} {
-      set cell_area($old) [expr {$cell_area($old) - $area}]
-    }
-    set cell_area($best) [expr {$cell_area($best) + $area}]
-    set new_band($inst) $best
-  }
-
-  set blockages {}
-  for {set band 0} {$band <= [llength $srams]} {incr band} {
-    lassign [band_range $band] low high
-    if {$band != $best && $high > $low} {
-      lappend blockages [odb::dbBlockage_create $block [$core xMin] $low [$core xMax] $high]
-    }
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  foreach inst $unit($key) {
-    $inst setPlacementStatus NONE
-  }
-  global_placement -incremental -density 0.80 -overflow 0.20
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  foreach inst $unit($key) {
-    set new_y($inst) [lindex [center $inst] 1]
-  }
-  puts [format "Unit %s: %d new cells placed in band %d, its rows %.0f%% filled" $key [llength $unit($key)] $best \
-    [expr {100.0 * $cell_area($best) / $row_area($best)}]]
+  set gate_loads($inst) [lsort -unique $loads]
+  set gate_nets($inst) [lsort -unique $nets]
 }
 
-set vote_limit 16
-for {set round 0} {$round < 10} {incr round} {
-  set changed 0
-  foreach inst $band_cells {
-    set net_bands {}
-    array unset heights
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} ||
-          [llength [$net getITerms]] > $vote_limit} {
-        continue
-      }
-      set bands {}
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
-          continue
-        }
-        if {[info exists new_band($neighbour)]} {
-          set other_band $new_band($neighbour)
-          set height $new_y($neighbour)
+proc assign_gates {} {
+  global band_gates gate_loads gate_nets is_register new_band net_cells net_fixed
+  array set reach {}
+  foreach inst $band_gates {
+    set reach($inst) 0
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $band_gates {
+      set mask 0
+      foreach load $gate_loads($inst) {
+        if {[string is integer -strict $load]} {
+          set mask [expr {$mask | (1 << $load)}]
+        } elseif {[info exists is_register($load)]} {
+          set mask [expr {$mask | (1 << $new_band($load))}]
         } else {
-          set box [$other getBBox]
-          set height [expr {([$box yMin] + [$box yMax]) / 2}]
-          set other_band [band $height]
+          set mask [expr {$mask | $reach($load)}]
         }
-        lappend bands $other_band
-        lappend heights($other_band) $height
       }
-      foreach bterm [$net getBTerms] {
-        lappend bands 0
-        lappend heights(0) [[$block getCoreArea] yMin]
+      if {$mask != $reach($inst)} {
+        set reach($inst) $mask
+        set changed 1
       }
-      lappend net_bands [lsort -unique $bands]
     }
-    set best $new_band($inst)
-    set best_cost -1
-    foreach candidate [lsort -integer -unique [concat $best {*}$net_bands]] {
-      set cost 0
-      foreach bands $net_bands {
-        if {[llength [lsort -unique [concat $bands $candidate]]] > 1} {
-          incr cost
+  }
+
+  set shared {}
+  foreach inst $band_gates {
+    set bands {}
+    for {set band 0} {(1 << $band) <= $reach($inst)} {incr band} {
+      if {$reach($inst) & (1 << $band)} {
+        lappend bands $band
+      }
+    }
+    if {[llength $bands] == 1} {
+      set new_band($inst) [lindex $bands 0]
+    } elseif {[llength $bands] > 1} {
+      lappend shared [list $inst $bands]
+    }
+  }
+  foreach item $shared {
+    lassign $item inst bands
+    set best [lindex $bands 0]
+    set best_count -1
+    foreach band $bands {
+      set count 0
+      foreach net $gate_nets($inst) {
+        set others $net_fixed($net)
+        foreach cell $net_cells($net) {
+          if {$cell ne $inst} {
+            lappend others $new_band($cell)
+          }
+        }
+        if {$band in $others} {
+          incr count
         }
       }
-      if {$best_cost < 0 || $cost < $best_cost || ($cost == $best_cost && $candidate == $new_band($inst))} {
-        set best $candidate
+      if {$count > $best_count} {
+        set best $band
+        set best_count $count
+      }
+    }
+    set new_band($inst) $best
+  }
+  return [llength $shared]
+}
+
+# The new registers of one bus, named by their outputs, share a band, the
+# one that leaves the fewest nets across an SRAM once the gates have
+# followed
+array set buses {}
+foreach inst $new_registers {
+  regsub {(\[[0-9]+\])+$} [string map {\\ {}} [[[$inst findITerm Q] getNet] getName]] {} bus
+  lappend buses($bus) $inst
+}
+puts "Register buses [array size buses]"
+
+foreach bus [array names buses] {
+  set votes {}
+  foreach inst $buses($bus) {
+    lappend votes $new_band($inst)
+  }
+  set first [lindex [lsort -integer $votes] [expr {[llength $votes] / 2}]]
+  foreach inst $buses($bus) {
+    set new_band($inst) $first
+  }
+}
+for {set round 0} {$round < 2} {incr round} {
+  foreach bus [lsort [array names buses]] {
+    set best ""
+    set best_cost -1
+    foreach band $row_bands {
+      foreach inst $buses($bus) {
+        set new_band($inst) $band
+      }
+      assign_gates
+      set cost [crossing_nets]
+      if {$best_cost < 0 || $cost < $best_cost} {
+        set best $band
         set best_cost $cost
       }
     }
-    if {$best != $new_band($inst)} {
-      set sorted [lsort -integer $heights($best)]
+    foreach inst $buses($bus) {
       set new_band($inst) $best
-      set new_y($inst) [lindex $sorted [expr {[llength $sorted] / 2}]]
-      incr changed
     }
   }
-  if {$changed == 0} {
-    break
-  }
 }
+set shared [assign_gates]
+set crossing_after [crossing_nets]
 
-set moved 0
+array set band_count {}
+foreach inst $band_cells {
+  incr band_count($new_band($inst))
+}
+foreach band $row_bands {
+  puts "Band $band: [expr {[info exists band_count($band)] ? $band_count($band) : 0}] new and released cells"
+}
+puts "Nets across an SRAM $crossing_after (after the first placement $crossing_before), gates reaching two bands $shared"
+
+# ---------------------------------------------------------------- placement in bands
+# A cell that changed band goes to the median height of its small nets'
+# pins in its new band, and the legalizer finds it a site there. Placed
+# again band by band with the other bands blocked, the global placer
+# diverged at once (GPL-0305).
+set band_moves 0
 foreach inst $band_cells {
   lassign [center $inst] x y
   if {[band $y] == $new_band($inst)} {
     continue
   }
+  set heights {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![info exists net_small($net)] || !$net_small($net)} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] eq $inst} {
+        continue
+      }
+      set box [$pin getBBox]
+      set height [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[band $height] == $new_band($inst)} {
+        lappend heights $height
+      }
+    }
+  }
   lassign [band_range $new_band($inst)] low high
-  set height [expr {min(max($new_y($inst), $low + 10 * $dbu), $high - 10 * $dbu)}]
+  if {[llength $heights] > 0} {
+    set y [lindex [lsort -integer $heights] [expr {[llength $heights] / 2}]]
+  }
+  set height [expr {min(max($y, $low + 10 * $dbu), $high - 10 * $dbu)}]
   $inst setLocation [lindex [$inst getLocation] 0] [expr {int($height)}]
-  incr moved
+  incr band_moves
 }
-puts "Cells moved to the band of their connections: $moved, nets across an SRAM [crossing_nets] (before $crossing_before)"
+puts "Cells moved to their band: $band_moves"
 
 # ---------------------------------------------------------------- legalization
 # The legalizer can push a cell past an SRAM into the next band. Such a
@@ -683,7 +722,7 @@ set strays 0
 foreach inst $band_cells {
   if {[band [lindex [center $inst] 1]] != $new_band($inst)} {
     lassign [band_range $new_band($inst)] low high
-    set height [expr {min(max($new_y($inst), $low + 10 * $dbu), $high - 10 * $dbu)}]
+    set height [expr {min(max([lindex [center $inst] 1], $low + 10 * $dbu), $high - 10 * $dbu)}]
     $inst setLocation [lindex [$inst getLocation] 0] [expr {int($height)}]
     incr strays
   }
@@ -965,11 +1004,17 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
 # ---------------------------------------------------------------- global route
-# Congestion is allowed here so that the reports show where it lies, and
-# the route stage fails on any violation that it leaves
+# Metal4 gets its whole track count. With the frozen 0.15, the side
+# channels beside line 0's SRAM ran out of upright tracks, and four nets
+# between the middles of the bands were routed over the SRAM (65 tiles
+# over capacity), while Metal4 was under a fifth used over the partition.
+# Each global route must end without overflow, since no wire can follow a
+# guide over an SRAM.
+set_global_routing_layer_adjustment Metal4 0.00
+
 set rerouted [release_wires]
 pin_access
-global_route -allow_congestion -congestion_report_file $reports/patch_congestion.rpt -verbose
+global_route -congestion_report_file $reports/patch_congestion.rpt -verbose
 
 # The last round is on the global route's wires, with the frozen flow's
 # margins
@@ -982,7 +1027,7 @@ restore_frozen
 
 global_route -start_incremental
 legalize
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/patch_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/patch_congestion_timing.rpt
 
 # ---------------------------------------------------------------- antennas and fill
 lock_frozen 1

@@ -87,6 +87,11 @@ that stage, and area is the standard-cell area without fill.
                   repairs
    40   gcr_top   Crossing buffers for the nets    global                              938                    gcr_top_floorplan.rst
                   routed over a stack
+   41   gcr_part  ECO run F: gates take their      global                              65                     gcr_part_eco.rst
+                  endpoints' band
+   42   gcr_part  ECO run G: Metal4 at its whole   final     -1.203  -115.3  +0.019    0      0               gcr_part_eco.rst
+                  track count; equivalence fails
+                  on 77 registers
    ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run.

@@ -40,10 +40,15 @@ The ghost-suppression ECO is specified (`doc/plan.rst` section 12), its RTL
 and bench changes are patches in `eco/`, and its bench, mutants and the
 retroreflector case pass on the ECO RTL; the retroreflector case fails on
 the frozen RTL, as it must. Its physical stage on the frozen partition
-database (`make eco-patch-gcr_part`) does not finish yet: the new detector
-nets that cross line 0's SRAM leave 303 global-route tiles over, and the
-antenna repair stops on that congestion (run 36), so the ECO has no routed
-database, views or sign-off (`runs/gcr_part_eco.rst`).
+database (`make eco-patch-gcr_part`, then the route, final and scan shift
+targets) now routes: with each new gate placed on the side of line 0's
+SRAM that its endpoints are on, the global routes end without overflow
+and the detailed route without violations (run G). It does not sign off.
+Setup misses by 1.203 ns at new registers that a new clock leaf makes
+late, port skew by 0.034 ns, and equivalence fails on 77 registers of
+line 0's list and the window count, which points at the cone comparison.
+The patch adds 3,502 cells against the goal of 2,400. The views were not
+built (`runs/gcr_part_eco.rst`).
 
 Release 1.0 has not been made, because no level but the partition has
 given SIGNOFF PASS. The partition alone also meets the release bars:
@@ -99,6 +104,7 @@ last routed top; the redesigned floorplan's figures are from runs 28 and 29
 | Flat timing across both levels | slack >= 0 | -6.019 ns setup (func, slow), -0.733 ns hold; top registers 3.32 ns mean against the partitions' 2.68 ns | `scripts/flat_timing.sh`, run 23 |
 | Mutants, all modules and control | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20; top 27 of 30, 17 of 20 (survivors listed in `doc/design_review.rst`) | `signoff run --only bench,mutants`, commit b23f9b3 |
 | Unit clock gates closed through the idle trace | every gate | all, 4,665 `clk_smp` and 3,499 `hclk` idle cycles | `scripts/gate_bench.sh`, commit b23f9b3 |
+| ECO partition, routed (run G) | SIGNOFF PASS | setup -1.203 ns, port skew 0.534 ns, equivalence 77 registers differ, cells added 3,502 (goal 2,400); the frozen check, LVS, antennas and the scan shift pass, the router leaves no violation, and sign-off's DRC, gate-level and power checks did not finish; open | checks by group on run G, `runs/gcr_part_eco.rst` |
 | Retroreflector case, ECO RTL | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged (frozen RTL: 32 ghost records, 0 flagged) | ECO bench, commit 3a4f14b |
 | Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | sign-off runs 17 and 23 |
 
