@@ -11,7 +11,7 @@ copies of the hardened partition `gcr_part` (two lines each), the shot
 sequencer, the detection merger, the range-rate estimator over four SRAMs and
 the AHB-Lite register file.
 
-![Top gcr_top placed on the redesigned floorplan, run 28: partitions, SRAM stacks at the spine's ends, cells in the strips and corridor; supply grid hidden](runs/gcr_top_placed.png)
+![Top gcr_top placed on the redesigned floorplan, run 38 (scripts/layout_picture.py): partitions, SRAM stacks at the spine's ends, cells in the strips and corridor; supply grid hidden](runs/gcr_top_placed.png)
 
 The design is **not signed off**. The partition `gcr_part` passes its whole
 `signoff run` (SIGNOFF PASS, run 17). The top `gcr_top` was routed once on
