@@ -68,8 +68,8 @@ Partition figures are from its whole sign-off run (run 17, commit 51ecaa4),
 and a rebuild of the partition from commit 3dd4f0d gave SIGNOFF PASS with
 the same figures.
 Top figures are from its whole sign-off run on run 23 (commit 004a05d), the
-last routed top; the redesigned floorplan's figures are from runs 28 and 29
-(commit 1d0f09e and after). Run records are in `runs/`.
+last routed top; the redesigned floorplan's figures are from runs 28 to 38
+(commit 1d0f09e and after, run 38 at 739df4d). Run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
