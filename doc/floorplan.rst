@@ -111,6 +111,23 @@ passes, holds every column cell of the placed database within the column
 and both stack ends blocked on Metal2 and Metal4. Later trades (two after
 the clock tree) are not checked.
 
+The placer's wire model does not see that a net between the strips can
+cross the band only in the corridor. After the second global placement
+and after each repair, a refinement therefore moves single cells to
+their mirror height in the other strip when that shortens their nets'
+detours, a crossing net costing the band's height plus its way to the
+corridor and back. The area moved each way is held within 15,000 um2,
+and clock-tree cells stay put. A cell that joins both strips away from
+the corridor, such as a merger gate between the two east links, moves
+along its strip into the corridor's nearer half when the detours saved
+outweigh the wire added, except after the last repair of the
+global-route stage, where such a move would go unrepaired. Before the
+placement's repair, every net that reaches macro input pins in both
+strips (the estimator's write entry, masks and address and the
+configuration of the partitions, 47 nets) drives one buffer at the
+corridor's mouth on each side, so that its buffer trees stay in their
+strips.
+
 4. Channels, pins and layers
 ============================
 
@@ -251,28 +268,33 @@ groups to the corridor. R0 and MX are kept for these reasons:
 9. Routing capacity
 ===================
 
-The floorplan has been judged at the first global route only. Table 7
-gives the figures of run 32's and run 38's databases
-(``runs/gcr_top_floorplan.rst``, sections 2.14 and 2.15).
+Table 7 gives the first global route of the main runs on this floorplan
+(``runs/gcr_top_floorplan.rst``, sections 2.14 to 2.19).
 
-.. table:: Table 7. First global route, runs 32 and 38
+.. table:: Table 7. First global route
 
-   ==========================================  ===========  =========
-   Database                                    Tiles over   Wire (m)
-   ==========================================  ===========  =========
-   Placed, before the clock tree               12           2.73
-   Clock tree, clock nets left out             181          2.95
-   Clock tree, every net                       1,054        3.20
-   Clock tree with diodes and read buffers     2,096        not read
-   As above, read paths at the pins (run 38)   871          3.20
-   ==========================================  ===========  =========
+   ==============================================  ===========  =========
+   Database                                        Tiles over   Wire (m)
+   ==============================================  ===========  =========
+   Placed, before the clock tree (run 32)          12           2.73
+   Clock tree, clock nets left out (run 32)        181          2.95
+   Clock tree, every net (run 32)                  1,054        3.20
+   Clock tree with diodes and read buffers (32)    2,096        not read
+   Read paths at the pins (run 38)                 871          3.20
+   Macro inputs split, strip sides (run 43)        215          3.03
+   Configuration split, pull (run 46)              97           2.95
+   As run 46, layers at nearly whole tracks (48)   0            2.54
+   ==============================================  ===========  =========
 
-The placed design fits the spine's tracks. The clock tree's trunks cross
-the stacks from strip to strip, and the diodes, the SRAM read buffers and
-the repairs' buffers crowd the corridor's mouths, so the first route after
-the tree spills over the stacks, where the tiles have no capacity. Placing
-the SRAM read paths at the pin edges (run 38) halved the overflow. Moving
-the remaining crossings into the corridor (runs 31, 33, 34, 37, 39 and 40)
-only moved the excess into the strips or the corridor. The stages after
-placement add about 0.5 m of wire, and the tracks near the corridor do
-not hold it, so the floorplan does not route as it stands.
+The placed design fits the spine's tracks, and only 277 nets join the two
+strips, against about 700 upright tracks in the corridor. What
+overflowed were nets drawn across a stack: buffer trees that paired the
+same pins of the north and south SRAM of a stack, cells that the placer
+left on the far side of a stack from their loads, and merger gates that
+join links of both rows east of the corridor. The macro inputs split at
+the corridor's mouths, the strip refinement and the pull into the
+corridor (section 3) remove most of them. The strips then carry 500 to
+590 nets across each cut between x 700 and 1,200 um, against about 615
+horizontal tracks, so the last of the overflow is removed only with the
+layers at nearly their whole track count, and 119 nets of the second
+route are detoured more than 100 um round the busiest part of the strips.

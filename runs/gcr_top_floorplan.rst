@@ -462,10 +462,115 @@ in the corridor. The tiles over the east stack take whatever the corridor
 and the column's east part do not hold, whichever nets those are. The
 change was not kept, and the stage keeps run 38's form.
 
+2.18 Runs 43 to 45, strip sides and split macro inputs
+-----------------------------------------------------
+
+A count of run 38's placed database found only 277 nets with pins in
+both strips, against the corridor's 700 or so upright tracks, so the
+corridor itself is not short of capacity. The overflow comes from the
+way such nets are drawn. The estimator writes ``{4{memory_entry}}`` and
+a mask of four slot bits widened to 64, so each write bit reaches the
+same pins of the north and the south SRAM of both stacks, 16 pins for an
+entry bit and 64 for a slot bit. The placement's repair clustered each
+pair of pins at one x across a stack, put the buffer between them and
+left it to the legalizer, which moved it into one strip, so that the
+net crossed the stack at the pin's x (``u_rate/net11885``, pins at x 190
+to 210 um in both strips, 600 um from the corridor). The placer's wire
+model does not see the band either, so connected cells sit on both sides
+of a stack, as ``g_part[3].u_dist/middle_pair`` did in run 37.
+
+Run 43 changed two things. Before the placement's repair, every net that
+reaches macro input pins in both strips is traced back through the
+buffers that the global placement gave it, and drives one buffer at the
+corridor's mouth on each side, which drives that side's pins (24 SRAM
+nets). After each placement and repair pass a refinement moves single
+cells to their mirror height in the other strip when that shortens the
+detours of their nets, a crossing net costing the band's height plus the
+way to the corridor and back. The summed detour of the placed database
+fell from 169 mm (run 38) to 98 mm after the clock tree, and the first
+global route left 221 overflow in 215 tiles on 3.03 m of wire, against
+run 38's 886 on 3.20 m:
+
+.. code-block:: text
+
+   Metal2          174707         79694           45.62%             1 /  1 / 71
+   Metal3          204442        124975           61.13%             2 /  1 / 43
+   Metal4          204086         51972           25.47%             1 /  1 / 51
+   Metal5          216514         78187           36.11%             2 /  0 / 56
+   Total           799749        334828           41.87%             6 /  3 / 221
+
+The rest came from about ten nets over the east stack: the merger's
+gates east of the corridor, each joining a link of the north row to one
+of the south row (``u_merge/net10568`` from a buffer at (1706, 1266) to
+a gate at (1331, 998)), a configuration bit to the pins of both east
+partitions at x 1,359 um, and ``bank_step`` to the distribution
+registers of partitions 1 and 3. A single move cannot give such a cell
+a side.
+
+Run 44 added the configuration nets to the split (47 nets in all) and
+moved a cell on a crossing net along its strip to 10 um inside the
+corridor's edge when the detours saved outweighed the wire added (70
+cells after global placement). The summed detour fell to 69 mm, but the
+first global route left 346 overflow (328 tiles): the pulled cells stood
+in one column at the corridor's east edge, and the merger's remaining
+crossings and three clock nets took the tiles beside it. Run 45 ranked
+the merger's 16,030 um2 of column cells with the band's middle, so that
+they filled the corridor's rows, and spread the pulled cells over the
+corridor's nearer half. The link receivers then ran their 64-bit beats
+from all four partitions into the corridor, and the first global route
+left 19,501 overflow in 15,672 tiles. The corridor's rows were full,
+and the runs of the split SRAM nets and of the partitions' sample data
+spilled over the south partitions (8,376 tiles) and the stacks (4,397
+tiles). The merger's ranking was not kept.
+
+2.19 Runs 46 to 48, the first route without overflow
+-----------------------------------------------------
+
+Run 46 is run 45 without the merger's ranking: the split of 47 macro
+input nets, the strip refinement and the pull into the corridor's nearer
+half. Its first global route, with the layers' adjustments unchanged,
+left 118 overflow in 97 tiles on 2.95 m of wire, 43 of the tiles
+horizontal in the north strip and 44 over the stacks, from a few merger
+and distribution nets and one clock net.
+
+Run 47 routed run 43's clock-tree database again with the layers keeping
+nearly all of their tracks (Metal2, Metal3 and Metal5 at 0.05 and Metal4
+at 0). Both global routes of the stage, before and after the repair,
+ended without overflow. After the repair, though, the refinement's pull
+moved 30 cells towards the corridor, nothing repaired them, and the
+second route left setup at -2.843 ns with slews up to 6.06 ns. The pull
+is therefore left out after the stage's last repair.
+
+Run 48 is run 46 with run 47's adjustments, built by ``make`` from the
+committed scripts. Both global routes end without overflow:
+
+.. code-block:: text
+
+   Metal2          201804         67399           33.40%             0 /  0 /  0
+   Metal3          233467        109125           46.74%             0 /  0 /  0
+   Metal4          219884         33601           15.28%             0 /  0 /  0
+   Metal5          231062         69417           30.04%             0 /  0 /  0
+   Total           886217        279542           31.54%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2536596 um
+   Repaired design's global route: 0 congested tiles
+
+On the first route's estimates the repair took setup from -2.553 to
+-0.491 ns and repaired hold at both corners. The whole second route
+(2.62 m) left setup at -0.349 ns, within the -0.375 ns that the plan
+allows at this point, but hold at -0.423 ns and 78 pins over the slew or
+capacitance limits. The second route is free of overflow because it
+takes long ways round: 119 nets have guides more than 100 um outside
+their pins' box, such as ``g_part[1].u_dist/middle_pair[6]``, whose three
+pins lie in the north strip between x 384 and 1,224 um and whose guides
+reach the die's north edge. The strips carry 500 to 590 nets across each
+cut between x 700 and 1,200 um, against about 615 horizontal tracks, and
+two clock nets of the merger were detoured by 580 and 680 um, which
+clocks link 3's receiver registers 1.2 ns apart and makes the hold miss.
+
 3. Results
 ==========
 
-.. table:: Table 3. Runs 24 to 40
+.. table:: Table 3. Runs 24 to 48
 
    ===  =====================================  ========  =======  ======  ======
    Run  Change                                 Stage     WNS      TNS     Hold
@@ -497,6 +602,18 @@ change was not kept, and the stage keeps run 38's form.
         overflow 4,426
    40   Crossing buffers for the nets routed   global    failed
         over a stack: overflow 938
+   43   Macro inputs split at the corridor,    global    failed
+        strip sides: overflow 221
+   44   Configuration split too, pull to the   global    failed
+        corridor's edge: overflow 346
+   45   Merger ranked into the corridor:       global    failed
+        overflow 19,501
+   46   Run 45 without the merger's ranking:   global    failed
+        overflow 118
+   47   Run 43's tree, layers at nearly their  global    -2.843   -226.3  -0.218
+        whole tracks: no overflow
+   48   Run 46 with run 47's layers, no pull   global    -0.349   -1.636  -0.423
+        after the last repair: no overflow
    ===  =====================================  ========  =======  ======  ======
 
 The merger's and estimator's gates stay 0.41 and 0.46 ns after the free

@@ -92,6 +92,16 @@ that stage, and area is the standard-cell area without fill.
    42   gcr_part  ECO run G: Metal4 at its whole   final     -1.203  -115.3  +0.019    0      0               gcr_part_eco.rst
                   track count; equivalence fails
                   on 77 registers
+   43   gcr_top   Macro inputs split at the        global                              221                    gcr_top_floorplan.rst
+                  corridor, strip sides
+   44   gcr_top   Configuration split, pull to     global                              346                    gcr_top_floorplan.rst
+                  the corridor's edge
+   45   gcr_top   Merger ranked into the corridor  global                              19501                  gcr_top_floorplan.rst
+   46   gcr_top   Run 45 without the merger's      global                              118                    gcr_top_floorplan.rst
+                  ranking
+   47   gcr_top   Layers at nearly their whole     global    -2.843  -226.3  -0.218    0                      gcr_top_floorplan.rst
+                  tracks, on run 43's tree
+   48   gcr_top   Run 46 with run 47's layers      global    -0.349  -1.636  -0.423    0                      gcr_top_floorplan.rst
    ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run.

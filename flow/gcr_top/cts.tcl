@@ -518,6 +518,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold  -hold_margin  0.08
 
 global_connect
+strip_sides $block
 detailed_placement
 
 # The tree's buffers and the hold buffers are legalized into the dense
@@ -529,6 +530,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold  -hold_margin  0.05
 
 global_connect
+strip_sides $block
 detailed_placement
 hold_column $block
 optimize_mirroring

@@ -128,6 +128,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 foreach inst $column_cells {
   $inst setPlacementStatus PLACED
 }
+strip_sides $block
 
 # Buffers from the timing-driven passes join the supply nets
 global_connect

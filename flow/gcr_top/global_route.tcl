@@ -97,11 +97,12 @@ global_connect
 detailed_placement
 
 # ---------------------------------------------------------------- global route
-# The layers keep more of their tracks than at placement: with the layers'
-# own adjustments the router had not removed its overflow after two rounds
-# of 50 iterations (run 28). What overflow remains is reported and left to
-# the detailed router.
-foreach {layer adjustment} {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.10} {
+# The layers keep nearly all of their tracks. The last few nets that
+# join both strips away from the corridor need the corridor's mouths,
+# and with 0.15 on Metal2 and Metal3 a few of them were still routed
+# over the east stack (run 46, 97 tiles). Any overflow left stops the
+# stage.
+foreach {layer adjustment} {Metal2 0.05 Metal3 0.05 Metal4 0.00 Metal5 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -284,12 +285,24 @@ repair_timing -setup -setup_margin 0.30 -repair_tns 100
 repair_timing -hold  -hold_margin  0.08
 
 # An incremental route after each repair took over 20 minutes here, against
-# four for a whole route, so the repaired design is routed again whole
+# four for a whole route, so the repaired design is routed again whole.
+# Only cells left on the wrong side of a stack move before it, because a
+# pull towards the corridor after the repair cost 2.8 ns of setup on the
+# second route (run 47).
 global_connect
+strip_sides $block 0
 detailed_placement
 hold_column $block
+file delete $reports/global_route_congestion_repaired.rpt
 global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/global_route_congestion_repaired.rpt -verbose
+set overflow_tiles 0
+if {[file exists $reports/global_route_congestion_repaired.rpt]} {
+  set report [open $reports/global_route_congestion_repaired.rpt]
+  set overflow_tiles [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "Repaired design's global route: $overflow_tiles congested tiles"
 
 estimate_parasitics -global_routing
 clock_balance

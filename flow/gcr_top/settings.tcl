@@ -284,3 +284,329 @@ proc hold_column {block} {
     detailed_placement
   }
 }
+
+# ---------------------------------------------------------------- strip sides
+# The placer's wire model does not see that a net between the two strips
+# can cross the band only in the corridor, so it leaves connected cells on
+# both sides of a stack. Each movable cell outside the band is moved to the
+# other strip, at its mirror height, when that shortens its nets' detours.
+# A crossing net costs the band's height plus its way to the corridor and
+# back. Cells are taken by gain, and the area moved each way is held within
+# a budget so that neither strip fills. Clock-tree cells stay put, and a
+# cell that a repair placed over a stack starts on its nearer side.
+proc strip_sides {block {pull 1} {budget_um2 15000.0} {passes 4}} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name {band_y0 band_y1 corridor_x0 corridor_x1} {
+    set $name [expr {round([[odb::dbDoubleProperty_find $block $name] getValue] * $dbu)}]
+  }
+  set band_height [expr {$band_y1 - $band_y0}]
+  set budget [expr {$budget_um2 * $dbu * $dbu}]
+
+  # Pins of every net on each side
+  array set north {}
+  array set south {}
+  array set x_min {}
+  array set x_max {}
+  set movable {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set is_block [$master isBlock]
+    set is_cell [expr {!$is_block && [$master getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"}]
+    set drives_clock 0
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isOutputSignal]} {
+          set drives_clock 1
+        }
+        continue
+      }
+      if {[$net getITermCount] + [$net getBTermCount] > 64} {
+        continue
+      }
+      if {$is_block} {
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      } else {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set id [$net getId]
+      if {![info exists x_min($id)]} {
+        set north($id) 0
+        set south($id) 0
+        set x_min($id) $x
+        set x_max($id) $x
+      }
+      if {$x < $x_min($id)} {set x_min($id) $x}
+      if {$x > $x_max($id)} {set x_max($id) $x}
+      set in_corridor [expr {$x >= $corridor_x0 && $x <= $corridor_x1}]
+      if {$y >= $band_y1 || (!$in_corridor && $y > ($band_y0 + $band_y1) / 2 && $y > $band_y0)} {
+        incr north($id)
+        set side 1
+      } elseif {$y <= $band_y0 || !$in_corridor} {
+        incr south($id)
+        set side -1
+      } else {
+        set side 0
+      }
+      dict incr nets $id
+    }
+    if {$is_cell && !$drives_clock && [dict size $nets] > 0 && $side != 0} {
+      lappend movable [list $inst $side $nets [expr {double([$master getWidth]) * [$master getHeight]}]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![info exists x_min([$net getId])]} {
+      continue
+    }
+    set id [$net getId]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $x_min($id)} {set x_min($id) $x}
+    if {$x > $x_max($id)} {set x_max($id) $x}
+    if {$y >= $band_y1} {
+      incr north($id)
+    } elseif {$y <= $band_y0} {
+      incr south($id)
+    }
+  }
+
+  # Detour of a net with the given pin counts
+  foreach id [array names x_min] {
+    set reach($id) [expr {$band_height + 2 * max(0, $corridor_x0 - $x_max($id), $x_min($id) - $corridor_x1)}]
+  }
+  set moved 0
+  set balance 0.0
+  set before 0.0
+  foreach id [array names x_min] {
+    if {$north($id) > 0 && $south($id) > 0} {
+      set before [expr {$before + $reach($id)}]
+    }
+  }
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set ranked {}
+    foreach entry $movable {
+      lassign $entry inst side nets area
+      set gain 0
+      dict for {id count} $nets {
+        set n $north($id)
+        set s $south($id)
+        set was [expr {$n > 0 && $s > 0}]
+        if {$side > 0} {
+          set n [expr {$n - $count}]
+          set s [expr {$s + $count}]
+        } else {
+          set n [expr {$n + $count}]
+          set s [expr {$s - $count}]
+        }
+        set now [expr {$n > 0 && $s > 0}]
+        set gain [expr {$gain + ($was - $now) * $reach($id)}]
+      }
+      if {$gain > 0} {
+        lappend ranked [list $gain $entry]
+      }
+    }
+    set pass_moves 0
+    set kept {}
+    array set flipped {}
+    foreach item [lsort -integer -decreasing -index 0 $ranked] {
+      lassign [lindex $item 1] inst side nets area
+      set gain 0
+      dict for {id count} $nets {
+        set n $north($id)
+        set s $south($id)
+        set was [expr {$n > 0 && $s > 0}]
+        if {$side > 0} {
+          set n [expr {$n - $count}]
+          set s [expr {$s + $count}]
+        } else {
+          set n [expr {$n + $count}]
+          set s [expr {$s - $count}]
+        }
+        set now [expr {$n > 0 && $s > 0}]
+        set gain [expr {$gain + ($was - $now) * $reach($id)}]
+      }
+      set shift [expr {-$side * $area}]
+      if {$gain <= 0 || abs($balance + $shift) > $budget} {
+        continue
+      }
+      set balance [expr {$balance + $shift}]
+      dict for {id count} $nets {
+        if {$side > 0} {
+          incr north($id) -$count
+          incr south($id) $count
+        } else {
+          incr north($id) $count
+          incr south($id) -$count
+        }
+      }
+      set flipped($inst) 1
+      lassign [$inst getLocation] x y
+      set height [[$inst getMaster] getHeight]
+      if {$side > 0} {
+        set y [expr {$band_y0 - max(0, $y - $band_y1) - $height}]
+      } else {
+        set y [expr {$band_y1 + max(0, $band_y0 - ($y + $height))}]
+      }
+      $inst setLocation $x $y
+      incr pass_moves
+    }
+    set next {}
+    foreach entry $movable {
+      lassign $entry inst side nets area
+      if {[info exists flipped($inst)]} {
+        set side [expr {-$side}]
+      }
+      lappend next [list $inst $side $nets $area]
+    }
+    set movable $next
+    array unset flipped
+    incr moved $pass_moves
+    if {$pass_moves == 0} {
+      break
+    }
+  }
+  set after 0.0
+  foreach id [array names x_min] {
+    if {$north($id) > 0 && $south($id) > 0} {
+      set after [expr {$after + $reach($id)}]
+    }
+  }
+  puts [format "Strip sides: %d cells moved, net area moved south %.0f um2, detour %.0f to %.0f mm" \
+    $moved [expr {$balance / $dbu / $dbu}] [expr {$before / $dbu / 1000}] [expr {$after / $dbu / 1000}]]
+  if {$pull} {
+    corridor_pull $block
+  }
+}
+
+# A cell that joins both strips, such as the merger's gate between the two
+# east links, cannot be given a side. It moves along its strip into the
+# corridor's width when the detours saved outweigh the wire added, its
+# distance from the corridor scaled into the corridor's nearer half so
+# that such cells keep their order and do not pile up at one edge.
+proc corridor_pull {block {passes 4}} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name {band_y0 band_y1 corridor_x0 corridor_x1} {
+    set $name [expr {round([[odb::dbDoubleProperty_find $block $name] getValue] * $dbu)}]
+  }
+  set band_height [expr {$band_y1 - $band_y0}]
+  set inner [expr {round(10 * $dbu)}]
+  set core [$block getCoreArea]
+  set total_moves 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set candidates {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] > 64} {
+        continue
+      }
+      set cost [net_detour $net "" 0 $band_y0 $band_y1 $corridor_x0 $corridor_x1]
+      if {[lindex $cost 1] <= $band_height} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+          dict set candidates [$inst getId] $inst
+        }
+      }
+    }
+    set moves 0
+    foreach inst [dict values $candidates] {
+      set box [$inst getBBox]
+      set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$centre_y > $band_y0 && $centre_y < $band_y1} {
+        continue
+      }
+      set drives_clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isOutputSignal]} {
+          set drives_clock 1
+        }
+      }
+      if {$drives_clock} {
+        continue
+      }
+      set width [$box getDX]
+      lassign [$inst getLocation] x y
+      set half [expr {($corridor_x1 - $corridor_x0) / 2 - $inner}]
+      if {$x + $width / 2 > $corridor_x1} {
+        set reach [expr {double($x - $corridor_x1) / ([$core xMax] - $corridor_x1)}]
+        set target [expr {round($corridor_x1 - $inner - $width - $reach * $half)}]
+      } elseif {$x + $width / 2 < $corridor_x0} {
+        set reach [expr {double($corridor_x0 - $x) / ($corridor_x0 - [$core xMin])}]
+        set target [expr {round($corridor_x0 + $inner + $reach * $half)}]
+      } else {
+        continue
+      }
+      set gain 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] > 64} {
+          continue
+        }
+        set before [net_detour $net "" 0 $band_y0 $band_y1 $corridor_x0 $corridor_x1]
+        set after  [net_detour $net $inst [expr {$target + $width / 2}] $band_y0 $band_y1 $corridor_x0 $corridor_x1]
+        set gain [expr {$gain + [lindex $before 0] + [lindex $before 1] - [lindex $after 0] - [lindex $after 1]}]
+      }
+      if {$gain > 0} {
+        $inst setLocation $target $y
+        incr moves
+      }
+    }
+    incr total_moves $moves
+    if {$moves == 0} {
+      break
+    }
+  }
+  puts "Corridor pull: $total_moves cells moved towards the corridor"
+}
+
+# Span in x and detour of a net, with one cell's centre moved to new_x
+proc net_detour {net moved new_x band_y0 band_y1 corridor_x0 corridor_x1} {
+  set north 0
+  set south 0
+  set x_min ""
+  set x_max ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+    } else {
+      set box [$inst getBBox]
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$inst eq $moved} {
+      set x $new_x
+    }
+    lappend points $x [expr {([$box yMin] + [$box yMax]) / 2}] [expr {$x >= $corridor_x0 && $x <= $corridor_x1}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 0
+  }
+  foreach {x y in_corridor} $points {
+    if {$x_min eq "" || $x < $x_min} {set x_min $x}
+    if {$x_max eq "" || $x > $x_max} {set x_max $x}
+    if {$y >= $band_y1 || (!$in_corridor && $y > ($band_y0 + $band_y1) / 2)} {
+      incr north
+    } elseif {$y <= $band_y0 || !$in_corridor} {
+      incr south
+    }
+  }
+  if {$x_min eq ""} {
+    return {0 0}
+  }
+  set detour 0
+  if {$north > 0 && $south > 0} {
+    set detour [expr {$band_y1 - $band_y0 + 2 * max(0, $corridor_x0 - $x_max, $x_min - $corridor_x1)}]
+  }
+  return [list [expr {$x_max - $x_min}] $detour]
+}
