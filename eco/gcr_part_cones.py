@@ -12,8 +12,11 @@
 # one register.
 
 import argparse
+import os
 import re
+import subprocess
 import sys
+import tempfile
 import zlib
 from collections import defaultdict
 
@@ -496,7 +499,7 @@ class Patch:
     netlist maps to a frozen net of equal signature where one exists, so
     that unchanged logic is reused, and otherwise to a copy of its gate."""
 
-    def __init__(self, frozen, eco, frozen_eval, eco_eval, frozen_registers, eco_registers):
+    def __init__(self, frozen, eco, frozen_eval, eco_eval, frozen_registers, eco_registers, verdicts):
         self.frozen = frozen
         self.eco = eco
         self.frozen_eval = frozen_eval
@@ -508,6 +511,8 @@ class Patch:
         self.flops = []
         self.names = set(frozen.instances) | set(frozen.driver) | set(frozen.loads)
         self.reusable = self.frozen_nets_by_signature()
+        self.verdicts = verdicts
+        self.unproved = set()
 
     def frozen_nets_by_signature(self):
         """Frozen nets that new logic may take, by signature. Nets that are
@@ -527,10 +532,22 @@ class Patch:
             ones = bin(value).count("1")
             if ones < PATTERNS // 256 or ones > PATTERNS - PATTERNS // 256:
                 continue
-            rank = (self.is_delay(net), len(self.frozen.loads.get(net, [])))
-            if value not in table or rank < table[value][0]:
-                table[value] = (rank, net)
-        return {value: net for value, (rank, net) in table.items()}
+            rank = (self.is_delay(net), len(self.frozen.loads.get(net, [])), net)
+            table.setdefault(value, []).append(rank)
+        return {value: [rank[-1] for rank in sorted(ranks)] for value, ranks in table.items()}
+
+    def frozen_twin(self, net, value, inverted):
+        """First frozen net of the signature that the proof has not
+        refuted. One that is not yet proved is taken and listed."""
+        for candidate in self.reusable.get(value, []):
+            pair = (net, candidate, inverted)
+            verdict = self.verdicts.get(pair)
+            if verdict is False:
+                continue
+            if verdict is None:
+                self.unproved.add(pair)
+            return candidate
+        return None
 
     def is_delay(self, net):
         instance, pin = self.frozen.driver[net]
@@ -579,13 +596,15 @@ class Patch:
             if register not in self.frozen_registers and register in self.eco_registers:
                 return ("new", self.new_flop(register)), []
         value = self.eco_eval.value(net)
-        if value in self.reusable:
-            return ("old", self.reusable[value]), []
-        if value ^ MASK in self.reusable and leaf is None:
+        twin = self.frozen_twin(net, value, False)
+        if twin is not None:
+            return ("old", twin), []
+        twin = self.frozen_twin(net, value ^ MASK, True) if leaf is None else None
+        if twin is not None:
             output = self.new_name(net)
             inverter = self.new_name(f"{instance.rpartition('/')[0]}/inverse_{len(self.cells)}")
             self.cells.append((inverter, "sg13g2_inv_1",
-                               [("A", ("old", self.reusable[value ^ MASK])), ("Y", ("new", output))]))
+                               [("A", ("old", twin)), ("Y", ("new", output))]))
             return ("new", output), []
         if leaf is not None:
             if leaf.startswith("reg:"):
@@ -622,8 +641,143 @@ class Patch:
 
 
 # ============================================================================
+# Proof
+# ============================================================================
+
+class Prover:
+    """Proves ECO nets equal to frozen nets with ABC, as functions of the
+    registers, ports and SRAM outputs that both read. Equal signatures
+    alone let a frozen net stand in for an ECO net that differs from it
+    only on inputs that the patterns never met."""
+
+    def __init__(self, frozen, eco, rename):
+        self.sides = {"f": (frozen, Evaluator(frozen, {})), "e": (eco, Evaluator(eco, {}, rename))}
+        self.tables = {}
+
+    def truth_table(self, cell, pin):
+        key = (cell.name, pin)
+        if key not in self.tables:
+            size = 1 << len(cell.inputs)
+            mask = (1 << size) - 1
+            inputs = {}
+            for index, name in enumerate(cell.inputs):
+                inputs[name] = sum(1 << row for row in range(size) if row >> index & 1)
+            self.tables[key] = cell.functions[pin](inputs) & mask
+        return self.tables[key]
+
+    def node(self, side, net, names, lines):
+        """BLIF node of a net and its cone, written once"""
+        netlist, evaluator = self.sides[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            key = (side, current)
+            if key in names:
+                stack.pop()
+                continue
+            leaf = evaluator.leaf(current)
+            if leaf is not None:
+                if leaf in ("const:0", "const:1"):
+                    names[key] = "one" if leaf == "const:1" else "zero"
+                else:
+                    if leaf.startswith("open:"):
+                        leaf = f"open:{side}:{leaf[5:]}"
+                    names[key] = names.setdefault(("leaf", leaf), f"i{len(names)}")
+                stack.pop()
+                continue
+            instance, pin = netlist.driver[current]
+            master, pins = netlist.instances[instance]
+            cell = netlist.cells[master]
+            missing = [pins[name] for name in cell.inputs if name in pins and (side, pins[name]) not in names]
+            if missing:
+                stack.extend(missing)
+                continue
+            inputs = [names[(side, pins[name])] if name in pins else "zero" for name in cell.inputs]
+            output = f"n{len(names)}"
+            table = self.truth_table(cell, pin)
+            lines.append(".names " + " ".join(inputs + [output]))
+            for row in range(1 << len(inputs)):
+                if table >> row & 1:
+                    lines.append("".join(str(row >> index & 1) for index in range(len(inputs))) + " 1")
+            names[key] = output
+            stack.pop()
+        return names[(side, net)]
+
+    def prove(self, pairs):
+        """Verdict of each pair (eco net, frozen net, inverted): True where
+        proved equal, False where refuted or undecided"""
+        names = {}
+        lines = []
+        outputs = []
+        for index, (eco_net, frozen_net, inverted) in enumerate(pairs):
+            left = self.node("e", eco_net, names, lines)
+            right = self.node("f", frozen_net, names, lines)
+            outputs.append(f"m{index}")
+            if left == right:
+                lines.append(f".names m{index}")
+                lines.extend(["1"] if inverted else [])
+                continue
+            lines.append(f".names {left} {right} m{index}")
+            lines.extend(["11 1", "00 1"] if inverted else ["10 1", "01 1"])
+        inputs = sorted({name for key, name in names.items() if key[0] == "leaf"})
+        with tempfile.TemporaryDirectory() as folder:
+            with open(os.path.join(folder, "miter.blif"), "w") as handle:
+                handle.write(".model miter\n")
+                handle.write(".inputs " + " ".join(inputs) + "\n")
+                handle.write(".outputs " + " ".join(outputs) + "\n")
+                handle.write(".names zero\n.names one\n1\n")
+                handle.write("\n".join(lines) + "\n.end\n")
+            subprocess.run(["yosys-abc", "-c",
+                            "read_blif miter.blif; strash; &get -n; &fraig -x -C 2000; "
+                            "&sat -a -z -C 2000; &put; write_blif proved.blif"],
+                           cwd=folder, check=True, stdout=subprocess.DEVNULL)
+            proved = set()
+            with open(os.path.join(folder, "proved.blif")) as handle:
+                text = handle.read()
+        # ABC may write an output as a buffer of another constant one
+        nodes = {}
+        for block in text.split(".names")[1:]:
+            rows = [row.split() for row in block.split(".end")[0].strip().split("\n")]
+            nodes[rows[0][-1]] = (rows[0][:-1], [row for row in rows[1:] if row])
+        constants = {}
+
+        def constant(name):
+            if name not in constants:
+                constants[name] = None
+                inputs, rows = nodes.get(name, (None, None))
+                if inputs is not None:
+                    values = [constant(item) for item in inputs]
+                    if None not in values:
+                        value = 0
+                        for row in rows:
+                            cube = row[0] if inputs else ""
+                            if all(bit == "-" or int(bit) == values[index] for index, bit in enumerate(cube)):
+                                value = int(row[-1])
+                        constants[name] = value
+            return constants[name]
+
+        for index, output in enumerate(outputs):
+            if constant(output) == 0:
+                proved.add(index)
+        return [index in proved for index in range(len(pairs))]
+
+
+# ============================================================================
 # Main
 # ============================================================================
+
+def copy_cones(patch, eco, eco_data, eco_registers, changed, added):
+    for key in changed:
+        patch.reference(eco_data[key])
+    for register in added:
+        patch.reference(eco.instances[eco_registers[register]][1]["Q"])
+    index = 0
+    while index < len(patch.flops):
+        pins = patch.flops[index][3]
+        patch.reference(pins["D"])
+        patch.reference(pins.get("RESET_B", "const:1"))
+        index += 1
+
 
 def tcl_reference(reference):
     kind, value = reference
@@ -692,12 +846,29 @@ def main():
         return key
 
     # ---------------------------------------------------------------- compare
+    # An endpoint of equal signature is unchanged only where ABC proves it,
+    # and so is each pair of renamed registers
+    prover = Prover(frozen, eco, rename)
+    pairs = []
+    for register, frozen_register in sorted(rename.items()):
+        for kind in ("D", "R"):
+            pairs.append((eco_data[f"{kind}:{register}"], frozen_data[f"{kind}:{frozen_register}"], False))
+    refuted = [pair for pair, proved in zip(pairs, prover.prove(pairs)) if not proved]
+    if refuted:
+        raise SystemExit(f"gcr_part_cones.py: renamed registers not proved equal {refuted}")
+
     changed = []
+    equal = []
     for key in sorted(eco_data):
         if frozen_key(key) not in frozen_data:
             continue
         if frozen_eval.value(frozen_data[frozen_key(key)]) != eco_eval.value(eco_data[key]):
             changed.append(key)
+        else:
+            equal.append(key)
+    pairs = [(eco_data[key], frozen_data[frozen_key(key)], False) for key in equal]
+    hidden = [key for key, proved in zip(equal, prover.prove(pairs)) if not proved]
+    changed = sorted(changed + hidden)
     paired = {rename.get(register, register) for register in eco_registers}
     added = sorted(set(eco_registers) - set(frozen_registers) - set(rename))
     removed = sorted(set(frozen_registers) - paired)
@@ -709,7 +880,20 @@ def main():
         raise SystemExit(f"gcr_part_cones.py: endpoints without a twin {missing}, clocks changed {reclocked}")
 
     # ---------------------------------------------------------------- cones
-    patch = Patch(frozen, eco, frozen_eval, eco_eval, frozen_registers, eco_registers)
+    # The cones are copied again until every frozen net that they take is
+    # proved equal. A refuted net is copied, and its inputs are tried in
+    # the next round.
+    verdicts = {}
+    rounds = 0
+    while True:
+        patch = Patch(frozen, eco, frozen_eval, eco_eval, frozen_registers, eco_registers, verdicts)
+        copy_cones(patch, eco, eco_data, eco_registers, changed, added)
+        if not patch.unproved:
+            break
+        pairs = sorted(patch.unproved)
+        verdicts.update(zip(pairs, prover.prove(pairs)))
+        rounds += 1
+
     reconnect = []
     for key in changed:
         kind, name = key.split(":", 1)
@@ -767,6 +951,9 @@ def main():
         handle.write(f"Registers renamed        {len(rename)}\n")
         handle.write(f"Gates copied             {len(patch.cells)}\n")
         handle.write(f"ECO nets on frozen nets  {reused}\n")
+        handle.write(f"Equal signatures refuted {sum(1 for proved in verdicts.values() if not proved)}"
+                     f" in {rounds} rounds\n")
+        handle.write(f"Endpoints changed unseen {len(hidden)}\n")
         handle.write("\nChanged endpoints\n")
         for key in changed:
             handle.write(f"  {key}\n")

@@ -751,8 +751,21 @@ foreach inst $new_cells {
 # net with room whose driver is nearest. Measured from the leaf instead,
 # the parent's wire needed a buffer for its length and the new leaf
 # added 0.6 ns.
-set fanout_limit 8
-set leaf_reach   [expr {60 * $dbu}]
+#
+# Leaves and parents that the frozen tree clocks late are not taken. Below
+# line 0's SRAM, line 1's leaves hang on wire buffers behind a
+# sg13g2_buf_2 and arrive up to 0.4 ns after the rest of the branch. New
+# registers put there launched 0.53 ns late, and the extra load made the
+# frozen list registers on those leaves break the port skew limit.
+set fanout_limit   8
+set leaf_reach     [expr {60 * $dbu}]
+set late_tolerance 0.08
+
+estimate_parasitics -placement
+proc clock_arrival {inst pin} {
+  set arrival [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+  return [expr {$arrival eq "" || $arrival eq "INF" ? 1e9 : $arrival}]
+}
 
 proc clock_root {net} {
   while {1} {
@@ -795,6 +808,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Usual arrival at the leaves and at their parents, per branch
+array set leaf_arrivals {}
+array set parent_arrivals {}
+array set leaf_arrival {}
+array set parent_arrival {}
+dict for {name leaf} $leaves {
+  lassign $leaf net root x y driver
+  set root [string map {\\ {} \{ {} \} {}} $root]
+  if {[$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+    continue
+  }
+  set leaf_arrival($name) [clock_arrival $driver X]
+  lappend leaf_arrivals($root) $leaf_arrival($name)
+  set parent [[$driver findITerm A] getNet]
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal] && ![info exists parent_arrival([$parent getName])]} {
+      set parent_arrival([$parent getName]) [clock_arrival [$iterm getInst] X]
+      lappend parent_arrivals($root) $parent_arrival([$parent getName])
+    }
+  }
+}
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+array set leaf_limit {}
+array set parent_limit {}
+foreach root [array names leaf_arrivals] {
+  set leaf_limit($root)   [expr {[median $leaf_arrivals($root)] + $late_tolerance}]
+  set parent_limit($root) [expr {[median $parent_arrivals($root)] + $late_tolerance}]
+  puts [format "Clock branch %-28s leaves at most %.3f ns, parents at most %.3f ns" \
+    $root $leaf_limit($root) $parent_limit($root)]
+}
+
 set leaf_buffers 0
 foreach flop $new_flops {
   lassign $flop inst clock
@@ -803,19 +850,23 @@ foreach flop $new_flops {
   set best_distance 0
   set model ""
   set model_distance 0
+  set branch [string map {\\ {} \{ {} \} {}} $clock]
   dict for {name leaf} $leaves {
     lassign $leaf net root x y driver
-    if {[string map {\\ {} \{ {} \} {}} $root] ne [string map {\\ {} \{ {} \} {}} $clock]} {
+    if {[string map {\\ {} \{ {} \} {}} $root] ne $branch} {
       continue
     }
     set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-    if {[llength [$net getITerms]] - 1 < $fanout_limit && ($best eq "" || $distance < $best_distance)} {
+    set early [expr {![info exists leaf_arrival($name)] || $leaf_arrival($name) <= $leaf_limit($branch)}]
+    if {$early && [llength [$net getITerms]] - 1 < $fanout_limit && ($best eq "" || $distance < $best_distance)} {
       set best $net
       set best_distance $distance
     }
     set input [$driver findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL" ||
-        [llength [[$input getNet] getITerms]] - 1 >= $fanout_limit} {
+        [llength [[$input getNet] getITerms]] - 1 >= $fanout_limit ||
+        ([info exists parent_arrival([[$input getNet] getName])] &&
+         $parent_arrival([[$input getNet] getName]) > $parent_limit($branch))} {
       continue
     }
     set parent ""
@@ -857,12 +908,26 @@ foreach flop $new_flops {
 puts "Clock leaf buffers added $leaf_buffers"
 
 # ---------------------------------------------------------------- scan chains
-# A new register follows the nearest frozen flop of its clock branch whose
-# successor on the chain is a flop of that branch too, so that no lockup
-# latch is needed. Its enable is that neighbour's. A chain longer than its
-# share counts 50 um further away for each flop over, which keeps the
-# chains near balance where a branch spans two of them. The chain file holds
-# names without the database's quoting of brackets.
+# A new register goes between two frozen flops of its clock branch that
+# follow each other on a chain, so that no lockup latch is needed, where it
+# adds the least wire. Its enable is that neighbour's. A chain longer than
+# its share counts 50 um further away for each flop over, which keeps the
+# chains near balance where a branch spans two of them. A link to the other
+# side of an SRAM counts 1,000 um more. Taken by distance to the neighbour
+# alone, a new register below line 0's SRAM fed a successor above it, and
+# that scan load doubled its output's delay. The chain file holds names
+# without the database's quoting of brackets.
+set band_penalty [expr {1000.0 * $dbu}]
+proc link_cost {from to} {
+  global band_penalty
+  lassign [center $from] x1 y1
+  lassign [center $to] x2 y2
+  set cost [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  if {[band $y1] != [band $y2]} {
+    set cost [expr {$cost + $band_penalty}]
+  }
+  return $cost
+}
 set chain_file [open $::env(ECO_CHAINS)]
 set chains {}
 while {[gets $chain_file line] >= 0} {
@@ -881,7 +946,6 @@ foreach flop $new_flops {
   lassign $flop inst clock
   set source [string map {\\ {}} [lindex $clock 1]]
   set chain_clock [expr {[string match {icg *} $clock] ? "[lindex [split $source .] 0].line_clk" : $source}]
-  lassign [center $inst] fx fy
   set best ""
   dict for {chain entries} $chains {
     set excess [expr {max(0, [llength [lsearch -all -index 0 $entries flop]] - $chain_share)}]
@@ -896,10 +960,11 @@ foreach flop $new_flops {
         continue
       }
       set neighbour [$block findInst $name]
-      lassign [center $neighbour] x y
-      set distance [expr {abs($x - $fx) + abs($y - $fy) + $excess * $chain_penalty}]
+      set successor [$block findInst [string map {[ \\[ ] \\]} $next_name]]
+      set distance [expr {[link_cost $neighbour $inst] + [link_cost $inst $successor] -
+                          [link_cost $neighbour $successor] + $excess * $chain_penalty}]
       if {$best eq "" || $distance < $best_distance} {
-        set best [list $chain $index $neighbour [$block findInst [string map {[ \\[ ] \\]} $next_name]]]
+        set best [list $chain $index $neighbour $successor]
         set best_distance $distance
       }
     }
@@ -1016,27 +1081,8 @@ set rerouted [release_wires]
 pin_access
 global_route -congestion_report_file $reports/patch_congestion.rpt -verbose
 
-# The last round is on the global route's wires, with the frozen flow's
-# margins
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-repair_timing -setup -setup_margin 0.30 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold  -hold_margin  0.08
-restore_frozen
-
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $reports/patch_congestion_timing.rpt
-
-# ---------------------------------------------------------------- antennas and fill
-lock_frozen 1
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-lock_frozen 0
-check_antennas -report_file $reports/patch_antennas.rpt
-
-global_connect
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The last repair round, on the global route's wires, and the antenna
+# repair follow in the route stage, in a session of their own
 global_connect
 check_placement -verbose
 puts "Nets rerouted: $rerouted"

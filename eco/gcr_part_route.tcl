@@ -1,5 +1,5 @@
 # ============================================================================
-# gcr_part_route.tcl : ECO detailed route and antenna repair
+# gcr_part_route.tcl : ECO timing repair, antennas and detailed route
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -8,8 +8,140 @@ source flow/common/open.tcl
 
 set reports $build/reports
 
+# ---------------------------------------------------------------- kept cells
+# Frozen cells outside the units that the change replaces keep their
+# sites. A repair may resize one only where the larger cell overlaps no
+# other, and is undone elsewhere. The frozen cells are named by the frozen
+# netlist, since the patch stage's own repair buffers may move.
+set replaced_units {u_line*.u_detect/* u_link/* u_control/*}
+proc replaced {name} {
+  global replaced_units
+  set plain [string map {\\ {}} $name]
+  foreach pattern $replaced_units {
+    if {[string match $pattern $plain]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set netlist [open [file rootname $::env(ECO_START)].v]
+array set frozen_cell {}
+foreach {line name} [regexp -all -inline -line {^\s*sg13g2_\w+\s+\\?(\S+)} [read $netlist]] {
+  set frozen_cell($name) 1
+}
+close $netlist
+
+array set kept_master {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists frozen_cell([string map {\\ {}} $name])] &&
+      ![replaced $name]} {
+    set kept_master($name) [[$inst getMaster] getName]
+  }
+}
+puts "Frozen cells kept in place: [array size kept_master]"
+
+proc lock_kept {status} {
+  global block kept_master
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists kept_master($name)] && [[$inst getMaster] getName] eq $kept_master($name)} {
+      $inst setPlacementStatus [expr {$status ? "LOCKED" : "PLACED"}]
+    }
+  }
+}
+
+proc legalize {} {
+  lock_kept 1
+  if {[catch {detailed_placement}]} {
+    detailed_placement -max_displacement {2000 200}
+  }
+  lock_kept 0
+}
+
+proc restore_kept {} {
+  global block kept_master
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists kept_master($name)] || [[$inst getMaster] getName] eq $kept_master($name)} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+          [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        $inst swapMaster [[ord::get_db] findMaster $kept_master($name)]
+        incr restored
+        break
+      }
+    }
+  }
+  puts "Kept cells given their own size again: $restored"
+}
+
+# ---------------------------------------------------------------- repair on the global route
+# The patch stage's own session read setup about 0.5 ns better than a new
+# session on the database that it wrote, and the extracted layout agreed
+# with the new session. The last repair rounds are therefore made here, on
+# a new global route. Setup gets a margin of 0.60 ns, twice the frozen
+# flow's, because sign-off read the ECO's 300 worst endpoints 0.44 ns
+# worse on average than this global route's wires. Hold keeps the frozen
+# flow's 0.08 ns.
+set_global_routing_layer_adjustment Metal4 0.00
+pin_access
+global_route -congestion_report_file $reports/eco_route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Setup is repaired with the test pins at their functional values, as
+# sign-off times it. The scan enable's paths meet the shift mode's 40 ns
+# easily, and otherwise took most of the repair's effort. Hold is repaired
+# with the test pins free, as in the frozen flow, so that shift paths are
+# covered.
+#
+# A second round starts from the routes of the first one's changes.
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin 0.60 -repair_tns 100 -skip_buffer_removal
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold  -hold_margin  0.08
+  restore_kept
+  legalize
+  global_route -end_incremental -congestion_report_file $reports/eco_route_congestion_timing.rpt
+
+  estimate_parasitics -global_routing
+  puts "Global route after repair round $round"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts "Functional mode"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# ---------------------------------------------------------------- antennas and fill
+lock_kept 1
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+lock_kept 0
+check_antennas -report_file $reports/eco_route_global_antennas.rpt
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
 # ---------------------------------------------------------------- detailed route
-# Every signal net is routed from the patch stage's global route
+# Every signal net is routed from the global route above
 proc route {} {
   global reports build
   detailed_route \
@@ -25,7 +157,6 @@ route
 # Each repair moves wires, so the router runs again after it. The fill
 # cells make room for the diodes and are placed again. Every placed cell
 # is locked meanwhile, so that only the diodes are placed.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
   remove_fillers

@@ -22,6 +22,14 @@ match by name without Yosys's type suffix. A function is compared by its
 value over 8,192 patterns, half of them random and half near a value that
 all buses share, so that equal and adjacent operands meet often.
 
+Equal values only suggest equal functions, so ABC (``&fraig``, then
+``&sat``) proves each equality that the patch relies on: every endpoint
+whose values agree, every register paired under another name, and every
+frozen net that the copy takes in place of an ECO net. Both sides are
+functions of the same registers, ports and SRAM outputs. A pair that ABC
+refutes, or leaves open after 2,000 conflicts, is not used. The ECO net's
+gate is then copied, and its inputs are tried in the next round.
+
 The comparison found the following.
 
 .. table:: Table 1. Netlist patch
@@ -36,24 +44,30 @@ The comparison found the following.
    per line
    of which window control registers               9
    of which link sender registers                  1
+   Endpoints of equal value that the proof found   0
+   changed
    Registers added                                 162
    Registers paired under another name             7
-   Gates copied from the ECO netlist               2,685
-   ECO nets taken by frozen nets of equal value    614
-   Frozen cells swept                              1,368
+   Gates copied from the ECO netlist               2,713
+   ECO nets taken by frozen nets, proved equal     613
+   Frozen nets of equal value refuted by the       3
+   proof
+   Frozen cells swept                              1,370
    Tie cells for constant inputs                   144
    ==============================================  ======
 
 The seven renamed registers are the equal low bits of a butterfly's sum
 and difference in ``u_golay``, which synthesis merges under either name.
 They are paired by equal next state, and the frozen name stays. The
-comparison copies a gate only where no frozen net has the same value, and
-the synthesis buffers are left out, as the frozen floorplan removes them.
-The new registers are ``sg13g2_sdfrbpq_1`` like the frozen ones. Each joins
-the nearest clock leaf of its branch (the port's, or its line's gate, as the
-RTL's ``gcr_clock_gate`` wrappers give it) that has fewer than eight sinks,
-and the scan chain behind the nearest frozen flop of that branch whose
-successor is on the same branch.
+comparison copies a gate only where no frozen net has the same function,
+and the synthesis buffers are left out, as the frozen floorplan removes
+them. The new registers are ``sg13g2_sdfrbpq_1`` like the frozen ones.
+Each joins the nearest clock leaf of its branch (the port's, or its line's
+gate, as the RTL's ``gcr_clock_gate`` wrappers give it) that has fewer
+than eight sinks and is not clocked late (section 2.2). Each goes into a
+scan chain between two flops of its branch that follow each other, where
+it adds the least wire. A link to the other side of an SRAM counts
+1,000 um more.
 
 2. Placement and routing
 ========================
@@ -111,20 +125,29 @@ The patch stage now works as follows.
   buffer on the parent net whose driver is nearest to it. Measured from
   the leaf instead, the parent's wire needed a buffer for its length, and
   a new register launched at 2.339 ns against 1.689 ns at its neighbours.
+  Leaves that arrive more than 0.08 ns after their branch's median leaf,
+  and parents more than 0.08 ns after the median parent, are not taken
+  (section 3.5).
 * Every signal wire is destroyed and the partition is routed globally as
   a whole, with the frozen layer adjustments except on Metal4, which gets
   its whole track count (section 3.1). The stage stops on any overflow
-  of its global routes. The first repairs use wires from the placement,
-  the last round uses the global route, with the frozen flow's margins
-  of 0.30 ns for setup and 0.08 ns for hold.
+  of its global routes. Its repairs use wires from the placement.
 * A frozen cell outside the excepted units keeps its site. The repairs may
   resize one only where the larger cell overlaps no other, and are undone
   elsewhere.
 * A cell that the legalizer cannot place within its usual reach is placed
   from a window of 2,000 sites and 200 rows.
 
-The route stage routes every net from these guides, repairs antennas and
-fails on any violation that it leaves.
+The route stage opens the patched database in a session of its own and
+routes it globally again. It repairs setup with the test pins held at
+their functional values, and hold with them free, on the global route's
+wires, in two rounds, each followed by an incremental route of the nets
+that changed. The setup margin is 0.60 ns, twice the frozen flow's
+(section 3.5), and the hold margin the frozen 0.08 ns. The frozen cells
+outside the excepted units are named by the frozen netlist, and keep
+their sites as in the patch stage. The stage then repairs antennas,
+places fill, routes every net from the global routes, and fails on any
+violation that the detailed router leaves.
 
 3. Results
 ==========
@@ -132,11 +155,12 @@ fails on any violation that it leaves.
 The ECO netlist (18,784 cells, 3,064 flip-flops, 294,111 um2 at synthesis)
 and the cone comparison of section 1 were run on a fresh build of the
 frozen partition, whose final stage read +0.261 ns of setup and +0.034 ns
-of hold. The patch stage was then run in the seven versions of Table 2.
-Runs A to E gave no database that the route stage could finish. Run G,
-the stage as it stands, writes a patched database whose global routes end
-without overflow, and the route, final and scan shift targets and the
-sign-off checks of section 3.3 were run on it.
+of hold. The patch stage was then run in the eight versions of Table 2.
+Runs A to E gave no database that the route stage could finish. Run G
+wrote a patched database whose global routes end without overflow, and
+the route, final and scan shift targets and the sign-off checks of
+section 3.3 were run on it. Run H, the stage as it stands, follows from
+the failures of run G (sections 3.4 and 3.5).
 
 Table 2 gives each run of the patch stage, with slack at the slow corner
 for setup and over both corners for hold. Slack before repair is on wires
@@ -163,11 +187,20 @@ first global route.
    F    Gates take their endpoints' band,     100     -4.855    stopped    stopped   65        1,559,707
         register buses choose theirs
    G    Run F with Metal4 at its whole        100     -4.855    -0.098     +0.098    0         1,560,124
-        track count, the stage as it stands
+        track count
+   H    Run G with the cone copy proved,      100     -4.700    -0.125     +0.084    0         1,557,662
+        leaves clocked on time, scan links
+        kept in a band, and the last repair
+        in the route stage's own session,
+        the stage as it stands
    ===  ====================================  ======  ========  =========  ========  ========  ============
 
 The frozen partition's own global route, for comparison, ended without
-overflow after 11 extra rounds, on 1,259,467 um of wire. Run A's figures
+overflow after 11 extra rounds, on 1,259,467 um of wire. Run G's figures
+after repair were read in the patch stage's own session, which proved
+optimistic by about 0.5 ns (section 3.5). Run H's are those of the route
+stage's session, in the functional mode, where the worst path is the
+reset input's recovery at ``u_input`` (section 3.5). Run A's figures
 after repair are on placement wires with a 0.20 ns margin, and its worst
 path started at a new register that launched 0.65 ns late:
 
@@ -315,8 +348,8 @@ wires, after the frozen cells' own sizes were restored.
 The 10 frozen cells resized outside the excepted units are buffers, each
 on its own site, whose larger cell overlaps no other.
 
-3.3 Route, final stage and sign-off
------------------------------------
+3.3 Route, final stage and sign-off of run G
+--------------------------------------------
 
 The route stage took 68 minutes on 4 threads. The detailed router went
 from 7,126 violations in its first round to 209 in its fourth and 4 in
@@ -359,9 +392,7 @@ Equivalence fails. 77 registers of the final netlist differ from the ECO
 netlist: line 0's whole list (``list_value``, ``list_bin``,
 ``list_valid`` and ``list_ghost``, 75 bits) and ``u_control/count[1]``
 and ``count[2]``. Line 1's list, patched by the same script, is proved
-equal. The points were not analysed further. The cone comparison takes a
-frozen net for an ECO net whose values agree on 8,192 patterns, which a
-proof can refute, so it is the first place to look.
+equal. Section 3.4 gives the cause.
 
 Table 5 gives the sign-off checks that were run on run G. Sign-off was
 run by groups with ``--only``, each in a folder of its own, because a
@@ -397,23 +428,261 @@ than the stage's own count. The goals check of the layout run could not
 read the bench's figures, which the other run measured, so its two
 retroreflector items count there as errors.
 
+3.4 Equivalence of run G
+------------------------
+
+The ECO netlist is right and run G's patch was wrong. Of the 614 frozen
+nets that the cone copy took in place of ECO nets of equal value, three
+have other functions, which ABC refutes at once. A second set of 8,192
+patterns, from another seed, also tells these three apart, and no other.
+Table 6 lists them.
+
+.. table:: Table 6. Frozen nets taken wrongly in run G
+
+   ================================  ===============================  ===========================
+   ECO net                           Frozen net taken                 Registers that differ
+   ================================  ===============================  ===========================
+   ``u_line[0].u_detect/_1322_``     ``list_valid[1]`` (line 0's      line 0's list, 75 bits
+                                     list register output)
+   ``u_control/_161_``               ``u_control/_170_``              ``u_control/count[1:2]``
+   ``u_control/_163_``               ``u_control/_171_``
+   ================================  ===============================  ===========================
+
+The first is a gate of line 0's list merge that equals the register's
+output except in a case that none of the patterns met. It feeds the
+merge of every list entry, so the whole list of line 0 differed. Line 1's
+copy took no such net, so its list was proved equal. The comparison now
+proves every net that it takes (section 1). In its second round it
+refused these three and copied their cones instead, 28 gates more in all
+(2,713 against 2,685), and took 613 frozen nets, each proved equal. The
+6,227 endpoints of equal value and the seven renamed registers were
+proved equal as well. The proofs take about 10 s.
+
+3.5 Run H
+---------
+
+Run H changes three things besides the proved copy.
+
+Line 1's list registers below line 0's SRAM are clocked by leaves that
+the frozen flow's wire-length repair hung on two wire buffers:
+``wire5977``, behind a ``sg13g2_buf_2``, drives leaves 83 and 86 to 90,
+and ``wire5979`` drives leaves 91 to 95. Extracted in the frozen
+partition, they arrive at 2.13 ns and 1.88 ns, against a median of
+1.744 ns over line 1's 95 leaves. Run G hung new registers below the SRAM
+on these leaves and on new leaf buffers of ``net5977``, which put
+0.53 ns of skew between a new held-peak register and the list register
+that it feeds. The two extra buffers on ``net5977`` also made
+``list_valid[1]`` arrive at 2.165 ns, over the port skew limit. Run H
+measures the arrival at every leaf and parent on placement wires before
+it hangs the new registers, and passes over those that arrive more than
+0.08 ns after their branch's median (1.755 ns at the leaves and 1.607 ns
+at the parents of line 1's branch). It added 34 leaf buffers, against 26,
+all on the tree's own parents, and left both wire buffers with their
+frozen loads. On global-route wires, line 1's new leaves arrive between
+1.75 and 1.94 ns.
+
+In run G, the new register ``held_peak_bin[4]`` below the SRAM fed the
+scan input of ``u_line[1].u_motion/pair_sum[41]`` above it, because its
+place on the chain was chosen by the distance to the neighbour alone. At
+sign-off that scan load took its output to 158 fF and 1.0 ns of slew.
+Run H places each new register where it adds the least chain wire, with
+1,000 um more for a link across an SRAM, and the register now drives its
+fanout buffer alone.
+
+Run G's patch stage read -0.098 ns of setup at its end, on global-route
+wires. A new session on the database that it wrote read -0.587 ns, and
+-0.706 ns after a new global route. The final stage's extraction read
+-0.760 ns and sign-off -1.203 ns, so the stage's own figure was the odd
+one. Its cause was not found. In a new session, a repair between
+``global_route -start_incremental`` and ``-end_incremental`` took the same
+database to +0.206 ns, and a further session read the same on the
+database that it wrote. The last repair round has therefore moved into
+the route stage. It times setup with the test pins at their functional
+values, since the repair otherwise ended on scan enable pins
+(``u_input/aligned_word[6]/SCE``), which sign-off holds at 0 in the
+functional mode. It gives back their own size only to frozen cells,
+named by the frozen netlist. Tried with every cell outside the excepted
+units, the patch stage's own repair buffers included, 101 resized cells
+went back and setup fell again to -0.478 ns.
+
+The route stage was first run with the frozen flow's setup margin of
+0.30 ns. Its repair ended at +0.299 ns on the register paths in its own
+view. Sign-off had read run G's 300 worst endpoints 0.44 ns worse on
+average, and up to 0.94 ns worse, than a new session's global-route
+wires. That run was therefore stopped in the detailed router, and the
+margin was raised to 0.60 ns.
+
+Table 7 gives the patched database of run H and the route stage's repair.
+Slack before the route stage is read in a new session on the patched
+database. After each round it is the route stage's own, in the
+functional mode.
+
+.. table:: Table 7. Patch stage and route stage repair, run H
+
+   ==============================================  ============
+   Item                                            Run H
+   ==============================================  ============
+   Cells added by the patch stage                  3,522
+   of which copied gates                           2,713
+   of which registers                              162
+   of which tie cells                              144
+   of which clock leaf buffers                     34
+   Frozen cells removed                            1,370
+   Frozen cells resized by the patch stage         22
+   Nets routed again                               20,567
+   Global route overflow                           0
+   Global route wire length (um)                   1,557,662
+   Setup, new session, slow corner (ns)            -0.595
+   Setup before the route stage's repair (ns)      -0.638
+   Setup after its first round (ns)                -0.137
+   Setup after its second round (ns)               -0.125
+   Hold after the repair, both corners (ns)        +0.084
+   Setup and hold buffers, first round             29, 15
+   Setup and hold buffers, second round            13, 0
+   Cells resized by the rounds                     193, 41
+   Frozen cells given their own size again         18, 15
+   ==============================================  ============
+
+After both rounds the worst functional paths are the reset input's
+recovery at nine registers of ``u_input``, a frozen path from
+``rst_smp_n`` that this global route read at -0.06 ns in run G and
+sign-off at +0.021 ns. On the register paths the repair's own view ended
+at +0.592 ns, against its margin of 0.60 ns.
+
+3.6 Added cells
+---------------
+
+The goal ``cells_added`` (at most 2,400) was set from synthesis, where
+the ECO netlist has 1,708 cells more than the frozen one. That is a net
+difference, while sign-off counts every cell that the patch adds, and the
+patch replaces each changed cone as a whole. It copies 2,713 gates and
+sweeps 1,370 frozen cells, and the copied gates and the 162 registers
+alone come to 2,875. The two ways of making it smaller that stay within
+the ECO's own scripts were looked at. The copy already takes every frozen
+net that has an ECO net's function, nets that are nearly constant over
+the patterns aside, so its gates do not repeat frozen ones. The ECO
+netlist synthesized with the other ABC script (``ABC_AREA = 0``) has
+19,646 cells against 18,784, and its patch would copy 2,851 gates. One
+tie cell for several registers would save at most 143 of the 144. The
+goal therefore stays missed. Meeting it needs a patch that keeps the
+frozen list merge and changes only its selects, which the cone copy does
+not compute.
+
+3.7 Route, final stage and sign-off of run H
+--------------------------------------------
+
+The route stage took 62 minutes on 4 threads, about 10 of them for the
+global route and the two repair rounds. The antenna repair on the global
+route found 17 violations and put jumpers on 7 nets and diodes on 10.
+The detailed router went from 6,937 violations after its first round to
+114 after its fourth and none after its seventh. One antenna violation
+was left, so one more round added a diode and routed again, from 17
+violations to none. The routed wire length is 1,137,080 um. The final
+stage's own extraction read -0.107 ns of setup, on scan enable paths that
+sign-off holds at 0, and +0.028 ns of hold. The views were written for
+the three corners, and the scan shift simulation of the final netlist
+passed (4 chains of 736, 752, 763 and 813 flops, 2 lockup latches).
+
+``make signoff-gcr_part_eco`` was run twice as a whole on run H.
+Equivalence now passes, and so do the port skew and every check but
+slack, goals and record. Setup misses at the slow corner by 0.268 ns, at 40 of 6,282
+endpoints (3.567 ns in all), from six start registers. Table 8 lists
+them.
+
+.. table:: Table 8. Setup misses of run H at the slow corner
+
+   ============================================  =========  =========  ==========
+   Start register                                Endpoints  Worst      Sum (ns)
+                                                            (ns)
+   ============================================  =========  =========  ==========
+   ``u_line[1].u_detect/_5284_`` (held peak,     13         -0.268     -1.918
+   new)
+   ``u_line[1].u_detect/candidate_bin[15]``      6          -0.166     -0.663
+   ``u_input/threshold[7]``                      9          -0.099     -0.360
+   ``u_line[1].u_detect/list_value[12]``         4          -0.097     -0.292
+   ``u_line[0].u_detect/candidate_bin[12]``      3          -0.074     -0.144
+   ``u_line[1].u_detect/candidate_value[14]``    5          -0.061     -0.190
+   ============================================  =========  =========  ==========
+
+Every miss ends in a detector's candidate or list registers, or in the
+new held-peak registers. On the worst path the clocks of launch and
+capture lie within 0.27 ns of each other (1.972 and 1.709 ns), and the
+time goes to three chains of fanout buffers that the patch stage's
+design repair built from ``sg13g2_buf_1`` cells:
+
+.. code-block:: text
+
+   8    99.7386    0.6327    0.6090    3.0329 ^ fanout8423/X (sg13g2_buf_1)
+   5   114.9734    0.7233    0.6377    5.7809 ^ fanout8226/X (sg13g2_buf_1)
+   4    80.8206    0.5125    0.5520    7.6958 ^ fanout8222/X (sg13g2_buf_1)
+   ...
+                                      -0.2675   slack (VIOLATED)
+
+A new session on the routed database reads this path at +0.664 ns on the
+global route's wires, with 78, 65 and 60 fF on those three nets, so the
+route stage's repair left them alone. The other misses are alike: a
+register output or a ``sg13g2_buf_1`` or ``sg13g2_buf_2`` drives a long
+net (154 fF at ``candidate_bin[15]``, 214 fF at a frozen buffer on the
+way from ``u_input/threshold[7]`` to line 0's detector), with slews up to
+0.97 ns once extracted. Read with sign-off's extraction, a session of
+OpenROAD gives the same -0.268 ns as sign-off. Two repairs on those
+extracted wires were tried on the final database in scratch sessions.
+One crashed inside ``repair_timing``, and the other, between
+``global_route -start_incremental`` and ``-end_incremental``, stopped
+with RSZ-0074, because the routed database no longer holds the global
+routes.
+
+Table 9 gives the checks of the second whole run.
+
+.. table:: Table 9. Sign-off of run H, second whole run
+
+   ==============================================  ==========  =====================================
+   Checks                                          Result      Figure
+   ==============================================  ==========  =====================================
+   lock, design, size, bench, coverage, mutants    pass        retroreflector: 0 ghost records,
+                                                               16 flagged records
+   gatesim, rtl                                    pass
+   frozen                                          pass        no change outside the excepted
+                                                               units, 3,579 cells added, 1,370
+                                                               removed, 43 resized, 3,278 moved,
+                                                               17,254 nets rerouted
+   placement, structure, grid, macros, antenna     pass
+   crossings, parasitics, electrical, corners      pass
+   sdc, constrained, exceptions, routing           pass
+   lvs, drc, power, ir                             pass        0 DRC violations over 862 rules
+   equiv                                           pass        every register, output, clock and
+                                                               reset proved
+   clocks                                          pass        port skew 0.486 ns at
+                                                               ``list_valid[1]``, at most 0.5
+   slack                                           open        setup -0.268 ns, slow corner,
+                                                               40 endpoints; hold +0.069 ns,
+                                                               fast corner
+   goals                                           open        cells_added 3,579, at most 2,400
+   record                                          open        runs/signoff.csv has no row for
+                                                               the ECO
+   rebuilt, levels, faults                         N/A         nothing listed
+   ==============================================  ==========  =====================================
+
+The verdict is SIGNOFF OPEN (28 checks passed). The first run ended in
+SIGNOFF FAIL only because equiv and clocks failed on their rows of
+``signoff/pending``, under which nothing else failed. Those rows were
+removed before the second run, and a row for record was added.
+
 4. Not checked
 ==============
 
-After run G only a comment of ``eco/gcr_part_patch.tcl`` was corrected,
-so the next ``make`` runs the patch stage again. The views (``make
-eco-views-gcr_part``) were not built, and
-``make signoff-gcr_part_eco`` was not run as a whole, so the ECO has no
-sign-off verdict. The checks gatesim, rtl, routing, drc, power and ir
-were started and stopped unfinished at the time limit, and rebuilt,
-levels, faults and record were not started. Run F's figures after its
-first global route were not read, since it was stopped there. The
-retroreflector case has passed on the RTL only.
+Run F's figures after its first global route were not read, since it was
+stopped there. The route stage of run H was first run with a setup
+margin of 0.30 ns and stopped in its detailed router (section 3.5), so
+only its repair figures exist. The retroreflector case has passed on the
+RTL and, in gatesim, on the ECO's synthesized and final netlists.
 
-The ECO does not close. Setup misses by 1.203 ns, the port skew by
-0.034 ns, equivalence fails on 77 registers, and ``cells_added`` is 3,502
-against 2,400. The next steps are the equivalence points and the late
-clock of line 1's new registers below line 0's SRAM, either by a leaf
-from a driver in that band or by the other lead, line 1's whole detector
-above the SRAM, which puts the crossing on the list's register-to-register
-path towards the link sender.
+The ECO does not close. Setup misses by 0.268 ns at the slow corner, on
+40 endpoints of the detectors' merge logic, and ``cells_added`` is 3,579
+against 2,400 (section 3.6). Equivalence and the port skew now pass. The
+next step for setup is the weak drivers of long nets, most of them
+fanout buffers that the patch stage builds from ``sg13g2_buf_1``. Either
+a design repair that allows for the 25 to 75% more capacitance that
+extraction finds on those nets, or a repair round on the extracted wires
+in the route stage, before its database loses the global routes, would
+address them. Neither was tried to a routed result.
