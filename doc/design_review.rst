@@ -192,11 +192,11 @@ G10). Findings without a run are open.
    ====  ============================================  ========  ============================================  ==================================
    ID    Failing case                                  Severity  Fix                                           Test or run
    ====  ============================================  ========  ============================================  ==================================
-   F1    The corridor (249.6 by 257.0 um) cannot hold  Serious   A centre column of both strips and the        Run 38: check-gcr_top holds 7,930
-         the shared units, and cells left in the                 corridor, sized from the shared units'        shared cells in the column; global
-         strips cross the band 870 to 1,281 um                   area, seeded after a first placement and      routes of runs 30 to 40 (open:
-         round for a 270 um straight line.                       held by a placement check. Both stack ends    871 tiles over at best, run 38)
-                                                                 blocked on Metal2 and Metal4.
+   F1    The corridor (249.6 by 257.0 um) cannot hold  Serious   A centre column of both strips and the        Run 48: check-gcr_top holds 7,930
+         the shared units, and cells left in the                 corridor, sized from the shared units'        shared cells in the column; both
+         strips cross the band 870 to 1,281 um                   area, seeded after a first placement and      global routes without overflow
+         round for a 270 um straight line.                       held by a placement check. Both stack ends    (open: detailed route not
+                                                                 blocked on Metal2 and Metal4.                 converged, run 48)
    G1    The west link receivers and half of the       Serious   Judge the column's width by the global        Open: run 30's global-route
          boundary registers also sit in the column's             route's overflow in the strips and            overflow
          rows, so its real density is about 65%,                 corridor, and report the column's whole
@@ -209,9 +209,10 @@ G10). Findings without a run are open.
          ns before the partitions' registers, beyond             registers targeted at the partitions'
          the 0.30 ns budget, so hold into a                      registers.
          partition is about -0.08 ns before repair.
-   G4    Column cells up to 380 um from the corridor   Serious   Place cells with loads in both strips in or   Open: crossing buffers after
-         route 677 um more than the placer's line                near the corridor, and one-row senders in     placement raised the overflow
-         when they cross the band.                               their own strip.                              (runs 33 and 34)
+   G4    Column cells up to 380 um from the corridor   Serious   Place cells with loads in both strips in or   Runs 44 to 48: strip refinement
+         route 677 um more than the placer's line                near the corridor, and one-row senders in     and pull into the corridor; no
+         when they cross the band.                               their own strip.                              overflow at run 48 (open: its
+                                                                                                               detailed route)
    G5    Placed utilization is 64% after scan and tie  Minor     Report the placed figure beside the           check-gcr_top reports 53.8%
          cells, against the 54% that sized the                   synthesized one. The outline is frozen.       synthesized
          outline.

@@ -410,31 +410,34 @@ records and no flag on the frozen RTL).
 The physical ECO on the frozen partition database (``make
 eco-patch-gcr_part``) compares the frozen and patched netlists endpoint by
 endpoint, copies the changed registers' fan-in cones into the database,
-places the new cells and repairs timing. Its latest run (run G) routes
+places the new cells and repairs timing. Every frozen net that it reuses
+for a new one is proved equal with ABC. Its latest run (run H) routes
 without violations, and sign-off's frozen check finds no change outside
 the detectors, the link sender and the window control, with the outline,
-pins, pin order and SRAM placement kept. It does not sign off. Table 12
-gives its figures. The record is ``runs/gcr_part_eco.rst``.
+pins, pin order and SRAM placement kept. Its whole sign-off run is
+SIGNOFF OPEN on setup, the cells-added goal and the record, so it is not
+signed off. Table 12 gives its figures. The record is
+``runs/gcr_part_eco.rst``.
 
-.. table:: Table 12. ECO partition, run G
+.. table:: Table 12. ECO partition, run H
 
    ==========================  ==============================================
    Figure                      Value
    ==========================  ==============================================
-   Cells added                 3,502 (goal at most 2,400)
-   Cells removed               1,368
-   Cells resized               20
-   Cells moved                 3,165, all in the excepted units
-   Nets rerouted               17,236
-   Setup, slow corner          -1.203 ns, 229 endpoints
-   Hold                        +0.019 ns at the fast corner
-   Port skew                   0.534 ns against 0.5 ns
-   Equivalence                 77 registers differ from the ECO netlist
+   Cells added                 3,579 (goal at most 2,400)
+   Cells removed               1,370
+   Cells resized               43
+   Cells moved                 3,278, all in the excepted units
+   Nets rerouted               17,254
+   Setup, slow corner          -0.268 ns, 40 endpoints
+   Hold                        +0.069 ns at the fast corner
+   Port skew                   0.486 ns against 0.5 ns
+   Equivalence                 pass, 3,064 registers
    Scan shift, final netlist   pass, 4 chains, 3,064 flops
    ==========================  ==============================================
 
-The views of the ECO partition were not built, so the top's ECO build
-has not been made.
+The ECO partition's views were built for the three corners. The top's
+ECO build has not been made, because the top has no routed database.
 
 11. Known misses
 ================
@@ -447,12 +450,13 @@ pending rows in ``signoff/pending``.
    ======================  ==============================================================
    Item                    Figure and cause
    ======================  ==============================================================
-   Top global route        The redesigned floorplan's first global route leaves 871
-                           tiles over at best (run 38). The placed design routes, and the
-                           overflow comes from the clock tree, the repairs' buffers, the
-                           diodes and the SRAM read buffers, gathered over the east stack
-                           beside the corridor (runs 37 to 40). The redesigned top has no
-                           routed database, GDS, netlist or SPEF.
+   Top global route        Both global routes of the redesigned floorplan end without
+                           overflow (run 48), but the second takes 119 nets the long way
+                           round the strips' busiest part: hold -0.423 ns and 78 pins
+                           over slew or capacitance on its estimates.
+   Top detailed route      Stopped unconverged after two iterations with 32,132
+                           violations, 22,364 of them on Metal2 (run 48). The redesigned
+                           top has no routed database, GDS, netlist or SPEF.
    Top setup               -7.20 ns at the slow corner, 342 endpoints,
                            ``u_seq/bank_pair`` to itself (run 23, first floorplan)
    Top hold                -0.31 ns, ``scan_in[17]`` to the scan data pin of a link
@@ -465,11 +469,10 @@ pending rows in ``signoff/pending``.
    Flat timing             Setup -6.019 ns and hold -0.733 ns. The top's registers were
                            clocked 0.64 ns after the partitions' at the slow corner,
                            beyond the 0.30 ns of section 4.3 (run 23).
-   Partition ECO           Routed (run G) but not signed off: setup -1.203 ns, port skew
-                           0.534 ns, 77 registers not equivalent, 3,502 added cells
-                           against 2,400 (section 10)
-   Top ECO build           Not built, since it needs the ECO partition's views and a
-                           routed top.
+   Partition ECO           Routed (run H), SIGNOFF OPEN: setup -0.268 ns at 40 endpoints,
+                           3,579 added cells against 2,400, no record (section 10)
+   Top ECO build           Not built, since it needs a routed top. The ECO partition's
+                           views exist (run H).
    Hand-off                ``make handoff`` stops at the missing top database, with either
                            source.
    ======================  ==============================================================

@@ -567,10 +567,67 @@ cut between x 700 and 1,200 um, against about 615 horizontal tracks, and
 two clock nets of the merger were detoured by 580 and 680 um, which
 clocks link 3's receiver registers 1.2 ns apart and makes the hold miss.
 
+Run 48's detailed route was stopped in its third iteration, after 76
+minutes at eight threads, because it was not converging:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 38904.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 32132.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 40% with 32306 violations.
+
+Of the 32,132 violations, 22,364 are shorts and spacing on Metal2, the
+upright layer that also carries the rows' pin access, and 5,305 on
+Metal3:
+
+.. code-block:: text
+
+   Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing     6074      0    271      0    581      0     99
+   Short            16290      3   5034      2   2168      2   1608
+
+The global route had used Metal2 at 33% and Metal4 at only 15%, because
+with the same adjustment the router prefers the lower layer. Lowering
+Metal2's adjustment to 0.05 gave the global router tracks that the
+detailed router needs for pin access in the rows. The redesigned top
+therefore still has no detailed route.
+
+2.20 Runs 49 to 52, repair on the second route
+---------------------------------------------
+
+Run 49 added a repair on the second route's estimates to run 48's
+global-route stage, with an incremental route of what it changed. The
+electrical repair inserted 56 buffers, and OpenROAD then crashed (signal
+11) in the detailed router's pin access at the start of the setup
+repair:
+
+.. code-block:: text
+
+   3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+   4# drt::FlexGCWorker::Impl::initPA0(drt::frDesign const*)
+   5# drt::FlexPA::genPatternsGC(...)
+
+Run 51 left out the incremental route and routed the repaired design
+whole a third time, and run 52 legalized the electrical repair's buffers
+before the setup repair as well. Both crashed at the same point, so the
+crash does not come from the incremental route or from overlapping
+cells. Its cause was not found. Running that repair in a session of its
+own, on the saved database of the second route, was not tried. The
+stage stays as in run 48.
+
+Run 50 gave run 48's clock-tree database Metal2's adjustment back at
+0.30, with Metal4 at 0, so that the upright wires would go to Metal4,
+which run 48 had used at 15%. The first global route left 100 overflow
+in 91 tiles, 41 of them upright in the corridor and 48 over the stacks,
+and the stage stopped there.
+
 3. Results
 ==========
 
-.. table:: Table 3. Runs 24 to 48
+.. table:: Table 3. Runs 24 to 52
 
    ===  =====================================  ========  =======  ======  ======
    Run  Change                                 Stage     WNS      TNS     Hold
@@ -614,6 +671,13 @@ clocks link 3's receiver registers 1.2 ns apart and makes the hold miss.
         whole tracks: no overflow
    48   Run 46 with run 47's layers, no pull   global    -0.349   -1.636  -0.423
         after the last repair: no overflow
+   49   Repair on the second route, with an    global    failed
+        incremental route: OpenROAD crashed
+   50   Metal2 back at 0.30: overflow 100      global    failed
+   51   Repair on the second route, third      global    failed
+        whole route: OpenROAD crashed
+   52   As run 51, buffers legalized first:    global    failed
+        OpenROAD crashed
    ===  =====================================  ========  =======  ======  ======
 
 The merger's and estimator's gates stay 0.41 and 0.46 ns after the free

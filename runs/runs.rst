@@ -101,8 +101,20 @@ that stage, and area is the standard-cell area without fill.
                   ranking
    47   gcr_top   Layers at nearly their whole     global    -2.843  -226.3  -0.218    0                      gcr_top_floorplan.rst
                   tracks, on run 43's tree
-   48   gcr_top   Run 46 with run 47's layers      global    -0.349  -1.636  -0.423    0                      gcr_top_floorplan.rst
+   48   gcr_top   Run 46 with run 47's layers;     global    -0.349  -1.636  -0.423    0      32132           gcr_top_floorplan.rst
+                  detailed route stopped
+   49   gcr_top   Repair on the second route,      global    failed                                           gcr_top_floorplan.rst
+                  incremental: OpenROAD crashed
+   50   gcr_top   Metal2 adjustment back at 0.30   global                              100                    gcr_top_floorplan.rst
+   51   gcr_top   Repair on the second route,      global    failed                                           gcr_top_floorplan.rst
+                  third whole route: crashed
+   52   gcr_top   As run 51, buffers legalized     global    failed                                           gcr_top_floorplan.rst
+                  first: crashed
+   53   gcr_part  ECO run H: reused nets proved,   final     -0.268  -3.567  +0.069    0      0               gcr_part_eco.rst
+                  late leaves avoided; SIGNOFF
+                  OPEN
    ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
 
-DRC is the detailed router's count of violations at the end of the run.
+DRC is the detailed router's count of violations at the end of the run,
+and for run 48 after the second iteration, where the route was stopped.
 The sign-off figures of the routed runs are in their records.

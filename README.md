@@ -11,7 +11,7 @@ copies of the hardened partition `gcr_part` (two lines each), the shot
 sequencer, the detection merger, the range-rate estimator over four SRAMs and
 the AHB-Lite register file.
 
-![Top gcr_top placed on the redesigned floorplan, run 38 (scripts/layout_picture.py): partitions, SRAM stacks at the spine's ends, cells in the strips and corridor; supply grid hidden](runs/gcr_top_placed.png)
+![Top gcr_top placed on the redesigned floorplan, run 48 (scripts/layout_picture.py): partitions, SRAM stacks at the spine's ends, cells in the strips and corridor; supply grid hidden](runs/gcr_top_placed.png)
 
 The design is **not signed off**. The partition `gcr_part` passes its whole
 `signoff run` (SIGNOFF PASS, run 17). The top `gcr_top` was routed once on
@@ -21,34 +21,33 @@ slew, capacitance and port skew on nets that crossed the spine's SRAM band
 through three gaps without buffers (picture: `runs/gcr_top_final.png`).
 The floorplan was then redesigned at that cause: the four estimator SRAMs
 stand in two stacks at the spine's ends, so that the band has one crossing,
-and the shared units sit in a centre column held by a placement check. It
-places and builds its clock tree with setup and hold met on placement
-estimates. Before the clock tree it routes globally with 12 tiles over,
-but not after it. With the SRAM read paths placed at the
-pin edges, the best global route leaves 871 tiles over (run 38), most of
-them upright over the east SRAM stack beside the corridor, where the
-column's east part joins both strips and the router spills what the
-corridor does not hold. A tree of smaller buffers, a routing channel in
-the corridor, fewer diodes, a clock tree for each strip and crossing
-buffers at the corridor's mouths (runs 30 to 34, 37, 39 and 40) did not
-remove the overflow. The redesigned top therefore has no routed or
-signed-off figure. The misses stand in `signoff/pending` with their
-figures; `runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give
-the causes.
+and the shared units sit in a centre column held by a placement check.
+Nets that reach the same macro pins in both strips are split at the
+corridor's mouths, and a refinement puts each cell on the side of the band
+that its nets need. With the layers at nearly their whole track count,
+both global routes of the top now end without overflow (run 48, commit
+8414333), with setup at -0.349 ns on the second route's estimates, but
+hold at -0.423 ns and 78 slew or capacitance pins, from 119 nets that the
+route takes round the strips' busiest part. Its detailed route did not
+converge (32,132 violations after two iterations, most of them on Metal2,
+whose adjustment had been lowered for the global route), so the
+redesigned top has no routed or signed-off figure yet. The misses stand in
+`signoff/pending` with their figures; `runs/gcr_top_route.rst` and
+`runs/gcr_top_floorplan.rst` give the causes.
 
 The ghost-suppression ECO is specified (`doc/plan.rst` section 12), its RTL
 and bench changes are patches in `eco/`, and its bench, mutants and the
 retroreflector case pass on the ECO RTL; the retroreflector case fails on
 the frozen RTL, as it must. Its physical stage on the frozen partition
-database (`make eco-patch-gcr_part`, then the route, final and scan shift
-targets) now routes: with each new gate placed on the side of line 0's
-SRAM that its endpoints are on, the global routes end without overflow
-and the detailed route without violations (run G). It does not sign off.
-Setup misses by 1.203 ns at new registers that a new clock leaf makes
-late, port skew by 0.034 ns, and equivalence fails on 77 registers of
-line 0's list and the window count, which points at the cone comparison.
-The patch adds 3,502 cells against the goal of 2,400. The views were not
-built (`runs/gcr_part_eco.rst`).
+database (`make eco-patch-gcr_part`, then the route, final, views and scan
+shift targets) routes without violations, keeps the frozen outline, pins
+and SRAM placement, and proves every reused frozen net with ABC (run H).
+Its whole sign-off run is SIGNOFF OPEN, so it is not signed off: setup
+misses by 0.268 ns at 40 endpoints of the detectors' merge logic, and the
+patch adds 3,579 cells against the goal of 2,400. Equivalence (3,064
+registers), port skew (0.486 ns), LVS, DRC, the gate-level runs and the
+retroreflector case on the final netlist pass (`runs/gcr_part_eco.rst`).
+The top's ECO build was not made, because the top has no routed database.
 
 Release 1.0 has not been made, because no level but the partition has
 given SIGNOFF PASS. The partition alone also meets the release bars:
@@ -68,8 +67,8 @@ Partition figures are from its whole sign-off run (run 17, commit 51ecaa4),
 and a rebuild of the partition from commit 3dd4f0d gave SIGNOFF PASS with
 the same figures.
 Top figures are from its whole sign-off run on run 23 (commit 004a05d), the
-last routed top; the redesigned floorplan's figures are from runs 28 to 38
-(commit 1d0f09e and after, run 38 at 739df4d). Run records are in `runs/`.
+last routed top; the redesigned floorplan's figures are from runs 28 to 48
+(commit 1d0f09e and after, run 48 at 8414333). Run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -88,10 +87,13 @@ last routed top; the redesigned floorplan's figures are from runs 28 to 38
 | Top power, typical corner, sustained workload | | 59.5 mW | gcr_top sign-off, run 23 |
 | Partition utilization at placement | 52% | 51.2% | runs/runs.rst, run 6 |
 | Top utilization at placement | 54% | 53.8% synthesized area over free rows (64% placed, after scan and tie cells) | `make check-gcr_top`, run 28 |
-| Top global route, redesigned floorplan | no overflow | 871 tiles over, 886 overflow (Metal4 472, Metal2 182, Metal3 137, Metal5 95), open | global route, run 38 |
+| Top global route, redesigned floorplan | no overflow | 0 on both routes of the stage (2.54 m and 2.62 m of wire) | global route, run 48 |
+| Top setup and hold on the second global route | setup >= -0.375 ns, hold repaired | setup -0.349 ns, hold -0.423 ns (link 3's receiver, clock nets detoured), open | global route, run 48 |
+| Top slew and capacitance on the second global route | Liberty limits | 78 pins over, open | global route, run 48 |
+| Top detailed route, redesigned floorplan | 0 violations | 32,132 after two iterations (22,364 on Metal2), stopped, open | detailed route, run 48 |
 | Top global route of the placed design, before the clock tree | no overflow | 12 tiles over (Metal5), 2.73 m of wire | scratch route of run 32's placed database (section 2.14 of `runs/gcr_top_floorplan.rst`) |
-| Top clock balance on global routes | top within 0.30 ns of the partitions | top later by 0.207 ns (slow), 0.135 ns (fast), before the branch padding | global route, run 30 |
-| Shared units in the centre column | all | 7,930 of 7,930 cells inside 468.48 to 1,413.12 um | `make check-gcr_top`, run 38 |
+| Top clock balance on global routes | top within 0.30 ns of the partitions | top later by 0.032 ns (slow), 0.063 ns (fast) | global route, run 48 |
+| Shared units in the centre column | all | 7,930 of 7,930 cells inside 468.48 to 1,413.12 um | `make check-gcr_top`, run 48 |
 | Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um, the outline frozen at RTL freeze) | `make check-gcr_top`, run 28 |
 | Channel between partitions | 30 um | 29.76 um | `make check-gcr_top`, run 28 |
 | Cells, synthesized | 18,000 a partition, 13,000 top | 16,090 a partition, 15,555 top | synthesis, run 17 and 23 |
@@ -104,8 +106,8 @@ last routed top; the redesigned floorplan's figures are from runs 28 to 38
 | Flat timing across both levels | slack >= 0 | -6.019 ns setup (func, slow), -0.733 ns hold; top registers 3.32 ns mean against the partitions' 2.68 ns | `scripts/flat_timing.sh`, run 23 |
 | Mutants, all modules and control | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20; top 27 of 30, 17 of 20 (survivors listed in `doc/design_review.rst`) | `signoff run --only bench,mutants`, commit b23f9b3 |
 | Unit clock gates closed through the idle trace | every gate | all, 4,665 `clk_smp` and 3,499 `hclk` idle cycles | `scripts/gate_bench.sh`, commit b23f9b3 |
-| ECO partition, routed (run G) | SIGNOFF PASS | setup -1.203 ns, port skew 0.534 ns, equivalence 77 registers differ, cells added 3,502 (goal 2,400); the frozen check, LVS, antennas and the scan shift pass, the router leaves no violation, and sign-off's DRC, gate-level and power checks did not finish; open | checks by group on run G, `runs/gcr_part_eco.rst` |
-| Retroreflector case, ECO RTL | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged (frozen RTL: 32 ghost records, 0 flagged) | ECO bench, commit 3a4f14b |
+| ECO partition, routed (run H) | SIGNOFF PASS | SIGNOFF OPEN: setup -0.268 ns (40 endpoints), cells added 3,579 (goal 2,400), no record; equivalence, port skew 0.486 ns, frozen outline, pins and SRAM placement, LVS, DRC and gate-level runs pass | whole `signoff run` on run H (commit b321e7e), `runs/gcr_part_eco.rst` |
+| Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL, and passing in the gate-level runs of the ECO's synthesized and final netlists (frozen RTL: 32 ghost records, 0 flagged) | ECO bench, commit 3a4f14b; sign-off gatesim, run H |
 | Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | sign-off runs 17 and 23 |
 
 ## Use
