@@ -28,6 +28,7 @@ $(eval $(call synth_rules,gcr_top,$(BUILD)/synth_top,design.json))
 include flow/gcr_top/top.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/top.mk
 
 # ---------------------------------------------------------------- own checks
 # Each prints one PASS or FAIL line and fails on a miss. The results are

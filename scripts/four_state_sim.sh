@@ -3,7 +3,7 @@
 # four_state_sim.sh : Icarus run of gcr_top from unknown power-up state
 # ============================================================================
 #
-# usage: four_state_sim.sh [--rtl FOLDER] [RESULTS_FOLDER]
+# usage: four_state_sim.sh [--rtl FOLDER] [--design DESIGN_JSON] [RESULTS_FOLDER]
 
 set -euo pipefail
 
@@ -15,10 +15,12 @@ fail() {
 }
 
 rtl=$root/rtl
+design=$root/design.json
 while [[ $# -gt 0 && $1 == --* ]]; do
   case $1 in
-    --rtl) rtl=$(cd "$2" && pwd); shift 2 ;;
-    *)     echo "four_state_sim.sh: unknown option $1" >&2; exit 2 ;;
+    --rtl)    rtl=$(cd "$2" && pwd); shift 2 ;;
+    --design) design=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
+    *)        echo "four_state_sim.sh: unknown option $1" >&2; exit 2 ;;
   esac
 done
 results=${1:-$root/build/checks/four_state_sim}

@@ -19,10 +19,18 @@ for model in "${models[@]}"; do
 done
 
 # ---------------------------------------------------------------- design files
+# Files under rtl/ come from the folder that rtl names. Another design
+# description, such as the ECO's, may list files elsewhere in the project.
+design=${design:-$root/design.json}
 sources=()
-for name in $(python3 "$root/scripts/design_files.py" "$root/design.json"); do
-  [[ $name == rtl/* ]] || fail "design file $name lies outside rtl/"
-  sources+=("$rtl/${name#rtl/}")
+for name in $(python3 "$root/scripts/design_files.py" "$design"); do
+  if [[ $name == rtl/* ]]; then
+    sources+=("$rtl/${name#rtl/}")
+  elif [[ $design != "$root/design.json" ]]; then
+    sources+=("$root/$name")
+  else
+    fail "design file $name lies outside rtl/"
+  fi
 done
 
 # ---------------------------------------------------------------- compile
