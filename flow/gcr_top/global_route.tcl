@@ -97,14 +97,16 @@ global_connect
 detailed_placement
 
 # ---------------------------------------------------------------- global route
-# The layers keep nearly all of their tracks. The last few nets that
-# join both strips away from the corridor need the corridor's mouths,
-# and with 0.15 on Metal2 and Metal3 a few of them were still routed
-# over the east stack (run 46, 97 tiles). Any overflow left stops the
-# stage.
-foreach {layer adjustment} {Metal2 0.05 Metal3 0.05 Metal4 0.00 Metal5 0.05} {
+# The layers keep nearly all of their tracks, Metal2 aside. With 0.05 on
+# Metal2 the route had no overflow, but the detailed router could not
+# finish on it (run 48): Metal2 also carries the rows' pin access. With
+# 0.30 the upright wires move to Metal4, and the few tiles left over at
+# the corridor's mouths and the stacks' edges are the detailed router's
+# (run 50, 91 tiles). More than that stops the stage.
+foreach {layer adjustment} {Metal2 0.30 Metal3 0.05 Metal4 0.00 Metal5 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set overflow_limit 150
 
 # The tree's non-default rule (double spacing) is taken off its nets. With
 # it, the router took the rule off one net at a time, each time after
@@ -123,14 +125,16 @@ global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/global_route_congestion.rpt -verbose
 
 # Repair and the whole reroute take longer than the route, and on
-# overflowing routes their figures mean nothing, so the stage ends here
+# routes with much overflow their figures mean nothing, so the stage ends
+# here
 set overflow_tiles 0
 if {[file exists $reports/global_route_congestion.rpt]} {
   set report [open $reports/global_route_congestion.rpt]
   set overflow_tiles [regexp -all {violation type} [read $report]]
   close $report
 }
-if {$overflow_tiles > 0} {
+puts "First global route: $overflow_tiles congested tiles"
+if {$overflow_tiles > $overflow_limit} {
   write_db $build/global_first.odb
   error "first global route left $overflow_tiles congested tiles, see $reports/global_route_congestion.rpt"
 }
@@ -236,18 +240,25 @@ set late [expr {$top_latency - $part_latency}]
 set delay_cells [expr {int(abs($late) / 0.6)}]
 set buffers [expr {int(round((abs($late) - 0.6 * $delay_cells) / 0.1))}]
 set masters [concat [lrepeat $delay_cells sg13g2_dlygate4sd3_1] [lrepeat $buffers sg13g2_buf_8]]
-global_route -start_incremental
-if {$late > 0.10} {
-  delay_chain part_clock_pad [list [[$block findInst part_trunk_gates] findITerm A]] $masters
-  puts "Partition branches delayed by [llength $masters] cells: $masters"
-} elseif {$late < -0.10} {
-  delay_chain top_clock_route_pad [top_root_pins] $masters
-  puts "Top tree delayed by [llength $masters] cells: $masters"
+# The incremental route of the few cells took over 15 minutes on one thread
+# with the first route's overflow, so the design is routed whole again.
+# A placement estimate first renews the parasitics of the changed nets,
+# without which the repair below stops with EST-0104.
+if {abs($late) > 0.10} {
+  if {$late > 0} {
+    delay_chain part_clock_pad [list [[$block findInst part_trunk_gates] findITerm A]] $masters
+    puts "Partition branches delayed by [llength $masters] cells: $masters"
+  } else {
+    delay_chain top_clock_route_pad [top_root_pins] $masters
+    puts "Top tree delayed by [llength $masters] cells: $masters"
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  global_route -allow_congestion -congestion_iterations 30
+  estimate_parasitics -global_routing
+  clock_balance
 }
-global_connect
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------- repair on routed estimates
 # Slew, capacitance and fanout first, then setup and hold. The margins cover the
@@ -308,7 +319,9 @@ estimate_parasitics -global_routing
 clock_balance
 
 # ---------------------------------------------------------------- antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Repaired after the detailed route. Here the repair's incremental route
+# of the 2,097 nets beside its diodes ran for over 40 minutes on one
+# thread against the second route's overflow (run 59).
 check_antennas -report_file $reports/global_route_antennas.rpt
 
 # ---------------------------------------------------------------- fill
