@@ -155,7 +155,9 @@ Samples enter in their partitions' strip, and no pin sits at a stack's height.
 
 Signals use Metal2 to Metal5, and Metal1 for pin access only. Global
 routing sets aside 0.30 of Metal2, 0.30 of Metal3, 0.10 of Metal4 and 0.15
-of Metal5 (0.50, 0.50, 0.15 and 0.15 in the partition). Because the
+of Metal5 (0.50, 0.50, 0.15 and 0.15 in the partition). The top's
+global-route stage sets Metal2, Metal3 and Metal5 at 0.05 and Metal4 at
+0 (section 9). Because the
 channels use Metal2 and Metal4 alone and a region adjustment can only lower
 capacity, those layers are set for the channels. Metal3 keeps more because
 the column's units cross the 132 um of strip rows on horizontal tracks.
@@ -284,6 +286,7 @@ Table 7 gives the first global route of the main runs on this floorplan
    Macro inputs split, strip sides (run 43)        215          3.03
    Configuration split, pull (run 46)              97           2.95
    As run 46, layers at nearly whole tracks (48)   0            2.54
+   As run 48, Metal2 at 0.30 (run 59)              91           2.62
    ==============================================  ===========  =========
 
 The placed design fits the spine's tracks, and only 277 nets join the two
@@ -298,3 +301,16 @@ corridor (section 3) remove most of them. The strips then carry 500 to
 horizontal tracks, so the last of the overflow is removed only with the
 layers at nearly their whole track count, and 119 nets of the second
 route are detoured more than 100 um round the busiest part of the strips.
+
+Neither route of that stage has been routed in detail. Run 48's detailed
+route stood at 32,132 violations after two passes, most of them Metal2
+shorts, and with Metal2 at 0.30 the global-route stage ends at 91 and
+283 tiles over and the detailed route at 24,171 violations after two
+passes, still most of them on Metal2 (run 59). The centre
+column and the corridor are 90 to 100% full after the clock tree, while
+the strips' ends are 40 to 60% full (``scripts/density_map.tcl``). The
+placer counts the fixed column cells at its target density, so it fills
+the column's free rows at 0.70 on top of the column cells' 45%, and the
+later stages add their buffers there. The top's rows hold 69% of cells
+on average, so an even spread is the most that placement can give, and
+the attempts at it lengthened the wire instead (runs 54 to 57 and 60).

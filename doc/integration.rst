@@ -436,8 +436,10 @@ signed off. Table 12 gives its figures. The record is
    Scan shift, final netlist   pass, 4 chains, 3,064 flops
    ==========================  ==============================================
 
-The ECO partition's views were built for the three corners. The top's
-ECO build has not been made, because the top has no routed database.
+The ECO partition's views were built for the three corners. A sizing
+round on run H's extracted wires, run outside the flow, took setup to
+-0.132 ns at 5 endpoints, and is not yet a stage. The top's ECO build has
+not been made, because the top has no routed database.
 
 11. Known misses
 ================
@@ -455,8 +457,11 @@ pending rows in ``signoff/pending``.
                            round the strips' busiest part: hold -0.423 ns and 78 pins
                            over slew or capacitance on its estimates.
    Top detailed route      Stopped unconverged after two iterations with 32,132
-                           violations, 22,364 of them on Metal2 (run 48). The redesigned
-                           top has no routed database, GDS, netlist or SPEF.
+                           violations, 22,364 of them on Metal2 (run 48), and with
+                           Metal2 at 0.30 after two with 24,171, 11,149 of them Metal2
+                           shorts (run 59). The centre column and
+                           corridor are 90 to 100% full after the clock tree. The
+                           redesigned top has no routed database, GDS, netlist or SPEF.
    Top setup               -7.20 ns at the slow corner, 342 endpoints,
                            ``u_seq/bank_pair`` to itself (run 23, first floorplan)
    Top hold                -0.31 ns, ``scan_in[17]`` to the scan data pin of a link
@@ -471,8 +476,13 @@ pending rows in ``signoff/pending``.
                            beyond the 0.30 ns of section 4.3 (run 23).
    Partition ECO           Routed (run H), SIGNOFF OPEN: setup -0.268 ns at 40 endpoints,
                            3,579 added cells against 2,400, no record (section 10)
-   Top ECO build           Not built, since it needs a routed top. The ECO partition's
-                           views exist (run H).
+   Top ECO build           Not built, since it needs a routed top. Its rules exist
+                           (``eco/top.mk``), and the ECO partition's views exist (run H).
+   ECO partition abstract  Run H's abstract reaches 914.065 um at the east side, against
+                           911.185 um frozen, into the band beside the outline where the
+                           top routes the channel between partitions. A routed top must
+                           be checked against it, or the ECO's route kept out of the
+                           band.
    Hand-off                ``make handoff`` stops at the missing top database, with either
                            source.
    ======================  ==============================================================

@@ -155,12 +155,14 @@ violation that the detailed router leaves.
 The ECO netlist (18,784 cells, 3,064 flip-flops, 294,111 um2 at synthesis)
 and the cone comparison of section 1 were run on a fresh build of the
 frozen partition, whose final stage read +0.261 ns of setup and +0.034 ns
-of hold. The patch stage was then run in the eight versions of Table 2.
+of hold. The patch stage was then run in the nine versions of Table 2.
 Runs A to E gave no database that the route stage could finish. Run G
 wrote a patched database whose global routes end without overflow, and
 the route, final and scan shift targets and the sign-off checks of
 section 3.3 were run on it. Run H, the stage as it stands, follows from
-the failures of run G (sections 3.4 and 3.5).
+the failures of run G (sections 3.4 and 3.5). Run I was made against the
+setup misses of run H and stopped in its route stage (section 3.8), so
+the scripts and the build stand at run H.
 
 Table 2 gives each run of the patch stage, with slack at the slow corner
 for setup and over both corners for hold. Slack before repair is on wires
@@ -193,6 +195,11 @@ first global route.
         kept in a band, and the last repair
         in the route stage's own session,
         the stage as it stands
+   I    Run H with sign-off's corner          100     -5.610    -0.236     +0.089    0         1,572,026
+        factors in every repair, buffers of
+        at least ``sg13g2_buf_4``, one round
+        on the global route and a sizing
+        round on extracted wires, not kept
    ===  ====================================  ======  ========  =========  ========  ========  ============
 
 The frozen partition's own global route, for comparison, ended without
@@ -200,7 +207,10 @@ overflow after 11 extra rounds, on 1,259,467 um of wire. Run G's figures
 after repair were read in the patch stage's own session, which proved
 optimistic by about 0.5 ns (section 3.5). Run H's are those of the route
 stage's session, in the functional mode, where the worst path is the
-reset input's recovery at ``u_input`` (section 3.5). Run A's figures
+reset input's recovery at ``u_input`` (section 3.5). Run I's are read in
+a new estimate after the route stage's round on the global route, with
+sign-off's corner factors, so they are not comparable with the earlier
+runs' figures (section 3.8). Run A's figures
 after repair are on placement wires with a 0.20 ns margin, and its worst
 path started at a new register that launched 0.65 ns late:
 
@@ -668,6 +678,181 @@ SIGNOFF FAIL only because equiv and clocks failed on their rows of
 ``signoff/pending``, under which nothing else failed. Those rows were
 removed before the second run, and a row for record was added.
 
+3.8 Run I
+---------
+
+Sign-off extracts the slow corner with 1.12 times the nominal capacitance
+and the fast corner with 0.88 times, and gives each cut of Via1 to Via4
+the technology LEF's 20 ohm. Both ECO stages estimate wires with the
+kit's nominal figures and 2 ohm a cut. Against sign-off's own SPEF of run
+H, the placement estimate of a net lies between 1% and 6% above the
+nominal extraction at the median, by kind of driver, so the corner factor
+is the systematic part of the gap. A session that extracts run H's final
+database as sign-off does, and reads the SPEF with these factors, gives
+-0.268 ns and 3.567 ns of TNS, the figures of sign-off.
+
+The rest of the gap lies in single nets. Of the 380 fanout buffers that
+the patch stage's design repair had added in run H, 265 were
+``sg13g2_buf_1`` and 62 ``sg13g2_buf_2``. On the worst paths they drove
+up to eight loads over 200 to 320 um, and ``fanout8226`` was estimated at
+66 fF on placement wires and extracted at 115 fF. Run I therefore
+estimated wires with sign-off's factors in every repair of both stages,
+and let the design and setup repairs use ``sg13g2_buf_4`` and stronger
+buffers only. Its patch stage ran through in 12 minutes.
+
+The route stage's repair also reads its own result too well. A probe on
+``list_value[6]`` in a scratch copy of the stage showed the repair's view
+at +0.578 ns through the restore of the kept cells, the legalization and
+the end of the incremental route. A new estimate on the same routes then
+read -0.116 ns, on another path into the same register:
+
+.. code-block:: text
+
+   PROBE after end_incremental
+                                 0.578   slack (MET)
+   PROBE after estimate
+     0.035    0.338    0.323    3.178 v u_line[1].u_detect/eco__3949_/Y (sg13g2_nand2_1)
+     0.024    0.398    0.346    3.524 ^ u_line[1].u_detect/eco__3950_/Y (sg13g2_o21ai_1)
+                                -0.116   slack (VIOLATED)
+
+The incremental route detours nets that the repair did not touch, in the
+crowded east end of line 1's band, and the repair does not estimate those
+nets again. The route stage was run three times on run I's patched
+database:
+
+* With two rounds, as in run H, the second round's incremental route
+  stopped with 31 tiles over capacity at the east end of line 1's band
+  (GRT-0232).
+* With a second pass that held the restored kept cells, and a whole
+  global route after the round, that route left four nets over line 0's
+  SRAM, 64 tiles whose capacity is 0 (GRT-0116). They were
+  ``clknet_1_1__leaf_clk_smp``, ``net5336``, ``net5342`` and ``net6490``,
+  which run between the bands through the east side channel.
+* With one round on the global route, the detailed route and a round on
+  the extracted wires, the stage ran for 1 hour 54 minutes and stopped in
+  that last round (below). Its detailed route needed 10 rounds and
+  91 minutes, 34 of them in one round on stubborn tiles, against 7 rounds
+  and 42 minutes in run H. The last violations were Metal2 shorts at
+  (794.8, 304.4) um and at the east side channel.
+
+The round on the extracted wires had been tried first on run H's final
+database in a scratch session, which global-routed it again before the
+extraction. Buffering in it stopped at once on a net whose two pins lie
+in one routing tile:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_line\[1\].u_detect/eco__3745_/Y' and net 'u_line\[1\].u_detect/_0653_'
+   at grid (874800, 226800): found route to 1 pins, expected 2
+
+Sizing alone resized 25 cells and took run H from -0.268 ns to +0.117 ns
+in the repair's view, and to -0.013 ns once four kept cells had been
+given their own size back. The stage's round therefore only sized cells,
+held every cell on a net that passes an SRAM, and was to repair again
+with the restored kept cells held. In the stage's session, though, the
+first sizing pass stopped at once:
+
+.. code-block:: text
+
+   Extracted wires, eco_route_first
+   Functional mode
+   worst slack max -0.519
+   tns max -11.042
+   Cells held on nets that pass an SRAM: 787
+   [ERROR EST-0104] inconsistent parasitics state
+
+That session, unlike the scratch one, had estimated parasitics from the
+global route before the detailed route. That this is the cause was not
+confirmed. The stage writes its database only at its end, so the routed
+result was lost. Its SPEF was also read without sign-off's path divider,
+which left at least 1,000 pins unannotated (STA-1648), as in the scratch
+session that matched sign-off on run H. The -0.519 ns is therefore only
+an indication, but it is no better than run H. The scripts were set back
+to run H, and the build holds run H's databases again.
+
+Table 10 sets run I beside run H. Run I's slack is read with sign-off's
+corner factors throughout, and run H's before the extraction with the
+kit's nominal figures.
+
+.. table:: Table 10. Run I against run H
+
+   ==============================================  ============  =============
+   Item                                            Run H         Run I
+   ==============================================  ============  =============
+   Buffers added by the design repair              454           450
+   Fanout buffers of ``sg13g2_buf_1`` or           327           0
+   ``sg13g2_buf_2``
+   Cells resized by the patch stage's setup        130           552
+   repair
+   Cells added by the patch stage                  3,522         3,523
+   Frozen cells resized by the patch stage         22            32
+   Global route wire length (um)                   1,557,662     1,572,026
+   Setup before the route stage's repair (ns)      -0.638        -1.805
+   Setup after its first round (ns)                -0.137        -0.236
+   Setup buffers and cells resized, first round    29, 193       66, 338
+   Detailed route rounds to no violation           7             10
+   Detailed route time, first route (min)          42            91
+   Routed wire length (um)                         1,137,080     1,155,376
+   Setup, extracted, functional mode (ns)          -0.268        -0.519
+   Hold, extracted (ns)                            +0.069        +0.008
+   Route stage's end                               routed.odb    EST-0104, no
+                                                                 database
+   ==============================================  ============  =============
+
+3.9 Sizing round on run H's routed database
+-------------------------------------------
+
+The sizing round was then run to the end in a scratch session on run H's
+final database, as a stage of its own would run it. The session
+global-routes the database again, extracts it as sign-off does and reads
+the SPEF under the divider that it names. It holds the 803 cells on nets
+that pass an SRAM, sizes with a margin of 0.10 ns, and sizes again with
+the two restored kept cells held. The repair's view went from -0.268 ns
+to +0.103 ns. The 23 resized cells were legalized with every other cell
+locked, and their 58 nets were destroyed and routed again. The detailed
+route went from 1,014 violations to none in five rounds and 22 minutes,
+and no antenna violation was left. The database was written before the
+extraction.
+
+``signoff run --only slack,clocks`` on that database, with the ECO's
+configuration pointed at it, read the same figures as the session's own
+extraction:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 109 s
+           fail setup/func/slow_1p08V_125C: -0.13184 ns (at least 0),
+           u_line[1].u_detect/candidate_bin[15]$_DFF_P_/Q to
+           u_line[1].u_detect/list_ghost[1]$_SDFFCE_PP1P_/D; 5 of 6282
+           endpoints miss, by 0.2317 ns in all
+   PASS  clocks       10 of 10 items passed, 178 s
+
+Table 11 gives run H before and after the round.
+
+.. table:: Table 11. Sizing round on run H's routed database
+
+   ==============================================  ============  =============
+   Item                                            Run H         After the
+                                                                 round
+   ==============================================  ============  =============
+   Setup, slow corner, functional mode (ns)        -0.268        -0.132
+   Setup TNS (ns)                                  -3.567        -0.232
+   Endpoints that miss                             40            5
+   Hold, fast corner (ns)                          +0.069        +0.069
+   Port skew check                                 pass          pass
+   Cells resized                                   0             23
+   Nets routed again                               0             58
+   Largest move of a resized cell (um)             0             134
+   ==============================================  ============  =============
+
+The worst path starts at ``candidate_bin[15]``, whose net passes line 0's
+SRAM, so the round held that register and its loads. The round lost
+0.235 ns between its own view and the routed result, which the new routes
+of the resized cells' nets would explain. That was not traced. Only slack
+and clocks were checked on this database. The frozen placement check was
+not run on it, and the 134 um move was not traced to its cell.
+
 4. Not checked
 ==============
 
@@ -677,12 +862,29 @@ margin of 0.30 ns and stopped in its detailed router (section 3.5), so
 only its repair figures exist. The retroreflector case has passed on the
 RTL and, in gatesim, on the ECO's synthesized and final netlists.
 
-The ECO does not close. Setup misses by 0.268 ns at the slow corner, on
-40 endpoints of the detectors' merge logic, and ``cells_added`` is 3,579
-against 2,400 (section 3.6). Equivalence and the port skew now pass. The
-next step for setup is the weak drivers of long nets, most of them
-fanout buffers that the patch stage builds from ``sg13g2_buf_1``. Either
-a design repair that allows for the 25 to 75% more capacitance that
-extraction finds on those nets, or a repair round on the extracted wires
-in the route stage, before its database loses the global routes, would
-address them. Neither was tried to a routed result.
+Run I has no routed database, so its final stage, views, scan shift
+simulation and sign-off were not run. Its figures after the detailed
+route come from the route stage's own extraction, read with a SPEF that
+missed at least 1,000 pins (section 3.8). The cause of EST-0104 was not
+confirmed. The sizing round of section 3.9 was run in a scratch session,
+not as a stage of the build, and only slack and clocks were checked on
+its database. Every OpenROAD session and sign-off run used at most 4
+threads, and no whole sign-off run was made after run H.
+
+The ECO does not close. The scripts and the build stand at run H, whose
+whole sign-off run gave SIGNOFF OPEN. Setup misses by 0.268 ns at the
+slow corner, on 40 endpoints of the detectors' merge logic, and
+``cells_added`` is 3,579 against 2,400 (section 3.6). Equivalence and the
+port skew pass. Two causes of the setup misses are now known: the repairs
+estimate wires without sign-off's corner factors, and the global-route
+repair's own view stays up to 0.6 ns better than a new estimate. In run
+I, matching the factors and keeping weak buffers off the long nets gave
+-0.519 ns at the route stage's own extraction, no better than run H.
+
+A sizing round on the extracted wires, in a session of its own on the
+routed database, took run H to -0.132 ns at sign-off, on 5 endpoints
+(section 3.9). It is the next step, as a stage between the route and
+final stages, with a second round for what the first leaves and a way
+past the held register ``candidate_bin[15]``. The route stage should also
+write its database before any round that can fail after the detailed
+route.

@@ -322,7 +322,7 @@ at the west edge:
    [ERROR DPL-0036] Detailed placement failed.
 
 2.14 Where the overflow comes from, and run 37
----------------------------------------------
+----------------------------------------------
 
 Run 32's databases were routed globally again in scratch sessions, with
 the stage's settings and 30 iterations, leaving out one source of demand
@@ -463,7 +463,7 @@ and the column's east part do not hold, whichever nets those are. The
 change was not kept, and the stage keeps run 38's form.
 
 2.18 Runs 43 to 45, strip sides and split macro inputs
------------------------------------------------------
+------------------------------------------------------
 
 A count of run 38's placed database found only 277 nets with pins in
 both strips, against the corridor's 700 or so upright tracks, so the
@@ -524,7 +524,7 @@ spilled over the south partitions (8,376 tiles) and the stacks (4,397
 tiles). The merger's ranking was not kept.
 
 2.19 Runs 46 to 48, the first route without overflow
------------------------------------------------------
+----------------------------------------------------
 
 Run 46 is run 45 without the merger's ranking: the split of 47 macro
 input nets, the strip refinement and the pull into the corridor's nearer
@@ -596,7 +596,7 @@ detailed router needs for pin access in the rows. The redesigned top
 therefore still has no detailed route.
 
 2.20 Runs 49 to 52, repair on the second route
----------------------------------------------
+----------------------------------------------
 
 Run 49 added a repair on the second route's estimates to run 48's
 global-route stage, with an incremental route of what it changed. The
@@ -624,10 +624,176 @@ which run 48 had used at 15%. The first global route left 100 overflow
 in 91 tiles, 41 of them upright in the corridor and 48 over the stacks,
 and the stage stopped there.
 
+2.21 Runs 54 to 58 and 60, density at the centre
+------------------------------------------------
+
+Run 48's detailed route stalled on Metal2 in the rows, and its database
+shows why besides the layer's adjustment. A density map of its
+clock-tree database (``scripts/density_map.tcl``, 36 um tiles, one digit
+for each tenth of a tile's rows that cells take, north first) has the
+centre column and the corridor at 90 to 100%, against 40 to 60% at the
+strips' ends:
+
+.. code-block:: text
+
+   1368.0 8989956655564555698897989968779997977983555355657421
+   1332.0 8989769867864897889698999998988989988972667665667662
+   1296.0 6779648967511477688998798999889997674963565776766762
+   1260.0 4435343546422586697798999999999999877995466667664753
+   1224.0 ......................89999999......................
+   1116.0 ......................99899898......................
+   1008.0 ......................86899935......................
+    972.0 3864556554333578966656989999789988669874666565565652
+    936.0 6789588788466588979999999997686799988842576677756572
+    900.0 6996787499567578999999898977766479969756767666766653
+    864.0 8978587754533035999989999856666508977664345655776631
+
+The placer counts a fixed cell's area at its target density (0.70). With
+the column cells held at 45% of the column's rows, the other cells were
+placed at 0.70 of what those leave, so that the column reached about 84%
+after the second global placement (the same map of ``global.odb`` reads
+8 and 9 there). The tree, the repairs and the clock stage's hold cells
+(416 delay cells, 296 of them at the input bank) took it further.
+
+Four runs from run 48's grid database tried to even the density out at
+placement, and none was kept. Run 54 blocked 16% of the column's width
+in stripes during the second placement, which changed the map little.
+Run 55 left the column cells free in the second placement. The density
+came out even, but 2,149 of the 7,926 column cells left the column, by
+up to 450 um. Run 56 traded those back into the column with the
+placement check's own trade (``hold_column``). After the tree its
+centre read 60 to 90%, its west end 90% and more, and its setup
++0.059 ns, but its first global route needed 4.97 m of wire against run
+48's 2.54 m and overflowed in 20,000 tiles, with Metal3 at 89% and
+Metal2 at 68%. Each trade sends a cell of the strips to where a column
+cell had drifted, so both lose their neighbours, which would explain
+the wire. Run 57 moved the other cells out of the column before the
+free placement, and 2,338 column cells still left it.
+
+Run 60 kept the column cells fixed and, after the second placement,
+moved other cells along their tile row out of tiles over 72% into the
+nearest tile under 66%, up to 40 tiles away. It moved 1,510 cells
+(12,356 um2), and the strips' centre read 6 and 7 after global placement
+instead of 8 and 9. The placement and clock-tree stages packed it again:
+after the tree the map was nearly run 48's, and setup read -0.079 ns.
+With run 59's capacities its first global route needed 4.07 m of wire
+and overflowed 20,590 in 17,531 tiles, because the tiles with room lie at
+the strips' ends, hundreds of um from the moved cells' loads. The density that the detailed router
+meets comes mostly from what the later stages add in the centre (the
+macro-input buffers at the mouths, the repairs' buffers, the tree and
+the hold cells) and from the strip refinement's moves, which the
+legalizer packs in place.
+
+Run 58 kept run 48's placement and gave Metal2 an adjustment of 0.30 in
+the strips' rows alone, by region, with the rest of the layer at 0.05.
+The router's Metal2 resource rose from 201,804 to 349,097 instead of
+falling, and 19 tiles at the corridor's north mouth overflowed, where
+the region met the corridor. A region adjustment is therefore not used
+here.
+
+2.22 Run 59, Metal2 at 0.30
+---------------------------
+
+Run 59 is run 48 with Metal2 at 0.30 over the whole layer in the
+global-route stage, which run 50 had stopped at. Its first route leaves
+91 congested tiles at the corridor's mouths and the stacks' edges
+(overflow 49, 15, 31 and 5 on Metal2 to Metal5, as in run 50), which its
+stage accepted up to 150, and setup reads -2.055 ns before the repair. The partitions' clock branches were 0.327 ns early and got
+three ``sg13g2_buf_8``. The incremental route of those three cells ran
+for over 15 minutes on one thread against the first route's overflow,
+so the stage routes the design whole again after the clock balance.
+A placement estimate has to come first, or the repair that follows
+stops with EST-0104 (tried on the partition's clock-tree database:
+without it the repair stopped, with it the repair ran).
+
+The repair on those estimates ended at -0.060 ns in its own view, within
+its 0.30 ns margin, and repaired hold. The whole second route then left
+312 overflow in 283 tiles on 2.80 m of wire:
+
+.. code-block:: text
+
+   Metal2          144680         65321           45.15%             0 /  2 / 137
+   Metal3          233467        125872           53.91%             1 /  1 / 70
+   Metal4          219884         45116           20.52%             1 /  2 / 97
+   Metal5          231062         71366           30.89%             1 /  0 /  8
+   Total           829093        307675           37.11%             3 /  5 / 312
+   worst slack max -2.144
+   worst slack min -0.444
+   tns max -229.445
+
+Run 48's second route had read -0.349 ns. With less of Metal2 the route
+takes more nets round, and the worst slews (7.66 ns at
+``u_merge/skid_data[43]``, 4.8 ns on the distribution's sample
+registers) are on such nets. The second route also gave the top's tree
+0.31 ns less delay than the first, so that the partitions' branches,
+delayed by the three buffers, came 0.348 ns after the top's registers at
+the slow corner, over the budgets' 0.30 ns.
+
+The stage's antenna repair found 156 nets over the ratio, put jumpers on
+88 and diodes beside 72, and then routed 2,097 nets incrementally for
+over 40 minutes on one thread, against the second route's overflow. The
+stage was stopped and run again without it, leaving the antennas to the
+detailed-route stage's repair on the routed wires. Run 59's scripts are
+those of commit 3b7d519. The flow's stage then went back to run 48's
+capacities and antenna repair, and keeps the whole route after the clock
+balance, which run 48's figures do not call for.
+
+The detailed route's first pass ended at 34,343 violations against run
+48's 38,904. Metal2 gained, and Metal3 and Metal4 lost:
+
+.. code-block:: text
+
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0   4268      0    252      0    656      0    197
+   Short                0     23   9929     74   8815     34   2621     12   1972
+
+Run 48's first pass had 15,156 shorts on Metal2, 8,168 on Metal3 and
+1,877 on Metal4. The second pass ended at 24,171, against run 48's
+32,132, still with most of them on Metal2:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24171.
+   Viol/Layer      Metal2 Metal3   Via3 Metal4 Metal5
+   Metal Spacing     4443    209      0    598    103
+   Short            11149   4169      3   2172   1324
+
+Each pass took about 30 minutes on eight threads, and at a third fewer
+violations a pass the route would not end in the session, so it was
+stopped there. Metal2 at 0.30 helps the detailed router by about a
+quarter, and costs the second global route 1.8 ns of setup, so neither
+adjustment gives a routable top with this placement. The centre's
+density (section 2.21) is the likelier limit, and the next attempt
+should lower it where the later stages add their cells, without moving
+cells far from their loads.
+
+2.23 A repair stage on the routed database
+------------------------------------------
+
+A stage that repairs the routed top on extracted wires and routes again
+only the nets that it touches was written and tried on the partition's
+routed database, since the top has none. Three tries failed, and the
+stage is not in the flow:
+
+* Without a global route in the session, the setup repair's first
+  resize crashed OpenROAD (signal 11) in the global router's database
+  callback, ``grt::GlobalRouter::addDirtyNet`` under
+  ``odb::dbInst::swapMaster``.
+* With a global route first, the router routed no net, since every net
+  had its detailed wires, and the repair stopped with RSZ-0074 (no
+  global route for a net's pins), even with buffering left out.
+* A detailed route over the kept wires stopped with DRT-1010 on
+  non-orthogonal wires at the SRAM pins (``net34``, ``net372``), which
+  the router cannot read back.
+
+The partition ECO's sizing round (``runs/gcr_part_eco.rst``, section
+3.9) did run on a routed database, with buffering left out and the cells
+on nets that pass an SRAM held. It is the next thing to try at the top.
+
 3. Results
 ==========
 
-.. table:: Table 3. Runs 24 to 52
+.. table:: Table 3. Runs 24 to 60
 
    ===  =====================================  ========  =======  ======  ======
    Run  Change                                 Stage     WNS      TNS     Hold
@@ -678,6 +844,22 @@ and the stage stopped there.
         whole route: OpenROAD crashed
    52   As run 51, buffers legalized first:    global    failed
         OpenROAD crashed
+   54   Column blocked in stripes during the   placed          
+        second placement: little change
+   55   Column cells free in the second        placed          
+        placement: 2,149 leave the column
+   56   Run 55 traded back: even density,      global    failed
+        4.97 m of wire, 20,000 tiles over
+   57   Others moved out of the column first:  placed          
+        2,338 column cells leave it
+   58   Metal2 0.30 in the strips by region:   global    failed
+        capacity rose, 19 tiles over
+   59   Metal2 0.30 on the whole layer: 91     global    -2.144   -229.4  -0.444
+        and 283 tiles over; detailed route
+        not converging
+   60   Cells moved out of full tiles after    cts       -0.079   -0.137  +0.062
+        the second placement: packed again,
+        first route 20,590 over
    ===  =====================================  ========  =======  ======  ======
 
 The merger's and estimator's gates stay 0.41 and 0.46 ns after the free

@@ -15,106 +15,127 @@ that stage, and area is the standard-cell area without fill.
 
 .. table:: Table 1. Runs
 
-   ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
-   No.  Level     Change                           Stage     WNS     TNS     Hold      Over-  DRC   Area      Record
-                                                                             WNS       flow         (um2)
-   ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
-   1    gcr_part  First floorplan, 40 um side      placed    +1.53   0.00    -0.67     258          314,465   gcr_part_channels.rst
+   ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
+   No.  Level     Change                           Stage     WNS     TNS     Hold      Over-  DRC    Area      Record
+                                                                             WNS       flow          (um2)
+   ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
+   1    gcr_part  First floorplan, 40 um side      placed    +1.53   0.00    -0.67     258           314,465   gcr_part_channels.rst
                   channels with rows
-   2    gcr_part  Channels without rows            placed    +1.31   0.00    -0.68     557          314,454   gcr_part_channels.rst
-   3    gcr_part  Line 1 fenced into its band      global    failed                                           gcr_part_fences.rst
-   4    gcr_part  Metal2 adjustment 0.65 to 0.50   placed    +0.80   0.00    -0.67     358                    gcr_part_channels.rst
-   5    gcr_part  50 um side channels              placed    +1.50   0.00    -0.64     0                      gcr_part_channels.rst
-   6    gcr_part  60 um side channels, RTL of      placed    +0.99   0.00    -0.68     0            323,402   gcr_part_channels.rst
+   2    gcr_part  Channels without rows            placed    +1.31   0.00    -0.68     557           314,454   gcr_part_channels.rst
+   3    gcr_part  Line 1 fenced into its band      global    failed                                            gcr_part_fences.rst
+   4    gcr_part  Metal2 adjustment 0.65 to 0.50   placed    +0.80   0.00    -0.67     358                     gcr_part_channels.rst
+   5    gcr_part  50 um side channels              placed    +1.50   0.00    -0.64     0                       gcr_part_channels.rst
+   6    gcr_part  60 um side channels, RTL of      placed    +0.99   0.00    -0.68     0             323,402   gcr_part_channels.rst
                   16,118 cells
-   7    gcr_part  Four scan chains stitched        placed    -0.039  -0.805  -0.64                  327,457   gcr_part_scan.rst
+   7    gcr_part  Four scan chains stitched        placed    -0.039  -0.805  -0.64                   327,457   gcr_part_scan.rst
                   after global placement
-   8    gcr_part  Clock tree, SRAM branches from   cts       +0.110  0.00    +0.056                           gcr_part_clock.rst
+   8    gcr_part  Clock tree, SRAM branches from   cts       +0.110  0.00    +0.056                            gcr_part_clock.rst
                   the port, delay cell padding
-   9    gcr_part  Line 0 SRAM tapped on the tree,  final     +0.211  0.00    +0.057    0      0     366,112   gcr_part_route.rst
+   9    gcr_part  Line 0 SRAM tapped on the tree,  final     +0.211  0.00    +0.057    0      0      366,112   gcr_part_route.rst
                   line 1 branch buf_16 at 500 um
-   10   gcr_part  Long clock nets buffered         cts       +0.112  0.00    -0.372                 365,325   gcr_part_route.rst
+   10   gcr_part  Long clock nets buffered         cts       +0.112  0.00    -0.372                  365,325   gcr_part_route.rst
                   after timing repair
-   11   gcr_part  Clock nets buffered before the   final     +0.351  0.00    +0.020    0      0     367,067   gcr_part_route.rst
+   11   gcr_part  Clock nets buffered before the   final     +0.351  0.00    +0.020    0      0      367,067   gcr_part_route.rst
                   SRAM branches, 20% margins
-   12   gcr_part  Margins 30% slew, 35% cap        final     +0.182  0.00    +0.030    0      0     367,226   gcr_part_route.rst
-   13   gcr_part  Wires over 400 um buffered       final     +0.374  0.00    +0.021    0      0     371,071   gcr_part_route.rst
-   14   gcr_part  Buffers at 12 SRAM read pins     final     +0.373  0.00    +0.033    0      0     371,214   gcr_part_route.rst
-   15   gcr_top   Spine floorplan, Metal2 0.30     placed    +0.221  0.00    -0.423    0            351,315   gcr_top_channels.rst
+   12   gcr_part  Margins 30% slew, 35% cap        final     +0.182  0.00    +0.030    0      0      367,226   gcr_part_route.rst
+   13   gcr_part  Wires over 400 um buffered       final     +0.374  0.00    +0.021    0      0      371,071   gcr_part_route.rst
+   14   gcr_part  Buffers at 12 SRAM read pins     final     +0.373  0.00    +0.033    0      0      371,214   gcr_part_route.rst
+   15   gcr_top   Spine floorplan, Metal2 0.30     placed    +0.221  0.00    -0.423    0             351,315   gcr_top_channels.rst
                   and Metal4 0.10 adjustments
-   16   gcr_part  Detector plateau rule            final     +0.302  0.00    +0.010    0      0               gcr_part_route.rst
-   17   gcr_part  Clock leaf buffers at buf_16     final     +0.261  0.00    +0.034    0      0     385,444   gcr_part_route.rst
-   18   gcr_top   Scan chains, first clock tree    cts       -2.198  -6.35   +0.051                           gcr_top_route.rst
-   19   gcr_top   Setup repaired after             cts       -0.356  -0.36   +0.051                           gcr_top_route.rst
+   16   gcr_part  Detector plateau rule            final     +0.302  0.00    +0.010    0      0                gcr_part_route.rst
+   17   gcr_part  Clock leaf buffers at buf_16     final     +0.261  0.00    +0.034    0      0      385,444   gcr_part_route.rst
+   18   gcr_top   Scan chains, first clock tree    cts       -2.198  -6.35   +0.051                            gcr_top_route.rst
+   19   gcr_top   Setup repaired after             cts       -0.356  -0.36   +0.051                            gcr_top_route.rst
                   legalization
-   20   gcr_top   Trunk and branches by the gaps,  global    -5.139  -655.9  -0.917    0                      gcr_top_route.rst
+   20   gcr_top   Trunk and branches by the gaps,  global    -5.139  -655.9  -0.917    0                       gcr_top_route.rst
                   two-bit scale digits
-   21   gcr_top   Wire-length repair at            global    failed                    >0                     gcr_top_route.rst
+   21   gcr_top   Wire-length repair at            global    failed                    >0                      gcr_top_route.rst
                   placement
-   22   gcr_top   Slew and load margins at         global    -1.202  -87.7   -0.411    0                      gcr_top_route.rst
+   22   gcr_top   Slew and load margins at         global    -1.202  -87.7   -0.411    0                       gcr_top_route.rst
                   placement
-   23   gcr_top   Whole route after the repairs    final     -6.020  -545.9  -0.537    0      0               gcr_top_route.rst
-   24   gcr_top   SRAM stacks, corridor, column    global    failed                                           gcr_top_floorplan.rst
+   23   gcr_top   Whole route after the repairs    final     -6.020  -545.9  -0.537    0      0                gcr_top_route.rst
+   24   gcr_top   SRAM stacks, corridor, column    global    failed                                            gcr_top_floorplan.rst
                   cells held overlapping
-   25   gcr_top   Column cells dealt to rows       placed    -0.268  -0.683  -0.408    >0                     gcr_top_floorplan.rst
-   26   gcr_top   Column cells moved by their      cts       -1.101  -34.88  +0.077                           gcr_top_floorplan.rst
+   25   gcr_top   Column cells dealt to rows       placed    -0.268  -0.683  -0.408    >0                      gcr_top_floorplan.rst
+   26   gcr_top   Column cells moved by their      cts       -1.101  -34.88  +0.077                            gcr_top_floorplan.rst
                   share of the area
-   27   gcr_top   Gated branches balanced          cts       failed                                           gcr_top_floorplan.rst
-   28   gcr_top   Column at 45%, strong root       cts       +0.030  0.00    +0.074    >0                     gcr_top_floorplan.rst
+   27   gcr_top   Gated branches balanced          cts       failed                                            gcr_top_floorplan.rst
+   28   gcr_top   Column at 45%, strong root       cts       +0.030  0.00    +0.074    >0                      gcr_top_floorplan.rst
                   buffer
-   29   gcr_top   More tracks for the router,      global                              14764                  gcr_top_floorplan.rst
+   29   gcr_top   More tracks for the router,      global                              14764                   gcr_top_floorplan.rst
                   no tree rule
-   30   gcr_top   Clock tree below the root from   global                              2282                   gcr_top_floorplan.rst
+   30   gcr_top   Clock tree below the root from   global                              2282                    gcr_top_floorplan.rst
                   buf_4 and buf_8
-   31   gcr_top   Routing channel in the corridor  global    -8.719  -2327   -0.803    27903                  gcr_top_floorplan.rst
+   31   gcr_top   Routing channel in the corridor  global    -8.719  -2327   -0.803    27903                   gcr_top_floorplan.rst
                   and crossing buffers
-   32   gcr_top   No top diodes at partition       global                              2096                   gcr_top_floorplan.rst
+   32   gcr_top   No top diodes at partition       global                              2096                    gcr_top_floorplan.rst
                   inputs
-   33   gcr_top   Crossing buffers for nets        global                              3146                   gcr_top_floorplan.rst
+   33   gcr_top   Crossing buffers for nets        global                              3146                    gcr_top_floorplan.rst
                   wholly east or west
-   34   gcr_top   Crossing buffers for every       global                              4934                   gcr_top_floorplan.rst
+   34   gcr_top   Crossing buffers for every       global                              4934                    gcr_top_floorplan.rst
                   strip-to-strip net
-   35   gcr_top   SRAM stacks face to face         cts       failed                                           gcr_top_floorplan.rst
+   35   gcr_top   SRAM stacks face to face         cts       failed                                            gcr_top_floorplan.rst
                   (trial)
-   36   gcr_part  Ghost-suppression ECO patch      global    +0.241  0.00    +0.084    303                    gcr_part_eco.rst
+   36   gcr_part  Ghost-suppression ECO patch      global    +0.241  0.00    +0.084    303                     gcr_part_eco.rst
                   stage (run E), antenna repair
                   stopped on congestion
-   37   gcr_top   A clock tree for each strip,     global                              2292                   gcr_top_floorplan.rst
+   37   gcr_top   A clock tree for each strip,     global                              2292                    gcr_top_floorplan.rst
                   roots at the corridor's mouth
-   38   gcr_top   SRAM read-path gates at the pin  global                              886                    gcr_top_floorplan.rst
+   38   gcr_top   SRAM read-path gates at the pin  global                              886                     gcr_top_floorplan.rst
                   edges, out of the column
-   39   gcr_top   Crossing buffers before the      global                              4426                   gcr_top_floorplan.rst
+   39   gcr_top   Crossing buffers before the      global                              4426                    gcr_top_floorplan.rst
                   repairs
-   40   gcr_top   Crossing buffers for the nets    global                              938                    gcr_top_floorplan.rst
+   40   gcr_top   Crossing buffers for the nets    global                              938                     gcr_top_floorplan.rst
                   routed over a stack
-   41   gcr_part  ECO run F: gates take their      global                              65                     gcr_part_eco.rst
+   41   gcr_part  ECO run F: gates take their      global                              65                      gcr_part_eco.rst
                   endpoints' band
-   42   gcr_part  ECO run G: Metal4 at its whole   final     -1.203  -115.3  +0.019    0      0               gcr_part_eco.rst
+   42   gcr_part  ECO run G: Metal4 at its whole   final     -1.203  -115.3  +0.019    0      0                gcr_part_eco.rst
                   track count; equivalence fails
                   on 77 registers
-   43   gcr_top   Macro inputs split at the        global                              221                    gcr_top_floorplan.rst
+   43   gcr_top   Macro inputs split at the        global                              221                     gcr_top_floorplan.rst
                   corridor, strip sides
-   44   gcr_top   Configuration split, pull to     global                              346                    gcr_top_floorplan.rst
+   44   gcr_top   Configuration split, pull to     global                              346                     gcr_top_floorplan.rst
                   the corridor's edge
-   45   gcr_top   Merger ranked into the corridor  global                              19501                  gcr_top_floorplan.rst
-   46   gcr_top   Run 45 without the merger's      global                              118                    gcr_top_floorplan.rst
+   45   gcr_top   Merger ranked into the corridor  global                              19501                   gcr_top_floorplan.rst
+   46   gcr_top   Run 45 without the merger's      global                              118                     gcr_top_floorplan.rst
                   ranking
-   47   gcr_top   Layers at nearly their whole     global    -2.843  -226.3  -0.218    0                      gcr_top_floorplan.rst
+   47   gcr_top   Layers at nearly their whole     global    -2.843  -226.3  -0.218    0                       gcr_top_floorplan.rst
                   tracks, on run 43's tree
-   48   gcr_top   Run 46 with run 47's layers;     global    -0.349  -1.636  -0.423    0      32132           gcr_top_floorplan.rst
+   48   gcr_top   Run 46 with run 47's layers;     global    -0.349  -1.636  -0.423    0      32132            gcr_top_floorplan.rst
                   detailed route stopped
-   49   gcr_top   Repair on the second route,      global    failed                                           gcr_top_floorplan.rst
+   49   gcr_top   Repair on the second route,      global    failed                                            gcr_top_floorplan.rst
                   incremental: OpenROAD crashed
-   50   gcr_top   Metal2 adjustment back at 0.30   global                              100                    gcr_top_floorplan.rst
-   51   gcr_top   Repair on the second route,      global    failed                                           gcr_top_floorplan.rst
+   50   gcr_top   Metal2 adjustment back at 0.30   global                              100                     gcr_top_floorplan.rst
+   51   gcr_top   Repair on the second route,      global    failed                                            gcr_top_floorplan.rst
                   third whole route: crashed
-   52   gcr_top   As run 51, buffers legalized     global    failed                                           gcr_top_floorplan.rst
+   52   gcr_top   As run 51, buffers legalized     global    failed                                            gcr_top_floorplan.rst
                   first: crashed
-   53   gcr_part  ECO run H: reused nets proved,   final     -0.268  -3.567  +0.069    0      0               gcr_part_eco.rst
+   53   gcr_part  ECO run H: reused nets proved,   final     -0.268  -3.567  +0.069    0      0                gcr_part_eco.rst
                   late leaves avoided; SIGNOFF
                   OPEN
-   ===  ========  ===============================  ========  ======  ======  ========  =====  ====  ========  ===========================
+   54   gcr_top   Column blocked in stripes        placed                                                      gcr_top_floorplan.rst
+                  during the second placement
+   55   gcr_top   Column cells free in the second  placed                                                      gcr_top_floorplan.rst
+                  placement: 2,149 leave it
+   56   gcr_top   Run 55, cells traded back into   global                              64013                   gcr_top_floorplan.rst
+                  the column: wire doubled
+   57   gcr_top   Other cells moved out of the     placed                                                      gcr_top_floorplan.rst
+                  column first: 2,338 leave it
+   58   gcr_top   Metal2 at 0.30 in the strips by  global    failed                    21                      gcr_top_floorplan.rst
+                  region: capacity rose instead
+   59   gcr_top   Metal2 at 0.30 on the whole      global    -2.144  -229.4  -0.444    312    24171            gcr_top_floorplan.rst
+                  layer, whole route after the
+                  clock balance
+   60   gcr_top   Cells moved out of full tiles    cts       -0.079  -0.137  +0.062                            gcr_top_floorplan.rst
+                  after the second placement;
+                  first route 20,590 over
+   61   gcr_part  ECO run I: sign-off's corner     route     failed                                            gcr_part_eco.rst
+                  factors, buffers from buf_4;
+                  stopped in its sizing round
+                  (EST-0104), not kept
+   ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
-and for run 48 after the second iteration, where the route was stopped.
+and for runs 48 and 59 after the second iteration, where the route was
+stopped.
 The sign-off figures of the routed runs are in their records.

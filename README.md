@@ -30,8 +30,17 @@ both global routes of the top now end without overflow (run 48, commit
 hold at -0.423 ns and 78 slew or capacitance pins, from 119 nets that the
 route takes round the strips' busiest part. Its detailed route did not
 converge (32,132 violations after two iterations, most of them on Metal2,
-whose adjustment had been lowered for the global route), so the
-redesigned top has no routed or signed-off figure yet. The misses stand in
+whose adjustment had been lowered for the global route). Giving Metal2
+back 0.30 of its tracks (run 59, commit 3b7d519) left the detailed
+route unconverged as well (34,343 violations after the first pass and
+24,171 after the second, against run 48's 38,904 and 32,132, still most
+of them on Metal2), and cost the second global route 1.8 ns of setup, so
+the flow keeps run 48's capacities. A density map shows the centre
+column and corridor 90 to 100% full after the clock tree, against 40 to
+60% at the strips' ends. Four placement changes that spread the centre
+either doubled the wire or were packed again by the later stages (runs
+54 to 60). So the redesigned top has no routed or signed-off figure
+yet. The misses stand in
 `signoff/pending` with their figures; `runs/gcr_top_route.rst` and
 `runs/gcr_top_floorplan.rst` give the causes.
 
@@ -47,7 +56,12 @@ misses by 0.268 ns at 40 endpoints of the detectors' merge logic, and the
 patch adds 3,579 cells against the goal of 2,400. Equivalence (3,064
 registers), port skew (0.486 ns), LVS, DRC, the gate-level runs and the
 retroreflector case on the final netlist pass (`runs/gcr_part_eco.rst`).
-The top's ECO build was not made, because the top has no routed database.
+A sizing round on run H's extracted wires, run outside the flow, took
+setup to -0.132 ns at 5 endpoints in sign-off's slack check; it is not
+yet a stage of the flow. The top's ECO rules exist (`eco/top.mk`,
+`runs/gcr_top_eco.rst`): its synthesis equals the frozen top's netlist
+and the four-state run passes on the ECO RTL, but the top's ECO build was
+not made, because the top has no routed database.
 
 Release 1.0 has not been made, because no level but the partition has
 given SIGNOFF PASS. The partition alone also meets the release bars:
@@ -67,8 +81,9 @@ Partition figures are from its whole sign-off run (run 17, commit 51ecaa4),
 and a rebuild of the partition from commit 3dd4f0d gave SIGNOFF PASS with
 the same figures.
 Top figures are from its whole sign-off run on run 23 (commit 004a05d), the
-last routed top; the redesigned floorplan's figures are from runs 28 to 48
-(commit 1d0f09e and after, run 48 at 8414333). Run records are in `runs/`.
+last routed top; the redesigned floorplan's figures are from runs 28 to 60
+(commit 1d0f09e and after, run 48 at 8414333, run 59 at 3b7d519). Run
+records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -91,6 +106,8 @@ last routed top; the redesigned floorplan's figures are from runs 28 to 48
 | Top setup and hold on the second global route | setup >= -0.375 ns, hold repaired | setup -0.349 ns, hold -0.423 ns (link 3's receiver, clock nets detoured), open | global route, run 48 |
 | Top slew and capacitance on the second global route | Liberty limits | 78 pins over, open | global route, run 48 |
 | Top detailed route, redesigned floorplan | 0 violations | 32,132 after two iterations (22,364 on Metal2), stopped, open | detailed route, run 48 |
+| Top detailed route, Metal2 at 0.30 | 0 violations | 24,171 after two iterations (34,343 after the first; 11,149 Metal2 shorts), stopped, open | detailed route, run 59 (commit 3b7d519) |
+| Top cell density after the clock tree | even | 90 to 100% in the centre column and corridor, 40 to 60% at the strips' ends | `scripts/density_map.tcl` on run 48's clock-tree database |
 | Top global route of the placed design, before the clock tree | no overflow | 12 tiles over (Metal5), 2.73 m of wire | scratch route of run 32's placed database (section 2.14 of `runs/gcr_top_floorplan.rst`) |
 | Top clock balance on global routes | top within 0.30 ns of the partitions | top later by 0.032 ns (slow), 0.063 ns (fast) | global route, run 48 |
 | Shared units in the centre column | all | 7,930 of 7,930 cells inside 468.48 to 1,413.12 um | `make check-gcr_top`, run 48 |
@@ -100,7 +117,7 @@ last routed top; the redesigned floorplan's figures are from runs 28 to 48
 | SRAMs | 12 | 12 | synthesis |
 | Profile time | 256 cycles | 256 | bench `test=workload` |
 | Input to pair sum latency | 13 cycles | 10 at worst (9 to 10 over the four phases) | `scripts/latency.sh` |
-| Four-state run from reset through two frames | no unknown control output | none | `scripts/four_state_sim.sh` |
+| Four-state run from reset through two frames | no unknown control output | none, on the frozen and on the ECO RTL | `scripts/four_state_sim.sh`, `make eco-four_state_sim` (commit c0a8e02) |
 | Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches | `scripts/scan_shift_sim.sh`, run 23 |
 | Idle power ratio, standard cells | 15% | 12.3% (6.87 mW idle against 55.9 mW sustained workload; always-on set 77% of idle) | `scripts/idle_power.sh`, run 23 |
 | Flat timing across both levels | slack >= 0 | -6.019 ns setup (func, slow), -0.733 ns hold; top registers 3.32 ns mean against the partitions' 2.68 ns | `scripts/flat_timing.sh`, run 23 |
