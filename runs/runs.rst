@@ -133,9 +133,18 @@ that stage, and area is the standard-cell area without fill.
                   factors, buffers from buf_4;
                   stopped in its sizing round
                   (EST-0104), not kept
+   62   gcr_top   First global route of run 48's   global                              11890                   gcr_top_floorplan.rst
+                  tree at the closing notes'
+                  capacities (0.65, 0.50, 0.15,
+                  0.15): 8,697 tiles over
+   63   gcr_top   Rebuild on run 59's global       final     -2.620  -199.8  -0.554    312    11216            gcr_top_floorplan.rst
+                  route; detailed route stopped
+                  after five passes
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
 and for runs 48 and 59 after the second iteration, where the route was
-stopped.
+stopped. Run 63's slack is sign-off's, on its own extraction of the
+final database, with setup at the slow corner and hold at the worst
+corner.
 The sign-off figures of the routed runs are in their records.

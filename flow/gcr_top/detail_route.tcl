@@ -9,18 +9,28 @@ source flow/common/open.tcl
 set reports $build/reports
 
 # ---------------------------------------------------------------- detailed route
+# The spine's route has not converged in any run (runs 48, 59 and 62), and
+# a pass takes 13 to 26 minutes. The route stops after the router's
+# iterations 0 to 4, five passes, with its violations listed, so that the
+# next stage can go on from a routed database.
+set route_passes 4
 detailed_route \
   -output_drc           $reports/detail_route_drc.rpt \
   -output_maze          $build/logs/detail_route_maze.log \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
+  -droute_end_iter      $route_passes \
   -verbose              1
+set route_violations [detailed_route_num_drvs]
+puts "Detailed route: $route_violations violations after iteration $route_passes"
 
 # ---------------------------------------------------------------- antennas
 # Each repair moves wires, so the router runs again after it. The fill
-# cells make room for the diodes and are placed again.
+# cells make room for the diodes and are placed again. On a route left
+# with violations the repair waits, because each round is another four
+# passes.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
+while {$route_violations == 0 && [check_antennas] > 0 && $rounds < 3} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   filler_placement $fill_cells
@@ -28,8 +38,10 @@ while {[check_antennas] > 0 && $rounds < 3} {
   detailed_route \
     -output_drc           $reports/detail_route_drc.rpt \
     -output_maze          $build/logs/detail_route_maze.log \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 1 \
+    -droute_end_iter      $route_passes \
     -verbose              1
+  set route_violations [detailed_route_num_drvs]
   incr rounds
 }
 check_antennas -report_file $reports/detail_route_antennas.rpt

@@ -25,24 +25,27 @@ and the shared units sit in a centre column held by a placement check.
 Nets that reach the same macro pins in both strips are split at the
 corridor's mouths, and a refinement puts each cell on the side of the band
 that its nets need. With the layers at nearly their whole track count,
-both global routes of the top now end without overflow (run 48, commit
+both global routes of the top end without overflow (run 48, commit
 8414333), with setup at -0.349 ns on the second route's estimates, but
-hold at -0.423 ns and 78 slew or capacitance pins, from 119 nets that the
-route takes round the strips' busiest part. Its detailed route did not
-converge (32,132 violations after two iterations, most of them on Metal2,
-whose adjustment had been lowered for the global route). Giving Metal2
-back 0.30 of its tracks (run 59, commit 3b7d519) left the detailed
-route unconverged as well (34,343 violations after the first pass and
-24,171 after the second, against run 48's 38,904 and 32,132, still most
-of them on Metal2), and cost the second global route 1.8 ns of setup, so
-the flow keeps run 48's capacities. A density map shows the centre
-column and corridor 90 to 100% full after the clock tree, against 40 to
-60% at the strips' ends. Four placement changes that spread the centre
-either doubled the wire or were packed again by the later stages (runs
-54 to 60). So the redesigned top has no routed or signed-off figure
-yet. The misses stand in
-`signoff/pending` with their figures; `runs/gcr_top_route.rst` and
-`runs/gcr_top_floorplan.rst` give the causes.
+its detailed route did not converge (32,132 violations after two
+passes). Giving Metal2 back 0.30 of its tracks (run 59, commit 3b7d519)
+left 312 overflow and cost the second global route 1.8 ns of setup, but
+its detailed route lost violations twice as fast. At the capacities
+that the sign-off tool's closing notes give for this kit at size, the
+global route overflows by 11,890 over the SRAM band and the corridor's
+edges (run 62), and a density map shows the centre column and corridor
+90 to 100% full after the clock tree. These are three different,
+well-founded attempts at a routable top on this floorplan, and all
+missed. The flow now takes run 59's global route and stops the detailed
+route after five passes, so that the top has a routed database to
+extract, time and carry the ECO: run 63 stands at 11,216 violations
+(6,292 on Metal2), and sign-off's timing checks on it read setup
+-2.620 ns, hold -0.554 ns, 87 pins over slew and 69 over capacitance,
+115 antenna nets and port skew 0.566 ns, on nets that the unfinished
+route took a long way round (picture: `runs/gcr_top_routed.png`). The
+misses stand in `signoff/pending` with their figures;
+`runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give the
+causes.
 
 The ghost-suppression ECO is specified (`doc/plan.rst` section 12), its RTL
 and bench changes are patches in `eco/`, and its bench, mutants and the
@@ -107,6 +110,10 @@ records are in `runs/`.
 | Top slew and capacitance on the second global route | Liberty limits | 78 pins over, open | global route, run 48 |
 | Top detailed route, redesigned floorplan | 0 violations | 32,132 after two iterations (22,364 on Metal2), stopped, open | detailed route, run 48 |
 | Top detailed route, Metal2 at 0.30 | 0 violations | 24,171 after two iterations (34,343 after the first; 11,149 Metal2 shorts), stopped, open | detailed route, run 59 (commit 3b7d519) |
+| Top global route at the closing notes' capacities (0.65, 0.50, 0.15, 0.15) | no overflow | 11,890 overflow in 8,697 tiles, over the SRAM band and the corridor's edges | first route of run 48's clock-tree database, run 62 |
+| Top detailed route, flow as it stands | 0 violations | 11,216 after five passes (34,343, 24,171, 22,391, 13,890, 11,216), stopped by the stage, open | detailed route, run 63 |
+| Top setup and hold, routed (five passes) | slack >= 0 | setup -2.620 ns (305 endpoints), hold -0.554 ns (slow), -0.244 ns (fast), open | `signoff run --only slack,...` on run 63 |
+| Top slew, capacitance, antennas and port skew, routed | Liberty limits, none, 0.5 ns | 87 pins over slew, 69 over capacitance, 115 antenna nets, port skew 0.566 ns, open | `signoff run --only electrical,antenna,clocks` on run 63 |
 | Top cell density after the clock tree | even | 90 to 100% in the centre column and corridor, 40 to 60% at the strips' ends | `scripts/density_map.tcl` on run 48's clock-tree database |
 | Top global route of the placed design, before the clock tree | no overflow | 12 tiles over (Metal5), 2.73 m of wire | scratch route of run 32's placed database (section 2.14 of `runs/gcr_top_floorplan.rst`) |
 | Top clock balance on global routes | top within 0.30 ns of the partitions | top later by 0.032 ns (slow), 0.063 ns (fast) | global route, run 48 |
