@@ -67,7 +67,7 @@ ECO_PART_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p
 ECO_PART_VIEWS   := $(ECO_PART)/views/gcr_part.lef $(ECO_PART)/views/gcr_part_slow.lib \
                     $(ECO_PART)/views/gcr_part_typ.lib $(ECO_PART)/views/gcr_part_fast.lib
 
-.PHONY: eco-gcr_part eco-cones-gcr_part eco-patch-gcr_part eco-route-gcr_part
+.PHONY: eco-gcr_part eco-cones-gcr_part eco-patch-gcr_part eco-route-gcr_part eco-size-gcr_part
 .PHONY: eco-final-gcr_part eco-views-gcr_part eco-scan_shift_sim-gcr_part
 
 eco-gcr_part: eco-views-gcr_part
@@ -98,12 +98,29 @@ eco-route-gcr_part: eco-patch-gcr_part
 	  -o $(ECO_PART)/routed.odb \
 	  -- $(ECO_PART_STAGE) eco/gcr_part_route.tcl
 
-# The frozen final stage and GDS stream, on the ECO's routed database
-eco-final-gcr_part: eco-route-gcr_part
+# Sizing rounds on extracted wires, with the frozen abstract's extent as
+# the routes' keep-out
+eco-size-gcr_part: eco-route-gcr_part
+	scripts/stamp.sh $(ECO_PART)/stamps/size.stamp \
+	  -i $(ECO_PART)/routed.odb eco/gcr_part_size.tcl eco/gcr_part_extract.tcl $(BUILD)/gcr_part/final.v \
+	     $(BUILD)/gcr_part/views/gcr_part.lef $(ECO_PART_SHARED) \
+	  -o $(ECO_PART)/sized.odb \
+	  -- $(ECO_PART_STAGE) eco/gcr_part_size.tcl
+
+# The frozen final stage and GDS stream, on the sized database. The frozen
+# script reads routed.odb from its build folder, so it runs in a folder of
+# its own where that name links to the sized database, and its results are
+# moved up.
+ECO_PART_FINAL := $(ECO_PART)/final_stage
+
+eco-final-gcr_part: eco-size-gcr_part
 	scripts/stamp.sh $(ECO_PART)/stamps/final.stamp \
-	  -i $(ECO_PART)/routed.odb flow/gcr_part/final.tcl scripts/stream_gds.py $(ECO_PART_SHARED) \
+	  -i $(ECO_PART)/sized.odb flow/gcr_part/final.tcl scripts/stream_gds.py $(ECO_PART_SHARED) \
 	  -o $(ECO_PART)/final.odb $(ECO_PART)/final.v $(ECO_PART)/final.gds $(ECO_PART)/final.spef \
-	  -- sh -c 'QT_QPA_PLATFORM=offscreen $(ECO_PART_STAGE) flow/gcr_part/final.tcl && \
+	  -- sh -c 'mkdir -p $(ECO_PART_FINAL) && ln -sfn ../sized.odb $(ECO_PART_FINAL)/routed.odb && \
+	            QT_QPA_PLATFORM=offscreen env NUM_CORES=$(NUM_CORES) \
+	              scripts/run_stage.sh gcr_part $(ECO_PART_FINAL) flow/gcr_part/final.tcl && \
+	            mv $(foreach file,odb def v spef png,$(ECO_PART_FINAL)/final.$(file)) $(ECO_PART)/ && \
 	            $$PYTHON_EXE scripts/stream_gds.py $(ECO_PART)/final.def $(ECO_PART)/final.gds \
 	              --lef $(KIT_LEFS) $(foreach macro,$(gcr_part_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) \
 	              --gds $(KIT_GDS) $(foreach macro,$(gcr_part_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds) \

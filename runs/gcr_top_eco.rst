@@ -50,32 +50,43 @@ in 5,475 ``clk_smp`` and 4,105 ``hclk`` edges after reset, 66 records),
 and the frozen four-state run still passes after its script took the
 ``--design`` option.
 
-The final stage could not be run, because the frozen top has no detailed
-route (``runs/gcr_top_floorplan.rst``). The relink and the stream were
-run by hand on a stand-in, run 48's globally routed database written as
-DEF, outside the build folder. The relinked database matched the
-stand-in in die and core area, 38,961 instances (master, location,
-orientation and status), 459 ports with their pin shapes, the
-connections of 22,100 nets, rows, tracks, blockages and supply wires.
-The GDS stream placed the ECO partition's layout in each copy. The
-stand-in has no detailed wires, so its extraction and antenna check
-could not run, and its timing figures mean nothing. The top's scan
-shift simulation of the stand-in passed with the frozen partition's
-netlist and chains (20 chains). With the ECO partition it failed on two
-chains of each copy, but that build's netlist and chain list came from
-different runs of the partition's ECO, so the run proves nothing.
+Run 65 built the ECO top on the frozen top's routed database of run 63
+(five detailed passes, 11,216 violations left) and the ECO partition of
+run J (``make eco-final-gcr_top`` with both frozen starts standing). The
+relink, the frozen final stage and the GDS stream ran through. The final
+stage's own report read setup +0.117 ns, which means nothing: the
+database read from DEF names its nets differently from the SPEF that
+the stage writes, and the reader left many nets unannotated (STA-1650).
+Sign-off extracts afresh and is not affected.
+
+``signoff run signoff/gcr_top_eco.toml --only
+corners,parasitics,slack,clocks,electrical,antenna,frozen`` (its own
+output folder, three threads) gave the frozen top's figures of run 63
+to the picosecond, and the frozen check passes:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed (ports, outline, pins, pin
+                      order, placement against build/gcr_top/final.odb)
+   FAIL  slack        setup -2.620 ns (305 endpoints), hold -0.554 ns
+   FAIL  clocks       port skew 0.566 ns against 0.5
+   FAIL  electrical   87 pins over slew, 69 over capacitance, 12 over
+                      fanout (slow corner)
+   FAIL  antenna      115 nets
+
+The top's misses are those of its unfinished route
+(``runs/gcr_top_floorplan.rst``, section 2.25), which the ECO does not
+change: the timed endpoints rose from 8,759 to 8,775 with the ECO
+partition's views, and the worst paths lie in the top's merger and
+distribution.
 
 3. Open
 =======
 
-The ECO partition's abstract of run H reaches 914.065 um at its east
-side, against 911.185 um in the frozen abstract, because the ECO's
-routes use the band beside the partition's outline. The top routes the
-channel between partitions over that band (``doc/floorplan.rst``,
-section 4), so a frozen top route could meet the ECO partition's wires
-there. Only a routed top shows whether it does. The ECO's route must keep
-to the frozen abstract's extent, or the top has to be checked against
-the new one.
+The ECO partition's abstract of run J has the frozen extent (911.185 um
+at its east side), so the weakness that run H's abstract had is gone.
 
-The ECO top build, its sign-off and the own checks on it have not been
-run.
+The ECO top's whole sign-off run, flat timing, scan shift and idle power
+on the ECO build were not run: the top's route is not finished, so
+their routing, DRC, LVS and timing results would be those of the frozen
+top's open items. The checks above were run.

@@ -140,6 +140,12 @@ that stage, and area is the standard-cell area without fill.
    63   gcr_top   Rebuild on run 59's global       final     -2.620  -199.8  -0.554    312    11216            gcr_top_floorplan.rst
                   route; detailed route stopped
                   after five passes
+   64   gcr_part  ECO run J: sizing stage on the   final     -0.164  -0.296  +0.069    0      0                gcr_part_eco.rst
+                  extracted wires, two rounds;
+                  SIGNOFF OPEN
+   65   gcr_top   ECO top on run 63 and run J:     final     -2.620  -199.8  -0.554           11216            gcr_top_eco.rst
+                  the frozen top's figures; the
+                  frozen check passes
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,

@@ -54,17 +54,19 @@ the frozen RTL, as it must. Its physical stage on the frozen partition
 database (`make eco-patch-gcr_part`, then the route, final, views and scan
 shift targets) routes without violations, keeps the frozen outline, pins
 and SRAM placement, and proves every reused frozen net with ABC (run H).
-Its whole sign-off run is SIGNOFF OPEN, so it is not signed off: setup
-misses by 0.268 ns at 40 endpoints of the detectors' merge logic, and the
-patch adds 3,579 cells against the goal of 2,400. Equivalence (3,064
-registers), port skew (0.486 ns), LVS, DRC, the gate-level runs and the
-retroreflector case on the final netlist pass (`runs/gcr_part_eco.rst`).
-A sizing round on run H's extracted wires, run outside the flow, took
-setup to -0.132 ns at 5 endpoints in sign-off's slack check; it is not
-yet a stage of the flow. The top's ECO rules exist (`eco/top.mk`,
-`runs/gcr_top_eco.rst`): its synthesis equals the frozen top's netlist
-and the four-state run passes on the ECO RTL, but the top's ECO build was
-not made, because the top has no routed database.
+A sizing stage on the extracted wires now follows the route (run J):
+its whole sign-off run is SIGNOFF OPEN, so it is not signed off. Setup
+misses by 0.164 ns at 4 endpoints of the detectors' merge logic (run H:
+0.268 ns at 40), and the patch adds 3,579 cells against the goal of
+2,400. Equivalence, port skew (0.495 ns), routing, LVS, DRC, the
+gate-level runs and the retroreflector case on the final netlist pass,
+and the ECO partition's abstract keeps the frozen extent
+(`runs/gcr_part_eco.rst`, section 3.10). The top's ECO build (run 65,
+`eco/top.mk`, `runs/gcr_top_eco.rst`) relinks run 63's routed top over
+the ECO partition's views: its synthesis equals the frozen top's
+netlist, the four-state run passes on the ECO RTL, the frozen check of
+outline, pins and placement passes, and its timing and electrical
+checks fail with the frozen top's figures.
 
 Release 1.0 has not been made, because no level but the partition has
 given SIGNOFF PASS. The partition alone also meets the release bars:
@@ -81,8 +83,9 @@ written in its commit.
 Figures are at the slow corner (1.08 V, 125 C) for setup and over the slow
 and fast corners for hold, with setup uncertainty 0.2 ns and 5% derates.
 Partition figures are from its whole sign-off run (run 17, commit 51ecaa4),
-and a rebuild of the partition from commit 3dd4f0d gave SIGNOFF PASS with
-the same figures.
+and rebuilds of the partition from commit 3dd4f0d and, on a new machine,
+from commit 8c8c1fc (before run 63) gave SIGNOFF PASS with the same
+figures.
 Top figures are from its whole sign-off run on run 23 (commit 004a05d), the
 last routed top; the redesigned floorplan's figures are from runs 28 to 60
 (commit 1d0f09e and after, run 48 at 8414333, run 59 at 3b7d519). Run
@@ -127,10 +130,11 @@ records are in `runs/`.
 | Four-state run from reset through two frames | no unknown control output | none, on the frozen and on the ECO RTL | `scripts/four_state_sim.sh`, `make eco-four_state_sim` (commit c0a8e02) |
 | Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches | `scripts/scan_shift_sim.sh`, run 23 |
 | Idle power ratio, standard cells | 15% | 12.3% (6.87 mW idle against 55.9 mW sustained workload; always-on set 77% of idle) | `scripts/idle_power.sh`, run 23 |
-| Flat timing across both levels | slack >= 0 | -6.019 ns setup (func, slow), -0.733 ns hold; top registers 3.32 ns mean against the partitions' 2.68 ns | `scripts/flat_timing.sh`, run 23 |
+| Flat timing across both levels | slack >= 0 | -1.825 ns setup (func, slow), -0.454 ns hold; partitions' registers 0.336 ns after the top's (budget 0.30), open | `scripts/flat_timing.sh`, run 63 |
 | Mutants, all modules and control | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20; top 27 of 30, 17 of 20 (survivors listed in `doc/design_review.rst`) | `signoff run --only bench,mutants`, commit b23f9b3 |
 | Unit clock gates closed through the idle trace | every gate | all, 4,665 `clk_smp` and 3,499 `hclk` idle cycles | `scripts/gate_bench.sh`, commit b23f9b3 |
-| ECO partition, routed (run H) | SIGNOFF PASS | SIGNOFF OPEN: setup -0.268 ns (40 endpoints), cells added 3,579 (goal 2,400), no record; equivalence, port skew 0.486 ns, frozen outline, pins and SRAM placement, LVS, DRC and gate-level runs pass | whole `signoff run` on run H (commit b321e7e), `runs/gcr_part_eco.rst` |
+| ECO partition, routed and sized (run J) | SIGNOFF PASS | SIGNOFF OPEN: setup -0.164 ns (4 endpoints; run H -0.268 ns on 40), cells added 3,579 (goal 2,400), no record; equivalence, port skew 0.495 ns, frozen outline, pins and SRAM placement, routing, LVS, DRC and gate-level runs pass | whole `signoff run` on run J, `runs/gcr_part_eco.rst` section 3.10 |
+| ECO top on the routed top (run 65) | SIGNOFF PASS | frozen check passes; slack, clocks, electrical and antennas fail with the frozen top's figures of run 63 | `signoff run --only` on run 65, `runs/gcr_top_eco.rst` |
 | Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL, and passing in the gate-level runs of the ECO's synthesized and final netlists (frozen RTL: 32 ghost records, 0 flagged) | ECO bench, commit 3a4f14b; sign-off gatesim, run H |
 | Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | sign-off runs 17 and 23 |
 
@@ -148,7 +152,7 @@ the project needs and which alone judges sign-off.
 | `make final-gcr_part views-gcr_part` | The partition routed, with its GDS, LEF and Liberty at three corners |
 | `make final-gcr_top` | The top routed on the partition's views, with its GDS |
 | `make checks` | The project's own checks: four-state run, latency, unit gate bench, scan shift, flat timing, idle power, floorplan and scan targets |
-| `make eco-patch-gcr_part` | The ECO's changed cones, patched, placed, repaired and routed globally on the frozen partition database, in `build/eco/gcr_part` (the route, final and views targets follow it) |
+| `make eco-patch-gcr_part` | The ECO's changed cones, patched, placed, repaired and routed globally on the frozen partition database, in `build/eco/gcr_part` (the route, sizing, final and views targets follow it) |
 | `make eco-src` | The ghost-suppression ECO's sources: the frozen RTL and bench with the patches in `eco/` applied, in `build/eco/src` |
 | `make handoff` | The hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC by mode) in `build/handoff`, from the ECO build or, with `HANDOFF_FROM=frozen`, the frozen one |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, then the own checks (hours; not in CI) |
