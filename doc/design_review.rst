@@ -196,10 +196,12 @@ G10). Findings without a run are open.
          the shared units, and cells left in the                 corridor, sized from the shared units'        shared cells in the column; both
          strips cross the band 870 to 1,281 um                   area, seeded after a first placement and      global routes without overflow
          round for a 270 um straight line.                       held by a placement check. Both stack ends    (open: detailed route not
-                                                                 blocked on Metal2 and Metal4.                 converged, run 48)
+                                                                 blocked on Metal2 and Metal4.                 converged in runs 48 and 59;
+                                                                                                               run 63 stopped after five passes
+                                                                                                               at 11,216 violations)
    G1    The west link receivers and half of the       Serious   Judge the column's width by the global        Open: run 30's global-route
-         boundary registers also sit in the column's             route's overflow in the strips and            overflow
-         rows, so its real density is about 65%,                 corridor, and report the column's whole
+         boundary registers also sit in the column's             route's overflow in the strips and            overflow; run 62: 11,890 at
+         rows, so its real density is about 65%,                 corridor, and report the column's whole       the closing notes' capacities
          not 45%.                                                density from the placed database.
    G2    ``det_`` registers behind the merger gate     Serious   Feed the port registers' gates from ahead of  Open: top sign-off, port budgets
          late by the root padding and 0.5 ns of                  the root padding.

@@ -86,7 +86,23 @@ distribution.
 The ECO partition's abstract of run J has the frozen extent (911.185 um
 at its east side), so the weakness that run H's abstract had is gone.
 
-The ECO top's whole sign-off run, flat timing, scan shift and idle power
-on the ECO build were not run: the top's route is not finished, so
-their routing, DRC, LVS and timing results would be those of the frozen
-top's open items. The checks above were run.
+The project's own checks were run on the ECO build (``make
+eco-flat_timing eco-scan_shift_sim-gcr_top eco-idle_power``):
+
+.. code-block:: text
+
+   FAIL flat_timing: setup WNS -1.825 ns (func, slow), hold WNS -0.454 ns
+        (worst session), 4 of 4 sessions failing
+   PASS scan_shift_sim gcr_top: every chain shifts back its pattern after
+        exactly its length (20 chains, 16128 flops, 13 lockup latches)
+   PASS idle_power: idle 6.0470 mW against workload 54.6130 mW of standard
+        cells, ratio 11.07% (limit 15%), always-on 75.6% of idle
+
+Flat timing has the frozen top's figures of run 63, and no driver with
+loads is left without parasitics. The scan shift through the ECO
+partitions' chains now passes, where run H's stand-in had mixed two
+runs' netlists and chain lists.
+
+The ECO top's whole sign-off run was not made: the top's route is not
+finished, so its routing, DRC and LVS results would be the frozen top's
+open items.

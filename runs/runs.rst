@@ -146,6 +146,10 @@ that stage, and area is the standard-cell area without fill.
    65   gcr_top   ECO top on run 63 and run J:     final     -2.620  -199.8  -0.554           11216            gcr_top_eco.rst
                   the frozen top's figures; the
                   frozen check passes
+   66   gcr_top   Detailed route continued from    routed                                     8191             gcr_top_floorplan.rst
+                  run 63, five marker-driven
+                  passes; not used by the final
+                  stage
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,

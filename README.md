@@ -42,7 +42,10 @@ extract, time and carry the ECO: run 63 stands at 11,216 violations
 (6,292 on Metal2), and sign-off's timing checks on it read setup
 -2.620 ns, hold -0.554 ns, 87 pins over slew and 69 over capacitance,
 115 antenna nets and port skew 0.566 ns, on nets that the unfinished
-route took a long way round (picture: `runs/gcr_top_routed.png`). The
+route took a long way round (picture: `runs/gcr_top_routed.png`).
+Continuing the route from run 63's database for five more passes left
+8,191 violations after 2 hours 10 minutes (run 66), so the route stays
+far from clean, and the final stage keeps run 63's database. The
 misses stand in `signoff/pending` with their figures;
 `runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give the
 causes.
@@ -86,10 +89,13 @@ Partition figures are from its whole sign-off run (run 17, commit 51ecaa4),
 and rebuilds of the partition from commit 3dd4f0d and, on a new machine,
 from commit 8c8c1fc (before run 63) gave SIGNOFF PASS with the same
 figures.
-Top figures are from its whole sign-off run on run 23 (commit 004a05d), the
-last routed top; the redesigned floorplan's figures are from runs 28 to 60
-(commit 1d0f09e and after, run 48 at 8414333, run 59 at 3b7d519). Run
-records are in `runs/`.
+Top figures marked run 23 are from its whole sign-off run on the first
+floorplan (commit 004a05d). The redesigned floorplan's figures are from
+runs 28 to 66 (commit 1d0f09e and after; run 48 at 8414333, run 59 at
+3b7d519, run 63, the routed top that the flow now builds, at 2c609ce,
+and the ECO builds of runs J and 65 at 5e83798). Its routed figures
+come from `signoff run --only` subsets and the project's own checks on
+run 63, not from a whole sign-off run. Run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -99,13 +105,13 @@ records are in `runs/`.
 | DRC and LVS, partition | clean | clean | gcr_part sign-off, run 17 |
 | Partition power, typical corner | | 10.3 mW | gcr_part sign-off, run 17 |
 | Release bars, partition | nothing open | SIGNOFF PASS (`--release`) | gcr_part, commit 43130ef |
-| `clk_smp` setup, top | slack >= 0 at 7.5 ns | -7.199 ns (342 endpoints), open | gcr_top sign-off, run 23 |
-| Hold, top | slack >= 0 | -0.307 ns (6 endpoints at the slow corner, 58 at the fast), open | gcr_top sign-off, run 23 |
-| Slew and capacitance, top | Liberty limits | 174 pins over slew, 76 over capacitance, open | gcr_top sign-off, run 23 |
-| Port skew, top | 0.5 ns | 0.96 ns on the input bank, open | gcr_top sign-off, run 23 |
-| Static IR drop, top | 1.5% | 0.26% (VSS), 0.19% (VDD) (fed at its 40 TopMetal2 pin shapes) | gcr_top sign-off, run 23 |
-| DRC and LVS, top with the partitions as black boxes | clean | clean | gcr_top sign-off, run 23 |
-| Top power, typical corner, sustained workload | | 59.5 mW | gcr_top sign-off, run 23 |
+| `clk_smp` setup, top, first floorplan | slack >= 0 at 7.5 ns | -7.199 ns (342 endpoints), open | gcr_top sign-off, run 23 |
+| Hold, top, first floorplan | slack >= 0 | -0.307 ns (6 endpoints at the slow corner, 58 at the fast), open | gcr_top sign-off, run 23 |
+| Slew and capacitance, top, first floorplan | Liberty limits | 174 pins over slew, 76 over capacitance, open | gcr_top sign-off, run 23 |
+| Port skew, top, first floorplan | 0.5 ns | 0.96 ns on the input bank, open | gcr_top sign-off, run 23 |
+| Static IR drop, top, first floorplan | 1.5% | 0.26% (VSS), 0.19% (VDD) (fed at its 40 TopMetal2 pin shapes) | gcr_top sign-off, run 23 |
+| DRC and LVS, top with the partitions as black boxes, first floorplan | clean | clean | gcr_top sign-off, run 23 |
+| Top power, typical corner, sustained workload, first floorplan | | 59.5 mW | gcr_top sign-off, run 23 |
 | Partition utilization at placement | 52% | 51.2% | runs/runs.rst, run 6 |
 | Top utilization at placement | 54% | 53.8% synthesized area over free rows (64% placed, after scan and tie cells) | `make check-gcr_top`, run 28 |
 | Top global route, redesigned floorplan | no overflow | 0 on both routes of the stage (2.54 m and 2.62 m of wire) | global route, run 48 |
@@ -115,6 +121,7 @@ records are in `runs/`.
 | Top detailed route, Metal2 at 0.30 | 0 violations | 24,171 after two iterations (34,343 after the first; 11,149 Metal2 shorts), stopped, open | detailed route, run 59 (commit 3b7d519) |
 | Top global route at the closing notes' capacities (0.65, 0.50, 0.15, 0.15) | no overflow | 11,890 overflow in 8,697 tiles, over the SRAM band and the corridor's edges | first route of run 48's clock-tree database, run 62 |
 | Top detailed route, flow as it stands | 0 violations | 11,216 after five passes (34,343, 24,171, 22,391, 13,890, 11,216), stopped by the stage, open | detailed route, run 63 |
+| Top detailed route continued from run 63 | 0 violations | 8,191 after five more passes in 2 h 10 min, open; not used by the final stage | `make route_more-gcr_top`, run 66 |
 | Top setup and hold, routed (five passes) | slack >= 0 | setup -2.620 ns (305 endpoints), hold -0.554 ns (slow), -0.244 ns (fast), open | `signoff run --only slack,...` on run 63 |
 | Top slew, capacitance, antennas and port skew, routed | Liberty limits, none, 0.5 ns | 87 pins over slew, 69 over capacitance, 115 antenna nets, port skew 0.566 ns, open | `signoff run --only electrical,antenna,clocks` on run 63 |
 | Top cell density after the clock tree | even | 90 to 100% in the centre column and corridor, 40 to 60% at the strips' ends | `scripts/density_map.tcl` on run 48's clock-tree database |
@@ -128,8 +135,8 @@ records are in `runs/`.
 | Profile time | 256 cycles | 256 | bench `test=workload` |
 | Input to pair sum latency | 13 cycles | 10 at worst (9 to 10 over the four phases) | `scripts/latency.sh` |
 | Four-state run from reset through two frames | no unknown control output | none, on the frozen and on the ECO RTL | `scripts/four_state_sim.sh`, `make eco-four_state_sim` (commit c0a8e02) |
-| Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches | `scripts/scan_shift_sim.sh`, run 23 |
-| Idle power ratio, standard cells | 15% | 12.3% (6.87 mW idle against 55.9 mW sustained workload; always-on set 77% of idle) | `scripts/idle_power.sh`, run 23 |
+| Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches; ECO build 20 chains, 16,128 flops | `scripts/scan_shift_sim.sh`, run 63; `make eco-scan_shift_sim-gcr_top`, run 65 |
+| Idle power ratio, standard cells | 15% | 11.4% (6.05 mW idle against 53.0 mW sustained workload; always-on set 76% of idle); ECO build 11.1% | `scripts/idle_power.sh`, run 63; `make eco-idle_power`, run 65 |
 | Flat timing across both levels | slack >= 0 | -1.825 ns setup (func, slow), -0.454 ns hold; partitions' registers 0.336 ns after the top's (budget 0.30), open | `scripts/flat_timing.sh`, run 63 |
 | Mutants, all modules and control | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20; top 27 of 30, 17 of 20 (survivors listed in `doc/design_review.rst`) | `signoff run --only bench,mutants`, commit b23f9b3 |
 | Unit clock gates closed through the idle trace | every gate | all, 4,665 `clk_smp` and 3,499 `hclk` idle cycles | `scripts/gate_bench.sh`, commit b23f9b3 |
@@ -150,7 +157,8 @@ the project needs and which alone judges sign-off.
 | `make ci` | The test command: bench, mutants and coverage, the partition through global placement with its checks, and the top's early sign-off run and placement checks |
 | `make place-gcr_part` | Partition synthesis, floorplan, grid, scan flops and placement |
 | `make final-gcr_part views-gcr_part` | The partition routed, with its GDS, LEF and Liberty at three corners |
-| `make final-gcr_top` | The top routed on the partition's views, with its GDS |
+| `make final-gcr_top` | The top routed on the partition's views, with its GDS (its detailed route stops after five passes) |
+| `make route_more-gcr_top` | The top's detailed route continued from its routed database for five more passes, outside the path to the final stage |
 | `make checks` | The project's own checks: four-state run, latency, unit gate bench, scan shift, flat timing, idle power, floorplan and scan targets |
 | `make eco-patch-gcr_part` | The ECO's changed cones, patched, placed, repaired and routed globally on the frozen partition database, in `build/eco/gcr_part` (the route, sizing, final and views targets follow it) |
 | `make eco-src` | The ghost-suppression ECO's sources: the frozen RTL and bench with the patches in `eco/` applied, in `build/eco/src` |
