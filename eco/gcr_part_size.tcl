@@ -174,8 +174,10 @@ puts "Cells on nets that pass an SRAM: [array size on_sram_net]"
 # A resized cell that the legalizer moves further than this is given its
 # own size back, because its nets' new routes then cost more than the size
 # gained. A single round that let every cell move lost 0.235 ns between its
-# own view and the routed result, with one cell moved 134 um.
-set reach_free 20.0
+# own view and the routed result, with one cell moved 134 um. With 20 um
+# the two fanout buffers on line 0's worst path could not grow in its full
+# detector rows, and setup stayed at -0.164 ns (run J); 60 um met it.
+set reach_free 60.0
 set reach_sram  2.0
 
 # ---------------------------------------------------------------- keep-out band

@@ -150,6 +150,9 @@ that stage, and area is the standard-cell area without fill.
                   run 63, five marker-driven
                   passes; not used by the final
                   stage
+   67   gcr_part  ECO run K: sizing stage with a   final     +0.033  0.000   +0.069    0      0                gcr_part_eco.rst
+                  60 um reach; slack passes,
+                  SIGNOFF OPEN on goals
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,

@@ -57,19 +57,20 @@ the frozen RTL, as it must. Its physical stage on the frozen partition
 database (`make eco-patch-gcr_part`, then the route, final, views and scan
 shift targets) routes without violations, keeps the frozen outline, pins
 and SRAM placement, and proves every reused frozen net with ABC (run H).
-A sizing stage on the extracted wires now follows the route (run J):
-its whole sign-off run is SIGNOFF OPEN, so it is not signed off. Setup
-misses by 0.164 ns at 4 endpoints of the detectors' merge logic (run H:
-0.268 ns at 40), and the patch adds 3,579 cells against the goal of
-2,400. Equivalence, port skew (0.495 ns), routing, LVS, DRC, the
-gate-level runs and the retroreflector case on the final netlist pass,
-and the ECO partition's abstract keeps the frozen extent
-(`runs/gcr_part_eco.rst`, section 3.10). The top's ECO build (run 65,
-`eco/top.mk`, `runs/gcr_top_eco.rst`) relinks run 63's routed top over
-the ECO partition's views: its synthesis equals the frozen top's
-netlist, the four-state run passes on the ECO RTL, the frozen check of
-outline, pins and placement passes, and its timing and electrical
-checks fail with the frozen top's figures.
+A sizing stage on the extracted wires now follows the route. With a
+60 um reach for resized cells (run K) setup passes at sign-off
+(+0.033 ns; run H missed by 0.268 ns, and run J, with a 20 um reach, by
+0.164 ns), as do hold (+0.069 ns), equivalence, port skew, routing, LVS,
+DRC, the gate-level runs and the retroreflector case on the final
+netlist, and the ECO partition's abstract keeps the frozen extent. Its
+whole sign-off run is still open, so it is not signed off: the patch
+adds 3,579 cells against the goal of 2,400, and the record row waits for
+a signed-off state (`runs/gcr_part_eco.rst`, sections 3.10 and 3.11).
+The top's ECO build (run 65, `eco/top.mk`, `runs/gcr_top_eco.rst`)
+relinks run 63's routed top over the ECO partition's views: its
+synthesis equals the frozen top's netlist, the four-state run passes on
+the ECO RTL, the frozen check of outline, pins and placement passes, and
+its timing and electrical checks fail with the frozen top's figures.
 
 Release 1.0 has not been made, because no level but the partition has
 given SIGNOFF PASS. The partition alone also meets the release bars:
@@ -93,7 +94,7 @@ Top figures marked run 23 are from its whole sign-off run on the first
 floorplan (commit 004a05d). The redesigned floorplan's figures are from
 runs 28 to 66 (commit 1d0f09e and after; run 48 at 8414333, run 59 at
 3b7d519, run 63, the routed top that the flow now builds, at 2c609ce,
-and the ECO builds of runs J and 65 at 5e83798). Its routed figures
+and the ECO builds of runs J and 65 at 5e83798 and run K at the commit that follows f0483ac). Its routed figures
 come from `signoff run --only` subsets and the project's own checks on
 run 63, not from a whole sign-off run. Run records are in `runs/`.
 
@@ -140,7 +141,7 @@ run 63, not from a whole sign-off run. Run records are in `runs/`.
 | Flat timing across both levels | slack >= 0 | -1.825 ns setup (func, slow), -0.454 ns hold; partitions' registers 0.336 ns after the top's (budget 0.30), open | `scripts/flat_timing.sh`, run 63 |
 | Mutants, all modules and control | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20; top 27 of 30, 17 of 20 (survivors listed in `doc/design_review.rst`) | `signoff run --only bench,mutants`, commit b23f9b3 |
 | Unit clock gates closed through the idle trace | every gate | all, 4,665 `clk_smp` and 3,499 `hclk` idle cycles | `scripts/gate_bench.sh`, commit b23f9b3 |
-| ECO partition, routed and sized (run J) | SIGNOFF PASS | SIGNOFF OPEN: setup -0.164 ns (4 endpoints; run H -0.268 ns on 40), cells added 3,579 (goal 2,400), no record; equivalence, port skew 0.495 ns, frozen outline, pins and SRAM placement, routing, LVS, DRC and gate-level runs pass | whole `signoff run` on run J, `runs/gcr_part_eco.rst` section 3.10 |
+| ECO partition, routed and sized (run K) | SIGNOFF PASS | open on cells added 3,579 (goal 2,400) and the record (the run printed SIGNOFF FAIL for the pending row of slack, which had nothing left under it and is now removed); setup +0.033 ns (run J: -0.164 ns, run H: -0.268 ns), hold +0.069 ns, equivalence, port skew, frozen outline, pins and SRAM placement, routing, LVS, DRC and gate-level runs pass | whole `signoff run` on run K, `runs/gcr_part_eco.rst` section 3.11 |
 | ECO top on the routed top (run 65) | SIGNOFF PASS | frozen check passes; slack, clocks, electrical and antennas fail with the frozen top's figures of run 63 | `signoff run --only` on run 65, `runs/gcr_top_eco.rst` |
 | Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL, and passing in the gate-level runs of the ECO's synthesized and final netlists (frozen RTL: 32 ghost records, 0 flagged) | ECO bench, commit 3a4f14b; sign-off gatesim, run H |
 | Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | sign-off runs 17 and 23 |
