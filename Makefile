@@ -59,18 +59,33 @@ idle_power: final-gcr_part final-gcr_top
 
 # ---------------------------------------------------------------- sign-off
 # Every level from its RTL to GDS, the partition's whole run before the
-# top's, then the own checks. Not part of CI: it takes hours.
-.PHONY: signoff signoff-gcr_part signoff-gcr_top
+# top's, the ECO build of both levels after them, then the own checks of
+# the frozen and the ECO build. A level that misses does not stop the
+# others: make goes on with -k and fails at the end if any did. Not part of
+# CI: it takes hours. SIGNOFF_FLAGS=--record writes each run's figures to
+# runs/signoff.csv; make release applies the release bars to every level.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 8
+SIGNOFF_LEVELS := signoff-gcr_part signoff-gcr_top signoff-gcr_part_eco signoff-gcr_top_eco
+ECO_OWN_CHECKS := eco-four_state_sim eco-scan_shift_sim eco-flat_timing eco-idle_power
+
+.PHONY: signoff release $(SIGNOFF_LEVELS)
 signoff:
-	$(MAKE) signoff-gcr_part
-	$(MAKE) signoff-gcr_top
-	$(MAKE) -k checks
+	$(MAKE) -k $(SIGNOFF_LEVELS) checks $(ECO_OWN_CHECKS)
 
 signoff-gcr_part: final-gcr_part views-gcr_part
-	signoff run signoff/gcr_part.toml -j 8
+	signoff run signoff/gcr_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-gcr_top: final-gcr_top
-	signoff run signoff/gcr_top.toml -j 8
+	signoff run signoff/gcr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The release bars on every level, each in a folder of its own, so that the
+# sign-off runs' reports stay
+release:
+	$(MAKE) -k $(addprefix release-,gcr_part gcr_top gcr_part_eco gcr_top_eco)
+
+release-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release/$*
 
 # ---------------------------------------------------------------- continuous integration
 # The test command: bench, mutants and coverage beside the partition's flow,

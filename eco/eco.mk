@@ -21,6 +21,12 @@ eco-src:
 
 ECO_PART := $(BUILD)/eco/gcr_part
 
+# The ECO's partition stages run on four threads, whatever NUM_CORES the
+# rest of the build takes: the router and the repairs give the same result
+# only at the same thread count, and runs J and K were made on four. With
+# NUM_CORES in its place, a plain make rebuilt them on eight threads.
+ECO_PART_CORES := 4
+
 # ---------------------------------------------------------------- synthesis
 # The frozen partition's settings, with the patched copy's file list in
 # place of the frozen one
@@ -38,7 +44,7 @@ ECO_PART_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  LOG_DIR=$(PROJECT_ROOT)/$(ECO_PART_SYNTH)/logs \
                  REPORTS_DIR=$(PROJECT_ROOT)/$(ECO_PART_SYNTH)/reports \
                  OBJECTS_DIR=$(PROJECT_ROOT)/$(ECO_PART_SYNTH)/objects \
-                 NUM_CORES=$(NUM_CORES)
+                 NUM_CORES=$(ECO_PART_CORES)
 
 .PHONY: eco-synth-gcr_part
 eco-synth-gcr_part: eco-src
@@ -61,7 +67,7 @@ ECO_PART_START  := $(BUILD)/gcr_part/final.odb
 ECO_PART_CHAINS := $(BUILD)/gcr_part/scan_chains.txt
 ECO_PART_SHARED := flow/gcr_part/settings.tcl flow/gcr_part/func.sdc flow/common/open.tcl \
                    flow/common/routing.tcl scripts/run_stage.sh
-ECO_PART_STAGE  := env NUM_CORES=$(NUM_CORES) ECO_START=$(ECO_PART_START) ECO_CHAINS=$(ECO_PART_CHAINS) \
+ECO_PART_STAGE  := env NUM_CORES=$(ECO_PART_CORES) ECO_START=$(ECO_PART_START) ECO_CHAINS=$(ECO_PART_CHAINS) \
                    scripts/run_stage.sh gcr_part $(ECO_PART)
 ECO_PART_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_PART_VIEWS   := $(ECO_PART)/views/gcr_part.lef $(ECO_PART)/views/gcr_part_slow.lib \
@@ -118,7 +124,7 @@ eco-final-gcr_part: eco-size-gcr_part
 	  -i $(ECO_PART)/sized.odb flow/gcr_part/final.tcl scripts/stream_gds.py $(ECO_PART_SHARED) \
 	  -o $(ECO_PART)/final.odb $(ECO_PART)/final.v $(ECO_PART)/final.gds $(ECO_PART)/final.spef \
 	  -- sh -c 'mkdir -p $(ECO_PART_FINAL) && ln -sfn ../sized.odb $(ECO_PART_FINAL)/routed.odb && \
-	            QT_QPA_PLATFORM=offscreen env NUM_CORES=$(NUM_CORES) \
+	            QT_QPA_PLATFORM=offscreen env NUM_CORES=$(ECO_PART_CORES) \
 	              scripts/run_stage.sh gcr_part $(ECO_PART_FINAL) flow/gcr_part/final.tcl && \
 	            mv $(foreach file,odb def v spef png,$(ECO_PART_FINAL)/final.$(file)) $(ECO_PART)/ && \
 	            $$PYTHON_EXE scripts/stream_gds.py $(ECO_PART)/final.def $(ECO_PART)/final.gds \
@@ -132,7 +138,7 @@ eco-views-gcr_part: eco-final-gcr_part
 	  -i $(ECO_PART)/final.odb flow/gcr_part/views.tcl flow/gcr_part/views.sdc scripts/run_stage.sh \
 	  -o $(ECO_PART_VIEWS) \
 	  -- sh -c 'for corner in slow typ fast; do \
-	              env NUM_CORES=$(NUM_CORES) VIEWS_CORNER=$$corner VIEWS_DB=$(ECO_PART)/final.odb \
+	              env NUM_CORES=$(ECO_PART_CORES) VIEWS_CORNER=$$corner VIEWS_DB=$(ECO_PART)/final.odb \
 	                scripts/run_stage.sh gcr_part $(ECO_PART) flow/gcr_part/views.tcl || exit 1; \
 	              cp $(ECO_PART)/logs/views.log $(ECO_PART)/logs/views_$$corner.log; \
 	            done'
@@ -145,4 +151,4 @@ eco-scan_shift_sim-gcr_part: eco-final-gcr_part
 # ---------------------------------------------------------------- sign-off
 .PHONY: signoff-gcr_part_eco
 signoff-gcr_part_eco: eco-views-gcr_part
-	signoff run signoff/gcr_part_eco.toml -j 8
+	signoff run signoff/gcr_part_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

@@ -102,4 +102,4 @@ eco-idle_power: eco-final-gcr_top
 # ---------------------------------------------------------------- sign-off
 .PHONY: signoff-gcr_top_eco
 signoff-gcr_top_eco: eco-synth-gcr_top eco-final-gcr_top
-	signoff run signoff/gcr_top_eco.toml -j 8
+	signoff run signoff/gcr_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
