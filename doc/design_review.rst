@@ -175,6 +175,37 @@ test. Table 5 gives the reasons.
                                                              before.
    ==========  ============================================  ============================================================
 
+The ECO top's first whole sign-off run (run 68) drew its mutants over the
+ECO RTL, which gives another draw than the frozen top's, and caught 23 of
+30 over all modules, short of the 85% bar. Table 7 lists the survivors.
+None has a better test yet; each stands in ``signoff/pending`` under
+``gcr_top_eco:mutants``, with what its test would have to do.
+
+.. table:: Table 7. Mutant survivors of the ECO top, run 68
+
+   ==========================================  ============================================================
+   Change                                      What a test would need, or why none can see it
+   ==========================================  ============================================================
+   Part 3, line 0: ``sample == 8'h80`` stuck   A case whose result depends on a -128 clip on every line.
+   at 0 in the clip flag                       The case generator tells a rule of +127 alone from the
+                                               specified one, but no bench run's records depend on a
+                                               -128 clip on this instance's line. Open.
+   ``frame_end`` inverted in ``az_commit``     A run that writes ``AZ_LAST`` or the offset scale inside a
+                                               frame and compares the frame that takes it with the model.
+                                               No bench run does this. Open.
+   Link 1 receiver: ``level[0]`` stuck at 0    ``level`` only feeds ``busy``, which keeps the merger's
+                                               clock running; a lost cycle of it only saves power while a
+                                               partition's request holds the gate open. Seen only by an
+                                               assertion inside the design, as V3. Open.
+   Part 0, line 1: gate enable stuck at 1      Keeps the line's clock running through idle, a matter of
+                                               power that only the RTL gate bench sees (V3). Open.
+   Part 0, line 1: ``held_peak_valid`` loses   Every list clear empties it before a merge can read it,
+   its reset                                   so no record can differ. Not proved by sign-off.
+   ``bank_valid`` loses its reset              As in the frozen top (table 5).
+   ``changed || request || ack_sync`` stuck    As in the frozen top: ``busy`` only keeps the register
+   at 1 in ``u_cfg_send.busy``                 file's clock running.
+   ==========================================  ============================================================
+
 The top's floorplan was changed after its first routed run, which missed
 setup on nets that crossed the band of estimator SRAMs through three gaps.
 The plan's floorplan section was amended to two SRAM stacks at the spine's

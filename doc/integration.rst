@@ -70,10 +70,11 @@ in the order given, and each Metal2 pin shares its place with the Metal4 pin
 that follows it (``hclk`` on Metal2 and ``hresetn`` on Metal4 at x = 926.88
 um, for example).
 
-The first routed top (run 23) was placed before this pin plan. In its files
-``smp_valid``, ``clk_smp`` and ``rst_smp_n`` lie at y = 1,132.32 to 1,135.68
-um and the 68 east pins at y = 1,077.72 to 1,190.28 um, at the height of the
-SRAM band. The order is the same.
+The routed top that the flow now builds (run 63) has this pin plan. The
+first routed top (run 23) was placed before it: in its files ``smp_valid``,
+``clk_smp`` and ``rst_smp_n`` lie at y = 1,132.32 to 1,135.68 um and the 68
+east pins at y = 1,077.72 to 1,190.28 um, at the height of the SRAM band,
+in the same order.
 
 3. Partition pins
 =================
@@ -368,10 +369,11 @@ session that reads them needs that file. The functional files hold
 ``SIGNOFF_MODE`` is set, as sign-off and flat timing set it, because the
 flow's own sessions leave the test pins free.
 
-The copying was run once on the frozen build of the first routed top (run
-23). The flow now builds the redesigned top, whose global route stops on
-overflow, so ``make handoff`` stops at the missing top database from
-either source, and the ECO build also lacks its routed partition.
+The copying was first run on the frozen build of the first routed top (run
+23). Section 11 gives the run of release 1.0, on the redesigned top of run
+63 and the ECO build of runs K and 65. The top's files are those of a
+route that stopped with violations (section 11), so its GDS, netlist and
+SPEF are not fit for tape-out.
 
 9. Idle power
 =============
@@ -380,19 +382,22 @@ The idle ratio is the standard-cell power of an idle trace over that of
 the sustained workload, both at the typical corner, from a simulation of
 the routed netlists with their parasitics (``scripts/idle_power.sh``). The
 idle trace is the part of a shot period after the lists have left. The
-limit is 15%. Table 11 gives the figures of the last routed top (run 23).
-They do not yet describe the redesigned top, which has not been routed.
+limit is 15%. Table 11 gives the figures of the routed top of run 63 and
+of the ECO build of run 65 on it. The top's route stopped with violations
+(section 11), so its wire loads are those of an unfinished route.
 
-.. table:: Table 11. Idle power, run 23
+.. table:: Table 11. Idle power, runs 63 and 65
 
-   ==============================  ===========
-   Figure                          Value
-   ==============================  ===========
-   Sustained workload              55.9 mW
-   Idle trace                      6.87 mW
-   Idle ratio                      12.3%
-   Always-on share of idle power   77%
-   ==============================  ===========
+   ==============================  ===========  ===========
+   Figure                          Run 63       Run 65, ECO
+   ==============================  ===========  ===========
+   Sustained workload              53.02 mW     54.61 mW
+   Idle trace                      6.05 mW      6.05 mW
+   Idle ratio                      11.40%       11.07%
+   Always-on share of idle power   75.6%        75.6%
+   ==============================  ===========  ===========
+
+The first routed top (run 23) gave 55.9 mW, 6.87 mW and 12.3%.
 
 10. ECO record
 ==============
@@ -402,92 +407,86 @@ whose input held a full-scale sample, keeps only the strongest of the
 clipped maxima that lie within ``4 * GHOST_WIN`` bins of each other, and
 flags the one that it keeps in record bit 63 (link entry bit 28). A
 ``GHOST_WIN`` of 0 gives exactly the frozen behaviour, and the top is
-unchanged. Its RTL and bench changes are
-patches in ``eco/``. On the RTL it passes the bench, the mutants and the
-retroreflector case (no ghost record, 16 flagged records, against 32 ghost
-records and no flag on the frozen RTL).
+unchanged. Its RTL and bench changes are patches in ``eco/``. On the RTL it
+passes the bench, the mutants and the retroreflector case (no ghost record,
+16 flagged records, against 32 ghost records and no flag on the frozen
+RTL).
 
-The physical ECO on the frozen partition database (``make
-eco-patch-gcr_part``) compares the frozen and patched netlists endpoint by
+The physical ECO on the frozen partition database (``make eco-gcr_part``,
+four threads) compares the frozen and patched netlists endpoint by
 endpoint, copies the changed registers' fan-in cones into the database,
-places the new cells and repairs timing. Every frozen net that it reuses
-for a new one is proved equal with ABC. Its latest run (run H) routes
-without violations, and sign-off's frozen check finds no change outside
+places the new cells, repairs timing, routes, and then resizes cells on
+the extracted wires (run K). Every frozen net that it reuses for a new one
+is proved equal with ABC. Sign-off's frozen check finds no change outside
 the detectors, the link sender and the window control, with the outline,
-pins, pin order and SRAM placement kept. Its whole sign-off run is
-SIGNOFF OPEN on setup, the cells-added goal and the record, so it is not
-signed off. Table 12 gives its figures. The record is
-``runs/gcr_part_eco.rst``.
+pins, pin order and SRAM placement kept, and the abstract keeps the frozen
+extent. Its whole sign-off run is SIGNOFF OPEN on one item, the goal of at
+most 2,400 added cells, so it is not signed off. Table 12 gives its
+figures. The record is ``runs/gcr_part_eco.rst``.
 
-.. table:: Table 12. ECO partition, run H
+.. table:: Table 12. ECO partition, run K
 
    ==========================  ==============================================
    Figure                      Value
    ==========================  ==============================================
    Cells added                 3,579 (goal at most 2,400)
    Cells removed               1,370
-   Cells resized               43
-   Cells moved                 3,278, all in the excepted units
-   Nets rerouted               17,254
-   Setup, slow corner          -0.268 ns, 40 endpoints
-   Hold                        +0.069 ns at the fast corner
-   Port skew                   0.486 ns against 0.5 ns
+   Setup, slow corner          +0.033 ns
+   Hold                        +0.069 ns
    Equivalence                 pass, 3,064 registers
+   Retroreflector case         0 ghost records, 16 flagged, on the final
+                               netlist
    Scan shift, final netlist   pass, 4 chains, 3,064 flops
    ==========================  ==============================================
 
-The ECO partition's views were built for the three corners. A sizing
-round on run H's extracted wires, run outside the flow, took setup to
--0.132 ns at 5 endpoints, and is not yet a stage. The top's ECO build has
-not been made, because the top has no routed database.
+The top's ECO build (run 65, ``eco/top.mk``) reads the frozen top's routed
+database over the ECO partition's abstract and runs the frozen final
+stage. Its synthesis equals the frozen top's, its frozen check of outline,
+pins and placement passes, and it carries the frozen top's misses
+(section 11). The record is ``runs/gcr_top_eco.rst``.
 
 11. Known misses
 ================
 
 Table 13 lists what is open. The record of each is in ``runs/`` and the
-pending rows in ``signoff/pending``.
+pending rows in ``signoff/pending``. The top's figures are those of run 63,
+the routed top that the flow builds, from sign-off's own extraction.
 
 .. table:: Table 13. Open items
 
    ======================  ==============================================================
    Item                    Figure and cause
    ======================  ==============================================================
-   Top global route        Both global routes of the redesigned floorplan end without
-                           overflow (run 48), but the second takes 119 nets the long way
-                           round the strips' busiest part: hold -0.423 ns and 78 pins
-                           over slew or capacitance on its estimates.
-   Top detailed route      Stopped unconverged after two iterations with 32,132
-                           violations, 22,364 of them on Metal2 (run 48), and with
-                           Metal2 at 0.30 after two with 24,171, 11,149 of them Metal2
-                           shorts (run 59). The centre column and
-                           corridor are 90 to 100% full after the clock tree. The
-                           redesigned top has no routed database, GDS, netlist or SPEF.
-   Top setup               -7.20 ns at the slow corner, 342 endpoints,
-                           ``u_seq/bank_pair`` to itself (run 23, first floorplan)
-   Top hold                -0.31 ns, ``scan_in[17]`` to the scan data pin of a link
-                           receiver (run 23)
-   Slew and capacitance    174 pins over the slew limit (worst 8.37 ns against 2.51 ns)
-                           and 76 over the capacitance limit (worst 1,615 fF against
-                           600 fF), slow corner (run 23)
-   Port skew               0.96 ns against 0.5 ns at the slow corner, on the input bank
-                           registers ``u_smp_in/bank_data`` (run 23)
-   Flat timing             Setup -6.019 ns and hold -0.733 ns. The top's registers were
-                           clocked 0.64 ns after the partitions' at the slow corner,
-                           beyond the 0.30 ns of section 4.3 (run 23).
-   Partition ECO           Routed (run H), SIGNOFF OPEN: setup -0.268 ns at 40 endpoints,
-                           3,579 added cells against 2,400, no record (section 10)
-   Top ECO build           Not built, since it needs a routed top. Its rules exist
-                           (``eco/top.mk``), and the ECO partition's views exist (run H).
-   ECO partition abstract  Run H's abstract reaches 914.065 um at the east side, against
-                           911.185 um frozen, into the band beside the outline where the
-                           top routes the channel between partitions. A routed top must
-                           be checked against it, or the ECO's route kept out of the
-                           band.
-   Hand-off                ``make handoff`` stops at the missing top database, with either
-                           source.
+   Top detailed route      The detailed-route stage stops after five passes with 11,216
+                           violations, 6,292 of them on Metal2 (run 63). The centre
+                           column and corridor are 90 to 100% full after the clock tree,
+                           and three different attempts at a routable top on this
+                           floorplan missed (runs 48, 59 and 62). Continuing the route
+                           for five more passes left 8,191 (run 66). The top's GDS
+                           therefore has shorts and spacing faults, and its LVS cannot
+                           pass.
+   Top setup and hold      Setup -2.620 ns at the slow corner, 305 endpoints, from
+                           ``u_merge/g_link[0].u_link_rx/beats[4][6]`` on a net that the
+                           unfinished route took round; hold -0.554 ns (slow) and
+                           -0.244 ns (fast) inside link 3's receiver, whose clock net is
+                           detoured
+   Slew and capacitance    87 pins over slew (worst 7.615 ns against 2.507 ns), 69 over
+                           capacitance (worst 1,216 fF) and 12 over fanout at the slow
+                           corner, on the same detoured nets
+   Port skew               0.566 ns against 0.5 ns at the slow corner, link 3's receiver
+                           registers
+   Antennas                115 nets over a ratio: the stage repairs antennas only on a
+                           clean route
+   Flat timing             Setup -1.825 ns and hold -0.454 ns; the partitions' registers
+                           are clocked 0.336 ns after the top's at the slow corner,
+                           beyond the 0.30 ns of section 4.3
+   Partition ECO           SIGNOFF OPEN on its goal of at most 2,400 added cells: the
+                           patch adds 3,579, because it copies each changed register's
+                           cone whole (section 10)
+   Top ECO build           Carries every miss of the top above, with the same figures
    ======================  ==============================================================
 
-The run 23 figures come from nets that crossed the first floorplan's SRAM
-band without buffers (gcr_top scan, clock tree and routing, section 3).
-Release 1.0 has not been made, because only the partition has given
-SIGNOFF PASS.
+The partition itself passes its whole sign-off run (SIGNOFF PASS) and the
+release bars. A chip that takes this release can use the partition's
+views and abstract; the top's layout is not fit for tape-out until its
+route is finished and its timing closed.
