@@ -370,10 +370,12 @@ session that reads them needs that file. The functional files hold
 flow's own sessions leave the test pins free.
 
 The copying was first run on the frozen build of the first routed top (run
-23). Section 11 gives the run of release 1.0, on the redesigned top of run
-63 and the ECO build of runs K and 65. The top's files are those of a
-route that stopped with violations (section 11), so its GDS, netlist and
-SPEF are not fit for tape-out.
+23). For release 1.0 (run 68) ``make handoff`` wrote all 14 files from the
+ECO build, on the redesigned top of run 63's routed database and the ECO
+partition of run K (``PASS handoff: 14 views from build/eco in
+build/handoff``). The top's files are those of a route that stopped with
+violations (section 11), so its GDS, netlist and SPEF are not fit for
+tape-out.
 
 9. Idle power
 =============
@@ -450,7 +452,9 @@ pins and placement passes, and it carries the frozen top's misses
 
 Table 13 lists what is open. The record of each is in ``runs/`` and the
 pending rows in ``signoff/pending``. The top's figures are those of run 63,
-the routed top that the flow builds, from sign-off's own extraction.
+the routed top that the flow builds, which release 1.0's whole sign-off
+run (run 68) read again with the same figures, from sign-off's own
+extraction.
 
 .. table:: Table 13. Open items
 
@@ -462,9 +466,9 @@ the routed top that the flow builds, from sign-off's own extraction.
                            column and corridor are 90 to 100% full after the clock tree,
                            and three different attempts at a routable top on this
                            floorplan missed (runs 48, 59 and 62). Continuing the route
-                           for five more passes left 8,191 (run 66). The top's GDS
-                           therefore has shorts and spacing faults, and its LVS cannot
-                           pass.
+                           for five more passes left 8,191 (run 66). Sign-off counts
+                           10,675 routing violations, 1,715 DRC results and 129 LVS
+                           shorts in the top, one of them between VDD and VSS (run 68).
    Top setup and hold      Setup -2.620 ns at the slow corner, 305 endpoints, from
                            ``u_merge/g_link[0].u_link_rx/beats[4][6]`` on a net that the
                            unfinished route took round; hold -0.554 ns (slow) and
@@ -483,7 +487,9 @@ the routed top that the flow builds, from sign-off's own extraction.
    Partition ECO           SIGNOFF OPEN on its goal of at most 2,400 added cells: the
                            patch adds 3,579, because it copies each changed register's
                            cone whole (section 10)
-   Top ECO build           Carries every miss of the top above, with the same figures
+   Top ECO build           Carries every miss of the top above, with the same figures;
+                           its mutant draw over the ECO RTL catches 23 of 30 against
+                           26 (design review, table 7)
    ======================  ==============================================================
 
 The partition itself passes its whole sign-off run (SIGNOFF PASS) and the

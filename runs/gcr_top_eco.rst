@@ -103,6 +103,31 @@ loads is left without parasitics. The scan shift through the ECO
 partitions' chains now passes, where run H's stand-in had mixed two
 runs' netlists and chain lists.
 
-The ECO top's whole sign-off run was not made: the top's route is not
-finished, so its routing, DRC and LVS results would be the frozen top's
-open items.
+4. Whole sign-off run (run 68)
+==============================
+
+For release 1.0 the ECO top was built again on the top of run 68, whose
+routed database equals run 63's, and its whole sign-off run was made
+(``make signoff-gcr_top_eco SIGNOFF_FLAGS=--record``, seven cores). It
+gives SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  mutants      all: 76.667 % (at least 85), 23 of 30 caught (2
+                      others proved equivalent, 2 set aside); control:
+                      16 of 20
+   OPEN  levels       gcr_part: build/signoff/gcr_part_eco/report.json
+                      says OPEN
+   OPEN  routing, antenna, drc, lvs, slack, clocks, electrical, with the
+                      frozen top's figures (runs/release.rst)
+   PASS  frozen, bench, coverage (99.83% of lines, 99.52% of branches),
+                      gatesim, equiv, rtl, power (58.08 mW), ir, and the
+                      rest
+
+The mutant draw is the ECO top's first, and another draw than the frozen
+top's, since the ECO RTL adds mutation sites. Its seven survivors are
+listed in ``doc/design_review.rst``, table 7: a -128 clip on the drawn
+line, an azimuth commit off the frame boundary, two that only keep clocks
+running, one reset that a list clear masks, and the two that the frozen
+top also leaves. No better test has been written for them yet, and the
+miss stands in ``signoff/pending`` as ``gcr_top_eco:mutants``.

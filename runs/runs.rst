@@ -153,6 +153,10 @@ that stage, and area is the standard-cell area without fill.
    67   gcr_part  ECO run K: sizing stage with a   final     +0.033  0.000   +0.069    0      0                gcr_part_eco.rst
                   60 um reach; slack passes,
                   SIGNOFF OPEN on goals
+   68   gcr_top   Release 1.0 rebuild: global and  final     -2.620  -199.8  -0.554    312    11216            release.rst
+                  detailed route run again, the
+                  same database as run 63; whole
+                  sign-off of all four levels
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,

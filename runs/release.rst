@@ -1,0 +1,150 @@
+..
+   ==========================================================================
+   release.rst : release 1.0, its rebuild and its sign-off runs
+   ==========================================================================
+
+======================
+Release 1.0 (run 68)
+======================
+
+1. What was run
+===============
+
+Release 1.0 is commit 1cb5e42. Its build inputs are those of commit
+7a5b8ff, which made ``make signoff`` cover the ECO build of both levels,
+added ``make release``, and pinned the ECO partition's stages to four
+threads, on which runs J and K had been made. Commit 1cb5e42 adds only the
+records of the runs below.
+
+The build folder held the stages of the earlier runs under their content
+stamps. Every stage's stamp was current except the top's global and
+detailed route, whose scripts had changed in comments and in the name of
+a congestion report since run 63. ``make final-gcr_top`` (eight threads)
+therefore ran both again. The global route repeated run 59's figures (91
+tiles over on the first route, 312 overflow in 283 tiles on the second,
+setup -2.144 ns and hold -0.444 ns on its estimates), and the detailed
+route repeated run 63's five passes (34,343, 24,171, 22,391, 13,890 and
+11,216 violations) and wrote a database equal to run 63's byte for byte,
+so the final stage's stamp stayed current. The ECO top's final stage ran
+again on it (``make eco-final-gcr_top``).
+
+Then, at 7a5b8ff's build inputs, each target of ``make signoff`` was run
+with ``SIGNOFF_FLAGS=--record``: the four whole sign-off runs (six or
+seven cores each, at most two at once), the own checks of the frozen
+build (``make checks``) and of the ECO build, and ``make handoff``. At
+1cb5e42, on a clean tree, ``make release`` ran the release bars on each
+configuration, each in its own folder under ``build/signoff/release``.
+
+2. Verdicts
+===========
+
+.. table:: Table 1. Sign-off of release 1.0
+
+   ==============  =======================================  ========================
+   Configuration   Whole sign-off run, with --record         Release bars
+   ==============  =======================================  ========================
+   gcr_part        SIGNOFF PASS                              SIGNOFF PASS
+   gcr_part_eco    SIGNOFF OPEN: goals (cells_added 3,579    SIGNOFF FAIL: goals
+                   against at most 2,400)
+   gcr_top         SIGNOFF OPEN: routing, antenna, drc,      SIGNOFF FAIL: the same
+                   lvs, slack, clocks, electrical            seven checks
+   gcr_top_eco     SIGNOFF FAIL: mutants (23 of 30 caught,   SIGNOFF FAIL: mutants,
+                                                             the top's seven checks
+                                                             and levels
+                   85% needed); open: the top's items and
+                   levels
+   ==============  =======================================  ========================
+
+Only the partition is signed off. The top's items are open because its
+detailed route stops after five passes with violations
+(``runs/gcr_top_floorplan.rst``, sections 2.21 to 2.27). The ECO top's
+mutant draw is its first: the ECO RTL gives another draw than the frozen
+top's, and its survivors are listed in ``doc/design_review.rst``, table 7,
+without a better test yet.
+
+3. Figures
+==========
+
+The whole runs' lines for the top (gcr_top, run 68):
+
+.. code-block:: text
+
+   OPEN  routing      10,675 rule violations (Metal2: 4,077 shorts, 1,815
+                      spacing; Metal3: 1,805 shorts, 284 spacing; Metal4:
+                      1,351 shorts, 458 spacing; Metal5: 825 shorts, 51
+                      spacing; 9 on vias and off grid), 3,639 shorts
+   OPEN  antenna      115 nets (bank_data[49] on Metal3, ratio 248.33)
+   OPEN  drc          1,715 results: M2.b 1,140, M4.b 312, M3.b 186,
+                      M5.b 47, M2.a 12, M5.e 5, metal2 off grid 4,
+                      M4.e 3, M3.a 2, V4.b 2, V2.a 1, V2.b 1
+   OPEN  lvs          129 shorts, one of them VDD to VSS through a cell
+                      at (945.36, 1381.59) um
+   OPEN  slack        setup -2.620 ns (func, slow, 305 of 8,759
+                      endpoints); hold -0.554 ns (slow), -0.262 ns
+                      (typical), -0.244 ns (fast), in both modes
+   OPEN  clocks       port skew 0.566 ns against 0.5; one clock pin at
+                      154.2 ps against 150 (typical)
+   OPEN  electrical   87 pins over slew, 69 over capacitance, 12 over
+                      fanout (slow)
+   PASS  ir           VDD 0.188%, VSS 0.099% (at most 1.5%)
+   PASS  power        56.57 mW, workload, typical corner
+   PASS  coverage     lines 99.81%, branches 99.74%
+   PASS  mutants      27 of 30 over all modules, 17 of 20 in control
+
+The ECO top (gcr_top_eco) reads the same figures for routing, antennas,
+DRC, LVS, slack, clocks and electrical, 58.08 mW of power, coverage of
+99.83% of lines and 99.52% of branches, and mutants of 23 of 30 over all
+modules (76.7%, at least 85%) and 16 of 20 in control. Its frozen check
+passes. The partition's figures repeat run 17's (setup +0.446 ns, hold
++0.077 ns), and the ECO partition's repeat run K's (setup +0.033 ns, hold
++0.069 ns). ``runs/signoff.csv`` holds every level's figures from these
+runs.
+
+The own checks:
+
+.. code-block:: text
+
+   PASS four_state_sim: 0 unknown values in 5475 clk_smp and 4105 hclk
+        edges after reset, 8 pairs, 66 records (frozen and ECO RTL)
+   PASS latency: worst 10 cycles, limit 13
+   PASS gate_bench: 4665 clk_smp and 3499 hclk idle cycles checked
+   PASS scan_shift_sim gcr_top: 20 chains, 15480 flops, 13 lockup latches
+        (ECO build: 16128 flops); gcr_part: 4 chains, 2902 flops (ECO
+        partition: 3064)
+   PASS idle_power: ratio 11.40% (ECO build 11.07%), limit 15%
+   FAIL flat_timing: setup -1.825 ns (func, slow), hold -0.454 ns, 4 of 4
+        sessions failing (frozen and ECO build alike)
+   PASS check-gcr_part and check-gcr_top: floorplan, scan and placement
+        checks, 7,930 shared cells in the centre column
+   PASS handoff: 14 views from build/eco in build/handoff
+
+4. Release bars
+===============
+
+``make release`` at 1cb5e42 ran with seven cores a run, two runs at a
+time, the tops first, and all four ended within 27 minutes. Under the release bars an open item fails, so
+every pending item turns into a failure:
+
+.. code-block:: text
+
+   SIGNOFF PASS gcr_part: 30 passed; not applicable: frozen, rebuilt,
+                levels, faults
+   SIGNOFF FAIL gcr_part_eco (not signed off): 30 passed; failed: goals
+   SIGNOFF FAIL gcr_top (not signed off): 24 passed; failed: routing,
+                antenna, drc, lvs, slack, clocks, electrical
+   SIGNOFF FAIL gcr_top_eco (not signed off): 23 passed; failed: mutants,
+                routing, antenna, drc, lvs, slack, clocks, electrical,
+                levels
+
+The record check compared each run's figures with ``runs/signoff.csv`` as
+committed at 1cb5e42 and passed at every level. The partition alone
+meets the release bars.
+
+5. Not run
+==========
+
+The release runs print that the kit's extra DRC rules were not run,
+because the design has over 10,000 cells. The whole top run was made on a
+route that is known to be unfinished, so its routing, DRC and LVS figures
+measure that route and say nothing of a finished one. No better test was
+written for the ECO top's mutant survivors.

@@ -13,99 +13,99 @@ the AHB-Lite register file.
 
 ![Top gcr_top placed on the redesigned floorplan, run 48 (scripts/layout_picture.py): partitions, SRAM stacks at the spine's ends, cells in the strips and corridor; supply grid hidden](runs/gcr_top_placed.png)
 
-The design is **not signed off**. The partition `gcr_part` passes its whole
-`signoff run` (SIGNOFF PASS, run 17). The top `gcr_top` was routed once on
-its first floorplan (run 23): its whole sign-off run passes DRC, LVS, the
-levels check, the bench, coverage and mutants, but misses setup, hold,
-slew, capacitance and port skew on nets that crossed the spine's SRAM band
-through three gaps without buffers (picture: `runs/gcr_top_final.png`).
-The floorplan was then redesigned at that cause: the four estimator SRAMs
-stand in two stacks at the spine's ends, so that the band has one crossing,
-and the shared units sit in a centre column held by a placement check.
-Nets that reach the same macro pins in both strips are split at the
-corridor's mouths, and a refinement puts each cell on the side of the band
-that its nets need. With the layers at nearly their whole track count,
-both global routes of the top end without overflow (run 48, commit
-8414333), with setup at -0.349 ns on the second route's estimates, but
-its detailed route did not converge (32,132 violations after two
-passes). Giving Metal2 back 0.30 of its tracks (run 59, commit 3b7d519)
-left 312 overflow and cost the second global route 1.8 ns of setup, but
-its detailed route lost violations twice as fast. At the capacities
-that the sign-off tool's closing notes give for this kit at size, the
-global route overflows by 11,890 over the SRAM band and the corridor's
-edges (run 62), and a density map shows the centre column and corridor
-90 to 100% full after the clock tree. These are three different,
-well-founded attempts at a routable top on this floorplan, and all
-missed. The flow now takes run 59's global route and stops the detailed
-route after five passes, so that the top has a routed database to
-extract, time and carry the ECO: run 63 stands at 11,216 violations
-(6,292 on Metal2), and sign-off's timing checks on it read setup
--2.620 ns, hold -0.554 ns, 87 pins over slew and 69 over capacitance,
-115 antenna nets and port skew 0.566 ns, on nets that the unfinished
-route took a long way round (picture: `runs/gcr_top_routed.png`).
-Continuing the route from run 63's database for five more passes left
-8,191 violations after 2 hours 10 minutes (run 66), so the route stays
-far from clean, and the final stage keeps run 63's database. The
-misses stand in `signoff/pending` with their figures;
-`runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give the
-causes.
+## Release 1.0
 
-The ghost-suppression ECO is specified (`doc/plan.rst` section 12), its RTL
-and bench changes are patches in `eco/`, and its bench, mutants and the
-retroreflector case pass on the ECO RTL; the retroreflector case fails on
-the frozen RTL, as it must. Its physical stage on the frozen partition
-database (`make eco-patch-gcr_part`, then the route, final, views and scan
-shift targets) routes without violations, keeps the frozen outline, pins
-and SRAM placement, and proves every reused frozen net with ABC (run H).
-A sizing stage on the extracted wires now follows the route. With a
-60 um reach for resized cells (run K) setup passes at sign-off
-(+0.033 ns; run H missed by 0.268 ns, and run J, with a 20 um reach, by
-0.164 ns), as do hold (+0.069 ns), equivalence, port skew, routing, LVS,
-DRC, the gate-level runs and the retroreflector case on the final
-netlist, and the ECO partition's abstract keeps the frozen extent. Its
-whole sign-off run is still open, so it is not signed off: the patch
-adds 3,579 cells against the goal of 2,400, and the record row waits for
-a signed-off state (`runs/gcr_part_eco.rst`, sections 3.10 and 3.11).
-The top's ECO build (run 65, `eco/top.mk`, `runs/gcr_top_eco.rst`)
-relinks run 63's routed top over the ECO partition's views: its
-synthesis equals the frozen top's netlist, the four-state run passes on
-the ECO RTL, the frozen check of outline, pins and placement passes, and
-its timing and electrical checks fail with the frozen top's figures.
+Release 1.0 is commit 1cb5e42 (tag `release-1.0`). **Not every level gave
+SIGNOFF PASS: only the partition `gcr_part` is signed off.** On its build
+inputs each target of `make signoff` was run with `SIGNOFF_FLAGS=--record`
+(the build folder held the earlier stages under their content stamps; the
+top's global and detailed route ran again and wrote run 63's routed
+database byte for byte), and `make release` ran the release bars on each
+configuration at 1cb5e42 on a clean tree (run 68, `runs/release.rst`):
 
-Release 1.0 has not been made, because no level but the partition has
-given SIGNOFF PASS. The partition alone also meets the release bars:
-`signoff run signoff/gcr_part.toml --release` gave SIGNOFF PASS at commit
-43130ef, on the partition rebuilt from 3dd4f0d, whose inputs are unchanged
-since.
+| Configuration | Whole sign-off run | Release bars |
+|---|---|---|
+| `gcr_part` | SIGNOFF PASS | SIGNOFF PASS |
+| `gcr_part_eco` | SIGNOFF OPEN: the goal of at most 2,400 added cells (3,579 added) | SIGNOFF FAIL: goals |
+| `gcr_top` | SIGNOFF OPEN: routing, antennas, DRC, LVS, slack, clocks and electrical, all from an unfinished detailed route | SIGNOFF FAIL: the same seven checks, since an open item fails |
+| `gcr_top_eco` | SIGNOFF FAIL: mutants, 23 of 30 caught (85% needed); open: the top's items and levels | SIGNOFF FAIL: mutants, the top's seven checks and levels |
+
+The own checks on the release: the four-state run, latency, unit gate
+bench, scan shift (both builds), idle power (11.40%, ECO build 11.07%)
+and the floorplan and scan checks pass; flat timing fails (setup
+-1.825 ns, hold -0.454 ns) on both builds. `make handoff` writes the 14
+hand-off views from the ECO build.
+
+## What is closed and what is open
+
+Closed:
+- The partition `gcr_part`: SIGNOFF PASS and the release bars, with
+  +0.446 ns setup and +0.077 ns hold at 133.3 MHz.
+- The ghost-suppression ECO of the partition (`doc/plan.rst` section 12,
+  patches in `eco/`): routed and sized on the frozen database (run K), it
+  passes setup (+0.033 ns), hold (+0.069 ns), equivalence, the frozen
+  outline, pins and SRAM placement, DRC, LVS and the retroreflector case on
+  the RTL and the final netlist; the case fails on the frozen RTL, as it
+  must.
+- The top's floorplan, scan and placement checks, its bench, coverage and
+  mutants (27 of 30), static IR drop (0.19%) and idle power.
+
+Open (each in `signoff/pending` with its figure and cause):
+- The top's detailed route. The top was redesigned at the cause of run
+  23's misses (two SRAM stacks at the spine's ends, one corridor, a centre
+  column for the shared units), but its centre column and corridor are
+  about 80% full after placement and 90 to 100% after the clock tree. Three
+  different, well-founded attempts at a routable top on this floorplan
+  missed (runs 48, 59 and 62), so the detailed-route stage stops after five
+  passes with 11,216 violations (run 63) and the top carries what follows
+  from it: 10,675 routing violations, 1,715 DRC results and 129 LVS shorts
+  (one between VDD and VSS), setup -2.620 ns and hold -0.554 ns on detoured
+  nets, 87 slew and 69 capacitance pins, 115 antenna nets, port skew
+  0.566 ns, and flat timing at -1.825 ns. The top's GDS is not fit for
+  tape-out.
+- The ECO partition's goal of at most 2,400 added cells: the patch copies
+  each changed register's cone whole and adds 3,579.
+- The ECO top's mutants: its first draw catches 23 of 30; the survivors
+  (`doc/design_review.rst`, table 7) have no better test yet. The ECO top
+  also carries every miss of the top.
 
 RTL freeze: the RTL of both levels is frozen at commit 51ecaa4. From there
 on an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 
+The history of the runs that led here is in `runs/` (`runs/runs.rst` lists
+them); `runs/gcr_top_route.rst` and `runs/gcr_top_floorplan.rst` give the
+top's causes, `runs/gcr_part_eco.rst` and `runs/gcr_top_eco.rst` the ECO's.
+
 ## Status
 
 Figures are at the slow corner (1.08 V, 125 C) for setup and over the slow
 and fast corners for hold, with setup uncertainty 0.2 ns and 5% derates.
-Partition figures are from its whole sign-off run (run 17, commit 51ecaa4),
-and rebuilds of the partition from commit 3dd4f0d and, on a new machine,
-from commit 8c8c1fc (before run 63) gave SIGNOFF PASS with the same
-figures.
-Top figures marked run 23 are from its whole sign-off run on the first
-floorplan (commit 004a05d). The redesigned floorplan's figures are from
-runs 28 to 66 (commit 1d0f09e and after; run 48 at 8414333, run 59 at
-3b7d519, run 63, the routed top that the flow now builds, at 2c609ce,
-and the ECO builds of runs J and 65 at 5e83798 and run K at the commit that follows f0483ac). Its routed figures
-come from `signoff run --only` subsets and the project's own checks on
-run 63, not from a whole sign-off run. Run records are in `runs/`.
+Figures marked run 68 are from the whole sign-off runs of release 1.0
+(commit 1cb5e42, `runs/release.rst`). Partition figures are from its whole
+sign-off run (run 17, commit 51ecaa4), which the rebuilds from commits
+3dd4f0d and 8c8c1fc and run 68 repeated. Top figures marked run 23 are
+from its whole sign-off run on the first floorplan (commit 004a05d). The
+redesigned floorplan's figures are from runs 28 to 68 (commit 1d0f09e and
+after; run 48 at 8414333, run 59 at 3b7d519, run 63 at 2c609ce, run 68
+at 1cb5e42; the ECO builds of runs J and 65 at 5e83798 and run K at the
+commit that follows f0483ac). Run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | run 68, commit 1cb5e42 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: routing 10,675 rule violations and 3,639 shorts, 115 antenna nets, 1,715 DRC results, 129 LVS shorts, slack, clocks, electrical | run 68, commit 1cb5e42 |
+| Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF OPEN: cells added 3,579 against 2,400 | run 68 (run K's database), commit 1cb5e42 |
+| Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF FAIL: mutants 23 of 30 (85% needed); open as the top, and levels | run 68, commit 1cb5e42 |
+| Top power, typical corner, sustained workload | | 56.57 mW (ECO build 58.08 mW) | run 68 |
+| Static IR drop, top | 1.5% | 0.188% (VDD), 0.099% (VSS) | run 68 |
 | `clk_smp` setup, partition | slack >= 0 at 7.5 ns | +0.446 ns | gcr_part sign-off, run 17 |
 | Hold, partition | slack >= 0 | +0.077 ns | gcr_part sign-off, run 17 |
 | Static IR drop, partition | 1.5% | 0.036% (fed at every TopMetal1 pin) | gcr_part sign-off, run 17 |
 | DRC and LVS, partition | clean | clean | gcr_part sign-off, run 17 |
 | Partition power, typical corner | | 10.3 mW | gcr_part sign-off, run 17 |
-| Release bars, partition | nothing open | SIGNOFF PASS (`--release`) | gcr_part, commit 43130ef |
+| Release bars, partition | nothing open | SIGNOFF PASS (`--release`) | gcr_part, commit 43130ef, and release 1.0 (run 68, commit 1cb5e42) |
+| Release bars, top, ECO partition and ECO top | nothing open | SIGNOFF FAIL, on their open items | release 1.0 (run 68, commit 1cb5e42) |
 | `clk_smp` setup, top, first floorplan | slack >= 0 at 7.5 ns | -7.199 ns (342 endpoints), open | gcr_top sign-off, run 23 |
 | Hold, top, first floorplan | slack >= 0 | -0.307 ns (6 endpoints at the slow corner, 58 at the fast), open | gcr_top sign-off, run 23 |
 | Slew and capacitance, top, first floorplan | Liberty limits | 174 pins over slew, 76 over capacitance, open | gcr_top sign-off, run 23 |
@@ -123,8 +123,8 @@ run 63, not from a whole sign-off run. Run records are in `runs/`.
 | Top global route at the closing notes' capacities (0.65, 0.50, 0.15, 0.15) | no overflow | 11,890 overflow in 8,697 tiles, over the SRAM band and the corridor's edges | first route of run 48's clock-tree database, run 62 |
 | Top detailed route, flow as it stands | 0 violations | 11,216 after five passes (34,343, 24,171, 22,391, 13,890, 11,216), stopped by the stage, open | detailed route, run 63 |
 | Top detailed route continued from run 63 | 0 violations | 8,191 after five more passes in 2 h 10 min, open; not used by the final stage | `make route_more-gcr_top`, run 66 |
-| Top setup and hold, routed (five passes) | slack >= 0 | setup -2.620 ns (305 endpoints), hold -0.554 ns (slow), -0.244 ns (fast), open | `signoff run --only slack,...` on run 63 |
-| Top slew, capacitance, antennas and port skew, routed | Liberty limits, none, 0.5 ns | 87 pins over slew, 69 over capacitance, 115 antenna nets, port skew 0.566 ns, open | `signoff run --only electrical,antenna,clocks` on run 63 |
+| Top setup and hold, routed (five passes) | slack >= 0 | setup -2.620 ns (305 endpoints), hold -0.554 ns (slow), -0.244 ns (fast), open | `signoff run --only slack,...` on run 63; whole run 68 the same |
+| Top slew, capacitance, antennas and port skew, routed | Liberty limits, none, 0.5 ns | 87 pins over slew, 69 over capacitance, 115 antenna nets, port skew 0.566 ns, open | `signoff run --only electrical,antenna,clocks` on run 63; whole run 68 the same |
 | Top cell density after the clock tree | even | 90 to 100% in the centre column and corridor, 40 to 60% at the strips' ends | `scripts/density_map.tcl` on run 48's clock-tree database |
 | Top global route of the placed design, before the clock tree | no overflow | 12 tiles over (Metal5), 2.73 m of wire | scratch route of run 32's placed database (section 2.14 of `runs/gcr_top_floorplan.rst`) |
 | Top clock balance on global routes | top within 0.30 ns of the partitions | top later by 0.032 ns (slow), 0.063 ns (fast) | global route, run 48 |
@@ -141,8 +141,8 @@ run 63, not from a whole sign-off run. Run records are in `runs/`.
 | Flat timing across both levels | slack >= 0 | -1.825 ns setup (func, slow), -0.454 ns hold; partitions' registers 0.336 ns after the top's (budget 0.30), open | `scripts/flat_timing.sh`, run 63 |
 | Mutants, all modules and control | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20; top 27 of 30, 17 of 20 (survivors listed in `doc/design_review.rst`) | `signoff run --only bench,mutants`, commit b23f9b3 |
 | Unit clock gates closed through the idle trace | every gate | all, 4,665 `clk_smp` and 3,499 `hclk` idle cycles | `scripts/gate_bench.sh`, commit b23f9b3 |
-| ECO partition, routed and sized (run K) | SIGNOFF PASS | open on cells added 3,579 (goal 2,400) and the record (the run printed SIGNOFF FAIL for the pending row of slack, which had nothing left under it and is now removed); setup +0.033 ns (run J: -0.164 ns, run H: -0.268 ns), hold +0.069 ns, equivalence, port skew, frozen outline, pins and SRAM placement, routing, LVS, DRC and gate-level runs pass | whole `signoff run` on run K, `runs/gcr_part_eco.rst` section 3.11 |
-| ECO top on the routed top (run 65) | SIGNOFF PASS | frozen check passes; slack, clocks, electrical and antennas fail with the frozen top's figures of run 63 | `signoff run --only` on run 65, `runs/gcr_top_eco.rst` |
+| ECO partition, routed and sized (run K) | SIGNOFF PASS | open on cells added 3,579 (goal 2,400) alone in run 68; setup +0.033 ns (run J: -0.164 ns, run H: -0.268 ns), hold +0.069 ns, equivalence, port skew, frozen outline, pins and SRAM placement, routing, LVS, DRC and gate-level runs pass | whole `signoff run` on run K, `runs/gcr_part_eco.rst` section 3.11 |
+| ECO top on the routed top (runs 65 and 68) | SIGNOFF PASS | frozen check passes; slack, clocks, electrical, antennas, routing, DRC and LVS open with the frozen top's figures; mutants 23 of 30, fail | `signoff run --only` on run 65; whole run 68; `runs/gcr_top_eco.rst` |
 | Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL, and passing in the gate-level runs of the ECO's synthesized and final netlists (frozen RTL: 32 ghost records, 0 flagged) | ECO bench, commit 3a4f14b; sign-off gatesim, run H |
 | Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | sign-off runs 17 and 23 |
 
@@ -164,7 +164,8 @@ the project needs and which alone judges sign-off.
 | `make eco-patch-gcr_part` | The ECO's changed cones, patched, placed, repaired and routed globally on the frozen partition database, in `build/eco/gcr_part` (the route, sizing, final and views targets follow it) |
 | `make eco-src` | The ghost-suppression ECO's sources: the frozen RTL and bench with the patches in `eco/` applied, in `build/eco/src` |
 | `make handoff` | The hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC by mode) in `build/handoff`, from the ECO build or, with `HANDOFF_FROM=frozen`, the frozen one |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, then the own checks (hours; not in CI) |
+| `make signoff` | Every level from a clean checkout to GDS, the ECO build of both levels, the sign-off command on each of the four configurations (going on past a level that misses), then the own checks of both builds (hours; not in CI; `SIGNOFF_FLAGS=--record` records the figures) |
+| `make release` | The release bars (`signoff run --release`) on each configuration, in `build/signoff/release` |
 
 `build/` is a working folder; each stage is rerun only when the content of its
 inputs changes.
@@ -180,3 +181,4 @@ inputs changes.
   clocks, resets, supplies, the partition's abstract and the hand-off views.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/`: the run table and a record of each run that decided something.
+- `runs/release.rst`: release 1.0, its rebuild, its sign-off and release runs.
