@@ -178,18 +178,24 @@ test. Table 5 gives the reasons.
 The ECO top's first whole sign-off run (run 68) drew its mutants over the
 ECO RTL, which gives another draw than the frozen top's, and caught 23 of
 30 over all modules, short of the 85% bar. Table 7 lists the survivors.
-None has a better test yet; each stands in ``signoff/pending`` under
-``gcr_top_eco:mutants``, with what its test would have to do.
+One has a better test since; the others stand in ``signoff/pending``
+under ``gcr_top_eco:mutants``, with what their test would have to do.
 
 .. table:: Table 7. Mutant survivors of the ECO top, run 68
 
    ==========================================  ============================================================
    Change                                      What a test would need, or why none can see it
    ==========================================  ============================================================
-   Part 3, line 0: ``sample == 8'h80`` stuck   A case whose result depends on a -128 clip on every line.
-   at 0 in the clip flag                       The case generator tells a rule of +127 alone from the
-                                               specified one, but no bench run's records depend on a
-                                               -128 clip on this instance's line. Open.
+   Part 3, line 0: ``sample == 8'h80`` stuck   The mutant removes -128 from one lane of one line's clip
+   at 0 in the clip flag                       unit, which no case reached alone. The lines case now has
+                                               two more pairs in which each line's returns are flagged
+                                               only through a single -128 sample, one in each lane, and
+                                               its generator checks that every line alone tells each
+                                               lane's loss of -128 from the rule (it printed FAIL for a
+                                               line whose samples were made -100). Run on the ECO top's
+                                               mutant bench of run 68, the case fails with this mutant
+                                               (line 6, pair 3: the entry at bin 348 lost its flag) and
+                                               passes without it. Caught.
    ``frame_end`` inverted in ``az_commit``     A run that writes ``AZ_LAST`` or the offset scale inside a
                                                frame and compares the frame that takes it with the model.
                                                No bench run does this. Open.

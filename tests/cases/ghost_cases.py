@@ -56,6 +56,7 @@ class Rules:
         self.flag        = True
         self.run_clip    = "first"
         self.flag_ties   = "bin"
+        self.blind_lane  = None
         for key, value in changes.items():
             setattr(self, key, value)
 
@@ -77,6 +78,10 @@ VARIANTS = {
     "B flags ignored":           Rules(use_b=False),
     "flat top flag at last bin": Rules(run_clip="last"),
     "kept peak loses ties":      Rules(flag_ties="last"),
+    "lane 0 blind to -128":      Rules(blind_lane=0),
+    "lane 1 blind to -128":      Rules(blind_lane=1),
+    "lane 2 blind to -128":      Rules(blind_lane=2),
+    "lane 3 blind to -128":      Rules(blind_lane=3),
 }
 
 
@@ -101,7 +106,9 @@ def correlate(samples, phase, is_b):
 
 
 def clipped_bins(samples, phase, rules):
-    full = [value in rules.full_scale for value in samples]
+    # A blind lane misses -128 in the samples of its place in the word
+    full = [value in rules.full_scale and not (value == -128 and rules.blind_lane == index % 4)
+            for index, value in enumerate(samples)]
     span = rules.code_span
     return [any(full[phase + k + CODE_LENGTH - span:phase + k + CODE_LENGTH]) for k in range(BINS)]
 
@@ -232,14 +239,17 @@ def rate_offset(range_new, range_old, scale):
     return max(-128, min(127, scaled))
 
 
-def evaluate(case, rules):
-    """Lists for every pair and line, with the offset that each B shot took."""
+def evaluate(case, rules, line_rules=None):
+    """Lists for every pair and line, with the offset that each B shot took.
+    line_rules, when given, maps a line to the rules that its detector
+    follows in place of rules, as a fault in one instance would."""
     results = []
     history = {}
     for serial, lines in enumerate(case.lines):
         pair_results = {}
         for line in range(8):
             entry = lines.get(line, {"a": Shot(), "b": Shot(), "real": [], "text": []})
+            rules_here = (line_rules or {}).get(line, rules)
             ranks = history.setdefault(line, [])
             offset = 0
             if case.scale and case.az_last == 0 and len(ranks) >= 2 and ranks[-1] is not None \
@@ -249,10 +259,10 @@ def evaluate(case, rules):
             samples_b = window(entry["b"], case.phase, True)
             profile_a = correlate(samples_a, case.phase, False)
             profile_b = correlate(samples_b, case.phase, True)
-            clips_a = clipped_bins(samples_a, case.phase, rules)
-            clips_b = clipped_bins(samples_b, case.phase, rules)
-            summed, clips = pair_sum(profile_a, profile_b, clips_a, clips_b, offset, rules)
-            found = detections(summed, clips, case.threshold, case.window_of(serial), rules)
+            clips_a = clipped_bins(samples_a, case.phase, rules_here)
+            clips_b = clipped_bins(samples_b, case.phase, rules_here)
+            summed, clips = pair_sum(profile_a, profile_b, clips_a, clips_b, offset, rules_here)
+            found = detections(summed, clips, case.threshold, case.window_of(serial), rules_here)
             ranks.append(found[0][0] if found else None)
             pair_results[line] = (offset, found, summed, clips)
         results.append(pair_results)
@@ -451,6 +461,18 @@ def build_lines():
                 case.target(serial, line, "ab", base, 60)
                 case.target(serial, line, "ab", base + 20, 30)
                 case.target(serial, line, "ab", base - 11, 20)
+    # Pairs 2 and 3 clip at -128 alone, one sample at a time, each in
+    # another place of the four-sample word: on every line a return of 60
+    # has a single sample of -200 in its code window, so that its flag
+    # depends on one lane's detection of -128 as full scale. Two returns a
+    # pair, 200 bins apart, leave room in the list of three.
+    for serial in (2, 3):
+        for line in range(8):
+            for event in range(2):
+                lane = 2 * (serial - 2) + event
+                base = 300 + 200 * event + 8 * line
+                case.target(serial, line, "ab", base, 60)
+                case.pulse(serial, line, "ab", base + 8 + lane, -200)
     return case
 
 
@@ -467,6 +489,17 @@ MUST_CATCH = {
     "edges":         ["frozen rule", "no backward suppression", "moved flag without share",
                       "moved flag one bin late", "A flags ignored"],
     "lines":         ["frozen rule", "no flag"],
+}
+
+
+# The variants that each case must tell from the rule on every line alone,
+# as a fault in one line's instance would be
+MUST_CATCH_EACH_LINE = {
+    "retro":         [],
+    "retro_window0": [],
+    "overlap":       [],
+    "edges":         [],
+    "lines":         ["only +127 full scale"] + [f"lane {lane} blind to -128" for lane in range(4)],
 }
 
 
@@ -530,6 +563,12 @@ def main():
             if evaluate(case, VARIANTS[name]) == results:
                 print(f"FAIL {case.name}: the case cannot tell '{name}' from the rule")
                 faults += 1
+        for name in MUST_CATCH_EACH_LINE[case.name]:
+            for line in range(8):
+                varied = evaluate(case, Rules(), {line: VARIANTS[name]})
+                if all(varied[serial][line][1] == results[serial][line][1] for serial in range(len(results))):
+                    print(f"FAIL {case.name}: line {line} alone cannot tell '{name}' from the rule")
+                    faults += 1
         caught = [name for name, rules in VARIANTS.items() if evaluate(case, rules) != results]
         paths = sorted(hardware_paths(case, results))
         for name in MUST_TAKE[case.name]:
