@@ -488,7 +488,7 @@ extraction.
                            patch adds 3,579, because it copies each changed register's
                            cone whole (section 10)
    Top ECO build           Carries every miss of the top above, with the same figures;
-                           its mutant draw over the ECO RTL catches 23 of 30 against
+                           its mutant draw over the ECO RTL catches 24 of 30 against
                            26 (design review, table 7)
    ======================  ==============================================================
 

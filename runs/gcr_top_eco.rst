@@ -131,3 +131,9 @@ line, an azimuth commit off the frame boundary, two that only keep clocks
 running, one reset that a list clear masks, and the two that the frozen
 top also leaves. No better test has been written for them yet, and the
 miss stands in ``signoff/pending`` as ``gcr_top_eco:mutants``.
+
+Commit 70a669e then gave the ghost lines case two pairs in which each
+line's returns are flagged only through a single -128 sample, one in each
+lane, which catches the survivor in the clip unit. The whole run made
+again on it (run 69) catches 24 of 30 over all modules and gives SIGNOFF
+OPEN, with the mutant miss on the pending list.

@@ -3,37 +3,46 @@
    release.rst : release 1.0, its rebuild and its sign-off runs
    ==========================================================================
 
-======================
-Release 1.0 (run 68)
-======================
+=============================
+Release 1.0 (runs 68 and 69)
+=============================
 
 1. What was run
 ===============
 
-Release 1.0 is commit 1cb5e42. Its build inputs are those of commit
+Release 1.0 is commit RELEASE_COMMIT. Its build inputs are those of commit
 7a5b8ff, which made ``make signoff`` cover the ECO build of both levels,
 added ``make release``, and pinned the ECO partition's stages to four
-threads, on which runs J and K had been made. Commit 1cb5e42 adds only the
-records of the runs below.
+threads, on which runs J and K had been made, and of commit 70a669e,
+which added two pairs to the ghost lines case (``doc/design_review.rst``,
+table 7). The commits
+after 70a669e add only records.
 
-The build folder held the stages of the earlier runs under their content
-stamps. Every stage's stamp was current except the top's global and
-detailed route, whose scripts had changed in comments and in the name of
-a congestion report since run 63. ``make final-gcr_top`` (eight threads)
-therefore ran both again. The global route repeated run 59's figures (91
-tiles over on the first route, 312 overflow in 283 tiles on the second,
-setup -2.144 ns and hold -0.444 ns on its estimates), and the detailed
-route repeated run 63's five passes (34,343, 24,171, 22,391, 13,890 and
-11,216 violations) and wrote a database equal to run 63's byte for byte,
-so the final stage's stamp stayed current. The ECO top's final stage ran
-again on it (``make eco-final-gcr_top``).
+Run 68. The build folder held the stages of the earlier runs under their
+content stamps. Every stage's stamp was current except the top's global
+and detailed route, whose scripts had changed in comments and in the name
+of a congestion report since run 63. ``make final-gcr_top`` (eight
+threads) therefore ran both again. The global route repeated run 59's
+figures (91 tiles over on the first route, 312 overflow in 283 tiles on
+the second, setup -2.144 ns and hold -0.444 ns on its estimates), and the
+detailed route repeated run 63's five passes (34,343, 24,171, 22,391,
+13,890 and 11,216 violations) and wrote a database equal to run 63's byte
+for byte, so the final stage's stamp stayed current. The ECO top's final
+stage ran again on it (``make eco-final-gcr_top``). Then, at 7a5b8ff's
+build inputs, each target of ``make signoff`` was run with
+``SIGNOFF_FLAGS=--record``: the four whole sign-off runs (six or seven
+cores each, at most two at once), the own checks of the frozen build
+(``make checks``) and of the ECO build, and ``make handoff``. ``make
+release`` then ran at 1cb5e42, the commit of those records.
 
-Then, at 7a5b8ff's build inputs, each target of ``make signoff`` was run
-with ``SIGNOFF_FLAGS=--record``: the four whole sign-off runs (six or
-seven cores each, at most two at once), the own checks of the frozen
-build (``make checks``) and of the ECO build, and ``make handoff``. At
-1cb5e42, on a clean tree, ``make release`` ran the release bars on each
-configuration, each in its own folder under ``build/signoff/release``.
+Run 69. The ECO top's whole run of run 68 failed on its first mutant draw
+(23 of 30). One survivor had a case to answer it, which commit 70a669e
+added, and the whole sign-off runs of both ECO
+configurations were made again on it with ``SIGNOFF_FLAGS=--record``. The
+frozen configurations read none of the ghost cases, so their run 68
+results stand. At RELEASE_COMMIT, the commit of run 69's records, on a clean
+tree, ``make release`` ran the release bars on all four configurations,
+each in its own folder under ``build/signoff/release``.
 
 2. Verdicts
 ===========
@@ -59,8 +68,9 @@ Only the partition is signed off. The top's items are open because its
 detailed route stops after five passes with violations
 (``runs/gcr_top_floorplan.rst``, sections 2.21 to 2.27). The ECO top's
 mutant draw is its first: the ECO RTL gives another draw than the frozen
-top's, and its survivors are listed in ``doc/design_review.rst``, table 7,
-without a better test yet.
+top's. Its survivors are listed in ``doc/design_review.rst``, table 7: a
+better case caught one of them in run 69, and the others have no better
+test yet.
 
 3. Figures
 ==========

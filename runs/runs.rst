@@ -157,6 +157,10 @@ that stage, and area is the standard-cell area without fill.
                   detailed route run again, the
                   same database as run 63; whole
                   sign-off of all four levels
+   69   gcr_top   ECO top and partition signed     final     -2.620  -199.8  -0.554           11216            release.rst
+                  off again with the ghost lines
+                  case's -128 pairs: mutants 24
+                  of 30
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
