@@ -40,7 +40,13 @@ Run 69. The ECO top's whole run of run 68 failed on its first mutant draw
 added, and the whole sign-off runs of both ECO
 configurations were made again on it with ``SIGNOFF_FLAGS=--record``. The
 frozen configurations read none of the ghost cases, so their run 68
-results stand. At RELEASE_COMMIT, the commit of run 69's records, on a clean
+results stand. The two ECO runs were started together, so the partition's
+run emptied its report folder while the top's run began, and the top's
+levels check found no judged partition GDS (SIGNOFF FAIL on levels) and
+its power check counted the partitions at 0 mW (15.44 mW recorded).
+``signoff run --only levels`` afterwards read the partition's report
+(OPEN, as in run 68), and ``--only power --record`` recorded 58.08 mW
+again. The release runs below were made one level after the other. At RELEASE_COMMIT, the commit of run 69's records, on a clean
 tree, ``make release`` ran the release bars on all four configurations,
 each in its own folder under ``build/signoff/release``.
 

@@ -65,7 +65,7 @@ gcr_top,timed_endpoints,20280
 gcr_top,wire_length_um,2.2484e+06
 gcr_top_eco,bench_edges_flagged_records,72
 gcr_top_eco,bench_edges_ghost_records,35
-gcr_top_eco,bench_lines_flagged_records,8
+gcr_top_eco,bench_lines_flagged_records,40
 gcr_top_eco,bench_lines_ghost_records,0
 gcr_top_eco,bench_overlap_flagged_records,50
 gcr_top_eco,bench_overlap_ghost_records,5
