@@ -10,7 +10,7 @@ Release 1.0 (runs 68 and 69)
 1. What was run
 ===============
 
-Release 1.0 is commit RELEASE_COMMIT. Its build inputs are those of commit
+Release 1.0 is commit 2b7b375. Its build inputs are those of commit
 7a5b8ff, which made ``make signoff`` cover the ECO build of both levels,
 added ``make release``, and pinned the ECO partition's stages to four
 threads, on which runs J and K had been made, and of commit 70a669e,
@@ -46,7 +46,7 @@ levels check found no judged partition GDS (SIGNOFF FAIL on levels) and
 its power check counted the partitions at 0 mW (15.44 mW recorded).
 ``signoff run --only levels`` afterwards read the partition's report
 (OPEN, as in run 68), and ``--only power --record`` recorded 58.08 mW
-again. The release runs below were made one level after the other. At RELEASE_COMMIT, the commit of run 69's records, on a clean
+again. The release runs below were made one level after the other. At 2b7b375, the commit of run 69's records, on a clean
 tree, ``make release`` ran the release bars on all four configurations,
 each in its own folder under ``build/signoff/release``.
 
@@ -63,11 +63,12 @@ each in its own folder under ``build/signoff/release``.
                    against at most 2,400)
    gcr_top         SIGNOFF OPEN: routing, antenna, drc,      SIGNOFF FAIL: the same
                    lvs, slack, clocks, electrical            seven checks
-   gcr_top_eco     SIGNOFF FAIL: mutants (23 of 30 caught,   SIGNOFF FAIL: mutants,
-                                                             the top's seven checks
-                                                             and levels
-                   85% needed); open: the top's items and
-                   levels
+   gcr_top_eco     Run 69: open on mutants (24 of 30         SIGNOFF FAIL: mutants,
+                   caught, 85% needed), the top's seven      the top's seven checks
+                   checks and levels, but printed SIGNOFF    and levels
+                   FAIL on levels from the race of
+                   section 1; run 68 gave SIGNOFF FAIL on
+                   23 of 30
    ==============  =======================================  ========================
 
 Only the partition is signed off. The top's items are open because its
@@ -137,24 +138,28 @@ The own checks:
 4. Release bars
 ===============
 
-``make release`` at 1cb5e42 ran with seven cores a run, two runs at a
-time, the tops first, and all four ended within 27 minutes. Under the release bars an open item fails, so
-every pending item turns into a failure:
+``make release`` ran twice. At 1cb5e42, after run 68, its four runs gave
+SIGNOFF PASS for gcr_part and SIGNOFF FAIL for the other three. After run
+69 it ran again, four cores a run: gcr_part and gcr_top at fe6221a, whose
+inputs for those two configurations equal 2b7b375's, and gcr_part_eco and
+gcr_top_eco at 2b7b375 (run 69's records), on a clean tree. Under the
+release bars an open item fails, so every pending item turns into a
+failure:
 
 .. code-block:: text
 
    SIGNOFF PASS gcr_part: 30 passed; not applicable: frozen, rebuilt,
                 levels, faults
-   SIGNOFF FAIL gcr_part_eco (not signed off): 30 passed; failed: goals
    SIGNOFF FAIL gcr_top (not signed off): 24 passed; failed: routing,
                 antenna, drc, lvs, slack, clocks, electrical
-   SIGNOFF FAIL gcr_top_eco (not signed off): 23 passed; failed: mutants,
-                routing, antenna, drc, lvs, slack, clocks, electrical,
-                levels
+   SIGNOFF FAIL gcr_part_eco (not signed off): 30 passed; failed: goals
+   SIGNOFF FAIL gcr_top_eco (not signed off): 23 passed; failed: mutants
+                (24 of 30), routing, antenna, drc, lvs, slack, clocks,
+                electrical, levels (the partition's report says OPEN)
 
 The record check compared each run's figures with ``runs/signoff.csv`` as
-committed at 1cb5e42 and passed at every level. The partition alone
-meets the release bars.
+committed and passed at every level. The partition alone meets the
+release bars.
 
 5. Not run
 ==========

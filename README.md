@@ -15,20 +15,21 @@ the AHB-Lite register file.
 
 ## Release 1.0
 
-Release 1.0 is commit 1cb5e42 (tag `release-1.0`). **Not every level gave
+Release 1.0 is commit 2b7b375 (tag `release-1.0`). **Not every level gave
 SIGNOFF PASS: only the partition `gcr_part` is signed off.** On its build
 inputs each target of `make signoff` was run with `SIGNOFF_FLAGS=--record`
 (the build folder held the earlier stages under their content stamps; the
 top's global and detailed route ran again and wrote run 63's routed
-database byte for byte), and `make release` ran the release bars on each
-configuration at 1cb5e42 on a clean tree (run 68, `runs/release.rst`):
+database byte for byte; run 68), the ECO configurations again after a
+better ghost case (run 69), and `make release` ran the release bars on
+each configuration on a clean tree (`runs/release.rst`):
 
 | Configuration | Whole sign-off run | Release bars |
 |---|---|---|
 | `gcr_part` | SIGNOFF PASS | SIGNOFF PASS |
 | `gcr_part_eco` | SIGNOFF OPEN: the goal of at most 2,400 added cells (3,579 added) | SIGNOFF FAIL: goals |
 | `gcr_top` | SIGNOFF OPEN: routing, antennas, DRC, LVS, slack, clocks and electrical, all from an unfinished detailed route | SIGNOFF FAIL: the same seven checks, since an open item fails |
-| `gcr_top_eco` | SIGNOFF OPEN (run 69): mutants, 24 of 30 caught (85% needed), the top's items and levels; run 68 gave SIGNOFF FAIL at 23 of 30 | SIGNOFF FAIL: mutants, the top's seven checks and levels |
+| `gcr_top_eco` | open on mutants, 24 of 30 caught (85% needed), the top's items and levels (run 69, which printed SIGNOFF FAIL on levels because the ECO partition's run emptied its report folder as it began, `runs/release.rst`); run 68 gave SIGNOFF FAIL at 23 of 30 | SIGNOFF FAIL: mutants, the top's seven checks and levels |
 
 The own checks on the release: the four-state run, latency, unit gate
 bench, scan shift (both builds), idle power (11.40%, ECO build 11.07%)
@@ -82,8 +83,9 @@ top's causes, `runs/gcr_part_eco.rst` and `runs/gcr_top_eco.rst` the ECO's.
 
 Figures are at the slow corner (1.08 V, 125 C) for setup and over the slow
 and fast corners for hold, with setup uncertainty 0.2 ns and 5% derates.
-Figures marked run 68 are from the whole sign-off runs of release 1.0
-(commit 1cb5e42, `runs/release.rst`). Partition figures are from its whole
+Figures marked run 68 or 69 are from the whole sign-off runs of release
+1.0 (commits 7a5b8ff and 70a669e, recorded at 1cb5e42 and 2b7b375,
+`runs/release.rst`). Partition figures are from its whole
 sign-off run (run 17, commit 51ecaa4), which the rebuilds from commits
 3dd4f0d and 8c8c1fc and run 68 repeated. Top figures marked run 23 are
 from its whole sign-off run on the first floorplan (commit 004a05d). The
@@ -97,7 +99,7 @@ commit that follows f0483ac). Run records are in `runs/`.
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | run 68, commit 1cb5e42 |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: routing 10,675 rule violations and 3,639 shorts, 115 antenna nets, 1,715 DRC results, 129 LVS shorts, slack, clocks, electrical | run 68, commit 1cb5e42 |
 | Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF OPEN: cells added 3,579 against 2,400 | runs 68 and 69 (run K's database), commit 70a669e |
-| Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF OPEN: mutants 24 of 30 (85% needed), open as the top, and levels (run 68: SIGNOFF FAIL at 23 of 30) | run 69, commit 70a669e |
+| Whole sign-off, ECO top | SIGNOFF PASS | open: mutants 24 of 30 (85% needed), the top's items, and levels (run 68: SIGNOFF FAIL at 23 of 30) | run 69, commit 70a669e |
 | Top power, typical corner, sustained workload | | 56.57 mW (ECO build 58.08 mW) | run 68 |
 | Static IR drop, top | 1.5% | 0.188% (VDD), 0.099% (VSS) | run 68 |
 | `clk_smp` setup, partition | slack >= 0 at 7.5 ns | +0.446 ns | gcr_part sign-off, run 17 |
@@ -105,8 +107,8 @@ commit that follows f0483ac). Run records are in `runs/`.
 | Static IR drop, partition | 1.5% | 0.036% (fed at every TopMetal1 pin) | gcr_part sign-off, run 17 |
 | DRC and LVS, partition | clean | clean | gcr_part sign-off, run 17 |
 | Partition power, typical corner | | 10.3 mW | gcr_part sign-off, run 17 |
-| Release bars, partition | nothing open | SIGNOFF PASS (`--release`) | gcr_part, commit 43130ef, and release 1.0 (run 68, commit 1cb5e42) |
-| Release bars, top, ECO partition and ECO top | nothing open | SIGNOFF FAIL, on their open items | release 1.0 (run 68, commit 1cb5e42) |
+| Release bars, partition | nothing open | SIGNOFF PASS (`--release`) | gcr_part, commit 43130ef, and release 1.0 (commits 1cb5e42 and fe6221a) |
+| Release bars, top, ECO partition and ECO top | nothing open | SIGNOFF FAIL, on their open items | release 1.0 (commits 1cb5e42, fe6221a and 2b7b375) |
 | `clk_smp` setup, top, first floorplan | slack >= 0 at 7.5 ns | -7.199 ns (342 endpoints), open | gcr_top sign-off, run 23 |
 | Hold, top, first floorplan | slack >= 0 | -0.307 ns (6 endpoints at the slow corner, 58 at the fast), open | gcr_top sign-off, run 23 |
 | Slew and capacitance, top, first floorplan | Liberty limits | 174 pins over slew, 76 over capacitance, open | gcr_top sign-off, run 23 |
