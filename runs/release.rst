@@ -46,9 +46,11 @@ levels check found no judged partition GDS (SIGNOFF FAIL on levels) and
 its power check counted the partitions at 0 mW (15.44 mW recorded).
 ``signoff run --only levels`` afterwards read the partition's report
 (OPEN, as in run 68), and ``--only power --record`` recorded 58.08 mW
-again. The release runs below were made one level after the other. At 2b7b375, the commit of run 69's records, on a clean
-tree, ``make release`` ran the release bars on all four configurations,
-each in its own folder under ``build/signoff/release``.
+again. The release runs write to folders of their own and read the
+whole runs' reports, so they could run side by side. ``make release``
+then ran the release bars on all four configurations again, each in its
+own folder under ``build/signoff/release``, on a clean tree at fe6221a
+and 2b7b375 (section 4).
 
 2. Verdicts
 ===========
