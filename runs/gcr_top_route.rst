@@ -3,9 +3,9 @@
    gcr_top_route.rst : scan, clock tree and routing of the top
    ==========================================================================
 
-===============================================
+====================================================
 gcr_top scan, clock tree and routing (runs 18 to 23)
-===============================================
+====================================================
 
 1. Flow
 =======
