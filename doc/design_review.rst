@@ -177,14 +177,23 @@ test. Table 5 gives the reasons.
 
 The ECO top's first whole sign-off run (run 68) drew its mutants over the
 ECO RTL, which gives another draw than the frozen top's, and caught 23 of
-30 over all modules, short of the 85% bar. Table 7 lists the survivors.
-One has a better test since; the others stand in ``signoff/pending``
-under ``gcr_top_eco:mutants``, with what their test would have to do.
+30 over all modules, short of the 85% bar. Run 69 caught 24. The ECO top's
+configuration then took the frozen run ``test=config``, and runs both
+retroreflector cases in one run (``+case=retro,retro_window0``) to stay
+within twelve runs. Run 70, a sign-off run of lock, design, bench,
+coverage and mutants alone on that bench, catches 25 of 30 over all
+modules (83.3%) and 17 of 20 in control logic, with every run
+passing and 99.8% of lines and 99.5% of branches covered. The frozen top's
+check on the same sources is unchanged at 27 of 30 and 17 of 20. Table 7
+gives each survivor of run 68 and its outcome. The three clock gate
+survivors can only be seen inside the design, which the sign-off bench
+must not reach, and no port shows the other two, so the ECO top stays
+below the bar.
 
 .. table:: Table 7. Mutant survivors of the ECO top, run 68
 
    ==========================================  ============================================================
-   Change                                      What a test would need, or why none can see it
+   Change                                      Test, or why none can see it
    ==========================================  ============================================================
    Part 3, line 0: ``sample == 8'h80`` stuck   The mutant removes -128 from one lane of one line's clip
    at 0 in the clip flag                       unit, which no case reached alone. The lines case now has
@@ -196,20 +205,39 @@ under ``gcr_top_eco:mutants``, with what their test would have to do.
                                                mutant bench of run 68, the case fails with this mutant
                                                (line 6, pair 3: the entry at bin 348 lost its flag) and
                                                passes without it. Caught.
-   ``frame_end`` inverted in ``az_commit``     A run that writes ``AZ_LAST`` or the offset scale inside a
-                                               frame and compares the frame that takes it with the model.
-                                               No bench run does this. Open.
-   Link 1 receiver: ``level[0]`` stuck at 0    ``level`` only feeds ``busy``, which keeps the merger's
-                                               clock running; a lost cycle of it only saves power while a
-                                               partition's request holds the gate open. Seen only by an
-                                               assertion inside the design, as V3. Open.
-   Part 0, line 1: gate enable stuck at 1      Keeps the line's clock running through idle, a matter of
-                                               power that only the RTL gate bench sees (V3). Open.
-   Part 0, line 1: ``held_peak_valid`` loses   Every list clear empties it before a merge can read it,
-   its reset                                   so no record can differ. Not proved by sign-off.
+   ``frame_end`` inverted in ``az_commit``     ``AZ_LAST`` and ``RR_SCALE`` then commit as soon as a
+                                               snapshot is taken. test=config writes ``AZ_LAST`` below
+                                               the current step and twice before a frame boundary, and
+                                               ``RR_SCALE`` inside a frame, alone and with ``AZ_LAST``,
+                                               and compares every record and offset with the model,
+                                               which commits both only at the frame boundary (plan,
+                                               section 3.3). It fails with 383 errors on this mutant,
+                                               and also catches ``!last`` inverted in the merger's
+                                               ``emit`` from the control draw. Caught.
+   Link 1 receiver: ``level[0]`` stuck at 0    After the first list's pops the count wraps to an even
+                                               value that never returns to 0, so ``busy`` holds the
+                                               merger's and estimator's gates open through idle. Retires
+                                               and sweeps open the estimator gate themselves, so no port
+                                               changes. The RTL gate bench (V3) fails on it (merger gate
+                                               open in the idle trace, with the bit forced to 0). Open.
+   Part 0, line 1: gate enable stuck at 1      The line's gate is fed by its partition's gated clock, so
+                                               the motion aligner and detector are also clocked in A
+                                               windows, never in idle. Every register that they load
+                                               there is reloaded in the B window before it is read, and
+                                               the plan sets no rule for this gate. The gate bench
+                                               checks only the top's gates. No test can see it. Open.
+   Part 0, line 1: ``held_peak_valid`` loses   The line's gate is closed under reset, so the flag keeps
+   its reset                                   its value through any reset, also one inside a B window.
+                                               It is read only with ``merge_valid`` or in the cycle after
+                                               it, and the list clear of every B window empties it one
+                                               cycle ahead of the first merge, so a reset in mid-window
+                                               changes no record. Not proved by sign-off.
    ``bank_valid`` loses its reset              As in the frozen top (table 5).
-   ``changed || request || ack_sync`` stuck    As in the frozen top: ``busy`` only keeps the register
-   at 1 in ``u_cfg_send.busy``                 file's clock running.
+   ``changed || request || ack_sync`` stuck    ``busy`` only keeps the register file's gate open. Stuck,
+   at 1 in ``u_cfg_send.busy``                 it lets a snapshot leave one hclk cycle sooner after a
+                                               write, which the commit rule allows (plan, section 6.5).
+                                               The gate bench fails on it (register file gate open in
+                                               the idle trace, with ``busy`` forced to 1). Open.
    ==========================================  ============================================================
 
 The top's floorplan was changed after its first routed run, which missed

@@ -774,10 +774,11 @@ without a reset, and room for repair.
 -----------------
 
 The reference model follows this section. The testbench runs five cases,
-each as ``+test=ghost +case=NAME``, which a generator writes into
-``tests/cases``. The generator has a model of the rule of its own, and it
-checks that each case tells the rule from variants that break one part of
-it. Table 13 lists the cases.
+which a generator writes into ``tests/cases``, as
+``+test=ghost +case=NAME``. ``NAME`` may also list several cases, separated
+by commas, which then run in turn, each from both resets. The generator has
+a model of the rule of its own, and it checks that each case tells the rule
+from variants that break one part of it. Table 13 lists the cases.
 
 .. table:: Table 13. Ghost-suppression cases of the testbench
 
@@ -803,11 +804,15 @@ it. Table 13 lists the cases.
                     returns at the same bins on the other.
    ===============  ==========================================================
 
-These five runs and all twelve frozen runs pass on the ECO RTL. The ECO's
-sign-off configuration keeps seven of the frozen runs beside the five,
-within the bench's limit of twelve. With them the mutant check on the ECO
-RTL catches 29 of the 30 mutants drawn over all modules and 19 of the 20 in
-control logic. Both survivors lie in logic that the change leaves as it
-was, and both survive in the frozen design's own mutant run: a lost reset
-of ``sts_drop`` and the store access flag held high outside a window. The
-ECO netlist, its physical change and its sign-off have not been run.
+These five cases and all twelve frozen runs pass on the ECO RTL. The ECO
+partition's sign-off configuration keeps seven of the frozen runs beside the
+five cases, within the bench's limit of twelve runs. With them the mutant
+check on the ECO partition catches 29 of the 30 mutants drawn over all
+modules and 19 of the 20 in control logic. Both survivors lie in logic that
+the change leaves as it was, and both survive in the frozen design's own
+mutant run: a lost reset of ``sts_drop`` and the store access flag held high
+outside a window. The ECO top's configuration runs both retroreflector cases
+in one run and keeps the frozen run ``test=config`` as well, because no
+other run that it keeps writes ``AZ_LAST`` or ``RR_SCALE`` inside a frame.
+The ECO's physical change and its sign-off runs are recorded in
+``runs/gcr_part_eco.rst`` and ``runs/gcr_top_eco.rst``.

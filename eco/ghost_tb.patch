@@ -4,10 +4,10 @@
 
 diff --git a/tb/gcr_ghost_tb.svh b/tb/gcr_ghost_tb.svh
 new file mode 100644
-index 0000000..a0a2fc9
+index 0000000..8534702
 --- /dev/null
 +++ b/tb/gcr_ghost_tb.svh
-@@ -0,0 +1,279 @@
+@@ -0,0 +1,300 @@
 +// ============================================================================
 +// gcr_ghost_tb.svh : ghost-suppression runs from tests/cases
 +// ============================================================================
@@ -54,13 +54,14 @@ index 0000000..a0a2fc9
 +    endcase
 +  endfunction
 +
-+  // Words of one line, split at spaces, tabs and the line end
++  // Words of one line, split at spaces, tabs, commas and the line end
 +  function automatic void split_words(input string text, output string words [$]);
 +    string word;
 +    words.delete();
 +    word = "";
 +    for (int index = 0; index < text.len(); index++) begin
-+      if (text[index] == " " || text[index] == "\t" || text[index] == "\n" || text[index] == "\r") begin
++      if (text[index] == " " || text[index] == "\t" || text[index] == "," || text[index] == "\n"
++          || text[index] == "\r") begin
 +        if (word.len() > 0)
 +          words.push_back(word);
 +        word = "";
@@ -74,24 +75,26 @@ index 0000000..a0a2fc9
 +
 +  // Lines hold a kind and numbers, with the shot (a, b or ab) third for
 +  // targets, pulses and levels and a figure's name second for requires
-+  function automatic void load_case();
++  function automatic void load_case(string name);
 +    string    path;
 +    string    text;
 +    string    words [$];
 +    int       handle;
 +    int       named;
 +    case_line entry;
-+    if (!$value$plusargs("case=%s", case_name)) begin
-+      fail("the ghost run has no +case");
-+      return;
-+    end
++    case_name            = name;
++    case_pairs           = 0;
++    case_expects_met     = 0;
++    case_ghost_records   = 0;
++    case_flagged_records = 0;
++    case_real_records    = 0;
++    case_lines.delete();
 +    path   = {"tests/cases/ghost_", case_name, ".txt"};
 +    handle = $fopen(path, "r");
 +    if (handle == 0) begin
 +      fail($sformatf("case file %s cannot be read", path));
 +      return;
 +    end
-+    case_pairs = 0;
 +    while ($fgets(text, handle) > 0) begin
 +      split_words(text, words);
 +      if (words.size() == 0 || words[0].substr(0, 0) == "#")
@@ -247,12 +250,14 @@ index 0000000..a0a2fc9
 +    return window;
 +  endfunction
 +
-+  task automatic run_ghost();
++  // Each case starts from both resets, with its pairs numbered from 0
++  task automatic run_case(string name);
 +    int expects;
-+    load_case();
++    load_case(name);
 +    if (errors > 0)
 +      return;
 +    power_up();
++    pair_serial = 0;
 +    case_active = 1'b1;
 +    noise_level = 0;
 +    configure(case_config[0], case_config[1], case_config[2], case_config[3], case_config[4], case_config[5]);
@@ -286,6 +291,22 @@ index 0000000..a0a2fc9
 +             case_name, case_expects_met, expects, case_real_records, case_ghost_records, case_flagged_records);
 +    $display("FIGURE %s_ghost_records %0d", case_name, case_ghost_records);
 +    $display("FIGURE %s_flagged_records %0d", case_name, case_flagged_records);
++    case_active = 1'b0;
++  endtask
++
++  // +case names one case, or several separated by commas, run in turn
++  task automatic run_ghost();
++    string names;
++    string listed [$];
++    if (!$value$plusargs("case=%s", names)) begin
++      fail("the ghost run has no +case");
++      return;
++    end
++    split_words(names, listed);
++    if (listed.size() == 0)
++      fail("the ghost run's +case names no case");
++    foreach (listed[index])
++      run_case(listed[index]);
 +  endtask
 diff --git a/tb/gcr_model_pkg.sv b/tb/gcr_model_pkg.sv
 index 96ba54b..354cf71 100644

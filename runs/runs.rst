@@ -161,6 +161,10 @@ that stage, and area is the standard-cell area without fill.
                   off again with the ghost lines
                   case's -128 pairs: mutants 24
                   of 30
+   70   gcr_top   ECO top's bench takes the        rtl                                                         design_review.rst
+                  frozen run test=config: mutants
+                  25 of 30 (lock, design, bench,
+                  coverage and mutants alone)
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
