@@ -524,7 +524,7 @@ proc centre {inst} {
 }
 
 # Each partition's clk_smp comes from a gate in the corridor across the
-# SRAM band, between the keep-outs of the two SRAM stacks, and the register
+# SRAM band, between the keep-outs of the two SRAM columns, and the register
 # that drives the gate's enable sits within the target distance of it
 if {[info exists target_gate_cell]} {
   set gap_x0 [$core xMin]
@@ -571,66 +571,6 @@ if {[info exists target_gate_cell]} {
     judge [expr {$distance <= $target_enable_distance}] \
       [format "%s enable register %s %.2f um from its gate (target at most %.1f)" \
          $name [plain_name $register] $distance $target_enable_distance]
-  }
-}
-
-# ---------------------------------------------------------------- centre column
-# The shared units' cells, marked at the floorplan, lie within the centre
-# column after placement; the band's two ends are blocked on the upright
-# layers, so that the corridor is the only crossing
-if {[info exists target_column_layers]} {
-  set column {}
-  foreach name {column_x0 column_x1 band_y0 band_y1} {
-    set property [odb::dbDoubleProperty_find $block $name]
-    if {$property ne "NULL"} {
-      dict set column $name [expr {round([$property getValue] * $dbu)}]
-    }
-  }
-  if {[dict size $column] < 4} {
-    judge 0 "centre column: the database gives no column box"
-  } else {
-    set marked 0
-    set outside {}
-    foreach inst [$block getInsts] {
-      if {[odb::dbIntProperty_find $inst column_cell] eq "NULL"} {
-        continue
-      }
-      incr marked
-      set box [$inst getBBox]
-      if {[$box xMin] < [dict get $column column_x0] || [$box xMax] > [dict get $column column_x1]} {
-        lappend outside [plain_name $inst]
-      }
-    }
-    judge [expr {$marked > 0 && [llength $outside] == 0}] \
-      [format "centre column %.2f to %.2f um: %d shared cells, outside it %d %s" \
-         [expr {[dict get $column column_x0] / double($dbu)}] [expr {[dict get $column column_x1] / double($dbu)}] \
-         $marked [llength $outside] [lrange $outside 0 4]]
-
-    # Each stack's outer end, from the die edge to the SRAM, across the band
-    foreach side {west east} {
-      set edge_x [expr {$side eq "west" ? [$core xMax] : [$core xMin]}]
-      foreach inst $macros {
-        set box [$inst getBBox]
-        if {[lindex [place_of $box] 1] eq $side} {
-          set edge_x [expr {$side eq "west" ? min($edge_x, [$box xMin]) : max($edge_x, [$box xMax])}]
-        }
-      }
-      set x0 [expr {$side eq "west" ? [$die xMin] : $edge_x}]
-      set x1 [expr {$side eq "west" ? $edge_x : [$die xMax]}]
-      foreach layer $target_column_layers {
-        set covered 0
-        foreach obstruction [$block getObstructions] {
-          set area [$obstruction getBBox]
-          if {[[$area getTechLayer] getName] eq $layer &&
-              [$area xMin] <= $x0 && [$area xMax] >= $x1 &&
-              [$area yMin] <= [dict get $column band_y0] && [$area yMax] >= [dict get $column band_y1]} {
-            set covered 1
-          }
-        }
-        judge $covered [format "%s end of the SRAM band, %.2f to %.2f um, blocked on %s: %s" \
-          $side [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] $layer [expr {$covered ? "yes" : "no"}]]
-      }
-    }
   }
 }
 

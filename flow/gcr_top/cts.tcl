@@ -47,6 +47,7 @@ foreach clock {clk_smp hclk} {
 # The spine's SRAMs and the partitions leave no rows under most of the
 # tree's straight runs: without obstruction awareness its buffers were
 # legalized up to 866 um from where the tree put them.
+puts "Clock nets split by strip: [split_clock_nets $block]"
 clock_tree_synthesis \
   -obstruction_aware \
   -sink_clustering_enable \
@@ -263,7 +264,7 @@ foreach store $stores {
     set branch_net [[$tap findITerm X] getNet]
     puts [format "%s taps %s at %.3f ns" $name [$tap getName] $tap_arrival]
   } else {
-    # Through the corridor, the band's only crossing
+    # Through the corridor
     lassign [pin_centre [$rate_gate findITerm GCLK]] x0 y0
     set branch_net [buffer_route $name $rate_net [list $x0 $y0 $gate_x $y0 $gate_x $outside_y $pin_x $outside_y]]
     puts [format "%s starts at the estimator clock gate, %.3f ns" $name $gate_arrival]
@@ -518,7 +519,6 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold  -hold_margin  0.08
 
 global_connect
-strip_sides $block
 detailed_placement
 
 # The tree's buffers and the hold buffers are legalized into the dense
@@ -530,9 +530,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold  -hold_margin  0.05
 
 global_connect
-strip_sides $block
 detailed_placement
-hold_column $block
 optimize_mirroring
 check_placement -verbose
 

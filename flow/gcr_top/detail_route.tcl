@@ -9,11 +9,10 @@ source flow/common/open.tcl
 set reports $build/reports
 
 # ---------------------------------------------------------------- detailed route
-# The spine's route has not converged in any run (runs 48, 59 and 62), and
-# a pass takes 13 to 26 minutes. The route stops after the router's
-# iterations 0 to 4, five passes, with its violations listed, so that the
-# next stage can go on from a routed database.
-set route_passes 4
+# A route that has not converged after twenty passes stops with its
+# violations listed, so that the next stage can go on from a routed
+# database.
+set route_passes 19
 detailed_route \
   -output_drc           $reports/detail_route_drc.rpt \
   -output_maze          $build/logs/detail_route_maze.log \
@@ -26,8 +25,8 @@ puts "Detailed route: $route_violations violations after iteration $route_passes
 # ---------------------------------------------------------------- antennas
 # Each repair moves wires, so the router runs again after it. The fill
 # cells make room for the diodes and are placed again. On a route left
-# with violations the repair waits, because each round is another four
-# passes.
+# with violations the repair waits, because each round is another full
+# route.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rounds 0
 while {$route_violations == 0 && [check_antennas] > 0 && $rounds < 3} {

@@ -110,11 +110,12 @@ dict for {index place} $part_places {
 }
 
 # ---------------------------------------------------------------- SRAMs
-# Two stacks of two at the band's ends, back to back: the north SRAM in MX
-# with pins up, the south one in R0 with pins down, each against its own
-# strip. The corridor between the stacks is the only way across the band.
-set sram_x(west) [expr {round(($core_x0 + $halo) / $site_width) * $site_width}]
-set sram_x(east) [expr {floor(($core_x1 - $halo - $sram_width) / $site_width) * $site_width}]
+# Back to back in two rows, the north row in MX with pins up and the south
+# row in R0 with pins down, each against its own strip. A gap with rows is
+# left at each end of the band and between the two columns, the corridor.
+set outer [expr {$end_gap + $halo}]
+set sram_x(west) [expr {round(($core_x0 + $outer) / $site_width) * $site_width}]
+set sram_x(east) [expr {floor(($core_x1 - $outer - $sram_width) / $site_width) * $site_width}]
 set sram_y(south) [expr {$band_y0 + $halo_pin_edge}]
 set sram_y(north) [expr {$band_y1 - $halo_pin_edge - $sram_height}]
 
@@ -128,7 +129,7 @@ dict for {index place} $sram_places {
 }
 
 # Hard keep-outs around each SRAM, as far as the band's edge on its pin side
-# and across the whole gap between the two of a stack on its back
+# and across the whole gap between the two rows on its back
 set back_gap [expr {$band_height - 2 * $halo_pin_edge - 2 * $sram_height}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
@@ -150,27 +151,43 @@ set corridor_x0 [expr {$sram_x(west) + $sram_width + $halo}]
 set corridor_x1 [expr {$sram_x(east) - $halo}]
 puts [format "Corridor %.2f to %.2f um, %.2f um wide" $corridor_x0 $corridor_x1 [expr {$corridor_x1 - $corridor_x0}]]
 
-# The halo and die margin beyond each stack's outer end would be a second
-# crossing of the band, hundreds of um from the corridor, and a reroute can
-# move a net from one to the other. Both upright layers are blocked there.
 set tech [[ord::get_db] getTech]
-foreach layer {Metal2 Metal4} {
+
+# The die margin beside the partitions holds only the core ring. A global
+# route of a clock net in the strip left it through a channel and came
+# back round the die's corner, 4 mm for 200 um, so the signal layers are
+# blocked there: along the west and east edges beside the partitions, and
+# along the north and south edges outside the channels' mouths.
+set channel_x0 [expr {$core_x0 + $part_width}]
+set channel_x1 [expr {$channel_x0 + $channel}]
+set margins [list \
+  [list 0 0 $core_x0 $spine_y0] \
+  [list 0 $spine_y1 $core_x0 $die_y1] \
+  [list $core_x1 0 $die_x1 $spine_y0] \
+  [list $core_x1 $spine_y1 $die_x1 $die_y1] \
+  [list $core_x0 0 $channel_x0 $core_y0] \
+  [list $channel_x1 0 $core_x1 $core_y0] \
+  [list $core_x0 $core_y1 $channel_x0 $die_y1] \
+  [list $channel_x1 $core_y1 $core_x1 $die_y1]]
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set tech_layer [$tech findLayer $layer]
-  odb::dbObstruction_create $block $tech_layer \
-    0 [expr {round($band_y0 * $dbu)}] [expr {round($sram_x(west) * $dbu)}] [expr {round($band_y1 * $dbu)}]
-  odb::dbObstruction_create $block $tech_layer \
-    [expr {round(($sram_x(east) + $sram_width) * $dbu)}] [expr {round($band_y0 * $dbu)}] \
-    [expr {round($die_x1 * $dbu)}] [expr {round($band_y1 * $dbu)}]
+  foreach margin $margins {
+    lassign $margin x0 y0 x1 y1
+    odb::dbObstruction_create $block $tech_layer \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
 }
 
 # ---------------------------------------------------------------- rows
 # Rows stay only in the spine: across both strips, less one row at each
-# partition pin edge, and in the corridor. The channels and the partitions
-# get none.
+# partition pin edge, and in the band's three gaps. The channels and the
+# partitions get none.
 set row_regions [list \
   [list $core_x0 [expr {$spine_y0 + $part_halo}] $core_x1 $band_y0] \
   [list $corridor_x0 $band_y0 $corridor_x1 $band_y1] \
-  [list $core_x0 $band_y1 $core_x1 [expr {$spine_y1 - $part_halo}]]]
+  [list $core_x0 $band_y1 $core_x1 [expr {$spine_y1 - $part_halo}]] \
+  [list $core_x0 $band_y0 [expr {$sram_x(west) - $halo}] $band_y1] \
+  [list [expr {$sram_x(east) + $sram_width + $halo}] $band_y0 $core_x1 $band_y1]]
 
 # Each row is cut to the regions that hold it whole in height, keeping its
 # orientation
@@ -201,8 +218,6 @@ keep_rows $block $row_regions $site
 
 # The placer sees rows only through blockages, so the channels and the
 # partitions' pin-edge keep-outs are blocked as well
-set channel_x0 [expr {$core_x0 + $part_width}]
-set channel_x1 [expr {$channel_x0 + $channel}]
 set keepouts [list \
   [list $channel_x0 $core_y0 $channel_x1 $spine_y0] \
   [list $channel_x0 $spine_y1 $channel_x1 $core_y1] \
@@ -347,34 +362,12 @@ foreach index [dict keys $part_places] {
   place_inst -name [$driver getName] -location [list $x $y] -orientation $orient -status FIRM
 }
 
-# ---------------------------------------------------------------- centre column
-# The shared units' area after scan replacement at the column's
-# utilization sets its width: the corridor's rows and those of both strips
-# within the column. The column's box and its cells are kept in the
-# database for placement and its check.
-set column_cells [column_insts $block]
-set column_area 0.0
-foreach inst $column_cells {
-  set master [$inst getMaster]
-  set column_area [expr {$column_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  odb::dbIntProperty_create $inst column_cell 1
-}
-
-# Cells are placed inside a margin on each side, since legalization moved
-# some at the column's edge up to 20 um
-set column_margin 24.0
-set corridor_rows [expr {($corridor_x1 - $corridor_x0) * $band_height}]
-set strip_row_height [expr {$south_strip + $north_strip - 2 * $part_halo}]
-set column_width [expr {($column_area / $column_utilization - $corridor_rows) / $strip_row_height}]
-set column_width [expr {max($column_width, $corridor_x1 - $corridor_x0) + 2 * $column_margin}]
-set column_x0 [expr {floor(($centre_x - $column_width / 2) / $site_width) * $site_width}]
-set column_x1 [expr {ceil(($centre_x + $column_width / 2) / $site_width) * $site_width}]
-foreach {name value} [list column_x0 $column_x0 column_x1 $column_x1 column_margin $column_margin \
-                           band_y0 $band_y0 band_y1 $band_y1 corridor_x0 $corridor_x0 corridor_x1 $corridor_x1] {
+# ---------------------------------------------------------------- band
+# The band and its corridor are kept in the database for placement and
+# its checks
+foreach {name value} [list band_y0 $band_y0 band_y1 $band_y1 corridor_x0 $corridor_x0 corridor_x1 $corridor_x1] {
   odb::dbDoubleProperty_create $block $name $value
 }
-puts [format "Centre column %d cells, %.0f um2 at %.1f%%: %.2f to %.2f um, %.2f um wide" \
-  [llength $column_cells] $column_area [expr {100 * $column_utilization}] $column_x0 $column_x1 [expr {$column_x1 - $column_x0}]]
 
 # ---------------------------------------------------------------- results
 report_design_area

@@ -97,15 +97,9 @@ global_connect
 detailed_placement
 
 # ---------------------------------------------------------------- global route
-# The layers keep nearly all of their tracks, Metal2 aside. With 0.05 on
-# Metal2 the route had no overflow, but the detailed router could not
-# finish on it (run 48): Metal2 also carries the rows' pin access. With
-# 0.30 the upright wires move to Metal4, and the few tiles left over at
-# the corridor's mouths and the stacks' edges are the detailed router's
-# (run 50, 91 tiles). More than that stops the stage.
-foreach {layer adjustment} {Metal2 0.30 Metal3 0.05 Metal4 0.00 Metal5 0.05} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# The layers' adjustments of the settings, as at placement. A few tiles
+# left over at the gaps' mouths are the detailed router's; more than that
+# stops the stage.
 set overflow_limit 150
 
 # The tree's non-default rule (double spacing) is taken off its nets. With
@@ -299,14 +293,12 @@ repair_timing -setup -setup_margin 0.30 -repair_tns 100
 repair_timing -hold  -hold_margin  0.08
 
 # An incremental route after each repair took over 20 minutes here, against
-# four for a whole route, so the repaired design is routed again whole.
-# Only cells left on the wrong side of a stack move before it, because a
-# pull towards the corridor after the repair cost 2.8 ns of setup on the
-# second route (run 47).
+# four for a whole route, so the repaired design is routed again whole. A
+# repair buffer that legalization put across the band from its loads gets
+# a gap buffer first.
 global_connect
-strip_sides $block 0
+band_crossings $block gap_cross_route PLACED
 detailed_placement
-hold_column $block
 file delete $reports/global_route_congestion_repaired.rpt
 global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/global_route_congestion_repaired.rpt -verbose

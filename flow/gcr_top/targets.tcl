@@ -53,11 +53,6 @@ set target_pin_layers {
 set target_gate_cell        sg13g2_slgcp_1
 set target_enable_distance  50.0
 
-# ---------------------------------------------------------------- centre column
-# The shared units stay in the centre column, and the band's ends are
-# blocked on these layers
-set target_column_layers {Metal2 Metal4}
-
 # ---------------------------------------------------------------- layers
 set target_top_signal_layer      Metal5
 set target_bottom_signal_layers  {Metal1 Metal2}

@@ -21,7 +21,7 @@ TOP_SHARED := flow/gcr_top/settings.tcl flow/gcr_top/func.sdc \
 TOP_STAGE  := env NUM_CORES=$(NUM_CORES) TOP_SYNTH=$(TOP_SYNTH) scripts/run_stage.sh gcr_top $(TOP_BUILD)
 
 .PHONY: floorplan-gcr_top pdn-gcr_top global-gcr_top scan-gcr_top place-gcr_top report-gcr_top
-.PHONY: route_more-gcr_top cts-gcr_top global_route-gcr_top detail_route-gcr_top final-gcr_top
+.PHONY: cts-gcr_top global_route-gcr_top detail_route-gcr_top final-gcr_top
 
 floorplan-gcr_top: synth-gcr_top views-gcr_part
 	scripts/stamp.sh $(TOP_BUILD)/stamps/floorplan.stamp \
@@ -72,15 +72,6 @@ detail_route-gcr_top: global_route-gcr_top
 	  -i $(TOP_BUILD)/global_routed.odb flow/gcr_top/detail_route.tcl $(TOP_SHARED) \
 	  -o $(TOP_BUILD)/routed.odb \
 	  -- $(TOP_STAGE) flow/gcr_top/detail_route.tcl
-
-# The detailed route continued from the routed database for five more
-# of the router's marker-driven passes. The final stage does not read its
-# result (run 66, runs/gcr_top_floorplan.rst section 2.26).
-route_more-gcr_top: detail_route-gcr_top
-	scripts/stamp.sh $(TOP_BUILD)/stamps/route_more.stamp \
-	  -i $(TOP_BUILD)/routed.odb flow/gcr_top/route_more.tcl $(TOP_SHARED) \
-	  -o $(TOP_BUILD)/routed_more.odb \
-	  -- $(TOP_STAGE) flow/gcr_top/route_more.tcl
 
 # Final database, netlist, DEF and GDS with the partitions' layouts, and
 # extracted timing

@@ -125,7 +125,7 @@ commit that follows f0483ac). Run records are in `runs/`.
 | Top detailed route, Metal2 at 0.30 | 0 violations | 24,171 after two iterations (34,343 after the first; 11,149 Metal2 shorts), stopped, open | detailed route, run 59 (commit 3b7d519) |
 | Top global route at the closing notes' capacities (0.65, 0.50, 0.15, 0.15) | no overflow | 11,890 overflow in 8,697 tiles, over the SRAM band and the corridor's edges | first route of run 48's clock-tree database, run 62 |
 | Top detailed route, flow as it stands | 0 violations | 11,216 after five passes (34,343, 24,171, 22,391, 13,890, 11,216), stopped by the stage, open | detailed route, run 63 |
-| Top detailed route continued from run 63 | 0 violations | 8,191 after five more passes in 2 h 10 min, open; not used by the final stage | `make route_more-gcr_top`, run 66 |
+| Top detailed route continued from run 63 | 0 violations | 8,191 after five more passes in 2 h 10 min, open; not used by the final stage | scripts of commit e77e017 (`route_more-gcr_top`, since removed), run 66 |
 | Top setup and hold, routed (five passes) | slack >= 0 | setup -2.620 ns (305 endpoints), hold -0.554 ns (slow), -0.244 ns (fast), open | `signoff run --only slack,...` on run 63; whole run 68 the same |
 | Top slew, capacitance, antennas and port skew, routed | Liberty limits, none, 0.5 ns | 87 pins over slew, 69 over capacitance, 115 antenna nets, port skew 0.566 ns, open | `signoff run --only electrical,antenna,clocks` on run 63; whole run 68 the same |
 | Top cell density after the clock tree | even | 90 to 100% in the centre column and corridor, 40 to 60% at the strips' ends | `scripts/density_map.tcl` on run 48's clock-tree database |
@@ -161,8 +161,7 @@ the project needs and which alone judges sign-off.
 | `make ci` | The test command: bench, mutants and coverage, the partition through global placement with its checks, and the top's early sign-off run and placement checks |
 | `make place-gcr_part` | Partition synthesis, floorplan, grid, scan flops and placement |
 | `make final-gcr_part views-gcr_part` | The partition routed, with its GDS, LEF and Liberty at three corners |
-| `make final-gcr_top` | The top routed on the partition's views, with its GDS (its detailed route stops after five passes) |
-| `make route_more-gcr_top` | The top's detailed route continued from its routed database for five more passes, outside the path to the final stage |
+| `make final-gcr_top` | The top routed on the partition's views, with its GDS (its detailed route runs at most 20 passes) |
 | `make checks` | The project's own checks: four-state run, latency, unit gate bench, scan shift, flat timing, idle power, floorplan and scan targets |
 | `make eco-patch-gcr_part` | The ECO's changed cones, patched, placed, repaired and routed globally on the frozen partition database, in `build/eco/gcr_part` (the route, sizing, final and views targets follow it) |
 | `make eco-src` | The ghost-suppression ECO's sources: the frozen RTL and bench with the patches in `eco/` applied, in `build/eco/src` |
