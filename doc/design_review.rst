@@ -298,3 +298,48 @@ G10). Findings without a run are open.
          mean do not add up (3,610 against 3,602
          flops on the chains).
    ====  ============================================  ========  ============================================  ==================================
+
+The top's floorplan was changed again after runs 48 to 66, whose detailed
+route did not converge: the band went back to two SRAM rows with three
+gaps with rows, every cell is placed freely, each net across the band
+reaches its far loads through a buffer in one gap, and each strip gets its
+own clock roots (``runs/gcr_top_gaps.rst``). A reviewer with the
+requirements, the plan and the amended floorplan document alone worked
+cases through it (H1 to H9). The outline, pin plan, power grid, channel
+tracks, gap areas and the clock roots' sink counts were worked without a
+fault.
+
+.. table:: Table 8. Review of the three-gap floorplan
+
+   ====  ============================================  ========  ============================================  ==================================
+   ID    Failing case                                  Severity  Fix                                           Test or run
+   ====  ============================================  ========  ============================================  ==================================
+   H1    ``det_`` registers on the merger's gate at    Serious   Clock the detection output registers from an  Open: top sign-off, port budgets
+         3.12 ns leave 0.43 ns for clock to output               early branch, or measure it first.
+         and wire against the 3.75 ns budget, 0.28
+         ns with 5% OCV: estimated 0.1 ns short.
+   H2    Input bank registers on the input gate's      Minor     Hold repair at the input bank, with rows      Open: top sign-off, hold
+         tree at 3.07 ns against a 3.0 ns input                  held free there for its delay cells.
+         delay miss hold by 0.12 ns plus the hold
+         time before repair, 0.28 ns with OCV.
+   H3    The SRAM keep-out reaches 6.22 um into each   Minor     None: on the pin side the keep-out ends at    doc/floorplan.rst section 2 (no
+         strip and takes 24,340 um2 of rows, so                  the band's edge. The document now says so.    fault in the database)
+         utilization would be 56.3%.
+   H4    Table 8's top register row does not match     Minor     Define the row.                               doc/floorplan.rst section 6
+         the groups' weighted mean (3.333 and 3.135
+         ns against 3.248 ns).
+   H5    The alignment leaves ``u_gate_rate`` 0.16     Minor     State the figures reached.                    doc/floorplan.rst section 6
+         ns late and the SRAM lead at 0.93 ns, not
+         0.70 ns.
+   H6    Run 77's second route still overflows in      Minor     Route in detail and judge the violations;     Open: run 78's detailed route
+         109 tiles, and its layer split does not add             give the whole layer split.
+         up to 148.
+   H7    The plan's size table gives 281,406 um2 of    Minor     Name the netlist of each figure.              Open
+         top cells, the floorplan 298,993 um2.
+   H8    The chains hold 3,602 ``clk_smp`` flops and   Minor     Account for the difference.                   Open
+         the clock groups 3,610 registers; the parts
+         are not equal.
+   H9    The partition branches' stated lengths are    Minor     Correct the figures.                          doc/floorplan.rst section 6
+         shorter than the gate rows allow.
+   ====  ============================================  ========  ============================================  ==================================
+

@@ -39,7 +39,7 @@ which leave out partitions, SRAMs, keep-outs and channels (Table 2).
    ======================================  ====================
    Synthesized standard-cell area          298,993 um2
    Strip rows, 70 of 3.78 x 1,858.56 um    491,775 um2
-   Corridor rows, 68 of 3.78 x 248.64 um   63,910 um2
+   Band gap rows, 68 of 3.78 x 248.64 um   63,910 um2
    Utilization (target 54% +- 1)           53.8% of 555,685 um2
    ======================================  ====================
 
@@ -52,81 +52,64 @@ from 1,005.48 um) and the north strip (36 rows to 1,398.60 um). The band is
 two SRAMs of 118.78 um, their 11.92 um back gap and a keep-out row at each
 pin edge. Each strip keeps its row at the partitions' edge clear.
 
-The SRAMs stand in two stacks at the band's ends, SRAM ``p`` holding the
-lines of partition ``p`` in its row and column. SRAMs 0 and 1 (north, MX,
-pins up) have their lower left corners at y 1,139.96 um and SRAMs 2 and 3
-(south, R0, pins down) at 1,009.26 um, at x 21.60 um (west) or 1,075.20 um
-(east). Each faces its own strip, where its read registers are placed.
+The SRAMs stand in two rows of two, SRAM ``p`` holding the lines of
+partition ``p`` in its row and column. SRAMs 0 and 1 (north, MX, pins up)
+have their lower left corners at y 1,139.96 um and SRAMs 2 and 3 (south,
+R0, pins down) at 1,009.26 um, at x 91.68 um (west) or 1,005.60 um (east).
+Each faces its own strip, where its read registers are placed. A hard
+keep-out of 10 um lies at each SRAM's ends and across the back gap, and on
+its pin side it ends at the band's edge, so the strips keep all their rows.
+The band has three gaps with rows, which are the only ways across it
+(Table 3).
 
-The corridor between the stacks, 816.08 to 1,065.20 um (249.12 um), holds
-rows. An SRAM blocks Metal1 to Metal4, and Metal5, the only signal layer
-over it, runs east to west. With the outer ends of the stacks (0 to
-21.60 um and 1,859.68 to 1,881.60 um) blocked on Metal2 and Metal4, the
-corridor is the only crossing. Every net between the strips therefore has
-one path, near the placer's straight line and beside rows for buffers, and
-repair sized on global routes holds after a whole reroute.
+.. table:: Table 3. Band gaps
 
-3. Centre column
-================
+   ==========  ======================  =========  ===========
+   Gap         Rows (um)               Width      Row area
+   ==========  ======================  =========  ===========
+   West end    11.52 to 81.60          70.08 um   18,013 um2
+   Corridor    886.56 to 995.52        108.96 um  28,007 um2
+   East end    1,800.48 to 1,870.08    69.60 um   17,890 um2
+   ==========  ======================  =========  ===========
 
-The units shared by both rows (``u_seq``, ``u_merge``, ``u_cfg_send``,
-``u_cfg_take``, ``u_rate``, ``u_regs``, ``u_status_cdc``,
-``u_status_count``, ``u_reset_sync``, ``u_gates``) are placed in a centre
-column, the corridor and the strips above and below it. Their link
-receivers (``u_merge/g_link*``), SRAM wrappers and holding registers
-(``u_rate/u_mem*``, ``u_rate/holding*``) with the gates that feed only
-their data pins, tie cells and every register with a top port or a
-partition pin on a data net stay free, to be placed at their pins and
-loads, so that each SRAM's read data goes straight into its holding
-registers at the pin edge. The other 7,930 cells, 135,510 um2 after scan
-replacement, take 45% of the column's rows, which sets its width (Table 3).
+An SRAM blocks Metal1 to Metal4, and Metal5, the only signal layer over it,
+runs east to west, so a net between the strips turns upright only in a
+gap. The die margin beside the partitions and outside the channels' mouths
+is blocked on Metal2 to Metal5, because the global router otherwise took a
+clock net of the north strip out through a channel and round the die's
+corner (run 74).
 
-.. table:: Table 3. Centre column width
+3. Placement and band crossings
+===============================
 
-   =================  =====================================  =====================
-   Figure             Derivation                             Value
-   =================  =====================================  =====================
-   Rows needed        135,510 / 0.45                         301,133 um2
-   Corridor rows      249.12 x 257.04                        64,034 um2
-   Strip rows' width  (301,133 - 64,034) / (2 x 132.30)      896.07 um
-   Column             896.07 + 2 x 24, centred, to sites     468.48 to 1,413.12 um
-   =================  =====================================  =====================
+Every cell is placed freely, timing- and routability-driven at a target
+density of 0.70. The placer's wire model does not see the band, and the
+router takes a net between the strips round an SRAM through whichever gap
+it finds, so that a repair sized on one route misses on the next (run 23).
+Each net whose loads lie across the band from its driver therefore
+reaches those loads through a buffer in one gap, the gap that adds the
+least way between the driver and the far loads' centre. After the first
+global placement its buffers are removed, 230 nets get their gap buffers,
+and these are held while the cells are placed again, so that the second
+placement sees the real topology. Nets that the second placement, the scan
+stitching or a repair takes across the band get their buffers at that
+stage (89, 10 and 25 nets in run 77).
 
-The column is 944.64 um wide, and its cells are placed inside 24 um
-margins because legalization moved some at its edge by up to 20 um. After
-scan replacement and tie cells the top's cells fill 64% of the spine's
-rows, but at that density the shared units' own nets filled the strips'
-horizontal tracks. Of the densities tried, 45% left the least overflow
-(run record of runs 24 to 28, section 2.5).
+The input bank's end of the spine and the corridor, beside which the west
+partitions' link pins lie (x 694 to 852 um), came out 90 to 100% full
+after the clock tree when placed at an even 0.70, and the hold repair's
+cells then moved others by up to 380 um (runs 71 and 72). During global
+placement fixed cells therefore hold rows free, and are removed after it
+(Table 4).
 
-Placement regions failed here. A region of the spine's height diverged
-(GPL-0019 at -111.7%, GPL-0305), and one of the core's height put 1,100
-column cells on the partitions. After a first global placement, each column
-cell therefore moves to the point of the column's rows that matches its
-share of the column cells' area west and south of it. The column cells are
-legalized alone and held fixed while the rest is placed again. After each
-later legalization a cell pushed out trades places with the nearest cell
-of its row inside the column. The floorplan check, which the current build
-passes, holds every column cell of the placed database within the column
-and both stack ends blocked on Metal2 and Metal4. Later trades (two after
-the clock tree) are not checked.
+.. table:: Table 4. Rows held free during global placement
 
-The placer's wire model does not see that a net between the strips can
-cross the band only in the corridor. After the second global placement
-and after each repair, a refinement therefore moves single cells to
-their mirror height in the other strip when that shortens their nets'
-detours, a crossing net costing the band's height plus its way to the
-corridor and back. The area moved each way is held within 15,000 um2,
-and clock-tree cells stay put. A cell that joins both strips away from
-the corridor, such as a merger gate between the two east links, moves
-along its strip into the corridor's nearer half when the detours saved
-outweigh the wire added, except after the last repair of the
-global-route stage, where such a move would go unrepaired. Before the
-placement's repair, every net that reaches macro input pins in both
-strips (the estimator's write entry, masks and address and the
-configuration of the partitions, 47 nets) drives one buffer at the
-corridor's mouth on each side, so that its buffer trees stay in their
-strips.
+   ===========================  ======================  =====
+   Region                       x (um)                  Share
+   ===========================  ======================  =====
+   Input bank's end             11.52 to 411.52         25%
+   West link pins and corridor  646.16 to 995.60        35%
+   ===========================  ======================  =====
 
 4. Channels, pins and layers
 ============================
@@ -136,9 +119,9 @@ that the partition abstract leaves free at its sides, 78 tracks can be
 routed on each of Metal2 and Metal4, and the north channel's 88 nets take
 56% of the 156. Pins sit on the die edge in interface order, on tracks at
 most four apart, on Metal3 at the west and east and on Metal2 and Metal4
-in turn at the north and south (Table 4, west and east from north down).
+in turn at the north and south (Table 5, west and east from north down).
 
-.. table:: Table 4. Pin placement
+.. table:: Table 5. Pin placement
 
    ===================  ===============================  ====  ====================  ===============
    Edge                 Ports                            Pins  Span (um)             Mean spacing
@@ -151,16 +134,16 @@ in turn at the north and south (Table 4, west and east from north down).
    South channel mouth  scan and test                    42    926.88 to 954.72      1.39 um a layer
    ===================  ===============================  ====  ====================  ===============
 
-Samples enter in their partitions' strip, and no pin sits at a stack's height.
+Samples enter in their partitions' strip, and no pin sits at an SRAM's
+height.
 
 Signals use Metal2 to Metal5, and Metal1 for pin access only. Global
-routing sets aside 0.30 of Metal2, 0.30 of Metal3, 0.10 of Metal4 and 0.15
-of Metal5 (0.50, 0.50, 0.15 and 0.15 in the partition). The top's
-global-route stage sets Metal2, Metal3 and Metal5 at 0.05 and Metal4 at
-0 (section 9). Because the
-channels use Metal2 and Metal4 alone and a region adjustment can only lower
-capacity, those layers are set for the channels. Metal3 keeps more because
-the column's units cross the 132 um of strip rows on horizontal tracks.
+routing and placement set aside 0.30 of Metal2, 0.40 of Metal3, 0.10 of
+Metal4 and 0.15 of Metal5 (0.50, 0.50, 0.15 and 0.15 in the partition).
+Because the channels use Metal2 and Metal4 alone and a region adjustment
+can only lower capacity, those layers are set for the channels. Metal3
+keeps 0.40 because at 0.50 the first global route overflowed on it beside
+the corridor (run 76).
 
 5. Power grid
 =============
@@ -169,9 +152,9 @@ Upright TopMetal1 straps feed the spine's Metal1 rails, and horizontal
 TopMetal2 straps, the top's supply pins, join them and the partitions'
 TopMetal1 pins. A core ring joins the TopMetal2 straps' ends, since the
 partitions cut the upright straps. Metal5 straps join each SRAM's Metal4
-supply pins to TopMetal1, and ``VDDARRAY!`` joins ``VDD`` (Table 5).
+supply pins to TopMetal1, and ``VDDARRAY!`` joins ``VDD`` (Table 6).
 
-.. table:: Table 5. Grid
+.. table:: Table 6. Grid
 
    =========  ===========  ======  ========  ========  =========================
    Layer      Direction    Width   Spacing   Pitch     Reach
@@ -196,9 +179,30 @@ to the corridor's centre, buffered every 400 um. The gates are fixed there,
 the north partitions' one row above the band's centre line and the south
 ones two rows below, with their enable registers in the next row outward.
 Each branch runs up or down the corridor and along its partition's pin
-edge, buffered every 400 um and at the pin, for 727 um (west) or 721 um
-(east), and equal buffering balances them. The tree builder balances the
-top's registers alone, and three steps follow.
+edge, buffered every 400 um and at the pin, and the west and east branches
+of a row differ in length by a few um.
+
+Every other clock net whose registers lie in both strips, or across the
+band from its driver, drives one ``sg13g2_buf_8`` root for each strip at
+the mouths of the gap nearest its driver, and the tree builder builds a
+tree below each root. A tree drawn across the band had its trunks routed
+round the SRAMs and arrived 0.8 ns later than estimated (run 73). Table 7
+gives the roots of run 77. The tree builder balances the top's registers
+alone, and three steps follow.
+
+.. table:: Table 7. Clock roots by strip, run 77
+
+   =====================  =====  =====  ===========
+   Net                    North  South  Roots at x
+   =====================  =====  =====  ===========
+   ``clk_smp``            133    90     21.5 um
+   ``clk_config``         111    52     967.0 um
+   ``clk_input``          498    496    934.8 um
+   ``clk_merge``          706    701    985.6 um
+   ``clk_rate``           300    523    985.6 um
+   ``hclk``               97     11     926.9 um
+   ``hclk_regs_gated``    135    29     938.2 um
+   =====================  =====  =====  ===========
 
 - The unit gates' registers are brought to the free registers' mean. A late
   gate is fed from an earlier point of the tree, and an early one gets
@@ -208,45 +212,45 @@ top's registers alone, and three steps follow.
   registers for the read path and input hold. That gate is fed earlier
   still, by what its SRAMs lack of their lead.
 - A partition's registers are clocked 1.50 ns (its slow view's insertion
-  delay) after its clock pin. The top's root is padded until the levels'
-  mean arrivals are within 0.10 ns, by a ``sg13g2_buf_16`` that drives the
-  root's loads (a delay cell there added 1.3 ns at once) and cells ahead.
+  delay) after its clock pin. When they are the later, the top's root is
+  padded until the levels' mean arrivals are within 0.10 ns.
 
-Table 6 gives the clock-tree stage's mean slow-corner arrivals, which are
-placement estimates.
+Table 8 gives the clock-tree stage's mean slow-corner arrivals in run 77,
+which are placement estimates.
 
-.. table:: Table 6. Clock arrival at the clock-tree stage
+.. table:: Table 8. Clock arrival at the clock-tree stage, run 77
 
    ==================================  =========  ========  ========
    Sinks                               Registers  Before    After
    ==================================  =========  ========  ========
-   Free registers                      227        1.821 ns
-   ``u_gate_config`` (one cell)        162        2.418 ns  1.869 ns
-   ``u_gate_input``                    993        2.375 ns  1.912 ns
-   ``u_gate_merge``                    1,406      2.876 ns  2.231 ns
-   ``u_gate_rate``                     822        3.268 ns  2.285 ns
-   Estimator SRAMs, latest                                  1.755 ns
-   Top registers, root padding                    2.237 ns  2.848 ns
-   Partition registers, root padding              3.052 ns  2.807 ns
+   Free registers                      227        3.087 ns
+   ``u_gate_config``                   162        3.185 ns  3.185 ns
+   ``u_gate_input``                    993        3.263 ns  3.073 ns
+   ``u_gate_merge`` (three cells)      1,406      3.280 ns  3.116 ns
+   ``u_gate_rate``                     822        3.607 ns  3.246 ns
+   Estimator SRAMs, latest                                  2.315 ns
+   Top registers, as the stage reads                        3.248 ns
+   Partition registers                                      2.880 ns
    ==================================  =========  ========  ========
 
-The root padding adds about 0.61 ns to every arrival at the top. The
-merger's and estimator's registers stay 0.41 and 0.46 ns after the free
-registers, since the tree has no earlier point for their gates, and the
-SRAMs lead by only 0.53 ns. After repair the worst slacks are +0.030 ns
-(setup) and +0.074 ns (hold). Routed, the top's tree came out 0.5 ns slower
-than estimated while the partition branches did not. The global-route stage
-therefore measures both levels again and delays the earlier one when they
-differ by over 0.10 ns. The global route of this floorplan overflows
-after the tree is built (section 9), so the routed tree has not been
-measured.
+The groups' rows give each gate's registers before and after its
+alignment, which leaves ``u_gate_rate`` 0.16 ns and ``u_gate_config``
+0.10 ns after the free registers and the SRAMs 0.93 ns ahead of the
+estimator's registers. The last two rows are the stage's own mean over
+every ``clk_smp`` register of the top, read after the alignment, and the
+partitions' pins plus their views' insertion delay. After repair the worst
+slacks on placement estimates are +0.090 ns (setup) and +0.066 ns (hold).
+The top's registers come 0.37 ns after the partitions' here, and the global-route stage, which measures both levels
+again on the routes, delayed the partition branches by five
+``sg13g2_buf_8`` (top later by 0.495 ns on the first route, by -0.096 ns
+on the second).
 
 7. Scan
 =======
 
 The top's flops form four chains, stitched after global placement by
 walking each clock branch in strips of four rows. Chains 16 to 18 hold the
-``clk_smp`` flops in three equal parts (1,199, 1,200 and 1,203) and chain
+``clk_smp`` flops in three parts (1,199, 1,200 and 1,203) and chain
 19 the 270 ``hclk`` flops. A lockup latch sits wherever a chain changes
 clock branch, and each synchronizer's first stage is followed by its own
 second. ``scan_in[4p+c]`` feeds partition ``p``'s chain ``c``.
@@ -255,62 +259,41 @@ second. ``scan_in[4p+c]`` feeds partition ``p``'s chain ``c``.
 =============================
 
 Placing the east partitions in MY and R180 would turn all four link pin
-groups to the corridor. R0 and MX are kept for these reasons:
-
-- The west partitions' link pins (``lnk_*``, ``sts_*``, 683 to 834 um)
-  already lie in the column. In MY the east ones would lie at 1,048 to
-  1,199 um and bring their receivers, about 30,800 um2 each, into it too.
-  The column would then be 65% full, the density at which its nets filled
-  the strips' tracks.
-- An east receiver's path to the merger is one 7.5 ns cycle from register
-  to register, of which up to about 0.8 mm of buffered wire takes 0.7 ns.
-- MY would move each east partition's sample pins about 155 um further
-  from the west input.
+groups to the corridor. R0 and MX are kept, because the west partitions'
+link pins (``lnk_*``, ``sts_*``, 694 to 852 um) already lie beside the
+corridor and make its west side the spine's busiest part (section 9). In
+MY the east ones would lie at 1,030 to 1,188 um, on its other side, and
+bring their receivers, about 30,800 um2 each, there too. MY would also
+move each east partition's sample pins about 155 um further from the west
+input.
 
 9. Routing capacity
 ===================
 
-Table 7 gives the first global route of the main runs on this floorplan
-(``runs/gcr_top_floorplan.rst``, sections 2.14 to 2.19).
+Table 9 gives the global routes of the runs on this floorplan
+(``runs/gcr_top_gaps.rst``). The floorplan of SRAM stacks, one corridor
+and a centre column held at 45% of its rows, which runs 24 to 66 used,
+was routed globally without overflow only with the layers at nearly
+their whole track count, and its detailed route did not converge
+(``runs/gcr_top_floorplan.rst``).
 
-.. table:: Table 7. First global route
+.. table:: Table 9. Global route
 
-   ==============================================  ===========  =========
-   Database                                        Tiles over   Wire (m)
-   ==============================================  ===========  =========
-   Placed, before the clock tree (run 32)          12           2.73
-   Clock tree, clock nets left out (run 32)        181          2.95
-   Clock tree, every net (run 32)                  1,054        3.20
-   Clock tree with diodes and read buffers (32)    2,096        not read
-   Read paths at the pins (run 38)                 871          3.20
-   Macro inputs split, strip sides (run 43)        215          3.03
-   Configuration split, pull (run 46)              97           2.95
-   As run 46, layers at nearly whole tracks (48)   0            2.54
-   As run 48, Metal2 at 0.30 (run 59)              91           2.62
-   ==============================================  ===========  =========
+   ==============================================  ===========  ===========  ========
+   Run and change                                  First route  Second       Wire (m)
+                                                   (tiles)      route
+   ==============================================  ===========  ===========  ========
+   71, gaps and free placement                     0            not routed   2.76
+   72, as 71, legalization over 240 um             0            9,384        2.76
+   73, rows held free at the input bank's end      28           not read     2.59
+   74, clock roots by strip                        55           341          2.61
+   75, die margins blocked                         634          not routed
+   76, rows held free beside the corridor          350          not routed
+   77, 35% there, Metal3 at 0.40                   68           109          2.40
+   ==============================================  ===========  ===========  ========
 
-The placed design fits the spine's tracks, and only 277 nets join the two
-strips, against about 700 upright tracks in the corridor. What
-overflowed were nets drawn across a stack: buffer trees that paired the
-same pins of the north and south SRAM of a stack, cells that the placer
-left on the far side of a stack from their loads, and merger gates that
-join links of both rows east of the corridor. The macro inputs split at
-the corridor's mouths, the strip refinement and the pull into the
-corridor (section 3) remove most of them. The strips then carry 500 to
-590 nets across each cut between x 700 and 1,200 um, against about 615
-horizontal tracks, so the last of the overflow is removed only with the
-layers at nearly their whole track count, and 119 nets of the second
-route are detoured more than 100 um round the busiest part of the strips.
-
-Neither route of that stage has been routed in detail. Run 48's detailed
-route stood at 32,132 violations after two passes, most of them Metal2
-shorts, and with Metal2 at 0.30 the global-route stage ends at 91 and
-283 tiles over and the detailed route at 24,171 violations after two
-passes, still most of them on Metal2 (run 59). The centre
-column and the corridor are 90 to 100% full after the clock tree, while
-the strips' ends are 40 to 60% full (``scripts/density_map.tcl``). The
-placer counts the fixed column cells at its target density, so it fills
-the column's free rows at 0.70 on top of the column cells' 45%, and the
-later stages add their buffers there. The top's rows hold 69% of cells
-on average, so an even spread is the most that placement can give, and
-the attempts at it lengthened the wire instead (runs 54 to 57 and 60).
+Run 77's overflow (148 on the second route: Metal2 1, Metal3 71, Metal4 7
+and Metal5 69) lies
+in tiles beside the west partitions' link pins and the corridor's west
+side (x 800 to 900 um), where the links from both west partitions, the
+band's crossings and the corridor's trunks meet.
