@@ -165,6 +165,19 @@ that stage, and area is the standard-cell area without fill.
                   frozen run test=config: mutants
                   25 of 30 (lock, design, bench,
                   coverage and mutants alone)
+   71   gcr_top   Three band gaps, free            global    failed                    0                       gcr_top_gaps.rst
+                  placement, gap buffers on
+                  band crossings
+   72   gcr_top   Legalization over 1,000 sites    global    -11.36          -0.733    9384                    gcr_top_gaps.rst
+   73   gcr_top   Rows held free at the west end   global    -3.114          -2.151    28                      gcr_top_gaps.rst
+                  during global placement
+   74   gcr_top   A clock root for each strip      global    -3.370          -1.237    341                     gcr_top_gaps.rst
+   75   gcr_top   Die margins blocked on Metal2    global    failed                    634                     gcr_top_gaps.rst
+                  to Metal5
+   76   gcr_top   25% of the rows beside the       global    failed                    350                     gcr_top_gaps.rst
+                  corridor held free
+   77   gcr_top   35% there, Metal3 at 0.40;       routed    -0.142  -0.869  +0.054    109    0                gcr_top_gaps.rst
+                  scratch detailed route
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
