@@ -334,6 +334,17 @@ proc band_crossings {block prefix status} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
+
+    # An output port that moved keeps its net's name. Otherwise the net left
+    # at the driver keeps the port's name without the port, and the written
+    # netlist joins it to the port through the buffer: in run 78 nine
+    # outputs (scan_out and hrdata[11]) so read as loops through their gap
+    # buffers, and sign-off's structure and equivalence checks failed.
+    if {[llength [$output getBTerms]] > 0} {
+      set port_net [$net getName]
+      $net rename "${name}_a"
+      $output rename $port_net
+    }
     $buffer setOrient $orient
     $buffer setLocation $x $y
     $buffer setPlacementStatus $status
