@@ -1,0 +1,362 @@
+# ============================================================================
+# repair_route.tcl : gcr_top repair on extracted wires of the routed top
+# ============================================================================
+#
+# The repairs of the global-route stage work on estimated wires. On the
+# routed top of run 78 the kit's extraction read setup -0.634 ns and
+# sign-off, with its corner factors and via resistance, -1.211 ns, with
+# 17 pins over their capacitance limit, 24 over slew, 7 over fanout and one
+# hold miss of 21 ps at the fast corner. This stage extracts the routed
+# wires as sign-off does, repairs slew, capacitance, fanout, setup and hold
+# on them, places the new and resized cells with every other cell held,
+# routes again the nets whose pins changed, and repairs antennas. A round
+# repeats while timing or a limit misses, at most three times.
+
+set ::clock_tree_built 1
+set stage_input $::env(BUILD_DIR)/routed.odb
+source flow/common/open.tcl
+
+set reports    $build/reports
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set dbu        [$block getDbUnitsPerMicron]
+
+# Liberty's fanout limit, which sign-off applies and repair_design reads
+# only from the constraints
+set_max_fanout 8 [current_design]
+
+# ---------------------------------------------------------------- extraction
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance
+# and the fast corner at 0.88 times. The extraction runs on a copy in a
+# session of its own (flow/common/extract.tcl).
+proc extract {name} {
+  global build
+  write_db $build/${name}_extract.odb
+  exec env EXTRACT_DB=$build/${name}_extract.odb EXTRACT_SPEF=$build/$name.spef \
+    openroad -no_init -no_splash -exit -threads 1 flow/common/extract.tcl \
+    > $build/logs/${name}_extract.log 2>@1
+  file delete $build/${name}_extract.odb
+  set spef [open $build/$name.spef]
+  set nominal [read $spef]
+  close $spef
+
+  # The SPEF names its own path divider, which the reader must use, or
+  # pins stay unannotated (STA-1648)
+  regexp -line {^\*DIVIDER\s+(\S)} $nominal line divider
+
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [open $build/${name}_$corner.spef w]
+    puts -nonewline $scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+    close $scaled
+    sta::set_path_divider $divider
+    read_spef -corner $corner $build/${name}_$corner.spef
+    sta::set_path_divider /
+    file delete $build/${name}_$corner.spef
+  }
+  file delete $build/$name.spef
+}
+
+proc report_extracted {name} {
+  global reports
+  puts "Extracted wires, $name"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 3 -corner slow > $reports/${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 3 > $reports/${name}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
+  set report [open $reports/${name}_electrical.rpt]
+  set electrical [regexp -all -line {\(VIOLATED\)} [read $report]]
+  close $report
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  puts [format "%s: setup %.3f ns, hold %.3f ns, %d pins over an electrical limit" \
+    $name [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
+  return [list $setup $hold $electrical]
+}
+
+# ---------------------------------------------------------------- connectivity
+# Each net's pins and each cell's master and place, so that a round can
+# route again exactly the nets that its repair changed
+proc snapshot {} {
+  global block
+  set state [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                         {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+# ---------------------------------------------------------------- routing
+proc route_nets {} {
+  global reports build
+  detailed_route \
+    -output_drc           $reports/repair_route_drc.rpt \
+    -output_maze          $build/logs/repair_route_maze.log \
+    -drc_report_iter_step 5 \
+    -droute_end_iter      30 \
+    -verbose              1
+}
+
+# Each antenna repair moves wires, so the router runs again after it, with
+# every placed cell held so that only the diodes are placed. The repair
+# runs on a route with violations too, since the router's next run
+# clears them.
+proc route {} {
+  global fill_cells
+  route_nets
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 3} {
+    remove_fillers
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    filler_placement $fill_cells
+    global_connect
+    route_nets
+    incr rounds
+  }
+}
+
+# ---------------------------------------------------------------- fanout
+# Synthesis drives each 16-bit group of an SRAM's bit-mask pins from one
+# net, and the repairs' wire buffers kept all 16 on one output, twice the
+# limit. The loads of a net with more than the limit go in groups of at
+# most the limit, by place, each behind a buffer at its centre; repair_design
+# with the limit set left such nets as they were (run 78's scratch repair).
+proc split_fanout {limit} {
+  global block
+  set master  [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getName] in {CLK A_CLK clk_smp}} {
+        set driver ""
+        break
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    set macros {}
+    foreach load $loads {
+      set inst [[lindex $load 2] getInst]
+      if {![[$inst getMaster] isBlock]} {
+        set macros {}
+        break
+      }
+      lappend macros $inst
+    }
+    if {[llength [lsort -unique $macros]] != 1} {
+      continue
+    }
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+      set group [lrange $loads $first [expr {$first + $limit - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name   "fanout_split_$buffers"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_x"]
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
+    }
+  }
+  puts "Fanout split: $buffers buffers"
+}
+
+# ---------------------------------------------------------------- lockup latches
+# A scan chain's lockup latch drives the next domain's first flop, which
+# may lie across the band, and no repair resized or buffered it: in run
+# 79's first build scan_lockup_18_0 drove 456 fF to its gap buffer, at
+# 2.9 ns of slew, and missed setup by 1.09 ns. Such a latch gets an
+# sg13g2_buf_4 beside it for every load.
+proc buffer_lockups {reach} {
+  global block
+  set master  [[ord::get_db] findMaster sg13g2_buf_4]
+  set dbu     [$block getDbUnitsPerMicron]
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} {
+      continue
+    }
+    set output [$inst findITerm Q]
+    set net    [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set far 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] ok load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $reach * $dbu} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set name   "lockup_buffer_$buffers"
+    set buffer [odb::dbInst_create $block $master $name]
+    set driven [odb::dbNet_create $block "${name}_x"]
+    foreach load $loads {
+      $load disconnect
+      $load connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffers
+  }
+  puts "Lockup latches buffered: $buffers"
+}
+
+# ---------------------------------------------------------------- rounds
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  extract repair_round$round
+  lassign [report_extracted repair_round$round] setup hold electrical
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+    break
+  }
+
+  remove_fillers
+  set before [snapshot]
+  array unset start_location
+  array set start_location {}
+  foreach inst [$block getInsts] {
+    set start_location([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+
+  # The repairs see no wire on the nets that they make, since each round's
+  # wires come from extraction: an estimate from placement beside the
+  # extracted nets stopped the repair (EST-0104). So their buffers are
+  # held to sg13g2_buf_4 and up. With every size allowed, run 79's first
+  # build put sg13g2_buf_1 on 400 um nets to the SRAMs, whose pins were
+  # then at 2.2 ns of slew.
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  global_route -start_incremental
+  if {$round == 1} {
+    split_fanout 8
+    buffer_lockups 50.0
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+  repair_timing -hold  -hold_margin  0.03 -skip_pin_swap -skip_buffer_removal
+  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
+  # The legalizer makes room for new and resized cells. A first build held
+  # every other cell, and a resized cell found room only 421 um away, so
+  # neighbours may move now; the nets of every cell that moved are routed
+  # again below.
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists start_location($name)] ||
+        [lindex $start_location($name) 3] ne [[$inst getMaster] getName]} {
+      incr changed
+    }
+  }
+  detailed_placement
+  set moved 0
+  set largest 0.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists start_location($name)]} {
+      lassign $start_location($name) x y
+      lassign [$inst getLocation] new_x new_y
+      set move [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+      if {$move > 0} {
+        incr moved
+        set largest [expr {max($largest, $move)}]
+      }
+      if {$move > 20.0} {
+        puts [format "Moved %.1f um: %s" $move $name]
+      }
+    }
+  }
+  puts [format "Round %d: %d cells moved, the furthest by %.1f um" $round $moved $largest]
+
+  set after [snapshot]
+  set touched 0
+  foreach name [dict keys $after] {
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts [format "Round %d: %d cells new or resized, %d nets routed again" $round $changed $touched]
+  global_route -end_incremental -congestion_report_file $reports/repair_route_congestion_round$round.rpt
+
+  global_connect
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  route
+}
+
+if {$round > $rounds} {
+  extract repair_result
+  lassign [report_extracted repair_result] setup hold electrical
+}
+
+# ---------------------------------------------------------------- checks
+check_antennas -report_file $reports/repair_route_antennas.rpt
+set left [detailed_route_num_drvs]
+puts "Violations after the route: $left"
+
+# ---------------------------------------------------------------- results
+global_connect
+write_db $build/repaired.odb
