@@ -305,8 +305,8 @@ The global-route stage repairs on estimated wires. On the routed top the
 extraction with sign-off's corner factors (1.12 times the capacitance at
 the slow corner, 20 ohm a via) read setup about 1.1 ns worse than the
 estimate, with some 50 pins over a slew, capacitance or fanout limit
-(``runs/gcr_top_gaps.rst``, sections 2.8 and 2.9). Two stages between the
-detailed route and the final stage repair the routed database:
+(``runs/gcr_top_gaps.rst``, sections 2.8 and 2.9). A stage between the
+detailed route and the final stage repairs the routed database:
 
 - ``flow/gcr_top/repair_route.tcl`` runs up to three rounds. Each
   extracts the routed wires in a session of its own
@@ -318,10 +318,6 @@ detailed route and the final stage repair the routed database:
   again every net whose pins or cells changed or moved, and repairs
   antennas. The repairs see no wire on the nets that they make, so a
   round can leave its own misses to the next.
-- ``flow/gcr_top/repair_pins.tcl`` extracts once more and buffers each net
-  with a pin still over its slew or capacitance limit: at the driver with
-  an ``sg13g2_buf_8``, or at the macro's pins with an ``sg13g2_buf_4``
-  where the pin is an SRAM's or the driver is already a strong buffer.
 
 The flow's repairs leave ``scan_en`` and ``test_mode`` free, so they also
 work on shift and test paths that sign-off's functional mode holds

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-set stage_input $::env(BUILD_DIR)/pins_repaired.odb
+set stage_input $::env(BUILD_DIR)/repaired.odb
 source flow/common/open.tcl
 
 set reports $build/reports

@@ -86,24 +86,14 @@ repair_route-gcr_top: detail_route-gcr_top
 	  -- $(TOP_STAGE) flow/gcr_top/repair_route.tcl
 	python3 -c "import os; [os.remove(f) for f in os.listdir('.') if os.path.isfile(f) and not f.isprintable()]"
 
-# Buffers at the pins still over a slew or capacitance limit on the
-# extracted wires, and the changed nets routed again
-.PHONY: repair_pins-gcr_top
-repair_pins-gcr_top: repair_route-gcr_top
-	scripts/stamp.sh $(TOP_BUILD)/stamps/repair_pins.stamp \
-	  -i $(TOP_BUILD)/repaired.odb flow/gcr_top/repair_pins.tcl flow/common/extract.tcl $(TOP_SHARED) \
-	  -o $(TOP_BUILD)/pins_repaired.odb \
-	  -- $(TOP_STAGE) flow/gcr_top/repair_pins.tcl
-	python3 -c "import os; [os.remove(f) for f in os.listdir('.') if os.path.isfile(f) and not f.isprintable()]"
-
 # Final database, netlist, DEF and GDS with the partitions' layouts, and
 # extracted timing
 TOP_MACRO_LEFS = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_PART_VIEWS)/gcr_part.lef
 TOP_MACRO_GDS  = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(BUILD)/gcr_part/final.gds
 
-final-gcr_top: repair_pins-gcr_top
+final-gcr_top: repair_route-gcr_top
 	scripts/stamp.sh $(TOP_BUILD)/stamps/final.stamp \
-	  -i $(TOP_BUILD)/pins_repaired.odb flow/gcr_top/final.tcl scripts/stream_gds.py scripts/layout_picture.py \
+	  -i $(TOP_BUILD)/repaired.odb flow/gcr_top/final.tcl scripts/stream_gds.py scripts/layout_picture.py \
 	     $(BUILD)/gcr_part/final.gds $(TOP_SHARED) \
 	  -o $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds \
 	  -- sh -c '$(TOP_STAGE) flow/gcr_top/final.tcl && \
