@@ -7,8 +7,8 @@
 Design review of the plan
 =========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below was worked as a concrete case
+The plan was reviewed before design work in review passes that had only
+the requirements and the plan. Each finding below was worked as a concrete case
 and fixed in the plan, and its row names the test or run that covers it. A
 run named ``test=NAME`` is a run of the top-level testbench.
 
@@ -244,11 +244,11 @@ The top's floorplan was changed after its first routed run, which missed
 setup on nets that crossed the band of estimator SRAMs through three gaps.
 The plan's floorplan section was amended to two SRAM stacks at the spine's
 ends, one corridor between them and a centre column for the shared units,
-and one reviewer with the requirements and the amended plan worked cases
+and a review pass with the requirements and the amended plan worked cases
 through it (F1). The floorplan as built departs from the plan: its column is
 945 um wide at 45% of its rows, against about 420 um, because at the
 spine's density the shared units' own nets filled the strips' horizontal
-tracks. A second reviewer, with the requirements, the plan and the
+tracks. A second review pass, with the requirements, the plan and the
 floorplan document alone, worked cases through the built floorplan (G1 to
 G10). Findings without a run are open.
 
@@ -303,23 +303,24 @@ The top's floorplan was changed again after runs 48 to 66, whose detailed
 route did not converge: the band went back to two SRAM rows with three
 gaps with rows, every cell is placed freely, each net across the band
 reaches its far loads through a buffer in one gap, and each strip gets its
-own clock roots (``runs/gcr_top_gaps.rst``). A reviewer with the
+own clock roots (``runs/gcr_top_gaps.rst``). A review with the
 requirements, the plan and the amended floorplan document alone worked
 cases through it (H1 to H9). The outline, pin plan, power grid, channel
 tracks, gap areas and the clock roots' sink counts were worked without a
-fault.
+fault. H10 to H12 are weaknesses that the routed builds and their
+sign-off runs (runs 78 to 85) showed.
 
 .. table:: Table 8. Review of the three-gap floorplan
 
    ====  ============================================  ========  ============================================  ==================================
    ID    Failing case                                  Severity  Fix                                           Test or run
    ====  ============================================  ========  ============================================  ==================================
-   H1    ``det_`` registers on the merger's gate at    Serious   Clock the detection output registers from an  Open: top sign-off, port budgets
-         3.12 ns leave 0.43 ns for clock to output               early branch, or measure it first.
-         and wire against the 3.75 ns budget, 0.28
+   H1    ``det_`` registers on the merger's gate at    Serious   Clock the detection output registers from an  Run 85's sign-off: the ``det_``
+         3.12 ns leave 0.43 ns for clock to output               early branch, or measure it first.            outputs meet their budget at every
+         and wire against the 3.75 ns budget, 0.28                                                             corner (measured; no change)
          ns with 5% OCV: estimated 0.1 ns short.
-   H2    Input bank registers on the input gate's      Minor     Hold repair at the input bank, with rows      Open: top sign-off, hold
-         tree at 3.07 ns against a 3.0 ns input                  held free there for its delay cells.
+   H2    Input bank registers on the input gate's      Minor     Hold repair at the input bank, with rows      Run 85's sign-off: hold met at
+         tree at 3.07 ns against a 3.0 ns input                  held free there for its delay cells.          every corner
          delay miss hold by 0.12 ns plus the hold
          time before repair, 0.28 ns with OCV.
    H3    The SRAM keep-out reaches 6.22 um into each   Minor     None: on the pin side the keep-out ends at    doc/floorplan.rst section 2 (no
@@ -331,9 +332,9 @@ fault.
    H5    The alignment leaves ``u_gate_rate`` 0.16     Minor     State the figures reached.                    doc/floorplan.rst section 6
          ns late and the SRAM lead at 0.93 ns, not
          0.70 ns.
-   H6    Run 77's second route still overflows in      Minor     Route in detail and judge the violations;     Open: run 78's detailed route
-         109 tiles, and its layer split does not add             give the whole layer split.
-         up to 148.
+   H6    Run 77's second route still overflows in      Minor     Route in detail and judge the violations;     Run 78: detailed route to no
+         109 tiles, and its layer split does not add             give the whole layer split.                   violation; layer split in
+         up to 148.                                                                                            doc/floorplan.rst section 9
    H7    The plan's size table gives 281,406 um2 of    Minor     Name the netlist of each figure.              Open
          top cells, the floorplan 298,993 um2.
    H8    The chains hold 3,602 ``clk_smp`` flops and   Minor     Account for the difference.                   Open
@@ -341,5 +342,13 @@ fault.
          are not equal.
    H9    The partition branches' stated lengths are    Minor     Correct the figures.                          doc/floorplan.rst section 6
          shorter than the gate rows allow.
+   H10   A gap buffer on an output port's net left     Serious   The net that reaches the port takes the       Run 85's sign-off: structure,
+         the port's name on the driver's net, and the            port's name (commit 0e3cb2a).                 equivalence, RTL comparison and
+         netlist read nine outputs as loops (run 78).                                                          gate-level runs pass
+   H11   The top's flow inserts no port buffers: 101   Minor     Buffer the ports before placement; that       Open: signoff/pending,
+         ports meet logic directly (run 85).                     reruns the top from placement.                gcr_top:electrical
+   H12   The repair stage's repairs see no wire on     Minor     Buffers of sg13g2_buf_4 and up, and a next    Open: 10 pins over a limit in run
+         the nets that they make, so their buffers               round on extracted wires; the pins left need  85 (signoff/pending)
+         are sized for no load (run 81).                         a driver buffer placed before the route.
    ====  ============================================  ========  ============================================  ==================================
 

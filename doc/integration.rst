@@ -70,7 +70,7 @@ in the order given, and each Metal2 pin shares its place with the Metal4 pin
 that follows it (``hclk`` on Metal2 and ``hresetn`` on Metal4 at x = 926.88
 um, for example).
 
-The routed top that the flow now builds (run 63) has this pin plan. The
+The routed top that the flow now builds (run 85) has this pin plan. The
 first routed top (run 23) was placed before it: in its files ``smp_valid``,
 ``clk_smp`` and ``rst_smp_n`` lie at y = 1,132.32 to 1,135.68 um and the 68
 east pins at y = 1,077.72 to 1,190.28 um, at the height of the SRAM band,
@@ -371,11 +371,11 @@ flow's own sessions leave the test pins free.
 
 The copying was first run on the frozen build of the first routed top (run
 23). For release 1.0 (run 68) ``make handoff`` wrote all 14 files from the
-ECO build, on the redesigned top of run 63's routed database and the ECO
-partition of run K (``PASS handoff: 14 views from build/eco in
-build/handoff``). The top's files are those of a route that stopped with
-violations (section 11), so its GDS, netlist and SPEF are not fit for
-tape-out.
+ECO build on run 63's routed top, whose route had stopped with violations.
+On the three-gap top ``make handoff`` wrote all 14 files again from the ECO
+build of run 85 (``PASS handoff: 14 views from build/eco in
+build/handoff``). That top is routed and clean; its open timing and
+electrical items are in section 11.
 
 9. Idle power
 =============
@@ -384,22 +384,26 @@ The idle ratio is the standard-cell power of an idle trace over that of
 the sustained workload, both at the typical corner, from a simulation of
 the routed netlists with their parasitics (``scripts/idle_power.sh``). The
 idle trace is the part of a shot period after the lists have left. The
-limit is 15%. Table 11 gives the figures of the routed top of run 63 and
-of the ECO build of run 65 on it. The top's route stopped with violations
-(section 11), so its wire loads are those of an unfinished route.
+limit is 15%. Table 11 gives the figures of the routed three-gap top of
+run 85 and of its ECO build, and of the column floorplan's top of run 63,
+whose route had stopped with violations. The ratio is 14.2% on the
+three-gap top against 11.4% on run 63's, close to the limit; what raised
+it has not been analysed. The always-on set of ``scripts/idle_power.sh``
+is most of the idle power.
 
-.. table:: Table 11. Idle power, runs 63 and 65
+.. table:: Table 11. Idle power, runs 85 and 63
 
-   ==============================  ===========  ===========
-   Figure                          Run 63       Run 65, ECO
-   ==============================  ===========  ===========
-   Sustained workload              53.02 mW     54.61 mW
-   Idle trace                      6.05 mW      6.05 mW
-   Idle ratio                      11.40%       11.07%
-   Always-on share of idle power   75.6%        75.6%
-   ==============================  ===========  ===========
+   ==============================  ===========  ===========  ===========
+   Figure                          Run 85       Run 85, ECO  Run 63
+   ==============================  ===========  ===========  ===========
+   Sustained workload              54.20 mW     not run      53.02 mW
+   Idle trace                      7.72 mW      not run      6.05 mW
+   Idle ratio                      14.24%       not run      11.40%
+   Always-on share of idle power   81.0%        not run      75.6%
+   ==============================  ===========  ===========  ===========
 
-The first routed top (run 23) gave 55.9 mW, 6.87 mW and 12.3%.
+The first routed top (run 23) gave 55.9 mW, 6.87 mW and 12.3%. The ECO
+build's idle run on run 85 had not finished when this table was written.
 
 10. ECO record
 ==============
@@ -441,58 +445,49 @@ figures. The record is ``runs/gcr_part_eco.rst``.
    Scan shift, final netlist   pass, 4 chains, 3,064 flops
    ==========================  ==============================================
 
-The top's ECO build (run 65, ``eco/top.mk``) reads the frozen top's routed
-database over the ECO partition's abstract and runs the frozen final
-stage. Its synthesis equals the frozen top's, its frozen check of outline,
-pins and placement passes, and it carries the frozen top's misses
-(section 11). The record is ``runs/gcr_top_eco.rst``.
+The top's ECO build (``eco/top.mk``) reads the frozen top's routed and
+repaired database over the ECO partition's abstract and runs the frozen
+final stage. Its synthesis equals the frozen top's, its frozen check of
+outline, pins and placement passes, and it carries the frozen top's
+misses (section 11). Run 85 built it on the three-gap top; the record is
+``runs/gcr_top_eco.rst``.
 
 11. Known misses
 ================
 
 Table 13 lists what is open. The record of each is in ``runs/`` and the
-pending rows in ``signoff/pending``. The top's figures are those of run 63,
-the routed top that the flow builds, which release 1.0's whole sign-off
-run (run 68) read again with the same figures, from sign-off's own
-extraction.
+pending rows in ``signoff/pending``. The top's figures are those of its
+whole sign-off run on the three-gap floorplan (run 85,
+``runs/gcr_top_gaps.rst``), whose route, DRC, LVS, antennas, clocks, IR
+drop and equivalence pass.
 
 .. table:: Table 13. Open items
 
    ======================  ==============================================================
    Item                    Figure and cause
    ======================  ==============================================================
-   Top detailed route      The detailed-route stage stops after five passes with 11,216
-                           violations, 6,292 of them on Metal2 (run 63). The centre
-                           column and corridor are 90 to 100% full after the clock tree,
-                           and three different attempts at a routable top on this
-                           floorplan missed (runs 48, 59 and 62). Continuing the route
-                           for five more passes left 8,191 (run 66). Sign-off counts
-                           10,675 routing violations, 1,715 DRC results and 129 LVS
-                           shorts in the top, one of them between VDD and VSS (run 68).
-   Top setup and hold      Setup -2.620 ns at the slow corner, 305 endpoints, from
-                           ``u_merge/g_link[0].u_link_rx/beats[4][6]`` on a net that the
-                           unfinished route took round; hold -0.554 ns (slow) and
-                           -0.244 ns (fast) inside link 3's receiver, whose clock net is
-                           detoured
-   Slew and capacitance    87 pins over slew (worst 7.615 ns against 2.507 ns), 69 over
-                           capacitance (worst 1,216 fF) and 12 over fanout at the slow
-                           corner, on the same detoured nets
-   Port skew               0.566 ns against 0.5 ns at the slow corner, link 3's receiver
-                           registers
-   Antennas                115 nets over a ratio: the stage repairs antennas only on a
-                           clean route
-   Flat timing             Setup -1.825 ns and hold -0.454 ns; the partitions' registers
-                           are clocked 0.336 ns after the top's at the slow corner,
-                           beyond the 0.30 ns of section 4.3
+   Top setup               -0.212 ns at one endpoint in the functional mode at the slow
+                           corner, ``scan_in[8]`` to ``g_part[2].u_part/scan_in[0]``,
+                           whose wire crosses the south strip; hold is met at every
+                           corner
+   Slew and capacitance    7 register outputs over their capacitance limit, six of them
+                           distribution registers that drive partition inputs (worst
+                           ``g_part[3].u_dist/smp_data[14]``, 806 fF against 600), and
+                           3 pins over slew (worst a scan input, 3.114 ns against
+                           2.507 ns)
+   Port buffers            101 ports meet logic with no buffer between (``det_data``,
+                           ``hrdata`` and others): the top's flow inserts none, so the
+                           ports' drive and load reach the registers directly
+   Flat timing             FLAT_ROW
    Partition ECO           SIGNOFF OPEN on its goal of at most 2,400 added cells: the
                            patch adds 3,579, because it copies each changed register's
                            cone whole (section 10)
-   Top ECO build           Carries every miss of the top above, with the same figures;
-                           its mutant draw over the ECO RTL catches 24 of 30 against
-                           26 (design review, table 7)
+   Top ECO build           Carries the top's misses above, with the same figures; its
+                           mutant draw over the ECO RTL catches 25 of 30 against 26
+                           (design review, table 7)
    ======================  ==============================================================
 
-The partition itself passes its whole sign-off run (SIGNOFF PASS) and the
-release bars. A chip that takes this release can use the partition's
-views and abstract; the top's layout is not fit for tape-out until its
-route is finished and its timing closed.
+The partition itself passes its whole sign-off run (SIGNOFF PASS). A chip
+that takes this build can use the partition's views and abstract; the
+top's layout is routed and clean, and its open items are the timing and
+electrical rows above.

@@ -137,3 +137,23 @@ line's returns are flagged only through a single -128 sample, one in each
 lane, which catches the survivor in the clip unit. The whole run made
 again on it (run 69) catches 24 of 30 over all modules and gives SIGNOFF
 OPEN, with the mutant miss on the pending list.
+
+5. The ECO top on the three-gap top (run 85)
+============================================
+
+Run 85 built the ECO top again (``make eco-final-gcr_top``) on the frozen
+top of run 85, the three-gap floorplan routed clean and repaired on its
+extracted wires (``runs/gcr_top_gaps.rst``), and on the ECO partition of
+run 78, which repeated run K's stages and figures from an empty build
+folder. The relink now writes the database that the frozen final stage
+reads after the top's repair stage (``repaired.odb``). Its whole sign-off
+run passes 27 checks, among them routing, DRC, LVS, antennas, clocks,
+equivalence, the gate-level runs (the retroreflector case among them), power
+(59.27 mW) and the frozen check (no change to ports, outline, pins, pin
+order or placement). It fails the frozen top's two items with the same
+figures, setup -0.212 ns at ``scan_in[8]`` and 10 pins over a slew or
+capacitance limit with 101 ports without a buffer, and is open on mutants
+(25 of 30 over all modules, 17 of 20 in control) and on levels, since the
+ECO partition is open on its goal of added cells. The rows for slack and
+electrical were written from this run, and run 86 repeated it with them:
+SIGNOFF OPEN on mutants, slack, electrical and levels.

@@ -3,9 +3,9 @@
    gcr_top_gaps.rst : SRAM rows with three gaps and free placement
    ==========================================================================
 
-==========================================================
-gcr_top floorplan with three band gaps (runs 71 to 78)
-==========================================================
+=========================================================
+gcr_top floorplan with three band gaps (runs 71 to 85)
+=========================================================
 
 1. Cause and change
 ===================
@@ -19,7 +19,7 @@ placement, had routed without a violation, and missed setup by 7.2 ns on
 nets that crossed the band through a gap unbuffered and that the whole
 reroute after repair moved from gap to gap.
 
-Runs 71 to 78 go back to the band with three gaps (west end 70.08 um,
+Runs 71 to 85 go back to the band with three gaps (west end 70.08 um,
 corridor 108.96 um and east end 69.60 um of rows, with the same 555,685
 um2 of rows as before) and place every cell freely, and address that
 cause. Each net whose loads lie across the band from its driver reaches
@@ -27,8 +27,9 @@ them through a buffer in the gap that adds the least way, so that the
 route of each part stays in one strip and a repair holds after the
 reroute. All runs ran on eight threads with the frozen partition's views
 (its whole sign-off gave SIGNOFF PASS in run 68), the netlist of 15,555
-cells and the outline fixed at RTL freeze. Runs 71 to 77 ran in a scratch
-folder, run 78 is ``make`` from the committed scripts.
+cells and the outline fixed at RTL freeze. Runs 71 to 77 and 80 ran in a
+scratch folder; runs 78, 79 and 81 to 85 are ``make`` from the scripts of
+their commits.
 
 2. Runs
 =======
@@ -142,6 +143,177 @@ balanced after five ``sg13g2_buf_8`` ahead of the partition gates:
 Against run 59, the column floorplan's best, the second route has a
 third of the overflow on 0.21 m less wire, setup 2.0 ns better and hold
 met, at capacities that the detailed router can use.
+
+2.7 Runs 77 and 78, detailed route
+----------------------------------
+
+Run 77's detailed route, in the scratch folder on six threads, went from
+10,291 violations after the first pass to none, and its antenna repair
+was cut off when the machine was replaced. Run 78 is ``make`` from the
+committed scripts (commit aa50cc7) in a new, empty build folder on eight
+threads: the partition was built again and its whole sign-off gave
+SIGNOFF PASS with run 17's figures (setup +0.446 ns, hold +0.077 ns), and
+the top repeated run 77's global route (68 and 109 tiles, setup -0.142 ns,
+hold +0.054 ns). Its detailed route went from 10,291 violations to none
+in the stage's twenty passes, and three antenna rounds inserted 126, 4
+and 1 diodes, each followed by a clean route. One net stayed over its
+antenna ratio.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10291.
+   [INFO DRT-0199]   Number of violations = 3144.
+   [INFO DRT-0199]   Number of violations = 2685.
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 5.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Detailed route: 0 violations after iteration 19
+   [INFO GRT-0015] Inserted 126 diodes.
+   [INFO GRT-0015] Inserted 4 diodes.
+   [INFO GRT-0015] Inserted 1 diodes.
+
+2.8 Run 78's sign-off
+---------------------
+
+The whole sign-off run of run 78's top (``signoff run signoff/gcr_top.toml
+-j 8 --record``) passed routing, DRC, LVS, clocks (port skew within
+0.5 ns at every corner), grid, placement, macros, crossings, bench,
+coverage and mutants. It failed on these:
+
+- structure, equivalence, RTL comparison, gate-level runs, power and IR
+  drop: nine outputs (``scan_out[0]`` to ``scan_out[7]`` and
+  ``hrdata[11]``) read as loops through their gap buffers. A gap buffer
+  moved the port to a new net, and the net left at the driver kept the
+  port's name, so the written netlist joined that net to the port. The
+  design in the database was right; its netlist was not.
+- setup -1.211 ns at the slow corner (68 endpoints, 29.75 ns in all), from
+  ``u_rate/sum_high[9]`` to ``u_rate/rr_offset[7]``, on nets that cross
+  the band twice and carry 150 to 320 fF behind ``sg13g2_buf_1`` and
+  ``sg13g2_buf_2`` placement buffers. The flow's own extraction read
+  -0.634 ns; sign-off extracts the slow corner at 1.12 times the
+  capacitance and gives each via 20 ohm, against the kit's estimate of 2.
+- hold -0.021 ns at the fast corner, ``haddr[2]`` to
+  ``u_regs/data_index[0]``.
+- electrical: 24 pins over slew, 17 over capacitance and 7 over fanout at
+  the slow corner: distribution registers driving partition inputs
+  (``g_part[1].u_dist/smp_data[21]``, 777 fF), the estimator SRAMs'
+  address pins, and 16 bit-mask pins of one SRAM on one buffer.
+- antenna: ``hrdata[7]`` on Metal2 at ``u_regs/hrdata[9]``'s scan input,
+  ratio 791.66 against 200.
+
+2.9 Run 79, output ports keep their names
+-----------------------------------------
+
+The band-crossing step now gives the net that reaches a moved output port
+the port's name (``flow/gcr_top/settings.tcl``). The names change the
+order in which the tools see the nets, so the top's stages from global
+placement on ran again: the first global route left 84 tiles over, the
+repaired design's 104, with setup -0.172 ns and hold +0.005 ns on its
+estimates. The detailed route reached no violations in the stage's passes
+(10,307 after the first), and three antenna rounds of 135, 7 and 2 diodes
+left none. On the stage's extraction with sign-off's corner factors the
+routed top read setup -1.245 ns, hold -0.153 ns and 57 pins over an
+electrical limit.
+
+2.10 Runs 80 to 83, repair on extracted wires
+---------------------------------------------
+
+A new stage after the detailed route (``flow/gcr_top/repair_route.tcl``,
+``doc/floorplan.rst`` section 10) extracts the routed wires with
+sign-off's factors, repairs on them and routes the changed nets again.
+
+- Run 80, in a scratch folder on run 78's routed database, held every
+  unchanged cell in place. Its first round resized 52 cells and added 14
+  buffers, and the repair's own view read -0.141 ns, but the next
+  extraction read -0.886 ns: a resized cell had found room only 421 um
+  away, and the new wire buffers were ``sg13g2_buf_1``. It was stopped.
+- Run 81, with ``make`` on run 79, let neighbours move (at most 20 um).
+  Its three rounds read -1.245, -1.075 and -1.089 ns and ended at
+  -1.088 ns with 16 pins over a limit, 4 route violations and 17 nets
+  over an antenna ratio, since its antenna rounds waited for a clean
+  route. The worst path was a scan lockup latch, ``scan_lockup_18_0``,
+  driving 456 fF across the band (a shift path, which the flow times at
+  the functional period), and the SRAMs' address pins sat at 2.2 ns of
+  slew behind ``sg13g2_buf_1`` wire buffers of 400 um. The repairs see no
+  wire on the nets that they make, so they took the smallest buffer.
+- Run 82 estimated the new nets from placement beside the extracted ones
+  and stopped in its first repair (EST-0104, inconsistent parasitics).
+- Run 83 holds the repairs' buffers to ``sg13g2_buf_4`` and up, puts an
+  ``sg13g2_buf_4`` behind each lockup latch whose loads lie over 50 um
+  away, splits the SRAMs' 16-pin bit-mask nets into groups of eight, and
+  repairs antennas after every route. Its rounds read:
+
+.. code-block:: text
+
+   repair_round1: setup -1.245 ns, hold -0.153 ns, 57 pins over an electrical limit
+   Fanout split: 14 buffers
+   Lockup latches buffered: 5
+   Round 1: 313 cells moved, the furthest by 41.9 um
+   Round 1: 88 cells new or resized, 743 nets routed again
+   repair_round2: setup -0.243 ns, hold 0.032 ns, 14 pins over an electrical limit
+   Round 2: 12 cells new or resized, 100 nets routed again
+   repair_round3: setup 0.124 ns, hold 0.031 ns, 11 pins over an electrical limit
+   Round 3: 4 cells new or resized, 19 nets routed again
+   repair_result: setup -0.159 ns, hold 0.027 ns, 10 pins over an electrical limit
+   Violations after the route: 0
+
+The setup figures are the flow's, with ``scan_en`` and ``test_mode`` free:
+from round 2 on the worst path is a recovery path from ``test_mode``,
+which sign-off's modes hold constant. The ten pins left are distribution
+registers driving partition inputs and one estimator
+register.
+
+2.11 Run 84, buffers at the pins left over, dropped
+---------------------------------------------------
+
+A second stage buffered the nets of the nine pins that run 83 left over a
+limit on its extraction: at the driver with an ``sg13g2_buf_8``, or at
+the SRAM's pins with an ``sg13g2_buf_4`` (8 buffers, 96 cells moved by
+the legalizer, 179 nets routed again, no route or antenna violation). Its
+whole sign-off run found two of the new nets open at a partition pin
+(``pin_buffer_3_x`` and ``pin_buffer_4_x``, each from the partition's
+``smp_data`` pin on Metal2 to a scan input), setup at -0.718 ns from
+``u_gates/rate_enable`` to ``u_rate/retired_pair[5]`` (12 endpoints), and
+three estimator pins over their limits (``u_rate/_6563_/Y`` at 371 fF).
+The stage was removed, and the final stage reads run 83's database again.
+The same run failed ``port_buffers``: 101 ports meet logic with no buffer
+between (``det_data``, ``hrdata`` and others), which the flow does not
+insert (section 4).
+
+2.12 Run 85, sign-off of the repaired top
+-----------------------------------------
+
+Run 85 is the final stage on run 83's database (commit 2800221) and the
+whole sign-off run of the top (``signoff run signoff/gcr_top.toml -j 8
+--record``) and of the ECO top on it (``make eco-final-gcr_top``, then
+``signoff run signoff/gcr_top_eco.toml -j 6 --record``). The top passed 28
+checks, among them routing, DRC (0 results over 862 rules), LVS (0 opens
+and 0 shorts over 39,849 instances), antennas, clocks (port skew at most
+0.385 ns), parasitics, structure, equivalence, the RTL comparison, the
+gate-level runs, power (57.77 mW), IR drop (0.131% on VDD, 0.166% on VSS),
+mutants (27 of 30, 17 of 20) and coverage. Hold is +0.033 ns. Two checks
+failed:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.2119 ns (at least 0), scan_in[8] to g_part[2].u_part/scan_in[0]; 1 of 8759 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 7 pins over; worst g_part[3].u_dist/smp_data[14]$_DFF_PN0_/Q 806.2 fF (at most 600)
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst g_part[1].u_dist/smp_data[22]$_DFF_PN0_/SCD 3.114 ns (at most 2.507)
+   fail port_buffers: 101 ports meet logic with no buffer or pad between: det_data[0], det_data[10], ...
+
+The pending list held no row for them when the run began, so its verdict
+was SIGNOFF FAIL; the rows were written from these figures, and run 86
+repeated the whole run with them: SIGNOFF OPEN on slack and electrical,
+with the same figures. The capacitance and slew pins are the
+distribution registers that run 83 left over on its own view; the port
+buffers were never inserted by the top's flow (``doc/design_review.rst``,
+H11 and H12). Flat timing on run 85's netlists (``make flat_timing``)
+reads setup -0.190 ns on the same scan input path and hold +0.045 ns;
+the scan shift run passes on every chain. The routed top's picture is
+``runs/gcr_top_final.png`` (run 85's final stage, ``scripts/layout_picture.py``),
+and the placed top's ``runs/gcr_top_placed.png`` (run 79's placed database,
+``make report-gcr_top``).
 
 3. Results
 ==========

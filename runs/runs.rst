@@ -178,6 +178,28 @@ that stage, and area is the standard-cell area without fill.
                   corridor held free
    77   gcr_top   35% there, Metal3 at 0.40;       routed    -0.142  -0.869  +0.054    109    0                gcr_top_gaps.rst
                   scratch detailed route
+   78   gcr_top   make in an empty build folder;   final     -1.211  -29.75  -0.021    109    0                gcr_top_gaps.rst
+                  detailed route clean; nine
+                  outputs read as loops
+   79   gcr_top   Output ports keep their net's    routed    -1.245  -33.49  -0.153    104    0                gcr_top_gaps.rst
+                  name after a gap buffer
+   80   gcr_top   Repair on extracted wires,       routed    -0.886                                            gcr_top_gaps.rst
+                  other cells held (scratch);
+                  stopped
+   81   gcr_top   Repair with neighbours free,     routed    -1.088  -1.088  +0.032           4                gcr_top_gaps.rst
+                  three rounds
+   82   gcr_top   Placement estimate beside the    routed    failed                                            gcr_top_gaps.rst
+                  extracted wires: EST-0104
+   83   gcr_top   Repair buffers from buf_4,       routed    -0.159  -0.159  +0.027           0                gcr_top_gaps.rst
+                  lockup buffers, bit-mask
+                  nets split
+   84   gcr_top   Buffers at the pins left over;   final     -0.718  -2.766                   0                gcr_top_gaps.rst
+                  two nets open, dropped
+   85   gcr_top   Sign-off of run 83, frozen       final     -0.212  -0.212  +0.033           0                gcr_top_gaps.rst
+                  and ECO top
+   86   gcr_top   Whole sign-off of run 85 again   final     -0.212  -0.212  +0.033           0                gcr_top_gaps.rst
+                  with the pending rows: top
+                  and ECO top SIGNOFF OPEN
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
@@ -185,4 +207,7 @@ and for runs 48 and 59 after the second iteration, where the route was
 stopped. Run 63's slack is sign-off's, on its own extraction of the
 final database, with setup at the slow corner and hold at the worst
 corner.
-The sign-off figures of the routed runs are in their records.
+The sign-off figures of the routed runs are in their records. Runs 78,
+84, 85 and 86 give sign-off's slack; runs 79 to 83 give the repair stage's
+own, on its extraction with sign-off's corner factors and with the test
+pins free, and run 80's is its second round's start.
