@@ -477,7 +477,9 @@ drop and equivalence pass.
    Port buffers            101 ports meet logic with no buffer between (``det_data``,
                            ``hrdata`` and others): the top's flow inserts none, so the
                            ports' drive and load reach the registers directly
-   Flat timing             FLAT_ROW
+   Flat timing             Setup -0.190 ns (functional mode, slow corner) on the same
+                           ``scan_in[8]`` path into partition 2, hold +0.045 ns; the
+                           ECO build reads -0.202 ns and +0.045 ns (run 85's netlists)
    Partition ECO           SIGNOFF OPEN on its goal of at most 2,400 added cells: the
                            patch adds 3,579, because it copies each changed register's
                            cone whole (section 10)

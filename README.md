@@ -107,7 +107,7 @@ Run records are in `runs/`; `runs/runs.rst` lists every run.
 | Four-state run from reset through two frames | no unknown control output | none, on the frozen and on the ECO RTL | `make four_state_sim eco-four_state_sim`, this session's build |
 | Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches; ECO build 20 chains, 16,128 flops | `make scan_shift_sim eco-scan_shift_sim`, run 85's netlists |
 | Idle power ratio, standard cells | 15% | 14.24% (7.716 mW idle against 54.20 mW sustained workload; always-on set 81.0% of idle); ECO build 13.83% | `make idle_power eco-idle_power`, run 85's netlists |
-| Flat timing across both levels | slack >= 0 | setup -0.190 ns (func, slow; `scan_in[8]` into partition 2), hold +0.045 ns, open | `make flat_timing`, run 85's netlists |
+| Flat timing across both levels | slack >= 0 | setup -0.190 ns (func, slow; `scan_in[8]` into partition 2), hold +0.045 ns; ECO build -0.202 ns and +0.045 ns; open | `make flat_timing eco-flat_timing`, run 85's netlists |
 | Mutants, all modules and control | 85% of 30, 70% of 20 | partition 29 of 30, 16 of 20; top 27 of 30, 17 of 20; ECO top 25 of 30 (open), 17 of 20 | partition run 78, top and ECO top run 85 |
 | Unit clock gates closed through the idle trace | every gate | all, 4,665 `clk_smp` and 3,499 `hclk` idle cycles | `scripts/gate_bench.sh`, this session's build |
 | Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL and in the gate-level runs (frozen RTL: 32 ghost records, 0 flagged) | ECO bench and sign-off gatesim, run 78 |
