@@ -814,5 +814,10 @@ mutant run: a lost reset of ``sts_drop`` and the store access flag held high
 outside a window. The ECO top's configuration runs both retroreflector cases
 in one run and keeps the frozen run ``test=config`` as well, because no
 other run that it keeps writes ``AZ_LAST`` or ``RR_SCALE`` inside a frame.
+It runs the other three cases in one run too, which leaves room for the
+frozen runs ``test=ahb`` and ``test=reset_bus``. Without the first, a
+mutant that takes bus transfers without ``hsel`` survived the ECO top's
+mutant check (run 86); ``test=ahb`` drives such a transfer and checks that
+the register keeps its value.
 The ECO's physical change and its sign-off runs are recorded in
 ``runs/gcr_part_eco.rst`` and ``runs/gcr_top_eco.rst``.

@@ -283,7 +283,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # held to sg13g2_buf_4 and up. With every size allowed, run 79's first
   # build put sg13g2_buf_1 on 400 um nets to the SRAMs, whose pins were
   # then at 2.2 ns of slew.
-  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  # The delay cells are held back as well until the hold repair: in run
+  # 86 the fanout repair took sg13g2_dlygate4sd3_1 for a buffer on
+  # scan_in[8], 0.99 ns on a path that then missed setup by 0.21 ns.
+  set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set_dont_use [concat {sg13g2_buf_1 sg13g2_buf_2} $delay_cells]
   global_route -start_incremental
   if {$round == 1} {
     split_fanout 8
@@ -291,6 +295,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+  unset_dont_use $delay_cells
   repair_timing -hold  -hold_margin  0.03 -skip_pin_swap -skip_buffer_removal
   unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
