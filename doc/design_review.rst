@@ -190,6 +190,19 @@ survivors can only be seen inside the design, which the sign-off bench
 must not reach, and no port shows the other two, so the ECO top stays
 below the bar.
 
+Run 92 ran the ECO top's lock, design, bench, coverage and mutant checks
+alone after its bench took the frozen runs ``test=ahb`` and
+``test=reset_bus`` (the three ghost cases overlap, edges and lines now
+share one run, within the twelve). The control draw caught 18 of 20,
+among them ``'hsel && hready'`` stuck at 1 in the register file's
+select, which ``test=ahb`` catches and which the ECO top's earlier bench
+let through; its two survivors are the window control's
+``merge_valid <= 1'b0`` constant inverted and ``u_regs.address_read``
+stuck at 1, which loads ``hrdata`` in every cycle; table 5 gives the
+reasons why no port can tell either from the design.
+The draw over all modules is the one of table 7 and still catches 25 of
+30.
+
 .. table:: Table 7. Mutant survivors of the ECO top, run 68
 
    ==========================================  ============================================================
@@ -307,8 +320,8 @@ own clock roots (``runs/gcr_top_gaps.rst``). A review with the
 requirements, the plan and the amended floorplan document alone worked
 cases through it (H1 to H9). The outline, pin plan, power grid, channel
 tracks, gap areas and the clock roots' sink counts were worked without a
-fault. H10 to H12 are weaknesses that the routed builds and their
-sign-off runs (runs 78 to 85) showed.
+fault. H10 to H14 are weaknesses that the routed builds, their sign-off
+runs and the own checks (runs 78 to 91) showed.
 
 .. table:: Table 8. Review of the three-gap floorplan
 
@@ -345,10 +358,19 @@ sign-off runs (runs 78 to 85) showed.
    H10   A gap buffer on an output port's net left     Serious   The net that reaches the port takes the       Run 85's sign-off: structure,
          the port's name on the driver's net, and the            port's name (commit 0e3cb2a).                 equivalence, RTL comparison and
          netlist read nine outputs as loops (run 78).                                                          gate-level runs pass
-   H11   The top's flow inserts no port buffers: 101   Minor     Buffer the ports before placement; that       Open: signoff/pending,
-         ports meet logic directly (run 85).                     reruns the top from placement.                gcr_top:electrical
-   H12   The repair stage's repairs see no wire on     Minor     Buffers of sg13g2_buf_4 and up, and a next    Open: 10 pins over a limit in run
-         the nets that they make, so their buffers               round on extracted wires; the pins left need  85 (signoff/pending)
-         are sized for no load (run 81).                         a driver buffer placed before the route.
+   H11   The top's flow inserts no port buffers: 101   Minor     Buffer the ports before placement, each       Run 91's sign-off: every port has
+         ports meet logic directly (run 85).                     buffer at the logic on its other side, with   its buffer (commit 43759c7)
+                                                                 the ports' nets out of the wire repair.
+   H12   The repair stage's repairs see no wire on     Minor     Buffers of sg13g2_buf_4 and up, and a next    Run 91's sign-off: no pin over
+         the nets that they make, so their buffers               round on extracted wires; a driver buffer     capacitance; 2 over slew on one
+         are sized for no load (run 81).                         for each net over 500 um from placement on.   gap buffer's net (open,
+                                                                                                               signoff/pending)
+   H13   Port buffers at the logic leave a port in     Minor     Widen a port buffer whose input breaks an     Open: signoff/pending,
+         the middle of the north edge about 900 um               antenna rule after the first repair round     gcr_top:antenna (run 91)
+         of Metal2 from its buffer's gate; the                   (sg13g2_buf_16).
+         diodes join only on Metal3 (run 91).
+   H14   The 412 port buffers of sg13g2_buf_4 took     Minor     Port buffers wholly within 200 um of their    Open: idle power 15.18% against
+         0.504 mW in the idle run, where samples                 port and loads become sg13g2_buf_1 in the     15% on run 91's netlists
+         still arrive (run 91).                                  repair stage.
    ====  ============================================  ========  ============================================  ==================================
 

@@ -385,22 +385,25 @@ the sustained workload, both at the typical corner, from a simulation of
 the routed netlists with their parasitics (``scripts/idle_power.sh``). The
 idle trace is the part of a shot period after the lists have left. The
 limit is 15%. Table 11 gives the figures of the routed three-gap top of
-run 85 and of its ECO build, and of the column floorplan's top of run 63,
-whose route had stopped with violations. The ratio is 14.2% on the
-three-gap top against 11.4% on run 63's, close to the limit; what raised
-it has not been analysed. The always-on set of ``scripts/idle_power.sh``
-is most of the idle power.
+runs 91 and 85 and of their ECO builds, and of the column floorplan's top
+of run 63, whose route had stopped with violations. Run 91's top misses
+the limit (15.18%): its 412 port buffers, all ``sg13g2_buf_4``, take
+0.504 mW of the idle power, because samples still arrive in the idle
+trace and every sample-bus port now has a buffer; the hold buffers on the
+sample bus take 0.612 mW and the input bank's registers 0.696 mW. Its ECO
+build reads 14.75%, since the ECO partition's workload power is higher.
+The always-on set of ``scripts/idle_power.sh`` is most of the idle power.
 
-.. table:: Table 11. Idle power, runs 85 and 63
+.. table:: Table 11. Idle power, runs 91, 85 and 63
 
-   ==============================  ===========  ===========  ===========
-   Figure                          Run 85       Run 85, ECO  Run 63
-   ==============================  ===========  ===========  ===========
-   Sustained workload              54.20 mW     55.80 mW     53.02 mW
-   Idle trace                      7.72 mW      7.72 mW      6.05 mW
-   Idle ratio                      14.24%       13.83%       11.40%
-   Always-on share of idle power   81.0%        81.0%        75.6%
-   ==============================  ===========  ===========  ===========
+   ==============================  ===========  ===========  ===========  ===========  ===========
+   Figure                          Run 91       Run 91, ECO  Run 85       Run 85, ECO  Run 63
+   ==============================  ===========  ===========  ===========  ===========  ===========
+   Sustained workload              54.88 mW     56.48 mW     54.20 mW     55.80 mW     53.02 mW
+   Idle trace                      8.33 mW      8.33 mW      7.72 mW      7.72 mW      6.05 mW
+   Idle ratio                      15.18%       14.75%       14.24%       13.83%       11.40%
+   Always-on share of idle power   75.3%        75.3%        81.0%        81.0%        75.6%
+   ==============================  ===========  ===========  ===========  ===========  ===========
 
 The first routed top (run 23) gave 55.9 mW, 6.87 mW and 12.3%.
 
@@ -456,30 +459,29 @@ misses (section 11). Run 85 built it on the three-gap top; the record is
 
 Table 13 lists what is open. The record of each is in ``runs/`` and the
 pending rows in ``signoff/pending``. The top's figures are those of its
-whole sign-off run on the three-gap floorplan (run 85,
-``runs/gcr_top_gaps.rst``), whose route, DRC, LVS, antennas, clocks, IR
-drop and equivalence pass.
+whole sign-off run on the three-gap floorplan with port buffers and the
+drivers of long nets (run 91, ``runs/gcr_top_gaps.rst`` section 2.13),
+whose setup (+0.027 ns), hold (+0.048 ns), route, DRC, LVS, clocks, IR
+drop, port buffers and equivalence pass.
 
 .. table:: Table 13. Open items
 
    ======================  ==============================================================
    Item                    Figure and cause
    ======================  ==============================================================
-   Top setup               -0.212 ns at one endpoint in the functional mode at the slow
-                           corner, ``scan_in[8]`` to ``g_part[2].u_part/scan_in[0]``,
-                           whose wire crosses the south strip; hold is met at every
-                           corner
-   Slew and capacitance    7 register outputs over their capacitance limit, six of them
-                           distribution registers that drive partition inputs (worst
-                           ``g_part[3].u_dist/smp_data[14]``, 806 fF against 600), and
-                           3 pins over slew (worst a scan input, 3.114 ns against
-                           2.507 ns)
-   Port buffers            101 ports meet logic with no buffer between (``det_data``,
-                           ``hrdata`` and others): the top's flow inserts none, so the
-                           ports' drive and load reach the registers directly
-   Flat timing             Setup -0.190 ns (functional mode, slow corner) on the same
-                           ``scan_in[8]`` path into partition 2, hold +0.045 ns; the
-                           ECO build reads -0.202 ns and +0.045 ns (run 85's netlists)
+   Slew                    2 pins over slew at the slow and typical corners,
+                           ``u_status_cdc/_821_/C`` and
+                           ``g_part[0].u_dist/middle_pair[15]/D`` (3.442 ns against
+                           2.507 ns), on the net of the gap buffer
+                           ``gap_cross_global_6``, whose loads lie 650 um west and
+                           250 um east of it
+   Antenna                 The port net ``hsize[1]`` over its Metal2 ratio at its port
+                           buffer (562.56 against 200): the port in the middle of the
+                           north edge reaches the band over about 900 um, and the
+                           diodes beside the buffer join the net only on Metal3
+   Idle power              15.18% of the sustained workload's standard-cell power
+                           against 15% (run 91's netlists): the 412 port buffers take
+                           0.504 mW in the idle run, in which samples still arrive
    Partition ECO           SIGNOFF OPEN on its goal of at most 2,400 added cells: the
                            patch adds 3,579, because it copies each changed register's
                            cone whole (section 10)
@@ -490,5 +492,5 @@ drop and equivalence pass.
 
 The partition itself passes its whole sign-off run (SIGNOFF PASS). A chip
 that takes this build can use the partition's views and abstract; the
-top's layout is routed and clean, and its open items are the timing and
-electrical rows above.
+top's layout is routed and clean, and its open items are the slew,
+antenna and idle-power rows above.

@@ -157,3 +157,23 @@ capacitance limit with 101 ports without a buffer, and is open on mutants
 ECO partition is open on its goal of added cells. The rows for slack and
 electrical were written from this run, and run 86 repeated it with them:
 SIGNOFF OPEN on mutants, slack, electrical and levels.
+
+6. The ECO top on run 91's top
+==============================
+
+Run 91 built the ECO top again (``make eco-final-gcr_top``, commit
+43759c7) on the frozen top of run 91, which buffers every port and drives
+its long nets from placement on (``runs/gcr_top_gaps.rst`` section 2.13),
+and on the ECO partition of run 78. Its bench now runs the frozen runs
+``test=ahb`` and ``test=reset_bus`` too, with the three ghost cases
+overlap, edges and lines in one run (``doc/plan.rst`` section 12.8). Its
+whole sign-off run (``signoff run signoff/gcr_top_eco.toml -j 6
+--record``) passed 27 checks, among them slack (setup +0.027 ns, hold
++0.048 ns), DRC (0), LVS, routing, the frozen check, equivalence, the
+gate-level runs with the retroreflector case (0 ghost records, 16
+flagged), power (59.93 mW) and IR drop (0.164%). It is SIGNOFF OPEN on
+the frozen top's electrical and antenna rows (2 pins over slew, the net
+``hsize[1]`` over its Metal2 ratio), on mutants (25 of 30 over all
+modules; 18 of 20 in control logic, where ``test=ahb`` now catches
+``'hsel && hready'`` stuck at 1) and on levels, since the ECO partition
+is open on its goal of added cells.

@@ -310,10 +310,91 @@ distribution registers that run 83 left over on its own view; the port
 buffers were never inserted by the top's flow (``doc/design_review.rst``,
 H11 and H12). Flat timing on run 85's netlists (``make flat_timing``)
 reads setup -0.190 ns on the same scan input path and hold +0.045 ns;
-the scan shift run passes on every chain. The routed top's picture is
-``runs/gcr_top_final.png`` (run 85's final stage, ``scripts/layout_picture.py``),
-and the placed top's ``runs/gcr_top_placed.png`` (run 79's placed database,
-``make report-gcr_top``).
+the scan shift run passes on every chain. The placed top's picture is
+``runs/gcr_top_placed.png`` (run 79's placed database, ``make
+report-gcr_top``).
+
+2.13 Runs 87 to 91, port buffers and drivers of long nets
+---------------------------------------------------------
+
+Run 86's two open checks came from the placement stage
+(``flow/gcr_top/place.tcl``): it buffered no port, and its repair passed
+nets whose routes later ran far round the keep-outs, such as
+``g_part[3].part_smp_data[14]``, routed over 3,421 um for 870 um between
+its pins (806 fF against the register's 600). The repair on extracted
+wires could not buffer them (RSZ-0075, makeBufferedNet failed).
+
+- Run 87 buffered every port (``buffer_ports``, ``sg13g2_buf_4``) and let
+  the placement repair buffer every wire over 600 um: 1,396 buffers in
+  541 nets, and 631 congested tiles at the first global route, where the
+  stage stops above 150.
+- Run 88 kept the port buffers at their ports, buffered wires over
+  1,000 um only (927 buffers in 240 nets), and put an ``sg13g2_buf_4``
+  beside the driver of each net over 500 um whose driver is weaker (408
+  buffers): 283 tiles.
+- Trials 89a to 89d ran placement, clock tree and first global route in
+  scratch folders at four threads: port buffers at their ports alone 93
+  tiles, the drivers alone 83, both with each port buffer moved to the
+  logic on its other side 131, and the same with drivers over 700 um
+  only 120. The port buffers of the ports in the middle of the north and
+  south edges had sat at the mouth of the band's middle gap, 130 of them.
+- Run 90 built trial 89c's form with ``make`` (eight threads): 131 and
+  373 tiles on the stage's two routes, setup -4.213 ns on the second
+  route's estimates (``u_rate/_5361_``, an ``sg13g2_nand3_1``, drove
+  533 fF of detour to its gap buffer), 99 violations after the detailed
+  route's 19 passes and -6.349 ns on the repair stage's first extraction.
+  It was stopped in that stage's first round.
+- Trials 89e to 89j ran the whole global-route stage (four threads)
+  to find the cause:
+
+.. code-block:: text
+
+   trial  port buffers  wire buffers   drivers       first   second   setup (ns)
+   89e    at logic      over 1,000 um  none          116     385      -4.002
+   89f    at logic      over 1,000 um  over 800 um   136     301      -3.324
+   89g    none          over 1,000 um  none           91     109      -0.491
+   89h    at logic      none           none          104     127      -2.869
+   89i    at logic      ports' nets    over 500 um   104     135      -0.346
+                        held out
+   89j    as 89i                       none           93     313      -2.469
+
+With port buffers and wire buffers together the second route congested.
+A port's wire from the middle of the north or south edge crosses the
+middle gap's column, which has no rows, so its wire buffers were
+legalized at the gap's mouth. Trial 89i holds the ports' own nets out of
+the wire-length repair (``set_dont_touch`` during that repair only).
+
+Run 91 is trial 89i's form with ``make`` at eight threads (commit
+43759c7). Its stages repeated the trial's figures (104 and 135 tiles,
+-0.346 ns). The detailed route ended with 12 violations after 19 passes,
+Metal4 shorts between the clock trunk net ``part_trunk_2_clk`` and the
+supply pins of ``u_rate/u_mem[0]`` at the SRAM's east end; the repair
+stage's first route cleared them (11,321 violations after its first pass, 0 after its eighth). Its rounds read:
+
+.. code-block:: text
+
+   repair_round1: setup -1.990 ns, hold -0.074 ns, 18 pins over an electrical limit
+   repair_round2: setup -0.163 ns, hold 0.042 ns, 5 pins over an electrical limit
+   repair_round3: setup 0.033 ns, hold 0.042 ns, 2 pins over an electrical limit
+   repair_result: setup 0.101 ns, hold 0.042 ns, 3 pins over an electrical limit
+   Violations after the route: 0
+
+Its whole sign-off run (``signoff run signoff/gcr_top.toml -j 8
+--record``) passed setup (+0.027 ns, func, slow corner), hold
+(+0.048 ns), every port's buffer, capacitance, DRC (0), LVS, routing,
+clocks, IR drop (0.164%), power (58.43 mW) and mutants (27 of 30, 90%).
+It failed on two pins over slew, ``u_status_cdc/_821_/C`` and
+``g_part[0].u_dist/middle_pair[15]/D`` at 3.44 ns against 2.507, both on
+the net of gap buffer ``gap_cross_global_6``, which drives loads 650 um
+west and 250 um east of it; on one net over its antenna ratio,
+``hsize[1]`` on Metal2 at its port buffer (562.56 against 200), whose ten
+diodes joined the net only on Metal3; and on the pending row of the
+setup miss, which no longer failed. Verdict SIGNOFF FAIL. The routed
+top's picture ``runs/gcr_top_final.png`` is run 91's final stage
+(``scripts/layout_picture.py``). On run 91's netlists flat timing passes
+(setup +0.222 ns, hold +0.042 ns), the scan shift run passes on every
+chain, and the idle power misses its limit at 15.18% against 15%
+(``doc/integration.rst`` section 9).
 
 3. Results
 ==========

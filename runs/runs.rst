@@ -200,6 +200,23 @@ that stage, and area is the standard-cell area without fill.
    86   gcr_top   Whole sign-off of run 85 again   final     -0.212  -0.212  +0.033           0                gcr_top_gaps.rst
                   with the pending rows: top
                   and ECO top SIGNOFF OPEN
+   87   gcr_top   Port buffers; wire buffers over  global                              631                     gcr_top_gaps.rst
+                  600 um at placement; stopped
+   88   gcr_top   Wire buffers over 1,000 um,      global                              283                     gcr_top_gaps.rst
+                  drivers of nets over 500 um;
+                  stopped
+   89   gcr_top   Trials a to j (scratch): port    global    -0.346                    135                     gcr_top_gaps.rst
+                  buffers, wire buffers and
+                  drivers apart and together
+   90   gcr_top   Port buffers at their logic      routed    -6.349          +0.070    373    99               gcr_top_gaps.rst
+                  with trial c's buffers; stopped
+                  in the repair stage
+   91   gcr_top   Port nets held out of the wire   final     +0.027  0.000   +0.048    135    0                gcr_top_gaps.rst
+                  repair (trial i); whole
+                  sign-off
+   92   gcr_top   ECO top's bench with test=ahb    RTL                                                         gcr_top_eco.rst
+                  and test=reset_bus: mutants
+                  alone
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
@@ -208,6 +225,8 @@ stopped. Run 63's slack is sign-off's, on its own extraction of the
 final database, with setup at the slow corner and hold at the worst
 corner.
 The sign-off figures of the routed runs are in their records. Runs 78,
-84, 85 and 86 give sign-off's slack; runs 79 to 83 give the repair stage's
-own, on its extraction with sign-off's corner factors and with the test
-pins free, and run 80's is its second round's start.
+84, 85, 86 and 91 give sign-off's slack; runs 79 to 83 and 90 give the
+repair stage's own, on its extraction with sign-off's corner factors and
+with the test pins free, and run 80's is its second round's start. Runs
+87, 88 and 89 give the global route's congested tiles (run 89: trial i's
+second route and setup on its estimates), run 90 the second route's.
