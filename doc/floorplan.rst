@@ -318,6 +318,17 @@ detailed route and the final stage repairs the routed database:
   again every net whose pins or cells changed or moved, and repairs
   antennas. The repairs see no wire on the nets that they make, so a
   round can leave its own misses to the next.
+- Beside the repairs, each round gives the far loads of a net in its
+  electrical report a buffer at their centre, since ``repair_design``
+  leaves such nets as they are on extracted wires (RSZ-0075); from the
+  second round on, a port buffer whose input breaks an antenna rule
+  becomes an ``sg13g2_buf_16``; and the first round makes each port
+  buffer whose nets lie within 200 um an ``sg13g2_buf_1``, for the idle
+  power (``runs/gcr_top_gaps.rst`` section 2.14).
+- The placement stage (``flow/gcr_top/place.tcl``) buffers every port,
+  each buffer at the logic on its other side, puts an ``sg13g2_buf_4``
+  beside the driver of each net over 500 um, and buffers wires over
+  1,000 um with the ports' own nets held out (section 2.13 there).
 
 The flow's repairs leave ``scan_en`` and ``test_mode`` free, so they also
 work on shift and test paths that sign-off's functional mode holds

@@ -260,12 +260,205 @@ proc buffer_lockups {reach} {
   puts "Lockup latches buffered: $buffers"
 }
 
+# ---------------------------------------------------------------- far loads
+# A net whose wire alone makes a pin miss its slew or capacitance limit was
+# left as it was by repair_design (RSZ-0075, makeBufferedNet failed): in
+# run 91 a gap buffer drove loads 650 um west and 250 um east of it, and
+# its two west loads read 3.44 ns of slew after three rounds. For each such
+# net in the round's report, the loads on the side of the driver that
+# reaches furthest get an sg13g2_buf_4 at their centre, if that lies over
+# 100 um from the driver.
+proc split_far_loads {report_file prefix} {
+  global block
+  set master  [[ord::get_db] findMaster sg13g2_buf_4]
+  set dbu     [$block getDbUnitsPerMicron]
+  set nets    {}
+  set section ""
+  set report  [open $report_file]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+      continue
+    }
+    if {$section eq "fanout" || ![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pin_name [lindex $line 0]
+    set slash    [string last "/" $pin_name]
+    set inst     [$block findInst [string map {\[ \\\[ \] \\\]} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  close $report
+
+  set buffers 0
+  foreach net [lsort -unique $nets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads  {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set best_reach 0
+    set group {}
+    foreach side {west east} {
+      set members {}
+      set reach 0
+      foreach load $loads {
+        lassign $load x y
+        if {($side eq "west") == ($x < $driver_x)} {
+          lappend members $load
+          set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+      }
+      if {$reach > $best_reach} {
+        set best_reach $reach
+        set group $members
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) < 100 * $dbu} {
+      continue
+    }
+    set name   "${prefix}_$buffers"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_x"]
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    incr buffers
+  }
+  puts "Far loads split: $buffers buffers"
+}
+
+# ---------------------------------------------------------------- port inputs
+# An input port in the middle of the north or south edge reaches its
+# buffer in the band over about 900 um of wire, since the middle gap's
+# column has no rows. On such a wire the buffer's gate broke the Metal2
+# antenna ratio in run 91 (hsize[1], 562.56 against 200): the diodes that
+# the antenna repair put beside it joined the net only on Metal3. A port
+# buffer whose input breaks an antenna rule on the routed wires becomes an
+# sg13g2_buf_16, whose gate has 4.6 times the area of sg13g2_buf_4's.
+# From the second round on, so that the first round's diodes go first.
+# Run 93 widened all 53 input port buffers over 400 um from their ports
+# in the first round; the legalizer then moved 659 cells and the next
+# round read -4.589 ns.
+proc antenna_port_buffers {report_file} {
+  global block
+  set buffers {}
+  file delete $report_file
+  check_antennas -report_file $report_file
+  if {![file exists $report_file]} {
+    return $buffers
+  }
+  set net ""
+  set report [open $report_file]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set net [$block findNet $net_name]
+      continue
+    }
+    if {$net eq "NULL" || $net eq "" || ![regexp {^\s+Pin:\s+(\S+)/A \((sg13g2_buf_[0-9]+)\)} $line -> inst_name cell]} {
+      continue
+    }
+    set input 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set input 1
+      }
+    }
+    set inst [$block findInst $inst_name]
+    if {$input && $inst ne "NULL" && $cell ne "sg13g2_buf_16"} {
+      lappend buffers $inst
+    }
+  }
+  close $report
+  puts "Port buffers over an antenna ratio: [llength $buffers]"
+  return $buffers
+}
+
+# ---------------------------------------------------------------- port buffers of the sample bus
+# The placement gives every port an sg13g2_buf_4. On the sample bus each
+# one drives a single input-bank register beside it, and in the idle run,
+# where samples still arrive, the 412 port buffers took 0.504 mW of the
+# 8.331 mW idle power, 15.18% of the workload's against the limit of 15%
+# (run 91). An input port's buffer (buffer_ports names them input<N>)
+# whose pins' nets lie wholly within the reach becomes an sg13g2_buf_1.
+proc near_port_buffers {reach} {
+  global block
+  set dbu     [$block getDbUnitsPerMicron]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^input[0-9]+$} [$inst getName]] || [[$inst getMaster] getName] ni {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set near 1
+    foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        if {abs($pin_x - $x) + abs($pin_y - $y) > $reach * $dbu} {
+          set near 0
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > $reach * $dbu} {
+          set near 0
+        }
+      }
+    }
+    if {$near} {
+      lappend buffers $inst
+    }
+  }
+  puts "Port buffers near their port and loads: [llength $buffers]"
+  return $buffers
+}
+
 # ---------------------------------------------------------------- rounds
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   extract repair_round$round
   lassign [report_extracted repair_round$round] setup hold electrical
-  if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  set widen {}
+  set shrink {}
+  if {$round == 1} {
+    set shrink [near_port_buffers 200.0]
+  }
+  if {$round > 1} {
+    set widen [antenna_port_buffers $reports/repair_round${round}_antennas.rpt]
+  }
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $widen] == 0} {
     break
   }
 
@@ -289,10 +482,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set_dont_use [concat {sg13g2_buf_1 sg13g2_buf_2} $delay_cells]
   global_route -start_incremental
+  set widest [[ord::get_db] findMaster sg13g2_buf_16]
+  foreach inst $widen {
+    $inst swapMaster $widest
+  }
+  set smallest [[ord::get_db] findMaster sg13g2_buf_1]
+  foreach inst $shrink {
+    $inst swapMaster $smallest
+  }
   if {$round == 1} {
     split_fanout 8
     buffer_lockups 50.0
   }
+  split_far_loads $reports/repair_round${round}_electrical.rpt far_loads_$round
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
   unset_dont_use $delay_cells
@@ -343,7 +545,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   puts [format "Round %d: %d cells new or resized, %d nets routed again" $round $changed $touched]
-  global_route -end_incremental -congestion_report_file $reports/repair_route_congestion_round$round.rpt
+  # Without a congestion report: the incremental route wrote it under a
+  # garbled name, and in run 95 the name held a '/' and the stage stopped
+  # (ODB-0269, unable to open the file to write markers).
+  global_route -end_incremental
 
   global_connect
   filler_placement $fill_cells
