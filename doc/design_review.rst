@@ -321,7 +321,7 @@ requirements, the plan and the amended floorplan document alone worked
 cases through it (H1 to H9). The outline, pin plan, power grid, channel
 tracks, gap areas and the clock roots' sink counts were worked without a
 fault. H10 to H14 are weaknesses that the routed builds, their sign-off
-runs and the own checks (runs 78 to 91) showed.
+runs and the own checks (runs 78 to 96) showed.
 
 .. table:: Table 8. Review of the three-gap floorplan
 
@@ -361,16 +361,17 @@ runs and the own checks (runs 78 to 91) showed.
    H11   The top's flow inserts no port buffers: 101   Minor     Buffer the ports before placement, each       Run 91's sign-off: every port has
          ports meet logic directly (run 85).                     buffer at the logic on its other side, with   its buffer (commit 43759c7)
                                                                  the ports' nets out of the wire repair.
-   H12   The repair stage's repairs see no wire on     Minor     Buffers of sg13g2_buf_4 and up, and a next    Run 91's sign-off: no pin over
-         the nets that they make, so their buffers               round on extracted wires; a driver buffer     capacitance; 2 over slew on one
-         are sized for no load (run 81).                         for each net over 500 um from placement on.   gap buffer's net (open,
-                                                                                                               signoff/pending)
-   H13   Port buffers at the logic leave a port in     Minor     Widen a port buffer whose input breaks an     Open: signoff/pending,
-         the middle of the north edge about 900 um               antenna rule after the first repair round     gcr_top:antenna (run 91)
+   H12   The repair stage's repairs see no wire on     Minor     Buffers of sg13g2_buf_4 and up, and a next    Run 96's sign-off: no pin over a
+         the nets that they make, so their buffers               round on extracted wires; a driver buffer     limit (commit cd70fbb)
+         are sized for no load (run 81).                         for each net over 500 um from placement on,
+                                                                 and a buffer at the centre of a net's far
+                                                                 loads in each round.
+   H13   Port buffers at the logic leave a port in     Minor     Widen a port buffer whose input breaks an     Run 96's sign-off: no net over
+         the middle of the north edge about 900 um               antenna rule after the first repair round     an antenna ratio
          of Metal2 from its buffer's gate; the                   (sg13g2_buf_16).
          diodes join only on Metal3 (run 91).
-   H14   The 412 port buffers of sg13g2_buf_4 took     Minor     Port buffers wholly within 200 um of their    Open: idle power 15.18% against
-         0.504 mW in the idle run, where samples                 port and loads become sg13g2_buf_1 in the     15% on run 91's netlists
+   H14   The 412 port buffers of sg13g2_buf_4 took     Minor     Port buffers wholly within 200 um of their    Idle power 14.82% on run 96's
+         0.504 mW in the idle run, where samples                 port and loads become sg13g2_buf_1 in the     netlists (run 91: 15.18%)
          still arrive (run 91).                                  repair stage.
    ====  ============================================  ========  ============================================  ==================================
 

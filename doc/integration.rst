@@ -374,8 +374,8 @@ The copying was first run on the frozen build of the first routed top (run
 ECO build on run 63's routed top, whose route had stopped with violations.
 On the three-gap top ``make handoff`` wrote all 14 files again from the ECO
 build of run 85 (``PASS handoff: 14 views from build/eco in
-build/handoff``). That top is routed and clean; its open timing and
-electrical items are in section 11.
+build/handoff``), and once more from the ECO build of run 96, whose frozen
+top gives SIGNOFF PASS (same message). The open items are in section 11.
 
 9. Idle power
 =============
@@ -385,25 +385,27 @@ the sustained workload, both at the typical corner, from a simulation of
 the routed netlists with their parasitics (``scripts/idle_power.sh``). The
 idle trace is the part of a shot period after the lists have left. The
 limit is 15%. Table 11 gives the figures of the routed three-gap top of
-runs 91 and 85 and of their ECO builds, and of the column floorplan's top
-of run 63, whose route had stopped with violations. Run 91's top misses
-the limit (15.18%): its 412 port buffers, all ``sg13g2_buf_4``, take
-0.504 mW of the idle power, because samples still arrive in the idle
-trace and every sample-bus port now has a buffer; the hold buffers on the
-sample bus take 0.612 mW and the input bank's registers 0.696 mW. Its ECO
-build reads 14.75%, since the ECO partition's workload power is higher.
-The always-on set of ``scripts/idle_power.sh`` is most of the idle power.
+runs 96, 91 and 85 and of their ECO builds, and of the column floorplan's
+top of run 63, whose route had stopped with violations. Run 91's top
+missed the limit (15.18%): its 412 port buffers, all ``sg13g2_buf_4``,
+took 0.504 mW of the idle power, because samples still arrive in the
+idle trace and every sample-bus port had a buffer. Run 96's repair stage
+makes the 249 port buffers that lie within 200 um of their port and loads
+``sg13g2_buf_1``, and the ratio fell to 14.82%. The hold buffers on the
+sample bus and the input bank's registers take most of the rest of the
+always-on set's power.
 
-.. table:: Table 11. Idle power, runs 91, 85 and 63
+.. table:: Table 11. Idle power, runs 96, 91, 85 and 63
 
-   ==============================  ===========  ===========  ===========  ===========  ===========
-   Figure                          Run 91       Run 91, ECO  Run 85       Run 85, ECO  Run 63
-   ==============================  ===========  ===========  ===========  ===========  ===========
-   Sustained workload              54.88 mW     56.48 mW     54.20 mW     55.80 mW     53.02 mW
-   Idle trace                      8.33 mW      8.33 mW      7.72 mW      7.72 mW      6.05 mW
-   Idle ratio                      15.18%       14.75%       14.24%       13.83%       11.40%
-   Always-on share of idle power   75.3%        75.3%        81.0%        81.0%        75.6%
-   ==============================  ===========  ===========  ===========  ===========  ===========
+   ==============================  =========  =========  =========  =========  =========  =========  =========
+   Figure                          Run 96     Run 96,    Run 91     Run 91,    Run 85     Run 85,    Run 63
+                                              ECO                   ECO                   ECO
+   ==============================  =========  =========  =========  =========  =========  =========  =========
+   Sustained workload              54.65 mW   56.24 mW   54.88 mW   56.48 mW   54.20 mW   55.80 mW   53.02 mW
+   Idle trace                      8.10 mW    8.10 mW    8.33 mW    8.33 mW    7.72 mW    7.72 mW    6.05 mW
+   Idle ratio                      14.82%     14.40%     15.18%     14.75%     14.24%     13.83%     11.40%
+   Always-on share of idle power   77.4%      77.4%      75.3%      75.3%      81.0%      81.0%      75.6%
+   ==============================  =========  =========  =========  =========  =========  =========  =========
 
 The first routed top (run 23) gave 55.9 mW, 6.87 mW and 12.3%.
 
@@ -458,39 +460,35 @@ misses (section 11). Run 85 built it on the three-gap top; the record is
 ================
 
 Table 13 lists what is open. The record of each is in ``runs/`` and the
-pending rows in ``signoff/pending``. The top's figures are those of its
-whole sign-off run on the three-gap floorplan with port buffers and the
-drivers of long nets (run 91, ``runs/gcr_top_gaps.rst`` section 2.13),
-whose setup (+0.027 ns), hold (+0.048 ns), route, DRC, LVS, clocks, IR
-drop, port buffers and equivalence pass.
+pending rows in ``signoff/pending``. The top passes its whole sign-off
+run (run 96, SIGNOFF PASS, ``runs/gcr_top_gaps.rst`` section 2.14): setup
++0.007 ns, hold +0.048 ns, every port buffered, no pin over a slew,
+capacitance or fanout limit, no net over an antenna ratio, DRC 0 and LVS
+clean.
 
 .. table:: Table 13. Open items
 
    ======================  ==============================================================
    Item                    Figure and cause
    ======================  ==============================================================
-   Slew                    2 pins over slew at the slow and typical corners,
-                           ``u_status_cdc/_821_/C`` and
-                           ``g_part[0].u_dist/middle_pair[15]/D`` (3.442 ns against
-                           2.507 ns), on the net of the gap buffer
-                           ``gap_cross_global_6``, whose loads lie 650 um west and
-                           250 um east of it
-   Antenna                 The port net ``hsize[1]`` over its Metal2 ratio at its port
-                           buffer (562.56 against 200): the port in the middle of the
-                           north edge reaches the band over about 900 um, and the
-                           diodes beside the buffer join the net only on Metal3
-   Idle power              15.18% of the sustained workload's standard-cell power
-                           against 15% (run 91's netlists): the 412 port buffers take
-                           0.504 mW in the idle run, in which samples still arrive
    Partition ECO           SIGNOFF OPEN on its goal of at most 2,400 added cells: the
                            patch adds 3,579, because it copies each changed register's
                            cone whole (section 10)
-   Top ECO build           Carries the top's misses above, with the same figures; its
-                           mutant draw over the ECO RTL catches 25 of 30 against 26
-                           (design review, table 7)
+   Top ECO build           SIGNOFF OPEN on mutants: its draw over the ECO RTL catches 25
+                           of 30 against 26 (design review, table 7), and on levels,
+                           since the ECO partition is open
+   Top setup margin        +0.007 ns at sign-off (run 96): the top has no setup margin
+                           left at the slow corner
+   Strict antenna deck     The kit's antenna deck, made stricter so that a diode that
+                           only a higher metal joins does not count, finds on run 96's
+                           top GDS one gate at a Metal3 ratio of 553 (just inside
+                           partition 3, below its pin edge, at 1560, 864 um) and one
+                           at 213, where up to 220 may stand; on the partition alone
+                           the worst is 169. Sign-off's antenna check passes; the top
+                           puts diodes only beside the gates that partition outputs
+                           drive, not at partition inputs
    ======================  ==============================================================
 
 The partition itself passes its whole sign-off run (SIGNOFF PASS). A chip
 that takes this build can use the partition's views and abstract; the
-top's layout is routed and clean, and its open items are the slew,
-antenna and idle-power rows above.
+top's layout is routed, clean and signed off (run 96).

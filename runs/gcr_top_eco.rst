@@ -177,3 +177,18 @@ the frozen top's electrical and antenna rows (2 pins over slew, the net
 modules; 18 of 20 in control logic, where ``test=ahb`` now catches
 ``'hsel && hready'`` stuck at 1) and on levels, since the ECO partition
 is open on its goal of added cells.
+
+7. The ECO top on run 96's top
+==============================
+
+Run 96 built the ECO top again (``make eco-final-gcr_top``, commit
+cd70fbb) on the frozen top of run 96, whose whole sign-off run gives
+SIGNOFF PASS (``runs/gcr_top_gaps.rst`` section 2.14), and on the ECO
+partition of run 78. Its whole sign-off run (``signoff run
+signoff/gcr_top_eco.toml -j 6 --record``) passes 29 checks, among them
+slack (setup +0.007 ns, hold +0.048 ns), electrical, antennas, DRC (0),
+LVS, routing, the frozen check, equivalence, the gate-level runs with the
+retroreflector case (0 ghost records, 16 flagged), power (59.70 mW) and
+IR drop. It is SIGNOFF OPEN on mutants (25 of 30 over all modules, 18 of
+20 in control logic) and on levels, since the ECO partition is open on
+its goal of added cells.

@@ -389,12 +389,76 @@ the net of gap buffer ``gap_cross_global_6``, which drives loads 650 um
 west and 250 um east of it; on one net over its antenna ratio,
 ``hsize[1]`` on Metal2 at its port buffer (562.56 against 200), whose ten
 diodes joined the net only on Metal3; and on the pending row of the
-setup miss, which no longer failed. Verdict SIGNOFF FAIL. The routed
-top's picture ``runs/gcr_top_final.png`` is run 91's final stage
-(``scripts/layout_picture.py``). On run 91's netlists flat timing passes
+setup miss, which no longer failed. Verdict SIGNOFF FAIL. On run 91's
+netlists flat timing passes
 (setup +0.222 ns, hold +0.042 ns), the scan shift run passes on every
 chain, and the idle power misses its limit at 15.18% against 15%
 (``doc/integration.rst`` section 9).
+
+2.14 Runs 93 to 96, the repair stage's last pins
+------------------------------------------------
+
+Run 91's repair stage left the two slew pins and the antenna net above,
+and its database's idle power missed its limit. Runs 93 to 96 rerun the
+repair stage on run 91's routed database with steps of its own
+(``flow/gcr_top/repair_route.tcl``):
+
+- Far loads. For each net in the round's electrical report, the loads
+  on the side of the driver that reaches furthest get an
+  ``sg13g2_buf_4`` at their centre, if that lies over 100 um from the
+  driver. On run 91's routed database the first round splits two nets,
+  among them the gap buffer's net of the two slew pins.
+- Port buffers over an antenna ratio. From the second round on, a port
+  buffer whose input breaks an antenna rule on the routed wires becomes
+  an ``sg13g2_buf_16`` (4.6 times the gate area of ``sg13g2_buf_4``).
+- Port buffers near their port and loads. In the first round, a port
+  buffer whose pins' nets lie wholly within 200 um becomes an
+  ``sg13g2_buf_1``: 249 of the 303 input port buffers, nearly all on the
+  sample bus.
+
+Run 93 widened all 53 input port buffers over 400 um from their ports in
+the first round instead; the legalizer moved 659 cells, the second round
+read setup -4.589 ns, hold -0.412 ns and 86 pins over a limit, and the
+stage stopped there on a name that two rounds' far-load buffers shared
+(ODB-0440). Run 94 widened only the buffers over an antenna ratio and was
+stopped in its first round to add the port buffers near their loads. Run
+95 stopped after its second round's repair in the incremental global
+route, which wrote its congestion report under a garbled name that held
+a '/' (ODB-0269); its second round had read setup -0.101 ns, hold
++0.048 ns, no pin over slew or capacitance, and ``hsize[1]`` as the one
+port buffer over an antenna ratio. Run 96 routes without that report
+(commit cd70fbb). Its rounds read:
+
+.. code-block:: text
+
+   repair_round1: setup -1.990 ns, hold -0.074 ns, 18 pins over an electrical limit
+   Port buffers near their port and loads: 249
+   Fanout split: 14 buffers
+   Lockup latches buffered: 2
+   Far loads split: 2 buffers
+   Round 1: 358 cells moved, the furthest by 72.5 um
+   Round 1: 328 cells new or resized, 1310 nets routed again
+   repair_round2: setup -0.101 ns, hold 0.048 ns, 3 pins over an electrical limit
+   Port buffers over an antenna ratio: 1
+   Round 2: 36 cells moved, the furthest by 82.2 um
+   Round 2: 12 cells new or resized, 91 nets routed again
+   repair_round3: setup 0.042 ns, hold 0.048 ns, 0 pins over an electrical limit
+   Port buffers over an antenna ratio: 0
+   Violations after the route: 0
+
+The flow's three pins left at round 2 were fanout counts that include
+antenna diodes, which sign-off leaves aside. Run 96's whole sign-off run
+(``signoff run signoff/gcr_top.toml -j 8 --record``) gives **SIGNOFF
+PASS**, 30 checks passed: setup +0.007 ns (func, slow corner), hold
++0.048 ns, every port buffered, no pin over a slew, capacitance or fanout
+limit, no net over an antenna ratio, DRC 0 over 862 rules, LVS clean
+(39,686 instances), routing, clocks (port skew at most 0.371 ns, clock
+slew 62 ps), IR drop 0.165%, power 58.19 mW and mutants 27 of 30 and 17
+of 20. On its netlists flat timing passes (setup +0.194 ns, hold
++0.042 ns), the scan shift run passes on every chain, and the idle power
+is 14.82% of the sustained workload's (8.096 mW against 54.65 mW; limit
+15%). The routed top's picture ``runs/gcr_top_final.png`` is run
+96's final stage (``scripts/layout_picture.py``).
 
 3. Results
 ==========

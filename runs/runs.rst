@@ -217,6 +217,18 @@ that stage, and area is the standard-cell area without fill.
    92   gcr_top   ECO top's bench with test=ahb    RTL                                                         gcr_top_eco.rst
                   and test=reset_bus: mutants
                   alone
+   93   gcr_top   Repair stage widens 53 port      routed    -4.589          -0.412                            gcr_top_gaps.rst
+                  buffers, splits far loads;
+                  stopped in round 2 (ODB-0440)
+   94   gcr_top   Widens only port buffers over    routed    -1.990          -0.074                            gcr_top_gaps.rst
+                  an antenna ratio; stopped in
+                  round 1
+   95   gcr_top   Port buffers near their loads    routed    -0.101          +0.048                            gcr_top_gaps.rst
+                  made buf_1; stopped in round 2
+                  (ODB-0269)
+   96   gcr_top   No incremental congestion        final     +0.007  0.000   +0.048    135    0                gcr_top_gaps.rst
+                  report; whole sign-off: SIGNOFF
+                  PASS
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
@@ -225,8 +237,8 @@ stopped. Run 63's slack is sign-off's, on its own extraction of the
 final database, with setup at the slow corner and hold at the worst
 corner.
 The sign-off figures of the routed runs are in their records. Runs 78,
-84, 85, 86 and 91 give sign-off's slack; runs 79 to 83 and 90 give the
-repair stage's own, on its extraction with sign-off's corner factors and
+84, 85, 86, 91 and 96 give sign-off's slack; runs 79 to 83, 90 and 93
+to 95 give the repair stage's own, on its extraction with sign-off's corner factors and
 with the test pins free, and run 80's is its second round's start. Runs
 87, 88 and 89 give the global route's congested tiles (run 89: trial i's
 second route and setup on its estimates), run 90 the second route's.
