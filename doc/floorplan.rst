@@ -334,3 +334,54 @@ The flow's repairs leave ``scan_en`` and ``test_mode`` free, so they also
 work on shift and test paths that sign-off's functional mode holds
 constant (a recovery path from ``test_mode`` read -0.243 ns in the flow and
 is not timed in either of sign-off's modes).
+
+11. Antenna diodes on the partitions' inputs
+============================================
+
+The partitions are seen at the top through their abstracts, which
+``write_abstract_lef`` writes without antenna values, so the top's antenna
+check and repair see no gate behind a partition input. Each input has a
+port diode inside the partition, but the partition's router may join it to
+the pin only above the layer that carries the top's wire: on run 96's top
+GDS the stricter antenna deck (``doc/integration.rst``, section 11) found
+the hold delay cell behind partition 3's ``smp_data[24]``, 4 um from the
+pin, at a cumulative ratio of 585 against 200 on Metal3, since the top's
+net to that pin runs about 800 um on Metal3 and the port diode is joined
+through Metal4.
+
+A stage between the repair stage and the final stage
+(``flow/gcr_top/part_antenna.tcl``) closes this:
+
+- ``flow/gcr_part/antenna_table.tcl`` reads the routed partition and
+  writes, for each input, the kit's gate area (``ANTENNAGATEAREA`` of the
+  cell LEF) of the partition's cells that it drives, diodes left out. The
+  stage gives the partition master's inputs these gate areas, so that
+  ``check_antennas`` counts them. On run 96's routed top 51 nets then
+  broke a rule; ``repair_antennas`` (ratio margin 20%, every placed cell
+  held) put 87 diodes beside the partition pins in the first round and 3
+  in the second (run 97).
+- The diodes and their routes move neighbouring wires. Run 97's first
+  build, which placed and routed the diodes alone, missed setup at
+  sign-off by 0.022 ns on the register file's read path from
+  ``haddr[5]``, where run 96 had passed by 0.007 ns. The flow's extraction
+  read that path at +0.120 ns: the port budgets' reference register is
+  chosen when the constraints are read, before extraction, and its
+  extracted clock arrival lay 0.113 ns before the one that sign-off chose
+  (2.756 against 2.869 ns for ``hclk``). So each round of the stage also
+  extracts as the repair stage does and repairs setup to a margin of
+  0.25 ns, hold and the electrical limits, and routes again the nets whose
+  cells changed or moved. In run 97 the first round resized 21 cells and
+  moved 77 by legalization; the second round's extraction read setup
+  +0.243 ns, hold +0.046 ns and no net over an antenna ratio, and sign-off
+  read setup +0.125 ns and hold +0.046 ns (``runs/gcr_top_gaps.rst``,
+  section 2.15).
+- The ECO build runs the same stage on the relinked top with the ECO
+  partition's gate areas (``PART_ANTENNA_TIMING=0``): it only places and
+  routes the diodes that the ECO partition's new gates need, with every
+  other cell held, since the ECO top keeps the frozen top's placement.
+- The hand-off writes the partition's LEF with ``ANTENNAMODEL OXIDE1``
+  and ``ANTENNAGATEAREA`` on each input pin that drives a gate
+  (``scripts/lef_antenna.py``), from the same table of the hand-off's
+  partition, so that chip integration's check sees the gates too. The
+  flow's own views keep the plain abstract, from which the top was
+  floorplanned.

@@ -42,6 +42,6 @@ set core [$block getCoreArea]
 puts "Core area from the frozen database: [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 
 # ---------------------------------------------------------------- database
-# The frozen final stage reads repaired.odb, the routed top after its
+# The partition-antenna stage reads repaired.odb, the routed top after its
 # repair stage, so the relinked layout takes that name
 write_db $build/repaired.odb

@@ -3,7 +3,9 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-set stage_input $::env(BUILD_DIR)/repaired.odb
+# The database of the partition-antenna stage, in the frozen and the ECO
+# build alike
+set stage_input $::env(BUILD_DIR)/antenna.odb
 source flow/common/open.tcl
 
 set reports $build/reports

@@ -81,19 +81,29 @@ detail_route-gcr_top: global_route-gcr_top
 .PHONY: repair_route-gcr_top
 repair_route-gcr_top: detail_route-gcr_top
 	scripts/stamp.sh $(TOP_BUILD)/stamps/repair_route.stamp \
-	  -i $(TOP_BUILD)/routed.odb flow/gcr_top/repair_route.tcl flow/common/extract.tcl $(TOP_SHARED) \
+	  -i $(TOP_BUILD)/routed.odb flow/gcr_top/repair_route.tcl flow/gcr_top/routed_procs.tcl flow/common/extract.tcl $(TOP_SHARED) \
 	  -o $(TOP_BUILD)/repaired.odb \
 	  -- $(TOP_STAGE) flow/gcr_top/repair_route.tcl
 	python3 -c "import os; [os.remove(f) for f in os.listdir('.') if os.path.isfile(f) and not f.isprintable()]"
+
+# Antenna diodes on the partitions' inputs, with the gate areas of the
+# routed partition behind them
+.PHONY: part_antenna-gcr_top
+part_antenna-gcr_top: repair_route-gcr_top final-gcr_part
+	scripts/stamp.sh $(TOP_BUILD)/stamps/part_antenna.stamp \
+	  -i $(TOP_BUILD)/repaired.odb $(BUILD)/gcr_part/final.odb flow/gcr_top/part_antenna.tcl \
+	     flow/gcr_part/antenna_table.tcl flow/gcr_top/routed_procs.tcl flow/common/extract.tcl $(TOP_SHARED) \
+	  -o $(TOP_BUILD)/antenna.odb $(TOP_BUILD)/part_antenna.txt \
+	  -- env PART_DB=$(BUILD)/gcr_part/final.odb $(TOP_STAGE) flow/gcr_top/part_antenna.tcl
 
 # Final database, netlist, DEF and GDS with the partitions' layouts, and
 # extracted timing
 TOP_MACRO_LEFS = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_PART_VIEWS)/gcr_part.lef
 TOP_MACRO_GDS  = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(BUILD)/gcr_part/final.gds
 
-final-gcr_top: repair_route-gcr_top
+final-gcr_top: part_antenna-gcr_top
 	scripts/stamp.sh $(TOP_BUILD)/stamps/final.stamp \
-	  -i $(TOP_BUILD)/repaired.odb flow/gcr_top/final.tcl scripts/stream_gds.py scripts/layout_picture.py \
+	  -i $(TOP_BUILD)/antenna.odb flow/gcr_top/final.tcl scripts/stream_gds.py scripts/layout_picture.py \
 	     $(BUILD)/gcr_part/final.gds $(TOP_SHARED) \
 	  -o $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds \
 	  -- sh -c '$(TOP_STAGE) flow/gcr_top/final.tcl && \
