@@ -320,8 +320,9 @@ own clock roots (``runs/gcr_top_gaps.rst``). A review with the
 requirements, the plan and the amended floorplan document alone worked
 cases through it (H1 to H9). The outline, pin plan, power grid, channel
 tracks, gap areas and the clock roots' sink counts were worked without a
-fault. H10 to H14 are weaknesses that the routed builds, their sign-off
-runs and the own checks (runs 78 to 96) showed.
+fault. H10 to H16 are weaknesses that the routed builds, their sign-off
+runs, the own checks and the stricter antenna deck (runs 78 to 97)
+showed.
 
 .. table:: Table 8. Review of the three-gap floorplan
 
@@ -373,5 +374,14 @@ runs and the own checks (runs 78 to 96) showed.
    H14   The 412 port buffers of sg13g2_buf_4 took     Minor     Port buffers wholly within 200 um of their    Idle power 14.82% on run 96's
          0.504 mW in the idle run, where samples                 port and loads become sg13g2_buf_1 in the     netlists (run 91: 15.18%)
          still arrive (run 91).                                  repair stage.
+   H15   The top sees no gate behind a partition       Serious   Give the partition master's inputs the gate   Run 97: the stricter deck no
+         input, and the partition's port diode may               areas of the routed partition before a        longer finds the 585 and 219;
+         join only on Metal4: the stricter antenna               last antenna repair on the routed top, and    SIGNOFF PASS at setup +0.125 ns
+         deck read a cumulative 585 on Metal3 behind             put the same values into the hand-off's       (run 97a's diodes alone: -0.022
+         partition 3's ``smp_data[24]`` (run 96).                LEF; repair setup in the same stage.          ns)
+   H16   The flow's port budgets take their            Minor     Repair setup in the last stage to a margin    Run 97's sign-off: setup +0.125
+         reference register before extraction; for               of 0.25 ns, which covers the offset.          ns, on that ``hclk`` read path
+         ``hclk`` it lies 0.113 ns before sign-off's,
+         so input paths read too good (run 97a).
    ====  ============================================  ========  ============================================  ==================================
 

@@ -375,8 +375,8 @@ A stage between the repair stage and the final stage
   +0.243 ns, hold +0.046 ns and no net over an antenna ratio, and sign-off
   read setup +0.125 ns and hold +0.046 ns (``runs/gcr_top_gaps.rst``,
   section 2.15).
-- The ECO build runs the same stage on the relinked top with the ECO
-  partition's gate areas (``PART_ANTENNA_TIMING=0``): it only places and
+- The ECO build runs a stage of its own on the relinked top with the ECO
+  partition's gate areas (``eco/gcr_top_antenna.tcl``): it only places and
   routes the diodes that the ECO partition's new gates need, with every
   other cell held, since the ECO top keeps the frozen top's placement.
 - The hand-off writes the partition's LEF with ``ANTENNAMODEL OXIDE1``

@@ -298,7 +298,19 @@ layers blocked. Table 8 gives what it contains.
                         east edge, 3.56 um at the north edge)
    Orientations         R0 in the north row and MX in the south row (FS in DEF). The
                         LEF gives no symmetry, and no other orientation is used.
+   Antenna values       In the hand-off copy only: ``ANTENNAMODEL OXIDE1`` and
+                        ``ANTENNAGATEAREA`` on each of the 135 inputs that drive a
+                        gate (0.109 to 2.18 um2), the kit's gate areas of the cells
+                        behind the pin; no ``ANTENNADIFFAREA``
    ===================  ==============================================================
+
+The flow's own abstract (``build/gcr_part/views/gcr_part.lef``) carries no
+antenna values. Each partition input has a port diode inside the
+partition, but the partition's router may join it to the pin only above
+Metal3, so the level above must protect the gate behind each input
+against its own wires: the hand-off's LEF gives the gate areas for that,
+and the top's flow puts the same values on the partition master before
+its antenna repair (``doc/floorplan.rst``, section 11).
 
 Table 9 gives the four placements in the top. The origin is the lower left
 corner of the placed partition.
@@ -341,7 +353,8 @@ folder except the constraints, which come from the repository.
    ``gds/gcr_part.gds``        Partition layout, top cell ``gcr_part``              ``gcr_part/final.gds``
    ``gds/gcr_top.gds``         Top layout with the four partitions and the SRAMs,   ``gcr_top/final.gds``
                                top cell ``gcr_top``
-   ``lef/gcr_part.lef``        Partition abstract (section 7)                       ``gcr_part/views/gcr_part.lef``
+   ``lef/gcr_part.lef``        Partition abstract with the inputs' gate areas       ``gcr_part/views/gcr_part.lef``,
+                               (section 7)                                          ``gcr_part/final.odb``
    ``lib/gcr_part_slow.lib``   Partition timing, 1.08 V, 125 C                      ``gcr_part/views/gcr_part_slow.lib``
    ``lib/gcr_part_typ.lib``    Partition timing, 1.20 V, 25 C                       ``gcr_part/views/gcr_part_typ.lib``
    ``lib/gcr_part_fast.lib``   Partition timing, 1.32 V, -40 C (SRAMs at -55 C)     ``gcr_part/views/gcr_part_fast.lib``
@@ -461,8 +474,8 @@ misses (section 11). Run 85 built it on the three-gap top; the record is
 
 Table 13 lists what is open. The record of each is in ``runs/`` and the
 pending rows in ``signoff/pending``. The top passes its whole sign-off
-run (run 96, SIGNOFF PASS, ``runs/gcr_top_gaps.rst`` section 2.14): setup
-+0.007 ns, hold +0.048 ns, every port buffered, no pin over a slew,
+run (run 97, SIGNOFF PASS, ``runs/gcr_top_gaps.rst`` section 2.15): setup
++0.125 ns, hold +0.046 ns, every port buffered, no pin over a slew,
 capacitance or fanout limit, no net over an antenna ratio, DRC 0 and LVS
 clean.
 
@@ -477,18 +490,22 @@ clean.
    Top ECO build           SIGNOFF OPEN on mutants: its draw over the ECO RTL catches 25
                            of 30 against 26 (design review, table 7), and on levels,
                            since the ECO partition is open
-   Top setup margin        +0.007 ns at sign-off (run 96): the top has no setup margin
-                           left at the slow corner
-   Strict antenna deck     The kit's antenna deck, made stricter so that a diode that
-                           only a higher metal joins does not count, finds on run 96's
-                           top GDS one gate at a Metal3 ratio of 553 (just inside
-                           partition 3, below its pin edge, at 1560, 864 um) and one
-                           at 213, where up to 220 may stand; on the partition alone
-                           the worst is 169. Sign-off's antenna check passes; the top
-                           puts diodes only beside the gates that partition outputs
-                           drive, not at partition inputs
+   Strict antenna deck     The kit's antenna deck, made stricter so that a net counts as
+                           protected only where a diode cell joins it at or below the
+                           layer checked, and never by its driver (the copy that
+                           ``signoff help closing`` gives, section ihp-sg13g2),
+                           reads on run 97's top GDS a cumulative ratio of at most 239
+                           (limit 200; up to 220 may stand): at the SRAM
+                           ``u_rate/u_mem[3]``'s ``A_ADDR[2]``, 65.5 of it on the
+                           SRAM's own Metal2, which the top's check counts as
+                           protected by the net's driver. The next are 210, 209, 204,
+                           204 and 203. Run 96's GDS read 585 and 219 behind partition
+                           inputs, which run 97's partition-input diodes removed. On
+                           the partition's own GDS (run 78) the worst is a cumulative
+                           210 on Metal4 (169 of it on Metal3). Sign-off's antenna
+                           check passes
    ======================  ==============================================================
 
 The partition itself passes its whole sign-off run (SIGNOFF PASS). A chip
 that takes this build can use the partition's views and abstract; the
-top's layout is routed, clean and signed off (run 96).
+top's layout is routed, clean and signed off (run 97).

@@ -37,6 +37,25 @@ puts "Relinked $parts instances of $part_master to [lindex $macro_views end 0]"
 set frozen [odb::dbDatabase_create]
 odb::read_db $frozen $frozen_db
 $block setCoreArea [[[$frozen getChip] getBlock] getCoreArea]
+
+# The DEF holds no route guides either, and the router needs them for any
+# net that a later stage changes (DRT-0626, 'Guide loading failed'). The
+# frozen database's guides are copied net by net.
+set tech   [ord::get_db_tech]
+set guides 0
+foreach frozen_net [[[$frozen getChip] getBlock] getNets] {
+  set net [$block findNet [$frozen_net getName]]
+  foreach guide [$frozen_net getGuides] {
+    if {$net eq "NULL"} {
+      error "net [$frozen_net getName] of the frozen database is missing from its DEF"
+    }
+    set layer     [$tech findLayer [[$guide getLayer] getName]]
+    set via_layer [$tech findLayer [[$guide getViaLayer] getName]]
+    odb::dbGuide_create $net $layer $via_layer [$guide getBox] [$guide isCongested]
+    incr guides
+  }
+}
+puts "Route guides copied from the frozen database: $guides"
 odb::dbDatabase_destroy $frozen
 set core [$block getCoreArea]
 puts "Core area from the frozen database: [$core xMin] [$core yMin] [$core xMax] [$core yMax]"

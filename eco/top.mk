@@ -61,11 +61,11 @@ ECO_TOP_MACRO_GDS  = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.
 eco-final-gcr_top: eco-gcr_part $(ECO_TOP_FROZEN)
 	scripts/stamp.sh $(ECO_TOP)/stamps/final.stamp \
 	  -i $(ECO_TOP_START) $(TOP_BUILD)/final.def $(ECO_PART)/final.gds $(ECO_PART)/final.odb eco/gcr_top_relink.tcl \
-	     flow/gcr_top/part_antenna.tcl flow/gcr_part/antenna_table.tcl flow/gcr_top/routed_procs.tcl \
+	     eco/gcr_top_antenna.tcl flow/gcr_top/part_gates.tcl flow/gcr_part/antenna_table.tcl flow/gcr_top/routed_procs.tcl \
 	     flow/common/extract.tcl flow/gcr_top/final.tcl scripts/stream_gds.py $(ECO_TOP_SHARED) \
 	  -o $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/final.gds \
 	  -- sh -c '$(ECO_TOP_STAGE) eco/gcr_top_relink.tcl && \
-	            env PART_DB=$(ECO_PART)/final.odb PART_ANTENNA_TIMING=0 $(ECO_TOP_STAGE) flow/gcr_top/part_antenna.tcl && \
+	            env PART_DB=$(ECO_PART)/final.odb $(ECO_TOP_STAGE) eco/gcr_top_antenna.tcl && \
 	            $(ECO_TOP_STAGE) flow/gcr_top/final.tcl && \
 	            $$PYTHON_EXE scripts/stream_gds.py $(ECO_TOP)/final.def $(ECO_TOP)/final.gds \
 	              --lef $(KIT_LEFS) $(ECO_TOP_MACRO_LEFS) --gds $(KIT_GDS) $(ECO_TOP_MACRO_GDS) \

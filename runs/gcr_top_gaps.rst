@@ -460,6 +460,58 @@ is 14.82% of the sustained workload's (8.096 mW against 54.65 mW; limit
 15%). The routed top's picture ``runs/gcr_top_final.png`` is run
 96's final stage (``scripts/layout_picture.py``).
 
+2.15 Run 97, diodes on the partitions' inputs
+---------------------------------------------
+
+The stricter antenna deck of ``doc/integration.rst``, section 11, read on
+run 96's top GDS a cumulative ratio of 585 on Metal3 (limit 200) at the
+hold delay cell behind partition 3's ``smp_data[24]``, 4 um inside the
+pin, and 219 at a gate behind a partition 1 input. The top's net to that
+pin runs about 800 um, on Metal3 near the pin, and the partition's own
+port diode is joined to the pin only through Metal4. The top's antenna
+check could not see the gate, since the partition's abstract has no
+antenna values.
+
+Run 97 adds the stage ``part_antenna`` between the repair stage and the
+final stage (``doc/floorplan.rst``, section 11). It gives the partition
+master's 135 inputs that drive a gate their gate areas, from the routed
+partition, and repairs the nets that then break a rule.
+
+- First build (diodes alone). ``check_antennas`` found 51 nets over a
+  ratio; ``repair_antennas`` placed 82 diodes, then 5 and 1 in two more
+  rounds, and the route ended with 0 violations. The strict deck on its GDS
+  no longer found the 585 and 219 gates. Sign-off's slack check failed:
+  setup -0.022 ns on ``haddr[5]`` to ``u_regs/hrdata[11]``, a path with an
+  ``sg13g2_o21ai_1`` on a 380 um net (93 fF, 1.41 ns of slew) that run 96
+  had passed by 0.007 ns. The stage's extraction read the same path at
+  +0.120 ns: the reference register of the ``hclk`` port budgets is chosen
+  when the constraints are read, before extraction, and its extracted
+  arrival lay 0.113 ns before sign-off's reference (2.756 against
+  2.869 ns). The run was stopped after the slack check.
+- Second build. Each round also extracts and repairs setup to a margin of
+  0.25 ns, hold and the electrical limits. Round 1 found 67 endpoints
+  under the margin and resized 21 cells (buffering failed at 7 drivers
+  on extracted wires, RSZ-0075); legalization moved 77 cells, and 201 nets
+  were routed again. The antenna repair placed 87 diodes, then 3. Round
+  2's extraction read setup +0.243 ns, hold +0.046 ns, no pin over an
+  electrical limit and no net over an antenna ratio, and the stage ended.
+  The repair stage ran again before it, since its procedures moved to
+  ``flow/gcr_top/routed_procs.tcl``, and repeated run 96's three rounds
+  (setup -1.990, -0.101 and +0.042 ns on its extraction).
+
+Sign-off of the second build (``signoff run signoff/gcr_top.toml -j 8``)
+gives **SIGNOFF PASS**, 31 checks passed: setup +0.125 ns, hold
++0.046 ns, antenna 0 nets, routing 0 violations, electrical 0 pins over
+(worst slew 2.461 against 2.507 ns at ``gap_cross_second_37/A``), port
+skew at most 0.367 ns, IR drop 0.164%, power 58.20 mW, mutants 27 of 30
+and 17 of 20. The strict deck on its GDS (6 threads, about 15 minutes)
+reads at most a cumulative 239 (Metal4) at an address pin of the SRAM
+``u_rate/u_mem[3]`` (``A_ADDR[2]``, 166.7 of it on Metal3 and 65.5 on
+the SRAM's own Metal2), which the top's check counts as protected by the
+net's driver and the strict deck, which counts no driver, does not; the
+next are 210, 209, 204, 204 and 203, within the 220 that may stand.
+
+
 3. Results
 ==========
 

@@ -229,6 +229,12 @@ that stage, and area is the standard-cell area without fill.
    96   gcr_top   No incremental congestion        final     +0.007  0.000   +0.048    135    0                gcr_top_gaps.rst
                   report; whole sign-off: SIGNOFF
                   PASS
+   97a  gcr_top   Partition input gate areas; 82,  final     -0.022  -0.022                   0                gcr_top_gaps.rst
+                  5 and 1 diodes alone; sign-off
+                  stopped after slack failed
+   97   gcr_top   Diodes with a setup round to a   final     +0.125  0.000   +0.046           0                gcr_top_gaps.rst
+                  0.25 ns margin; whole sign-off:
+                  SIGNOFF PASS
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
@@ -237,7 +243,7 @@ stopped. Run 63's slack is sign-off's, on its own extraction of the
 final database, with setup at the slow corner and hold at the worst
 corner.
 The sign-off figures of the routed runs are in their records. Runs 78,
-84, 85, 86, 91 and 96 give sign-off's slack; runs 79 to 83, 90 and 93
+84, 85, 86, 91, 96, 97a and 97 give sign-off's slack; runs 79 to 83, 90 and 93
 to 95 give the repair stage's own, on its extraction with sign-off's corner factors and
 with the test pins free, and run 80's is its second round's start. Runs
 87, 88 and 89 give the global route's congested tiles (run 89: trial i's

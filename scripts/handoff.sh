@@ -66,6 +66,18 @@ for ((index = 0; index < ${#views[@]}; index += 2)); do
   cp "${views[index + 1]}" "$staging/$name"
 done
 
+# ---------------------------------------------------------------- antenna values
+# The partition's abstract gets the gate area behind each input, from its
+# routed database (scripts/lef_antenna.py), so that chip integration's
+# antenna check sees those gates; the top's flow gives them to its own
+# check in the same way (flow/gcr_top/part_antenna.tcl).
+env ANTENNA_DB="$part/final.odb" ANTENNA_TABLE="$staging/lef/gcr_part_antenna.txt" \
+  openroad -no_init -no_splash -exit -threads 1 flow/gcr_part/antenna_table.tcl \
+  > "$staging/lef/antenna_table.log" 2>&1 \
+  || { echo "FAIL handoff: no antenna table from $part/final.odb (see $staging/lef/antenna_table.log)" >&2; exit 1; }
+python3 scripts/lef_antenna.py "$part/views/gcr_part.lef" "$staging/lef/gcr_part_antenna.txt" "$staging/lef/gcr_part.lef"
+rm "$staging/lef/gcr_part_antenna.txt" "$staging/lef/antenna_table.log"
+
 # ---------------------------------------------------------------- manifest
 revision=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 if [[ $revision != unknown && -n $(git status --porcelain --untracked-files=no 2>/dev/null) ]]; then
@@ -83,6 +95,12 @@ fi
     name=${views[index]}
     printf '%-24s  %-40s  %s\n' "$name" "${views[index + 1]}" "$(sha256sum < "$staging/$name" | cut -d' ' -f1)"
   done
+  echo
+  echo "lef/gcr_part.lef is the partition's abstract with ANTENNAMODEL OXIDE1 and"
+  echo "ANTENNAGATEAREA (um2) on each input pin that drives a gate, the kit's"
+  echo "gate areas of the partition's cells behind it; its SHA-256 above is that"
+  echo "of the file written here. The port diodes inside the partition are not"
+  echo "given as ANTENNADIFFAREA."
   echo
   echo "The SPEF files are the flow's one extraction with the kit's nominal rules"
   echo "(IHP_rcx_patterns.rules), which the flow uses at both corners. Each"

@@ -44,50 +44,14 @@ set dbu        [$block getDbUnitsPerMicron]
 set_max_fanout 8 [current_design]
 
 # ---------------------------------------------------------------- shared procedures
-# extract, report_extracted, snapshot, route_nets and route
+# extract, report_extracted, snapshot, route_nets and route; the ECO
+# build's diodes (eco/gcr_top_antenna.tcl) use the same procedures
 set route_name part_antenna
 source flow/gcr_top/routed_procs.tcl
 
 # ---------------------------------------------------------------- gate areas
-set table $build/part_antenna.txt
-exec env ANTENNA_DB=$::env(PART_DB) ANTENNA_TABLE=$table \
-  openroad -no_init -no_splash -exit -threads 1 flow/gcr_part/antenna_table.tcl \
-  > $build/logs/part_antenna_table.log 2>@1
-
-set master [[ord::get_db] findMaster $part_master]
-set annotated 0
-set file [open $table]
-while {[gets $file line] >= 0} {
-  lassign $line name area
-  set mterm [$master findMTerm $name]
-  if {$mterm eq "NULL" || [$mterm getIoType] ne "INPUT"} {
-    error "$name of the table is no input of $part_master"
-  }
-  if {$area > 0} {
-    [$mterm createDefaultAntennaModel] addGateAreaEntry $area
-    incr annotated
-  }
-}
-close $file
-puts "Partition inputs with a gate area: $annotated"
-
-# ---------------------------------------------------------------- diodes alone
-# The ECO build keeps the frozen top's placement (PART_ANTENNA_TIMING=0):
-# only the diodes that the ECO partition's new gates need are placed, with
-# every other cell held, and routed.
-if {[info exists ::env(PART_ANTENNA_TIMING)] && !$::env(PART_ANTENNA_TIMING)} {
-  set antennas [check_antennas -report_file $reports/part_antenna_round1_antennas.rpt]
-  puts "Diodes alone: $antennas nets over an antenna ratio with the partitions' gates"
-  if {$antennas > 0} {
-    route
-  }
-  check_antennas -report_file $reports/part_antenna.rpt
-  check_placement -verbose
-  puts "Violations after the route: [detailed_route_num_drvs]"
-  global_connect
-  write_db $build/antenna.odb
-  return
-}
+source flow/gcr_top/part_gates.tcl
+annotate_part_gates $::env(PART_DB)
 
 # ---------------------------------------------------------------- rounds
 set setup_target 0.08e-9

@@ -92,7 +92,8 @@ repair_route-gcr_top: detail_route-gcr_top
 part_antenna-gcr_top: repair_route-gcr_top final-gcr_part
 	scripts/stamp.sh $(TOP_BUILD)/stamps/part_antenna.stamp \
 	  -i $(TOP_BUILD)/repaired.odb $(BUILD)/gcr_part/final.odb flow/gcr_top/part_antenna.tcl \
-	     flow/gcr_part/antenna_table.tcl flow/gcr_top/routed_procs.tcl flow/common/extract.tcl $(TOP_SHARED) \
+	     flow/gcr_top/part_gates.tcl flow/gcr_part/antenna_table.tcl flow/gcr_top/routed_procs.tcl flow/common/extract.tcl \
+	     $(TOP_SHARED) \
 	  -o $(TOP_BUILD)/antenna.odb $(TOP_BUILD)/part_antenna.txt \
 	  -- env PART_DB=$(BUILD)/gcr_part/final.odb $(TOP_STAGE) flow/gcr_top/part_antenna.tcl
 
