@@ -56,6 +56,16 @@ foreach frozen_net [[[$frozen getChip] getBlock] getNets] {
   }
 }
 puts "Route guides copied from the frozen database: $guides"
+
+# Nor does it hold the grid stage's global connections, without which the
+# fill cells that a later stage places stay off the supplies. They are the
+# rules of flow/gcr_top/pdn.tcl.
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+global_connect
 odb::dbDatabase_destroy $frozen
 set core [$block getCoreArea]
 puts "Core area from the frozen database: [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
