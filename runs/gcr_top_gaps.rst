@@ -457,8 +457,9 @@ slew 62 ps), IR drop 0.165%, power 58.19 mW and mutants 27 of 30 and 17
 of 20. On its netlists flat timing passes (setup +0.194 ns, hold
 +0.042 ns), the scan shift run passes on every chain, and the idle power
 is 14.82% of the sustained workload's (8.096 mW against 54.65 mW; limit
-15%). The routed top's picture ``runs/gcr_top_final.png`` is run
-96's final stage (``scripts/layout_picture.py``).
+15%). The routed top's picture ``runs/gcr_top_final.png`` was run
+96's final stage (``scripts/layout_picture.py``) and is run 97's since
+(section 2.15).
 
 2.15 Run 97, diodes on the partitions' inputs
 ---------------------------------------------
@@ -510,6 +511,9 @@ reads at most a cumulative 239 (Metal4) at an address pin of the SRAM
 the SRAM's own Metal2), which the top's check counts as protected by the
 net's driver and the strict deck, which counts no driver, does not; the
 next are 210, 209, 204, 204 and 203, within the 220 that may stand.
+``runs/gcr_top_final.png`` is this build's final stage
+(``scripts/layout_picture.py``, via ``make final-gcr_top``). Release 1.1
+signed this build off again on a clean tree (``runs/release.rst``).
 
 
 3. Results
