@@ -387,8 +387,10 @@ The copying was first run on the frozen build of the first routed top (run
 ECO build on run 63's routed top, whose route had stopped with violations.
 On the three-gap top ``make handoff`` wrote all 14 files again from the ECO
 build of run 85 (``PASS handoff: 14 views from build/eco in
-build/handoff``), and once more from the ECO build of run 96, whose frozen
-top gives SIGNOFF PASS (same message). The open items are in section 11.
+build/handoff``), once more from the ECO build of run 96, whose frozen
+top gives SIGNOFF PASS (same message), and for release 1.1 from the ECO
+build of run 97, with the partition's LEF carrying its inputs' gate areas
+(section 7). The open items are in section 11.
 
 9. Idle power
 =============
@@ -420,7 +422,9 @@ always-on set's power.
    Always-on share of idle power   77.4%      77.4%      75.3%      75.3%      81.0%      81.0%      75.6%
    ==============================  =========  =========  =========  =========  =========  =========  =========
 
-The first routed top (run 23) gave 55.9 mW, 6.87 mW and 12.3%.
+The first routed top (run 23) gave 55.9 mW, 6.87 mW and 12.3%. Run 97's
+netlists, signed off in release 1.1, give 8.098 mW against 54.648 mW
+(14.82%, as run 96) and, in the ECO build, 14.40% (8.100 mW against 56.246 mW).
 
 10. ECO record
 ==============

@@ -192,3 +192,32 @@ retroreflector case (0 ghost records, 16 flagged), power (59.70 mW) and
 IR drop. It is SIGNOFF OPEN on mutants (25 of 30 over all modules, 18 of
 20 in control logic) and on levels, since the ECO partition is open on
 its goal of added cells.
+
+8. The ECO top on run 97's top (release 1.1)
+============================================
+
+Run 97 built the frozen top with antenna diodes on the partitions' inputs
+(``runs/gcr_top_gaps.rst``, section 2.15). The ECO partition drives gates
+from its four ``cfg_ghost_win`` inputs, which the frozen partition leaves
+unread, so the ECO top has a stage of its own after the relink
+(``eco/gcr_top_antenna.tcl``): it gives the relinked partition master the
+ECO partition's gate areas, finds 3 nets over an antenna ratio, and places
+7 and then 2 diodes with every other cell held; the route ends with 0
+violations. The relink copies the frozen database's 212,598 route guides,
+which the DEF does not hold (the router stopped with DRT-0626 without
+them), and, since commit 0ed70e5, the grid stage's global connections,
+without which the fill cells placed around the diodes stayed off the
+supplies (34,472 pins; the grid check of the first whole run failed on
+them).
+
+Its whole sign-off run in release 1.1 (``make signoff-gcr_top_eco
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=7``, commit 0ed70e5) passes 29
+checks, among them the frozen check (ports, outline, pins, pin order and
+placement), slack (setup +0.125 ns, hold +0.046 ns), grid, antennas, DRC,
+LVS, equivalence, the gate-level runs with the retroreflector case (0
+ghost records, 16 flagged) and power (59.70 mW). It is SIGNOFF OPEN on
+mutants (25 of 30 over all modules, 18 of 20 in control logic) and on
+levels, since the ECO partition is open on its goal of added cells. The
+ECO build's own checks pass: the four-state run, the scan shift run (20
+chains, 16,128 flops), flat timing (setup +0.095 ns, hold +0.039 ns) and
+idle power (14.40%, 8.100 mW against 56.246 mW).

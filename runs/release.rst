@@ -1,7 +1,139 @@
 ..
    ==========================================================================
-   release.rst : release 1.0, its rebuild and its sign-off runs
+   release.rst : releases 1.1 and 1.0, their builds and sign-off runs
    ==========================================================================
+
+====================
+Release 1.1 (run 97)
+====================
+
+1.1 What was run
+================
+
+Release 1.1 is commit 0ed70e5. It holds run 97's top, with antenna diodes
+on the partitions' inputs and the setup round of the partition-antenna
+stage (``runs/gcr_top_gaps.rst``, section 2.15), and the ECO top relinked
+on it. The build folder held the stages of the earlier runs under their
+content stamps; before the runs every stamp of the four configurations,
+the own checks and the hand-off was current, none was rerun, and the
+tree was clean (no modified or untracked file).
+
+On commit 1def4d6 each target of ``make signoff`` was run with
+``SIGNOFF_FLAGS=--record SIGNOFF_CORES=7``, the partition's and the top's
+runs after one another, and the ECO partition's beside the top's:
+``signoff-gcr_part``, ``signoff-gcr_top``, ``signoff-gcr_part_eco``,
+``signoff-gcr_top_eco`` and ``make checks``. The ECO top's run failed its
+grid check: the fill cells placed around the ECO top's 9 new diodes had
+their 34,472 supply pins on no net, since the relinked layout, read from
+the frozen DEF, carried no global connection rules. It was stopped, and
+commit 0ed70e5 adds the rules of the grid stage to the relink. ``make
+eco-final-gcr_top`` built the ECO top again (the same 9 diodes, 0 route
+violations), and ``signoff-gcr_top_eco`` with ``--record`` and the ECO
+build's own checks (``eco-four_state_sim``, ``eco-scan_shift_sim``,
+``eco-flat_timing``, ``eco-idle_power``) ran on 0ed70e5. The other
+configurations read nothing that 0ed70e5 changed. ``make handoff`` then
+wrote the hand-off views from the ECO build, and ``make release`` ran the
+release bars on all four configurations (section 1.4).
+
+A first attempt on a clone of the repository in another folder, sharing
+the build folder, was stopped within a minute: the synthesis stamp covers
+the flow's command line, which names the project's folder, so the clone
+began to synthesize the partition again. Synthesis in the project's own
+folder then wrote the same netlist, and the stamps that follow it were
+current again.
+
+1.2 Verdicts
+============
+
+.. table:: Table 1. Sign-off of release 1.1
+
+   ==============  ==============================================  ========================
+   Configuration   Whole sign-off run, with --record                Release bars
+   ==============  ==============================================  ========================
+   gcr_part        SIGNOFF PASS, 29 checks                          SIGNOFF PASS
+   gcr_part_eco    SIGNOFF OPEN: goals (cells_added 3,579 against   SIGNOFF FAIL: goals
+                   at most 2,400)
+   gcr_top         SIGNOFF PASS, 30 checks                          SIGNOFF PASS
+   gcr_top_eco     SIGNOFF OPEN: mutants (25 of 30 over all         SIGNOFF FAIL: mutants,
+                   modules, 85% needed) and levels (the ECO         levels
+                   partition is open); 29 checks pass
+   ==============  ==============================================  ========================
+
+The partition and the top are signed off. The ECO build is not: its
+partition adds more cells than its goal, and the ECO top's mutant draw
+over all modules has five survivors for which no port-level test was
+found (``doc/design_review.rst``, table 7).
+
+1.3 Figures
+===========
+
+.. code-block:: text
+
+   gcr_top      setup +0.125 ns (haddr[2] to u_regs/hrdata[11], func,
+                slow), hold +0.046 ns; antenna 0 nets; routing 0
+                violations; DRC 862 rules, 0 results; LVS 39,763
+                instances compared, clean; electrical 0 pins over;
+                port skew 0.320 ns (clk_smp), 0.367 ns (hclk); IR drop
+                0.132% (VDD), 0.164% (VSS); power 58.20 mW; coverage
+                99.81% of lines, 99.74% of branches; mutants 27 of 30
+                and 17 of 20
+   gcr_top_eco  setup +0.125 ns, hold +0.046 ns; frozen ports,
+                outline, pins, pin order and placement unchanged;
+                retroreflector case 0 ghost records, 16 flagged; power
+                59.70 mW; mutants 25 of 30 and 18 of 20
+   gcr_part     setup +0.446 ns, hold +0.077 ns (run 17's and 78's)
+   gcr_part_eco setup +0.033 ns, hold +0.069 ns, cells_added 3,579
+
+The own checks:
+
+.. code-block:: text
+
+   PASS four_state_sim: 0 unknown values in 5475 clk_smp and 4105 hclk
+        edges after reset, 8 pairs, 66 records (frozen and ECO RTL)
+   PASS latency: worst 10 cycles, limit 13
+   PASS gate_bench: 4665 clk_smp and 3499 hclk idle cycles checked
+   PASS scan_shift_sim gcr_top: 20 chains, 15480 flops, 13 lockup latches
+        (ECO build: 16128 flops); gcr_part: 4 chains, 2902 flops (ECO
+        partition: 3064)
+   PASS flat_timing: setup +0.284 ns (func, slow), hold +0.039 ns (ECO
+        build: +0.095 ns, +0.039 ns), 0 of 4 sessions failing
+   PASS idle_power: 14.82%, 8.098 mW against 54.648 mW (ECO build:
+        14.40%, 8.100 mW against 56.246 mW), limit 15%
+   PASS check-gcr_part and check-gcr_top: floorplan, scan and placement
+   PASS handoff: 14 views from build/eco in build/handoff
+
+1.4 Release bars
+================
+
+``make -j4 release SIGNOFF_CORES=3`` ran the release bars on the four
+configurations side by side, each in its own folder under
+``build/signoff/release``, at commit a7229f3, which adds the records of
+section 1.3 to 0ed70e5. Under the release bars an open item fails, so
+every pending item turns into a failure:
+
+.. code-block:: text
+
+   SIGNOFF PASS gcr_part: 30 passed; not applicable: frozen, rebuilt,
+                levels, faults
+   SIGNOFF PASS gcr_top: 31 passed; not applicable: frozen, rebuilt,
+                faults
+   SIGNOFF FAIL gcr_part_eco (not signed off): 30 passed; failed: goals;
+                not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL gcr_top_eco (not signed off): 30 passed; failed:
+                mutants, levels; not applicable: rebuilt, faults
+
+The record check compared each run's figures with ``runs/signoff.csv`` as
+committed and passed at every level. The partition and the top meet the
+release bars; the ECO build does not.
+
+1.5 Not run
+===========
+
+The kit's extra DRC rules were not run, as the sign-off runs print,
+because the design has over 10,000 cells. The stricter antenna deck of
+``doc/integration.rst``, section 11, ran on run 97's top GDS, which the
+release's top equals, and not on the ECO top's GDS. No better test was
+written for the ECO top's mutant survivors.
 
 =============================
 Release 1.0 (runs 68 and 69)
