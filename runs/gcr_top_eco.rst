@@ -221,3 +221,11 @@ levels, since the ECO partition is open on its goal of added cells. The
 ECO build's own checks pass: the four-state run, the scan shift run (20
 chains, 16,128 flops), flat timing (setup +0.095 ns, hold +0.039 ns) and
 idle power (14.40%, 8.100 mW against 56.246 mW).
+
+The ECO top's final stage reads back its own SPEF with warnings that
+instances are not found (STA-1648, over 1,000 of them, on names such as
+``u_cfg_take/committed\[75\]$_DFFE_PN0P_``, which the relinked layout
+takes from the DEF), so the timing that that stage prints (hold -0.031
+ns on ``u_seq/count[10]``) is read on partly unannotated nets and is not
+a figure of this build; sign-off extracts the layout itself and reads
+hold +0.046 ns. The frozen top's final stage gives no such warning.
