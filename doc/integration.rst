@@ -506,7 +506,11 @@ clean.
                            204 and 203. Run 96's GDS read 585 and 219 behind partition
                            inputs, which run 97's partition-input diodes removed. On
                            the partition's own GDS (run 78) the worst is a cumulative
-                           210 on Metal4 (169 of it on Metal3). Sign-off's antenna
+                           210 on Metal4 (169 of it on Metal3). On the ECO top's GDS
+                           (run 97) the same deck reads 242 (Metal4) and 228 (Metal3)
+                           at two gates inside partition 2's ECO partition, 94 and 484
+                           um from its pin edge, besides the SRAM's 239; the ECO
+                           partition's GDS alone was not run. Sign-off's antenna
                            check passes
    ======================  ==============================================================
 

@@ -132,8 +132,10 @@ release bars; the ECO build does not.
 The kit's extra DRC rules were not run, as the sign-off runs print,
 because the design has over 10,000 cells. The stricter antenna deck of
 ``doc/integration.rst``, section 11, ran on run 97's top GDS, which the
-release's top equals, and not on the ECO top's GDS. No better test was
-written for the ECO top's mutant survivors.
+release's top equals, and after the release runs on the ECO top's GDS
+(worst cumulative ratio 242, inside the ECO partition, section 11 there);
+not on the ECO partition's GDS alone. No better test was written for the
+ECO top's mutant survivors.
 
 =============================
 Release 1.0 (runs 68 and 69)
