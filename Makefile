@@ -35,8 +35,9 @@ include eco/top.mk
 # in build/checks.
 CHECKS := $(BUILD)/checks
 
-.PHONY: checks four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power
-checks: four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power check-gcr_part check-gcr_top
+.PHONY: checks four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power strict_antenna
+checks: four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power strict_antenna \
+        check-gcr_part check-gcr_top
 
 four_state_sim:
 	scripts/four_state_sim.sh $(CHECKS)/four_state_sim
@@ -57,6 +58,11 @@ flat_timing: final-gcr_part final-gcr_top
 idle_power: final-gcr_part final-gcr_top
 	scripts/idle_power.sh $(CHECKS)/idle_power
 
+# The top's GDS holds the partition's, whose gates the report gives in the
+# partition's own frame
+strict_antenna: final-gcr_top
+	scripts/strict_antenna.sh $(BUILD)/gcr_top/final.gds gcr_top $(CHECKS)/strict_antenna
+
 # ---------------------------------------------------------------- sign-off
 # Every level from its RTL to GDS, the partition's whole run before the
 # top's, the ECO build of both levels after them, then the own checks of
@@ -67,7 +73,7 @@ idle_power: final-gcr_part final-gcr_top
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_LEVELS := signoff-gcr_part signoff-gcr_top signoff-gcr_part_eco signoff-gcr_top_eco
-ECO_OWN_CHECKS := eco-four_state_sim eco-scan_shift_sim eco-flat_timing eco-idle_power
+ECO_OWN_CHECKS := eco-four_state_sim eco-scan_shift_sim eco-flat_timing eco-idle_power eco-strict_antenna
 
 .PHONY: signoff release $(SIGNOFF_LEVELS)
 signoff:

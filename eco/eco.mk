@@ -74,6 +74,7 @@ ECO_PART_VIEWS   := $(ECO_PART)/views/gcr_part.lef $(ECO_PART)/views/gcr_part_sl
                     $(ECO_PART)/views/gcr_part_typ.lib $(ECO_PART)/views/gcr_part_fast.lib
 
 .PHONY: eco-gcr_part eco-cones-gcr_part eco-patch-gcr_part eco-route-gcr_part eco-size-gcr_part
+.PHONY: eco-diodes-gcr_part
 .PHONY: eco-final-gcr_part eco-views-gcr_part eco-scan_shift_sim-gcr_part
 
 eco-gcr_part: eco-views-gcr_part
@@ -113,17 +114,25 @@ eco-size-gcr_part: eco-route-gcr_part
 	  -o $(ECO_PART)/sized.odb \
 	  -- $(ECO_PART_STAGE) eco/gcr_part_size.tcl
 
-# The frozen final stage and GDS stream, on the sized database. The frozen
-# script reads routed.odb from its build folder, so it runs in a folder of
-# its own where that name links to the sized database, and its results are
-# moved up.
+# Diodes beside the listed SRAM pins, with every other cell held
+eco-diodes-gcr_part: eco-size-gcr_part
+	scripts/stamp.sh $(ECO_PART)/stamps/diodes.stamp \
+	  -i $(ECO_PART)/sized.odb eco/gcr_part_diodes.tcl eco/gcr_part_diodes.txt flow/common/pin_diodes.tcl \
+	     $(BUILD)/gcr_part/views/gcr_part.lef $(ECO_PART_SHARED) \
+	  -o $(ECO_PART)/diodes.odb \
+	  -- $(ECO_PART_STAGE) eco/gcr_part_diodes.tcl
+
+# The frozen final stage and GDS stream, on the diodes' database. The
+# frozen script reads routed.odb from its build folder, so it runs in a
+# folder of its own where that name links to that database, and its
+# results are moved up.
 ECO_PART_FINAL := $(ECO_PART)/final_stage
 
-eco-final-gcr_part: eco-size-gcr_part
+eco-final-gcr_part: eco-diodes-gcr_part
 	scripts/stamp.sh $(ECO_PART)/stamps/final.stamp \
-	  -i $(ECO_PART)/sized.odb flow/gcr_part/final.tcl scripts/stream_gds.py $(ECO_PART_SHARED) \
+	  -i $(ECO_PART)/diodes.odb flow/gcr_part/final.tcl scripts/stream_gds.py $(ECO_PART_SHARED) \
 	  -o $(ECO_PART)/final.odb $(ECO_PART)/final.v $(ECO_PART)/final.gds $(ECO_PART)/final.spef \
-	  -- sh -c 'mkdir -p $(ECO_PART_FINAL) && ln -sfn ../sized.odb $(ECO_PART_FINAL)/routed.odb && \
+	  -- sh -c 'mkdir -p $(ECO_PART_FINAL) && ln -sfn ../diodes.odb $(ECO_PART_FINAL)/routed.odb && \
 	            QT_QPA_PLATFORM=offscreen env NUM_CORES=$(ECO_PART_CORES) \
 	              scripts/run_stage.sh gcr_part $(ECO_PART_FINAL) flow/gcr_part/final.tcl && \
 	            mv $(foreach file,odb def v spef png,$(ECO_PART_FINAL)/final.$(file)) $(ECO_PART)/ && \

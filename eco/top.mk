@@ -83,6 +83,7 @@ ECO_NETLISTS := TOP_NETLIST=$(ECO_TOP)/final.v TOP_SPEF=$(ECO_TOP)/final.spef \
                 PART_NETLIST=$(ECO_PART)/final.v PART_SPEF=$(ECO_PART)/final.spef
 
 .PHONY: eco-flat_timing eco-scan_shift_sim eco-scan_shift_sim-gcr_top eco-idle_power eco-four_state_sim
+.PHONY: eco-strict_antenna
 eco-four_state_sim: eco-src
 	scripts/four_state_sim.sh --design $(ECO_TOP_DESIGN) $(ECO_CHECKS)/four_state_sim
 
@@ -100,6 +101,9 @@ eco-scan_shift_sim-gcr_top: eco-final-gcr_top
 # GHOST_WIN at 0, so no peak is suppressed, and it fails on any ghost flag.
 eco-idle_power: eco-final-gcr_top
 	env $(ECO_NETLISTS) scripts/idle_power.sh $(ECO_CHECKS)/idle_power
+
+eco-strict_antenna: eco-final-gcr_top
+	scripts/strict_antenna.sh $(ECO_TOP)/final.gds gcr_top $(ECO_CHECKS)/strict_antenna
 
 # ---------------------------------------------------------------- sign-off
 .PHONY: signoff-gcr_top_eco

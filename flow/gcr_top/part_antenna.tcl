@@ -30,6 +30,9 @@
 # a margin of 0.25 ns, and the rounds go on until the extracted setup
 # slack reaches 0.08 ns (0.042 ns here was 0.007 ns at sign-off in run
 # 96).
+#
+# The first round also puts a diode beside each SRAM pin of
+# flow/gcr_top/pin_diodes.txt (flow/common/pin_diodes.tcl).
 
 set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/repaired.odb
@@ -52,6 +55,7 @@ source flow/gcr_top/routed_procs.tcl
 # ---------------------------------------------------------------- gate areas
 source flow/gcr_top/part_gates.tcl
 annotate_part_gates $::env(PART_DB)
+source flow/common/pin_diodes.tcl
 
 # ---------------------------------------------------------------- rounds
 set setup_target 0.08e-9
@@ -84,6 +88,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_buffer_removal
   unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  if {$round == 1} {
+    set diode_nets [place_pin_diodes flow/gcr_top/pin_diodes.txt]
+  }
 
   set changed 0
   foreach inst [$block getInsts] {
@@ -133,6 +140,18 @@ if {$round > $rounds} {
 }
 
 # ---------------------------------------------------------------- checks
+foreach net $diode_nets {
+  set joined 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      incr joined
+    }
+  }
+  if {$joined == 0 || [$net getWire] eq "NULL"} {
+    error "[$net getName] lost its listed diode or its route"
+  }
+}
+puts "Listed pins with a routed diode: [llength $diode_nets]"
 check_antennas -report_file $reports/part_antenna.rpt
 check_placement -verbose
 puts "Violations after the route: [detailed_route_num_drvs]"

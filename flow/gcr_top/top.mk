@@ -87,13 +87,13 @@ repair_route-gcr_top: detail_route-gcr_top
 	python3 -c "import os; [os.remove(f) for f in os.listdir('.') if os.path.isfile(f) and not f.isprintable()]"
 
 # Antenna diodes on the partitions' inputs, with the gate areas of the
-# routed partition behind them
+# routed partition behind them, and on the listed SRAM pins
 .PHONY: part_antenna-gcr_top
 part_antenna-gcr_top: repair_route-gcr_top final-gcr_part
 	scripts/stamp.sh $(TOP_BUILD)/stamps/part_antenna.stamp \
 	  -i $(TOP_BUILD)/repaired.odb $(BUILD)/gcr_part/final.odb flow/gcr_top/part_antenna.tcl \
 	     flow/gcr_top/part_gates.tcl flow/gcr_part/antenna_table.tcl flow/gcr_top/routed_procs.tcl flow/common/extract.tcl \
-	     $(TOP_SHARED) \
+	     flow/common/pin_diodes.tcl flow/gcr_top/pin_diodes.txt $(TOP_SHARED) \
 	  -o $(TOP_BUILD)/antenna.odb $(TOP_BUILD)/part_antenna.txt \
 	  -- env PART_DB=$(BUILD)/gcr_part/final.odb $(TOP_STAGE) flow/gcr_top/part_antenna.tcl
 
