@@ -507,9 +507,9 @@ gives **SIGNOFF PASS**, 31 checks passed: setup +0.125 ns, hold
 skew at most 0.367 ns, IR drop 0.164%, power 58.20 mW, mutants 27 of 30
 and 17 of 20. The strict deck on its GDS (6 threads, about 15 minutes)
 reads at most a cumulative 239 (Metal4) at an address pin of the SRAM
-``u_rate/u_mem[3]`` (``A_ADDR[2]``, 166.7 of it on Metal3 and 65.5 on
-the SRAM's own Metal2), which the top's check counts as protected by the
-net's driver and the strict deck, which counts no driver, does not; the
+``u_rate/u_mem[3]`` (``A_ADDR[4]``, 166.7 of it on Metal3 and 65.5 on
+Metal2, most of that the SRAM's own; section 2.16 gives the cause and
+corrects the pin, first named ``A_ADDR[2]``); the
 next are 210, 209, 204, 204 and 203, within the 220 that may stand.
 ``runs/gcr_top_final.png`` is this build's final stage
 (``scripts/layout_picture.py``, via ``make final-gcr_top``). Release 1.1

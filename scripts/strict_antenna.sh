@@ -17,7 +17,6 @@ if [[ $# -ne 3 ]]; then
   echo "usage: scripts/strict_antenna.sh GDS TOP_CELL OUTPUT_FOLDER" >&2
   exit 2
 fi
-gds=$1
 top=$2
 out=$3
 mkdir -p "$out"
@@ -31,11 +30,15 @@ fail() {
 # ---------------------------------------------------------------- deck
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 kit_deck=$decks/antenna.drc
-[[ -s $gds ]] || fail "$gds is missing"
+[[ -s $1 ]] || fail "$1 is missing"
+
+# The deck opens its report relative to the layout's folder
+gds=$(realpath "$1")
+report=$(realpath "$out")/antenna.lyrdb
 [[ -s $kit_deck ]] || fail "the kit's antenna deck is missing"
 
-# Each of the three edits must find its line, or the copy would be the
-# kit's deck under another name
+# Each edit must find its line, or the copy would be the kit's deck under
+# another name
 for pattern in "area(d) > 0.16 ? 1 : 0" "{ var =>" "area(#{var})" "script_dir = "; do
   grep -qF "$pattern" "$kit_deck" || fail "the kit's deck has no line with '$pattern'"
 done
@@ -45,8 +48,11 @@ sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(
 
 # ---------------------------------------------------------------- run
 if ! timeout 3600 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" \
-       -rd report="$out/antenna.lyrdb" -rd threads="${STRICT_THREADS:-6}" > "$out/klayout.log" 2>&1; then
+       -rd report="$report" -rd threads="${STRICT_THREADS:-6}" > "$out/klayout.log" 2>&1; then
   fail "klayout stopped (see $out/klayout.log)"
 fi
+if grep -q "^ERROR" "$out/klayout.log"; then
+  fail "klayout reported an error (see $out/klayout.log)"
+fi
 
-python3 scripts/antenna_ratios.py "$out/antenna.lyrdb" | tee "$out/summary.txt"
+python3 scripts/antenna_ratios.py "$report" | tee "$out/summary.txt"
