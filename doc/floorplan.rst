@@ -375,6 +375,16 @@ A stage between the repair stage and the final stage
   +0.243 ns, hold +0.046 ns and no net over an antenna ratio, and sign-off
   read setup +0.125 ns and hold +0.046 ns (``runs/gcr_top_gaps.rst``,
   section 2.15).
+- The SRAMs' inputs need the same care for another reason. OpenROAD's
+  check leaves out an SRAM's own wire from its pin to its gate, which the
+  SRAM's LEF gives as ``ANTENNAPARTIALMETALAREA`` (about 55 of ratio on
+  Metal2), and counts the driver's diffusion from the layer where the
+  route joins it. The stricter deck found three SRAM inputs at 239, 209
+  and 204 on run 97's GDS. The stage's first round puts a diode beside
+  each pin of ``flow/gcr_top/pin_diodes.txt`` (``flow/common/pin_diodes.tcl``),
+  one row past the SRAM's pin-edge keep-out, and the deck's largest ratio
+  on the top fell to 210 (run 98, ``runs/gcr_top_gaps.rst``, section
+  2.16).
 - The ECO build runs a stage of its own on the relinked top with the ECO
   partition's gate areas (``eco/gcr_top_antenna.tcl``): it only places and
   routes the diodes that the ECO partition's new gates need, with every

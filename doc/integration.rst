@@ -442,8 +442,9 @@ RTL).
 The physical ECO on the frozen partition database (``make eco-gcr_part``,
 four threads) compares the frozen and patched netlists endpoint by
 endpoint, copies the changed registers' fan-in cones into the database,
-places the new cells, repairs timing, routes, and then resizes cells on
-the extracted wires (run K). Every frozen net that it reuses for a new one
+places the new cells, repairs timing, routes, resizes cells on the
+extracted wires (run K), and puts diodes beside three listed pins (run L,
+section 11). Every frozen net that it reuses for a new one
 is proved equal with ABC. Sign-off's frozen check finds no change outside
 the detectors, the link sender and the window control, with the outline,
 pins, pin order and SRAM placement kept, and the abstract keeps the frozen
@@ -451,14 +452,14 @@ extent. Its whole sign-off run is SIGNOFF OPEN on one item, the goal of at
 most 2,400 added cells, so it is not signed off. Table 12 gives its
 figures. The record is ``runs/gcr_part_eco.rst``.
 
-.. table:: Table 12. ECO partition, run K
+.. table:: Table 12. ECO partition, run L
 
    ==========================  ==============================================
    Figure                      Value
    ==========================  ==============================================
    Cells added                 3,579 (goal at most 2,400)
    Cells removed               1,370
-   Setup, slow corner          +0.033 ns
+   Setup, slow corner          +0.018 ns (run K +0.033 ns)
    Hold                        +0.069 ns
    Equivalence                 pass, 3,064 registers
    Retroreflector case         0 ghost records, 16 flagged, on the final
@@ -478,8 +479,8 @@ misses (section 11). Run 85 built it on the three-gap top; the record is
 
 Table 13 lists what is open. The record of each is in ``runs/`` and the
 pending rows in ``signoff/pending``. The top passes its whole sign-off
-run (run 97, SIGNOFF PASS, ``runs/gcr_top_gaps.rst`` section 2.15): setup
-+0.125 ns, hold +0.046 ns, every port buffered, no pin over a slew,
+run (run 98, SIGNOFF PASS, ``runs/gcr_top_gaps.rst`` section 2.16): setup
++0.133 ns, hold +0.046 ns, every port buffered, no pin over a slew,
 capacitance or fanout limit, no net over an antenna ratio, DRC 0 and LVS
 clean.
 
@@ -497,23 +498,24 @@ clean.
    Strict antenna deck     The kit's antenna deck, made stricter so that a net counts as
                            protected only where a diode cell joins it at or below the
                            layer checked, and never by its driver (the copy that
-                           ``signoff help closing`` gives, section ihp-sg13g2),
-                           reads on run 97's top GDS a cumulative ratio of at most 239
-                           (limit 200; up to 220 may stand): at the SRAM
-                           ``u_rate/u_mem[3]``'s ``A_ADDR[2]``, 65.5 of it on the
-                           SRAM's own Metal2, which the top's check counts as
-                           protected by the net's driver. The next are 210, 209, 204,
-                           204 and 203. Run 96's GDS read 585 and 219 behind partition
-                           inputs, which run 97's partition-input diodes removed. On
-                           the partition's own GDS (run 78) the worst is a cumulative
-                           210 on Metal4 (169 of it on Metal3). On the ECO top's GDS
-                           (run 97) the same deck reads 242 (Metal4) and 228 (Metal3)
-                           at two gates inside partition 2's ECO partition, 94 and 484
-                           um from its pin edge, besides the SRAM's 239; the ECO
-                           partition's GDS alone was not run. Sign-off's antenna
-                           check passes
+                           ``signoff help closing`` gives, section ihp-sg13g2), runs as
+                           the own check ``make strict_antenna`` and
+                           ``eco-strict_antenna``, which fail over a cumulative ratio
+                           of 220 (limit 200; up to 220 may stand). On the top's GDS
+                           (run 98) the largest is 210.3, at the store clock pin of
+                           line 1's SRAM inside the frozen partition, then 203.6 and
+                           202.8 at the first cells behind the input ports
+                           ``smp_data[236]`` and ``smp_data[226]``. On the ECO top's
+                           GDS (run 99) only those two ports' gates are over 200. Run
+                           97 had read 239 at ``u_rate/u_mem[3]``'s ``A_ADDR[4]`` and,
+                           inside the ECO partition, 242 and 228 at the store SRAMs'
+                           ``A_ADDR[6]``: OpenROAD's check leaves out the SRAM's own
+                           wire to its gate, which its LEF gives as
+                           ``ANTENNAPARTIALMETALAREA``, and counts the driver, so runs
+                           98 and 99 put diodes beside the listed pins. Sign-off's
+                           antenna check passes
    ======================  ==============================================================
 
 The partition itself passes its whole sign-off run (SIGNOFF PASS). A chip
 that takes this build can use the partition's views and abstract; the
-top's layout is routed, clean and signed off (run 97).
+top's layout is routed, clean and signed off (run 98).

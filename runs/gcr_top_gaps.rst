@@ -458,8 +458,8 @@ of 20. On its netlists flat timing passes (setup +0.194 ns, hold
 +0.042 ns), the scan shift run passes on every chain, and the idle power
 is 14.82% of the sustained workload's (8.096 mW against 54.65 mW; limit
 15%). The routed top's picture ``runs/gcr_top_final.png`` was run
-96's final stage (``scripts/layout_picture.py``) and is run 97's since
-(section 2.15).
+96's final stage (``scripts/layout_picture.py``), then run 97's and run
+98's (sections 2.15 and 2.16).
 
 2.15 Run 97, diodes on the partitions' inputs
 ---------------------------------------------
@@ -511,15 +511,77 @@ reads at most a cumulative 239 (Metal4) at an address pin of the SRAM
 Metal2, most of that the SRAM's own; section 2.16 gives the cause and
 corrects the pin, first named ``A_ADDR[2]``); the
 next are 210, 209, 204, 204 and 203, within the 220 that may stand.
-``runs/gcr_top_final.png`` is this build's final stage
-(``scripts/layout_picture.py``, via ``make final-gcr_top``). Release 1.1
+Run 97's final stage gave ``runs/gcr_top_final.png`` until run 98
+replaced it (``scripts/layout_picture.py``, via ``make final-gcr_top``). Release 1.1
 signed this build off again on a clean tree (``runs/release.rst``).
 
+
+2.16 Run 98, diodes beside three SRAM pins
+-------------------------------------------
+
+The strict deck's gate at 239 on run 97's GDS lies inside the SRAM
+``u_rate/u_mem[3]``, 40 um above its pin edge. OpenROAD's verbose antenna
+report on run 97's final database gives the per-layer ratios of the top's
+own wires, and those equal the deck's at the input ``A_ADDR[4]`` (166.69
+on Metal3, 6.16 on Metal4); section 2.15 had named ``A_ADDR[2]``, the
+pin nearest the gate. Of the 239, 65.5 is Metal2, nearly all of it the
+SRAM's own wire to its gate, which the SRAM's LEF gives as
+ANTENNAPARTIALMETALAREA and OpenROAD's check does not add. OpenROAD also
+counts the driver's diffusion from Metal3 on, where the route joins it
+(137.9 at Metal3 against a required 80,616), while the deck counts no
+driver. The next two gates, at 209.0 and 204.1, are ``A_DIN[3]`` and
+``A_DIN[53]`` of ``u_rate/u_mem[0]`` in the same way. The two at 203.6
+and 202.8 are the first cells behind the input ports ``smp_data[236]``
+and ``smp_data[226]``, where a diode would join the port's own net; they
+stay, within 220.
+
+Run 98 puts an ``sg13g2_antennanp`` beside each of the three SRAM pins of
+``flow/gcr_top/pin_diodes.txt`` in the first round of the
+partition-antenna stage (``flow/common/pin_diodes.tcl``), and the round's
+router joins it with the other nets that the round changed. The
+legalizer placed the diodes one row past each SRAM's pin-edge keep-out,
+at most 14 um along it. The rest of the stage repeated run 97: 51 nets
+over a ratio with the partitions' gates, 87 and 3 diodes, and a second
+round with none.
+
+The stricter deck is now an own check, ``make strict_antenna``
+(``scripts/strict_antenna.sh``, which writes the deck's copy from the
+kit's with the edits of the sign-off command's notes, and
+``scripts/antenna_ratios.py``). It fails on a gate over 220 or a marker of
+another rule. On run 97's report it fails (239.3), and its first run
+failed on a report that the deck had written into the layout's folder.
+
+.. table:: Table 1. Runs 97 and 98
+
+   ============================================  ============  ============
+   Figure                                        Run 97        Run 98
+   ============================================  ============  ============
+   Stage's second extraction: setup, hold (ns)   +0.243,       +0.208,
+                                                 +0.046        +0.046
+   Sign-off setup, hold (ns)                     +0.125,       +0.133,
+                                                 +0.046        +0.046
+   Port skew, ``clk_smp`` and ``hclk`` (ns)      at most       0.326, 0.375
+                                                 0.367
+   Power, typical corner (mW)                    58.20         58.20
+   IR drop                                       0.164%        0.165%
+   LVS instances compared                        39,763        39,764
+   Strict deck, largest cumulative ratio         239.3         210.3
+   ============================================  ============  ============
+
+Sign-off of run 98 (``make signoff-gcr_top`` with ``--record`` and seven
+threads, at commit 8b98eba) gives **SIGNOFF PASS**, 30 checks passed, with
+DRC 0 over 862 rules, no net over an antenna ratio, no pin over a slew,
+capacitance or fanout limit, and mutants 27 of 30 and 17 of 20. The
+strict deck on its GDS (six threads, 11 minutes) reads 210.3 at the
+store clock pin of the partition's line 1 SRAM (in the partition's own
+layout, run 78, as before) and the two port gates, and passes.
+``runs/gcr_top_final.png`` is run 98's final stage
+(``scripts/layout_picture.py``, via ``make final-gcr_top``).
 
 3. Results
 ==========
 
-.. table:: Table 1. Runs 71 to 77 at the global-route stage
+.. table:: Table 2. Runs 71 to 77 at the global-route stage
 
    ===  ====================================  ========  ========  =======  =======  ========
    Run  Change                                First     Second    Setup    Hold     Wire

@@ -235,6 +235,15 @@ that stage, and area is the standard-cell area without fill.
    97   gcr_top   Diodes with a setup round to a   final     +0.125  0.000   +0.046           0                gcr_top_gaps.rst
                   0.25 ns margin; whole sign-off:
                   SIGNOFF PASS
+   98   gcr_top   Diodes beside three SRAM pins    final     +0.133  0.000   +0.046           0                gcr_top_gaps.rst
+                  in the partition-antenna stage;
+                  whole sign-off: SIGNOFF PASS
+   99   gcr_part  ECO run L: diodes beside three   final     +0.018  0.000   +0.069           0                gcr_part_eco.rst
+                  listed pins; whole sign-off:
+                  SIGNOFF OPEN on added cells
+   99   gcr_top   ECO top on runs 98 and L; whole  final     +0.134  0.000   +0.047           0                gcr_top_eco.rst
+                  sign-off: SIGNOFF OPEN on
+                  mutants and levels
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
@@ -243,7 +252,7 @@ stopped. Run 63's slack is sign-off's, on its own extraction of the
 final database, with setup at the slow corner and hold at the worst
 corner.
 The sign-off figures of the routed runs are in their records. Runs 78,
-84, 85, 86, 91, 96, 97a and 97 give sign-off's slack; runs 79 to 83, 90 and 93
+84, 85, 86, 91, 96, 97a, 97, 98 and 99 give sign-off's slack; runs 79 to 83, 90 and 93
 to 95 give the repair stage's own, on its extraction with sign-off's corner factors and
 with the test pins free, and run 80's is its second round's start. Runs
 87, 88 and 89 give the global route's congested tiles (run 89: trial i's

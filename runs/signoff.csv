@@ -31,38 +31,38 @@ gcr_part_eco,bench_retro_window0_flagged_records,0
 gcr_part_eco,bench_retro_window0_ghost_records,32
 gcr_part_eco,bench_workload_from_ns,960
 gcr_part_eco,bench_workload_to_ns,80933
-gcr_part_eco,cell_area_um2,415670
+gcr_part_eco,cell_area_um2,415686
 gcr_part_eco,core_area_um2,769532
 gcr_part_eco,die_area_um2,784610
 gcr_part_eco,excepted_endpoints,0
 gcr_part_eco,exceptions,4
-gcr_part_eco,hold_slack_ns,0.069422
+gcr_part_eco,hold_slack_ns,0.069352
 gcr_part_eco,period_ns,7.5
-gcr_part_eco,power_mw,10.6589
-gcr_part_eco,setup_slack_ns,0.0331
+gcr_part_eco,power_mw,10.6588
+gcr_part_eco,setup_slack_ns,0.018062
 gcr_part_eco,synth_cells,18784
 gcr_part_eco,timed_endpoints,12900
-gcr_part_eco,wire_length_um,1.13783e+06
+gcr_part_eco,wire_length_um,1.13784e+06
 gcr_top,bench_idle_from_ns,2310
 gcr_top,bench_idle_to_ns,32551
 gcr_top,bench_profile_cycles,256
 gcr_top,bench_record_latency,60
 gcr_top,bench_workload_from_ns,960
 gcr_top,bench_workload_to_ns,80933
-gcr_top,cell_area_um2,438237
+gcr_top,cell_area_um2,438254
 gcr_top,core_area_um2,4.17306e+06
 gcr_top,die_area_um2,4.26747e+06
 gcr_top,die_aspect_ratio,1.20536
 gcr_top,excepted_endpoints,614
 gcr_top,exceptions,16
-gcr_top,hold_slack_ns,0.045927
+gcr_top,hold_slack_ns,0.045953
 gcr_top,max_delays_ns,7.5
 gcr_top,period_ns,7.5
-gcr_top,power_mw,58.1958
-gcr_top,setup_slack_ns,0.124552
+gcr_top,power_mw,58.1954
+gcr_top,setup_slack_ns,0.1333
 gcr_top,synth_cells,15555
 gcr_top,timed_endpoints,20280
-gcr_top,wire_length_um,1.89679e+06
+gcr_top,wire_length_um,1.89655e+06
 gcr_top_eco,bench_edges_flagged_records,72
 gcr_top_eco,bench_edges_ghost_records,35
 gcr_top_eco,bench_lines_flagged_records,40
@@ -77,17 +77,17 @@ gcr_top_eco,bench_retro_window0_flagged_records,0
 gcr_top_eco,bench_retro_window0_ghost_records,32
 gcr_top_eco,bench_workload_from_ns,960
 gcr_top_eco,bench_workload_to_ns,80933
-gcr_top_eco,cell_area_um2,438286
+gcr_top_eco,cell_area_um2,438303
 gcr_top_eco,core_area_um2,4.17306e+06
 gcr_top_eco,die_area_um2,4.26747e+06
 gcr_top_eco,die_aspect_ratio,1.20536
 gcr_top_eco,excepted_endpoints,614
 gcr_top_eco,exceptions,16
-gcr_top_eco,hold_slack_ns,0.045929
+gcr_top_eco,hold_slack_ns,0.04721
 gcr_top_eco,max_delays_ns,7.5
 gcr_top_eco,period_ns,7.5
-gcr_top_eco,power_mw,59.7006
-gcr_top_eco,setup_slack_ns,0.124829
+gcr_top_eco,power_mw,59.6996
+gcr_top_eco,setup_slack_ns,0.133588
 gcr_top_eco,synth_cells,15555
 gcr_top_eco,timed_endpoints,20312
-gcr_top_eco,wire_length_um,1.89698e+06
+gcr_top_eco,wire_length_um,1.89663e+06
