@@ -388,9 +388,11 @@ ECO build on run 63's routed top, whose route had stopped with violations.
 On the three-gap top ``make handoff`` wrote all 14 files again from the ECO
 build of run 85 (``PASS handoff: 14 views from build/eco in
 build/handoff``), once more from the ECO build of run 96, whose frozen
-top gives SIGNOFF PASS (same message), and for release 1.1 from the ECO
+top gives SIGNOFF PASS (same message), for release 1.1 from the ECO
 build of run 97, with the partition's LEF carrying its inputs' gate areas
-(section 7). The open items are in section 11.
+(section 7), and for release 1.2 from the ECO build of run 99 (same
+message; gate areas on 139 of 139 input pins). The open items are in
+section 11.
 
 9. Idle power
 =============
@@ -424,7 +426,10 @@ always-on set's power.
 
 The first routed top (run 23) gave 55.9 mW, 6.87 mW and 12.3%. Run 97's
 netlists, signed off in release 1.1, give 8.098 mW against 54.648 mW
-(14.82%, as run 96) and, in the ECO build, 14.40% (8.100 mW against 56.246 mW).
+(14.82%, as run 96) and, in the ECO build, 14.40% (8.100 mW against
+56.246 mW). Run 98's, signed off in release 1.2, give 8.098 mW against
+54.647 mW (14.82%) and, in the ECO build of run 99, 14.40% (8.100 mW
+against 56.244 mW).
 
 10. ECO record
 ==============

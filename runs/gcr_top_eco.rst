@@ -229,3 +229,28 @@ takes from the DEF), so the timing that that stage prints (hold -0.031
 ns on ``u_seq/count[10]``) is read on partly unannotated nets and is not
 a figure of this build; sign-off extracts the layout itself and reads
 hold +0.046 ns. The frozen top's final stage gives no such warning.
+
+9. The ECO top on run 98's top (release 1.2)
+============================================
+
+Run 98 put diodes beside three SRAM inputs of the frozen top, and run L
+beside two store SRAM inputs and one buffer of the ECO partition
+(``runs/gcr_top_gaps.rst``, section 2.16, and ``runs/gcr_part_eco.rst``,
+section 3.12). The ECO top was relinked on both (run 99, ``make
+eco-final-gcr_top``, eight threads, 9 minutes). Its antenna stage again
+found 3 nets over a ratio with the ECO partition's gates and placed 7
+and then 2 diodes, and the route ended with 0 violations.
+
+Its whole sign-off run for release 1.2 (``make signoff-gcr_top_eco
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=7``) passes 29 checks, the frozen
+check among them with 0 changes in ports, outline, pins, pin order and
+placement, slack (setup +0.134 ns, hold +0.047 ns), antennas, DRC, LVS
+and the gate-level runs with the retroreflector case (0 ghost records,
+16 flagged); power is 59.70 mW. It is SIGNOFF OPEN on mutants (25 of 30
+over all modules, 18 of 20 in control logic) and on levels, as in
+release 1.1. The stricter antenna deck on its GDS reads only the two
+port gates over 200 (203.6 and 202.8); run 97's ECO top had read 242 and
+228 inside the ECO partition and 239 at the top. The ECO build's own
+checks pass: the four-state run, the scan shift run (20 chains, 16,128
+flops), flat timing (setup +0.101 ns, hold +0.041 ns) and idle power
+(14.40%, 8.100 mW against 56.244 mW).

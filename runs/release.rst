@@ -1,13 +1,134 @@
 ..
    ==========================================================================
-   release.rst : releases 1.1 and 1.0, their builds and sign-off runs
+   release.rst : releases 1.2, 1.1 and 1.0, their builds and sign-off runs
    ==========================================================================
+
+============================
+Release 1.2 (runs 98 and 99)
+============================
+
+1.1 What was run
+================
+
+Release 1.2 is commit 1b0c0ed. Its build inputs are those of commit
+49a7cfb: run 98's top, with diodes beside three SRAM inputs in the
+partition-antenna stage (``runs/gcr_top_gaps.rst``, section 2.16), the
+ECO partition of run 99 (run L, with diodes beside three listed pins,
+``runs/gcr_part_eco.rst``, section 3.12), and the ECO top relinked on
+both. The partition's stages were current and were not run again.
+
+Each target of ``make signoff`` was run with ``SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=7``: ``signoff-gcr_top`` from 8b98eba, whose pending rows
+name runs L and 99, and then ``signoff-gcr_part``; beside the second,
+``signoff-gcr_part_eco`` and then ``signoff-gcr_top_eco``. Commit
+49a7cfb, made while the top's run went on, changes only the stricter
+antenna check's script, which sign-off does not read. The ECO runs were
+made one after the other, so that the ECO top's levels check read a
+finished partition report. ``make checks``
+and the ECO build's own checks ran beside them. The working tree held
+edits of the run records, which sign-off does not read either.
+``make -j4 release SIGNOFF_CORES=3`` then ran the release bars on the
+four configurations at 1b0c0ed, a clean tree that adds the records
+(section 1.4).
+
+1.2 Verdicts
+============
+
+.. table:: Table 1. Sign-off of release 1.2
+
+   ==============  ==============================================  ========================
+   Configuration   Whole sign-off run, with --record                Release bars
+   ==============  ==============================================  ========================
+   gcr_part        SIGNOFF PASS, 29 checks                          SIGNOFF PASS
+   gcr_part_eco    SIGNOFF OPEN: goals (cells_added 3,579 against   SIGNOFF FAIL: goals
+                   at most 2,400)
+   gcr_top         SIGNOFF PASS, 30 checks                          SIGNOFF PASS
+   gcr_top_eco     SIGNOFF OPEN: mutants (25 of 30 over all         SIGNOFF FAIL: mutants,
+                   modules, 85% needed) and levels (the ECO         levels
+                   partition is open); 29 checks pass
+   ==============  ==============================================  ========================
+
+The partition and the top are signed off. The ECO build is not, for the
+reasons of release 1.1: its partition adds more cells than its goal, and
+the ECO top's mutant draw over all modules has five survivors for which
+no port-level test was found (``doc/design_review.rst``, table 7).
+
+1.3 Figures
+===========
+
+.. code-block:: text
+
+   gcr_top      setup +0.133 ns, hold +0.046 ns; antenna 0 nets; routing 0
+                violations; DRC 862 rules, 0 results; LVS 39,764
+                instances compared, clean; electrical 0 pins over;
+                port skew 0.326 ns (clk_smp), 0.375 ns (hclk); IR drop
+                0.132% (VDD), 0.165% (VSS); power 58.20 mW; mutants 27
+                of 30 and 17 of 20
+   gcr_top_eco  setup +0.134 ns, hold +0.047 ns; frozen ports, outline,
+                pins, pin order and placement unchanged; retroreflector
+                case 0 ghost records, 16 flagged; power 59.70 mW;
+                mutants 25 of 30 and 18 of 20
+   gcr_part     setup +0.446 ns, hold +0.077 ns (run 17's and 78's)
+   gcr_part_eco setup +0.018 ns, hold +0.069 ns, cells_added 3,579
+
+The own checks:
+
+.. code-block:: text
+
+   PASS four_state_sim: 0 unknown values in 5475 clk_smp and 4105 hclk
+        edges after reset, 8 pairs, 66 records (frozen and ECO RTL)
+   PASS latency: worst 10 cycles, limit 13
+   PASS gate_bench: 4665 clk_smp and 3499 hclk idle cycles checked
+   PASS scan_shift_sim gcr_top: 20 chains, 15480 flops, 13 lockup latches
+        (ECO build: 16128 flops); gcr_part: 4 chains, 2902 flops (ECO
+        partition: 3064)
+   PASS flat_timing: setup +0.284 ns (func, slow), hold +0.039 ns (ECO
+        build: +0.101 ns, +0.041 ns), 0 of 4 sessions failing
+   PASS idle_power: 14.82%, 8.098 mW against 54.647 mW (ECO build:
+        14.40%, 8.100 mW against 56.244 mW), limit 15%
+   PASS strict_antenna: largest cumulative ratio 210.3, none over 220
+        (ECO build: 203.6)
+   PASS check-gcr_part and check-gcr_top: floorplan, scan and placement
+   PASS handoff: 14 views from build/eco in build/handoff (gate areas on
+        139 of 139 partition input pins)
+
+1.4 Release bars
+================
+
+``make -j4 release SIGNOFF_CORES=3`` ran the release bars on the four
+configurations side by side, each in its own folder under
+``build/signoff/release``, on a clean tree at 1b0c0ed. Under the release
+bars an open item fails, so every pending item turns into a failure:
+
+.. code-block:: text
+
+   SIGNOFF PASS gcr_part: 30 passed; not applicable: frozen, rebuilt,
+                levels, faults
+   SIGNOFF PASS gcr_top: 31 passed; not applicable: frozen, rebuilt,
+                faults
+   SIGNOFF FAIL gcr_part_eco (not signed off): 30 passed; failed: goals;
+                not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL gcr_top_eco (not signed off): 30 passed; failed:
+                mutants, levels; not applicable: rebuilt, faults
+
+The record check compared each run's figures with ``runs/signoff.csv`` as
+committed and passed at every level. The partition and the top meet the
+release bars; the ECO build does not.
+
+1.5 Not run
+===========
+
+The kit's extra DRC rules were not run, as the sign-off runs print,
+because the design has over 10,000 cells. The stricter antenna deck ran
+on the top's and the ECO top's GDS, which hold the partitions' layouts,
+and not on a partition's GDS alone. No better test was written for the
+ECO top's mutant survivors, and no smaller patch for the ECO partition.
 
 ====================
 Release 1.1 (run 97)
 ====================
 
-1.1 What was run
+2.1 What was run
 ================
 
 Release 1.1 is commit 0ed70e5. It holds run 97's top, with antenna diodes
@@ -33,7 +154,7 @@ build's own checks (``eco-four_state_sim``, ``eco-scan_shift_sim``,
 ``eco-flat_timing``, ``eco-idle_power``) ran on 0ed70e5. The other
 configurations read nothing that 0ed70e5 changed. ``make handoff`` then
 wrote the hand-off views from the ECO build, and ``make release`` ran the
-release bars on all four configurations (section 1.4).
+release bars on all four configurations (section 2.4).
 
 A first attempt on a clone of the repository in another folder, sharing
 the build folder, was stopped within a minute: the synthesis stamp covers
@@ -42,7 +163,7 @@ began to synthesize the partition again. Synthesis in the project's own
 folder then wrote the same netlist, and the stamps that follow it were
 current again.
 
-1.2 Verdicts
+2.2 Verdicts
 ============
 
 .. table:: Table 1. Sign-off of release 1.1
@@ -64,7 +185,7 @@ partition adds more cells than its goal, and the ECO top's mutant draw
 over all modules has five survivors for which no port-level test was
 found (``doc/design_review.rst``, table 7).
 
-1.3 Figures
+2.3 Figures
 ===========
 
 .. code-block:: text
@@ -102,13 +223,13 @@ The own checks:
    PASS check-gcr_part and check-gcr_top: floorplan, scan and placement
    PASS handoff: 14 views from build/eco in build/handoff
 
-1.4 Release bars
+2.4 Release bars
 ================
 
 ``make -j4 release SIGNOFF_CORES=3`` ran the release bars on the four
 configurations side by side, each in its own folder under
 ``build/signoff/release``, at commit a7229f3, which adds the records of
-section 1.3 to 0ed70e5. Under the release bars an open item fails, so
+section 2.3 to 0ed70e5. Under the release bars an open item fails, so
 every pending item turns into a failure:
 
 .. code-block:: text
@@ -126,7 +247,7 @@ The record check compared each run's figures with ``runs/signoff.csv`` as
 committed and passed at every level. The partition and the top meet the
 release bars; the ECO build does not.
 
-1.5 Not run
+2.5 Not run
 ===========
 
 The kit's extra DRC rules were not run, as the sign-off runs print,

@@ -15,25 +15,27 @@ the AHB-Lite register file.
 
 ## Where it stands
 
-**Release 1.1 (commit 0ed70e5, run 97): the partition `gcr_part` and the
-top `gcr_top` give SIGNOFF PASS; the ECO build does not.** The top, on a
-floorplan with three gaps in its SRAM band, buffers every port and drives
-its long nets from placement on, its repair stage on extracted wires
-splits far loads and sizes the port buffers, and a last stage puts
-antenna diodes on the partitions' inputs with the gate areas of the
-routed partition behind them (runs 87 to 97, `runs/gcr_top_gaps.rst`
-sections 2.13 to 2.15). Its whole sign-off run in release 1.1 passes all
-30 checks that apply: setup +0.125 ns, hold +0.046 ns, DRC, LVS,
-antennas, electrical, clocks, IR drop, power, equivalence, the gate-level
-runs and mutants. The ECO partition is open on its goal of added cells,
-and the ECO top on its mutants (25 of 30) and levels.
+**Release 1.2 (commit 1b0c0ed, runs 98 and 99): the partition `gcr_part`
+and the top `gcr_top` give SIGNOFF PASS; the ECO build does not.** The
+top, on a floorplan with three gaps in its SRAM band, buffers every port
+and drives its long nets from placement on, its repair stage on extracted
+wires splits far loads and sizes the port buffers, and a last stage puts
+antenna diodes on the partitions' inputs, with the gate areas of the
+routed partition behind them, and beside three SRAM inputs that a
+stricter antenna deck read over the limit (runs 87 to 98,
+`runs/gcr_top_gaps.rst` sections 2.13 to 2.16). Its whole sign-off run in
+release 1.2 passes all 30 checks that apply: setup +0.133 ns, hold
++0.046 ns, DRC, LVS, antennas, electrical, clocks, IR drop, power,
+equivalence, the gate-level runs and mutants. The ECO partition is open
+on its goal of added cells, and the ECO top on its mutants (25 of 30) and
+levels.
 
 | Configuration | Whole sign-off run | Run |
 |---|---|---|
-| `gcr_part` | SIGNOFF PASS (setup +0.446 ns, hold +0.077 ns) | release 1.1 run at commit 1def4d6, on run 78's build (`make` from an empty build folder at aa50cc7) |
-| `gcr_part_eco` | SIGNOFF OPEN: cells added above the goal of 2,400 | release 1.1 run at 1def4d6, on run 78's ECO build (run K's stages) |
-| `gcr_top` | SIGNOFF PASS (setup +0.125 ns, hold +0.046 ns; 30 checks passed) | release 1.1 run at 1def4d6, run 97's build |
-| `gcr_top_eco` | SIGNOFF OPEN: mutants (25 of 30), levels (the ECO partition is open); 29 checks pass, slack, frozen, DRC and LVS among them | release 1.1 run at 0ed70e5, run 97's ECO build |
+| `gcr_part` | SIGNOFF PASS (setup +0.446 ns, hold +0.077 ns) | release 1.2 run at commit 49a7cfb, on run 78's build (`make` from an empty build folder at aa50cc7) |
+| `gcr_part_eco` | SIGNOFF OPEN: cells added above the goal of 2,400 | release 1.2 run at 49a7cfb, run 99's ECO partition (run L) |
+| `gcr_top` | SIGNOFF PASS (setup +0.133 ns, hold +0.046 ns; 30 checks passed) | release 1.2 run from 8b98eba, run 98's build |
+| `gcr_top_eco` | SIGNOFF OPEN: mutants (25 of 30), levels (the ECO partition is open); 29 checks pass, slack, frozen, DRC and LVS among them | release 1.2 run at 49a7cfb, run 99's ECO build |
 
 RTL freeze: the RTL of both levels is frozen at commit 51ecaa4. From there
 on an RTL change needs a reason from a report, a review or a failing test,
@@ -42,26 +44,29 @@ written in its commit. The ghost-suppression ECO is specified in
 frozen partition database (`runs/gcr_part_eco.rst`) and, through the ECO
 partition's views, to the routed top (`runs/gcr_top_eco.rst`).
 
-Release 1.1 is commit 0ed70e5 (`runs/release.rst`, section 1): `make
-signoff`'s runs with `--record` on a clean tree, the release bars on each
-configuration (at a7229f3, which adds the records), and the hand-off
-views. In it the partition and the top give SIGNOFF PASS and pass the
-release bars; the ECO partition and the ECO top give SIGNOFF OPEN and
-fail the release bars on their open items, so not every level is signed
-off. Release 1.0 (commit 2b7b375) signed
-off only the partition, on the column floorplan of run 63.
+Release 1.2 is commit 1b0c0ed (`runs/release.rst`, section 1): `make
+signoff`'s runs with `--record` at its build inputs (49a7cfb), the
+release bars on each configuration on a clean tree at 1b0c0ed, which adds
+the records, and the hand-off views. In it the partition and the top give
+SIGNOFF PASS and pass the release bars; the ECO partition and the ECO
+top give SIGNOFF OPEN and fail the release bars on their open items, so
+not every level is signed off. Release 1.1 (commit 0ed70e5, run 97) had
+the same verdicts without the SRAM-pin diodes. Release 1.0 (commit
+2b7b375) signed off only the partition, on the column floorplan of run
+63.
 
 ## What is closed and what is open
 
 Closed:
 - The partition `gcr_part`: SIGNOFF PASS, rebuilt from an empty build
   folder in run 78 with the figures of run 17.
-- The top `gcr_top`: SIGNOFF PASS in release 1.1 (run 97's build), with
+- The top `gcr_top`: SIGNOFF PASS in release 1.2 (run 98's build), with
   every port buffered, no pin over a slew, capacitance or fanout limit, no
   net over an antenna ratio, DRC 0 and LVS clean; flat timing across both
-  levels passes on its netlists (+0.284 ns, +0.039 ns).
+  levels passes on its netlists (+0.284 ns, +0.039 ns), and the stricter
+  antenna deck reads no gate over 220 on its GDS.
 - The ghost-suppression ECO of the partition: it passes every check of its
-  sign-off but the goal of added cells (setup +0.033 ns, hold +0.069 ns,
+  sign-off but the goal of added cells (setup +0.018 ns, hold +0.069 ns,
   equivalence, the frozen outline, pins and SRAM placement, DRC, LVS and the
   retroreflector cases on the RTL and the final netlist; the case fails on
   the frozen RTL, as it must).
@@ -73,9 +78,11 @@ Open (each in `signoff/pending` with its figure and cause):
   needed); the survivors are listed in `doc/design_review.rst`, table 7.
 - Weaknesses outside sign-off (`doc/integration.rst`, section 11): a
   stricter copy of the kit's antenna deck, which counts no driver as
-  protection, reads a cumulative ratio of 239 (limit 200, up to 220 may
-  stand) at one SRAM address pin on run 97's top GDS; the 585 behind a
-  partition input on run 96's GDS is gone.
+  protection (`make strict_antenna`), reads cumulative ratios of 210.3,
+  203.6 and 202.8 on run 98's top GDS (limit 200, up to 220 may stand):
+  one at an SRAM clock pin inside the frozen partition and two behind
+  input ports. The 585 behind a partition input (run 96) and the 239,
+  242 and 228 at SRAM inputs (run 97) are gone.
 
 ## Status
 
@@ -85,37 +92,38 @@ Run records are in `runs/`; `runs/runs.rst` lists every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | release 1.1 (commit 1def4d6), run 78's build |
-| Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF OPEN: cells added 3,579 against 2,400 | release 1.1 (commit 1def4d6), run 78's build |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS (run 97a, diodes alone: setup -0.022 ns; run 91: SIGNOFF FAIL on one antenna net) | release 1.1 (commit 1def4d6), run 97 |
-| Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30, levels (the ECO partition is open) | release 1.1 (commit 0ed70e5), run 97 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | release 1.2 (commit 49a7cfb), run 78's build |
+| Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF OPEN: cells added 3,579 against 2,400 | release 1.2 (commit 49a7cfb), run 99 (run L) |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS (run 97a, diodes alone: setup -0.022 ns; run 91: SIGNOFF FAIL on one antenna net) | release 1.2 (from commit 8b98eba), run 98 |
+| Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30, levels (the ECO partition is open) | release 1.2 (commit 49a7cfb), run 99 |
 | `clk_smp` setup, partition | slack >= 0 at 7.5 ns | +0.446 ns | run 78 (run 17's figure) |
 | Hold, partition | slack >= 0 | +0.077 ns | run 78 |
 | Partition power, typical corner | | 10.29 mW | run 78 |
-| ECO partition setup and hold | slack >= 0 | +0.033 ns, +0.069 ns | run 78 |
-| Top setup, routed | slack >= 0 at 7.5 ns | +0.125 ns (run 96: +0.007 ns; run 85: -0.212 ns) | release 1.1, run 97 |
-| Top hold, routed | slack >= 0 | +0.046 ns | release 1.1, run 97 |
-| Top slew and capacitance | Liberty and SDC limits | no pin over slew, capacitance or fanout (run 91: 2 over slew; run 85: 3 over slew and 7 over capacitance) | release 1.1, run 97 |
-| Top ports with a buffer | every port | every port (run 85: 101 without) | release 1.1, run 97 |
-| Top detailed route | 0 violations | 0 after the repair and partition-antenna stages' routes (12 after the detailed route's 19 passes) | release 1.1, run 97 |
-| Top antennas | no net over its ratio | 0, with the partitions' gates counted from run 97 on (run 91: `hsize[1]`, Metal2, 562.56 against 200) | release 1.1, run 97 |
-| Top DRC and LVS, partitions as black boxes | clean | clean: 0 DRC results over 862 rules; LVS 0 opens, 0 shorts, 39,763 instances compared | release 1.1, run 97 |
-| Top port skew and clock slew | 0.5 ns, Liberty | pass (port skew at most 0.367 ns, clock slew 63 ps) | release 1.1, run 97 |
-| Top power, typical corner, sustained workload | | 58.20 mW | release 1.1, run 97 |
-| Static IR drop, top | 1.5% | 0.132% (VDD), 0.164% (VSS), fed at the 40 TopMetal2 pin shapes of each supply | release 1.1, run 97 |
+| ECO partition setup and hold | slack >= 0 | +0.018 ns, +0.069 ns (run K: +0.033 ns) | release 1.2, run 99 |
+| Top setup, routed | slack >= 0 at 7.5 ns | +0.133 ns (run 97: +0.125 ns; run 96: +0.007 ns; run 85: -0.212 ns) | release 1.2, run 98 |
+| Top hold, routed | slack >= 0 | +0.046 ns | release 1.2, run 98 |
+| Top slew and capacitance | Liberty and SDC limits | no pin over slew, capacitance or fanout (run 91: 2 over slew; run 85: 3 over slew and 7 over capacitance) | release 1.2, run 98 |
+| Top ports with a buffer | every port | every port (run 85: 101 without) | release 1.2, run 98 |
+| Top detailed route | 0 violations | 0 after the repair and partition-antenna stages' routes (12 after the detailed route's 19 passes) | release 1.2, run 98 |
+| Top antennas | no net over its ratio | 0, with the partitions' gates counted from run 97 on (run 91: `hsize[1]`, Metal2, 562.56 against 200) | release 1.2, run 98 |
+| Stricter antenna deck, no driver counted (own check) | cumulative 200, up to 220 may stand | 210.3 at most (run 97: 239.3); ECO build 203.6 (run 97: 241.9) | `make strict_antenna eco-strict_antenna`, release 1.2, runs 98 and 99 |
+| Top DRC and LVS, partitions as black boxes | clean | clean: 0 DRC results over 862 rules; LVS 0 opens, 0 shorts, 39,764 instances compared | release 1.2, run 98 |
+| Top port skew and clock slew | 0.5 ns, Liberty | pass (port skew at most 0.375 ns, clock slew 64 ps) | release 1.2, run 98 |
+| Top power, typical corner, sustained workload | | 58.20 mW | release 1.2, run 98 |
+| Static IR drop, top | 1.5% | 0.132% (VDD), 0.165% (VSS), fed at the 40 TopMetal2 pin shapes of each supply | release 1.2, run 98 |
 | Top global route | no overflow | 104 and 135 tiles over on the stage's two routes; the detailed route and the later stages' routes clear them | runs 91 and 97 (runs 96 and 97 reran only the later stages) |
 | Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um, the outline frozen at RTL freeze) | run 85 |
 | Cells, synthesized | 18,000 a partition, 13,000 top | 16,090 a partition, 15,555 top | synthesis, runs 17 and 78 |
 | SRAMs | 12 | 12 | synthesis |
 | Profile time | 256 cycles | 256 | bench `test=workload` |
-| Input to pair sum latency | 13 cycles | 10 at worst (9 to 10 over the four phases) | `scripts/latency.sh`, release 1.1 |
-| Four-state run from reset through two frames | no unknown control output | none, on the frozen and on the ECO RTL | `make four_state_sim eco-four_state_sim`, release 1.1 |
-| Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches; ECO build 20 chains, 16,128 flops | `scripts/scan_shift_sim.sh` and `make eco-scan_shift_sim`, release 1.1 (run 97's netlists) |
-| Idle power ratio, standard cells | 15% | 14.82% (8.098 mW idle against 54.65 mW sustained workload; run 91: 15.18%); ECO build 14.40% (8.100 mW against 56.246 mW) | `scripts/idle_power.sh` and `make eco-idle_power`, release 1.1 (run 97's netlists) |
-| Flat timing across both levels | slack >= 0 | setup +0.284 ns (func, slow), hold +0.039 ns; ECO build +0.095 ns and +0.039 ns | `scripts/flat_timing.sh` and `make eco-flat_timing`, release 1.1 (run 97's netlists) |
-| Mutants, all modules and control | 85% of 30, 70% of 20 | partition 29 of 30, 16 of 20; top 27 of 30, 17 of 20; ECO top 25 of 30 (open), 18 of 20 | release 1.1 |
-| Unit clock gates closed through the idle trace | every gate | all, 4,665 `clk_smp` and 3,499 `hclk` idle cycles | `scripts/gate_bench.sh`, release 1.1 |
-| Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL and in the gate-level runs (frozen RTL: 32 ghost records, 0 flagged) | ECO bench and sign-off gatesim, release 1.1 |
+| Input to pair sum latency | 13 cycles | 10 at worst (9 to 10 over the four phases) | `scripts/latency.sh`, release 1.2 |
+| Four-state run from reset through two frames | no unknown control output | none, on the frozen and on the ECO RTL | `make four_state_sim eco-four_state_sim`, release 1.2 |
+| Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches; ECO build 20 chains, 16,128 flops | `scripts/scan_shift_sim.sh` and `make eco-scan_shift_sim`, release 1.2 (runs 98 and 99) |
+| Idle power ratio, standard cells | 15% | 14.82% (8.098 mW idle against 54.65 mW sustained workload; run 91: 15.18%); ECO build 14.40% (8.100 mW against 56.244 mW) | `scripts/idle_power.sh` and `make eco-idle_power`, release 1.2 (runs 98 and 99) |
+| Flat timing across both levels | slack >= 0 | setup +0.284 ns (func, slow), hold +0.039 ns; ECO build +0.101 ns and +0.041 ns | `scripts/flat_timing.sh` and `make eco-flat_timing`, release 1.2 (runs 98 and 99) |
+| Mutants, all modules and control | 85% of 30, 70% of 20 | partition 29 of 30, 16 of 20; top 27 of 30, 17 of 20; ECO top 25 of 30 (open), 18 of 20 | release 1.2 |
+| Unit clock gates closed through the idle trace | every gate | all, 4,665 `clk_smp` and 3,499 `hclk` idle cycles | `scripts/gate_bench.sh`, release 1.2 |
+| Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL and in the gate-level runs (frozen RTL: 32 ghost records, 0 flagged) | ECO bench and sign-off gatesim, release 1.2 |
 | Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | partition run 78, top run 85 |
 
 ## Use
@@ -130,8 +138,8 @@ the project needs and which alone judges sign-off.
 | `make ci` | The test command: bench, mutants and coverage, the partition through global placement with its checks, and the top's early sign-off run and placement checks |
 | `make place-gcr_part` | Partition synthesis, floorplan, grid, scan flops and placement |
 | `make final-gcr_part views-gcr_part` | The partition routed, with its GDS, LEF and Liberty at three corners |
-| `make final-gcr_top` | The top routed on the partition's views (detailed route of at most 20 passes, then up to three repair rounds on extracted wires, then antenna diodes on the partitions' inputs with a setup round), with its GDS |
-| `make checks` | The project's own checks: four-state run, latency, unit gate bench, scan shift, flat timing, idle power, floorplan and scan targets |
+| `make final-gcr_top` | The top routed on the partition's views (detailed route of at most 20 passes, then up to three repair rounds on extracted wires, then antenna diodes on the partitions' inputs and beside listed SRAM pins, with a setup round), with its GDS |
+| `make checks` | The project's own checks: four-state run, latency, unit gate bench, scan shift, flat timing, idle power, the stricter antenna deck, floorplan and scan targets |
 | `make eco-patch-gcr_part` | The ECO's changed cones, patched, placed, repaired and routed globally on the frozen partition database, in `build/eco/gcr_part` (the route, sizing, final and views targets follow it) |
 | `make eco-src` | The ghost-suppression ECO's sources: the frozen RTL and bench with the patches in `eco/` applied, in `build/eco/src` |
 | `make handoff` | The hand-off views (GDS, LEF with the inputs' gate areas, Liberty, netlists, SPEF, SDC by mode) in `build/handoff`, from the ECO build or, with `HANDOFF_FROM=frozen`, the frozen one |
@@ -152,6 +160,7 @@ inputs changes.
   clocks, resets, supplies, the partition's abstract and the hand-off views.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/`: the run table and a record of each run that decided something.
-- `runs/release.rst`: releases 1.1 and 1.0, their sign-off and release runs.
+- `runs/release.rst`: releases 1.2, 1.1 and 1.0, their sign-off and release runs.
 - `runs/gcr_top_gaps.rst`: the three-gap top, its routed build, repair
-  stage, port buffers and drivers of long nets (runs 71 to 96).
+  stage, port buffers, drivers of long nets and antenna diodes (runs 71
+  to 98).
