@@ -59,9 +59,11 @@ idle_power: final-gcr_part final-gcr_top
 	scripts/idle_power.sh $(CHECKS)/idle_power
 
 # The top's GDS holds the partition's, whose gates the report gives in the
-# partition's own frame
-strict_antenna: final-gcr_top
+# partition's own frame. The partition's GDS alone is read too, as the
+# layout that chip integration takes.
+strict_antenna: final-gcr_top final-gcr_part
 	scripts/strict_antenna.sh $(BUILD)/gcr_top/final.gds gcr_top $(CHECKS)/strict_antenna
+	scripts/strict_antenna.sh $(BUILD)/gcr_part/final.gds gcr_part $(CHECKS)/strict_antenna_gcr_part
 
 # ---------------------------------------------------------------- sign-off
 # Every level from its RTL to GDS, the partition's whole run before the

@@ -350,9 +350,10 @@ folder except the constraints, which come from the repository.
    ==========================  ===================================================  ===================================
    File                        Content                                              Source
    ==========================  ===================================================  ===================================
-   ``gds/gcr_part.gds``        Partition layout, top cell ``gcr_part``              ``gcr_part/final.gds``
+   ``gds/gcr_part.gds``        Partition layout, top cell ``gcr_part``, without     ``gcr_part/final.gds``
+                               metal fill
    ``gds/gcr_top.gds``         Top layout with the four partitions and the SRAMs,   ``gcr_top/final.gds``
-                               top cell ``gcr_top``
+                               top cell ``gcr_top``, without metal fill
    ``lef/gcr_part.lef``        Partition abstract with the inputs' gate areas       ``gcr_part/views/gcr_part.lef``,
                                (section 7)                                          ``gcr_part/final.odb``
    ``lib/gcr_part_slow.lib``   Partition timing, 1.08 V, 125 C                      ``gcr_part/views/gcr_part_slow.lib``
@@ -511,7 +512,10 @@ clean.
                            line 1's SRAM inside the frozen partition, then 203.6 and
                            202.8 at the first cells behind the input ports
                            ``smp_data[236]`` and ``smp_data[226]``. On the ECO top's
-                           GDS (run 99) only those two ports' gates are over 200. Run
+                           GDS (run 99) only those two ports' gates are over 200. On
+                           the partition's GDS alone the frozen partition reads 210.3
+                           at the same pin, and the ECO partition (run L) has no gate
+                           over 200. Run
                            97 had read 239 at ``u_rate/u_mem[3]``'s ``A_ADDR[4]`` and,
                            inside the ECO partition, 242 and 228 at the store SRAMs'
                            ``A_ADDR[6]``: OpenROAD's check leaves out the SRAM's own
@@ -519,7 +523,34 @@ clean.
                            ``ANTENNAPARTIALMETALAREA``, and counts the driver, so runs
                            98 and 99 put diodes beside the listed pins. Sign-off's
                            antenna check passes
+   Metal density           Neither GDS holds metal fill, so both miss the kit's global
+                           density minimums, which the chip's fill must meet. Sign-off's
+                           drc check with the kit's density rules switched on, run on
+                           release 1.2's GDS, reads the densities of table 14, and
+                           every 800 um window misses the 25% coverage rule of Metal2
+                           to Metal5. GatPoly meets its minimum at both levels, and
+                           Activ at the partition's
    ======================  ==============================================================
+
+Table 14 gives the layer densities of that run over each level's whole
+layout, the SRAMs' own layouts included, and the top's with its four
+partitions.
+
+.. table:: Table 14. Layer density without fill
+
+   ==========  =========  =========  =======
+   Layer       gcr_part   gcr_top    Minimum
+   ==========  =========  =========  =======
+   Activ       35.4%      34.4%      35%
+   GatPoly     18.8%      18.1%      15%
+   Metal1      31.8%      31.4%      35%
+   Metal2      17.2%      18.0%      35%
+   Metal3      19.2%      20.8%      35%
+   Metal4      14.2%      15.8%      35%
+   Metal5      10.3%      12.6%      35%
+   TopMetal1   5.7%       6.0%       25%
+   TopMetal2   0.0%       14.0%      25%
+   ==========  =========  =========  =======
 
 The partition itself passes its whole sign-off run (SIGNOFF PASS). A chip
 that takes this build can use the partition's views and abstract; the

@@ -102,8 +102,9 @@ eco-scan_shift_sim-gcr_top: eco-final-gcr_top
 eco-idle_power: eco-final-gcr_top
 	env $(ECO_NETLISTS) scripts/idle_power.sh $(ECO_CHECKS)/idle_power
 
-eco-strict_antenna: eco-final-gcr_top
+eco-strict_antenna: eco-final-gcr_top eco-final-gcr_part
 	scripts/strict_antenna.sh $(ECO_TOP)/final.gds gcr_top $(ECO_CHECKS)/strict_antenna
+	scripts/strict_antenna.sh $(ECO_PART)/final.gds gcr_part $(ECO_CHECKS)/strict_antenna_gcr_part
 
 # ---------------------------------------------------------------- sign-off
 .PHONY: signoff-gcr_top_eco

@@ -118,11 +118,47 @@ release bars; the ECO build does not.
 1.5 Not run
 ===========
 
-The kit's extra DRC rules were not run, as the sign-off runs print,
-because the design has over 10,000 cells. The stricter antenna deck ran
-on the top's and the ECO top's GDS, which hold the partitions' layouts,
-and not on a partition's GDS alone. No better test was written for the
-ECO top's mutant survivors, and no smaller patch for the ECO partition.
+The release runs left out the kit's extra DRC rules, as they print,
+because the design has over 10,000 cells: their drc check ran the kit's
+590 main rules. The record runs of section 1.1, made without the release
+bars, ran them: the drc check of each of the four levels ran 862 rules,
+main and extra, with no marker (each run's ``report.json``). Neither ran
+the kit's density rules, which section 1.6 gives. No better test was
+written for the ECO top's mutant survivors, and no smaller patch for the
+ECO partition.
+
+1.6 Checks after the release
+============================
+
+Two checks were run afterwards on the same builds. The stricter antenna
+check (``make strict_antenna eco-strict_antenna``) now reads each
+partition's GDS alone as well as the top's, and passes on all four:
+
+.. code-block:: text
+
+   gcr_top       PASS strict_antenna: 3 gates over 200, the largest 210.3, none over 220
+   gcr_part      PASS strict_antenna: 1 gates over 200, the largest 210.3, none over 220
+   ECO gcr_top   PASS strict_antenna: 2 gates over 200, the largest 203.6, none over 220
+   ECO gcr_part  PASS strict_antenna: 0 gates over 200, the largest 0.0, none over 220
+
+The frozen partition's gate is the one that the top's run reads inside it
+(line 1's store SRAM clock pin, at 450.92, 762.3 um in the partition).
+
+Sign-off's drc check was then run once a level with the kit's density
+rules switched on (``[decks] density = true`` added to a copy of
+``signoff/gcr_part.toml`` and of ``signoff/gcr_top.toml``, ``--only drc``,
+an output folder of its own; the copies were not kept). Both fail on the
+density rules alone, since neither GDS holds metal fill:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 14 items passed, 643 s
+           fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' at (457.20, 429.03) in gcr_part
+           fail rule/M2Fil.h: 3 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (400.00, 458.06) in gcr_part, (514.40, 400.00) in gcr_part, (514.40, 458.06) in gcr_part
+
+The partition fails M1.j to M5.j, TM1.c, TM2.c and M2Fil.h to M5Fil.h,
+and the top the same rules and AFil.g (Activ 34.4%). The densities read
+are in ``doc/integration.rst``, table 14. Fill is left to the chip.
 
 ====================
 Release 1.1 (run 97)
@@ -250,7 +286,7 @@ release bars; the ECO build does not.
 2.5 Not run
 ===========
 
-The kit's extra DRC rules were not run, as the sign-off runs print,
+The release runs left out the kit's extra DRC rules, as they print,
 because the design has over 10,000 cells. The stricter antenna deck of
 ``doc/integration.rst``, section 11, ran on run 97's top GDS, which the
 release's top equals, and after the release runs on the ECO top's GDS

@@ -82,7 +82,10 @@ Open (each in `signoff/pending` with its figure and cause):
   203.6 and 202.8 on run 98's top GDS (limit 200, up to 220 may stand):
   one at an SRAM clock pin inside the frozen partition and two behind
   input ports. The 585 behind a partition input (run 96) and the 239,
-  242 and 228 at SRAM inputs (run 97) are gone.
+  242 and 228 at SRAM inputs (run 97) are gone. Neither GDS holds metal
+  fill, so the kit's density rules, which sign-off leaves out unless
+  asked, fail at both levels (Metal1 31.4% to Metal5 12.6% on the top,
+  against 35%); fill is left to the chip (`runs/release.rst`, section 1.6).
 
 ## Status
 
@@ -106,7 +109,7 @@ Run records are in `runs/`; `runs/runs.rst` lists every run.
 | Top ports with a buffer | every port | every port (run 85: 101 without) | release 1.2, run 98 |
 | Top detailed route | 0 violations | 0 after the repair and partition-antenna stages' routes (12 after the detailed route's 19 passes) | release 1.2, run 98 |
 | Top antennas | no net over its ratio | 0, with the partitions' gates counted from run 97 on (run 91: `hsize[1]`, Metal2, 562.56 against 200) | release 1.2, run 98 |
-| Stricter antenna deck, no driver counted (own check) | cumulative 200, up to 220 may stand | 210.3 at most (run 97: 239.3); ECO build 203.6 (run 97: 241.9) | `make strict_antenna eco-strict_antenna`, release 1.2, runs 98 and 99 |
+| Stricter antenna deck, no driver counted (own check) | cumulative 200, up to 220 may stand | 210.3 at most (run 97: 239.3); ECO build 203.6 (run 97: 241.9); partition GDS alone 210.3, ECO partition none over 200 | `make strict_antenna eco-strict_antenna`, release 1.2, runs 98 and 99 |
 | Top DRC and LVS, partitions as black boxes | clean | clean: 0 DRC results over 862 rules; LVS 0 opens, 0 shorts, 39,764 instances compared | release 1.2, run 98 |
 | Top port skew and clock slew | 0.5 ns, Liberty | pass (port skew at most 0.375 ns, clock slew 64 ps) | release 1.2, run 98 |
 | Top power, typical corner, sustained workload | | 58.20 mW | release 1.2, run 98 |
