@@ -114,6 +114,12 @@ final-gcr_top: part_antenna-gcr_top
 	            $$PYTHON_EXE scripts/layout_picture.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final.png \
 	              --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) --width 800'
 
+# Picture of the routed top from its GDS, with the partitions' cells and
+# SRAMs
+.PHONY: overview-gcr_top
+overview-gcr_top: final-gcr_top
+	$$PYTHON_EXE scripts/layout_overview.py $(TOP_BUILD)/final.gds gcr_top $(TOP_BUILD)/overview.png --width 800
+
 # Timing, global-route congestion and a picture of the placed top
 report-gcr_top: place-gcr_top
 	scripts/stamp.sh $(TOP_BUILD)/stamps/report.stamp \

@@ -11,7 +11,7 @@ copies of the hardened partition `gcr_part` (two lines each), the shot
 sequencer, the detection merger, the range-rate estimator over four SRAMs and
 the AHB-Lite register file.
 
-![Top gcr_top placed on the three-gap floorplan, run 79 (scripts/layout_picture.py via make report-gcr_top): the four partitions, the estimator SRAMs in two rows along the spine, standard cells in the strips and the three band gaps; supply grid hidden](runs/gcr_top_placed.png)
+![Top gcr_top of release 1.2, from run 98's GDS (scripts/layout_overview.py via make overview-gcr_top): the four partitions framed in orange, each with its two store SRAMs, the four estimator SRAMs along the spine, and the standard cells of both levels in grey by their outlines and Metal1; wires, fill and the supply grid hidden](runs/gcr_top_overview.png)
 
 ## Where it stands
 
@@ -142,7 +142,8 @@ the project needs and which alone judges sign-off.
 | `make place-gcr_part` | Partition synthesis, floorplan, grid, scan flops and placement |
 | `make final-gcr_part views-gcr_part` | The partition routed, with its GDS, LEF and Liberty at three corners |
 | `make final-gcr_top` | The top routed on the partition's views (detailed route of at most 20 passes, then up to three repair rounds on extracted wires, then antenna diodes on the partitions' inputs and beside listed SRAM pins, with a setup round), with its GDS |
-| `make checks` | The project's own checks: four-state run, latency, unit gate bench, scan shift, flat timing, idle power, the stricter antenna deck, floorplan and scan targets |
+| `make overview-gcr_top` | The picture above, from the routed top's GDS, in `build/gcr_top/overview.png` |
+| `make checks` | The project's own checks: four-state run, latency, unit gate bench, scan shift, flat timing, idle power, the stricter antenna deck on the top's and the partition's GDS, floorplan and scan targets |
 | `make eco-patch-gcr_part` | The ECO's changed cones, patched, placed, repaired and routed globally on the frozen partition database, in `build/eco/gcr_part` (the route, sizing, final and views targets follow it) |
 | `make eco-src` | The ghost-suppression ECO's sources: the frozen RTL and bench with the patches in `eco/` applied, in `build/eco/src` |
 | `make handoff` | The hand-off views (GDS, LEF with the inputs' gate areas, Liberty, netlists, SPEF, SDC by mode) in `build/handoff`, from the ECO build or, with `HANDOFF_FROM=frozen`, the frozen one |
