@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# gate_bench.sh : unit clock gates closed through the idle trace
+# gate_bench.sh : clock gates closed through the idle trace and A shots
 # ============================================================================
 #
 # usage: gate_bench.sh [RESULTS_FOLDER]
@@ -25,7 +25,7 @@ cd "$root"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 +define+FUNCTIONAL \
      --Mdir "$results/obj" --top-module gcr_gate_tb -o gate_sim \
      "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-     tb/gcr_clock_gate_cell.sv "${sources[@]}" tb/gcr_model_pkg.sv tb/gcr_tb.sv tb/gcr_gate_tb.sv \
+     tb/gcr_clock_gate_cell.sv "${sources[@]}" tb/gcr_model_pkg.sv tb/gcr_tb.sv tb/gcr_gate_probe.sv tb/gcr_gate_tb.sv \
      > "$results/build.log" 2>&1; then
   fail "the bench did not build, see $results/build.log"
 fi

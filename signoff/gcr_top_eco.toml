@@ -104,6 +104,23 @@ from   = ["u_status_cdc.copy"]
 reason = "status copy, captured by the synchronized acknowledge"
 
 # ---------------------------------------------------------------------------
+# Gate bench
+# ---------------------------------------------------------------------------
+
+# The clock gates of plan section 7, judged by their enables at the kit
+# cells' GATE pins through a probe that tb/gcr_gate_probe.sv binds into
+# each gate (tb/gcr_gate_tb.sv): the top's gates closed in the idle part of
+# the workload's shots, and each line's gate closed in A shots. It reaches
+# inside the design, which the design's own bench may not, so it stands as
+# an extra bench; it counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top      = "gcr_gate_tb"
+files    = ["build/eco/src/tb/gcr_model_pkg.sv", "build/eco/src/tb/gcr_tb.sv",
+            "build/eco/src/tb/gcr_gate_probe.sv", "build/eco/src/tb/gcr_gate_tb.sv"]
+inc      = ["build/eco/src/tb"]
+plusargs = ["+test=workload"]
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
