@@ -123,11 +123,13 @@ change made by hand, and passes on the RTL as it stands.
          partition stays busy repeats the schedule               last value until the next window start.       at a shot period of 1,000
          past 512 cycles, rewriting the store or                 No bench run had held a partition busy that
          finishing a second list.                                long after its window.
-   V3    The register file gate, or the merger and     Minor     None needed in the RTL. The sign-off bench    gcr_gate_tb with test=workload, on
-         estimator gates, stay open through idle,                does not reach inside the design, so an RTL   the RTL only, run by hand
-         which no port shows and which only raises               bench around it checks every unit gate
-         idle power.                                             closed through the idle parts of the
-                                                                 workload's shots 2 to 6.
+   V3    The register file gate, or the merger and     Minor     None needed in the RTL. The design's bench    gcr_gate_tb with test=workload
+         estimator gates, stay open through idle,                does not reach inside the design, so a bench  (``make gate_bench``), and as an
+         which no port shows and which only raises               around it checks every unit gate closed       extra bench of the mutant check in
+         idle power.                                             through the idle parts of the workload's      both top configurations (run 100)
+                                                                 shots 2 to 6, and each line's gate closed in
+                                                                 A shots, by the enable at each kit gate cell
+                                                                 through a bound probe.
    V4    A list dropped in the first frame after an    Serious   The clear removes the holding registers'      test=first_frame: drop after a
          AZ_LAST change leaves the old frame's entry,            tags, so an event of the old frame writes     clear, offsets 0 in the next frame
          written after the clear, valid for the next             nothing, and the first retire of the step
@@ -139,8 +141,9 @@ With these tests the mutant check catches 27 of 30 over all modules and 17
 of 20 in control logic at the top, and 28 of 30 and 16 of 20 in the
 partition. One partition survivor, in the detector's candidate order, was
 proved equivalent in the run before and left undecided in this one. The gate
-faults of V3 still survive there, because only the RTL gate bench sees them.
-The other survivors change nothing at the ports or in the state that the
+faults of V3 survived there while only a bench run by hand saw them; from
+run 100 on, the gate bench is an extra bench of the top's mutant check
+(below, after table 7). The other survivors change nothing at the ports or in the state that the
 plan names, with the exception noted for the store enable, so they have no
 test. Table 5 gives the reasons.
 
@@ -231,14 +234,19 @@ The draw over all modules is the one of table 7 and still catches 25 of
                                                value that never returns to 0, so ``busy`` holds the
                                                merger's and estimator's gates open through idle. Retires
                                                and sweeps open the estimator gate themselves, so no port
-                                               changes. The RTL gate bench (V3) fails on it (merger gate
-                                               open in the idle trace, with the bit forced to 0). Open.
+                                               changes. The gate bench (V3) fails on it (merger gate open
+                                               in the idle trace, with the bit made 0 by hand). Caught by
+                                               it as an extra bench from run 100 on.
    Part 0, line 1: gate enable stuck at 1      The line's gate is fed by its partition's gated clock, so
                                                the motion aligner and detector are also clocked in A
                                                windows, never in idle. Every register that they load
-                                               there is reloaded in the B window before it is read, and
-                                               the plan sets no rule for this gate. The gate bench
-                                               checks only the top's gates. No test can see it. Open.
+                                               there is reloaded in the B window before it is read, so
+                                               no port shows it. Plan section 7 now states the rule that
+                                               the RTL follows, a line's gate closed in A shots, and the
+                                               gate bench holds every line's gate closed through the
+                                               workload's A shots; it fails with the enable made 1 by
+                                               hand (line 0 of partition 0 open in an A shot). Caught by
+                                               it as an extra bench from run 100 on.
    Part 0, line 1: ``held_peak_valid`` loses   The line's gate is closed under reset, so the flag keeps
    its reset                                   its value through any reset, also one inside a B window.
                                                It is read only with ``merge_valid`` or in the cycle after
@@ -250,8 +258,21 @@ The draw over all modules is the one of table 7 and still catches 25 of
    at 1 in ``u_cfg_send.busy``                 it lets a snapshot leave one hclk cycle sooner after a
                                                write, which the commit rule allows (plan, section 6.5).
                                                The gate bench fails on it (register file gate open in
-                                               the idle trace, with ``busy`` forced to 1). Open.
+                                               the idle trace, with ``busy`` made 1 by hand). Caught by
+                                               it as an extra bench from run 100 on.
    ==========================================  ============================================================
+
+After release 1.2 the gate bench was made to read each gate's enable at
+the kit clock gate cell through a bound probe, so that it also runs on
+the flattened RTL of sign-off's mutant check, and to hold each line's
+gate closed in A shots, the rule that plan section 7 now states. Both top
+configurations take it as an extra bench, which counts for mutants but
+not at a release. The three clock gate survivors of table 7 are then
+caught: the ECO top's draw catches 28 of 30 over all modules (run 101),
+and the frozen top's 29 of 30 (run 100). ``held_peak_valid`` and
+``bank_valid`` without reset still survive. The release bars count the
+design's own bench alone, which catches 25 of 30 on the ECO top, so the
+miss stands there.
 
 The top's floorplan was changed after its first routed run, which missed
 setup on nets that crossed the band of estimator SRAMs through three gaps.

@@ -498,9 +498,11 @@ clean.
    Partition ECO           SIGNOFF OPEN on its goal of at most 2,400 added cells: the
                            patch adds 3,579, because it copies each changed register's
                            cone whole (section 10)
-   Top ECO build           SIGNOFF OPEN on mutants: its draw over the ECO RTL catches 25
-                           of 30 against 26 (design review, table 7), and on levels,
-                           since the ECO partition is open
+   Top ECO build           SIGNOFF OPEN on levels, since the ECO partition is open
+                           (run 101). Its mutant check passes with the gate bench as an
+                           extra bench (28 of 30), but the release bars count the
+                           design's own bench alone, which catches 25 of 30 against 26
+                           (design review, table 7)
    Strict antenna deck     The kit's antenna deck, made stricter so that a net counts as
                            protected only where a diode cell joins it at or below the
                            layer checked, and never by its driver (the copy that

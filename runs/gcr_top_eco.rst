@@ -254,3 +254,54 @@ port gates over 200 (203.6 and 202.8); run 97's ECO top had read 242 and
 checks pass: the four-state run, the scan shift run (20 chains, 16,128
 flops), flat timing (setup +0.101 ns, hold +0.041 ns) and idle power
 (14.40%, 8.100 mW against 56.244 mW).
+
+10. Gate bench in the mutant check (runs 100 and 101)
+=====================================================
+
+Three survivors of the ECO top's draw over all modules change only clock
+gate enables (``doc/design_review.rst``, table 7), which the gate bench
+sees and the design's own bench, which may not reach inside the design,
+cannot. Sign-off's mutant check runs on a flattened copy of the RTL, in
+which the enable registers that the gate bench read by name
+(``u_gates.merge_enable``) have none, so that bench did not build there.
+Commit 980ee8c makes it read each gate's enable at the kit clock gate
+cell's GATE pin through a probe that ``tb/gcr_gate_probe.sv`` binds into
+every instance of the cell, and adds the rule of plan section 7 that a
+line's gate is closed in A shots. ``make gate_bench`` passes on the RTL
+(8 ``clk_smp`` gates at 37,320 edges of the idle trace, the register file
+gate at 3,499, the 8 line gates at 4,496 edges of A shots, and open at
+6,432), and fails on each of three copies of the RTL changed by hand: the
+merger gate open in idle with the link receiver's ``level`` bit 0 held at
+0, the register file gate open in idle with ``u_cfg_send.busy`` at 1, and
+a line gate open in an A shot with its enable at 1.
+
+Both top configurations take the gate bench as an ``[[extra_bench]]``,
+which counts for coverage and mutants but not at a release. A trial run
+of bench, coverage and mutants on the ECO top caught 28 of 30 over all
+modules and 18 of 20 in control logic. Then the whole sign-off runs were
+made on the builds of runs 98 and 99 (``make signoff-gcr_top
+signoff-gcr_top_eco SIGNOFF_FLAGS=--record SIGNOFF_CORES=7``, side by
+side):
+
+.. table:: Table 2. Sign-off runs with the gate bench
+
+   ===  =============  =======  ==============================================
+   Run  Configuration  Commit   Result
+   ===  =============  =======  ==============================================
+   100  gcr_top        980ee8c  SIGNOFF PASS, 30 checks; mutants 29 of 30 and
+                                17 of 20 (27 of 30 and 17 of 20 by the design's
+                                bench alone); setup +0.133 ns, hold +0.046 ns
+   100  gcr_top_eco    980ee8c  SIGNOFF FAIL, only because the pending row of
+                                its mutants had nothing under it any more;
+                                mutants 28 of 30 and 18 of 20 (25 of 30 and 18
+                                of 20 alone)
+   101  gcr_top_eco    d3df466  SIGNOFF OPEN on levels alone, 30 checks
+                                passed; mutants 28 of 30 and 18 of 20; setup
+                                +0.134 ns, hold +0.047 ns, as in run 99
+   ===  =============  =======  ==============================================
+
+The two survivors left over all modules are ``held_peak_valid`` and
+``bank_valid`` without reset, which no port can show (tables 5 and 7 of
+the design review). The release bars count the design's own bench alone,
+so the ECO top still fails them on mutants (25 of 30), as well as on
+levels while the ECO partition is open.

@@ -244,6 +244,15 @@ that stage, and area is the standard-cell area without fill.
    99   gcr_top   ECO top on runs 98 and L; whole  final     +0.134  0.000   +0.047           0                gcr_top_eco.rst
                   sign-off: SIGNOFF OPEN on
                   mutants and levels
+   100  gcr_top   Gate bench as an extra bench;    final     +0.133  0.000   +0.046           0                gcr_top_eco.rst
+                  run 98's build; whole sign-off:
+                  SIGNOFF PASS
+   100  gcr_top   ECO top of run 99, gate bench;   final     +0.134  0.000   +0.047           0                gcr_top_eco.rst
+                  SIGNOFF FAIL on a pending row
+                  with nothing under it
+   101  gcr_top   ECO top of run 99, row removed;  final     +0.134  0.000   +0.047           0                gcr_top_eco.rst
+                  whole sign-off: SIGNOFF OPEN on
+                  levels
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
@@ -252,7 +261,7 @@ stopped. Run 63's slack is sign-off's, on its own extraction of the
 final database, with setup at the slow corner and hold at the worst
 corner.
 The sign-off figures of the routed runs are in their records. Runs 78,
-84, 85, 86, 91, 96, 97a, 97, 98 and 99 give sign-off's slack; runs 79 to 83, 90 and 93
+84, 85, 86, 91, 96, 97a, 97, 98, 99, 100 and 101 give sign-off's slack; runs 79 to 83, 90 and 93
 to 95 give the repair stage's own, on its extraction with sign-off's corner factors and
 with the test pins free, and run 80's is its second round's start. Runs
 87, 88 and 89 give the global route's congested tiles (run 89: trial i's

@@ -28,14 +28,18 @@ release 1.2 passes all 30 checks that apply: setup +0.133 ns, hold
 +0.046 ns, DRC, LVS, antennas, electrical, clocks, IR drop, power,
 equivalence, the gate-level runs and mutants. The ECO partition is open
 on its goal of added cells, and the ECO top on its mutants (25 of 30) and
-levels.
+levels. After the release the gate bench became an extra bench of both
+tops' mutant checks (commit 980ee8c): the top's whole run 100 gives SIGNOFF
+PASS again, and the ECO top's run 101 is open on levels alone, its mutant
+check passing with 28 of 30; at a release only the design's own bench
+counts, and there the ECO top still catches 25 of 30.
 
 | Configuration | Whole sign-off run | Run |
 |---|---|---|
 | `gcr_part` | SIGNOFF PASS (setup +0.446 ns, hold +0.077 ns) | release 1.2 run at commit 49a7cfb, on run 78's build (`make` from an empty build folder at aa50cc7) |
 | `gcr_part_eco` | SIGNOFF OPEN: cells added above the goal of 2,400 | release 1.2 run at 49a7cfb, run 99's ECO partition (run L) |
-| `gcr_top` | SIGNOFF PASS (setup +0.133 ns, hold +0.046 ns; 30 checks passed) | release 1.2 run from 8b98eba, run 98's build |
-| `gcr_top_eco` | SIGNOFF OPEN: mutants (25 of 30), levels (the ECO partition is open); 29 checks pass, slack, frozen, DRC and LVS among them | release 1.2 run at 49a7cfb, run 99's ECO build |
+| `gcr_top` | SIGNOFF PASS (setup +0.133 ns, hold +0.046 ns; 30 checks passed) | release 1.2 run from 8b98eba, run 98's build; again in run 100 at 980ee8c, with the gate bench |
+| `gcr_top_eco` | SIGNOFF OPEN: levels (the ECO partition is open); 30 checks pass, mutants (28 of 30 with the gate bench), slack, frozen, DRC and LVS among them | run 101 at d3df466, run 99's ECO build (release 1.2: also open on mutants, 25 of 30) |
 
 RTL freeze: the RTL of both levels is frozen at commit 51ecaa4. From there
 on an RTL change needs a reason from a report, a review or a failing test,
@@ -74,8 +78,11 @@ Closed:
 Open (each in `signoff/pending` with its figure and cause):
 - The ECO partition's goal of at most 2,400 added cells: the patch copies
   each changed register's cone whole and adds 3,579.
-- The ECO top's mutants: its draw over all modules catches 25 of 30 (85%
-  needed); the survivors are listed in `doc/design_review.rst`, table 7.
+- The ECO top's mutants at a release: with the gate bench as an extra
+  bench its draw over all modules catches 28 of 30 (run 101), but the
+  release bars count only the design's own bench, which catches 25 of 30
+  (85% needed); the survivors are listed in `doc/design_review.rst`,
+  table 7.
 - Weaknesses outside sign-off (`doc/integration.rst`, section 11): a
   stricter copy of the kit's antenna deck, which counts no driver as
   protection (`make strict_antenna`), reads cumulative ratios of 210.3,
@@ -98,7 +105,7 @@ Run records are in `runs/`; `runs/runs.rst` lists every run.
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | release 1.2 (commit 49a7cfb), run 78's build |
 | Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF OPEN: cells added 3,579 against 2,400 | release 1.2 (commit 49a7cfb), run 99 (run L) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS (run 97a, diodes alone: setup -0.022 ns; run 91: SIGNOFF FAIL on one antenna net) | release 1.2 (from commit 8b98eba), run 98 |
-| Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF OPEN: mutants 25 of 30, levels (the ECO partition is open) | release 1.2 (commit 49a7cfb), run 99 |
+| Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF OPEN: levels (the ECO partition is open); release 1.2 also on mutants, 25 of 30 | run 101 (commit d3df466), on run 99's build |
 | `clk_smp` setup, partition | slack >= 0 at 7.5 ns | +0.446 ns | run 78 (run 17's figure) |
 | Hold, partition | slack >= 0 | +0.077 ns | run 78 |
 | Partition power, typical corner | | 10.29 mW | run 78 |
@@ -124,8 +131,8 @@ Run records are in `runs/`; `runs/runs.rst` lists every run.
 | Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches; ECO build 20 chains, 16,128 flops | `scripts/scan_shift_sim.sh` and `make eco-scan_shift_sim`, release 1.2 (runs 98 and 99) |
 | Idle power ratio, standard cells | 15% | 14.82% (8.098 mW idle against 54.65 mW sustained workload; run 91: 15.18%); ECO build 14.40% (8.100 mW against 56.244 mW) | `scripts/idle_power.sh` and `make eco-idle_power`, release 1.2 (runs 98 and 99) |
 | Flat timing across both levels | slack >= 0 | setup +0.284 ns (func, slow), hold +0.039 ns; ECO build +0.101 ns and +0.041 ns | `scripts/flat_timing.sh` and `make eco-flat_timing`, release 1.2 (runs 98 and 99) |
-| Mutants, all modules and control | 85% of 30, 70% of 20 | partition 29 of 30, 16 of 20; top 27 of 30, 17 of 20; ECO top 25 of 30 (open), 18 of 20 | release 1.2 |
-| Unit clock gates closed through the idle trace | every gate | all, 4,665 `clk_smp` and 3,499 `hclk` idle cycles | `scripts/gate_bench.sh`, release 1.2 |
+| Mutants, all modules and control | 85% of 30, 70% of 20 | partition 29 of 30, 16 of 20; top 29 of 30, 17 of 20 with the gate bench (27 of 30 by the design's bench alone); ECO top 28 of 30, 18 of 20 with the gate bench (25 of 30 alone, which fails the release bar) | release 1.2 (partition); runs 100 and 101 (tops) |
+| Clock gates closed through the idle trace, line gates through A shots | every gate | all 17 gates: 37,320 `clk_smp`, 3,499 `hclk` and 4,496 line-gate edges judged | `make gate_bench` at commit 980ee8c |
 | Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL and in the gate-level runs (frozen RTL: 32 ghost records, 0 flagged) | ECO bench and sign-off gatesim, release 1.2 |
 | Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | partition run 78, top run 85 |
 
