@@ -35,8 +35,8 @@ include eco/top.mk
 # in build/checks.
 CHECKS := $(BUILD)/checks
 
-.PHONY: checks four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power strict_antenna
-checks: four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power strict_antenna \
+.PHONY: checks four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power strict_antenna placed_cells
+checks: four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power strict_antenna placed_cells \
         check-gcr_part check-gcr_top
 
 four_state_sim:
@@ -58,6 +58,13 @@ flat_timing: final-gcr_part final-gcr_top
 idle_power: final-gcr_part final-gcr_top
 	scripts/idle_power.sh $(CHECKS)/idle_power
 
+# Cells as placed in the final databases, by level and kind, and the chip
+# total against the size of the requirements
+placed_cells: final-gcr_part final-gcr_top
+	@mkdir -p $(CHECKS)/placed_cells
+	env PART_DB=$(BUILD)/gcr_part/final.odb TOP_DB=$(BUILD)/gcr_top/final.odb REPORT=$(CHECKS)/placed_cells/report.txt \
+	  openroad -no_init -no_splash -exit scripts/placed_cells.tcl
+
 # The top's GDS holds the partition's, whose gates the report gives in the
 # partition's own frame. The partition's GDS alone is read too, as the
 # layout that chip integration takes.
@@ -75,7 +82,7 @@ strict_antenna: final-gcr_top final-gcr_part
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_LEVELS := signoff-gcr_part signoff-gcr_top signoff-gcr_part_eco signoff-gcr_top_eco
-ECO_OWN_CHECKS := eco-four_state_sim eco-scan_shift_sim eco-flat_timing eco-idle_power eco-strict_antenna
+ECO_OWN_CHECKS := eco-four_state_sim eco-scan_shift_sim eco-flat_timing eco-idle_power eco-strict_antenna eco-placed_cells
 
 .PHONY: signoff release $(SIGNOFF_LEVELS)
 signoff:

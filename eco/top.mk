@@ -83,7 +83,7 @@ ECO_NETLISTS := TOP_NETLIST=$(ECO_TOP)/final.v TOP_SPEF=$(ECO_TOP)/final.spef \
                 PART_NETLIST=$(ECO_PART)/final.v PART_SPEF=$(ECO_PART)/final.spef
 
 .PHONY: eco-flat_timing eco-scan_shift_sim eco-scan_shift_sim-gcr_top eco-idle_power eco-four_state_sim
-.PHONY: eco-strict_antenna
+.PHONY: eco-strict_antenna eco-placed_cells
 eco-four_state_sim: eco-src
 	scripts/four_state_sim.sh --design $(ECO_TOP_DESIGN) $(ECO_CHECKS)/four_state_sim
 
@@ -105,6 +105,11 @@ eco-idle_power: eco-final-gcr_top
 eco-strict_antenna: eco-final-gcr_top eco-final-gcr_part
 	scripts/strict_antenna.sh $(ECO_TOP)/final.gds gcr_top $(ECO_CHECKS)/strict_antenna
 	scripts/strict_antenna.sh $(ECO_PART)/final.gds gcr_part $(ECO_CHECKS)/strict_antenna_gcr_part
+
+eco-placed_cells: eco-final-gcr_top eco-final-gcr_part
+	@mkdir -p $(ECO_CHECKS)/placed_cells
+	env PART_DB=$(ECO_PART)/final.odb TOP_DB=$(ECO_TOP)/final.odb REPORT=$(ECO_CHECKS)/placed_cells/report.txt \
+	  openroad -no_init -no_splash -exit scripts/placed_cells.tcl
 
 # ---------------------------------------------------------------- sign-off
 .PHONY: signoff-gcr_top_eco
