@@ -532,6 +532,19 @@ clean.
                            every 800 um window misses the 25% coverage rule of Metal2
                            to Metal5. GatPoly meets its minimum at both levels, and
                            Activ at the partition's
+   Size as placed          The chip holds 110,816 standard cells as placed (run 98's
+                           final databases, ``make placed_cells``: 22,163 in each
+                           partition and 22,164 at the top), 953 antenna diodes and
+                           12 SRAMs, against the requirements' size of about 85,000
+                           cells and the plan's estimate of 94,000 (section 11). Of
+                           them 14,297 are tie cells, one for each constant input
+                           pin: every scan flop of the kit has an asynchronous reset,
+                           so 2,662 flops of each partition and 1,325 of the top,
+                           which have no reset, each have a tie cell at ``RESET_B``.
+                           12 tie cells of the top drive no pin. 23,756 are buffers
+                           and inverters and 1,541 hold delay cells. The ECO
+                           build holds 119,652 (24,372 in each partition,
+                           ``make eco-placed_cells``)
    ======================  ==============================================================
 
 Table 14 gives the layer densities of that run over each level's whole

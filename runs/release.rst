@@ -160,6 +160,33 @@ The partition fails M1.j to M5.j, TM1.c, TM2.c and M2Fil.h to M5Fil.h,
 and the top the same rules and AFil.g (Activ 34.4%). The densities read
 are in ``doc/integration.rst``, table 14. Fill is left to the chip.
 
+After the release, ``make placed_cells eco-placed_cells`` (commit 1dfbe1d,
+``scripts/placed_cells.tcl``) counted the cells of the final databases of
+runs 98 and 99 by kind. The frozen build:
+
+.. code-block:: text
+
+   Kind                                Partition        Top       Chip
+   Flip-flops                               2902       3872      15480
+   Clock gates                                 2          9         17
+   Latches                                     2          5         13
+   Tie cells                                3076       1993      14297
+   Delay cells                               297        353       1541
+   Buffers and inverters                    4366       6292      23756
+   Other logic                             11518       9640      55712
+   Standard cells                          22163      22164     110816
+   Antenna diodes                            146        369        953
+   Fill cells                              20316      17223      98487
+   SRAMs                                       2          4         12
+
+The ECO build holds 24,372 standard cells in each partition (3,220 tie
+cells, 4,994 buffers and inverters) and 119,652 in the chip. A tie cell
+drives at most one pin; 2,662 of each partition's and 1,325 of the top's
+drive the ``RESET_B`` pin of a scan flop without a reset, and 12 of the
+top's drive none (read from the databases with an OpenROAD session of
+their own, not kept). The count was seen to fail on a missing database
+and on a top database without a partition.
+
 ====================
 Release 1.1 (run 97)
 ====================

@@ -93,6 +93,10 @@ Open (each in `signoff/pending` with its figure and cause):
   fill, so the kit's density rules, which sign-off leaves out unless
   asked, fail at both levels (Metal1 31.4% to Metal5 12.6% on the top,
   against 35%); fill is left to the chip (`runs/release.rst`, section 1.6).
+  The chip holds 110,816 standard cells as placed, against the
+  requirements' size of about 85,000; 14,297 of them are tie cells, one for
+  each constant pin, most at the reset pins of flops without a reset
+  (`doc/integration.rst`, table 13).
 
 ## Status
 
@@ -123,7 +127,8 @@ Run records are in `runs/`; `runs/runs.rst` lists every run.
 | Static IR drop, top | 1.5% | 0.132% (VDD), 0.165% (VSS), fed at the 40 TopMetal2 pin shapes of each supply | release 1.2, run 98 |
 | Top global route | no overflow | 104 and 135 tiles over on the stage's two routes; the detailed route and the later stages' routes clear them | runs 91 and 97 (runs 96 and 97 reran only the later stages) |
 | Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um, the outline frozen at RTL freeze) | run 85 |
-| Cells, synthesized | 18,000 a partition, 13,000 top | 16,090 a partition, 15,555 top | synthesis, runs 17 and 78 |
+| Cells, synthesized | 18,000 a partition, 13,000 top (estimates; the size check's bar is twice each) | 17,076 a partition, 15,555 top | sign-off's `synth_cells`, release 1.2 and run 100 |
+| Cells as placed, chip | about 85,000 and 12 SRAMs | 110,816 standard cells (22,163 in each partition, 22,164 at the top), of which 14,297 tie cells, one per constant pin; 953 antenna diodes; 12 SRAMs; ECO build 119,652 | `make placed_cells eco-placed_cells` at commit 1dfbe1d, on runs 98 and 99 (`runs/release.rst`, section 1.6) |
 | SRAMs | 12 | 12 | synthesis |
 | Profile time | 256 cycles | 256 | bench `test=workload` |
 | Input to pair sum latency | 13 cycles | 10 at worst (9 to 10 over the four phases) | `scripts/latency.sh`, release 1.2 |
@@ -150,7 +155,7 @@ the project needs and which alone judges sign-off.
 | `make final-gcr_part views-gcr_part` | The partition routed, with its GDS, LEF and Liberty at three corners |
 | `make final-gcr_top` | The top routed on the partition's views (detailed route of at most 20 passes, then up to three repair rounds on extracted wires, then antenna diodes on the partitions' inputs and beside listed SRAM pins, with a setup round), with its GDS |
 | `make overview-gcr_top` | The picture above, from the routed top's GDS, in `build/gcr_top/overview.png` |
-| `make checks` | The project's own checks: four-state run, latency, unit gate bench, scan shift, flat timing, idle power, the stricter antenna deck on the top's and the partition's GDS, floorplan and scan targets |
+| `make checks` | The project's own checks: four-state run, latency, clock gate bench, scan shift, flat timing, idle power, the stricter antenna deck on the top's and the partition's GDS, cells as placed, floorplan and scan targets |
 | `make eco-patch-gcr_part` | The ECO's changed cones, patched, placed, repaired and routed globally on the frozen partition database, in `build/eco/gcr_part` (the route, sizing, final and views targets follow it) |
 | `make eco-src` | The ghost-suppression ECO's sources: the frozen RTL and bench with the patches in `eco/` applied, in `build/eco/src` |
 | `make handoff` | The hand-off views (GDS, LEF with the inputs' gate areas, Liberty, netlists, SPEF, SDC by mode) in `build/handoff`, from the ECO build or, with `HANDOFF_FROM=frozen`, the frozen one |
