@@ -541,8 +541,8 @@ clean.
                            pin: every scan flop of the kit has an asynchronous reset,
                            so 2,662 flops of each partition and 1,325 of the top,
                            which have no reset, each have a tie cell at ``RESET_B``.
-                           12 tie cells of the top drive no pin. 23,756 are buffers
-                           and inverters and 1,541 hold delay cells. The ECO
+                           23,756 are buffers and inverters and 1,541 hold delay
+                           cells. The ECO
                            build holds 119,652 (24,372 in each partition,
                            ``make eco-placed_cells``)
    ======================  ==============================================================

@@ -181,10 +181,12 @@ runs 98 and 99 by kind. The frozen build:
 
 The ECO build holds 24,372 standard cells in each partition (3,220 tie
 cells, 4,994 buffers and inverters) and 119,652 in the chip. A tie cell
-drives at most one pin; 2,662 of each partition's and 1,325 of the top's
+drives one pin or port; 2,662 of each partition's and 1,325 of the top's
 drive the ``RESET_B`` pin of a scan flop without a reset, and 12 of the
-top's drive none (read from the databases with an OpenROAD session of
-their own, not kept). The count was seen to fail on a missing database
+top's drive the constant output ports ``hreadyout``, ``hresp``,
+``hrdata[27]`` to ``[29]`` and ``[31]`` and ``det_data[57]`` to ``[62]``
+(read from the databases with an OpenROAD session of their own, not
+kept). The count was seen to fail on a missing database
 and on a top database without a partition.
 
 ====================
