@@ -477,11 +477,12 @@ transfer that selects it.
 
 Inside each partition, each line's motion aligner and detector have a gate
 of their own, fed by the partition's gated clock. Its enable is registered
-in the window control and is high only in a B window, from the cycle before
-the window's first store read to the cycle after the detector's last merge.
-It is low in A windows, between windows and under ``rst_smp_n``, so these
-units are never clocked in an A shot. The input aligner, correlator, store
-port and link sender run on the partition's gated clock itself.
+in the window control and is high only in a B window: it rises before the
+window's first store read and falls after the detector's last merge. It
+is low in A windows, between windows and under ``rst_smp_n``, so these
+units are never clocked in an A shot. The input aligner, window control,
+correlators, store ports, stores and link sender run on the partition's
+gated clock itself.
 
 The always-on logic is the ``clk_smp`` trunk and root, the clock pins of the
 gates, the sequencer, the enable and crossing registers, and the AHB bus
