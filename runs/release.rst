@@ -1,13 +1,121 @@
 ..
    ==========================================================================
-   release.rst : releases 1.2, 1.1 and 1.0, their builds and sign-off runs
+   release.rst : releases 1.3, 1.2, 1.1 and 1.0, their builds and sign-off runs
    ==========================================================================
+
+=================================
+Release 1.3 (runs 100 to 102)
+=================================
+
+1.1 What was run
+================
+
+Release 1.3 is commit 98b9853. Its builds are those of release 1.2 (runs
+98 and 99): every stage's content stamp was current, and no stage ran
+again. Since release 1.2 the gate bench reads each clock gate's enable at
+the kit cell and stands as an extra bench in both top configurations
+(980ee8c, ``runs/gcr_top_eco.rst`` section 10), the ECO top's pending
+mutant row is gone (d3df466), and the own checks count the cells as
+placed (1dfbe1d, section 2.6).
+
+Each target of ``make signoff`` was run with ``SIGNOFF_FLAGS=--record``:
+``signoff-gcr_top`` (run 100, at 980ee8c) and ``signoff-gcr_top_eco``
+(run 101, at d3df466) with ``SIGNOFF_CORES=7``, then
+``signoff-gcr_part`` and ``signoff-gcr_part_eco`` (run 102, at 98b9853)
+with 4 and 6 cores. Between 980ee8c and d3df466 only the ECO top's
+pending rows changed, and after d3df466 only scripts and make targets that
+sign-off does not read and the documents, the plan among them. No run
+changed a figure of ``runs/signoff.csv``. ``make -k
+checks`` and the ECO build's own checks ran beside run 102, and ``make
+-j4 release SIGNOFF_CORES=3`` then ran the release bars at 98b9853, a
+clean tree. ``make handoff`` wrote the 14 hand-off views again.
+
+1.2 Verdicts
+============
+
+.. table:: Table 1. Sign-off of release 1.3
+
+   ==============  ==============================================  ========================
+   Configuration   Whole sign-off run, with --record                Release bars
+   ==============  ==============================================  ========================
+   gcr_part        SIGNOFF PASS, 29 checks (run 102)                SIGNOFF PASS
+   gcr_part_eco    SIGNOFF OPEN: goals (cells_added 3,579 against   SIGNOFF FAIL: goals
+                   at most 2,400) (run 102)
+   gcr_top         SIGNOFF PASS, 30 checks (run 100)                SIGNOFF PASS
+   gcr_top_eco     SIGNOFF OPEN: levels (the ECO partition is       SIGNOFF FAIL: mutants,
+                   open); 30 checks pass, mutants 28 of 30 with     levels
+                   the gate bench (run 101)
+   ==============  ==============================================  ========================
+
+The partition and the top are signed off. The ECO build is not: its
+partition adds more cells than its goal, and at a release only the
+design's own bench counts for mutants, which catches 25 of 30 over all
+modules of the ECO top (``doc/design_review.rst``, table 7).
+
+1.3 Figures
+===========
+
+Slack, routing, antennas, DRC, LVS, electrical, IR drop and power are
+those of release 1.2 (section 2.3), on the same databases. Mutants:
+
+.. code-block:: text
+
+   gcr_top      29 of 30 and 17 of 20 with the gate bench (run 100);
+                27 of 30 and 17 of 20 at the release bars
+   gcr_top_eco  28 of 30 and 18 of 20 with the gate bench (run 101);
+                25 of 30 and 18 of 20 at the release bars
+   gcr_part     29 of 30 and 16 of 20 (release bars)
+   gcr_part_eco 29 of 30 and 19 of 20 (release bars)
+
+The own checks at 98b9853:
+
+.. code-block:: text
+
+   PASS four_state_sim: 0 unknown values in 5475 clk_smp and 4105 hclk
+        edges after reset, 8 pairs, 66 records (frozen and ECO RTL)
+   PASS latency: worst 10 cycles, limit 13
+   PASS gate_bench: 37320 clk_smp, 3499 hclk and 4496 line gate edges
+        judged, line gates open at 6432 edges
+   PASS scan_shift_sim gcr_top: 20 chains, 15480 flops, 13 lockup latches
+        (ECO build: 16128 flops); gcr_part: 4 chains, 2902 flops (ECO
+        partition: 3064)
+   PASS flat_timing: setup +0.284 ns (func, slow), hold +0.039 ns (ECO
+        build: +0.101 ns, +0.041 ns), 0 of 4 sessions failing
+   PASS idle_power: 14.82%, 8.098 mW against 54.647 mW (ECO build:
+        14.40%, 8.100 mW against 56.244 mW), limit 15%
+   PASS strict_antenna: largest cumulative ratio 210.3 on the top's and
+        the partition's GDS, none over 220 (ECO build: 203.6 on the
+        top's, none over 200 on the partition's)
+   DONE placed_cells: 110816 standard cells and 12 SRAMs in the chip
+        (ECO build: 119652)
+   PASS check-gcr_part and check-gcr_top: floorplan, scan and placement
+   PASS handoff: 14 views from build/eco in build/handoff (gate areas on
+        139 of 139 partition input pins)
+
+1.4 Release bars
+================
+
+.. code-block:: text
+
+   SIGNOFF PASS gcr_part: 30 passed; not applicable: frozen, rebuilt,
+                levels, faults
+   SIGNOFF PASS gcr_top: 31 passed; not applicable: frozen, rebuilt,
+                faults
+   SIGNOFF FAIL gcr_part_eco (not signed off): 30 passed; failed: goals;
+                not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL gcr_top_eco (not signed off): 30 passed; failed:
+                mutants, levels; not applicable: rebuilt, faults
+
+The record check compared each run's figures with ``runs/signoff.csv`` as
+committed and passed at every level. The release runs again left out the
+kit's extra DRC rules (590 rules, as section 2.5 gives), which the record
+runs ran, and no run checked the density rules (section 2.6).
 
 ============================
 Release 1.2 (runs 98 and 99)
 ============================
 
-1.1 What was run
+2.1 What was run
 ================
 
 Release 1.2 is commit 1b0c0ed. Its build inputs are those of commit
@@ -29,9 +137,9 @@ and the ECO build's own checks ran beside them. The working tree held
 edits of the run records, which sign-off does not read either.
 ``make -j4 release SIGNOFF_CORES=3`` then ran the release bars on the
 four configurations at 1b0c0ed, a clean tree that adds the records
-(section 1.4).
+(section 2.4).
 
-1.2 Verdicts
+2.2 Verdicts
 ============
 
 .. table:: Table 1. Sign-off of release 1.2
@@ -53,7 +161,7 @@ reasons of release 1.1: its partition adds more cells than its goal, and
 the ECO top's mutant draw over all modules has five survivors for which
 no port-level test was found (``doc/design_review.rst``, table 7).
 
-1.3 Figures
+2.3 Figures
 ===========
 
 .. code-block:: text
@@ -92,7 +200,7 @@ The own checks:
    PASS handoff: 14 views from build/eco in build/handoff (gate areas on
         139 of 139 partition input pins)
 
-1.4 Release bars
+2.4 Release bars
 ================
 
 ``make -j4 release SIGNOFF_CORES=3`` ran the release bars on the four
@@ -115,19 +223,19 @@ The record check compared each run's figures with ``runs/signoff.csv`` as
 committed and passed at every level. The partition and the top meet the
 release bars; the ECO build does not.
 
-1.5 Not run
+2.5 Not run
 ===========
 
 The release runs left out the kit's extra DRC rules, as they print,
 because the design has over 10,000 cells: their drc check ran the kit's
-590 main rules. The record runs of section 1.1, made without the release
+590 main rules. The record runs of section 2.1, made without the release
 bars, ran them: the drc check of each of the four levels ran 862 rules,
 main and extra, with no marker (each run's ``report.json``). Neither ran
-the kit's density rules, which section 1.6 gives. No better test was
+the kit's density rules, which section 2.6 gives. No better test was
 written for the ECO top's mutant survivors, and no smaller patch for the
 ECO partition.
 
-1.6 Checks after the release
+2.6 Checks after the release
 ============================
 
 Two checks were run afterwards on the same builds. The stricter antenna
@@ -193,7 +301,7 @@ and on a top database without a partition.
 Release 1.1 (run 97)
 ====================
 
-2.1 What was run
+3.1 What was run
 ================
 
 Release 1.1 is commit 0ed70e5. It holds run 97's top, with antenna diodes
@@ -219,7 +327,7 @@ build's own checks (``eco-four_state_sim``, ``eco-scan_shift_sim``,
 ``eco-flat_timing``, ``eco-idle_power``) ran on 0ed70e5. The other
 configurations read nothing that 0ed70e5 changed. ``make handoff`` then
 wrote the hand-off views from the ECO build, and ``make release`` ran the
-release bars on all four configurations (section 2.4).
+release bars on all four configurations (section 3.4).
 
 A first attempt on a clone of the repository in another folder, sharing
 the build folder, was stopped within a minute: the synthesis stamp covers
@@ -228,7 +336,7 @@ began to synthesize the partition again. Synthesis in the project's own
 folder then wrote the same netlist, and the stamps that follow it were
 current again.
 
-2.2 Verdicts
+3.2 Verdicts
 ============
 
 .. table:: Table 1. Sign-off of release 1.1
@@ -250,7 +358,7 @@ partition adds more cells than its goal, and the ECO top's mutant draw
 over all modules has five survivors for which no port-level test was
 found (``doc/design_review.rst``, table 7).
 
-2.3 Figures
+3.3 Figures
 ===========
 
 .. code-block:: text
@@ -288,13 +396,13 @@ The own checks:
    PASS check-gcr_part and check-gcr_top: floorplan, scan and placement
    PASS handoff: 14 views from build/eco in build/handoff
 
-2.4 Release bars
+3.4 Release bars
 ================
 
 ``make -j4 release SIGNOFF_CORES=3`` ran the release bars on the four
 configurations side by side, each in its own folder under
 ``build/signoff/release``, at commit a7229f3, which adds the records of
-section 2.3 to 0ed70e5. Under the release bars an open item fails, so
+section 3.3 to 0ed70e5. Under the release bars an open item fails, so
 every pending item turns into a failure:
 
 .. code-block:: text
@@ -312,7 +420,7 @@ The record check compared each run's figures with ``runs/signoff.csv`` as
 committed and passed at every level. The partition and the top meet the
 release bars; the ECO build does not.
 
-2.5 Not run
+3.5 Not run
 ===========
 
 The release runs left out the kit's extra DRC rules, as they print,

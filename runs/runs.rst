@@ -253,6 +253,11 @@ that stage, and area is the standard-cell area without fill.
    101  gcr_top   ECO top of run 99, row removed;  final     +0.134  0.000   +0.047           0                gcr_top_eco.rst
                   whole sign-off: SIGNOFF OPEN on
                   levels
+   102  gcr_part  Release 1.3 record run on run    final     +0.446  0.000   +0.077           0                release.rst
+                  78's build: SIGNOFF PASS
+   102  gcr_part  Release 1.3 record run of the    final     +0.018  0.000   +0.069           0                release.rst
+                  ECO partition (run L): SIGNOFF
+                  OPEN on added cells
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
@@ -261,7 +266,7 @@ stopped. Run 63's slack is sign-off's, on its own extraction of the
 final database, with setup at the slow corner and hold at the worst
 corner.
 The sign-off figures of the routed runs are in their records. Runs 78,
-84, 85, 86, 91, 96, 97a, 97, 98, 99, 100 and 101 give sign-off's slack; runs 79 to 83, 90 and 93
+84, 85, 86, 91, 96, 97a, 97, 98, 99, 100, 101 and 102 give sign-off's slack; runs 79 to 83, 90 and 93
 to 95 give the repair stage's own, on its extraction with sign-off's corner factors and
 with the test pins free, and run 80's is its second round's start. Runs
 87, 88 and 89 give the global route's congested tiles (run 89: trial i's

@@ -15,31 +15,29 @@ the AHB-Lite register file.
 
 ## Where it stands
 
-**Release 1.2 (commit 1b0c0ed, runs 98 and 99): the partition `gcr_part`
-and the top `gcr_top` give SIGNOFF PASS; the ECO build does not.** The
-top, on a floorplan with three gaps in its SRAM band, buffers every port
-and drives its long nets from placement on, its repair stage on extracted
-wires splits far loads and sizes the port buffers, and a last stage puts
-antenna diodes on the partitions' inputs, with the gate areas of the
-routed partition behind them, and beside three SRAM inputs that a
-stricter antenna deck read over the limit (runs 87 to 98,
-`runs/gcr_top_gaps.rst` sections 2.13 to 2.16). Its whole sign-off run in
-release 1.2 passes all 30 checks that apply: setup +0.133 ns, hold
-+0.046 ns, DRC, LVS, antennas, electrical, clocks, IR drop, power,
-equivalence, the gate-level runs and mutants. The ECO partition is open
-on its goal of added cells, and the ECO top on its mutants (25 of 30) and
-levels. After the release the gate bench became an extra bench of both
-tops' mutant checks (commit 980ee8c): the top's whole run 100 gives SIGNOFF
-PASS again, and the ECO top's run 101 is open on levels alone, its mutant
-check passing with 28 of 30; at a release only the design's own bench
-counts, and there the ECO top still catches 25 of 30.
+**Release 1.3 (commit 98b9853, runs 100 to 102, on the builds of runs 98
+and 99): the partition `gcr_part` and the top `gcr_top` give SIGNOFF PASS;
+the ECO build does not.** The top, on a floorplan with three gaps in its
+SRAM band, buffers every port and drives its long nets from placement on,
+its repair stage on extracted wires splits far loads and sizes the port
+buffers, and a last stage puts antenna diodes on the partitions' inputs,
+with the gate areas of the routed partition behind them, and beside three
+SRAM inputs that a stricter antenna deck read over the limit (runs 87 to
+98, `runs/gcr_top_gaps.rst` sections 2.13 to 2.16). Its whole sign-off
+run passes all 30 checks that apply: setup +0.133 ns, hold +0.046 ns,
+DRC, LVS, antennas, electrical, clocks, IR drop, power, equivalence, the
+gate-level runs and mutants. The ECO partition is open on its goal of
+added cells, and the ECO top on levels alone, since its partition is
+open; its mutant check passes with the clock gate bench as an extra bench
+(28 of 30), but at a release only the design's own bench counts, and
+there it catches 25 of 30.
 
 | Configuration | Whole sign-off run | Run |
 |---|---|---|
-| `gcr_part` | SIGNOFF PASS (setup +0.446 ns, hold +0.077 ns) | release 1.2 run at commit 49a7cfb, on run 78's build (`make` from an empty build folder at aa50cc7) |
-| `gcr_part_eco` | SIGNOFF OPEN: cells added above the goal of 2,400 | release 1.2 run at 49a7cfb, run 99's ECO partition (run L) |
-| `gcr_top` | SIGNOFF PASS (setup +0.133 ns, hold +0.046 ns; 30 checks passed) | release 1.2 run from 8b98eba, run 98's build; again in run 100 at 980ee8c, with the gate bench |
-| `gcr_top_eco` | SIGNOFF OPEN: levels (the ECO partition is open); 30 checks pass, mutants (28 of 30 with the gate bench), slack, frozen, DRC and LVS among them | run 101 at d3df466, run 99's ECO build (release 1.2: also open on mutants, 25 of 30) |
+| `gcr_part` | SIGNOFF PASS (setup +0.446 ns, hold +0.077 ns) | run 102 at 98b9853, on run 78's build (`make` from an empty build folder at aa50cc7) |
+| `gcr_part_eco` | SIGNOFF OPEN: cells added above the goal of 2,400 | run 102 at 98b9853, run 99's ECO partition (run L) |
+| `gcr_top` | SIGNOFF PASS (setup +0.133 ns, hold +0.046 ns; 30 checks passed) | run 100 at 980ee8c, run 98's build |
+| `gcr_top_eco` | SIGNOFF OPEN: levels (the ECO partition is open); 30 checks pass, mutants (28 of 30 with the gate bench), slack, frozen, DRC and LVS among them | run 101 at d3df466, run 99's ECO build |
 
 RTL freeze: the RTL of both levels is frozen at commit 51ecaa4. From there
 on an RTL change needs a reason from a report, a review or a failing test,
@@ -48,23 +46,24 @@ written in its commit. The ghost-suppression ECO is specified in
 frozen partition database (`runs/gcr_part_eco.rst`) and, through the ECO
 partition's views, to the routed top (`runs/gcr_top_eco.rst`).
 
-Release 1.2 is commit 1b0c0ed (`runs/release.rst`, section 1): `make
-signoff`'s runs with `--record` at its build inputs (49a7cfb), the
-release bars on each configuration on a clean tree at 1b0c0ed, which adds
-the records, and the hand-off views. In it the partition and the top give
-SIGNOFF PASS and pass the release bars; the ECO partition and the ECO
-top give SIGNOFF OPEN and fail the release bars on their open items, so
-not every level is signed off. Release 1.1 (commit 0ed70e5, run 97) had
-the same verdicts without the SRAM-pin diodes. Release 1.0 (commit
-2b7b375) signed off only the partition, on the column floorplan of run
-63.
+Release 1.3 is commit 98b9853 (`runs/release.rst`, section 1): `make
+signoff`'s runs with `--record` (runs 100 to 102), the own checks, the
+release bars on each configuration on a clean tree at 98b9853, and the
+hand-off views. In it the partition and the top give SIGNOFF PASS and
+pass the release bars; the ECO partition and the ECO top give SIGNOFF OPEN
+and fail the release bars (the ECO partition on its goal of added cells,
+the ECO top on mutants and levels), so not every level is signed off.
+Release 1.2 (commit 1b0c0ed, section 2) had the same builds, with the ECO
+top also open on mutants. Release 1.1 (commit 0ed70e5, run 97) had the
+same verdicts without the SRAM-pin diodes. Release 1.0 (commit 2b7b375)
+signed off only the partition, on the column floorplan of run 63.
 
 ## What is closed and what is open
 
 Closed:
 - The partition `gcr_part`: SIGNOFF PASS, rebuilt from an empty build
   folder in run 78 with the figures of run 17.
-- The top `gcr_top`: SIGNOFF PASS in release 1.2 (run 98's build), with
+- The top `gcr_top`: SIGNOFF PASS in releases 1.2 and 1.3 (run 98's build), with
   every port buffered, no pin over a slew, capacitance or fanout limit, no
   net over an antenna ratio, DRC 0 and LVS clean; flat timing across both
   levels passes on its netlists (+0.284 ns, +0.039 ns), and the stricter
@@ -92,7 +91,7 @@ Open (each in `signoff/pending` with its figure and cause):
   242 and 228 at SRAM inputs (run 97) are gone. Neither GDS holds metal
   fill, so the kit's density rules, which sign-off leaves out unless
   asked, fail at both levels (Metal1 31.4% to Metal5 12.6% on the top,
-  against 35%); fill is left to the chip (`runs/release.rst`, section 1.6).
+  against 35%); fill is left to the chip (`runs/release.rst`, section 2.6).
   The chip holds 110,816 standard cells as placed, against the
   requirements' size of about 85,000; 14,297 of them are tie cells, one for
   each constant pin, most at the reset pins of flops without a reset
@@ -106,39 +105,39 @@ Run records are in `runs/`; `runs/runs.rst` lists every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | release 1.2 (commit 49a7cfb), run 78's build |
-| Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF OPEN: cells added 3,579 against 2,400 | release 1.2 (commit 49a7cfb), run 99 (run L) |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS (run 97a, diodes alone: setup -0.022 ns; run 91: SIGNOFF FAIL on one antenna net) | release 1.2 (from commit 8b98eba), run 98 |
-| Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF OPEN: levels (the ECO partition is open); release 1.2 also on mutants, 25 of 30 | run 101 (commit d3df466), on run 99's build |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | run 102 (release 1.3, commit 98b9853), run 78's build |
+| Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF OPEN: cells added 3,579 against 2,400 | run 102 (release 1.3, commit 98b9853), run 99 (run L) |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS (run 97a, diodes alone: setup -0.022 ns; run 91: SIGNOFF FAIL on one antenna net) | run 100 (release 1.3, commit 980ee8c), run 98's build |
+| Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF OPEN: levels (the ECO partition is open); release 1.2 also on mutants, 25 of 30 | run 101 (release 1.3, commit d3df466), on run 99's build |
 | `clk_smp` setup, partition | slack >= 0 at 7.5 ns | +0.446 ns | run 78 (run 17's figure) |
 | Hold, partition | slack >= 0 | +0.077 ns | run 78 |
 | Partition power, typical corner | | 10.29 mW | run 78 |
-| ECO partition setup and hold | slack >= 0 | +0.018 ns, +0.069 ns (run K: +0.033 ns) | release 1.2, run 99 |
-| Top setup, routed | slack >= 0 at 7.5 ns | +0.133 ns (run 97: +0.125 ns; run 96: +0.007 ns; run 85: -0.212 ns) | release 1.2, run 98 |
-| Top hold, routed | slack >= 0 | +0.046 ns | release 1.2, run 98 |
-| Top slew and capacitance | Liberty and SDC limits | no pin over slew, capacitance or fanout (run 91: 2 over slew; run 85: 3 over slew and 7 over capacitance) | release 1.2, run 98 |
-| Top ports with a buffer | every port | every port (run 85: 101 without) | release 1.2, run 98 |
-| Top detailed route | 0 violations | 0 after the repair and partition-antenna stages' routes (12 after the detailed route's 19 passes) | release 1.2, run 98 |
-| Top antennas | no net over its ratio | 0, with the partitions' gates counted from run 97 on (run 91: `hsize[1]`, Metal2, 562.56 against 200) | release 1.2, run 98 |
-| Stricter antenna deck, no driver counted (own check) | cumulative 200, up to 220 may stand | 210.3 at most (run 97: 239.3); ECO build 203.6 (run 97: 241.9); partition GDS alone 210.3, ECO partition none over 200 | `make strict_antenna eco-strict_antenna`, release 1.2, runs 98 and 99 |
-| Top DRC and LVS, partitions as black boxes | clean | clean: 0 DRC results over 862 rules; LVS 0 opens, 0 shorts, 39,764 instances compared | release 1.2, run 98 |
-| Top port skew and clock slew | 0.5 ns, Liberty | pass (port skew at most 0.375 ns, clock slew 64 ps) | release 1.2, run 98 |
-| Top power, typical corner, sustained workload | | 58.20 mW | release 1.2, run 98 |
-| Static IR drop, top | 1.5% | 0.132% (VDD), 0.165% (VSS), fed at the 40 TopMetal2 pin shapes of each supply | release 1.2, run 98 |
+| ECO partition setup and hold | slack >= 0 | +0.018 ns, +0.069 ns (run K: +0.033 ns) | release 1.3 (run 102), run 99's build |
+| Top setup, routed | slack >= 0 at 7.5 ns | +0.133 ns (run 97: +0.125 ns; run 96: +0.007 ns; run 85: -0.212 ns) | release 1.3 (run 100), run 98's build |
+| Top hold, routed | slack >= 0 | +0.046 ns | release 1.3 (run 100), run 98's build |
+| Top slew and capacitance | Liberty and SDC limits | no pin over slew, capacitance or fanout (run 91: 2 over slew; run 85: 3 over slew and 7 over capacitance) | release 1.3 (run 100), run 98's build |
+| Top ports with a buffer | every port | every port (run 85: 101 without) | release 1.3 (run 100), run 98's build |
+| Top detailed route | 0 violations | 0 after the repair and partition-antenna stages' routes (12 after the detailed route's 19 passes) | release 1.3 (run 100), run 98's build |
+| Top antennas | no net over its ratio | 0, with the partitions' gates counted from run 97 on (run 91: `hsize[1]`, Metal2, 562.56 against 200) | release 1.3 (run 100), run 98's build |
+| Stricter antenna deck, no driver counted (own check) | cumulative 200, up to 220 may stand | 210.3 at most (run 97: 239.3); ECO build 203.6 (run 97: 241.9); partition GDS alone 210.3, ECO partition none over 200 | `make strict_antenna eco-strict_antenna`, release 1.3, builds of runs 98 and 99 |
+| Top DRC and LVS, partitions as black boxes | clean | clean: 0 DRC results over 862 rules; LVS 0 opens, 0 shorts, 39,764 instances compared | release 1.3 (run 100), run 98's build |
+| Top port skew and clock slew | 0.5 ns, Liberty | pass (port skew at most 0.375 ns, clock slew 64 ps) | release 1.3 (run 100), run 98's build |
+| Top power, typical corner, sustained workload | | 58.20 mW | release 1.3 (run 100), run 98's build |
+| Static IR drop, top | 1.5% | 0.132% (VDD), 0.165% (VSS), fed at the 40 TopMetal2 pin shapes of each supply | release 1.3 (run 100), run 98's build |
 | Top global route | no overflow | 104 and 135 tiles over on the stage's two routes; the detailed route and the later stages' routes clear them | runs 91 and 97 (runs 96 and 97 reran only the later stages) |
 | Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um, the outline frozen at RTL freeze) | run 85 |
-| Cells, synthesized | 18,000 a partition, 13,000 top (estimates; the size check's bar is twice each) | 17,076 a partition, 15,555 top | sign-off's `synth_cells`, release 1.2 and run 100 |
-| Cells as placed, chip | about 85,000 and 12 SRAMs | 110,816 standard cells (22,163 in each partition, 22,164 at the top), of which 14,297 tie cells, one per constant pin; 953 antenna diodes; 12 SRAMs; ECO build 119,652 | `make placed_cells eco-placed_cells` at commit 1dfbe1d, on runs 98 and 99 (`runs/release.rst`, section 1.6) |
+| Cells, synthesized | 18,000 a partition, 13,000 top (estimates; the size check's bar is twice each) | 17,076 a partition, 15,555 top | sign-off's `synth_cells`, runs 100 and 102 (release 1.3) |
+| Cells as placed, chip | about 85,000 and 12 SRAMs | 110,816 standard cells (22,163 in each partition, 22,164 at the top), of which 14,297 tie cells, one per constant pin; 953 antenna diodes; 12 SRAMs; ECO build 119,652 | `make placed_cells eco-placed_cells` at commit 1dfbe1d, on runs 98 and 99 (`runs/release.rst`, section 2.6) |
 | SRAMs | 12 | 12 | synthesis |
 | Profile time | 256 cycles | 256 | bench `test=workload` |
-| Input to pair sum latency | 13 cycles | 10 at worst (9 to 10 over the four phases) | `scripts/latency.sh`, release 1.2 |
-| Four-state run from reset through two frames | no unknown control output | none, on the frozen and on the ECO RTL | `make four_state_sim eco-four_state_sim`, release 1.2 |
-| Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches; ECO build 20 chains, 16,128 flops | `scripts/scan_shift_sim.sh` and `make eco-scan_shift_sim`, release 1.2 (runs 98 and 99) |
-| Idle power ratio, standard cells | 15% | 14.82% (8.098 mW idle against 54.65 mW sustained workload; run 91: 15.18%); ECO build 14.40% (8.100 mW against 56.244 mW) | `scripts/idle_power.sh` and `make eco-idle_power`, release 1.2 (runs 98 and 99) |
-| Flat timing across both levels | slack >= 0 | setup +0.284 ns (func, slow), hold +0.039 ns; ECO build +0.101 ns and +0.041 ns | `scripts/flat_timing.sh` and `make eco-flat_timing`, release 1.2 (runs 98 and 99) |
-| Mutants, all modules and control | 85% of 30, 70% of 20 | partition 29 of 30, 16 of 20; top 29 of 30, 17 of 20 with the gate bench (27 of 30 by the design's bench alone); ECO top 28 of 30, 18 of 20 with the gate bench (25 of 30 alone, which fails the release bar) | release 1.2 (partition); runs 100 and 101 (tops) |
-| Clock gates closed through the idle trace, line gates through A shots | every gate | all 17 gates: 37,320 `clk_smp`, 3,499 `hclk` and 4,496 line-gate edges judged | `make gate_bench` at commit 980ee8c |
-| Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL and in the gate-level runs (frozen RTL: 32 ghost records, 0 flagged) | ECO bench and sign-off gatesim, release 1.2 |
+| Input to pair sum latency | 13 cycles | 10 at worst (9 to 10 over the four phases) | `scripts/latency.sh`, release 1.3 |
+| Four-state run from reset through two frames | no unknown control output | none, on the frozen and on the ECO RTL | `make four_state_sim eco-four_state_sim`, release 1.3 |
+| Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches; ECO build 20 chains, 16,128 flops | `scripts/scan_shift_sim.sh` and `make eco-scan_shift_sim`, release 1.3 (builds of runs 98 and 99) |
+| Idle power ratio, standard cells | 15% | 14.82% (8.098 mW idle against 54.65 mW sustained workload; run 91: 15.18%); ECO build 14.40% (8.100 mW against 56.244 mW) | `scripts/idle_power.sh` and `make eco-idle_power`, release 1.3 (builds of runs 98 and 99) |
+| Flat timing across both levels | slack >= 0 | setup +0.284 ns (func, slow), hold +0.039 ns; ECO build +0.101 ns and +0.041 ns | `scripts/flat_timing.sh` and `make eco-flat_timing`, release 1.3 (builds of runs 98 and 99) |
+| Mutants, all modules and control | 85% of 30, 70% of 20 | partition 29 of 30, 16 of 20 (ECO partition 29 of 30, 19 of 20); top 29 of 30, 17 of 20 with the gate bench (27 of 30 by the design's bench alone); ECO top 28 of 30, 18 of 20 with the gate bench (25 of 30 alone, which fails the release bar) | release 1.3: run 102 (partitions), runs 100 and 101 (tops) |
+| Clock gates closed through the idle trace, line gates through A shots | every gate | all 17 gates: 37,320 `clk_smp`, 3,499 `hclk` and 4,496 line-gate edges judged | `make gate_bench`, release 1.3 |
+| Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL and in the gate-level runs (frozen RTL: 32 ghost records, 0 flagged) | ECO bench and sign-off gatesim, release 1.3 |
 | Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | partition run 78, top run 85 |
 
 ## Use
@@ -176,7 +175,7 @@ inputs changes.
   clocks, resets, supplies, the partition's abstract and the hand-off views.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/`: the run table and a record of each run that decided something.
-- `runs/release.rst`: releases 1.2, 1.1 and 1.0, their sign-off and release runs.
+- `runs/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, their sign-off and release runs.
 - `runs/gcr_top_gaps.rst`: the three-gap top, its routed build, repair
   stage, port buffers, drivers of long nets and antenna diodes (runs 71
   to 98).
