@@ -118,12 +118,17 @@ defined only in the data phase of a read.
    0x018    ``AZ_LAST``      RW      511           8:0: last azimuth step of a frame
    0x01C    ``RR_SCALE``     RW      64            15:0: offset scale, unsigned, over 65,536
    0x020    ``GHOST_WIN``    RW      0             3:0: reserved ghost-suppression window
-   0x030    ``STATUS``       RO      0             0: running, 1: snapshot not yet
-                                                   acknowledged, 2: snapshot waiting for
-                                                   commit (until its AZ_LAST
-                                                   commits, changed or not), 7:4: ``sts_busy`` of partitions 0
-                                                   to 3, 8: frame valid
-   0x034    ``PAIR``         RO      0             15:0: pair index, 24:16: azimuth step
+   0x030    ``STATUS``       RO      0x0000_0002   0: running, 1: a configuration write not
+                                                   yet carried by an acknowledged snapshot,
+                                                   from the write's data phase, 2: snapshot
+                                                   waiting for commit (until its AZ_LAST
+                                                   commits, changed or not), 7:4:
+                                                   ``sts_busy`` of partitions 0 to 3, 8:
+                                                   frame valid
+   0x034    ``PAIR``         RO      0             15:0: pair index, 24:16: azimuth step.
+                                                   Both are those of the pair in progress
+                                                   and advance at the end of the last cycle
+                                                   of its B shot.
    0x038    ``DROPS``        RO      0             15:0: dropped lists, saturating
    0x03C    ``GAPS``         RO      0             15:0: window words without ``smp_valid``
    =======  ===============  ======  ============  ============================================
@@ -151,6 +156,9 @@ except where the order is stated to be free.
    Two snapshots before a commit               The later replaces the earlier. A waiting
                                                ``AZ_LAST`` takes the later value at the next
                                                frame boundary.
+   Two writes while the sequencer is stopped,  The earlier may commit, with its effects (an
+   less than 50 cycles of ``clk_smp`` apart    ``AZ_LAST`` change clears the estimator),
+                                               before the later replaces it.
    Write, then read of the same register       The read returns the written value.
    Read of a status register                   Returns the last copy, never waits.
    Lists of several partitions at the merger   Each list leaves whole. The order between
@@ -163,7 +171,11 @@ except where the order is stated to be free.
    ``rst_smp_n`` during a bus transfer         The transfer completes normally. Status
                                                reads return the last copy.
    ``hresetn`` during a window                 The window and its lists complete. The reset
-                                               values commit at the next pair boundary.
+                                               values (``RUN`` 0) are sent as a write whose
+                                               data phase ends at the release (plan, section
+                                               6.5), so shots stop at a pair boundary, at the
+                                               latest the first one 50 cycles of ``clk_smp``
+                                               or more after the release.
    ==========================================  ====================================================
 
 5. Ghost-suppression ECO

@@ -228,6 +228,9 @@ The pair index counts pairs from 0 after ``rst_smp_n``, 16 bits, wrapping. The
 azimuth step runs from 0 to ``AZ_LAST`` and advances by one at each pair; a
 frame is the pairs of steps 0 to ``AZ_LAST``. Neither is cleared when the
 sequencer stops. A committed change of ``AZ_LAST`` restarts the step at 0.
+The frame before a stop is not last frame's for the pairs after it, so a
+start from stopped clears the frame-valid flag and the estimator's entries
+and offsets (section 5), as a change of ``AZ_LAST`` does.
 
 3.3 Configuration commit
 ------------------------
@@ -235,9 +238,12 @@ sequencer stops. A committed change of ``AZ_LAST`` restarts the step at 0.
 Configuration reaches ``clk_smp`` as one snapshot of all configuration
 registers (section 6.5). The sequencer commits a waiting snapshot at a pair
 boundary, which is the last cycle of a B shot, or any cycle while it is
-stopped. ``RUN``, ``SHOT_PERIOD``, ``WIN_DELAY``, ``THRESHOLD``, ``PHASE`` and
-``GHOST_WIN`` take effect from the next shot, an A shot. A snapshot that
-arrives in the cycle of a commit waits for the next one.
+stopped. While stopped, a write commits at most 50 cycles of ``clk_smp``
+after its data phase ends, and a ``RUN`` of 1 fires the first trigger in the
+cycle after its commit. ``RUN``, ``SHOT_PERIOD``, ``WIN_DELAY``,
+``THRESHOLD``, ``PHASE`` and ``GHOST_WIN`` take effect from the next shot,
+an A shot. A snapshot that arrives in the cycle of a commit waits for the
+next one.
 ``AZ_LAST`` and ``RR_SCALE`` belong to the frame, so they commit together,
 only at a frame boundary (the pair boundary after step ``AZ_LAST``) or while
 stopped. An ``AZ_LAST`` commit with an unchanged value clears nothing. A
@@ -298,9 +304,11 @@ The detector takes ``P`` four bins a cycle, finds maxima by section 2.7,
 comparing across lanes and with the last lane of the previous cycle, and keeps
 a sorted list of three. At the end of the profile the list is finished. Each
 line has two list buffers: the one being filled and one waiting to be sent. If
-a line's previous list is still waiting when the next one is finished, the new
-list is dropped whole and ``sts_drop`` pulses for one cycle. A dropped list
-sends nothing, so the estimator takes no range for that step.
+a line's previous list has not sent its last link beat when the next one is
+finished, 11 or 12 cycles of ``clk_smp`` after the B window's last word at the
+top's ``smp_data`` by the phase (one more in the ECO design), the new list is
+dropped whole and ``sts_drop`` pulses for one cycle. A dropped list sends
+nothing, so the estimator takes no range for that step.
 
 4.6 Link sender
 ---------------
@@ -314,10 +322,15 @@ cycle that ``lnk_credit`` is high.
 --------
 
 ``sts_busy`` rises in the cycle after the partition registers ``seq_start``.
-It falls only when the window's pipeline has drained (the last store write of
-an A shot, or the last pair-summed bin of a B shot has left the detector),
-no list waits, and the credit count is back at 8. A credit is therefore never
-returned to a stopped partition.
+It falls in the cycle after these all hold: the window's pipeline has drained
+(the last store write of an A shot, or the last pair-summed bin of a B shot
+has left the detector), no list waits, and the credit count is back at 8. A
+credit is therefore never returned to a stopped partition.
+
+At the top, ``STATUS`` bit ``4 + p`` reads 1 from 8 cycles of ``clk_smp``
+after the window's first word at ``smp_data``, and 0 from 12 cycles (13 in
+the ECO design) after both the window's last word there and the transfer of
+partition ``p``'s last record, within the status copy age.
 
 5. Range-rate estimator
 =======================
@@ -338,11 +351,15 @@ waiting event. The events of the pair before have arrived by then, even in
 a frame of one pair, and the pair's own events come after its B window.
 
 The estimator takes one event for each list, when the list's last record
-enters the ``det_`` output stage. Events wait in a queue of four and are
-served in order, one at most every two cycles, each by one masked write. The
-merger holds a list's last record back while the queue is full. An event is
-current when the holding registers of its step's parity are tagged with the
-list's own pair. For the line ``l`` of a current event, the old entry ``E``
+transfers. Events wait in a queue of four and are served in order, one at
+most every two cycles, each by one masked write. The merger holds a list's
+last record back while the queue is full. An event is current when the
+holding registers of its step's parity are tagged with the list's own pair.
+At the ports, unless a clear (below) is asked for in between, an event is
+current when its last record transferred at least 7 cycles before the
+trigger of the B shot that retires the next step of its parity. It is not
+current when it transfers in or after that trigger's cycle, and in between
+either can occur. For the line ``l`` of a current event, the old entry ``E``
 is the line's holding register, and the new entry is written, valid with
 range ``r = 8 * bin`` when the list has an entry and all zero otherwise. An
 event that is not current, because backpressure held its list past the next
@@ -364,17 +381,21 @@ shot period apart. ``RR_SCALE`` is therefore unsigned and set to
 reset ``AZ_LAST`` of 511. With 16 steps (``RR_SCALE`` of 2,048), a target
 that moves 32 bins per frame gives ``o`` of 8, one bin between A and B.
 
-The frame-valid flag is cleared by ``rst_smp_n`` and by a committed change of
-``AZ_LAST``. At each later frame boundary it is set. After ``rst_smp_n`` and
-after each committed change of ``AZ_LAST`` the estimator also writes every
-word of its SRAMs to zero, which takes 256 cycles, sets every offset to 0,
-clears the holding registers' tags, and holds retires and events back until
-it ends. Entries never written, including words that read as unknown after
-power-up, therefore never reach ``rr_offset``, and an event of the old frame
-that is written after the clear is retired before the new frame can use it.
-Offsets are 0 from the clear until the first event after it. Events held
-back during the clear can be late by up to its 256 cycles. Every other event
-meets the 40-cycle bound above.
+The frame-valid flag is cleared by ``rst_smp_n``, by a committed change of
+``AZ_LAST`` and in the cycle in which the sequencer starts from stopped. At
+each later frame boundary it is set. After ``rst_smp_n``, after each
+committed change of ``AZ_LAST`` and when the sequencer starts from stopped
+the estimator also writes every word of its SRAMs to zero, which takes 256
+cycles, sets every offset to 0, clears the holding registers' tags, and
+holds retires and events back until it ends. A clear asked for while
+another runs follows it, and one asked for while that second clear waits
+joins it. Entries never written, including words that read as unknown after
+power-up, and ranges and offsets from before a stop therefore never reach
+``rr_offset``. An event of the old frame that is served after the clear
+finds no tag, so it is not current and writes nothing. Offsets are 0 from the
+clear until the first event after it. Events held back during a clear can
+be late by up to its 256 cycles, and by up to 512 where a second clear
+follows it. Every other event meets the 40-cycle bound above.
 
 The estimator holds ``4 * LINES_PER_PART * 512`` entries within its capacity
 of 4,096 by an elaboration assertion, so ``LINES_PER_PART`` of 3 stops
@@ -412,7 +433,9 @@ partitions is free.
 
 ``DROPS`` counts ``sts_drop`` pulses of all partitions and ``GAPS`` counts
 window words with ``smp_valid`` low. Both saturate at 65,535 and clear only on
-``rst_smp_n``.
+``rst_smp_n``. ``GAPS`` counts a window word 2 cycles of ``clk_smp`` after it
+is at ``smp_data``, and a copy (section 6.5) shows the counters as they were
+when it was taken.
 
 6.4 Estimator capacity
 ----------------------
@@ -440,21 +463,24 @@ reset ends. The ``hclk`` side marks each snapshot that it sends while that
 request is up as full, and after a reset the ``clk_smp`` side acknowledges
 and drops every snapshot until a full one arrives. The first snapshot
 committed after ``rst_smp_n`` therefore carries every write completed before
-the reset ended. A full snapshot still in flight when a second reset of
-``clk_smp`` ends is taken as it is, so a write made during that second reset
-may wait for the next snapshot.
+the reset ended. After ``rst_smp_n`` the first snapshot commits at most 50
+cycles of ``clk_smp`` after both resets have ended. A full snapshot still in
+flight when a second reset of ``clk_smp`` ends is taken as it is, so a write
+made between the two resets or during the second may be missing from it. The
+exception needs the second reset to begin less than 36 cycles of ``clk_smp``
+after the first ends, and such a write then commits with the next snapshot.
 
 A write commits at a pair boundary when its data phase ended at least 50
 cycles of ``clk_smp`` before it. Writes closer to the boundary may commit
 there or at the next one. The offset that a partition takes with a B window
-may come from an estimator event up to 42 cycles before its ``seq_start``.
+uses every event whose last record transferred more than 42 cycles before
+its ``seq_start``, and may use a later one.
 
 Status moves the other way. The ``hclk`` side requests a status snapshot
 continuously, and the ``clk_smp`` side answers each request with a copy of
 ``STATUS``, ``PAIR``, ``DROPS`` and ``GAPS``. Status reads return the last
 copy returned and never wait on ``clk_smp``. While the sequencer is stopped,
-``PAIR`` shows either the last pair or the next one, and after ``hresetn`` it
-reads 0 until the first copy returns.
+``PAIR`` shows either the last pair or the next one.
 
 7. Clocks and clock gating
 ==========================
@@ -511,9 +537,14 @@ accepted. ``test_mode`` holds both resets inactive.
                                               0 and step 0 once one with ``RUN`` set commits.
    ``hresetn``     4 cycles of ``hclk``       The register file and the ``hclk`` side of the
                                               crossings. The reset values (``RUN`` 0) are sent
-                                              as a snapshot, so shots stop at the next pair
-                                              boundary. Status reads return 0 until the next
-                                              status copy.
+                                              as a write whose data phase ends at the release
+                                              (section 6.5), so shots stop at a pair boundary,
+                                              at the latest the first one 50 cycles of
+                                              ``clk_smp`` or more after the release. The
+                                              copied status bits read 0 until the first status
+                                              copy, at most 40 ``hclk`` cycles after the
+                                              release, or after ``rst_smp_n`` ends if that is
+                                              later.
    ==============  =========================  =================================================
 
 No port accepts a transfer while the logic behind it is in reset: the
@@ -708,10 +739,14 @@ The rule settles the cases in Table 11.
                                    design, every ghost flag 0.
    Peaks at most ``W`` apart       One group. Only the stronger is kept and flagged.
    Peaks more than ``W`` apart     Two groups, both kept and flagged, also where
-                                   their windows overlap. A clipped maximum between
-                                   them joins the first group when it lies within
-                                   ``W`` of that group's strongest member, and
-                                   otherwise starts the second.
+                                   their windows overlap, unless a clipped maximum
+                                   between them that is stronger than the first
+                                   peak joins the first group and lies within ``W``
+                                   of the second peak, which then joins that group
+                                   too. A clipped maximum between them joins the
+                                   first group when it lies within ``W`` of that
+                                   group's strongest member, and otherwise starts
+                                   the second.
    New strongest member            Distances to later clipped maxima count from it.
    Equal peaks in one group        The lower bin is kept.
    Peak at or below THRESHOLD      It is not a maximum, so it joins no group and

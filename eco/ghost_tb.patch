@@ -521,7 +521,7 @@ diff --git a/tb/gcr_tb.sv b/tb/gcr_tb.sv
 index b6dabf9..9d7b097 100644
 --- a/tb/gcr_tb.sv
 +++ b/tb/gcr_tb.sv
-@@ -277,6 +277,9 @@ module gcr_tb;
+@@ -282,6 +282,9 @@ module gcr_tb;
    real    workload_from_ns;
    real    workload_to_ns;
  
@@ -531,7 +531,7 @@ index b6dabf9..9d7b097 100644
    // ==========================================================================
    // Clocks
    // ==========================================================================
-@@ -638,6 +641,10 @@ module gcr_tb;
+@@ -654,6 +657,10 @@ module gcr_tb;
      end
      if (serial == empty_serial)
        return;
@@ -542,7 +542,7 @@ index b6dabf9..9d7b097 100644
      for (int line = 0; line < LINES; line++) begin
        case (scene)
          SCENE_FIXED: begin
-@@ -1361,6 +1368,8 @@ module gcr_tb;
+@@ -1398,6 +1405,8 @@ module gcr_tb;
    function automatic void window_end();
      profile_t profile;
      profile_t summed;
@@ -551,7 +551,7 @@ index b6dabf9..9d7b097 100644
      int offsets [$];
      int thresholds [$];
      bit unknown;
-@@ -1371,8 +1380,10 @@ module gcr_tb;
+@@ -1408,8 +1417,10 @@ module gcr_tb;
        thresholds.push_back(pair_threshold_other);
      for (int line = 0; line < LINES; line++) begin
        correlate(window_samples[line], int'(shot_settings.phase), shot_b, profile);
@@ -562,7 +562,7 @@ index b6dabf9..9d7b097 100644
          continue;
        end
        wanted = new();
-@@ -1392,10 +1403,13 @@ module gcr_tb;
+@@ -1429,10 +1440,13 @@ module gcr_tb;
                   cycle, line, shot_pair);
        foreach (offsets[index]) begin
          pair_sum(profile, stored_profile[line], offsets[index], summed);
@@ -577,7 +577,7 @@ index b6dabf9..9d7b097 100644
          if (scene == SCENE_PLATEAU && offsets.size() == 1 && !unknown)
            check_plateau(line, found);
          if (scene == SCENE_LEVELS && thresholds.size() == 2)
-@@ -1485,8 +1499,9 @@ module gcr_tb;
+@@ -1523,8 +1537,9 @@ module gcr_tb;
  
      // Fields of the list's records
      if (partial[line].size() == 1 && record_rank(word) == 3) begin
@@ -589,7 +589,7 @@ index b6dabf9..9d7b097 100644
      end else begin
        if (partial[line].size() > LIST_LENGTH)
          fail($sformatf("list of line %0d has %0d records", line, partial[line].size()));
-@@ -1500,11 +1515,14 @@ module gcr_tb;
+@@ -1538,11 +1553,14 @@ module gcr_tb;
          if (index < LIST_LENGTH) begin
            seen.bin[index]   = record_bin(word);
            seen.value[index] = record_value(word);
@@ -604,7 +604,7 @@ index b6dabf9..9d7b097 100644
  
      // No event is served during a clear, so the queue of four and the two
      // records of the output stage bound the lists that leave meanwhile
-@@ -1599,8 +1617,6 @@ module gcr_tb;
+@@ -1639,8 +1657,6 @@ module gcr_tb;
      line = record_line(word);
      if (record_spare(word) != 6'd0)
        fail($sformatf("record bits 62:57 are %0h", record_spare(word)));
@@ -613,11 +613,11 @@ index b6dabf9..9d7b097 100644
      if (open_line >= 0 && line != open_line) begin
        fail($sformatf("a record of line %0d inside a list of line %0d", line, open_line));
        partial[open_line].delete();
-@@ -3070,6 +3086,7 @@ module gcr_tb;
+@@ -3248,6 +3264,7 @@ module gcr_tb;
        "ahb":          run_ahb();
        "gaps":         run_gaps();
        "motion":       run_motion();
 +      "ghost":        run_ghost();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
-     finish_bench();
+   endtask

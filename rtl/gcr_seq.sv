@@ -70,6 +70,7 @@ module gcr_seq
   logic [15:0]          count;
   logic                 shot_end;
   logic                 start_next;
+  logic                 restart;
   logic                 lead;
 
   logic [PAIR_BITS-1:0] pair;
@@ -91,6 +92,7 @@ module gcr_seq
   assign frame_end  = pair_end && (step == az_last);
   assign stopped    = !running;
   assign start_next = (shot_end && !shot_b) || ((pair_end || stopped) && next_run);
+  assign restart    = stopped && next_run;
 
   // ---------------------------------------------------------------- shot counter and laser outputs
   always_ff @(posedge clk or negedge reset_n) begin
@@ -132,7 +134,7 @@ module gcr_seq
         step <= step + 1'b1;
       end
 
-      if (az_change) begin
+      if (az_change || restart) begin
         frame_valid <= 1'b0;
       end else if (frame_end) begin
         frame_valid <= 1'b1;
@@ -140,12 +142,14 @@ module gcr_seq
     end
   end
 
-  // The estimator clears its SRAMs after reset and after each change of
-  // the azimuth count, so that no entry of an earlier run is read as valid.
+  // The estimator clears its SRAMs and its offsets after reset, after each
+  // change of the azimuth count and whenever the sequencer starts from
+  // stopped, so that no entry or offset of an earlier run, or of the frame
+  // before a stop, is read as last frame's.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       sweep_request <= 1'b1;
-    end else if (az_change) begin
+    end else if (az_change || restart) begin
       sweep_request <= 1'b1;
     end else if (sweep_start) begin
       sweep_request <= 1'b0;

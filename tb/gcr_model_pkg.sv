@@ -312,6 +312,12 @@ package gcr_model_pkg;
   endfunction
 
   // ---------------------------------------------------------------- range-rate estimator
+  // An event's offset comes from its old entry only when that entry is valid
+  // and the frame-valid flag is set. rst_smp_n, a committed change of
+  // AZ_LAST and each start of the sequencer from stopped clear the flag,
+  // every entry and every offset (the bench's rate_clear), so that no range
+  // of the frame before a stop is taken as last frame's.
+  //
   // Ranges in eighths of a bin, saturated to a signed byte
   function automatic int rate_offset(int range_new, int range_old, int scale);
     longint difference;

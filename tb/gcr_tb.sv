@@ -51,7 +51,7 @@ module gcr_tb;
   localparam int SWEEP_OFFSETS    = 14;
 
   typedef enum int {SCENE_FIXED, SCENE_DRIFT, SCENE_RANDOM, SCENE_DISTINCT, SCENE_EDGES, SCENE_SLOPE,
-                    SCENE_MOVING, SCENE_LEVELS, SCENE_PLATEAU, SCENE_FIRST_BIN} scene_t;
+                    SCENE_MOVING, SCENE_LEVELS, SCENE_PLATEAU, SCENE_FIRST_BIN, SCENE_RESTART} scene_t;
   typedef enum int {READY_ALWAYS, READY_PROFILE_STALL, READY_HOLD, READY_RANDOM} ready_t;
 
   // ==========================================================================
@@ -200,6 +200,7 @@ module gcr_tb;
   int        pulse_sample_b [LINES][$];
   int        pulse_value_b  [LINES][$];
   int        moving_first;
+  int        restart_bin;
   int        empty_serial;
   int        plateau_count  [LINES];
   int        plateau_bin    [LINES][3];
@@ -215,6 +216,7 @@ module gcr_tb;
   rate_retire retires      [$];
   longint     clear_start;
   longint     clear_end;
+  longint     clear_last;
   int         clear_lists;
   longint     record_cycles [$];
   rate_event offset_history    [LINES][$];
@@ -383,13 +385,17 @@ module gcr_tb;
     end
   endfunction
 
-  // After rst_smp_n and a committed change of AZ_LAST the estimator writes
-  // every entry to zero, clears the holding registers' tags and sets every
-  // offset to 0. An event that may still wait then may be served after the
-  // clear, so it may be stale.
+  // After rst_smp_n, a committed change of AZ_LAST and each start of the
+  // sequencer from stopped the estimator writes every entry to zero, clears
+  // the holding registers' tags and sets every offset to 0. An event that
+  // may still wait then may be served after the clear, so it may be stale.
+  // A clear asked for while another runs follows it, and one asked for
+  // while a following clear still waits to start joins that one.
   function automatic void rate_clear();
     rate_event  cleared;
     rate_retire change;
+    bit         follows;
+    follows = (cycle < clear_end);
     for (int line = 0; line < LINES; line++) begin
       for (int step = 0; step < AZIMUTH_STEPS; step++) begin
         rate_entry[line][step] = ENTRY_INVALID;
@@ -416,11 +422,17 @@ module gcr_tb;
     change = new();
     change.clear    = 1'b1;
     change.earliest = cycle;
-    change.latest   = cycle + 3;
+    if (!follows) begin
+      clear_start = cycle;
+      clear_last  = cycle;
+      clear_end   = cycle + 256 + 12;
+      clear_lists = 0;
+    end else if (cycle >= clear_last) begin
+      clear_last = clear_end - 12;
+      clear_end  = clear_end + 256 + 12;
+    end
+    change.latest = follows ? clear_end : cycle + 3;
     note_tag_change(change);
-    clear_start = cycle;
-    clear_end   = cycle + 256 + 12;
-    clear_lists = 0;
   endfunction
 
   function automatic void commit_all(settings_t values);
@@ -728,6 +740,10 @@ module gcr_tb;
           end
         end
         SCENE_PLATEAU: plan_plateaus(line);
+        SCENE_RESTART: begin
+          add_target(line, 1'b0, restart_bin + 40 * line, 30);
+          add_target(line, 1'b1, restart_bin + 40 * line, 30);
+        end
         SCENE_FIRST_BIN: begin
           // P of 64 at bin 0 and 128 further on. The B shot's full-scale
           // sample just before the window gives bin -1 a P of 128.
@@ -1052,6 +1068,10 @@ module gcr_tb;
       if (code != 1'b0)
         fail("the first shot after a stop or reset is not an A shot");
     end
+    // A start from stopped clears the frame-valid flag and the estimator,
+    // so that no entry or offset from before the stop is used
+    set_flag(1'b0);
+    rate_clear();
     resync      = 1'b0;
     seq_running = 1'b1;
     start_shot(code);
@@ -1418,7 +1438,8 @@ module gcr_tb;
         if (scene == SCENE_LEVELS && thresholds.size() == 2)
           check_levels(line, summed, thresholds[0], thresholds[1]);
       end
-      if (scene == SCENE_MOVING && pair_serial - moving_first >= MOVING_FIRST_CHECKED) begin
+      if ((scene == SCENE_MOVING && pair_serial - moving_first >= MOVING_FIRST_CHECKED)
+          || scene == SCENE_RESTART) begin
         wanted.physical_bin   = bins_b[line][0];
         wanted.physical_value = 64 * amps_b[line][0];
       end
@@ -2812,6 +2833,39 @@ module gcr_tb;
     finish_run();
     if (physical_checks < 16 * LINES)
       fail($sformatf("bench: only %0d lists were held to the physical pair sum", physical_checks));
+    run_restart();
+  endtask
+
+  // A stop and a restart in a static scene that moved meanwhile. Frames of
+  // 16 steps with the scale of 65,536 / 32; each line's target, of sample
+  // amplitude 30, lies on the same bin in the A and the B shot, 300 + 40l
+  // over 44 pairs, then 450 + 40l once the sequencer has stood for 2,000
+  // cycles. Every list, in the first frame after the restart too, must hold
+  // the target at the physical pair sum 64 s of 1,920, judged without the
+  // model: an offset from an entry or a held offset of before the stop
+  // would move the A profile and lose it.
+  task automatic run_restart();
+    int checks_before;
+    power_up();
+    scene       = SCENE_RESTART;
+    restart_bin = 300;
+    noise_level = 0;
+    checks_before = physical_checks;
+    configure(320, 8, 1440, 0, 15, 2048);
+    start_run();
+    wait_pairs(44);
+    stop_run();
+    drain();
+    wait_smp(2000);
+    restart_bin = 450;
+    start_run();
+    wait_pairs(40);
+    finish_run();
+    if (physical_checks - checks_before < (44 + 40) * LINES)
+      fail($sformatf("bench: only %0d lists of the restart run were held to the physical pair sum",
+                     physical_checks - checks_before));
+    $display("NOTE restart: %0d lists held to the physical pair sum of 1,920 across a stop and restart",
+             physical_checks - checks_before);
   endtask
 
   // Register file reset values, masks, ignored writes and pipelining
@@ -3028,6 +3082,7 @@ module gcr_tb;
     threshold_other  = -1;
     clear_start      = 0;
     clear_end        = 0;
+    clear_last       = 0;
     clear_lists      = 0;
     start_deadline   = 0;
     start_overdue    = 1'b1;
@@ -3151,13 +3206,35 @@ module gcr_tb;
     workload_to_ns    = 0.0;
   end
 
+  // +test= names one test, or several separated by commas, which run one
+  // after the other in one simulation. Each starts from its own power-up;
+  // reset_min, which starts without a reset, can only come first.
   initial begin
+    string tests;
+    string names [$];
+    int    from;
     #0.001;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
     if (model_faults() != 0)
       fail("the reference model fails its own self-check");
+    from = 0;
+    for (int index = 0; index <= tests.len(); index++) begin
+      if (index == tests.len() || tests[index] == ",") begin
+        names.push_back(tests.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+    foreach (names[index]) begin
+      test_name = names[index];
+      if (test_name == "reset_min" && index > 0)
+        fail("reset_min starts without a reset and must come first in a list of tests");
+      run_test();
+    end
+    finish_bench();
+  end
 
+  task automatic run_test();
     case (test_name)
       "workload":     run_workload();
       "idle":         run_idle();
@@ -3173,7 +3250,6 @@ module gcr_tb;
       "motion":       run_motion();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_bench();
-  end
+  endtask
 
 endmodule
