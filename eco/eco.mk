@@ -130,12 +130,14 @@ ECO_PART_FINAL := $(ECO_PART)/final_stage
 
 eco-final-gcr_part: eco-diodes-gcr_part
 	scripts/stamp.sh $(ECO_PART)/stamps/final.stamp \
-	  -i $(ECO_PART)/diodes.odb flow/gcr_part/final.tcl scripts/stream_gds.py $(ECO_PART_SHARED) \
-	  -o $(ECO_PART)/final.odb $(ECO_PART)/final.v $(ECO_PART)/final.gds $(ECO_PART)/final.spef \
+	  -i $(ECO_PART)/diodes.odb flow/gcr_part/final.tcl flow/common/corner_rc.tcl scripts/stream_gds.py \
+	     $(ECO_PART_SHARED) \
+	  -o $(ECO_PART)/final.odb $(ECO_PART)/final.v $(ECO_PART)/final.gds \
+	     $(foreach corner,slow typ fast,$(ECO_PART)/final_$(corner).spef) \
 	  -- sh -c 'mkdir -p $(ECO_PART_FINAL) && ln -sfn ../diodes.odb $(ECO_PART_FINAL)/routed.odb && \
 	            QT_QPA_PLATFORM=offscreen env NUM_CORES=$(ECO_PART_CORES) \
 	              scripts/run_stage.sh gcr_part $(ECO_PART_FINAL) flow/gcr_part/final.tcl && \
-	            mv $(foreach file,odb def v spef png,$(ECO_PART_FINAL)/final.$(file)) $(ECO_PART)/ && \
+	            mv $(foreach file,.odb .def .v _slow.spef _typ.spef _fast.spef .png,$(ECO_PART_FINAL)/final$(file)) $(ECO_PART)/ && \
 	            $$PYTHON_EXE scripts/stream_gds.py $(ECO_PART)/final.def $(ECO_PART)/final.gds \
 	              --lef $(KIT_LEFS) $(foreach macro,$(gcr_part_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) \
 	              --gds $(KIT_GDS) $(foreach macro,$(gcr_part_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds) \
@@ -144,7 +146,7 @@ eco-final-gcr_part: eco-diodes-gcr_part
 # The frozen views script, each corner in a session of its own
 eco-views-gcr_part: eco-final-gcr_part
 	scripts/stamp.sh $(ECO_PART)/stamps/views.stamp \
-	  -i $(ECO_PART)/final.odb flow/gcr_part/views.tcl flow/gcr_part/views.sdc scripts/run_stage.sh \
+	  -i $(ECO_PART)/final.odb flow/gcr_part/views.tcl flow/gcr_part/views.sdc flow/common/corner_rc.tcl scripts/run_stage.sh \
 	  -o $(ECO_PART_VIEWS) \
 	  -- sh -c 'for corner in slow typ fast; do \
 	              env NUM_CORES=$(ECO_PART_CORES) VIEWS_CORNER=$$corner VIEWS_DB=$(ECO_PART)/final.odb \

@@ -62,8 +62,9 @@ eco-final-gcr_top: eco-gcr_part $(ECO_TOP_FROZEN)
 	scripts/stamp.sh $(ECO_TOP)/stamps/final.stamp \
 	  -i $(ECO_TOP_START) $(TOP_BUILD)/final.def $(ECO_PART)/final.gds $(ECO_PART)/final.odb eco/gcr_top_relink.tcl \
 	     eco/gcr_top_antenna.tcl flow/gcr_top/part_gates.tcl flow/gcr_part/antenna_table.tcl flow/gcr_top/routed_procs.tcl \
-	     flow/common/extract.tcl flow/gcr_top/final.tcl scripts/stream_gds.py $(ECO_TOP_SHARED) \
-	  -o $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/final.gds \
+	     flow/common/extract.tcl flow/gcr_top/final.tcl flow/common/corner_rc.tcl scripts/stream_gds.py $(ECO_TOP_SHARED) \
+	  -o $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.gds \
+	     $(foreach corner,slow typ fast,$(ECO_TOP)/final_$(corner).spef) \
 	  -- sh -c '$(ECO_TOP_STAGE) eco/gcr_top_relink.tcl && \
 	            env PART_DB=$(ECO_PART)/final.odb $(ECO_TOP_STAGE) eco/gcr_top_antenna.tcl && \
 	            $(ECO_TOP_STAGE) flow/gcr_top/final.tcl && \
@@ -79,8 +80,8 @@ eco: eco-gcr_part eco-synth-gcr_top eco-final-gcr_top
 # The frozen checks on the ECO's netlists and parasitics. The top's scan
 # chains are the frozen ones, since its layout is kept.
 ECO_CHECKS   := $(BUILD)/eco/checks
-ECO_NETLISTS := TOP_NETLIST=$(ECO_TOP)/final.v TOP_SPEF=$(ECO_TOP)/final.spef \
-                PART_NETLIST=$(ECO_PART)/final.v PART_SPEF=$(ECO_PART)/final.spef
+ECO_NETLISTS := TOP_NETLIST=$(ECO_TOP)/final.v TOP_SPEF=$(ECO_TOP)/final \
+                PART_NETLIST=$(ECO_PART)/final.v PART_SPEF=$(ECO_PART)/final
 
 .PHONY: eco-flat_timing eco-scan_shift_sim eco-scan_shift_sim-gcr_top eco-idle_power eco-four_state_sim
 .PHONY: eco-strict_antenna eco-placed_cells

@@ -12,13 +12,16 @@ mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.rpt "$out"/*.tsv "$out"/summary.txt
 
 export TOP_NETLIST=${TOP_NETLIST:-build/gcr_top/final.v}
-export TOP_SPEF=${TOP_SPEF:-build/gcr_top/final.spef}
+# Each SPEF variable is a stem: STEM_slow.spef and STEM_fast.spef are the
+# final stages' extractions at those corners
+export TOP_SPEF=${TOP_SPEF:-build/gcr_top/final}
 export PART_NETLIST=${PART_NETLIST:-build/gcr_part/final.v}
-export PART_SPEF=${PART_SPEF:-build/gcr_part/final.spef}
+export PART_SPEF=${PART_SPEF:-build/gcr_part/final}
 export SDC_DIR=${SDC_DIR:-flow/gcr_top}
 
 # ---------------------------------------------------------------- inputs
-for file in "$TOP_NETLIST" "$TOP_SPEF" "$PART_NETLIST" "$PART_SPEF" "$SDC_DIR/func.sdc" "$SDC_DIR/shift.sdc"; do
+for file in "$TOP_NETLIST" "${TOP_SPEF}_slow.spef" "${TOP_SPEF}_fast.spef" "$PART_NETLIST" \
+            "${PART_SPEF}_slow.spef" "${PART_SPEF}_fast.spef" "$SDC_DIR/func.sdc" "$SDC_DIR/shift.sdc"; do
   if [[ ! -s $file ]]; then
     echo "FAIL flat_timing: $file is missing" | tee "$out/summary.txt"
     exit 1

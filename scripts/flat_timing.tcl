@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # usage: FLAT_MODE=func|shift FLAT_CORNER=slow|fast FLAT_OUT=FOLDER \
-#          TOP_NETLIST=V TOP_SPEF=SPEF PART_NETLIST=V PART_SPEF=SPEF \
+#          TOP_NETLIST=V TOP_SPEF=STEM PART_NETLIST=V PART_SPEF=STEM \
 #          SDC_DIR=FOLDER SIGNOFF_MODE=MODE sta -no_init -exit scripts/flat_timing.tcl
 
 sta::set_thread_count 4
@@ -49,11 +49,12 @@ if {$modules != 4 || [llength $parts] != 4} {
 }
 
 # ---------------------------------------------------------------- parasitics
-# The top's SPEF goes first. A partition's SPEF read before it is not
-# joined to the top's wires at the partition's inputs.
-read_spef $::env(TOP_SPEF)
+# The corner's SPEF of each level, STEM_CORNER.spef, extracted as sign-off
+# extracts that corner. The top's goes first: a partition's SPEF read
+# before it is not joined to the top's wires at the partition's inputs.
+read_spef $::env(TOP_SPEF)_$corner.spef
 foreach part $parts {
-  read_spef -path [get_full_name $part] $::env(PART_SPEF)
+  read_spef -path [get_full_name $part] $::env(PART_SPEF)_$corner.spef
 }
 
 # ---------------------------------------------------------------- constraints

@@ -12,9 +12,11 @@ mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.rpt "$out"/*.tsv "$out"/*.vcd "$out"/summary.txt
 
 export TOP_NETLIST=${TOP_NETLIST:-build/gcr_top/final.v}
-export TOP_SPEF=${TOP_SPEF:-build/gcr_top/final.spef}
+# Each SPEF variable is a stem: the power is taken at the slow corner, on
+# STEM_slow.spef
+export TOP_SPEF=${TOP_SPEF:-build/gcr_top/final}
 export PART_NETLIST=${PART_NETLIST:-build/gcr_part/final.v}
-export PART_SPEF=${PART_SPEF:-build/gcr_part/final.spef}
+export PART_SPEF=${PART_SPEF:-build/gcr_part/final}
 
 # Requirement 8: idle standard-cell power at most 15% of full-load power
 limit_pct=15
@@ -26,7 +28,7 @@ fail() {
 }
 
 # ---------------------------------------------------------------- inputs
-for file in "$TOP_NETLIST" "$TOP_SPEF" "$PART_NETLIST" "$PART_SPEF"; do
+for file in "$TOP_NETLIST" "${TOP_SPEF}_slow.spef" "$PART_NETLIST" "${PART_SPEF}_slow.spef"; do
   [[ -s $file ]] || fail "$file is missing"
 done
 

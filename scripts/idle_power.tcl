@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # usage: POWER_TRACE=workload|idle POWER_VCD=FILE POWER_OUT=FOLDER \
-#          TOP_NETLIST=V TOP_SPEF=SPEF PART_NETLIST=V PART_SPEF=SPEF \
+#          TOP_NETLIST=V TOP_SPEF=STEM PART_NETLIST=V PART_SPEF=STEM \
 #          SIGNOFF_MODE=func sta -no_init -exit scripts/idle_power.tcl
 
 sta::set_thread_count 4
@@ -18,8 +18,11 @@ proc figure {key value} {
 }
 
 # ---------------------------------------------------------------- libraries
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+# The idle power target stands at the slow corner, 1.08 V and 125 C, where
+# leakage is largest: that corner's Liberty of the cells and the SRAM, and
+# the slow corner's SPEF
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # ---------------------------------------------------------------- netlists and parasitics
 # The top's SPEF goes first, so that each partition's joins it at the pins
@@ -31,9 +34,9 @@ set parts [get_cells -filter "ref_name == gcr_part" *]
 if {[llength $parts] != 4} {
   lappend failures "[llength $parts] partition instances, 4 expected"
 }
-read_spef $::env(TOP_SPEF)
+read_spef $::env(TOP_SPEF)_slow.spef
 foreach part $parts {
-  read_spef -path [get_full_name $part] $::env(PART_SPEF)
+  read_spef -path [get_full_name $part] $::env(PART_SPEF)_slow.spef
 }
 
 set ::clock_tree_built 1

@@ -77,8 +77,8 @@ detail_route-$(1): global_route-$(1)
 # Final database, netlist, DEF and GDS, with extracted timing
 final-$(1): detail_route-$(1)
 	scripts/stamp.sh $(2)/stamps/final.stamp \
-	  -i $(2)/routed.odb flow/$(1)/final.tcl scripts/stream_gds.py $$($(1)_SHARED) \
-	  -o $(2)/final.odb $(2)/final.v $(2)/final.gds \
+	  -i $(2)/routed.odb flow/$(1)/final.tcl flow/common/corner_rc.tcl scripts/stream_gds.py $$($(1)_SHARED) \
+	  -o $(2)/final.odb $(2)/final.v $(2)/final.gds $(2)/final_slow.spef $(2)/final_typ.spef $(2)/final_fast.spef \
 	  -- sh -c 'QT_QPA_PLATFORM=offscreen $$($(1)_STAGE) flow/$(1)/final.tcl && \
 	            $$$$PYTHON_EXE scripts/stream_gds.py $(2)/final.def $(2)/final.gds \
 	              --lef $$(KIT_LEFS) $$(foreach macro,$$($(1)_MACROS),$$(KIT_REF)/sg13g2_sram/lef/$$(macro).lef) \
@@ -94,7 +94,7 @@ $(1)_VIEWS       = $(2)/views/$(1).lef $(2)/views/$(1)_slow.lib $(2)/views/$(1)_
 
 views-$(1): $$($(1)_VIEWS_STAGE)
 	scripts/stamp.sh $(2)/stamps/views.stamp \
-	  -i $(2)/$$($(1)_VIEWS_FROM).odb flow/$(1)/views.tcl flow/$(1)/views.sdc scripts/run_stage.sh \
+	  -i $(2)/$$($(1)_VIEWS_FROM).odb flow/$(1)/views.tcl flow/$(1)/views.sdc flow/common/corner_rc.tcl scripts/run_stage.sh \
 	  -o $$($(1)_VIEWS) \
 	  -- sh -c 'for corner in slow typ fast; do \
 	              env NUM_CORES=$$(NUM_CORES) VIEWS_CORNER=$$$$corner VIEWS_DB=$(2)/$$($(1)_VIEWS_FROM).odb \

@@ -26,7 +26,8 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- parasitics
-# A routed database is extracted. Before routing the wires are estimated
+# A routed database is extracted at the session's corner, and the view is
+# written on that corner's SPEF. Before routing the wires are estimated
 # from placement, with the tree's delays once it is built.
 set routed 0
 set tree   0
@@ -42,9 +43,12 @@ foreach inst [$block getInsts] {
     break
   }
 }
+file mkdir $build/views
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  # As sign-off extracts the corner (flow/common/corner_rc.tcl)
+  source flow/common/corner_rc.tcl
+  extract_corners [list $corner] $build/views/gcr_part
+  read_spef $build/views/gcr_part_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -54,7 +58,6 @@ if {$tree} {
 puts "Views of $database at $corner: [expr {$routed ? "extracted" : "estimated"}], [expr {$tree ? "propagated" : "ideal"} ] clock"
 
 # ---------------------------------------------------------------- views
-file mkdir $build/views
 write_timing_model -library_name gcr_part_$corner -cell_name gcr_part $build/views/gcr_part_$corner.lib
 
 if {$corner eq "slow"} {

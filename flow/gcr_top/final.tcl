@@ -18,13 +18,13 @@ write_def $build/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final.v
 
 # ---------------------------------------------------------------- extracted timing
-# One extraction with the kit's rules for both corners; sign-off
-# extracts each corner with its own RC
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+# One SPEF for each corner, extracted as sign-off extracts
+# (flow/common/corner_rc.tcl): final_slow.spef and final_fast.spef time
+# the two corners here, and final_typ.spef goes with the typical views
+source flow/common/corner_rc.tcl
+extract_corners {slow typ fast} $build/final
+read_spef -corner slow $build/final_slow.spef
+read_spef -corner fast $build/final_fast.spef
 read_sdc flow/$level/func.sdc
 
 report_clock_skew -digits 3

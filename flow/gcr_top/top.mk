@@ -104,9 +104,10 @@ TOP_MACRO_GDS  = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds 
 
 final-gcr_top: part_antenna-gcr_top
 	scripts/stamp.sh $(TOP_BUILD)/stamps/final.stamp \
-	  -i $(TOP_BUILD)/antenna.odb flow/gcr_top/final.tcl scripts/stream_gds.py scripts/layout_picture.py \
-	     $(BUILD)/gcr_part/final.gds $(TOP_SHARED) \
+	  -i $(TOP_BUILD)/antenna.odb flow/gcr_top/final.tcl flow/common/corner_rc.tcl scripts/stream_gds.py \
+	     scripts/layout_picture.py $(BUILD)/gcr_part/final.gds $(TOP_SHARED) \
 	  -o $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds \
+	     $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_typ.spef $(TOP_BUILD)/final_fast.spef \
 	  -- sh -c '$(TOP_STAGE) flow/gcr_top/final.tcl && \
 	            $$PYTHON_EXE scripts/stream_gds.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds \
 	              --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) --gds $(KIT_GDS) $(TOP_MACRO_GDS) \
