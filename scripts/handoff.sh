@@ -32,13 +32,19 @@ views=(
   lib/gcr_part_fast.lib   "$part/views/gcr_part_fast.lib"
   netlist/gcr_part.v      "$part/final.v"
   netlist/gcr_top.v       "$top/final.v"
-  spef/gcr_part.spef      "$part/final.spef"
-  spef/gcr_top.spef       "$top/final.spef"
-  sdc/gcr_part_func.sdc   flow/gcr_part/func.sdc
-  sdc/gcr_part_shift.sdc  flow/gcr_part/shift.sdc
-  sdc/gcr_top_func.sdc    flow/gcr_top/func.sdc
-  sdc/gcr_top_shift.sdc   flow/gcr_top/shift.sdc
+  spef/gcr_part_slow.spef "$part/final_slow.spef"
+  spef/gcr_part_typ.spef  "$part/final_typ.spef"
+  spef/gcr_part_fast.spef "$part/final_fast.spef"
+  spef/gcr_top_slow.spef  "$top/final_slow.spef"
+  spef/gcr_top_typ.spef   "$top/final_typ.spef"
+  spef/gcr_top_fast.spef  "$top/final_fast.spef"
 )
+
+# Stand-alone SDC files, written below for each level, mode and corner
+# from the flow's SDC and the final database
+sdc_levels=(gcr_part gcr_top)
+sdc_modes=(func shift)
+sdc_corners=(slow fast)
 
 # ---------------------------------------------------------------- missing views
 missing=0
@@ -66,6 +72,39 @@ for ((index = 0; index < ${#views[@]}; index += 2)); do
   cp "${views[index + 1]}" "$staging/$name"
 done
 
+# ---------------------------------------------------------------- stand-alone SDC
+# Each file is written in a session on its final database and corner
+# (scripts/handoff_sdc.tcl), then read alone in a new session, which must
+# find the same worst setup and hold slack
+mkdir -p "$staging/sdc" "$staging/sdc_logs"
+for level in "${sdc_levels[@]}"; do
+  folder=$source_build/$level
+  for mode in "${sdc_modes[@]}"; do
+    [[ -s flow/$level/$mode.sdc ]] || { echo "FAIL handoff: flow/$level/$mode.sdc is missing" >&2; exit 1; }
+    for corner in "${sdc_corners[@]}"; do
+      name=${level}_${mode}_$corner
+      for step in write check; do
+        env SDC_STEP=$step SDC_LEVEL=$level SDC_MODE=$mode SDC_CORNER=$corner \
+            SDC_DB="$folder/final.odb" SDC_SPEF="$folder/final_$corner.spef" SDC_VIEWS="$part/views" \
+            SDC_IN=flow/$level/$mode.sdc SDC_OUT="$staging/sdc/$name.sdc" \
+            SDC_FIGURES="$staging/sdc_logs/$name.figures" \
+          openroad -no_init -no_splash -exit -threads 4 scripts/handoff_sdc.tcl \
+          > "$staging/sdc_logs/${name}_$step.log" 2>&1 || true
+        if ! grep -q "^RESULT $step PASS$" "$staging/sdc_logs/${name}_$step.log"; then
+          echo "FAIL handoff: the $step of sdc/$name.sdc failed, see $staging/sdc_logs/${name}_$step.log" >&2
+          grep "^FAIL  " "$staging/sdc_logs/${name}_$step.log" >&2 || true
+          exit 1
+        fi
+      done
+      grep -h "^FIGURE" "$staging/sdc_logs/${name}_write.log" "$staging/sdc_logs/${name}_check.log" \
+        | sed 's/^FIGURE //' >> "$staging/sdc_logs/summary.txt"
+      views+=("sdc/$name.sdc" "flow/$level/$mode.sdc on $folder/final.odb")
+    done
+  done
+done
+mv "$staging/sdc_logs/summary.txt" "$staging/sdc/resolved.txt"
+rm -rf "$staging/sdc_logs"
+
 # ---------------------------------------------------------------- antenna values
 # The partition's abstract gets the gate area behind each input, from its
 # routed database (scripts/lef_antenna.py), so that chip integration's
@@ -90,10 +129,10 @@ fi
   echo "Build     $source_build"
   echo "Checkout  $revision"
   echo
-  printf '%-24s  %-40s  %s\n' File Source SHA-256
+  printf '%-28s  %-60s  %s\n' File Source SHA-256
   for ((index = 0; index < ${#views[@]}; index += 2)); do
     name=${views[index]}
-    printf '%-24s  %-40s  %s\n' "$name" "${views[index + 1]}" "$(sha256sum < "$staging/$name" | cut -d' ' -f1)"
+    printf '%-28s  %-60s  %s\n' "$name" "${views[index + 1]}" "$(sha256sum < "$staging/$name" | cut -d' ' -f1)"
   done
   echo
   echo "lef/gcr_part.lef is the partition's abstract with ANTENNAMODEL OXIDE1 and"
@@ -102,14 +141,20 @@ fi
   echo "of the file written here. The port diodes inside the partition are not"
   echo "given as ANTENNADIFFAREA."
   echo
-  echo "The SPEF files are the flow's one extraction with the kit's nominal rules"
-  echo "(IHP_rcx_patterns.rules), which the flow uses at both corners. Each"
-  echo "partition copy takes gcr_part.spef under its own instance path."
+  echo "The SPEF files hold one extraction a corner (flow/common/corner_rc.tcl):"
+  echo "the kit's rules (IHP_rcx_patterns.rules), 20 ohm on every cut of Via1 to"
+  echo "Via4 as in the technology LEF, and 1.12 (slow), 1.00 (typ) and 0.88 (fast)"
+  echo "times the rules' coupling and ground capacitance. Each partition copy"
+  echo "takes gcr_part_CORNER.spef under its own instance path."
   echo
-  echo "The SDC files source /opt/signoff/sdc.tcl, the sign-off tool's procedure"
-  echo "at_mean_arrival, which sets every port budget against the mean clock"
-  echo "arrival at the level's registers. The func files hold scan_en and"
-  echo "test_mode at 0 only when SIGNOFF_MODE is set in the environment."
+  echo "The SDC files stand alone, one for each level, mode (func, shift) and"
+  echo "corner (slow, fast): they read no other file and no environment"
+  echo "variable. Each port budget counts from the clock pin of the register"
+  echo "nearest the mean clock arrival of that level's registers in its final"
+  echo "database at that corner, written out as a reference pin; the clocks are"
+  echo "propagated, and the func files hold scan_en and test_mode at 0. Each was"
+  echo "read alone in a session of its own and gave the worst setup and hold"
+  echo "slack of the session that resolved it (sdc/resolved.txt)."
 } > "$staging/MANIFEST"
 
 rm -rf "$out"
