@@ -103,21 +103,41 @@ release-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release/$*
 
 # ---------------------------------------------------------------- continuous integration
-# The test command: bench, mutants and coverage beside the partition's flow,
-# then the top's early sign-off run on its netlist and its placement checks,
-# both with the placed partition's views
-.PHONY: ci ci-bench ci-flow ci-top
+# The test command. First the bench, mutants and coverage of the frozen and
+# of the ECO RTL, beside the partition's flow through placement and the
+# synthesis of the top and of both ECO levels; then the partition's views
+# from its placed database; then the top's early sign-off run on its
+# netlist and its placement checks, the early runs of both ECO levels on
+# their netlists, and the clock gate bench.
+.PHONY: ci ci-bench ci-flow ci-top ci-synth ci-eco-bench ci-eco-early
 ci:
-	$(MAKE) -j2 ci-bench ci-flow
-	$(MAKE) ci-top gate_bench
+	$(MAKE) -j6 ci-bench ci-flow ci-synth ci-eco-bench
+	$(MAKE) views-gcr_part VIEWS_FROM=placed
+	$(MAKE) -j3 ci-top ci-eco-early gate_bench
 
-# Bench runs, mutants and coverage of the RTL, on six cores
+# Bench runs, mutants and coverage of the RTL, on four cores
 ci-bench:
-	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench -j 6
+	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench -j 4
 
 # Partition through placement, its checks, and the early sign-off run
 ci-flow: check-gcr_part
 	signoff run signoff/gcr_part.toml --early $(BUILD)/gcr_part/placed.odb
 
-ci-top: ci-flow
+ci-synth: synth-gcr_top eco-synth-gcr_part eco-synth-gcr_top
+
+ci-top:
 	$(MAKE) early-gcr_top check-gcr_top VIEWS_FROM=placed
+
+# The patches applied to a copy of the RTL and bench, and both ECO
+# configurations' bench runs on it, the top's with mutants and coverage
+ci-eco-bench: eco-src
+	signoff run signoff/gcr_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench-eco -j 4
+	signoff run signoff/gcr_part_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench-eco-part -j 4
+
+# Early runs of both ECO levels on their synthesized netlists. The ECO
+# partition keeps the frozen partition's outline and pins, so for the ECO
+# top the frozen partition's views from placement stand in for the ECO
+# partition's, as they do for the frozen top.
+ci-eco-early:
+	signoff run signoff/gcr_part_eco.toml --early $(ECO_PART_SYNTH)/1_2_yosys.v
+	signoff run signoff/gcr_top_eco.toml --early $(ECO_TOP_SYNTH)/1_2_yosys.v -D part_views=$(BUILD)/gcr_part/views

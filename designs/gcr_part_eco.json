@@ -49,17 +49,17 @@
     "instance": "dut.g_part[0].u_part",
     "plusargs": [
       "+test=workload",
+      "+test=idle",
       "+test=edges",
       "+test=backpressure",
+      "+test=config",
       "+test=motion",
       "+test=gaps",
-      "+test=reset_smp",
-      "+test=reset_min +verilator+rand+reset+2",
-      "+test=ghost +case=retro",
-      "+test=ghost +case=retro_window0",
-      "+test=ghost +case=overlap",
-      "+test=ghost +case=edges",
-      "+test=ghost +case=lines"
+      "+test=reset_smp,reset_bus",
+      "+test=reset_min,first_frame +verilator+rand+reset+2",
+      "+test=ghost +case=retro,retro_window0",
+      "+test=ghost +case=overlap,edges,lines",
+      "+test=ahb"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,6 +9,12 @@ design  = "design_eco.json"
 # partition's area
 patience = 4
 
+# The ECO partition's views. CI's early run gives the frozen partition's
+# views from placement in their place (-D part_views=...), since the ECO
+# keeps the partition's pins.
+[vars]
+part_views = "build/eco/gcr_part/views"
+
 [files]
 synth = "build/eco/gcr_top/synth/1_2_yosys.v"
 odb   = "build/eco/gcr_top/final.odb"
@@ -26,9 +32,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # session of its own corner
 [[macro]]
 name = "gcr_part"
-lef  = "build/eco/gcr_part/views/gcr_part.lef"
+lef  = "$part_views/gcr_part.lef"
 gds  = "build/eco/gcr_part/final.gds"
-lib  = { slow = "build/eco/gcr_part/views/gcr_part_slow.lib", typical = "build/eco/gcr_part/views/gcr_part_typ.lib", fast = "build/eco/gcr_part/views/gcr_part_fast.lib" }
+lib  = { slow = "$part_views/gcr_part_slow.lib", typical = "$part_views/gcr_part_typ.lib", fast = "$part_views/gcr_part_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Modes
