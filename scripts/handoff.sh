@@ -104,6 +104,7 @@ for level in "${sdc_levels[@]}"; do
 done
 mv "$staging/sdc_logs/summary.txt" "$staging/sdc/resolved.txt"
 rm -rf "$staging/sdc_logs"
+views+=("sdc/resolved.txt" "scripts/handoff_sdc.tcl, both sessions of each file")
 
 # ---------------------------------------------------------------- antenna values
 # The partition's abstract gets the gate area behind each input, from its
