@@ -103,21 +103,21 @@ release-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release/$*
 
 # ---------------------------------------------------------------- continuous integration
-# The test command. First the bench, mutants and coverage of the frozen and
-# of the ECO RTL, beside the partition's flow through placement and the
+# The test command. First the bench, mutants and coverage of the frozen RTL
+# and the bench of the ECO RTL, beside the partition's flow through placement and the
 # synthesis of the top and of both ECO levels; then the partition's views
 # from its placed database; then the top's early sign-off run on its
 # netlist and its placement checks, the early runs of both ECO levels on
 # their netlists, and the clock gate bench.
-.PHONY: ci ci-bench ci-flow ci-top ci-synth ci-eco-bench ci-eco-early
+.PHONY: ci ci-bench ci-flow ci-top ci-synth ci-eco-bench ci-eco-bench-top ci-eco-bench-part ci-eco-early
 ci:
-	$(MAKE) -j6 ci-bench ci-flow ci-synth ci-eco-bench
+	$(MAKE) -j7 ci-bench ci-flow ci-synth ci-eco-bench
 	$(MAKE) views-gcr_part VIEWS_FROM=placed
 	$(MAKE) -j3 ci-top ci-eco-early gate_bench
 
-# Bench runs, mutants and coverage of the RTL, on four cores
+# Bench runs, mutants and coverage of the RTL, on six cores
 ci-bench:
-	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench -j 4
+	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench -j 6
 
 # Partition through placement, its checks, and the early sign-off run
 ci-flow: check-gcr_part
@@ -129,10 +129,16 @@ ci-top:
 	$(MAKE) early-gcr_top check-gcr_top VIEWS_FROM=placed
 
 # The patches applied to a copy of the RTL and bench, and both ECO
-# configurations' bench runs on it, the top's with mutants and coverage
-ci-eco-bench: eco-src
-	signoff run signoff/gcr_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench-eco -j 4
-	signoff run signoff/gcr_part_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench-eco-part -j 4
+# configurations' lock, design and bench checks on it. The ECO bench's
+# model takes about seven minutes to compile, each configuration's in a
+# job of its own, so its mutants and coverage are left to the whole runs.
+ci-eco-bench: ci-eco-bench-top ci-eco-bench-part
+
+ci-eco-bench-top: eco-src
+	signoff run signoff/gcr_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench-eco -j 3
+
+ci-eco-bench-part: eco-src
+	signoff run signoff/gcr_part_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench-eco-part -j 3
 
 # Early runs of both ECO levels on their synthesized netlists. The ECO
 # partition keeps the frozen partition's outline and pins, so for the ECO
