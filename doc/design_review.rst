@@ -107,8 +107,11 @@ The mutant check of sign-off left survivors at both levels, which were
 worked against the plan in the same way. Three of them change behaviour that
 the plan defines, and a fourth case is one that an earlier version of the
 plan allowed. Table 4 lists them with one weakness of the bench found while
-working them. Each new test was seen to fail on a copy of the RTL with the
-change made by hand, and passes on the RTL as it stands.
+working them, and a fault of the RTL found later in a stop and restart
+case (V5). Each new test was seen to fail on a copy of the RTL with the
+change made by hand, and passes on the RTL as it stands. V5's test fails
+on the RTL before its fix, first at pair 46 with empty lists, and passes
+with it.
 
 .. table:: Table 4. Mutant survivors and bench findings
 
@@ -135,6 +138,12 @@ change made by hand, and passes on the RTL as it stands.
          written after the clear, valid for the next             nothing, and the first retire of the step
          frame.                                                  writes it invalid. Either alone holds, and
                                                                  the run fails only with both removed.
+   V5    After a stop and a restart the estimator      Serious   The sequencer clears the frame-valid flag     test=motion, its restart part: 44
+         takes the frame before the stop as last                 and asks for the estimator's clear in the     pairs, a stop of 2,000 cycles
+         frame's, so its entries and held offsets                cycle in which it starts from stopped (plan,  while the echoes move, 40 pairs,
+         move the A profiles of the first frame, and             sections 3.2 and 5). The model clears there   each list held to P = 1,920
+         a target that moved during the stop is lost             too.
+         on every other pair of that frame.
    ====  ============================================  ========  ============================================  ==================================
 
 With these tests the mutant check catches 27 of 30 over all modules and 17

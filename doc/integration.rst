@@ -198,12 +198,17 @@ paths within 0.5 ns of their level's mean.
 The partition's minimums allow for 0.30 ns of skew, at both corners,
 between the top's boundary registers and the partition's mean arrival. The
 top's tree must therefore clock its boundary registers within 0.30 ns of
-the partition's registers, which its final database places 1.586 ns (slow
-corner) and 0.723 ns (fast corner) after its ``clk_smp`` pin on average.
-The views give a latest clock tree path of 1.501 ns (slow) and 0.657 ns
-(fast), which the top's tree takes as the insertion delay. Each
-partition's clock comes from a clock gate of its own at the top's clock
-root, so the top pads its root to that insertion delay.
+the partition's registers, which its final database places 1.611 ns (slow
+corner) and 0.711 ns (fast corner) after its ``clk_smp`` pin on average,
+extracted as sign-off extracts (run 103). The views give a latest clock
+tree path of 1.987 ns (slow) and 0.880 ns (fast). Each partition's clock
+comes from a clock gate of its own at the top's clock root, and the top's
+tree stage pads its root to the view's latest path. Run 98's top was
+padded to 1.501 ns, the latest path of views written without wire
+parasitics (``runs/corners.rst``, section 3), which lay near the mean. On
+the present views that stage would pad the top about 0.38 ns past the
+partition's mean, beyond the 0.30 ns that the minimums allow, so a new top
+layout must be padded to the mean instead.
 
 5. Clocks and resets
 ====================
@@ -326,9 +331,11 @@ corner of the placed partition.
    ``g_part[3].u_part``  south  east    MX           955.68, 11.34
    ====================  =====  ======  ===========  ==================
 
-Its Liberty views are written from the same routed database with the kit's
-nominal extraction and propagated clocks, one corner a session, under a
-constraint that sets the clock alone. The level above adds drive, load,
+Its Liberty views are written from the same routed database with
+propagated clocks, one corner a session, under a constraint that sets the
+clock alone. Each session extracts its corner as sign-off does: 20 ohm on
+every cut of Via1 to Via4, as in the technology LEF, and 1.12 (slow), 1.00
+(typical) or 0.88 (fast) times the kit's nominal capacitance. The level above adds drive, load,
 uncertainty and derates itself. Timing the top with these views leaves out
 the paths inside the partition, so the boundary is confirmed by flat timing
 of both levels' netlists and SPEF.
@@ -340,10 +347,11 @@ of both levels' netlists and SPEF.
 it takes them from the ECO build (``build/eco``) after the ECO stage's
 targets, and ``make handoff HANDOFF_FROM=frozen`` takes them from the frozen
 build after ``final-gcr_part``, ``views-gcr_part`` and ``final-gcr_top``.
-The SDC files come from the flow's constraints in both cases. The target
-fails when a file is missing or empty, and then leaves the earlier
-hand-off as it was. Table 10 lists the files, each source within the build
-folder except the constraints, which come from the repository.
+The SDC files are written from the flow's constraints on the final
+databases in both cases. The target fails when a file is missing or empty,
+or when a written SDC fails its check, and then leaves the earlier hand-off
+as it was. Table 10 lists the files, each source within the build folder
+except the constraints, which come from the repository.
 
 .. table:: Table 10. Hand-off files
 
@@ -362,26 +370,33 @@ folder except the constraints, which come from the repository.
    ``netlist/gcr_part.v``      Routed partition netlist without fill cells          ``gcr_part/final.v``
    ``netlist/gcr_top.v``       Routed top netlist without fill cells, with the      ``gcr_top/final.v``
                                partitions as instances of ``gcr_part``
-   ``spef/gcr_part.spef``      Partition parasitics                                 ``gcr_part/final.spef``
-   ``spef/gcr_top.spef``       Top parasitics                                       ``gcr_top/final.spef``
-   ``sdc/gcr_part_func.sdc``   Partition, functional mode                           ``flow/gcr_part/func.sdc``
-   ``sdc/gcr_part_shift.sdc``  Partition, scan shift                                ``flow/gcr_part/shift.sdc``
-   ``sdc/gcr_top_func.sdc``    Top, functional mode                                 ``flow/gcr_top/func.sdc``
-   ``sdc/gcr_top_shift.sdc``   Top, scan shift                                      ``flow/gcr_top/shift.sdc``
+   ``spef/gcr_part_C.spef``    Partition parasitics at corner ``C`` (slow, typ,     ``gcr_part/final_C.spef``
+                               fast)
+   ``spef/gcr_top_C.spef``     Top parasitics at corner ``C``                       ``gcr_top/final_C.spef``
+   ``sdc/gcr_part_M_C.sdc``    Partition, mode ``M`` (func, shift) at corner ``C``  ``flow/gcr_part/M.sdc`` on
+                               (slow, fast), stand-alone                            ``gcr_part/final.odb``
+   ``sdc/gcr_top_M_C.sdc``     Top, mode ``M`` at corner ``C``, stand-alone         ``flow/gcr_top/M.sdc`` on
+                                                                                    ``gcr_top/final.odb``
+   ``sdc/resolved.txt``        Worst setup and hold slack of each SDC file, as
+                               resolved and read alone
    ``MANIFEST``                Each file with its source and SHA-256
    ==========================  ===================================================  ===================================
 
-Each SPEF is the flow's one extraction with the kit's nominal rules, which
-the flow uses at both corners. Sign-off extracts the slow and fast corners
-itself, and those files are not part of the hand-off. In flat timing each
-partition copy reads ``gcr_part.spef`` under its instance path.
+Each SPEF is the final stage's extraction at its corner, made as sign-off
+extracts it (``flow/common/corner_rc.tcl``): the kit's rules, 20 ohm on
+every cut of Via1 to Via4, and 1.12, 1.00 or 0.88 times the rules'
+coupling and ground capacitance. In flat timing each partition copy reads
+``gcr_part_C.spef`` under its instance path.
 
-The SDC files source the sign-off tool's ``/opt/signoff/sdc.tcl`` for
-``at_mean_arrival``, which sets the reference pin of section 4.3, so a
-session that reads them needs that file. The functional files hold
-``scan_en`` and ``test_mode`` at 0 only when the environment variable
-``SIGNOFF_MODE`` is set, as sign-off and flat timing set it, because the
-flow's own sessions leave the test pins free.
+The SDC files stand alone. ``scripts/handoff_sdc.tcl`` reads each flow SDC
+on the final database with that corner's SPEF and Liberty, as sign-off
+reads it, and writes it out with each ``at_mean_arrival`` replaced by the
+reference pin that it chose (section 4.3), the test pins held by case
+analysis without condition, and the clocks propagated. A new session then
+reads the file alone, without the sign-off tool's procedure, the
+environment or any other file, and must find the same worst setup and
+hold slack within 0.5 ps. The reference pins belong to one layout and
+corner, so the files are written again for every build.
 
 The copying was first run on the frozen build of the first routed top (run
 23). For release 1.0 (run 68) ``make handoff`` wrote all 14 files from the
@@ -392,19 +407,34 @@ build/handoff``), once more from the ECO build of run 96, whose frozen
 top gives SIGNOFF PASS (same message), for release 1.1 from the ECO
 build of run 97, with the partition's LEF carrying its inputs' gate areas
 (section 7), and for release 1.2 from the ECO build of run 99 (same
-message; gate areas on 139 of 139 input pins). The open items are in
+message; gate areas on 139 of 139 input pins). In its present form, with
+one SPEF a corner and the stand-alone SDC, ``scripts/handoff.sh`` wrote
+all 23 files from run 103's partition and run 105's top, which is run
+98's rebuilt on the RTL before the restart fix (``PASS handoff: 23
+views``, ``runs/corners.rst`` section 5). ``make handoff`` itself needs
+a top on the present RTL, which does not exist yet. The open items are in
 section 11.
 
 9. Idle power
 =============
 
 The idle ratio is the standard-cell power of an idle trace over that of
-the sustained workload, both at the typical corner, from a simulation of
-the routed netlists with their parasitics (``scripts/idle_power.sh``). The
-idle trace is the part of a shot period after the lists have left. The
-limit is 15%. Table 11 gives the figures of the routed three-gap top of
-runs 96, 91 and 85 and of their ECO builds, and of the column floorplan's
-top of run 63, whose route had stopped with violations. Run 91's top
+the sustained workload, both at the slow corner (1.08 V, 125 C), where the
+target stands and leakage is largest. The simulation of the routed
+netlists (``scripts/idle_power.sh``) gives the activity, and the power is
+taken with the slow Liberty of the cells and the SRAM and the slow
+corner's SPEF. The idle trace is the part of a shot period after the lists
+have left. The limit is 15%. On run 105, which is run 98's layout rebuilt
+on the RTL before the restart fix, the ratio is 14.95% (6.739 mW idle
+against 45.088 mW), 0.05 points inside the limit. The always-on set takes
+74.6% of the idle power, and the clock trunk alone 3.736 mW. The same
+netlists gave 14.82% at the typical corner. The top on the present RTL
+has not been measured, since it has no layout yet.
+
+Before run 105 the ratio was taken at the typical corner (1.20 V, 25 C).
+Table 11 gives those figures for the routed three-gap top of runs 96, 91
+and 85 and their ECO builds, and for the column floorplan's top of run
+63, whose route had stopped with violations. Run 91's top
 missed the limit (15.18%): its 412 port buffers, all ``sg13g2_buf_4``,
 took 0.504 mW of the idle power, because samples still arrive in the
 idle trace and every sample-bus port had a buffer. Run 96's repair stage
@@ -413,7 +443,7 @@ makes the 249 port buffers that lie within 200 um of their port and loads
 sample bus and the input bank's registers take most of the rest of the
 always-on set's power.
 
-.. table:: Table 11. Idle power, runs 96, 91, 85 and 63
+.. table:: Table 11. Idle power at the typical corner, runs 96, 91, 85 and 63
 
    ==============================  =========  =========  =========  =========  =========  =========  =========
    Figure                          Run 96     Run 96,    Run 91     Run 91,    Run 85     Run 85,    Run 63
@@ -484,25 +514,39 @@ misses (section 11). Run 85 built it on the three-gap top; the record is
 ================
 
 Table 13 lists what is open. The record of each is in ``runs/`` and the
-pending rows in ``signoff/pending``. The top passes its whole sign-off
-run (run 98, SIGNOFF PASS, ``runs/gcr_top_gaps.rst`` section 2.16): setup
-+0.133 ns, hold +0.046 ns, every port buffered, no pin over a slew,
-capacitance or fanout limit, no net over an antenna ratio, DRC 0 and LVS
-clean.
+pending rows in ``signoff/pending``. On the RTL before the restart fix the
+top passed its whole sign-off run (run 98, SIGNOFF PASS,
+``runs/gcr_top_gaps.rst`` section 2.16): setup +0.133 ns, hold +0.046 ns,
+every port buffered, no pin over a slew, capacitance or fanout limit, no
+net over an antenna ratio, DRC 0 and LVS clean. On the present RTL the top
+has no layout yet.
 
 .. table:: Table 13. Open items
 
    ======================  ==============================================================
    Item                    Figure and cause
    ======================  ==============================================================
+   Top on the present RTL  No layout: the first global route of run 104 left 1,708 tiles
+                           congested, against the stage's limit of 150, where the RTL
+                           before the restart fix leaves 104. The new netlist differs
+                           in five modules, and global placement spread the change
+                           (``runs/corners.rst``, section 4). The fix can go onto run
+                           98's routed top by ECO instead, or the floorplan must stop
+                           depending on such changes
+   ECO partition views     The views sessions of the ECO partition leave 742 pins of the
+                           copied cones without parasitics (STA-1648): those cells carry
+                           a '/' in their flat names, which the SPEF reader takes as a
+                           hierarchy divider. Sign-off extracts by itself and is not
+                           touched; the views of the frozen partition have no such pin
    Partition ECO           SIGNOFF OPEN on its goal of at most 2,400 added cells: the
                            patch adds 3,579, because it copies each changed register's
                            cone whole (section 10)
-   Top ECO build           SIGNOFF OPEN on levels, since the ECO partition is open
-                           (run 101). Its mutant check passes with the gate bench as an
-                           extra bench (28 of 30), but the release bars count the
-                           design's own bench alone, which catches 25 of 30 against 26
-                           (design review, table 7)
+   Top ECO build           None on the present RTL, since the top has no layout. On the
+                           RTL before the restart fix it was SIGNOFF OPEN on levels,
+                           since the ECO partition is open (run 101). Its mutant check
+                           passes with the gate bench as an extra bench (28 of 30), but
+                           the release bars count the design's own bench alone, which
+                           catches 25 of 30 against 26 (design review, table 7)
    Strict antenna deck     The kit's antenna deck, made stricter so that a net counts as
                            protected only where a diode cell joins it at or below the
                            layer checked, and never by its driver (the copy that

@@ -10,7 +10,8 @@ Runs
 The table lists each flow run that decided something. Slack is at the slow
 corner for setup and over both corners for hold, with ideal clocks before
 the clock tree, propagated clocks after it, and the kit's nominal
-extraction at the final stage. Overflow is the global router's total at
+extraction at the final stage up to run 102 (sign-off's own extraction at
+each corner from run 103 on). Overflow is the global router's total at
 that stage, and area is the standard-cell area without fill.
 
 .. table:: Table 1. Runs
@@ -258,6 +259,23 @@ that stage, and area is the standard-cell area without fill.
    102  gcr_part  Release 1.3 record run of the    final     +0.018  0.000   +0.069           0                release.rst
                   ECO partition (run L): SIGNOFF
                   OPEN on added cells
+   103  gcr_part  Rebuilt from an empty build;     final     +0.446  0.000   +0.077           0                corners.rst
+                  one SPEF a corner, views with
+                  wires; whole sign-off: SIGNOFF
+                  PASS
+   104  gcr_top   Restart fix in the RTL, views    global    failed                    1708                    corners.rst
+                  with wires
+   104  gcr_top   Trial a: as 104 with views       global                              1027                    corners.rst
+                  without wires, four threads
+   104  gcr_top   Trial b: as 104, placement not   global                              399                     corners.rst
+                  timing-driven, four threads
+   105  gcr_top   Run 98 rebuilt at 8e4f5d8 in a   final     +0.108  0.000   +0.046           0                corners.rst
+                  scratch folder; flat timing on
+                  the corner SPEF, idle power at
+                  the slow corner
+   106  gcr_part  ECO run M: run L's stages on     final     +0.018  0.000   +0.069           0                corners.rst
+                  run 103; whole sign-off:
+                  SIGNOFF OPEN on added cells
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
@@ -266,8 +284,8 @@ stopped. Run 63's slack is sign-off's, on its own extraction of the
 final database, with setup at the slow corner and hold at the worst
 corner.
 The sign-off figures of the routed runs are in their records. Runs 78,
-84, 85, 86, 91, 96, 97a, 97, 98, 99, 100, 101 and 102 give sign-off's slack; runs 79 to 83, 90 and 93
+84, 85, 86, 91, 96, 97a, 97, 98, 99, 100, 101, 102, 103 and 106 give sign-off's slack, run 105 that of flat timing; runs 79 to 83, 90 and 93
 to 95 give the repair stage's own, on its extraction with sign-off's corner factors and
 with the test pins free, and run 80's is its second round's start. Runs
-87, 88 and 89 give the global route's congested tiles (run 89: trial i's
+87, 88, 89 and 104 give the global route's congested tiles (run 89: trial i's
 second route and setup on its estimates), run 90 the second route's.

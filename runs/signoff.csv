@@ -19,6 +19,8 @@ gcr_part,timed_endpoints,12234
 gcr_part,wire_length_um,911674
 gcr_part_eco,bench_edges_flagged_records,72
 gcr_part_eco,bench_edges_ghost_records,35
+gcr_part_eco,bench_idle_from_ns,2310
+gcr_part_eco,bench_idle_to_ns,32551
 gcr_part_eco,bench_lines_flagged_records,40
 gcr_part_eco,bench_lines_ghost_records,0
 gcr_part_eco,bench_overlap_flagged_records,50

@@ -1,0 +1,240 @@
+..
+   ==========================================================================
+   corners.rst : restart clear, corner extraction and the relayout
+   ==========================================================================
+
+==================================================
+Restart clear, corner extraction and the relayout
+==================================================
+
+1. Changes
+==========
+
+Five changes were made together, to be laid out once (commits c91457c to
+806e5f3).
+
+- The sequencer asks for the estimator's clear and clears the frame-valid
+  flag in the cycle in which it starts from stopped (``rtl/gcr_seq.sv``,
+  plan sections 3.2 and 5). Before, the first frame after a restart took
+  the entries and held offsets of the frame before the stop as last
+  frame's.
+- The final stages of both levels extract as sign-off does, one SPEF a
+  corner (``flow/common/corner_rc.tcl``): 20 ohm on every cut of Via1 to
+  Via4, and 1.12, 1.00 and 0.88 times the nominal capacitance at the slow,
+  typical and fast corners. Flat timing reads each corner's files, and the
+  partition's views extract their session's corner the same way.
+- Idle power is taken at the slow corner (Liberty of cells and SRAM, slow
+  SPEF), where the target stands.
+- CI applies the ECO patches and runs both ECO configurations' lock,
+  design and bench checks and their early runs. Both ECO benches hold
+  every frozen run within twelve, by ``+test=`` lists.
+- ``make handoff`` writes SDC files that stand alone, one for each level,
+  mode and corner, each read alone and checked (``scripts/handoff_sdc.tcl``).
+
+2. Restart test
+===============
+
+The motion run of the bench now ends with a restart case. Each line
+carries one static echo of amplitude 30 at bin ``300 + 40l`` over 44
+pairs of frames of 16 steps (``RR_SCALE`` 2,048), the sequencer stops, the
+echoes move to ``450 + 40l`` during 2,000 cycles, and 40 more pairs run.
+Every list is held to the physical pair sum of 1,920. On the RTL before
+the fix the run fails as the case predicts:
+
+.. code-block:: text
+
+   BENCH ERROR 2045595.0 ns, cycle 272746, test motion: line 2 pair 46: A and B do
+   not add at the target, list (empty), expected rank 0 at 530:1920
+
+With the fix 688 lists match (``NOTE restart: 688 lists held to the physical
+pair sum of 1,920``), and the whole bench of both builds passes. The model
+clears at each start from stopped; a clear that it is asked for while one
+runs follows that one, as the RTL's sweep request does. The config run
+also failed on the old RTL (``STATUS frame valid is 1, expected 0`` after
+its restart), since the model expects the flag cleared there.
+
+3. Partition from an empty build (run 103)
+==========================================
+
+The build folder was empty, so ``make``
+rebuilt the partition from its RTL at eight threads. Its whole sign-off run
+with ``--record`` (at a8a34a9) gives **SIGNOFF PASS**, 29 checks passed,
+and changes no figure of ``runs/signoff.csv``: setup +0.446 ns, hold
++0.077 ns, mutants 28 of 30 and 16 of 20, 22,309 cells placed, 10.28 mW.
+The layout therefore equals run 78's.
+
+The final stage now writes ``final_slow.spef``, ``final_typ.spef`` and
+``final_fast.spef``. A session that reads ``final_slow.spef`` with the
+functional constraints as sign-off reads them gives setup +0.4460 ns and
+hold +0.1465 ns at the slow corner, sign-off's figures at that corner.
+
+The partition's views changed more than the extraction explains. The views
+session had extracted the routed database but never read the result, so
+the views carried no wire parasitics at all. Run again on the same
+database, the old script gives a latest clock tree path of 1.501 ns at the
+slow corner, the figure that the integration notes gave. With the corner's
+SPEF read, the same path is 1.987 ns. Table 1 compares the clock paths.
+
+.. table:: Table 1. Partition clock tree paths at the slow corner, run 103's database
+
+   ===================================  ===========  ===========  ========
+   Parasitics                           Earliest     Latest       Mean
+   ===================================  ===========  ===========  ========
+   none (the views before this change)  n/a          1.501 ns     n/a
+   nominal extraction, 2 ohm cuts       0.583 ns     1.941 ns     1.483 ns
+   slow corner, as sign-off extracts    0.597 ns     1.987 ns     1.505 ns
+   ===================================  ===========  ===========  ========
+
+The earliest is the store SRAM's clock pin, the latest line 1's list
+registers in the detector. The mean is that of the registers' late
+arrivals. The top's clock tree stage pads the top's root to the view's
+latest path (``flow/gcr_top/cts.tcl``), which the old views had placed
+near the partition's real mean by chance.
+
+4. Top on the new RTL (run 104)
+===============================
+
+``make final-gcr_top`` stopped in the global route stage:
+
+.. code-block:: text
+
+   First global route: 1708 congested tiles
+   Error: global_route.tcl, 134 first global route left 1708 congested tiles
+
+The stage stops above 150. Metal3 carried 1,183 of the 1,999 overflow,
+Metal2 511, mostly around the band's middle gap (x 700 to 900 um) and at
+the partitions' pin edges beside it, on the drivers of long nets and the
+gap buffers. Run 91's form of the same stages had left 104 tiles.
+
+Two trials ran the stages to the first global route in scratch folders at
+four threads:
+
+.. table:: Table 2. First global route of the top
+
+   ======  ==========================================  ==========  =========
+   Run     Netlist, views and placement                Tiles over  Overflow
+   ======  ==========================================  ==========  =========
+   91      RTL before the fix, views without wires     104
+   104     new RTL, new views                          1,708       1,999
+   104a    new RTL, views without wires                1,027       1,171
+   104b    new RTL, new views, placement not timing-   399         450
+           driven
+   105     RTL before the fix, views without wires     104
+           (run 98 rebuilt, section 5)
+   ======  ==========================================  ==========  =========
+
+The top's synthesis keeps its modules, but the new netlist differs from
+the old one beyond ``u_seq`` (656 to 651 cells): the four link receivers
+lost 1 to 6 cells each and the estimator gained 4 (15,543 cells against
+15,555). With the views of the old layout the first route still
+overflows tenfold (run 104a), so the netlist's change, spread by global
+placement, is the main cause, and the views add to it. A new top layout
+on the new RTL therefore needs either a floorplan and placement that do
+not depend on such changes, or the fix applied by ECO to the routed top
+of the RTL before it. Neither was done here, so no top layout on the new
+RTL exists yet, and neither does its ECO build.
+
+5. Run 98's top rebuilt (run 105)
+=================================
+
+To measure the new extraction, idle power corner and hand-off SDC on a
+routed top, the top of commit 8e4f5d8 (the RTL before the fix and the old
+views) was rebuilt in a scratch folder at eight threads, on run 103's
+partition. Its stages repeat run 98's figures: first global route 104
+tiles, the repair rounds at -1.990, -0.101 and +0.042 ns, and the
+partition-antenna stage's rounds at +0.042 and +0.208 ns. Its final
+database was then extracted at each corner with ``flow/common/corner_rc.tcl``.
+
+Flat timing of both levels on those SPEF files passes (``scripts/flat_timing.sh``
+of the present tree):
+
+.. table:: Table 3. Flat timing on run 105, worst slack
+
+   ===========  =====================  ====================
+   Session      Corner SPEF (run 105)  Nominal SPEF (run 98)
+   ===========  =====================  ====================
+   func, slow   setup +0.108 ns        setup +0.284 ns
+   func, fast   hold +0.046 ns         hold +0.039 ns
+   shift, slow  setup +2.468 ns
+   shift, fast  hold +0.046 ns
+   ===========  =====================  ====================
+
+The paths across the boundary therefore meet their timing at both
+corners on that layout, with sign-off's extraction on both levels.
+
+``scripts/handoff.sh`` ran on run 103's partition and run 105's top and
+wrote all 23 files (``PASS handoff: 23 views``). Each of the eight SDC
+files, read alone, gave its resolving session's worst slack (table 4).
+The top's sessions read the partition by its new views.
+
+.. table:: Table 4. Stand-alone SDC, worst slack as resolved and read alone
+
+   ==============  ===============  ===============
+   File            Setup            Hold
+   ==============  ===============  ===============
+   gcr_part func   +0.4460 (slow)   +0.0769 (fast)
+   gcr_part shift  +18.0459 (slow)  +0.0769 (fast)
+   gcr_top func    +0.0690 (slow)   +0.0460 (fast)
+   gcr_top shift   +2.4682 (slow)   +0.0460 (fast)
+   ==============  ===============  ===============
+
+With the new views the top's functional setup at the slow corner reads
++0.069 ns, where sign-off read +0.133 ns with the old views (run 100).
+This is the project's own session, not sign-off's.
+
+Idle power at the slow corner, with the slow Liberty of cells and SRAM
+and the slow SPEF (``scripts/idle_power.sh`` of the present tree):
+
+.. code-block:: text
+
+   PASS idle_power: idle 6.7391 mW against workload 45.0878 mW of standard
+   cells, ratio 14.95% (limit 15%), always-on 74.6% of idle
+
+At the typical corner the same netlists read 14.82% (8.098 mW against
+54.647 mW, release 1.3). Leakage grows at 125 C, but both traces lose
+more dynamic power at 1.08 V, so the ratio rose only 0.13 points. The
+clock trunk takes 3.736 mW of the idle 6.739 mW.
+
+6. ECO partition (run 106, ECO run M)
+=====================================
+
+``make eco-gcr_part`` repeated run L's stages on run 103's partition at
+four threads. Its whole sign-off run with ``--record`` (at 806e5f3) gives
+**SIGNOFF OPEN** on its goal of added cells alone, 29 checks passed, with
+run L's figures: setup +0.018 ns, hold +0.069 ns, 3,579 cells added
+against at most 2,400, mutants 29 of 30 and 19 of 20. The ECO bench now
+holds the idle run, which adds its two window figures to
+``runs/signoff.csv``.
+
+The ECO partition's views sessions now read their SPEF, and 742 pins stay
+unannotated in each (STA-1648), 1,001 in its final stage's session:
+
+.. code-block:: text
+
+   [WARNING STA-1648] build/eco/gcr_part/views/gcr_part_slow.spef line 68570,
+   instance u_line\[0\].u_clip/flag_stage1\[1\]$_DFF_P_:SCD not found.
+
+The ECO patch gives the copied cells flat names with a '/' in them, which
+the reader takes as a hierarchy divider. The frozen partition's sessions
+have no such pin. Sign-off extracts by itself and is not touched, but the
+ECO partition's views lack those wires.
+
+7. CI
+=====
+
+A clean clone of 806e5f3 passed ``.ci/run`` in 17 min 56 s, beside run
+105's route at eight threads and run 106's sign-off at four: the frozen
+top's bench, mutants and coverage, both ECO configurations' lock, design
+and bench (562 s each, most of it the model's build), the partition's
+flow through placement, the early runs of all four configurations and the
+clock gate bench. An earlier form that also ran the ECO top's mutants and
+coverage had passed 30 minutes and was stopped.
+
+8. Not run
+==========
+
+- The top on the new RTL beyond its first global route, and so its whole
+  sign-off, its own checks and the ECO top.
+- The release bars, since not every level has a layout on the present RTL.
+- The stricter antenna deck, cells as placed and scan shift on run 105,
+  whose layout equals run 98's.
