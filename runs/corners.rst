@@ -228,7 +228,9 @@ top's bench, mutants and coverage, both ECO configurations' lock, design
 and bench (562 s each, most of it the model's build), the partition's
 flow through placement, the early runs of all four configurations and the
 clock gate bench. An earlier form that also ran the ECO top's mutants and
-coverage had passed 30 minutes and was stopped.
+coverage had passed 30 minutes and was stopped. A clean clone of e9d0d29,
+which adds only the records, passed in 14 min 36 s with nothing else
+running.
 
 8. Not run
 ==========

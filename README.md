@@ -75,7 +75,7 @@ Closed:
   RTL before the fix, passes on the RTL of both builds.
 - CI guards the ECO build: the patches are applied, and both ECO
   configurations' lock, design and bench checks and their early runs pass
-  (17 min 56 s for the whole of `.ci/run`).
+  (`.ci/run` on a clean clone: 14 min 36 s at e9d0d29 on an idle machine, 17 min 56 s at 806e5f3 beside layout runs).
 - The ghost-suppression ECO of the partition: it passes every check of its
   sign-off but the goal of added cells (setup +0.018 ns, hold +0.069 ns,
   equivalence, the frozen outline, pins and SRAM placement, DRC, LVS and the
