@@ -91,7 +91,7 @@ signoff:
 signoff-gcr_part: final-gcr_part views-gcr_part
 	signoff run signoff/gcr_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-gcr_top: final-gcr_top
+signoff-gcr_top: synth-gcr_top final-gcr_top views-gcr_part
 	signoff run signoff/gcr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The release bars on every level, each in a folder of its own, so that the
@@ -105,9 +105,9 @@ release-%:
 # ---------------------------------------------------------------- continuous integration
 # The test command. First the bench, mutants and coverage of the frozen RTL
 # and the bench of the ECO RTL, beside the partition's flow through placement and the
-# synthesis of the top and of both ECO levels; then the partition's views
-# from its placed database; then the top's early sign-off run on its
-# netlist and its placement checks, the early runs of both ECO levels on
+# synthesis of the top (its netlist and its layout netlist) and of both ECO
+# levels; then the partition's views from its placed database; then the
+# top's early sign-off run on its netlist and its placement checks, the early runs of both ECO levels on
 # their netlists, and the clock gate bench.
 .PHONY: ci ci-bench ci-flow ci-top ci-synth ci-eco-bench ci-eco-bench-top ci-eco-bench-part ci-eco-early
 ci:
@@ -123,7 +123,7 @@ ci-bench:
 ci-flow: check-gcr_part
 	signoff run signoff/gcr_part.toml --early $(BUILD)/gcr_part/placed.odb
 
-ci-synth: synth-gcr_top eco-synth-gcr_part eco-synth-gcr_top
+ci-synth: synth-gcr_top synth_base-gcr_top eco-synth-gcr_part eco-synth-gcr_top
 
 ci-top:
 	$(MAKE) early-gcr_top check-gcr_top VIEWS_FROM=placed

@@ -7,6 +7,14 @@
 set corner   $::env(VIEWS_CORNER)
 set database $::env(VIEWS_DB)
 set build    $::env(BUILD_DIR)
+# VIEWS_DIR is the folder of the views, VIEWS_WIRES "none" for views
+# without wire parasitics (views_nowire-gcr_part, read only by the top's
+# layout stages)
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
+set wires     [expr {[info exists ::env(VIEWS_WIRES)] ? $::env(VIEWS_WIRES) : "extracted"}]
+if {$wires ni {extracted none}} {
+  error "VIEWS_WIRES is extracted or none, not $wires"
+}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -43,23 +51,25 @@ foreach inst [$block getInsts] {
     break
   }
 }
-file mkdir $build/views
-if {$routed} {
+file mkdir $views_dir
+if {$routed && $wires eq "none"} {
+  # No wires on a routed database, as release 1.3's views were written
+} elseif {$routed} {
   # As sign-off extracts the corner (flow/common/corner_rc.tcl)
   source flow/common/corner_rc.tcl
-  extract_corners [list $corner] $build/views/gcr_part
-  read_spef $build/views/gcr_part_$corner.spef
+  extract_corners [list $corner] $views_dir/gcr_part
+  read_spef $views_dir/gcr_part_$corner.spef
 } else {
   estimate_parasitics -placement
 }
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
-puts "Views of $database at $corner: [expr {$routed ? "extracted" : "estimated"}], [expr {$tree ? "propagated" : "ideal"} ] clock"
+puts "Views of $database at $corner: [expr {!$routed ? "estimated" : $wires eq "none" ? "no wires" : "extracted"}], [expr {$tree ? "propagated" : "ideal"} ] clock"
 
 # ---------------------------------------------------------------- views
-write_timing_model -library_name gcr_part_$corner -cell_name gcr_part $build/views/gcr_part_$corner.lib
+write_timing_model -library_name gcr_part_$corner -cell_name gcr_part $views_dir/gcr_part_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/gcr_part.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/gcr_part.lef
 }

@@ -3,9 +3,9 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-# The database of the partition-antenna stage, in the frozen and the ECO
-# build alike
-set stage_input $::env(BUILD_DIR)/antenna.odb
+# The database of the restart stage in the frozen build (FINAL_FROM), and
+# of the partition-antenna stage in the ECO build
+set stage_input $::env(BUILD_DIR)/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "antenna"}].odb
 source flow/common/open.tcl
 
 set reports $build/reports

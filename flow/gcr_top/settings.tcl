@@ -4,10 +4,15 @@
 
 # ---------------------------------------------------------------- macros
 # Estimator SRAMs from the kit, and the partition by its own views: LEF,
-# slow and fast Liberty
+# slow and fast Liberty. PART_VIEWS_DIR names another folder of views (the
+# frozen top's layout stages read those without wires, flow/gcr_top/top.mk).
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set part_master gcr_part
-set part_views  [file dirname $build]/gcr_part/views
+if {[info exists ::env(PART_VIEWS_DIR)]} {
+  set part_views $::env(PART_VIEWS_DIR)
+} else {
+  set part_views [file dirname $build]/gcr_part/views
+}
 set macro_views [list \
   [list \
     $sram_dir/lef/$sram_master.lef \
