@@ -42,8 +42,10 @@ eco-synth-gcr_top: eco-src
 
 # ---------------------------------------------------------------- final stage
 # The frozen top's final DEF is read again over the ECO partition's
-# abstract, with the frozen database's core area, and the frozen final
-# stage and GDS stream run on the result.
+# abstract, with the frozen database's core area. Diodes go beside the ECO
+# partition's new gates, two scan outputs get stronger drivers
+# (eco/gcr_top_ports.tcl), and the frozen final stage and GDS stream run on
+# the result.
 # ECO_TOP_FROZEN names the target that builds the frozen start, and may be
 # emptied where that build stands.
 ECO_TOP_FROZEN ?= final-gcr_top
@@ -61,13 +63,14 @@ ECO_TOP_MACRO_GDS  = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.
 eco-final-gcr_top: eco-gcr_part $(ECO_TOP_FROZEN)
 	scripts/stamp.sh $(ECO_TOP)/stamps/final.stamp \
 	  -i $(ECO_TOP_START) $(TOP_BUILD)/final.def $(ECO_PART)/final.gds $(ECO_PART)/final.odb eco/gcr_top_relink.tcl \
-	     eco/gcr_top_antenna.tcl flow/gcr_top/part_gates.tcl flow/gcr_part/antenna_table.tcl flow/gcr_top/routed_procs.tcl \
+	     eco/gcr_top_antenna.tcl eco/gcr_top_ports.tcl flow/gcr_top/part_gates.tcl flow/gcr_part/antenna_table.tcl flow/gcr_top/routed_procs.tcl \
 	     flow/common/extract.tcl flow/gcr_top/final.tcl flow/common/corner_rc.tcl scripts/stream_gds.py $(ECO_TOP_SHARED) \
 	  -o $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.gds \
 	     $(foreach corner,slow typ fast,$(ECO_TOP)/final_$(corner).spef) \
 	  -- sh -c '$(ECO_TOP_STAGE) eco/gcr_top_relink.tcl && \
 	            env PART_DB=$(ECO_PART)/final.odb $(ECO_TOP_STAGE) eco/gcr_top_antenna.tcl && \
-	            $(ECO_TOP_STAGE) flow/gcr_top/final.tcl && \
+	            $(ECO_TOP_STAGE) eco/gcr_top_ports.tcl && \
+	            env FINAL_FROM=ports $(ECO_TOP_STAGE) flow/gcr_top/final.tcl && \
 	            $$PYTHON_EXE scripts/stream_gds.py $(ECO_TOP)/final.def $(ECO_TOP)/final.gds \
 	              --lef $(KIT_LEFS) $(ECO_TOP_MACRO_LEFS) --gds $(KIT_GDS) $(ECO_TOP_MACRO_GDS) \
 	              > $(ECO_TOP)/logs/stream_gds.log 2>&1'

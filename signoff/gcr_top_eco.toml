@@ -182,7 +182,8 @@ reason = "lockup latches where a chain passes between clock branches of differen
 [frozen]
 start  = "build/gcr_top/final.odb"
 keep   = ["ports", "outline", "pins", "pin_order", "placement"]
-reason = "only the partitions' views change"
+except = ["output13624", "output13639"]
+reason = "only the partitions' views change, and the output buffers of scan_out[10] and scan_out[6] become sg13g2_buf_16 for the ECO partition's later scan_out[2] arc (eco/gcr_top_ports.tcl)"
 
 # Recorded: any cell that the top takes for the new partition views
 [[goal]]

@@ -3,8 +3,8 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-# The database of the restart stage in the frozen build (FINAL_FROM), and
-# of the partition-antenna stage in the ECO build
+# The database that FINAL_FROM names: the restart stage's in the frozen
+# build, the port drivers' in the ECO build
 set stage_input $::env(BUILD_DIR)/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "antenna"}].odb
 source flow/common/open.tcl
 
