@@ -203,12 +203,14 @@ corner) and 0.711 ns (fast corner) after its ``clk_smp`` pin on average,
 extracted as sign-off extracts (run 103). The views give a latest clock
 tree path of 1.987 ns (slow) and 0.880 ns (fast). Each partition's clock
 comes from a clock gate of its own at the top's clock root, and the top's
-tree stage pads its root to the view's latest path. Run 98's top was
-padded to 1.501 ns, the latest path of views written without wire
-parasitics (``runs/corners.rst``, section 3), which lay near the mean. On
-the present views that stage would pad the top about 0.38 ns past the
-partition's mean, beyond the 0.30 ns that the minimums allow, so a new top
-layout must be padded to the mean instead.
+tree stage pads its root to the latest path of the views that the layout
+stages read. Those are the partition's views without wire parasitics
+(``make views_nowire-gcr_part``), as release 1.3's stages read them, so
+that the layout stages lay out release 1.3's top again
+(``runs/corners.rst``, section 8): their latest path, 1.501 ns, lies near
+the partition's mean. A top laid out on the views with wires would be
+padded about 0.38 ns past the partition's mean, beyond the 0.30 ns that
+the minimums allow, so such a layout must pad to the mean instead.
 
 5. Clocks and resets
 ====================
@@ -424,12 +426,12 @@ target stands and leakage is largest. The simulation of the routed
 netlists (``scripts/idle_power.sh``) gives the activity, and the power is
 taken with the slow Liberty of the cells and the SRAM and the slow
 corner's SPEF. The idle trace is the part of a shot period after the lists
-have left. The limit is 15%. On run 105, which is run 98's layout rebuilt
-on the RTL before the restart fix, the ratio is 14.95% (6.739 mW idle
-against 45.088 mW), 0.05 points inside the limit. The always-on set takes
-74.6% of the idle power, and the clock trunk alone 3.736 mW. The same
-netlists gave 14.82% at the typical corner. The top on the present RTL
-has not been measured, since it has no layout yet.
+have left. The limit is 15%. On run 107, the top on the present RTL, the
+ratio is 14.95% (6.739 mW idle against 45.088 mW), 0.05 points inside the
+limit, as on run 105 (run 98's layout rebuilt on the RTL before the
+restart fix). The always-on set takes 74.6% of the idle power, and the
+clock trunk alone 3.736 mW (run 105). Run 98's netlists gave 14.82% at
+the typical corner.
 
 Before run 105 the ratio was taken at the typical corner (1.20 V, 25 C).
 Table 11 gives those figures for the routed three-gap top of runs 96, 91
@@ -514,25 +516,30 @@ misses (section 11). Run 85 built it on the three-gap top; the record is
 ================
 
 Table 13 lists what is open. The record of each is in ``runs/`` and the
-pending rows in ``signoff/pending``. On the RTL before the restart fix the
-top passed its whole sign-off run (run 98, SIGNOFF PASS,
-``runs/gcr_top_gaps.rst`` section 2.16): setup +0.133 ns, hold +0.046 ns,
-every port buffered, no pin over a slew, capacitance or fanout limit, no
-net over an antenna ratio, DRC 0 and LVS clean. On the present RTL the top
-has no layout yet.
+pending rows in ``signoff/pending``. On the present RTL the top passes its
+whole sign-off run (run 108, SIGNOFF PASS, ``runs/corners.rst`` section
+9):
+
+- setup +0.070 ns and hold +0.046 ns;
+- every port buffered, and no pin over a slew, capacitance or fanout limit;
+- no net over an antenna ratio;
+- DRC 0 and LVS clean.
 
 .. table:: Table 13. Open items
 
    ======================  ==============================================================
    Item                    Figure and cause
    ======================  ==============================================================
-   Top on the present RTL  No layout: the first global route of run 104 left 1,708 tiles
-                           congested, against the stage's limit of 150, where the RTL
-                           before the restart fix leaves 104. The new netlist differs
-                           in five modules, and global placement spread the change
-                           (``runs/corners.rst``, section 4). The fix can go onto run
-                           98's routed top by ECO instead, or the floorplan must stop
-                           depending on such changes
+   Top layout netlist      The top's layout stages read a layout netlist with release
+                           1.3's sequencer and the partition's views without wire
+                           parasitics, so that they lay out release 1.3's top again;
+                           the restart clear is added to the routed top by ECO
+                           (``runs/corners.rst``, section 8). A layout from the
+                           floorplan on the present netlist and views did not route:
+                           run 104's first global route left 1,708 tiles congested,
+                           against the stage's limit of 150. Such a layout must also
+                           pad the top's tree to the partition's mean latency
+                           (section 4.3)
    ECO partition views     The views sessions of the ECO partition leave 742 pins of the
                            copied cones without parasitics (STA-1648): those cells carry
                            a '/' in their flat names, which the SPEF reader takes as a
@@ -554,7 +561,7 @@ has no layout yet.
                            the own check ``make strict_antenna`` and
                            ``eco-strict_antenna``, which fail over a cumulative ratio
                            of 220 (limit 200; up to 220 may stand). On the top's GDS
-                           (run 98) the largest is 210.3, at the store clock pin of
+                           (run 107, as run 98) the largest is 210.3, at the store clock pin of
                            line 1's SRAM inside the frozen partition, then 203.6 and
                            202.8 at the first cells behind the input ports
                            ``smp_data[236]`` and ``smp_data[226]``. On the ECO top's
@@ -576,9 +583,9 @@ has no layout yet.
                            every 800 um window misses the 25% coverage rule of Metal2
                            to Metal5. GatPoly meets its minimum at both levels, and
                            Activ at the partition's
-   Size as placed          The chip holds 110,816 standard cells as placed (run 98's
+   Size as placed          The chip holds 110,819 standard cells as placed (run 107's
                            final databases, ``make placed_cells``: 22,163 in each
-                           partition and 22,164 at the top), 953 antenna diodes and
+                           partition and 22,167 at the top), 953 antenna diodes and
                            12 SRAMs, against the requirements' size of about 85,000
                            cells and the plan's estimate of 94,000 (section 11). Of
                            them 14,297 are tie cells, one for each constant input

@@ -232,6 +232,108 @@ coverage had passed 30 minutes and was stopped. A clean clone of e9d0d29,
 which adds only the records, passed in 14 min 36 s with nothing else
 running.
 
+8. Top on the present RTL by ECO (run 107)
+==========================================
+
+The top's layout is now release 1.3's, laid out again and brought to the
+present RTL by a scripted ECO (commit 13905ae):
+
+- ``make synth_base-gcr_top`` synthesizes the layout netlist: the present
+  sources with ``flow/gcr_top/restart_base.patch`` applied to a copy of
+  ``rtl/gcr_seq.sv``, which removes the restart clear. Its netlist equals
+  the one of commit 8e4f5d8 apart from the source attributes (15,555
+  cells).
+- ``make views_nowire-gcr_part`` writes the partition's slow and fast
+  views without wire parasitics, as release 1.3's views were written.
+  They equal run 105's byte for byte.
+- The layout stages, floorplan to partition antennas, read those two.
+  At eight threads they repeat run 98: the clock tree stage's database
+  equals run 105's byte for byte, and the first global route again left
+  104 tiles congested.
+- The restart stage (``flow/gcr_top/restart.tcl``, four threads) adds the
+  clear to the routed database. The final stage then reads the views
+  with wires, as sign-off does.
+
+The sequencer's registers map as the stage expects. ``frame_valid`` is
+its register's Q. The sweep request is a reset flop that holds the
+request inverted, with an inverter behind its Q, because the kit's scan
+flop has no set. ``stopped`` is an inverter on ``running``. The ECO adds
+three cells beside the registers, with every other cell held, and
+routes again the seven nets whose pins changed: ``next_run``,
+``stopped``, both registers' old D nets and the three new nets.
+
+.. code-block:: text
+
+   restart_clear_and                sg13g2_and2_1    at 963.36 1077.30 um
+   restart_clear_frame_valid        sg13g2_nor2b_1   at 971.04 1028.16 um
+   restart_clear_sweep_request      sg13g2_nor2b_1   at 984.48 926.10 um
+   Nets routed again: 7
+   Restart clear: 3 cells added; paths through them: setup 1.003 ns, hold 0.431 ns
+   Whole top: setup -0.0165 ns (before -0.0157), hold 0.0460 ns (before 0.0460),
+     0 electrical (before 0), 0 antenna nets, 0 route violations
+
+The stage judges timing in its own session. That session reads the views
+with wires and sign-off's corner factors, and holds the test pins as
+sign-off's functional mode does. Its worst setup path,
+``g_part[1].u_part/scan_out[2]`` to ``scan_out[6]``, was negative before
+the change too. The session takes the port budgets' reference before
+extraction, so it is not sign-off's figure (section 9 gives sign-off's).
+The rerouted nets moved that path by 0.8 ps, within the stage's allowance
+of 1 ps.
+
+The stage's check failed twice while it was being written:
+
+- With the test pins free, the worst path was ``test_mode`` into partition
+  3's reset, at -0.034 ns after the change and -0.030 ns before. Neither
+  of sign-off's modes times that path.
+- With the test pins held and no allowance, the 0.8 ps move failed the
+  check.
+
+On run 105's database, sign-off's ``equiv``, ``rtl``, ``structure`` and
+``crossings`` checks (``--only``, in a scratch folder) proved the result
+against the present RTL's netlist and RTL.
+
+9. Sign-off of the top on the present RTL (run 108)
+===================================================
+
+``make signoff-gcr_top SIGNOFF_FLAGS=--record SIGNOFF_CORES=6`` on run
+107's build (at 13905ae, 36 minutes) gives **SIGNOFF PASS**, 30 checks
+passed:
+
+- ``equiv`` and ``rtl`` prove the final netlist equal to the present RTL's
+  netlist and RTL.
+- ``gatesim`` passes every bench run on the final netlist from three random
+  starts and from all ones, the motion run with its restart case among
+  them.
+- Slack: worst setup +0.070 ns, on the output path from
+  ``g_part[1].u_part/scan_out[2]`` to ``scan_out[6]`` at the slow corner.
+  The worst register setup is +0.133 ns (``haddr[2]`` to
+  ``u_regs/hrdata[11]``, release 1.3's figure). Hold is +0.046 ns at the
+  fast corner.
+- Port skew is at most 0.325 ns (``clk_smp``) and 0.375 ns (``hclk``),
+  against 0.5 ns.
+- No pin is over a slew, capacitance or fanout limit, every port has a
+  buffer, and no net breaks an antenna rule.
+- DRC finds 0 results over 862 rules. LVS compares 39,764 instances with
+  no open or short.
+- Static drop is 0.132% (VDD) and 0.165% (VSS). Power on the workload is
+  58.23 mW at the typical corner.
+- Mutants: 29 of 30 over all modules and 17 of 20 in control logic (90%
+  and 85% by the design's bench alone). Coverage is 99.8% of lines and
+  99.7% of branches.
+
+Release 1.3's run of the same layout read setup +0.133 ns. The output
+path then gave the partition's ``scan_out[2]`` arc from views without
+wires. With wires the arc is later, and the output path binds.
+The recorded figures in ``runs/signoff.csv`` change for setup, power
+(58.20 to 58.23 mW), cell area (438,254 to 438,281 um2, the three cells),
+wire length and the synthesized cells (15,555 to 15,543, the present
+netlist).
+
+Flat timing of both levels on sign-off's corner extraction (``make
+flat_timing``) passes with run 105's figures: setup +0.108 ns (func,
+slow) and hold +0.046 ns, 0 of 4 sessions failing.
+
 8. Not run
 ==========
 

@@ -575,8 +575,9 @@ capacitance or fanout limit, and mutants 27 of 30 and 17 of 20. The
 strict deck on its GDS (six threads, 11 minutes) reads 210.3 at the
 store clock pin of the partition's line 1 SRAM (in the partition's own
 layout, run 78, as before) and the two port gates, and passes.
-``runs/gcr_top_final.png`` is run 98's final stage
-(``scripts/layout_picture.py``, via ``make final-gcr_top``).
+Run 98's final stage gave ``runs/gcr_top_final.png``
+(``scripts/layout_picture.py``, via ``make final-gcr_top``) until run
+107, which lays out the same top again (``runs/corners.rst``, section 8).
 
 3. Results
 ==========

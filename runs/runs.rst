@@ -276,6 +276,13 @@ that stage, and area is the standard-cell area without fill.
    106  gcr_part  ECO run M: run L's stages on     final     +0.018  0.000   +0.069           0                corners.rst
                   run 103; whole sign-off:
                   SIGNOFF OPEN on added cells
+   107  gcr_top   Release 1.3's top laid out       final     -0.017          +0.046    104    0                corners.rst
+                  again from the layout netlist
+                  and views without wires;
+                  restart clear added by ECO
+                  (three cells)
+   108  gcr_top   Whole sign-off of run 107:       final     +0.070  0.000   +0.046           0      438,281   corners.rst
+                  SIGNOFF PASS
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
@@ -284,8 +291,8 @@ stopped. Run 63's slack is sign-off's, on its own extraction of the
 final database, with setup at the slow corner and hold at the worst
 corner.
 The sign-off figures of the routed runs are in their records. Runs 78,
-84, 85, 86, 91, 96, 97a, 97, 98, 99, 100, 101, 102, 103 and 106 give sign-off's slack, run 105 that of flat timing; runs 79 to 83, 90 and 93
+84, 85, 86, 91, 96, 97a, 97, 98, 99, 100, 101, 102, 103, 106, 108 and 109 give sign-off's slack, run 105 that of flat timing, run 107 that of the restart stage's own session (functional mode, on its extraction with sign-off's corner factors); runs 79 to 83, 90 and 93
 to 95 give the repair stage's own, on its extraction with sign-off's corner factors and
 with the test pins free, and run 80's is its second round's start. Runs
-87, 88, 89 and 104 give the global route's congested tiles (run 89: trial i's
+87, 88, 89, 104 and 107 give the global route's congested tiles (run 89: trial i's
 second route and setup on its estimates), run 90 the second route's.

@@ -51,7 +51,7 @@ gcr_top,bench_profile_cycles,256
 gcr_top,bench_record_latency,60
 gcr_top,bench_workload_from_ns,960
 gcr_top,bench_workload_to_ns,80933
-gcr_top,cell_area_um2,438254
+gcr_top,cell_area_um2,438281
 gcr_top,core_area_um2,4.17306e+06
 gcr_top,die_area_um2,4.26747e+06
 gcr_top,die_aspect_ratio,1.20536
@@ -60,11 +60,11 @@ gcr_top,exceptions,16
 gcr_top,hold_slack_ns,0.045953
 gcr_top,max_delays_ns,7.5
 gcr_top,period_ns,7.5
-gcr_top,power_mw,58.1954
-gcr_top,setup_slack_ns,0.1333
-gcr_top,synth_cells,15555
+gcr_top,power_mw,58.2295
+gcr_top,setup_slack_ns,0.069532
+gcr_top,synth_cells,15543
 gcr_top,timed_endpoints,20280
-gcr_top,wire_length_um,1.89655e+06
+gcr_top,wire_length_um,1.89699e+06
 gcr_top_eco,bench_edges_flagged_records,72
 gcr_top_eco,bench_edges_ghost_records,35
 gcr_top_eco,bench_lines_flagged_records,40
