@@ -280,8 +280,16 @@ not at a release. The three clock gate survivors of table 7 are then
 caught: the ECO top's draw catches 28 of 30 over all modules (run 101),
 and the frozen top's 29 of 30 (run 100). ``held_peak_valid`` and
 ``bank_valid`` without reset still survive. The release bars count the
-design's own bench alone, which catches 25 of 30 on the ECO top, so the
-miss stands there.
+design's own bench alone, which caught 25 of 30 on the ECO top in run
+101, so the miss stands there.
+
+On the present RTL the frozen top's draw catches 29 of 30 (run 108; only
+``bank_valid`` without reset survives). The ECO top's draw catches 27 of
+30 (run 110), and 24 by the design's bench alone. Its survivors are
+``held_peak_valid`` and ``bank_valid`` without reset, and
+``u_gates.config_enable`` without reset (``rtl/gcr_gates.sv`` line 41),
+which no earlier draw held. That last survivor has no analysis and no
+test yet, and stays open.
 
 The top's floorplan was changed after its first routed run, which missed
 setup on nets that crossed the band of estimator SRAMs through three gaps.

@@ -410,12 +410,12 @@ top gives SIGNOFF PASS (same message), for release 1.1 from the ECO
 build of run 97, with the partition's LEF carrying its inputs' gate areas
 (section 7), and for release 1.2 from the ECO build of run 99 (same
 message; gate areas on 139 of 139 input pins). In its present form, with
-one SPEF a corner and the stand-alone SDC, ``scripts/handoff.sh`` wrote
-all 23 files from run 103's partition and run 105's top, which is run
-98's rebuilt on the RTL before the restart fix (``PASS handoff: 23
-views``, ``runs/corners.rst`` section 5). ``make handoff`` itself needs
-a top on the present RTL, which does not exist yet. The open items are in
-section 11.
+one SPEF a corner and the stand-alone SDC, ``make handoff`` wrote all 23
+files from the ECO build of run 110 (``PASS handoff: 23 views from
+build/eco``, ``runs/corners.rst`` section 10). The ECO top's SPEF leaves
+over 1,000 pins unannotated in a timing session (table 13), so its SDC
+files were resolved and checked on partly annotated wires. The open
+items are in section 11.
 
 9. Idle power
 =============
@@ -506,9 +506,14 @@ figures. The record is ``runs/gcr_part_eco.rst``.
    ==========================  ==============================================
 
 The top's ECO build (``eco/top.mk``) reads the frozen top's routed and
-repaired database over the ECO partition's abstract and runs the frozen
-final stage. Its synthesis equals the frozen top's, its frozen check of
-outline, pins and placement passes, and it carries the frozen top's
+repaired database over the ECO partition's abstract. It puts diodes beside
+the ECO partition's new gates, and gives the output buffers of
+``scan_out[10]`` and ``scan_out[6]`` the kit's ``sg13g2_buf_16``
+(``eco/gcr_top_ports.tcl``): the ECO partition's ``clk_smp`` to
+``scan_out[2]`` arc is 4.016 ns at the slow corner, about 0.13 ns later than the
+frozen partition's. It then runs the frozen final stage. Its synthesis
+equals the frozen top's, its frozen check of outline, pins and placement
+passes with those two buffers excepted, and it carries the frozen top's
 misses (section 11). Run 85 built it on the three-gap top; the record is
 ``runs/gcr_top_eco.rst``.
 
@@ -548,12 +553,21 @@ whole sign-off run (run 108, SIGNOFF PASS, ``runs/corners.rst`` section
    Partition ECO           SIGNOFF OPEN on its goal of at most 2,400 added cells: the
                            patch adds 3,579, because it copies each changed register's
                            cone whole (section 10)
-   Top ECO build           None on the present RTL, since the top has no layout. On the
-                           RTL before the restart fix it was SIGNOFF OPEN on levels,
-                           since the ECO partition is open (run 101). Its mutant check
-                           passes with the gate bench as an extra bench (28 of 30), but
-                           the release bars count the design's own bench alone, which
-                           catches 25 of 30 against 26 (design review, table 7)
+   Top ECO build           SIGNOFF OPEN on levels, since the ECO partition is open
+                           (run 110). Its mutant check passes with the gate bench as an
+                           extra bench (27 of 30), but the release bars count the
+                           design's own bench alone, which catches 24 of 30 (80%)
+                           against 26. Without the port drivers of
+                           ``eco/gcr_top_ports.tcl`` it failed on slack at -0.152 ns
+                           (run 109)
+   ECO top SPEF            The ECO top's final SPEF names over 1,000 pins that a
+                           timing session does not find (STA-1648): the relinked
+                           layout takes its instance names from the DEF. The final
+                           stage and the hand-off SDC check of the ECO top therefore
+                           read setup -0.143 ns and hold -0.020 ns (functional mode)
+                           on partly annotated wires, where sign-off, which extracts by
+                           itself, reads +0.029 ns and +0.047 ns. The hand-off SPEF
+                           of the ECO top carries the same names
    Strict antenna deck     The kit's antenna deck, made stricter so that a net counts as
                            protected only where a diode cell joins it at or below the
                            layer checked, and never by its driver (the copy that
@@ -565,7 +579,8 @@ whole sign-off run (run 108, SIGNOFF PASS, ``runs/corners.rst`` section
                            line 1's SRAM inside the frozen partition, then 203.6 and
                            202.8 at the first cells behind the input ports
                            ``smp_data[236]`` and ``smp_data[226]``. On the ECO top's
-                           GDS (run 99) only those two ports' gates are over 200. On
+                           GDS (run 110, as run 99) only those two ports' gates are
+                           over 200. On
                            the partition's GDS alone the frozen partition reads 210.3
                            at the same pin, and the ECO partition (run L) has no gate
                            over 200. Run
@@ -594,8 +609,8 @@ whole sign-off run (run 108, SIGNOFF PASS, ``runs/corners.rst`` section
                            which have no reset, each have a tie cell at ``RESET_B``.
                            23,756 are buffers and inverters and 1,541 hold delay
                            cells. The ECO
-                           build holds 119,652 (24,372 in each partition,
-                           ``make eco-placed_cells``)
+                           build holds 119,655 (24,372 in each partition,
+                           ``make eco-placed_cells``, run 110)
    ======================  ==============================================================
 
 Table 14 gives the layer densities of that run over each level's whole

@@ -131,8 +131,7 @@ overflows tenfold (run 104a), so the netlist's change, spread by global
 placement, is the main cause, and the views add to it. A new top layout
 on the new RTL therefore needs either a floorplan and placement that do
 not depend on such changes, or the fix applied by ECO to the routed top
-of the RTL before it. Neither was done here, so no top layout on the new
-RTL exists yet, and neither does its ECO build.
+of the RTL before it. Section 8 takes the second way.
 
 5. Run 98's top rebuilt (run 105)
 =================================
@@ -334,11 +333,96 @@ Flat timing of both levels on sign-off's corner extraction (``make
 flat_timing``) passes with run 105's figures: setup +0.108 ns (func,
 slow) and hold +0.046 ns, 0 of 4 sessions failing.
 
-8. Not run
-==========
+10. ECO top on the present RTL (runs 109 and 110)
+=================================================
 
-- The top on the new RTL beyond its first global route, and so its whole
-  sign-off, its own checks and the ECO top.
-- The release bars, since not every level has a layout on the present RTL.
-- The stricter antenna deck, cells as placed and scan shift on run 105,
-  whose layout equals run 98's.
+Run 109 relinked run 107's top over the ECO partition of run 106
+(``make eco-final-gcr_top``, eight threads). Its whole sign-off run
+(``--record``, six threads) failed on slack, and was stopped after 46
+minutes:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail output_setup/func/slow_1p08V_125C: -0.15163 ns (at least 0),
+         g_part[2].u_part/scan_out[2] to scan_out[10]; 2 of 109 endpoints miss,
+         by 0.2951 ns in all
+
+Every check that had finished by then passed: lock, design, size,
+structure, frozen, equiv, routing, crossings, grid, LVS, antenna, macros,
+placement, bench, power, parasitics, corners, electrical, constrained,
+clocks, exceptions and sdc. Flat timing of the ECO build failed the same
+way, at -0.097 ns on ``scan_out[10]`` and -0.089 ns on ``scan_out[6]``.
+
+The ECO partition's views, now written on its extracted wires, give its
+``clk_smp`` to ``scan_out[2]`` arc 4.016 ns at the slow corner. Inside the
+partition the last flop of chain 2 reaches the port through a hold delay
+cell (0.974 ns). At the top, each of the two ports' output buffers is an
+``sg13g2_buf_4`` in the band, and drives 0.54 pF of wire down the centre
+channel to its pin on the south edge: 0.527 ns, with a slew of 1.10 ns at
+the pin. The views without wires had hidden that arc's wire delay.
+
+``eco/gcr_top_ports.tcl`` (commit 9cb10ac, a stage of the ECO top's final
+target) makes those two buffers ``sg13g2_buf_16``, holds every other cell,
+and routes their four nets again. The ECO top's frozen check lists the two
+buffers as excepted. In the stage's own session (functional mode, its
+extraction):
+
+.. code-block:: text
+
+   output13639      sg13g2_buf_16  at 911.52 1073.52 um
+   output13624      sg13g2_buf_16  at 177.60 918.54 um
+   Nets routed again: 4 (net13631, net13777, scan_out[10], scan_out[6])
+   scan_out[6]: output setup -0.0446 ns, before -0.2338 ns
+   scan_out[10]: output setup 0.3530 ns, before -0.2481 ns
+   Whole top: setup -0.0618 ns (before -0.2481), hold -0.0195 ns (before -0.0195),
+     0 electrical (before 0), 0 antenna nets, 0 route violations
+
+This session reads sign-off's paths about 0.09 ns worse: scan_out[10]
+read -0.248 ns here before the change, and -0.152 ns at sign-off.
+
+The ECO top's whole sign-off run on this build (run 110, ``make
+signoff-gcr_top_eco SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` at 9cb10ac,
+about 50 minutes beside other runs) gives **SIGNOFF OPEN** on levels alone, since the ECO
+partition is open on its goal of added cells. 30 checks passed:
+
+- Frozen passed, with the two buffers excepted.
+- Slack passed. Worst output setup is +0.029 ns (``g_part[1].u_part/scan_out[1]``
+  to ``scan_out[5]``), worst register setup +0.134 ns, and hold +0.047 ns.
+- DRC found 0 results over 862 rules, and LVS compared 39,772 instances.
+- Port skew is at most 0.375 ns, and the drop 0.132% and 0.165%.
+- Power is 59.74 mW.
+- The retroreflector case gives 0 ghost records and 16 flagged, on the
+  RTL and in the gate-level runs.
+- Mutants: 27 of 30 over all modules and 18 of 20 in control logic, with
+  the gate bench. The design's bench alone, which binds at a release,
+  catches 80% over all modules.
+- Coverage is 99.8% of lines and branches.
+
+The ECO build's own checks on run 110 pass. The idle ratio is 14.54%
+(6.747 mW against 46.398 mW, slow corner). Flat timing reads setup
++0.018 ns, the ECO partition's own path, and hold +0.047 ns. Scan shift
+passes on 20 chains and 16,128 flops, and the chip holds 119,655
+standard cells as placed. The strict antenna deck reads 203.6 at most on
+the ECO top's GDS.
+
+``make handoff`` wrote all 23 files from this build (``PASS handoff: 23
+views from build/eco``), and each SDC file read alone gave its resolving
+session's slack. The ECO top's resolving session read functional setup
+-0.1433 ns and hold -0.0195 ns. That session reads the ECO top's final
+SPEF, in which over 1,000 pins are not found (STA-1648, on names that the
+relinked layout takes from the DEF, as the ECO top's final stage reports).
+Sign-off extracts by itself and reads +0.029 ns and +0.047 ns. The
+hand-off SPEF of the ECO top carries the same names, so chip
+integration's session would meet the same warnings.
+
+11. Not run
+===========
+
+- The release bars (``make release``).
+- The whole sign-off runs of the partition and the ECO partition after
+  runs 103 and 106: neither their RTL nor their layouts changed since.
+- The four-state run and the latency run after 806e5f3: the RTL has not
+  changed since.
+- A top laid out from the floorplan on the present netlist beyond run
+  104's first global route.

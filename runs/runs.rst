@@ -283,6 +283,14 @@ that stage, and area is the standard-cell area without fill.
                   (three cells)
    108  gcr_top   Whole sign-off of run 107:       final     +0.070  0.000   +0.046           0      438,281   corners.rst
                   SIGNOFF PASS
+   109  gcr_top   ECO top relinked on run 107;     final     -0.152                           0                corners.rst
+                  whole sign-off FAIL on slack
+                  (scan_out[10]), stopped after
+                  46 minutes
+   110  gcr_top   As 109 with the output buffers   final     +0.029  0.000   +0.047           0      438,392   corners.rst
+                  of scan_out[10] and scan_out[6]
+                  made sg13g2_buf_16; whole sign-
+                  off: SIGNOFF OPEN on levels
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,

@@ -67,6 +67,8 @@ gcr_top,timed_endpoints,20280
 gcr_top,wire_length_um,1.89699e+06
 gcr_top_eco,bench_edges_flagged_records,72
 gcr_top_eco,bench_edges_ghost_records,35
+gcr_top_eco,bench_idle_from_ns,2310
+gcr_top_eco,bench_idle_to_ns,32551
 gcr_top_eco,bench_lines_flagged_records,40
 gcr_top_eco,bench_lines_ghost_records,0
 gcr_top_eco,bench_overlap_flagged_records,50
@@ -79,17 +81,17 @@ gcr_top_eco,bench_retro_window0_flagged_records,0
 gcr_top_eco,bench_retro_window0_ghost_records,32
 gcr_top_eco,bench_workload_from_ns,960
 gcr_top_eco,bench_workload_to_ns,80933
-gcr_top_eco,cell_area_um2,438303
+gcr_top_eco,cell_area_um2,438392
 gcr_top_eco,core_area_um2,4.17306e+06
 gcr_top_eco,die_area_um2,4.26747e+06
 gcr_top_eco,die_aspect_ratio,1.20536
 gcr_top_eco,excepted_endpoints,614
 gcr_top_eco,exceptions,16
-gcr_top_eco,hold_slack_ns,0.04721
+gcr_top_eco,hold_slack_ns,0.046685
 gcr_top_eco,max_delays_ns,7.5
 gcr_top_eco,period_ns,7.5
-gcr_top_eco,power_mw,59.6996
-gcr_top_eco,setup_slack_ns,0.133588
-gcr_top_eco,synth_cells,15555
+gcr_top_eco,power_mw,59.7353
+gcr_top_eco,setup_slack_ns,0.028524
+gcr_top_eco,synth_cells,15543
 gcr_top_eco,timed_endpoints,20312
-gcr_top_eco,wire_length_um,1.89663e+06
+gcr_top_eco,wire_length_um,1.89679e+06
