@@ -81,9 +81,9 @@ Closed:
   the clear by ECO, which sign-off's equiv and rtl checks prove.
 - CI guards the ECO build: the patches are applied, and both ECO
   configurations' lock, design and bench checks and their early runs pass.
-  `.ci/run` on a clean clone passed at 13905ae (16 min 23 s, beside the
-  top's layout at eight threads) and at eeea81e (19 min 2 s, beside the
-  ECO top's sign-off).
+  `.ci/run` on a clean clone passed at 9d46423 in 15 min 11 s with nothing
+  else running (at 13905ae 16 min 23 s beside the top's layout, at eeea81e
+  19 min 2 s beside the ECO top's sign-off).
 - The ghost-suppression ECO of the partition passes every check of its
   sign-off but the goal of added cells (run 106). That includes setup
   +0.018 ns, hold +0.069 ns, equivalence, and the frozen outline, pins and
