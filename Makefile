@@ -20,6 +20,7 @@ include flow/common/stages.mk
 gcr_part_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
 
 $(eval $(call synth_rules,gcr_part,$(BUILD)/gcr_part,designs/gcr_part.json))
+include flow/gcr_part/part.mk
 $(eval $(call stage_rules,gcr_part,$(BUILD)/gcr_part))
 
 # ---------------------------------------------------------------- top
@@ -36,8 +37,9 @@ include eco/top.mk
 CHECKS := $(BUILD)/checks
 
 .PHONY: checks four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power strict_antenna placed_cells
+.PHONY: frontend_check netlist_replay
 checks: four_state_sim latency gate_bench scan_shift_sim flat_timing idle_power strict_antenna placed_cells \
-        check-gcr_part check-gcr_top
+        frontend_check netlist_replay check-gcr_part check-gcr_top
 
 four_state_sim:
 	scripts/four_state_sim.sh $(CHECKS)/four_state_sim
@@ -47,6 +49,16 @@ latency:
 
 gate_bench:
 	scripts/gate_bench.sh $(CHECKS)/gate_bench
+
+# Every module as the synthesis front end reads it, against the same RTL
+# in Verilator, for the present RTL and the ECO's
+frontend_check: eco-src
+	scripts/frontend_check.sh design.json $(CHECKS)/frontend_check
+	scripts/frontend_check.sh designs/gcr_part_eco.json $(CHECKS)/frontend_check_eco
+
+# The partition's fixed step files on its RTL and netlists
+netlist_replay: synth_base-gcr_part final-gcr_part eco-final-gcr_part
+	scripts/netlist_replay.sh $(CHECKS)/netlist_replay
 
 scan_shift_sim: final-gcr_part final-gcr_top
 	scripts/scan_shift_sim.sh gcr_part $(CHECKS)/scan_shift_sim/gcr_part
@@ -88,7 +100,7 @@ ECO_OWN_CHECKS := eco-four_state_sim eco-scan_shift_sim eco-flat_timing eco-idle
 signoff:
 	$(MAKE) -k $(SIGNOFF_LEVELS) checks $(ECO_OWN_CHECKS)
 
-signoff-gcr_part: final-gcr_part views-gcr_part
+signoff-gcr_part: synth-gcr_part final-gcr_part views-gcr_part
 	signoff run signoff/gcr_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-gcr_top: synth-gcr_top final-gcr_top views-gcr_part
@@ -108,19 +120,20 @@ release-%:
 # synthesis of the top (its netlist and its layout netlist) and of both ECO
 # levels; then the partition's views from its placed database; then the
 # top's early sign-off run on its netlist and its placement checks, the early runs of both ECO levels on
-# their netlists, and the clock gate bench.
+# their netlists, the clock gate bench and the front-end check.
 .PHONY: ci ci-bench ci-flow ci-top ci-synth ci-eco-bench ci-eco-bench-top ci-eco-bench-part ci-eco-early
 ci:
 	$(MAKE) -j7 ci-bench ci-flow ci-synth ci-eco-bench
 	$(MAKE) views-gcr_part VIEWS_FROM=placed
-	$(MAKE) -j3 ci-top ci-eco-early gate_bench
+	$(MAKE) -j4 ci-top ci-eco-early gate_bench frontend_check
 
 # Bench runs, mutants and coverage of the RTL, on six cores
 ci-bench:
 	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench -j 6
 
-# Partition through placement, its checks, and the early sign-off run
-ci-flow: check-gcr_part
+# Partition through placement, its checks, and the early sign-off run,
+# which reads the synthesized present RTL beside the placed layout netlist
+ci-flow: check-gcr_part synth-gcr_part
 	signoff run signoff/gcr_part.toml --early $(BUILD)/gcr_part/placed.odb
 
 ci-synth: synth-gcr_top synth_base-gcr_top eco-synth-gcr_part eco-synth-gcr_top

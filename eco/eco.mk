@@ -56,14 +56,46 @@ eco-synth-gcr_part: eco-src
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  | tee $(ECO_PART)/synth_count.txt
 
+# The ECO's layout netlist: the same sources with release 1.3's threshold
+# compare (eco/threshold_base.patch on a copy of the ECO's gcr_detect.sv),
+# against which the cones are found, as against the frozen partition
+# before its threshold stage. The ECO's threshold stage then brings the
+# routed result to the present RTL.
+ECO_PART_BASE       := $(BUILD)/eco/gcr_part_base
+ECO_PART_BASE_SRC   := $(ECO_PART_BASE)/src
+ECO_PART_BASE_SYNTH := $(ECO_PART_BASE)/synth
+ECO_PART_BASE_FILES := $(patsubst $(ECO_SRC)/rtl/gcr_detect.sv,$(ECO_PART_BASE_SRC)/rtl/gcr_detect.sv,\
+                         $(shell python3 scripts/design_files.py $(ECO_PART_DESIGN)))
+ECO_PART_BASE_ORFS  := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                       DESIGN_CONFIG=$(PROJECT_ROOT)/flow/gcr_part/config.mk \
+                       VERILOG_FILES="$(addprefix $(PROJECT_ROOT)/,$(ECO_PART_BASE_FILES))" \
+                       PROJECT_ROOT=$(PROJECT_ROOT) \
+                       WORK_HOME=$(PROJECT_ROOT)/$(ECO_PART_BASE) \
+                       RESULTS_DIR=$(PROJECT_ROOT)/$(ECO_PART_BASE_SYNTH) \
+                       LOG_DIR=$(PROJECT_ROOT)/$(ECO_PART_BASE_SYNTH)/logs \
+                       REPORTS_DIR=$(PROJECT_ROOT)/$(ECO_PART_BASE_SYNTH)/reports \
+                       OBJECTS_DIR=$(PROJECT_ROOT)/$(ECO_PART_BASE_SYNTH)/objects \
+                       NUM_CORES=$(ECO_PART_CORES)
+
+.PHONY: eco-synth_base-gcr_part
+eco-synth_base-gcr_part: eco-src
+	scripts/stamp.sh $(ECO_PART_BASE)/stamps/synth.stamp \
+	  -i $(ECO_PART_SYNTH_INPUTS) eco/threshold_base.patch \
+	  -o $(ECO_PART_BASE_SYNTH)/1_2_yosys.v \
+	  -- sh -c 'rm -rf $(ECO_PART_BASE_SRC) && mkdir -p $(ECO_PART_BASE_SRC)/rtl && \
+	            cp $(ECO_SRC)/rtl/gcr_detect.sv $(ECO_PART_BASE_SRC)/rtl/ && \
+	            patch -p1 -s -N -r - --no-backup-if-mismatch -d $(ECO_PART_BASE_SRC) < eco/threshold_base.patch && \
+	            $(ECO_PART_BASE_ORFS) clean_synth && $(ECO_PART_BASE_ORFS) $(PROJECT_ROOT)/$(ECO_PART_BASE_SYNTH)/1_2_yosys.v'
+
 # ---------------------------------------------------------------- layout stages
-# The stages start from the frozen partition's final database and scan
-# chains, and write everything under the ECO's own build folder. Each stamp
+# The stages start from the frozen partition's routed database, before its
+# threshold stage, and its scan chains, and write everything under the
+# ECO's own build folder. Each stamp
 # covers the stage's script, the frozen settings and constraints, and the
 # content of the files that it reads. ECO_PART_FROZEN names the target that
 # builds the frozen start, and may be emptied where that build stands.
-ECO_PART_FROZEN ?= final-gcr_part
-ECO_PART_START  := $(BUILD)/gcr_part/final.odb
+ECO_PART_FROZEN ?= routed_netlist-gcr_part
+ECO_PART_START  := $(BUILD)/gcr_part/routed.odb
 ECO_PART_CHAINS := $(BUILD)/gcr_part/scan_chains.txt
 ECO_PART_SHARED := flow/gcr_part/settings.tcl flow/gcr_part/func.sdc flow/common/open.tcl \
                    flow/common/routing.tcl scripts/run_stage.sh
@@ -74,20 +106,20 @@ ECO_PART_VIEWS   := $(ECO_PART)/views/gcr_part.lef $(ECO_PART)/views/gcr_part_sl
                     $(ECO_PART)/views/gcr_part_typ.lib $(ECO_PART)/views/gcr_part_fast.lib
 
 .PHONY: eco-gcr_part eco-cones-gcr_part eco-patch-gcr_part eco-route-gcr_part eco-size-gcr_part
-.PHONY: eco-diodes-gcr_part
+.PHONY: eco-diodes-gcr_part eco-threshold-gcr_part
 .PHONY: eco-final-gcr_part eco-views-gcr_part eco-scan_shift_sim-gcr_part
 
 eco-gcr_part: eco-views-gcr_part
 
 # Changed cones: the frozen final netlist against the ECO netlist, flattened
 # with the database's names
-eco-cones-gcr_part: eco-synth-gcr_part $(ECO_PART_FROZEN)
+eco-cones-gcr_part: eco-synth_base-gcr_part $(ECO_PART_FROZEN)
 	scripts/stamp.sh $(ECO_PART)/stamps/cones.stamp \
-	  -i $(ECO_PART_SYNTH)/1_2_yosys.v $(BUILD)/gcr_part/final.v eco/gcr_part_netlist.tcl \
+	  -i $(ECO_PART_BASE_SYNTH)/1_2_yosys.v $(BUILD)/gcr_part/routed.v eco/gcr_part_netlist.tcl \
 	     eco/gcr_part_cones.py $(ECO_PART_SHARED) \
 	  -o $(ECO_PART)/cones.tcl $(ECO_PART)/cones.txt \
-	  -- sh -c '$(ECO_PART_STAGE) eco/gcr_part_netlist.tcl && \
-	            python3 eco/gcr_part_cones.py $(BUILD)/gcr_part/final.v $(ECO_PART)/synth_flat.v \
+	  -- sh -c 'env ECO_NETLIST=$(ECO_PART_BASE_SYNTH)/1_2_yosys.v $(ECO_PART_STAGE) eco/gcr_part_netlist.tcl && \
+	            python3 eco/gcr_part_cones.py $(BUILD)/gcr_part/routed.v $(ECO_PART)/synth_flat.v \
 	              --liberty $(ECO_PART_LIBERTY) \
 	              --macro-lef $(foreach macro,$(gcr_part_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) \
 	              --patch $(ECO_PART)/cones.tcl --report $(ECO_PART)/cones.txt'
@@ -109,7 +141,7 @@ eco-route-gcr_part: eco-patch-gcr_part
 # the routes' keep-out
 eco-size-gcr_part: eco-route-gcr_part
 	scripts/stamp.sh $(ECO_PART)/stamps/size.stamp \
-	  -i $(ECO_PART)/routed.odb eco/gcr_part_size.tcl eco/gcr_part_extract.tcl $(BUILD)/gcr_part/final.v \
+	  -i $(ECO_PART)/routed.odb eco/gcr_part_size.tcl eco/gcr_part_extract.tcl $(BUILD)/gcr_part/routed.v \
 	     $(BUILD)/gcr_part/views/gcr_part.lef $(ECO_PART_SHARED) \
 	  -o $(ECO_PART)/sized.odb \
 	  -- $(ECO_PART_STAGE) eco/gcr_part_size.tcl
@@ -122,19 +154,29 @@ eco-diodes-gcr_part: eco-size-gcr_part
 	  -o $(ECO_PART)/diodes.odb \
 	  -- $(ECO_PART_STAGE) eco/gcr_part_diodes.tcl
 
-# The frozen final stage and GDS stream, on the diodes' database. The
+# The present threshold compare, by the frozen threshold stage on the
+# diodes' database, each new cell where the frozen partition has it
+.PHONY: eco-threshold-gcr_part
+eco-threshold-gcr_part: eco-diodes-gcr_part final-gcr_part
+	scripts/stamp.sh $(ECO_PART)/stamps/threshold.stamp \
+	  -i $(ECO_PART)/diodes.odb $(BUILD)/gcr_part/final.def flow/gcr_part/threshold.tcl flow/gcr_top/routed_procs.tcl \
+	     flow/common/extract.tcl $(ECO_PART_SHARED) \
+	  -o $(ECO_PART)/threshold.odb \
+	  -- env THRESHOLD_FROM=diodes THRESHOLD_PLACES=$(BUILD)/gcr_part/final.def $(ECO_PART_STAGE) flow/gcr_part/threshold.tcl
+
+# The frozen final stage and GDS stream, on the threshold stage's database. The
 # frozen script reads routed.odb from its build folder, so it runs in a
 # folder of its own where that name links to that database, and its
 # results are moved up.
 ECO_PART_FINAL := $(ECO_PART)/final_stage
 
-eco-final-gcr_part: eco-diodes-gcr_part
+eco-final-gcr_part: eco-threshold-gcr_part
 	scripts/stamp.sh $(ECO_PART)/stamps/final.stamp \
-	  -i $(ECO_PART)/diodes.odb flow/gcr_part/final.tcl flow/common/corner_rc.tcl scripts/stream_gds.py \
+	  -i $(ECO_PART)/threshold.odb flow/gcr_part/final.tcl flow/common/corner_rc.tcl scripts/stream_gds.py \
 	     $(ECO_PART_SHARED) \
 	  -o $(ECO_PART)/final.odb $(ECO_PART)/final.v $(ECO_PART)/final.gds \
 	     $(foreach corner,slow typ fast,$(ECO_PART)/final_$(corner).spef) \
-	  -- sh -c 'mkdir -p $(ECO_PART_FINAL) && ln -sfn ../diodes.odb $(ECO_PART_FINAL)/routed.odb && \
+	  -- sh -c 'mkdir -p $(ECO_PART_FINAL) && ln -sfn ../threshold.odb $(ECO_PART_FINAL)/routed.odb && \
 	            QT_QPA_PLATFORM=offscreen env NUM_CORES=$(ECO_PART_CORES) \
 	              scripts/run_stage.sh gcr_part $(ECO_PART_FINAL) flow/gcr_part/final.tcl && \
 	            mv $(foreach file,.odb .def .v _slow.spef _typ.spef _fast.spef .png,$(ECO_PART_FINAL)/final$(file)) $(ECO_PART)/ && \

@@ -80,7 +80,7 @@ index 0000000..43b2d30
 +
 +endmodule
 diff --git a/rtl/gcr_detect.sv b/rtl/gcr_detect.sv
-index 270e0ea..0641442 100644
+index 91f50af..a038de1 100644
 --- a/rtl/gcr_detect.sv
 +++ b/rtl/gcr_detect.sv
 @@ -9,7 +9,9 @@ module gcr_detect
@@ -198,9 +198,9 @@ index 270e0ea..0641442 100644
      for (int lane = 0; lane < LANES; lane++) begin
        value = held[lane];
        if (lane == 0) begin
-@@ -98,12 +134,14 @@ module gcr_detect
-       above_right     = (value > right) || (lane == LANES-1 && compare_last);
-       above_threshold = !value[BIN_BITS] && (16'(value[BIN_BITS-1:0]) > threshold);
+@@ -100,12 +136,14 @@ module gcr_detect
+       // end sign-extends a part-select of a sum_t variable in a size cast.
+       above_threshold = !value[BIN_BITS] && ({{(16-BIN_BITS){1'b0}}, value[BIN_BITS-1:0]} > threshold);
        if (!equal_left) begin
 -        run_rose  = above_left;
 -        run_start = {compare_index, 2'(lane)};
@@ -218,7 +218,7 @@ index 270e0ea..0641442 100644
      end
  
      first_lane = '0;
-@@ -122,8 +160,9 @@ module gcr_detect
+@@ -124,8 +162,9 @@ module gcr_detect
  
    // ---------------------------------------------------------------- run carry
    always_ff @(posedge clk) begin
@@ -230,7 +230,7 @@ index 270e0ea..0641442 100644
    end
  
    // ---------------------------------------------------------------- candidate registers
-@@ -137,54 +176,168 @@ module gcr_detect
+@@ -139,54 +178,168 @@ module gcr_detect
    end
  
    always_ff @(posedge clk) begin
@@ -410,7 +410,7 @@ index 270e0ea..0641442 100644
          end
        end
      end
-@@ -196,15 +349,16 @@ module gcr_detect
+@@ -198,15 +351,16 @@ module gcr_detect
        list_valid <= '0;
      end else if (list_clear) begin
        list_valid <= '0;

@@ -96,7 +96,9 @@ module gcr_detect
       above_left      = (value > left) || (lane == 0 && compare_first);
       equal_left      = (value == left) && !(lane == 0 && compare_first);
       above_right     = (value > right) || (lane == LANES-1 && compare_last);
-      above_threshold = !value[BIN_BITS] && (16'(value[BIN_BITS-1:0]) > threshold);
+      // The magnitude is widened with zeros written out: Yosys's slang front
+      // end sign-extends a part-select of a sum_t variable in a size cast.
+      above_threshold = !value[BIN_BITS] && ({{(16-BIN_BITS){1'b0}}, value[BIN_BITS-1:0]} > threshold);
       if (!equal_left) begin
         run_rose  = above_left;
         run_start = {compare_index, 2'(lane)};

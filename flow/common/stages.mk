@@ -10,12 +10,21 @@ KIT_GDS  = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # stage_rules LEVEL BUILD_FOLDER
 #
-# LEVEL_MACROS names the kit's SRAMs that the level holds.
+# LEVEL_MACROS names the kit's SRAMs that the level holds. The floorplan
+# reads LEVEL_LAYOUT_NETLIST, which LEVEL_LAYOUT_SYNTH makes, and the final
+# stage reads the database that LEVEL_FINAL_FROM names, which the stage
+# LEVEL_FINAL_STAGE writes. They default to the level's own synthesis and
+# the routed database.
 #
 # Each stage reads the database of the one before and writes its own. The
 # stamp covers the stage's script, the level's settings and constraints, the
 # shared Tcl and the content of the database that it reads.
 define stage_rules
+
+$(1)_LAYOUT_SYNTH   ?= synth-$(1)
+$(1)_LAYOUT_NETLIST ?= $(2)/synth/1_2_yosys.v
+$(1)_FINAL_FROM     ?= routed
+$(1)_FINAL_STAGE    ?= detail_route-$(1)
 
 $(1)_SHARED := flow/$(1)/settings.tcl flow/$(1)/func.sdc flow/common/open.tcl flow/common/routing.tcl \
                scripts/run_stage.sh
@@ -24,11 +33,11 @@ $(1)_STAGE  := env NUM_CORES=$$(NUM_CORES) scripts/run_stage.sh $(1) $(2)
 .PHONY: floorplan-$(1) pdn-$(1) global-$(1) scan-$(1) place-$(1) check-$(1) report-$(1)
 .PHONY: cts-$(1) global_route-$(1) detail_route-$(1) final-$(1) views-$(1)
 
-floorplan-$(1): synth-$(1)
+floorplan-$(1): $$($(1)_LAYOUT_SYNTH)
 	scripts/stamp.sh $(2)/stamps/floorplan.stamp \
-	  -i $(2)/synth/1_2_yosys.v flow/$(1)/floorplan.tcl $$($(1)_SHARED) \
+	  -i $$($(1)_LAYOUT_NETLIST) flow/$(1)/floorplan.tcl $$($(1)_SHARED) \
 	  -o $(2)/floorplan.odb \
-	  -- $$($(1)_STAGE) flow/$(1)/floorplan.tcl
+	  -- env LAYOUT_NETLIST=$$($(1)_LAYOUT_NETLIST) $$($(1)_STAGE) flow/$(1)/floorplan.tcl
 
 pdn-$(1): floorplan-$(1)
 	scripts/stamp.sh $(2)/stamps/pdn.stamp \
@@ -75,11 +84,11 @@ detail_route-$(1): global_route-$(1)
 	  -- $$($(1)_STAGE) flow/$(1)/detail_route.tcl
 
 # Final database, netlist, DEF and GDS, with extracted timing
-final-$(1): detail_route-$(1)
+final-$(1): $$($(1)_FINAL_STAGE)
 	scripts/stamp.sh $(2)/stamps/final.stamp \
-	  -i $(2)/routed.odb flow/$(1)/final.tcl flow/common/corner_rc.tcl scripts/stream_gds.py $$($(1)_SHARED) \
+	  -i $(2)/$$($(1)_FINAL_FROM).odb flow/$(1)/final.tcl flow/common/corner_rc.tcl scripts/stream_gds.py $$($(1)_SHARED) \
 	  -o $(2)/final.odb $(2)/final.v $(2)/final.gds $(2)/final_slow.spef $(2)/final_typ.spef $(2)/final_fast.spef \
-	  -- sh -c 'QT_QPA_PLATFORM=offscreen $$($(1)_STAGE) flow/$(1)/final.tcl && \
+	  -- sh -c 'QT_QPA_PLATFORM=offscreen env FINAL_FROM=$$($(1)_FINAL_FROM) $$($(1)_STAGE) flow/$(1)/final.tcl && \
 	            $$$$PYTHON_EXE scripts/stream_gds.py $(2)/final.def $(2)/final.gds \
 	              --lef $$(KIT_LEFS) $$(foreach macro,$$($(1)_MACROS),$$(KIT_REF)/sg13g2_sram/lef/$$(macro).lef) \
 	              --gds $$(KIT_GDS) $$(foreach macro,$$($(1)_MACROS),$$(KIT_REF)/sg13g2_sram/gds/$$(macro).gds) \

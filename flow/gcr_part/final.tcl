@@ -3,7 +3,9 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-set stage_input $::env(BUILD_DIR)/routed.odb
+# The database that FINAL_FROM names: the threshold stage's in the frozen
+# build, routed.odb where no name is given
+set stage_input $::env(BUILD_DIR)/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "routed"}].odb
 source flow/common/open.tcl
 
 set reports $build/reports

@@ -2,7 +2,8 @@
 # floorplan.tcl : gcr_part outline, SRAMs, pins, rows and scan flops
 # ============================================================================
 
-set stage_input $::env(BUILD_DIR)/synth/1_2_yosys.v
+# The layout netlist (flow/gcr_part/part.mk)
+set stage_input $::env(LAYOUT_NETLIST)
 source flow/common/open.tcl
 
 set dbu [$block getDbUnitsPerMicron]
