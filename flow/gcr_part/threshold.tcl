@@ -43,7 +43,8 @@ set route_name threshold
 source flow/gcr_top/routed_procs.tcl
 
 # ---------------------------------------------------------------- threshold registers
-set flop_master sg13g2_sdfrbpq_1
+# Any size, since the ECO build's sizing may widen them
+set flop_master sg13g2_sdfrbpq_*
 array set flop {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_input/threshold\\\[(\d+)\\\]\$} [$inst getName] -> bit]} {
@@ -57,7 +58,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
   if {![info exists flop($bit)]} {
     error "no register of threshold bit $bit"
   }
-  if {[[$flop($bit) getMaster] getName] ne $flop_master} {
+  if {![string match $flop_master [[$flop($bit) getMaster] getName]]} {
     error "[$flop($bit) getName] is a [[$flop($bit) getMaster] getName], a $flop_master expected"
   }
 }

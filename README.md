@@ -15,9 +15,26 @@ the AHB-Lite register file.
 
 ## Where it stands
 
-**Every level now has a layout on the present RTL, with the restart fix
-(c91457c). The partition and the top give SIGNOFF PASS; the ECO partition
-is open on its goal of added cells, as before.** After a stop and a
+**The partition's netlist now matches its RTL in the detector's threshold
+compare, and the partition gives SIGNOFF PASS again (run 111). The ECO
+partition and the ECO top are not yet rebuilt with the fix, and the top's
+sign-off has not been run on the fixed partition.** Yosys's slang front
+end, which synthesis and sign-off's `equiv` and `rtl` checks share, read
+the RTL's size cast of the bin magnitude as sign-extended, so every
+partition netlist took a magnitude of 4,096 or more as above thresholds
+up to 57,344 higher. `rtl/gcr_detect.sv` now widens the magnitude by a
+concatenation, and a scripted threshold stage (`flow/gcr_part/threshold.tcl`,
+17 cells) corrects release 1.3's routed layout, whose layout netlist
+`make synth_base-gcr_part` makes with the old compare
+(`runs/threshold.rst`). Because sign-off's own RTL reading cannot see
+such a misreading, two own checks stand in: `scripts/frontend_check.sh`
+(every module as slang reads it against Verilator, in CI) and
+`scripts/netlist_replay.sh` (the step files of `tests/fixtures` on RTL and
+netlists).
+
+Before the threshold fix, every level had a layout with the restart fix
+(c91457c), and the partition and the top gave SIGNOFF PASS (runs 103 and
+108). After a stop and a
 restart the estimator had taken the frame before the stop as last frame's.
 The sequencer now clears the frame-valid flag and the estimator whenever
 it starts from stopped. The bench's motion run holds a restart case that
@@ -42,10 +59,10 @@ is taken at the slow corner.
 
 | Configuration | Whole sign-off run | Run |
 |---|---|---|
-| `gcr_part` | SIGNOFF PASS (setup +0.446 ns, hold +0.077 ns; 29 checks passed) | run 103 at a8a34a9, rebuilt from an empty build folder |
-| `gcr_part_eco` | SIGNOFF OPEN: cells added 3,579 above the goal of 2,400; 29 checks passed (setup +0.018 ns, hold +0.069 ns) | run 106 at 806e5f3, ECO run M on run 103 |
-| `gcr_top` | SIGNOFF PASS (setup +0.070 ns, hold +0.046 ns; 30 checks passed) | run 108 at 13905ae, on run 107's build |
-| `gcr_top_eco` | SIGNOFF OPEN on levels alone, since the ECO partition is open; 30 checks passed (setup +0.029 ns, hold +0.047 ns) | run 110 at 9cb10ac, on run 107 with the port drivers (run 109, without them: FAIL on slack, -0.152 ns) |
+| `gcr_part` | SIGNOFF PASS (setup +0.163 ns, hold +0.077 ns; 29 checks passed) | run 111 at f28aee2, rebuilt from an empty build folder with the threshold stage (run 103, before it: +0.446 ns) |
+| `gcr_part_eco` | Not run on the fix; its rebuild (run 113) reached the diodes stage. Run 106 was SIGNOFF OPEN on added cells (3,579 against 2,400), on a netlist with the old threshold compare | run 106 at 806e5f3, ECO run M on run 103 |
+| `gcr_top` | Not run on the fixed partition (run 112 laid the top out again, restart stage -0.016 ns and +0.046 ns in its session). Run 108 was SIGNOFF PASS (setup +0.070 ns, hold +0.046 ns) on run 103's partition | run 108 at 13905ae, on run 107's build |
+| `gcr_top_eco` | Not rebuilt on the fix. Run 110 was SIGNOFF OPEN on levels alone (setup +0.029 ns, hold +0.047 ns), on run 106's ECO partition | run 110 at 9cb10ac, on run 107 with the port drivers (run 109, without them: FAIL on slack, -0.152 ns) |
 
 RTL freeze: the RTL of both levels was frozen at commit 51ecaa4. From
 there on an RTL change needs a reason from a report, a review or a failing
@@ -92,6 +109,13 @@ Closed:
   must.
 
 Open:
+- The ECO partition (run 106) and the ECO top (run 110) still hold the
+  old threshold compare. The ECO partition's rebuild on run 111 (run 113)
+  reached its diodes stage; its threshold stage, final netlist, views and
+  sign-off, the ECO top and the whole `scripts/netlist_replay.sh` have not
+  been run. The top's sign-off and the frozen build's own checks have not
+  been run on run 112's build; the figures below from runs 107 and 108
+  are of the top on run 103's partition.
 - The release bars (`make release`) have not been run on these builds.
 - The ECO partition's goal of at most 2,400 added cells (in
   `signoff/pending`): the patch copies each changed register's cone whole
@@ -151,13 +175,14 @@ sign-off run. The own checks ran at 13905ae on run 107 and at 9cb10ac on run 110
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run 103 at a8a34a9, rebuilt from an empty build folder (release 1.3: run 102, the same figures) |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run 111 at f28aee2, rebuilt from an empty build folder with the threshold stage |
 | Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF OPEN: cells added 3,579 against 2,400 | run 106 at 806e5f3 (ECO run M, on run 103; release 1.3: run 102, the same figures) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | run 108 at 13905ae, on run 107's build (release 1.3: run 100) |
 | Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF OPEN on levels (the ECO partition is open); run 109, before the port drivers: FAIL on slack (-0.152 ns) | run 110 at 9cb10ac, on run 107 (release 1.3: run 101, OPEN on levels) |
-| `clk_smp` setup, partition | slack >= 0 at 7.5 ns | +0.446 ns | run 103 (run 17's figure) |
-| Hold, partition | slack >= 0 | +0.077 ns | run 103 |
-| Partition power, typical corner | | 10.28 mW | run 103 |
+| `clk_smp` setup, partition | slack >= 0 at 7.5 ns | +0.163 ns, on a threshold path through the new cells (run 103, before the threshold stage: +0.446 ns) | run 111 |
+| Hold, partition | slack >= 0 | +0.077 ns | run 111 |
+| Partition power, typical corner | | 10.28 mW | run 111 |
+| Partition RTL against its netlists, own checks | no difference | every module equal as slang and Verilator read it; the frozen final netlist agrees with the RTL on both step files, the layout netlist differs | `scripts/frontend_check.sh` on the present RTL; `scripts/netlist_replay.sh` frozen replays on run 111 |
 | ECO partition setup and hold | slack >= 0 | +0.018 ns, +0.069 ns (run K: +0.033 ns) | run 106 (ECO run M), as run 102 |
 | Top setup, routed | slack >= 0 at 7.5 ns | +0.070 ns, on the output path from partition 1's `scan_out[2]` to `scan_out[6]`; register paths +0.133 ns (release 1.3 on views without wires: +0.133 ns; run 97: +0.125 ns; run 85: -0.212 ns) | run 108 |
 | Top hold, routed | slack >= 0 | +0.046 ns | run 108 |
@@ -201,7 +226,7 @@ the project needs and which alone judges sign-off.
 | `make final-gcr_part views-gcr_part` | The partition routed, with its GDS, LEF and Liberty at three corners |
 | `make final-gcr_top` | The top routed: its layout netlist (the present RTL with release 1.3's sequencer) laid out on the partition's views without wires (detailed route of at most 20 passes, then up to three repair rounds on extracted wires, then antenna diodes on the partitions' inputs and beside listed SRAM pins, with a setup round), the restart clear added by ECO, and the final stage on the views with wires, with its GDS |
 | `make overview-gcr_top` | The picture above, from the routed top's GDS, in `build/gcr_top/overview.png` |
-| `make checks` | The project's own checks: four-state run, latency, clock gate bench, scan shift, flat timing, idle power, the stricter antenna deck on the top's and the partition's GDS, cells as placed, floorplan and scan targets |
+| `make checks` | The project's own checks: four-state run, latency, clock gate bench, scan shift, flat timing, idle power, the stricter antenna deck on the top's and the partition's GDS, cells as placed, the front-end check, the netlist replay, floorplan and scan targets |
 | `make eco-patch-gcr_part` | The ECO's changed cones, patched, placed, repaired and routed globally on the frozen partition database, in `build/eco/gcr_part` (the route, sizing, final and views targets follow it) |
 | `make eco-src` | The ghost-suppression ECO's sources: the frozen RTL and bench with the patches in `eco/` applied, in `build/eco/src` |
 | `make handoff` | The hand-off views (GDS, LEF with the inputs' gate areas, Liberty, netlists, one SPEF a corner, stand-alone SDC by mode and corner, each read alone and checked) in `build/handoff`, from the ECO build or, with `HANDOFF_FROM=frozen`, the frozen one |
@@ -223,6 +248,8 @@ inputs changes.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/`: the run table and a record of each run that decided something.
 - `runs/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, their sign-off and release runs.
+- `runs/threshold.rst`: the detector's threshold compare, its fix by the
+  threshold stage, and runs 111 to 113.
 - `runs/corners.rst`: the restart fix, sign-off's extraction at each corner in
   the flow, the partition rebuilt, the top's relayout that stopped at its
   first global route, run 98's top rebuilt, and the top on the present RTL
