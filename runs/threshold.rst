@@ -149,7 +149,12 @@ frozen netlist copied 2,685 gates and stopped at its patch stage with
 518 global route overflows over line 1's SRAM. Run 113 reached the
 diodes stage, and its threshold stage stopped on its first try because
 the sizing stage had widened ``threshold[7]``'s register to
-``sg13g2_sdfrbpq_2``. The stage now takes a register of any size. The
+``sg13g2_sdfrbpq_2``. The stage now takes a register of any size. Its
+second try stopped because an antenna diode of the ECO build
+(``ANTENNA_10``) sits on a threshold net, which the load check does not
+allow for. A trial that left such diodes on the register's net, not
+committed, then stopped where the frozen DEF's orientation ``FS`` was
+handed to the database unconverted. Both must be fixed in the stage. The
 ECO partition's final netlist, views and sign-off, and the ECO top, were
 not made in this run.
 

@@ -98,7 +98,9 @@ Closed:
   the clear by ECO, which sign-off's equiv and rtl checks prove.
 - CI guards the ECO build: the patches are applied, and both ECO
   configurations' lock, design and bench checks and their early runs pass.
-  `.ci/run` on a clean clone passed at 9d46423 in 15 min 11 s with nothing
+  It runs the front-end check on the present and the ECO RTL. `.ci/run`
+  on a clean clone passed at be42953 in 17 min 45 s beside the ECO
+  partition's stages; earlier it passed at 9d46423 in 15 min 11 s with nothing
   else running (at 13905ae 16 min 23 s beside the top's layout, at eeea81e
   19 min 2 s beside the ECO top's sign-off).
 - The ghost-suppression ECO of the partition passes every check of its
@@ -111,7 +113,8 @@ Closed:
 Open:
 - The ECO partition (run 106) and the ECO top (run 110) still hold the
   old threshold compare. The ECO partition's rebuild on run 111 (run 113)
-  reached its diodes stage; its threshold stage, final netlist, views and
+  reached its diodes stage, where the threshold stage stops on an antenna
+  diode on a threshold net; its threshold stage, final netlist, views and
   sign-off, the ECO top and the whole `scripts/netlist_replay.sh` have not
   been run. The top's sign-off and the frozen build's own checks have not
   been run on run 112's build; the figures below from runs 107 and 108
