@@ -159,10 +159,12 @@ eco-diodes-gcr_part: eco-size-gcr_part
 .PHONY: eco-threshold-gcr_part
 eco-threshold-gcr_part: eco-diodes-gcr_part final-gcr_part
 	scripts/stamp.sh $(ECO_PART)/stamps/threshold.stamp \
-	  -i $(ECO_PART)/diodes.odb $(BUILD)/gcr_part/final.def flow/gcr_part/threshold.tcl flow/gcr_top/routed_procs.tcl \
+	  -i $(ECO_PART)/diodes.odb $(BUILD)/gcr_part/final.def flow/gcr_part/threshold.tcl flow/gcr_part/threshold_eco.tcl \
+	     flow/gcr_top/routed_procs.tcl \
 	     flow/common/extract.tcl $(ECO_PART_SHARED) \
 	  -o $(ECO_PART)/threshold.odb \
-	  -- env THRESHOLD_FROM=diodes THRESHOLD_PLACES=$(BUILD)/gcr_part/final.def $(ECO_PART_STAGE) flow/gcr_part/threshold.tcl
+	  -- env THRESHOLD_FROM=diodes THRESHOLD_PLACES=$(BUILD)/gcr_part/final.def THRESHOLD_METAL4_ADJUSTMENT=0.00 \
+	     $(ECO_PART_STAGE) flow/gcr_part/threshold.tcl
 
 # The frozen final stage and GDS stream, on the threshold stage's database. The
 # frozen script reads routed.odb from its build folder, so it runs in a

@@ -67,10 +67,10 @@ if {[array size flop] != 16} {
 }
 
 # ---------------------------------------------------------------- loads
-# A load is a scan input, which stays, or a detector cell, which moves to
-# the new gate. A buffer moves whole when it leads only to detector cells;
-# where it also leads to a scan input, it stays and its own loads are
-# sorted in the same way.
+# A load is a scan input or an antenna diode, which stay, or a detector
+# cell, which moves to the new gate. A buffer moves whole when it leads
+# only to detector cells; where it also leads to a scan input, it stays
+# and its own loads are sorted in the same way.
 set buffer_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -79,6 +79,9 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
+
+# Antenna diodes, which routing put on a net, stay on it
+set diode_masters {sg13g2_antennanp}
 
 proc is_detector {inst} {
   return [regexp {^u_line\\\[[01]\\\]\.u_detect/} [$inst getName]]
@@ -91,12 +94,16 @@ proc is_scan_input {iterm} {
 
 # The pins behind a net that move, and whether a scan input stays behind it
 proc sort_loads {net skip} {
-  global buffer_masters
+  global buffer_masters diode_masters
   set moving {}
   set scan 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {$inst eq $skip || ![$iterm isInputSignal]} {
+      continue
+    }
+    # An antenna diode stays on the register's net with the scan load
+    if {[[$inst getMaster] getName] in $diode_masters} {
       continue
     }
     if {[is_scan_input $iterm]} {
@@ -155,6 +162,11 @@ foreach inst [$block getInsts] {
   set start_location([$inst getName]) [$inst getLocation]
 }
 
+# The ECO build's route stages give Metal4 its whole track count, and its
+# routed database holds them to that (THRESHOLD_METAL4_ADJUSTMENT)
+if {[info exists ::env(THRESHOLD_METAL4_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment Metal4 $::env(THRESHOLD_METAL4_ADJUSTMENT)
+}
 global_route -start_incremental
 
 proc add_cell {master name near} {
@@ -207,59 +219,35 @@ add_gate threshold_limit_13 $q_net(12) $high_net(1) $flop(13) [concat $moved_loa
 add_gate threshold_limit_15 $q_net(12) $high_net(1) $flop(15) $moved_loads(15)
 global_connect
 
-# Places from the frozen partition's DEF, where one is given
-if {[info exists ::env(THRESHOLD_PLACES)]} {
-  array set frozen_place {}
-  set def [open $::env(THRESHOLD_PLACES)]
-  while {[gets $def line] >= 0} {
-    if {[regexp {^\s*-\s+(threshold_\S+_or)\s+(\S+)\s+\+\s+PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> name master x y orient]} {
-      set frozen_place($name) [list $master $x $y $orient]
+# The frozen build legalizes the new cells beside their registers with
+# every other cell held. The ECO build puts them where the frozen
+# partition has them (flow/gcr_part/threshold_eco.tcl).
+set eco_build [info exists ::env(THRESHOLD_PLACES)]
+if {$eco_build} {
+  source flow/gcr_part/threshold_eco.tcl
+  eco_place
+} else {
+  # Only the new cells move: every other placed cell is held
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
-  close $def
-  foreach inst $added {
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists frozen_place($name)]} {
-      error "$name is not in $::env(THRESHOLD_PLACES)"
+    if {[info exists start_location($name)] && $start_location($name) ne [$inst getLocation]} {
+      incr moved
     }
-    lassign $frozen_place($name) master x y orient
-    if {$master ne [[$inst getMaster] getName]} {
-      error "$name is a $master in $::env(THRESHOLD_PLACES), here a [[$inst getMaster] getName]"
-    }
-    $inst setLocation $x $y
-    $inst setOrient $orient
   }
-  puts "New cells placed as in $::env(THRESHOLD_PLACES): [llength $added]"
-}
-
-# Only the new cells move: every other placed cell is held
-set held {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists start_location($name)] && $start_location($name) ne [$inst getLocation]} {
-    incr moved
-  }
-}
-if {$moved != 0} {
-  error "$moved cells of the routed partition moved"
-}
-if {[info exists ::env(THRESHOLD_PLACES)]} {
-  foreach inst $added {
-    lassign $frozen_place([$inst getName]) master x y orient
-    if {[$inst getLocation] ne [list $x $y]} {
-      error "[$inst getName] does not fit at its frozen place ($x $y)"
-    }
+  if {$moved != 0} {
+    error "$moved cells of the routed partition moved"
   }
 }
 foreach inst $added {
@@ -291,6 +279,9 @@ route
 
 extract threshold_result
 lassign [report_extracted threshold_result] setup hold electrical
+if {$eco_build} {
+  lassign [eco_upsize $setup $hold $electrical] setup hold electrical
+}
 set antennas [check_antennas -report_file $reports/threshold_antennas.rpt]
 set violations [detailed_route_num_drvs]
 
@@ -319,7 +310,19 @@ set allowance 1e-12
 if {$cell_setup < 0 || $cell_hold < 0 ||
     $setup < min($setup_before, 0.0) - $allowance || $hold < min($hold_before, 0.0) - $allowance ||
     $electrical > $electrical_before || $antennas > 0 || $violations > 0} {
-  error "the threshold change leaves a miss on the routed partition"
+  if {!$eco_build} {
+    error "the threshold change leaves a miss on the routed partition"
+  }
+  # The ECO build goes on to its sign-off, which judges the miss; the
+  # stage's report names it
+  set miss [open $reports/threshold_miss.rpt w]
+  puts $miss [format "setup %.4f ns, hold %.4f ns, through the new cells setup %.4f ns, hold %.4f ns, %d electrical, %d antenna nets, %d route violations" \
+    [expr {$setup * 1e9}] [expr {$hold * 1e9}] [expr {$cell_setup * 1e9}] [expr {$cell_hold * 1e9}] \
+    $electrical $antennas $violations]
+  close $miss
+  puts "MISS: the threshold change leaves a miss on the routed ECO partition ($reports/threshold_miss.rpt)"
+} else {
+  file delete $reports/threshold_miss.rpt
 }
 
 # ---------------------------------------------------------------- results
