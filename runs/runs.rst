@@ -299,6 +299,12 @@ that stage, and area is the standard-cell area without fill.
    113  gcr_part  ECO run M on run 111 before its  diodes                                                      threshold.rst
                   threshold stage; stopped there
                   on the register's size
+   114  gcr_top   Whole sign-off of run 112:       final     +0.070  0.000   +0.046           0      438,281   threshold.rst
+                  SIGNOFF PASS
+   115  gcr_part  ECO threshold stage on run 113,  final     -0.742  -25.59  +0.069           0                threshold.rst
+                  new cells at their frozen
+                  places; whole sign-off:
+                  SIGNOFF FAIL on slack
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
@@ -307,7 +313,7 @@ stopped. Run 63's slack is sign-off's, on its own extraction of the
 final database, with setup at the slow corner and hold at the worst
 corner.
 The sign-off figures of the routed runs are in their records. Runs 78,
-84, 85, 86, 91, 96, 97a, 97, 98, 99, 100, 101, 102, 103, 106, 108, 109 and 111 give sign-off's slack, run 105 that of flat timing, runs 107 and 112 that of the restart stage's own session (functional mode, on its extraction with sign-off's corner factors); runs 79 to 83, 90 and 93
+84, 85, 86, 91, 96, 97a, 97, 98, 99, 100, 101, 102, 103, 106, 108, 109, 111, 114 and 115 give sign-off's slack, run 105 that of flat timing, runs 107 and 112 that of the restart stage's own session (functional mode, on its extraction with sign-off's corner factors); runs 79 to 83, 90 and 93
 to 95 give the repair stage's own, on its extraction with sign-off's corner factors and
 with the test pins free, and run 80's is its second round's start. Runs
 87, 88, 89, 104 and 107 give the global route's congested tiles (run 89: trial i's

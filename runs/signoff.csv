@@ -33,18 +33,18 @@ gcr_part_eco,bench_retro_window0_flagged_records,0
 gcr_part_eco,bench_retro_window0_ghost_records,32
 gcr_part_eco,bench_workload_from_ns,960
 gcr_part_eco,bench_workload_to_ns,80933
-gcr_part_eco,cell_area_um2,415686
+gcr_part_eco,cell_area_um2,415899
 gcr_part_eco,core_area_um2,769532
 gcr_part_eco,die_area_um2,784610
 gcr_part_eco,excepted_endpoints,0
 gcr_part_eco,exceptions,4
-gcr_part_eco,hold_slack_ns,0.069352
+gcr_part_eco,hold_slack_ns,0.069356
 gcr_part_eco,period_ns,7.5
-gcr_part_eco,power_mw,10.6588
-gcr_part_eco,setup_slack_ns,0.018062
-gcr_part_eco,synth_cells,18784
+gcr_part_eco,power_mw,10.6608
+gcr_part_eco,setup_slack_ns,-0.741712
+gcr_part_eco,synth_cells,18719
 gcr_part_eco,timed_endpoints,12900
-gcr_part_eco,wire_length_um,1.13784e+06
+gcr_part_eco,wire_length_um,1.14066e+06
 gcr_top,bench_idle_from_ns,2310
 gcr_top,bench_idle_to_ns,32551
 gcr_top,bench_profile_cycles,256
@@ -60,8 +60,8 @@ gcr_top,exceptions,16
 gcr_top,hold_slack_ns,0.045953
 gcr_top,max_delays_ns,7.5
 gcr_top,period_ns,7.5
-gcr_top,power_mw,58.2295
-gcr_top,setup_slack_ns,0.069532
+gcr_top,power_mw,58.2278
+gcr_top,setup_slack_ns,0.069658
 gcr_top,synth_cells,15543
 gcr_top,timed_endpoints,20280
 gcr_top,wire_length_um,1.89699e+06

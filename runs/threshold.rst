@@ -65,6 +65,20 @@ a scripted ECO on the routed database:
   and 34 nets are routed again with every other cell held.
 - ``make synth-gcr_part`` still synthesizes the present RTL, which
   sign-off reads as ``files.synth``.
+- The ECO build repeats its stages on the frozen partition as routed
+  before the threshold stage, with the cones found against the old
+  compare, and then runs the same threshold stage on its own routed
+  database (``make eco-threshold-gcr_part``). Sign-off's frozen check
+  holds every frozen cell where the frozen partition has it, so the
+  ECO's stage puts each new cell at its frozen place
+  (``flow/gcr_part/threshold_eco.tcl``). Antenna diodes on a register's
+  net stay there. A frozen cell that the ECO's repair had widened into
+  that space takes its frozen size again (one buffer). The ECO's own
+  cells within 20 um of a new cell may move aside, with every other cell
+  held, and their nets are routed again with the threshold nets. Metal4
+  keeps its whole track count in the global route, as in the ECO's route
+  stages. Where the result misses, the stage writes
+  ``reports/threshold_miss.rpt`` and goes on, so that sign-off judges it.
 
 The partition's views without wires are byte-identical to those before
 the stage, so the top's layout stages repeat run 107.
@@ -139,7 +153,13 @@ Run 112 laid the top out again on run 111's partition (``make
 final-gcr_top``). The partition's views without wires are unchanged, so
 the layout stages repeat run 107. The restart stage reads -0.0164 ns
 setup and +0.046 ns hold in its own session, against -0.0165 ns in run
-107. The top's whole sign-off run was not made on this build.
+107. Run 114 is its whole sign-off run with ``--record``: **SIGNOFF
+PASS**, 30 checks passed, setup +0.070 ns and hold +0.046 ns, as run 108
+gave on run 103's partition (+0.0697 against +0.0695 ns). The own checks
+ran on run 112's build: flat timing +0.106 ns setup and +0.046 ns hold,
+idle power 14.95%, scan shift on all 20 chains, 110,887 standard cells as
+placed (22,180 a partition), and the stricter antenna deck 210.3 at most
+on both GDS.
 
 Run 113 repeats the ECO partition's stages (run M) on run 111's
 partition as routed before its threshold stage, with the cones found
@@ -147,25 +167,91 @@ against the old compare. The cones equal run M's (2,713 gates copied,
 162 registers). A first try that found the cones against the fixed
 frozen netlist copied 2,685 gates and stopped at its patch stage with
 518 global route overflows over line 1's SRAM. Run 113 reached the
-diodes stage, and its threshold stage stopped on its first try because
-the sizing stage had widened ``threshold[7]``'s register to
-``sg13g2_sdfrbpq_2``. The stage now takes a register of any size. Its
-second try stopped because an antenna diode of the ECO build
-(``ANTENNA_10``) sits on a threshold net, which the load check does not
-allow for. A trial that left such diodes on the register's net, not
-committed, then stopped where the frozen DEF's orientation ``FS`` was
-handed to the database unconverted. Both must be fixed in the stage. The
-ECO partition's final netlist, views and sign-off, and the ECO top, were
-not made in this run.
+diodes stage.
+
+Run 115 is the ECO's threshold stage on run 113's database, at four
+threads. Its tries stopped on a register that the ECO's sizing had
+widened, on an antenna diode on a threshold net, on new cells shifted by
+a row height (the orientation was set after the place), on the frozen
+places taken by ECO cells and by a widened frozen buffer, and on a
+global route with Metal4 at the frozen adjustment (GRT-0232). With only
+the overlapping ECO cells free to move, one flop went far and its net
+read -3.876 ns; the window of 20 um removed that. The stage as committed
+puts all 17 cells at their frozen places, gives one frozen buffer
+(``u_input/place5194``) its frozen size again, moves 63 ECO cells aside
+(at most 84.5 um) and routes 187 nets again, with 0 route violations and
+0 antenna nets.
+
+.. table:: Table 3. Threshold stage on the routed ECO partition (run 115), functional mode
+
+   ==========================  ==============  ==============
+   Figure                      Before          After
+   ==========================  ==============  ==============
+   Setup, slow corner          +0.018 ns       -0.742 ns
+   Hold, both corners          +0.049 ns       +0.050 ns
+   Pins over a limit           0               0
+   Antenna nets, violations    0, 0            0, 0
+   ==========================  ==============  ==============
+
+The miss is the threshold path. It runs from ``threshold[13]`` through
+both new gates (0.75 ns) and the ECO's repeaters, where ``place5332``
+(``sg13g2_buf_2``, frozen) drives 0.212 pF, to line 0's candidate
+register:
+
+.. code-block:: text
+
+   ^ u_input/threshold[13]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)   0.553   2.172
+   ^ threshold_high_1_or/X (sg13g2_or3_2)                   0.403   2.574
+   ^ threshold_limit_7_or/X (sg13g2_or2_2)                  0.347   2.921
+   ^ place5332/X (sg13g2_buf_2)                             0.585   4.112
+   ^ u_line[0].u_detect/wire6557/X (sg13g2_buf_4)           0.497   4.609
+   ...
+   v u_line[0].u_detect/candidate_value[13]$_DFF_P_/D                9.284
+                                                          -0.742   slack (VIOLATED)
+
+The ECO partition reached the stage with +0.018 ns on this path, where
+the frozen partition had +0.368 ns. Two sizing rounds that widened the
+drivers of the violating paths, moving the ECO's own cells where the
+wider cell did not fit (up to 357 um), took setup to -1.045 ns after the
+first round, and the run was stopped in its second; sizing rounds in
+place alone (``THRESHOLD_SIZING_ROUNDS``) have not been run.
+
+The ECO partition's final netlist and views follow the stage (``make
+eco-views-gcr_part``, each corner in a session of its own). Its whole
+sign-off run with ``--record`` gives **SIGNOFF FAIL** on slack alone,
+with the goal of added cells open as before; 28 checks pass, among them
+``equiv`` and ``rtl`` on the ECO RTL and ``frozen`` with the threshold
+stage's cells at their frozen places.
+
+.. table:: Table 4. ECO partition sign-off before and after the threshold stage
+
+   ========================  ======================  ======================
+   Figure                    Run 106 (old compare)   Run 115
+   ========================  ======================  ======================
+   Verdict                   SIGNOFF OPEN            SIGNOFF FAIL
+   Setup, slow corner        +0.018 ns               -0.742 ns (70 of
+                                                     6,282 endpoints,
+                                                     -25.59 ns in all)
+   Hold                      +0.069 ns               +0.069 ns
+   Cells added (goal 2,400)  3,579                   3,579
+   Cells placed                                      24,553
+   Mutants                   29 of 30, 19 of 20      29 of 30, 19 of 20
+   Power, typical corner                             10.66 mW
+   ========================  ======================  ======================
+
+``make netlist_replay`` on runs 111 and 115 passes: the frozen and the
+ECO final netlists agree with their RTL after every step of both files
+(0 mismatched output bits), and the layout netlist differs on the frozen
+file (18 mismatched output bits after step 566), as it must.
+
 
 5. Not run
 ==========
 
-- The top's whole sign-off on run 112, and the own checks of the frozen
-  build after the threshold stage (flat timing, idle power, scan shift,
-  placed cells, strict antenna).
-- ``scripts/netlist_replay.sh`` as a whole, which needs the ECO
-  partition's final netlist. Its frozen replays passed on run 111 and the
-  layout netlist differs, as it must.
-- The ECO partition after its threshold stage, its sign-off, and the ECO
-  top.
+- Sizing rounds in place on the ECO partition
+  (``THRESHOLD_SIZING_ROUNDS``), or any other repair of its threshold
+  paths; the ECO partition misses setup by 0.742 ns.
+- The ECO top on run 115's ECO partition, its sign-off, and the own
+  checks of the ECO build (flat timing, idle power, scan shift, placed
+  cells, strict antenna). The ECO top's figures in the README are those
+  of run 110, on the ECO partition with the old compare.

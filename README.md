@@ -15,22 +15,27 @@ the AHB-Lite register file.
 
 ## Where it stands
 
-**The partition's netlist now matches its RTL in the detector's threshold
-compare, and the partition gives SIGNOFF PASS again (run 111). The ECO
-partition and the ECO top are not yet rebuilt with the fix, and the top's
-sign-off has not been run on the fixed partition.** Yosys's slang front
+**Both partition netlists now match their RTL in the detector's threshold
+compare. The partition and the top give SIGNOFF PASS on the fix (runs 111
+and 114). The ECO partition, rebuilt with the same threshold stage (runs
+113 and 115), holds the fixed compare, which sign-off proves equal to the
+ECO RTL, but misses setup by 0.742 ns on the threshold paths (SIGNOFF
+FAIL on slack); the ECO top is not rebuilt on it.** Yosys's slang front
 end, which synthesis and sign-off's `equiv` and `rtl` checks share, read
 the RTL's size cast of the bin magnitude as sign-extended, so every
 partition netlist took a magnitude of 4,096 or more as above thresholds
 up to 57,344 higher. `rtl/gcr_detect.sv` now widens the magnitude by a
 concatenation, and a scripted threshold stage (`flow/gcr_part/threshold.tcl`,
 17 cells) corrects release 1.3's routed layout, whose layout netlist
-`make synth_base-gcr_part` makes with the old compare
-(`runs/threshold.rst`). Because sign-off's own RTL reading cannot see
+`make synth_base-gcr_part` makes with the old compare. The ECO build runs
+the same stage on its own routed database, with each new cell at its
+frozen place (`flow/gcr_part/threshold_eco.tcl`, `runs/threshold.rst`).
+Because sign-off's own RTL reading cannot see
 such a misreading, two own checks stand in: `scripts/frontend_check.sh`
 (every module as slang reads it against Verilator, in CI) and
 `scripts/netlist_replay.sh` (the step files of `tests/fixtures` on RTL and
-netlists).
+netlists: both final netlists agree with their RTL on both files, and the
+layout netlist differs, on runs 111 and 115).
 
 Before the threshold fix, every level had a layout with the restart fix
 (c91457c), and the partition and the top gave SIGNOFF PASS (runs 103 and
@@ -60,9 +65,9 @@ is taken at the slow corner.
 | Configuration | Whole sign-off run | Run |
 |---|---|---|
 | `gcr_part` | SIGNOFF PASS (setup +0.163 ns, hold +0.077 ns; 29 checks passed) | run 111 at f28aee2, rebuilt from an empty build folder with the threshold stage (run 103, before it: +0.446 ns) |
-| `gcr_part_eco` | Not run on the fix; its rebuild (run 113) reached the diodes stage. Run 106 was SIGNOFF OPEN on added cells (3,579 against 2,400), on a netlist with the old threshold compare | run 106 at 806e5f3, ECO run M on run 103 |
-| `gcr_top` | Not run on the fixed partition (run 112 laid the top out again, restart stage -0.016 ns and +0.046 ns in its session). Run 108 was SIGNOFF PASS (setup +0.070 ns, hold +0.046 ns) on run 103's partition | run 108 at 13905ae, on run 107's build |
-| `gcr_top_eco` | Not rebuilt on the fix. Run 110 was SIGNOFF OPEN on levels alone (setup +0.029 ns, hold +0.047 ns), on run 106's ECO partition | run 110 at 9cb10ac, on run 107 with the port drivers (run 109, without them: FAIL on slack, -0.152 ns) |
+| `gcr_part_eco` | SIGNOFF FAIL on slack, which is now listed in `signoff/pending`: setup -0.742 ns on the threshold paths (70 of 6,282 endpoints), hold +0.069 ns; `equiv` and `rtl` pass on the ECO RTL, and the goal of added cells stays open (3,579 against 2,400). Run 106, with the old compare, was SIGNOFF OPEN on added cells alone | run 115 at 7c64387, the threshold stage on run 113 (ECO run M on run 111) |
+| `gcr_top` | SIGNOFF PASS (setup +0.070 ns, hold +0.046 ns; 30 checks passed) | run 114 at e4eb044, on run 112's build (run 107's stages on run 111's partition; run 108 on run 103's partition: the same figures) |
+| `gcr_top_eco` | Not rebuilt on the fix: it waits for an ECO partition that meets timing. Run 110 was SIGNOFF OPEN on levels alone (setup +0.029 ns, hold +0.047 ns), on run 106's ECO partition with the old compare | run 110 at 9cb10ac, on run 107 with the port drivers (run 109, without them: FAIL on slack, -0.152 ns) |
 
 RTL freeze: the RTL of both levels was frozen at commit 51ecaa4. From
 there on an RTL change needs a reason from a report, a review or a failing
@@ -86,12 +91,17 @@ partition, on the column floorplan of run 63.
 ## What is closed and what is open
 
 Closed:
-- The partition `gcr_part`: SIGNOFF PASS, rebuilt from an empty build
-  folder in run 103 with the figures of runs 17 and 78. Its views are now
-  written with the wires of sign-off's corner extraction.
-- The top `gcr_top` on the present RTL: SIGNOFF PASS in run 108. Its
-  figures are within 0.1% of release 1.3's, except setup: +0.070 ns,
+- The partition `gcr_part`: SIGNOFF PASS with the threshold stage (run
+  111), on run 103's layout, which was rebuilt from an empty build folder
+  with the figures of runs 17 and 78. Its views are written with the
+  wires of sign-off's corner extraction.
+- The top `gcr_top` on the present RTL and the fixed partition: SIGNOFF
+  PASS in run 114, with the figures of run 108 (on run 103's partition),
+  which are within 0.1% of release 1.3's, except setup: +0.070 ns,
   against +0.133 ns with the views without wires.
+- The threshold compare in the frozen and the ECO partition's final
+  netlists: both agree with their RTL on both step files that showed the
+  fault (`make netlist_replay`, runs 111 and 115).
 - The restart fault: the estimator is cleared whenever the sequencer
   starts from stopped. The bench's restart case fails on the RTL before
   the fix and passes on the RTL of both builds. The top's layout carries
@@ -99,26 +109,31 @@ Closed:
 - CI guards the ECO build: the patches are applied, and both ECO
   configurations' lock, design and bench checks and their early runs pass.
   It runs the front-end check on the present and the ECO RTL. `.ci/run`
-  on a clean clone passed at be42953 in 17 min 45 s beside the ECO
-  partition's stages; earlier it passed at 9d46423 in 15 min 11 s with nothing
-  else running (at 13905ae 16 min 23 s beside the top's layout, at eeea81e
-  19 min 2 s beside the ECO top's sign-off).
-- The ghost-suppression ECO of the partition passes every check of its
-  sign-off but the goal of added cells (run 106). That includes setup
-  +0.018 ns, hold +0.069 ns, equivalence, and the frozen outline, pins and
-  SRAM placement. It also includes DRC, LVS and the retroreflector cases on
-  the RTL and the final netlist; the case fails on the frozen RTL, as it
-  must.
+  on a clean clone passed at 7c64387 in 23 min 51 s beside the ECO
+  partition's sign-off and the ECO top's stages (16 threads asked of 15
+  cores), at be42953 in 17 min 45 s beside the ECO partition's stages,
+  and at 9d46423 in 15 min 11 s with nothing else running.
+- The ghost-suppression ECO of the partition with the threshold fix
+  passes every check of its sign-off but slack and the goal of added
+  cells (run 115). That includes hold +0.069 ns, equivalence and the RTL
+  check on the ECO RTL, and the frozen outline, pins and placement, the
+  threshold stage's cells included. It also includes DRC, LVS and the
+  retroreflector cases on the RTL and the final netlist; the case fails
+  on the frozen RTL, as it must.
 
 Open:
-- The ECO partition (run 106) and the ECO top (run 110) still hold the
-  old threshold compare. The ECO partition's rebuild on run 111 (run 113)
-  reached its diodes stage, where the threshold stage stops on an antenna
-  diode on a threshold net; its threshold stage, final netlist, views and
-  sign-off, the ECO top and the whole `scripts/netlist_replay.sh` have not
-  been run. The top's sign-off and the frozen build's own checks have not
-  been run on run 112's build; the figures below from runs 107 and 108
-  are of the top on run 103's partition.
+- The ECO partition misses setup by 0.742 ns (run 115; 70 of 6,282
+  endpoints, -25.59 ns in all), on paths from the threshold registers
+  through the threshold stage's two gates (0.75 ns) to line 0's
+  candidate registers. The ECO partition reached the stage with
+  +0.018 ns on these paths, where the frozen partition had +0.368 ns.
+  Two sizing rounds that moved the ECO's own cells made it worse
+  (-1.045 ns); sizing in place has not been run
+  (`runs/threshold.rst`, section 4).
+- The ECO top (run 110) still holds the old threshold compare: it is not
+  rebuilt on run 115's ECO partition, which misses timing. The own checks
+  of the ECO build (flat timing, idle power, scan shift, placed cells,
+  strict antenna) have not been run on run 115.
 - The release bars (`make release`) have not been run on these builds.
 - The ECO partition's goal of at most 2,400 added cells (in
   `signoff/pending`): the patch copies each changed register's cone whole
@@ -149,9 +164,10 @@ Open:
   names (`doc/integration.rst`, table 13).
 - The new figures pass with little margin:
   - idle power at the slow corner, 14.95% against 15% (ECO build 14.54%);
-  - flat timing on sign-off's corner extraction, +0.108 ns setup and
-    +0.046 ns hold on run 107's build. The ECO build reads +0.018 ns
-    setup, the ECO partition's own path, and +0.047 ns hold.
+  - flat timing on sign-off's corner extraction, +0.106 ns setup and
+    +0.046 ns hold on run 112's build. The ECO build of run 110, with the
+    old compare, read +0.018 ns setup, the ECO partition's own path, and
+    +0.047 ns hold.
 - Weaknesses outside sign-off (`doc/integration.rst`, section 11):
   - A stricter copy of the kit's antenna deck, which counts no driver as
     protection (`make strict_antenna`), reads cumulative ratios of
@@ -162,7 +178,7 @@ Open:
     sign-off leaves out unless asked, fail at both levels (on release 1.2's
     GDS, Metal1 31.4% to Metal5 12.6% on the top, against 35%). Fill is left to the chip
     (`runs/release.rst`, section 2.6).
-  - The chip holds 110,819 standard cells as placed, against the
+  - The chip holds 110,887 standard cells as placed (run 112), against the
     requirements' size of about 85,000. 14,297 of them are tie cells, one
     for each constant pin, most at the reset pins of flops without a reset
     (`doc/integration.rst`, table 13).
@@ -174,43 +190,46 @@ and fast corners for hold, with setup uncertainty 0.2 ns and 5% derates.
 Run records are in `runs/`; `runs/runs.rst` lists every run. Run 107 is
 the top on the present RTL (`make final-gcr_top` at 13905ae), run 108 its
 whole sign-off run, and run 109 the ECO top built on it and its whole
-sign-off run. The own checks ran at 13905ae on run 107 and at 9cb10ac on run 110.
+sign-off run. Run 112 is the top laid out again on run 111's partition,
+and run 114 its whole sign-off run. The own checks of the frozen build ran
+at e4eb044 on run 112's build, those of the ECO build at 9cb10ac on run
+110.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run 111 at f28aee2, rebuilt from an empty build folder with the threshold stage |
-| Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF OPEN: cells added 3,579 against 2,400 | run 106 at 806e5f3 (ECO run M, on run 103; release 1.3: run 102, the same figures) |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | run 108 at 13905ae, on run 107's build (release 1.3: run 100) |
+| Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF FAIL on slack (-0.742 ns); goal open: cells added 3,579 against 2,400; 28 checks passed | run 115 at 7c64387 (the threshold stage on run 113; run 106, ECO run M with the old compare: OPEN on added cells alone) |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | run 114 at e4eb044, on run 112's build (run 108 on run 103's partition: the same verdict; release 1.3: run 100) |
 | Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF OPEN on levels (the ECO partition is open); run 109, before the port drivers: FAIL on slack (-0.152 ns) | run 110 at 9cb10ac, on run 107 (release 1.3: run 101, OPEN on levels) |
 | `clk_smp` setup, partition | slack >= 0 at 7.5 ns | +0.163 ns, on a threshold path through the new cells (run 103, before the threshold stage: +0.446 ns) | run 111 |
 | Hold, partition | slack >= 0 | +0.077 ns | run 111 |
 | Partition power, typical corner | | 10.28 mW | run 111 |
-| Partition RTL against its netlists, own checks | no difference | every module equal as slang and Verilator read it; the frozen final netlist agrees with the RTL on both step files, the layout netlist differs | `scripts/frontend_check.sh` on the present RTL; `scripts/netlist_replay.sh` frozen replays on run 111 |
-| ECO partition setup and hold | slack >= 0 | +0.018 ns, +0.069 ns (run K: +0.033 ns) | run 106 (ECO run M), as run 102 |
-| Top setup, routed | slack >= 0 at 7.5 ns | +0.070 ns, on the output path from partition 1's `scan_out[2]` to `scan_out[6]`; register paths +0.133 ns (release 1.3 on views without wires: +0.133 ns; run 97: +0.125 ns; run 85: -0.212 ns) | run 108 |
-| Top hold, routed | slack >= 0 | +0.046 ns | run 108 |
+| Partition RTL against its netlists, own checks | no difference | every module equal as slang and Verilator read it; the frozen and the ECO final netlists agree with their RTL on both step files, the layout netlist differs | `scripts/frontend_check.sh` on the present and the ECO RTL; `scripts/netlist_replay.sh` on runs 111 and 115 |
+| ECO partition setup and hold | slack >= 0 | -0.742 ns on the threshold paths (70 endpoints), +0.069 ns (run 106 with the old compare: +0.018 ns, +0.069 ns) | run 115 |
+| Top setup, routed | slack >= 0 at 7.5 ns | +0.070 ns (run 108 on run 103's partition: +0.070 ns, on the output path from partition 1's `scan_out[2]` to `scan_out[6]`; release 1.3 on views without wires: +0.133 ns; run 97: +0.125 ns; run 85: -0.212 ns) | run 114 |
+| Top hold, routed | slack >= 0 | +0.046 ns | run 114 |
 | Top slew and capacitance | Liberty and SDC limits | no pin over slew, capacitance or fanout (run 91: 2 over slew; run 85: 3 over slew and 7 over capacitance) | run 108 |
 | Top ports with a buffer | every port | every port (run 85: 101 without) | run 108 |
 | Top detailed route | 0 violations | 0 after the repair, partition-antenna and restart stages' routes (12 after the detailed route's 19 passes) | run 107 |
 | Top antennas | no net over its ratio | 0, with the partitions' gates counted (run 91: `hsize[1]`, Metal2, 562.56 against 200) | run 108 |
-| Stricter antenna deck, no driver counted (own check) | cumulative 200, up to 220 may stand | 210.3 at most; ECO build 203.6; partition GDS alone 210.3, ECO partition none over 200 | `scripts/strict_antenna.sh` (as `make strict_antenna eco-strict_antenna`) on the top GDS of run 107 at 13905ae and of run 110 at 9cb10ac (partitions: release 1.3) |
+| Stricter antenna deck, no driver counted (own check) | cumulative 200, up to 220 may stand | 210.3 at most (3 gates over 200); ECO build 203.6; partition GDS alone 210.3 (1 gate over 200), ECO partition none over 200 | `scripts/strict_antenna.sh` (as `make strict_antenna eco-strict_antenna`) on the GDS of run 112's top and run 111's partition at e4eb044, and of run 110 at 9cb10ac (ECO partition: release 1.3) |
 | Top DRC and LVS, partitions as black boxes | clean | clean: 0 DRC results over 862 rules; LVS 0 opens, 0 shorts, 39,764 instances compared | run 108 |
 | Top port skew and clock slew | 0.5 ns, Liberty | pass (port skew at most 0.375 ns, clock slew 64 ps) | run 108 |
-| Top power, typical corner, sustained workload | | 58.23 mW | run 108 |
+| Top power, typical corner, sustained workload | | 58.23 mW | run 114 |
 | Static IR drop, top | 1.5% | 0.132% (VDD), 0.165% (VSS), fed at the 40 TopMetal2 pin shapes of each supply | run 108 |
 | Top global route | no overflow | 104 and 135 tiles over on the stage's two routes; the detailed route and the later stages' routes clear them | run 107, as runs 91 and 98 |
 | Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um, the outline frozen at RTL freeze) | run 85 |
 | Cells, synthesized | 18,000 a partition, 13,000 top (estimates; the size check's bar is twice each) | 17,076 a partition, 15,543 top (the layout netlist 15,555) | sign-off's `synth_cells`, runs 103 and 108 |
-| Cells as placed, chip | about 85,000 and 12 SRAMs | 110,819 standard cells (22,163 in each partition, 22,167 at the top), of which 14,297 tie cells, one per constant pin; 953 antenna diodes; 12 SRAMs; ECO build 119,655 | `make placed_cells` at 13905ae on run 107, `make eco-placed_cells` at 9cb10ac on run 110 |
+| Cells as placed, chip | about 85,000 and 12 SRAMs | 110,887 standard cells (22,180 in each partition, 22,167 at the top), of which 14,297 tie cells, one per constant pin; 961 antenna diodes; 12 SRAMs; ECO build 119,655 (run 110) | `make placed_cells` at e4eb044 on run 112, `make eco-placed_cells` at 9cb10ac on run 110 |
 | SRAMs | 12 | 12 | synthesis |
 | Profile time | 256 cycles | 256 | bench `test=workload` |
 | Input to pair sum latency | 13 cycles | 10 at worst (9 to 10 over the four phases) | `scripts/latency.sh` at 806e5f3 (the present RTL) |
 | Four-state run from reset through two frames | no unknown control output | none, on the frozen and on the ECO RTL | `make four_state_sim eco-four_state_sim` at 806e5f3 (the present RTL) |
-| Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches; ECO build 20 chains, 16,128 flops | `scripts/scan_shift_sim.sh` at 13905ae on run 107, `make eco-scan_shift_sim` at 9cb10ac on run 110 |
-| Idle power ratio, standard cells, slow corner | 15% | 14.95% (6.739 mW idle against 45.088 mW sustained workload); ECO build 14.54% (6.747 mW against 46.398 mW) | `make idle_power` at 13905ae on run 107, `make eco-idle_power` at 9cb10ac on run 110 |
-| Flat timing across both levels, sign-off's extraction at each corner | slack >= 0 | setup +0.108 ns (func, slow), hold +0.046 ns; ECO build +0.018 ns (the ECO partition's own path) and +0.047 ns (run 109, before the port drivers: -0.097 ns) | `make flat_timing` at 13905ae on run 107, `make eco-flat_timing` at 9cb10ac on run 110 |
+| Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches; ECO build 20 chains, 16,128 flops (run 110) | `scripts/scan_shift_sim.sh` at e4eb044 on run 112, `make eco-scan_shift_sim` at 9cb10ac on run 110 |
+| Idle power ratio, standard cells, slow corner | 15% | 14.95% (6.739 mW idle against 45.087 mW sustained workload); ECO build 14.54% (6.747 mW against 46.398 mW, run 110) | `make idle_power` at e4eb044 on run 112, `make eco-idle_power` at 9cb10ac on run 110 |
+| Flat timing across both levels, sign-off's extraction at each corner | slack >= 0 | setup +0.106 ns (func, slow), hold +0.046 ns (run 107: +0.108 ns); ECO build on run 110, with the old compare: +0.018 ns (the ECO partition's own path) and +0.047 ns | `make flat_timing` at e4eb044 on run 112, `make eco-flat_timing` at 9cb10ac on run 110 |
 | Hand-off SDC read alone | the resolving session's slack | all 8 files equal to 0.1 ps; the ECO top's session reads setup -0.1433 ns and hold -0.0195 ns on its partly unannotated SPEF, sign-off +0.029 ns and +0.047 ns | `make handoff` (ECO build) at 9cb10ac on runs 106 and 110 |
-| Mutants, all modules and control | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20 (run 103), ECO partition 29 of 30, 19 of 20 (run 106); top 29 of 30, 17 of 20 (90% and 85% by the design's bench alone, run 108); ECO top 27 of 30, 18 of 20 with the gate bench (80% of 30 by the design's bench alone, which fails the release bar; run 110) | runs 103, 106, 108 and 110 |
+| Mutants, all modules and control | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20 (run 103), ECO partition 29 of 30, 19 of 20 (runs 106 and 115); top 29 of 30, 17 of 20 (90% and 85% by the design's bench alone, run 108); ECO top 27 of 30, 18 of 20 with the gate bench (80% of 30 by the design's bench alone, which fails the release bar; run 110) | runs 103, 106, 108 and 110 |
 | Clock gates closed through the idle trace, line gates through A shots | every gate | all 17 gates: 37,320 `clk_smp`, 3,499 `hclk` and 4,496 line-gate edges judged | `make gate_bench` in `.ci/run` at eeea81e |
 | Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL and in the gate-level runs (frozen RTL: 32 ghost records, 0 flagged) | ECO top sign-off, run 110 (bench and gatesim) |
 | Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | partition run 78, top run 108 |
@@ -252,7 +271,7 @@ inputs changes.
 - `runs/`: the run table and a record of each run that decided something.
 - `runs/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, their sign-off and release runs.
 - `runs/threshold.rst`: the detector's threshold compare, its fix by the
-  threshold stage, and runs 111 to 113.
+  threshold stage on both builds, and runs 111 to 115.
 - `runs/corners.rst`: the restart fix, sign-off's extraction at each corner in
   the flow, the partition rebuilt, the top's relayout that stopped at its
   first global route, run 98's top rebuilt, and the top on the present RTL
