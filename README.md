@@ -109,7 +109,8 @@ Closed:
 - CI guards the ECO build: the patches are applied, and both ECO
   configurations' lock, design and bench checks and their early runs pass.
   It runs the front-end check on the present and the ECO RTL. `.ci/run`
-  on a clean clone passed at 7c64387 in 23 min 51 s beside the ECO
+  on a clean clone passed at 7482687 in 16 min 45 s beside one
+  4-thread layout trial, at 7c64387 in 23 min 51 s beside the ECO
   partition's sign-off and the ECO top's stages (16 threads asked of 15
   cores), at be42953 in 17 min 45 s beside the ECO partition's stages,
   and at 9d46423 in 15 min 11 s with nothing else running.
