@@ -60,7 +60,7 @@ eco-synth-gcr_part: eco-src
 # compare (eco/threshold_base.patch on a copy of the ECO's gcr_detect.sv),
 # against which the cones are found, as against the frozen partition
 # before its threshold stage. The ECO's threshold stage then brings the
-# routed result to the present RTL.
+# patched database to the present RTL, before its route stage.
 ECO_PART_BASE       := $(BUILD)/eco/gcr_part_base
 ECO_PART_BASE_SRC   := $(ECO_PART_BASE)/src
 ECO_PART_BASE_SYNTH := $(ECO_PART_BASE)/synth
@@ -99,7 +99,9 @@ ECO_PART_START  := $(BUILD)/gcr_part/routed.odb
 ECO_PART_CHAINS := $(BUILD)/gcr_part/scan_chains.txt
 ECO_PART_SHARED := flow/gcr_part/settings.tcl flow/gcr_part/func.sdc flow/common/open.tcl \
                    flow/common/routing.tcl scripts/run_stage.sh
+ECO_PART_FROZEN_FINAL := $(BUILD)/gcr_part/final.v
 ECO_PART_STAGE  := env NUM_CORES=$(ECO_PART_CORES) ECO_START=$(ECO_PART_START) ECO_CHAINS=$(ECO_PART_CHAINS) \
+                   ECO_FROZEN_FINAL=$(ECO_PART_FROZEN_FINAL) \
                    scripts/run_stage.sh gcr_part $(ECO_PART)
 ECO_PART_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_PART_VIEWS   := $(ECO_PART)/views/gcr_part.lef $(ECO_PART)/views/gcr_part_slow.lib \
@@ -131,9 +133,21 @@ eco-patch-gcr_part: eco-cones-gcr_part
 	  -o $(ECO_PART)/patched.odb $(ECO_PART)/scan_chains.txt \
 	  -- $(ECO_PART_STAGE) eco/gcr_part_patch.tcl
 
-eco-route-gcr_part: eco-patch-gcr_part
+# The present threshold compare, by the frozen threshold stage on the
+# patched database, each new cell where the frozen partition has it. The
+# route stage's timing repair and the sizing rounds then see the new
+# gates, and keep them in place with the other frozen cells.
+eco-threshold-gcr_part: eco-patch-gcr_part final-gcr_part
+	scripts/stamp.sh $(ECO_PART)/stamps/threshold.stamp \
+	  -i $(ECO_PART)/patched.odb $(BUILD)/gcr_part/final.def flow/gcr_part/threshold.tcl flow/gcr_part/threshold_eco.tcl \
+	     flow/gcr_top/routed_procs.tcl flow/common/extract.tcl $(ECO_PART_SHARED) \
+	  -o $(ECO_PART)/threshold.odb \
+	  -- env THRESHOLD_FROM=patched THRESHOLD_PLACES=$(BUILD)/gcr_part/final.def THRESHOLD_METAL4_ADJUSTMENT=0.00 \
+	     THRESHOLD_BEFORE_ROUTE=1 $(ECO_PART_STAGE) flow/gcr_part/threshold.tcl
+
+eco-route-gcr_part: eco-threshold-gcr_part
 	scripts/stamp.sh $(ECO_PART)/stamps/route.stamp \
-	  -i $(ECO_PART)/patched.odb eco/gcr_part_route.tcl $(ECO_PART_SHARED) \
+	  -i $(ECO_PART)/threshold.odb eco/gcr_part_route.tcl $(ECO_PART_FROZEN_FINAL) $(ECO_PART_SHARED) \
 	  -o $(ECO_PART)/routed.odb \
 	  -- $(ECO_PART_STAGE) eco/gcr_part_route.tcl
 
@@ -142,6 +156,7 @@ eco-route-gcr_part: eco-patch-gcr_part
 eco-size-gcr_part: eco-route-gcr_part
 	scripts/stamp.sh $(ECO_PART)/stamps/size.stamp \
 	  -i $(ECO_PART)/routed.odb eco/gcr_part_size.tcl eco/gcr_part_extract.tcl $(BUILD)/gcr_part/routed.v \
+	     $(ECO_PART_FROZEN_FINAL) \
 	     $(BUILD)/gcr_part/views/gcr_part.lef $(ECO_PART_SHARED) \
 	  -o $(ECO_PART)/sized.odb \
 	  -- $(ECO_PART_STAGE) eco/gcr_part_size.tcl
@@ -154,31 +169,19 @@ eco-diodes-gcr_part: eco-size-gcr_part
 	  -o $(ECO_PART)/diodes.odb \
 	  -- $(ECO_PART_STAGE) eco/gcr_part_diodes.tcl
 
-# The present threshold compare, by the frozen threshold stage on the
-# diodes' database, each new cell where the frozen partition has it
-.PHONY: eco-threshold-gcr_part
-eco-threshold-gcr_part: eco-diodes-gcr_part final-gcr_part
-	scripts/stamp.sh $(ECO_PART)/stamps/threshold.stamp \
-	  -i $(ECO_PART)/diodes.odb $(BUILD)/gcr_part/final.def flow/gcr_part/threshold.tcl flow/gcr_part/threshold_eco.tcl \
-	     flow/gcr_top/routed_procs.tcl \
-	     flow/common/extract.tcl $(ECO_PART_SHARED) \
-	  -o $(ECO_PART)/threshold.odb \
-	  -- env THRESHOLD_FROM=diodes THRESHOLD_PLACES=$(BUILD)/gcr_part/final.def THRESHOLD_METAL4_ADJUSTMENT=0.00 \
-	     $(ECO_PART_STAGE) flow/gcr_part/threshold.tcl
-
-# The frozen final stage and GDS stream, on the threshold stage's database. The
+# The frozen final stage and GDS stream, on the diodes stage's database. The
 # frozen script reads routed.odb from its build folder, so it runs in a
 # folder of its own where that name links to that database, and its
 # results are moved up.
 ECO_PART_FINAL := $(ECO_PART)/final_stage
 
-eco-final-gcr_part: eco-threshold-gcr_part
+eco-final-gcr_part: eco-diodes-gcr_part
 	scripts/stamp.sh $(ECO_PART)/stamps/final.stamp \
-	  -i $(ECO_PART)/threshold.odb flow/gcr_part/final.tcl flow/common/corner_rc.tcl scripts/stream_gds.py \
+	  -i $(ECO_PART)/diodes.odb flow/gcr_part/final.tcl flow/common/corner_rc.tcl scripts/stream_gds.py \
 	     $(ECO_PART_SHARED) \
 	  -o $(ECO_PART)/final.odb $(ECO_PART)/final.v $(ECO_PART)/final.gds \
 	     $(foreach corner,slow typ fast,$(ECO_PART)/final_$(corner).spef) \
-	  -- sh -c 'mkdir -p $(ECO_PART_FINAL) && ln -sfn ../threshold.odb $(ECO_PART_FINAL)/routed.odb && \
+	  -- sh -c 'mkdir -p $(ECO_PART_FINAL) && ln -sfn ../diodes.odb $(ECO_PART_FINAL)/routed.odb && \
 	            QT_QPA_PLATFORM=offscreen env NUM_CORES=$(ECO_PART_CORES) \
 	              scripts/run_stage.sh gcr_part $(ECO_PART_FINAL) flow/gcr_part/final.tcl && \
 	            mv $(foreach file,.odb .def .v _slow.spef _typ.spef _fast.spef .png,$(ECO_PART_FINAL)/final$(file)) $(ECO_PART)/ && \

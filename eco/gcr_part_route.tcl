@@ -3,7 +3,7 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-set stage_input $::env(BUILD_DIR)/patched.odb
+set stage_input $::env(BUILD_DIR)/threshold.odb
 source flow/common/open.tcl
 
 set reports $build/reports
@@ -31,6 +31,21 @@ foreach {line name} [regexp -all -inline -line {^\s*sg13g2_\w+\s+\\?(\S+)} [read
   set frozen_cell($name) 1
 }
 close $netlist
+
+# The frozen partition's threshold stage adds its cells after the routed
+# netlist above. The ECO's own threshold stage puts them at their frozen
+# places before this stage, so they are kept too: the cells of the frozen
+# final netlist (ECO_FROZEN_FINAL) that the routed one lacks, fill aside.
+set netlist [open $::env(ECO_FROZEN_FINAL)]
+set threshold_cells 0
+foreach {line master name} [regexp -all -inline -line {^\s*(sg13g2_\w+)\s+\\?(\S+)} [read $netlist]] {
+  if {![info exists frozen_cell($name)] && ![regexp {^sg13g2_(fill|decap)} $master]} {
+    set frozen_cell($name) 1
+    incr threshold_cells
+  }
+}
+close $netlist
+puts "Cells of the frozen threshold stage kept: $threshold_cells"
 
 array set kept_master {}
 foreach inst [$block getInsts] {
@@ -81,6 +96,152 @@ proc restore_kept {} {
   }
   puts "Kept cells given their own size again: $restored"
 }
+
+# ---------------------------------------------------------------- loads on frozen repeater trees
+# The patch stage connects each copied gate to a net that carries the
+# signal it needs, and a frozen repeater tree carries the same signal on
+# each of its nets. The copied gates stand where the patch placed them,
+# so a gate may hang on a branch of the tree on the far side of an SRAM.
+# Line 0's detector, below its SRAM, took threshold bits from buffers
+# above it (place5332, place5334), with routes round the SRAM's end.
+# Each load of the ECO's own (a cell that the patch added, or one in the
+# units that it replaces; scan pins aside) on a net that a buffer drives
+# is moved to the net of the same tree, this one or one up its chain of
+# buffers, that has a pin nearest to it, where that saves 100 um or
+# more; a way past an SRAM counts the way round its nearer end. No net
+# gets more than eight loads or loses its last one (a frozen buffer stays
+# in place, and the router stops on a net without loads), and clock nets
+# are left alone. Buffers carry their input's value, so the logic is
+# unchanged; hold is repaired below. The moves are listed in
+# reports/eco_route_tree_loads.rpt.
+set blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc way {x1 y1 x2 y2} {
+  global blockages
+  set length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  foreach box $blockages {
+    lassign $box x_low y_low x_high y_high
+    set x_min [expr {min($x1, $x2)}]
+    set x_max [expr {max($x1, $x2)}]
+    if {min($y1, $y2) <= $y_low && max($y1, $y2) >= $y_high && $x_min > $x_low && $x_max < $x_high} {
+      set length [expr {$length + 2 * min($x_min - $x_low, $x_high - $x_max)}]
+    }
+  }
+  return $length
+}
+
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc buffer_driven {net} {
+  set driver [net_driver $net]
+  return [expr {$driver ne "NULL" && [regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nearest {net x y skip} {
+  set best 1e18
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $skip} {
+      lassign [pin_point $iterm] px py
+      set best [expr {min($best, [way $x $y $px $py])}]
+    }
+  }
+  return $best
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set saving_limit [expr {100 * $dbu}]
+set moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || ![buffer_driven $net] || [clock_net $net]} {
+    continue
+  }
+  # The chain of buffers up from this net, each net with its load count
+  set chain {}
+  set up $net
+  for {set level 0} {$level < 8 && [buffer_driven $up]} {incr level} {
+    set up [[[net_driver $up] getInst] findITerm A]
+    set up [$up getNet]
+    if {$up eq "NULL" || [clock_net $up]} {
+      break
+    }
+    lappend chain $up
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] in {SCD SCE} ||
+        ([info exists frozen_cell([string map {\\ {}} $name])] && ![replaced $name])} {
+      continue
+    }
+    lassign [pin_point $iterm] x y
+    set here [nearest $net $x $y $iterm]
+    set best_net  NULL
+    set best_way  $here
+    foreach candidate $chain {
+      set candidate_way [nearest $candidate $x $y NULL]
+      if {$candidate_way < $best_way} {
+        set best_net $candidate
+        set best_way $candidate_way
+      }
+    }
+    if {$best_net ne "NULL" && $here - $best_way >= $saving_limit} {
+      lappend moves [list $iterm $net $best_net $here $best_way]
+    }
+  }
+}
+
+array set loads_added {}
+set moved 0
+set move_report [open $reports/eco_route_tree_loads.rpt w]
+puts $move_report "Loads moved up their repeater tree: pin, from net, to net, way before and after (um)"
+foreach move [lsort -real -decreasing -index 3 $moves] {
+  lassign $move iterm from to here there
+  set loads [expr {[llength [$to getITerms]] - 1}]
+  set left  [expr {[llength [$from getITerms]] - 2}]
+  if {$loads >= 8 || $left < 1} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $to
+  incr moved
+  puts $move_report [format "%s/%s %s %s %.1f %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$from getName] [$to getName] [expr {$here / double($dbu)}] [expr {$there / double($dbu)}]]
+}
+close $move_report
+puts "Loads moved up their repeater tree: $moved of [llength $moves] found"
 
 # ---------------------------------------------------------------- repair on the global route
 # The patch stage's own session read setup about 0.5 ns better than a new

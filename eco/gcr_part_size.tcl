@@ -91,6 +91,21 @@ foreach {line name} [regexp -all -inline -line {^\s*sg13g2_\w+\s+\\?(\S+)} [read
 }
 close $netlist
 
+# The frozen partition's threshold stage adds its cells after the routed
+# netlist above. The ECO's own threshold stage puts them at their frozen
+# places before this stage, so they are kept too: the cells of the frozen
+# final netlist (ECO_FROZEN_FINAL) that the routed one lacks, fill aside.
+set netlist [open $::env(ECO_FROZEN_FINAL)]
+set threshold_cells 0
+foreach {line master name} [regexp -all -inline -line {^\s*(sg13g2_\w+)\s+\\?(\S+)} [read $netlist]] {
+  if {![info exists frozen_cell($name)] && ![regexp {^sg13g2_(fill|decap)} $master]} {
+    set frozen_cell($name) 1
+    incr threshold_cells
+  }
+}
+close $netlist
+puts "Cells of the frozen threshold stage kept: $threshold_cells"
+
 array set kept_master {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -28,12 +28,18 @@
 # netlist and RTL of the present sources.
 
 # The frozen build changes its routed database. The ECO build changes its
-# own (THRESHOLD_FROM) and puts each new cell where the frozen partition's
-# final DEF (THRESHOLD_PLACES) has it, since its frozen check holds every
-# cell of the frozen partition in place.
+# patched database (THRESHOLD_FROM), before its route stage, and puts each
+# new cell where the frozen partition's final DEF (THRESHOLD_PLACES) has
+# it, since its frozen check holds every cell of the frozen partition in
+# place. With THRESHOLD_BEFORE_ROUTE set to 1 the stage leaves the touched
+# nets to the ECO's route stage, whose timing repair then sees the new
+# gates, and judges no timing of its own: the route and sizing stages and
+# sign-off judge it.
 set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/[expr {[info exists ::env(THRESHOLD_FROM)] ? $::env(THRESHOLD_FROM) : "routed"}].odb
 source flow/common/open.tcl
+set eco_build    [info exists ::env(THRESHOLD_PLACES)]
+set before_route [expr {[info exists ::env(THRESHOLD_BEFORE_ROUTE)] && $::env(THRESHOLD_BEFORE_ROUTE)}]
 
 set reports    $build/reports
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -151,8 +157,10 @@ puts "Threshold registers: 16, detector loads to move: $load_count"
 # meet its timing.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-extract threshold_before
-lassign [report_extracted threshold_before] setup_before hold_before electrical_before
+if {!$before_route} {
+  extract threshold_before
+  lassign [report_extracted threshold_before] setup_before hold_before electrical_before
+}
 
 # ---------------------------------------------------------------- edits
 remove_fillers
@@ -222,7 +230,6 @@ global_connect
 # The frozen build legalizes the new cells beside their registers with
 # every other cell held. The ECO build puts them where the frozen
 # partition has them (flow/gcr_part/threshold_eco.tcl).
-set eco_build [info exists ::env(THRESHOLD_PLACES)]
 if {$eco_build} {
   source flow/gcr_part/threshold_eco.tcl
   eco_place
@@ -269,62 +276,81 @@ foreach name [dict keys $after] {
 puts "Nets routed again: [llength $touched] ([join [lsort $touched] {, }])"
 global_route -end_incremental
 
-global_connect
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# ---------------------------------------------------------------- route
-route
-
-extract threshold_result
-lassign [report_extracted threshold_result] setup hold electrical
-if {$eco_build} {
-  lassign [eco_upsize $setup $hold $electrical] setup hold electrical
-}
-set antennas [check_antennas -report_file $reports/threshold_antennas.rpt]
-set violations [detailed_route_num_drvs]
-
-# Worst slack of the paths through the new cells
-set through [get_pins [lmap inst $added {string cat [$inst getName] /X}]]
-set cell_slack {}
-foreach delay {max min} {
-  set paths [find_timing_paths -through $through -path_delay $delay -group_path_count 10 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    error "no $delay path through the threshold cells"
-  }
-  # In the user's time unit, ns
-  set worst [get_property [lindex $paths 0] slack]
-  lappend cell_slack [expr {$worst * 1e-9}]
-  report_checks -through $through -path_delay $delay -digits 3 -fields {fanout cap slew} \
-    -corner [expr {$delay eq "max" ? "slow" : "fast"}] >> $reports/threshold_cells.rpt
-}
-lassign $cell_slack cell_setup cell_hold
-
-puts [format "Threshold compare: %d cells added; paths through them: setup %.3f ns, hold %.3f ns" \
-  [llength $added] [expr {$cell_setup * 1e9}] [expr {$cell_hold * 1e9}]]
-puts [format "Whole partition: setup %.4f ns (before %.4f), hold %.4f ns (before %.4f), %d electrical (before %d), %d antenna nets, %d route violations" \
-  [expr {$setup * 1e9}] [expr {$setup_before * 1e9}] [expr {$hold * 1e9}] [expr {$hold_before * 1e9}] \
-  $electrical $electrical_before $antennas $violations]
-set allowance 1e-12
-if {$cell_setup < 0 || $cell_hold < 0 ||
-    $setup < min($setup_before, 0.0) - $allowance || $hold < min($hold_before, 0.0) - $allowance ||
-    $electrical > $electrical_before || $antennas > 0 || $violations > 0} {
-  if {!$eco_build} {
-    error "the threshold change leaves a miss on the routed partition"
-  }
-  # The ECO build goes on to its sign-off, which judges the miss; the
-  # stage's report names it
-  set miss [open $reports/threshold_miss.rpt w]
-  puts $miss [format "setup %.4f ns, hold %.4f ns, through the new cells setup %.4f ns, hold %.4f ns, %d electrical, %d antenna nets, %d route violations" \
-    [expr {$setup * 1e9}] [expr {$hold * 1e9}] [expr {$cell_setup * 1e9}] [expr {$cell_hold * 1e9}] \
-    $electrical $antennas $violations]
-  close $miss
-  puts "MISS: the threshold change leaves a miss on the routed ECO partition ($reports/threshold_miss.rpt)"
+if {$before_route} {
+  # The ECO's route stage repairs, fills and routes. The paths through the
+  # new cells on the global route's wires are reported for the record.
+  global_connect
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  puts "Global route after the threshold change"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  set through [get_pins [lmap inst $added {string cat [$inst getName] /X}]]
+  report_checks -through $through -path_delay max -digits 3 -fields {fanout cap slew} \
+    -corner slow > $reports/threshold_cells.rpt
+  report_checks -through $through -path_delay min -digits 3 -fields {fanout cap slew} \
+    -corner fast >> $reports/threshold_cells.rpt
+  puts "Threshold compare: [llength $added] cells added before the route stage"
+  write_db $build/threshold.odb
 } else {
-  file delete $reports/threshold_miss.rpt
-}
+  global_connect
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
 
-# ---------------------------------------------------------------- results
-global_connect
-write_db $build/threshold.odb
+  # ---------------------------------------------------------------- route
+  route
+
+  extract threshold_result
+  lassign [report_extracted threshold_result] setup hold electrical
+  if {$eco_build} {
+    lassign [eco_upsize $setup $hold $electrical] setup hold electrical
+  }
+  set antennas [check_antennas -report_file $reports/threshold_antennas.rpt]
+  set violations [detailed_route_num_drvs]
+
+  # Worst slack of the paths through the new cells
+  set through [get_pins [lmap inst $added {string cat [$inst getName] /X}]]
+  set cell_slack {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -through $through -path_delay $delay -group_path_count 10 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      error "no $delay path through the threshold cells"
+    }
+    # In the user's time unit, ns
+    set worst [get_property [lindex $paths 0] slack]
+    lappend cell_slack [expr {$worst * 1e-9}]
+    report_checks -through $through -path_delay $delay -digits 3 -fields {fanout cap slew} \
+      -corner [expr {$delay eq "max" ? "slow" : "fast"}] >> $reports/threshold_cells.rpt
+  }
+  lassign $cell_slack cell_setup cell_hold
+
+  puts [format "Threshold compare: %d cells added; paths through them: setup %.3f ns, hold %.3f ns" \
+    [llength $added] [expr {$cell_setup * 1e9}] [expr {$cell_hold * 1e9}]]
+  puts [format "Whole partition: setup %.4f ns (before %.4f), hold %.4f ns (before %.4f), %d electrical (before %d), %d antenna nets, %d route violations" \
+    [expr {$setup * 1e9}] [expr {$setup_before * 1e9}] [expr {$hold * 1e9}] [expr {$hold_before * 1e9}] \
+    $electrical $electrical_before $antennas $violations]
+  set allowance 1e-12
+  if {$cell_setup < 0 || $cell_hold < 0 ||
+      $setup < min($setup_before, 0.0) - $allowance || $hold < min($hold_before, 0.0) - $allowance ||
+      $electrical > $electrical_before || $antennas > 0 || $violations > 0} {
+    if {!$eco_build} {
+      error "the threshold change leaves a miss on the routed partition"
+    }
+    # The ECO build goes on to its sign-off, which judges the miss; the
+    # stage's report names it
+    set miss [open $reports/threshold_miss.rpt w]
+    puts $miss [format "setup %.4f ns, hold %.4f ns, through the new cells setup %.4f ns, hold %.4f ns, %d electrical, %d antenna nets, %d route violations" \
+      [expr {$setup * 1e9}] [expr {$hold * 1e9}] [expr {$cell_setup * 1e9}] [expr {$cell_hold * 1e9}] \
+      $electrical $antennas $violations]
+    close $miss
+    puts "MISS: the threshold change leaves a miss on the routed ECO partition ($reports/threshold_miss.rpt)"
+  } else {
+    file delete $reports/threshold_miss.rpt
+  }
+
+  # ---------------------------------------------------------------- results
+  global_connect
+  write_db $build/threshold.odb
+}

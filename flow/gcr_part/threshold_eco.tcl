@@ -6,9 +6,11 @@
 # frozen partition's final DEF. The ECO build starts from the frozen
 # partition as routed before its threshold stage, so its own cells may
 # stand where the frozen threshold stage put the new cells, and its
-# timing repair may have widened frozen cells into that space. Sign-off's
-# frozen check holds every frozen cell, the new ones included, where the
-# frozen partition has it.
+# patch stage's repair may have widened frozen cells into that space.
+# Sign-off's frozen check holds every frozen cell, the new ones included,
+# where the frozen partition has it. The build runs the stage on the
+# patched database, before the route stage (THRESHOLD_BEFORE_ROUTE), and
+# uses eco_place alone.
 
 # Cells of the ECO's own (new, or moved by its patch) within this distance
 # of a new cell may move aside, so that the legalizer can shift a
@@ -163,10 +165,13 @@ proc eco_place {} {
 # combinational driver on them with a stage delay of 0.2 ns or more by two
 # sizes, or else one, where the wider cell stays in its row and overlaps
 # no other; only the nets on resized cells are then routed again.
-# THRESHOLD_SIZING_ROUNDS sets the number of rounds, none by default: two
+# THRESHOLD_SIZING_ROUNDS sets the number of rounds, none by default.
+# These rounds serve only where the stage runs on the routed ECO
+# partition, as at commit 8937aae, and the build no longer runs it there:
+# its route stage's repair now sees the new gates. On that order two
 # rounds that also widened the ECO's own cells where they did not fit and
 # let the legalizer move them (up to 357 um) took setup from -0.742 ns to
-# -1.045 ns, and rounds in place alone have not been run.
+# -1.045 ns, and rounds in place alone were not run to an end.
 proc size_steps {} {
   set steps [dict create]
   foreach lib [[ord::get_db] getLibs] {
