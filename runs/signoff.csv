@@ -33,18 +33,18 @@ gcr_part_eco,bench_retro_window0_flagged_records,0
 gcr_part_eco,bench_retro_window0_ghost_records,32
 gcr_part_eco,bench_workload_from_ns,960
 gcr_part_eco,bench_workload_to_ns,80933
-gcr_part_eco,cell_area_um2,415899
+gcr_part_eco,cell_area_um2,415763
 gcr_part_eco,core_area_um2,769532
 gcr_part_eco,die_area_um2,784610
 gcr_part_eco,excepted_endpoints,0
 gcr_part_eco,exceptions,4
-gcr_part_eco,hold_slack_ns,0.069356
+gcr_part_eco,hold_slack_ns,0.069782
 gcr_part_eco,period_ns,7.5
-gcr_part_eco,power_mw,10.6608
-gcr_part_eco,setup_slack_ns,-0.741712
+gcr_part_eco,power_mw,10.6521
+gcr_part_eco,setup_slack_ns,0.022691
 gcr_part_eco,synth_cells,18719
 gcr_part_eco,timed_endpoints,12900
-gcr_part_eco,wire_length_um,1.14066e+06
+gcr_part_eco,wire_length_um,1.13333e+06
 gcr_top,bench_idle_from_ns,2310
 gcr_top,bench_idle_to_ns,32551
 gcr_top,bench_profile_cycles,256
