@@ -285,7 +285,7 @@ design's own bench alone, which caught 25 of 30 on the ECO top in run
 
 On the present RTL the frozen top's draw catches 29 of 30 (run 108; only
 ``bank_valid`` without reset survives). The ECO top's draw catches 27 of
-30 (run 110), and 24 by the design's bench alone. Its survivors are
+30 (runs 110 and 121), and 24 by the design's bench alone. Its survivors are
 ``held_peak_valid`` and ``bank_valid`` without reset, and
 ``u_gates.config_enable`` without reset (``rtl/gcr_gates.sv`` line 41),
 which no earlier draw held. That last survivor has no analysis and no

@@ -411,8 +411,9 @@ build of run 97, with the partition's LEF carrying its inputs' gate areas
 (section 7), and for release 1.2 from the ECO build of run 99 (same
 message; gate areas on 139 of 139 input pins). In its present form, with
 one SPEF a corner and the stand-alone SDC, ``make handoff`` wrote all 23
-files from the ECO build of run 110 (``PASS handoff: 23 views from
-build/eco``, ``runs/corners.rst`` section 10). The ECO top's SPEF leaves
+files from the ECO build of runs 120 and 121, the ECO partition and top
+with the threshold fix (``PASS handoff: 23 views from build/eco``,
+``runs/threshold.rst`` section 4). The ECO top's SPEF leaves
 over 1,000 pins unannotated in a timing session (table 13), so its SDC
 files were resolved and checked on partly annotated wires. The open
 items are in section 11.
@@ -480,25 +481,30 @@ RTL).
 The physical ECO on the frozen partition database (``make eco-gcr_part``,
 four threads) compares the frozen and patched netlists endpoint by
 endpoint, copies the changed registers' fan-in cones into the database,
-places the new cells, repairs timing, routes, resizes cells on the
-extracted wires (run K), and puts diodes beside three listed pins (run L,
-section 11). Every frozen net that it reuses for a new one
+and places the new cells. The threshold stage then adds the fixed
+threshold compare's 17 cells at the frozen partition's places
+(``runs/threshold.rst``). The route stage moves the ECO's own loads up
+the frozen repeater trees to the nearest net of each tree, repairs
+timing and routes; the sizing stage resizes cells on the extracted wires,
+and the diodes stage puts diodes beside three listed pins (section 11).
+Every frozen net that it reuses for a new one
 is proved equal with ABC. Sign-off's frozen check finds no change outside
 the detectors, the link sender and the window control, with the outline,
 pins, pin order and SRAM placement kept, and the abstract keeps the frozen
 extent. Its whole sign-off run is SIGNOFF OPEN on one item, the goal of at
 most 2,400 added cells, so it is not signed off. Table 12 gives its
-figures. The record is ``runs/gcr_part_eco.rst``.
+figures. The records are ``runs/gcr_part_eco.rst`` and
+``runs/threshold.rst``.
 
-.. table:: Table 12. ECO partition, run L
+.. table:: Table 12. ECO partition, run 120
 
    ==========================  ==============================================
    Figure                      Value
    ==========================  ==============================================
    Cells added                 3,579 (goal at most 2,400)
    Cells removed               1,370
-   Setup, slow corner          +0.018 ns (run K +0.033 ns)
-   Hold                        +0.069 ns
+   Setup, slow corner          +0.023 ns
+   Hold                        +0.070 ns
    Equivalence                 pass, 3,064 registers
    Retroreflector case         0 ghost records, 16 flagged, on the final
                                netlist
@@ -554,7 +560,7 @@ whole sign-off run (run 108, SIGNOFF PASS, ``runs/corners.rst`` section
                            patch adds 3,579, because it copies each changed register's
                            cone whole (section 10)
    Top ECO build           SIGNOFF OPEN on levels, since the ECO partition is open
-                           (run 110). Its mutant check passes with the gate bench as an
+                           (run 121). Its mutant check passes with the gate bench as an
                            extra bench (27 of 30), but the release bars count the
                            design's own bench alone, which catches 24 of 30 (80%)
                            against 26. Without the port drivers of
@@ -562,11 +568,14 @@ whole sign-off run (run 108, SIGNOFF PASS, ``runs/corners.rst`` section
                            (run 109)
    ECO top SPEF            The ECO top's final SPEF names over 1,000 pins that a
                            timing session does not find (STA-1648): the relinked
-                           layout takes its instance names from the DEF. The final
-                           stage and the hand-off SDC check of the ECO top therefore
-                           read setup -0.143 ns and hold -0.020 ns (functional mode)
-                           on partly annotated wires, where sign-off, which extracts by
-                           itself, reads +0.029 ns and +0.047 ns. The hand-off SPEF
+                           layout takes its instance names from the DEF. The
+                           hand-off SDC check of the ECO top therefore
+                           reads setup -0.006 ns and hold -0.020 ns (functional mode,
+                           run 121) on partly annotated wires, where sign-off, which
+                           extracts by itself, reads +0.134 ns and +0.047 ns. The
+                           ECO partition's check reads hold +0.015 ns at the fast
+                           corner on its 742 unannotated pins, where sign-off reads
+                           +0.070 ns (run 120). The hand-off SPEF
                            of the ECO top carries the same names
    Strict antenna deck     The kit's antenna deck, made stricter so that a net counts as
                            protected only where a diode cell joins it at or below the
@@ -579,10 +588,10 @@ whole sign-off run (run 108, SIGNOFF PASS, ``runs/corners.rst`` section
                            line 1's SRAM inside the frozen partition, then 203.6 and
                            202.8 at the first cells behind the input ports
                            ``smp_data[236]`` and ``smp_data[226]``. On the ECO top's
-                           GDS (run 110, as run 99) only those two ports' gates are
+                           GDS (run 121) only those two ports' gates are
                            over 200. On
                            the partition's GDS alone the frozen partition reads 210.3
-                           at the same pin, and the ECO partition (run L) has no gate
+                           at the same pin, and the ECO partition (run 120) has no gate
                            over 200. Run
                            97 had read 239 at ``u_rate/u_mem[3]``'s ``A_ADDR[4]`` and,
                            inside the ECO partition, 242 and 228 at the store SRAMs'
@@ -609,8 +618,8 @@ whole sign-off run (run 108, SIGNOFF PASS, ``runs/corners.rst`` section
                            which have no reset, each have a tie cell at ``RESET_B``.
                            23,756 are buffers and inverters and 1,541 hold delay
                            cells. The ECO
-                           build holds 119,655 (24,372 in each partition,
-                           ``make eco-placed_cells``, run 110)
+                           build holds 119,723 (24,389 in each partition,
+                           ``make eco-placed_cells``, run 121)
    ======================  ==============================================================
 
 Table 14 gives the layer densities of that run over each level's whole

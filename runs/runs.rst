@@ -305,6 +305,24 @@ that stage, and area is the standard-cell area without fill.
                   new cells at their frozen
                   places; whole sign-off:
                   SIGNOFF FAIL on slack
+   116  gcr_part  Run 111 rebuilt from an empty    final     +0.163  0.000   +0.073           0                threshold.rst
+                  build folder on a new machine
+   117  gcr_top   Run 112 rebuilt on run 116's     final     -0.016          +0.046           0                threshold.rst
+                  partition
+   118  gcr_part  ECO threshold stage on the       sized     -0.713  -14.12  +0.011           0                threshold.rst
+                  patched database, before the
+                  route stage; stopped at the
+                  diodes stage
+   119  gcr_part  As 118 with the loads moved up   sized     -0.821  -13.73  +0.016           0                threshold.rst
+                  the repeater trees, on the
+                  order of run 115; stopped
+   120  gcr_part  As 118 with the loads moved up   final     +0.023  0.000   +0.070           0                threshold.rst
+                  the repeater trees (15); whole
+                  sign-off: SIGNOFF OPEN on
+                  added cells
+   121  gcr_top   ECO top relinked on run 120;     final     +0.134  0.000   +0.047           0                threshold.rst
+                  whole sign-off: SIGNOFF OPEN
+                  on levels
    ===  ========  ===============================  ========  ======  ======  ========  =====  =====  ========  ===========================
 
 DRC is the detailed router's count of violations at the end of the run,
@@ -313,7 +331,7 @@ stopped. Run 63's slack is sign-off's, on its own extraction of the
 final database, with setup at the slow corner and hold at the worst
 corner.
 The sign-off figures of the routed runs are in their records. Runs 78,
-84, 85, 86, 91, 96, 97a, 97, 98, 99, 100, 101, 102, 103, 106, 108, 109, 111, 114 and 115 give sign-off's slack, run 105 that of flat timing, runs 107 and 112 that of the restart stage's own session (functional mode, on its extraction with sign-off's corner factors); runs 79 to 83, 90 and 93
+84, 85, 86, 91, 96, 97a, 97, 98, 99, 100, 101, 102, 103, 106, 108, 109, 111, 114, 115, 120 and 121 give sign-off's slack, runs 118 and 119 that of the ECO sizing stage's extraction, run 105 that of flat timing, runs 107, 112 and 117 that of the restart stage's own session, run 116 that of the threshold stage's (functional mode, on its extraction with sign-off's corner factors); runs 79 to 83, 90 and 93
 to 95 give the repair stage's own, on its extraction with sign-off's corner factors and
 with the test pins free, and run 80's is its second round's start. Runs
 87, 88, 89, 104 and 107 give the global route's congested tiles (run 89: trial i's

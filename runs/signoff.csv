@@ -90,8 +90,8 @@ gcr_top_eco,exceptions,16
 gcr_top_eco,hold_slack_ns,0.046685
 gcr_top_eco,max_delays_ns,7.5
 gcr_top_eco,period_ns,7.5
-gcr_top_eco,power_mw,59.7353
-gcr_top_eco,setup_slack_ns,0.028524
+gcr_top_eco,power_mw,59.7076
+gcr_top_eco,setup_slack_ns,0.133595
 gcr_top_eco,synth_cells,15543
 gcr_top_eco,timed_endpoints,20312
 gcr_top_eco,wire_length_um,1.89679e+06

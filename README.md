@@ -15,27 +15,37 @@ the AHB-Lite register file.
 
 ## Where it stands
 
-**Both partition netlists now match their RTL in the detector's threshold
-compare. The partition and the top give SIGNOFF PASS on the fix (runs 111
-and 114). The ECO partition, rebuilt with the same threshold stage (runs
-113 and 115), holds the fixed compare, which sign-off proves equal to the
-ECO RTL, but misses setup by 0.742 ns on the threshold paths (SIGNOFF
-FAIL on slack); the ECO top is not rebuilt on it.** Yosys's slang front
-end, which synthesis and sign-off's `equiv` and `rtl` checks share, read
-the RTL's size cast of the bin magnitude as sign-extended, so every
-partition netlist took a magnitude of 4,096 or more as above thresholds
-up to 57,344 higher. `rtl/gcr_detect.sv` now widens the magnitude by a
+**The final netlists of both builds, which are handed off, now compare
+the zero-extended bin magnitude, and every level meets timing. The partition and the top give
+SIGNOFF PASS (runs 111 and 114; rebuilt from an empty build folder with
+the same figures, runs 116 and 117). The ECO partition gives SIGNOFF OPEN
+on its goal of added cells alone (run 120, setup +0.023 ns), and the ECO
+top laid out on it gives SIGNOFF OPEN on levels alone, because that
+partition is open (run 121, setup +0.134 ns).** Yosys's slang front end,
+which synthesis and sign-off's `equiv` and `rtl` checks share, read the
+RTL's size cast of the bin magnitude as sign-extended, so every partition
+netlist took a magnitude of 4,096 or more as above thresholds up to
+57,344 higher. `rtl/gcr_detect.sv` now widens the magnitude by a
 concatenation, and a scripted threshold stage (`flow/gcr_part/threshold.tcl`,
 17 cells) corrects release 1.3's routed layout, whose layout netlist
 `make synth_base-gcr_part` makes with the old compare. The ECO build runs
-the same stage on its own routed database, with each new cell at its
-frozen place (`flow/gcr_part/threshold_eco.tcl`, `runs/threshold.rst`).
-Because sign-off's own RTL reading cannot see
+the same stage on its patched database, before its route stage, with each
+new cell at its frozen place (`flow/gcr_part/threshold_eco.tcl`), and its
+route stage first moves the ECO's own loads up the frozen repeater trees
+to the nearest net of each tree (`eco/gcr_part_route.tcl`,
+`runs/threshold.rst`). Because sign-off's own RTL reading cannot see
 such a misreading, two own checks stand in: `scripts/frontend_check.sh`
 (every module as slang reads it against Verilator, in CI) and
 `scripts/netlist_replay.sh` (the step files of `tests/fixtures` on RTL and
 netlists: both final netlists agree with their RTL on both files, and the
-layout netlist differs, on runs 111 and 115).
+layout netlist differs, on runs 116 and 120).
+
+The ECO build's earlier order, with the threshold stage on the routed,
+sized ECO partition after its diodes stage, and that stage's in-place
+sizing rounds (`eco_upsize`, `THRESHOLD_SIZING_ROUNDS`), are no longer
+run by the build. They stay in `flow/gcr_part/threshold.tcl` and
+`flow/gcr_part/threshold_eco.tcl` and run as at commit 8937aae, whose
+layout (run 115) missed setup by 0.742 ns.
 
 Before the threshold fix, every level had a layout with the restart fix
 (c91457c), and the partition and the top gave SIGNOFF PASS (runs 103 and
@@ -65,9 +75,9 @@ is taken at the slow corner.
 | Configuration | Whole sign-off run | Run |
 |---|---|---|
 | `gcr_part` | SIGNOFF PASS (setup +0.163 ns, hold +0.077 ns; 29 checks passed) | run 111 at f28aee2, rebuilt from an empty build folder with the threshold stage (run 103, before it: +0.446 ns) |
-| `gcr_part_eco` | SIGNOFF FAIL on slack, which is now listed in `signoff/pending`: setup -0.742 ns on the threshold paths (70 of 6,282 endpoints), hold +0.069 ns; `equiv` and `rtl` pass on the ECO RTL, and the goal of added cells stays open (3,579 against 2,400). Run 106, with the old compare, was SIGNOFF OPEN on added cells alone | run 115 at 7c64387, the threshold stage on run 113 (ECO run M on run 111) |
+| `gcr_part_eco` | SIGNOFF OPEN on its goal of added cells alone (3,579 against 2,400; in `signoff/pending`): setup +0.023 ns, hold +0.070 ns; 29 checks passed, among them `frozen` with the threshold stage's cells at their frozen places and `equiv` and `rtl` on the ECO RTL (run 115, the threshold stage after the diodes stage: FAIL on slack, -0.742 ns) | run 120 at 9e84aaa, rebuilt from an empty build folder, the threshold stage before the route stage |
 | `gcr_top` | SIGNOFF PASS (setup +0.070 ns, hold +0.046 ns; 30 checks passed) | run 114 at e4eb044, on run 112's build (run 107's stages on run 111's partition; run 108 on run 103's partition: the same figures) |
-| `gcr_top_eco` | Not rebuilt on the fix: it waits for an ECO partition that meets timing. Run 110 was SIGNOFF OPEN on levels alone (setup +0.029 ns, hold +0.047 ns), on run 106's ECO partition with the old compare | run 110 at 9cb10ac, on run 107 with the port drivers (run 109, without them: FAIL on slack, -0.152 ns) |
+| `gcr_top_eco` | SIGNOFF OPEN on levels alone, since the ECO partition is open (setup +0.134 ns, hold +0.047 ns; 30 checks passed, among them DRC, LVS, equivalence and the retroreflector case in the bench and gate-level runs). Run 110, on run 106's ECO partition with the old compare, was OPEN on levels too | run 121 at 9e84aaa, run 120's partition relinked into run 117 with the port drivers |
 
 RTL freeze: the RTL of both levels was frozen at commit 51ecaa4. From
 there on an RTL change needs a reason from a report, a review or a failing
@@ -101,7 +111,8 @@ Closed:
   against +0.133 ns with the views without wires.
 - The threshold compare in the frozen and the ECO partition's final
   netlists: both agree with their RTL on both step files that showed the
-  fault (`make netlist_replay`, runs 111 and 115).
+  fault, and the layout netlist differs (`make netlist_replay` on runs
+  116 and 120). The ECO top holds run 120's partition.
 - The restart fault: the estimator is cleared whenever the sequencer
   starts from stopped. The bench's restart case fails on the RTL before
   the fix and passes on the RTL of both builds. The top's layout carries
@@ -109,49 +120,43 @@ Closed:
 - CI guards the ECO build: the patches are applied, and both ECO
   configurations' lock, design and bench checks and their early runs pass.
   It runs the front-end check on the present and the ECO RTL. `.ci/run`
-  on a clean clone passed at 7482687 in 16 min 45 s beside one
+  on a clean clone passed at 7877c12 in 13 min 18 s beside the ECO top's
+  sign-off run, at 7482687 in 16 min 45 s beside one
   4-thread layout trial, at 7c64387 in 23 min 51 s beside the ECO
   partition's sign-off and the ECO top's stages (16 threads asked of 15
   cores), at be42953 in 17 min 45 s beside the ECO partition's stages,
   and at 9d46423 in 15 min 11 s with nothing else running.
 - The ghost-suppression ECO of the partition with the threshold fix
-  passes every check of its sign-off but slack and the goal of added
-  cells (run 115). That includes hold +0.069 ns, equivalence and the RTL
-  check on the ECO RTL, and the frozen outline, pins and placement, the
-  threshold stage's cells included. It also includes DRC, LVS and the
+  passes every check of its sign-off but the goal of added cells (run
+  120): setup +0.023 ns and hold +0.070 ns, equivalence and the RTL check
+  on the ECO RTL, the frozen outline, pins and placement with the
+  threshold stage's cells at their frozen places, DRC, LVS and the
   retroreflector cases on the RTL and the final netlist; the case fails
   on the frozen RTL, as it must.
+- The ECO top on run 120's partition (run 121): SIGNOFF OPEN on levels
+  alone, setup +0.134 ns and hold +0.047 ns, 30 checks passed. The
+  ECO build's own checks pass on it: flat timing +0.023 ns setup and
+  +0.047 ns hold, idle power 14.55%, scan shift on all 20 chains and on
+  the partition's 4, the stricter antenna deck 203.6 at most on the top's
+  GDS and none over 200 on the partition's, 119,723 standard cells as
+  placed. `make handoff` writes all 23 hand-off views from it.
 
 Open:
-- The ECO partition misses setup by 0.742 ns (run 115; 70 of 6,282
-  endpoints, -25.59 ns in all), on paths from the threshold registers
-  through the threshold stage's two gates (0.75 ns) to line 0's
-  candidate registers. The ECO partition reached the stage with
-  +0.018 ns on these paths, where the frozen partition had +0.368 ns.
-  Two sizing rounds that moved the ECO's own cells made it worse
-  (-1.045 ns); sizing in place has not been run
-  (`runs/threshold.rst`, section 4).
-- The ECO top (run 110) still holds the old threshold compare: it is not
-  rebuilt on run 115's ECO partition, which misses timing. The own checks
-  of the ECO build (flat timing, idle power, scan shift, placed cells,
-  strict antenna) have not been run on run 115.
 - The release bars (`make release`) have not been run on these builds.
 - The ECO partition's goal of at most 2,400 added cells (in
   `signoff/pending`): the patch copies each changed register's cone whole
   and adds 3,579.
-- The ECO top is open on levels alone (run 110). Without its new port
-  drivers it failed on slack, at -0.152 ns on `scan_out[10]` (run 109):
-  the ECO partition's views with wires made its `scan_out[2]` arc 0.13 ns
-  later (`runs/corners.rst` section 10). Its mutant check passes with the
-  gate bench as an extra bench (27 of 30, 18 of 20), but the design's
-  bench alone, which binds at a release, catches 80% against 85%. One
-  survivor, `u_gates.config_enable` without reset, is new in this draw and
-  has no test yet (`doc/design_review.rst`, after table 7).
+- The ECO top is open on levels alone (run 121), because the ECO
+  partition is open on its goal. Its mutant check passes with the gate
+  bench as an extra bench (27 of 30, 18 of 20), but the design's bench
+  alone, which binds at a release, catches 80% against 85%. One
+  survivor, `u_gates.config_enable` without reset, has no test yet
+  (`doc/design_review.rst`, after table 7).
 - The ECO top's final SPEF leaves over 1,000 pins unannotated in the
   project's own sessions (STA-1648, names of the relinked DEF). Its
-  hand-off SDC check therefore reads setup -0.143 ns and hold -0.020 ns
-  (functional mode), where sign-off, which extracts by itself, reads
-  +0.029 ns and +0.047 ns. The hand-off SPEF of the ECO top carries the
+  hand-off SDC check therefore reads setup -0.0063 ns and hold -0.0195 ns
+  (functional mode, run 121), where sign-off, which extracts by itself,
+  reads +0.134 ns and +0.047 ns. The hand-off SPEF of the ECO top carries the
   same names (`doc/integration.rst`, table 13).
 - The top's layout stages read the partition's views without wire
   parasitics (`make views_nowire-gcr_part`), so that they lay out release
@@ -162,13 +167,18 @@ Open:
   (`doc/integration.rst` section 4.3).
 - The ECO partition's views leave 742 pins of the copied cones without
   parasitics (STA-1648), because those cells carry a '/' in their flat
-  names (`doc/integration.rst`, table 13).
+  names (`doc/integration.rst`, table 13). Its hand-off SDC check reads
+  hold +0.0151 ns at the fast corner on them, where sign-off reads
+  +0.0698 ns (run 120).
 - The new figures pass with little margin:
-  - idle power at the slow corner, 14.95% against 15% (ECO build 14.54%);
-  - flat timing on sign-off's corner extraction, +0.106 ns setup and
-    +0.046 ns hold on run 112's build. The ECO build of run 110, with the
-    old compare, read +0.018 ns setup, the ECO partition's own path, and
-    +0.047 ns hold.
+  - idle power at the slow corner, 14.95% against 15% (ECO build 14.55%,
+    run 121);
+  - the ECO partition's setup, +0.023 ns (run 120), on line 1's detector
+    path from `candidate_bin[11]` to `list_valid[0]`; the flat timing of
+    the ECO build reads the same path (+0.023 ns setup, +0.047 ns hold,
+    run 121);
+  - flat timing of the frozen build on sign-off's corner extraction,
+    +0.106 ns setup and +0.046 ns hold on run 112's build.
 - Weaknesses outside sign-off (`doc/integration.rst`, section 11):
   - A stricter copy of the kit's antenna deck, which counts no driver as
     protection (`make strict_antenna`), reads cumulative ratios of
@@ -179,8 +189,8 @@ Open:
     sign-off leaves out unless asked, fail at both levels (on release 1.2's
     GDS, Metal1 31.4% to Metal5 12.6% on the top, against 35%). Fill is left to the chip
     (`runs/release.rst`, section 2.6).
-  - The chip holds 110,887 standard cells as placed (run 112), against the
-    requirements' size of about 85,000. 14,297 of them are tie cells, one
+  - The chip holds 110,887 standard cells as placed (run 112; ECO build
+    119,723, run 121), against the requirements' size of about 85,000. 14,297 of them are tie cells, one
     for each constant pin, most at the reset pins of flops without a reset
     (`doc/integration.rst`, table 13).
 
@@ -192,28 +202,31 @@ Run records are in `runs/`; `runs/runs.rst` lists every run. Run 107 is
 the top on the present RTL (`make final-gcr_top` at 13905ae), run 108 its
 whole sign-off run, and run 109 the ECO top built on it and its whole
 sign-off run. Run 112 is the top laid out again on run 111's partition,
-and run 114 its whole sign-off run. The own checks of the frozen build ran
-at e4eb044 on run 112's build, those of the ECO build at 9cb10ac on run
-110.
+and run 114 its whole sign-off run; runs 116 and 117 rebuilt runs 111
+and 112 from an empty build folder with the same figures. Run 120 is the
+ECO partition with the threshold stage before its route stage and its
+whole sign-off run, run 121 the ECO top on it and its whole sign-off
+run. The own checks of the frozen build ran at e4eb044 on run 112's
+build, those of the ECO build at 9e84aaa on run 121.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run 111 at f28aee2, rebuilt from an empty build folder with the threshold stage |
-| Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF FAIL on slack (-0.742 ns); goal open: cells added 3,579 against 2,400; 28 checks passed | run 115 at 7c64387 (the threshold stage on run 113; run 106, ECO run M with the old compare: OPEN on added cells alone) |
+| Whole sign-off, ECO partition | SIGNOFF PASS | SIGNOFF OPEN on the goal of added cells alone (3,579 against 2,400); 29 checks passed | run 120 at 9e84aaa (run 115 at 7c64387, the threshold stage after the diodes stage: FAIL on slack, -0.742 ns) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | run 114 at e4eb044, on run 112's build (run 108 on run 103's partition: the same verdict; release 1.3: run 100) |
-| Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF OPEN on levels (the ECO partition is open); run 109, before the port drivers: FAIL on slack (-0.152 ns) | run 110 at 9cb10ac, on run 107 (release 1.3: run 101, OPEN on levels) |
+| Whole sign-off, ECO top | SIGNOFF PASS | SIGNOFF OPEN on levels alone (the ECO partition is open on its goal); 30 checks passed | run 121 at 9e84aaa, on run 120's partition and run 117 (run 110 at 9cb10ac, with the old compare: OPEN on levels) |
 | `clk_smp` setup, partition | slack >= 0 at 7.5 ns | +0.163 ns, on a threshold path through the new cells (run 103, before the threshold stage: +0.446 ns) | run 111 |
 | Hold, partition | slack >= 0 | +0.077 ns | run 111 |
 | Partition power, typical corner | | 10.28 mW | run 111 |
-| Partition RTL against its netlists, own checks | no difference | every module equal as slang and Verilator read it; the frozen and the ECO final netlists agree with their RTL on both step files, the layout netlist differs | `scripts/frontend_check.sh` on the present and the ECO RTL; `scripts/netlist_replay.sh` on runs 111 and 115 |
-| ECO partition setup and hold | slack >= 0 | -0.742 ns on the threshold paths (70 endpoints), +0.069 ns (run 106 with the old compare: +0.018 ns, +0.069 ns) | run 115 |
+| Partition RTL against its netlists, own checks | no difference | every module equal as slang and Verilator read it; the frozen and the ECO final netlists agree with their RTL on both step files, the layout netlist differs | `scripts/frontend_check.sh` on the present and the ECO RTL; `scripts/netlist_replay.sh` on runs 116 and 120 |
+| ECO partition setup and hold | slack >= 0 | +0.023 ns, on line 1's detector path from `candidate_bin[11]` to `list_valid[0]`; +0.070 ns (run 115, the threshold stage after the diodes stage: -0.742 ns) | run 120 |
 | Top setup, routed | slack >= 0 at 7.5 ns | +0.070 ns (run 108 on run 103's partition: +0.070 ns, on the output path from partition 1's `scan_out[2]` to `scan_out[6]`; release 1.3 on views without wires: +0.133 ns; run 97: +0.125 ns; run 85: -0.212 ns) | run 114 |
 | Top hold, routed | slack >= 0 | +0.046 ns | run 114 |
 | Top slew and capacitance | Liberty and SDC limits | no pin over slew, capacitance or fanout (run 91: 2 over slew; run 85: 3 over slew and 7 over capacitance) | run 108 |
 | Top ports with a buffer | every port | every port (run 85: 101 without) | run 108 |
 | Top detailed route | 0 violations | 0 after the repair, partition-antenna and restart stages' routes (12 after the detailed route's 19 passes) | run 107 |
 | Top antennas | no net over its ratio | 0, with the partitions' gates counted (run 91: `hsize[1]`, Metal2, 562.56 against 200) | run 108 |
-| Stricter antenna deck, no driver counted (own check) | cumulative 200, up to 220 may stand | 210.3 at most (3 gates over 200); ECO build 203.6; partition GDS alone 210.3 (1 gate over 200), ECO partition none over 200 | `scripts/strict_antenna.sh` (as `make strict_antenna eco-strict_antenna`) on the GDS of run 112's top and run 111's partition at e4eb044, and of run 110 at 9cb10ac (ECO partition: release 1.3) |
+| Stricter antenna deck, no driver counted (own check) | cumulative 200, up to 220 may stand | 210.3 at most (3 gates over 200); ECO build 203.6; partition GDS alone 210.3 (1 gate over 200), ECO partition none over 200 | `scripts/strict_antenna.sh` (as `make strict_antenna eco-strict_antenna`) on the GDS of run 112's top and run 111's partition at e4eb044, and of runs 121 and 120 at 9e84aaa |
 | Top DRC and LVS, partitions as black boxes | clean | clean: 0 DRC results over 862 rules; LVS 0 opens, 0 shorts, 39,764 instances compared | run 108 |
 | Top port skew and clock slew | 0.5 ns, Liberty | pass (port skew at most 0.375 ns, clock slew 64 ps) | run 108 |
 | Top power, typical corner, sustained workload | | 58.23 mW | run 114 |
@@ -221,18 +234,18 @@ at e4eb044 on run 112's build, those of the ECO build at 9cb10ac on run
 | Top global route | no overflow | 104 and 135 tiles over on the stage's two routes; the detailed route and the later stages' routes clear them | run 107, as runs 91 and 98 |
 | Top aspect ratio | 1.5 | 1.21 (1,881.6 by 2,268.0 um, the outline frozen at RTL freeze) | run 85 |
 | Cells, synthesized | 18,000 a partition, 13,000 top (estimates; the size check's bar is twice each) | 17,076 a partition, 15,543 top (the layout netlist 15,555) | sign-off's `synth_cells`, runs 103 and 108 |
-| Cells as placed, chip | about 85,000 and 12 SRAMs | 110,887 standard cells (22,180 in each partition, 22,167 at the top), of which 14,297 tie cells, one per constant pin; 961 antenna diodes; 12 SRAMs; ECO build 119,655 (run 110) | `make placed_cells` at e4eb044 on run 112, `make eco-placed_cells` at 9cb10ac on run 110 |
+| Cells as placed, chip | about 85,000 and 12 SRAMs | 110,887 standard cells (22,180 in each partition, 22,167 at the top), of which 14,297 tie cells, one per constant pin; 961 antenna diodes; 12 SRAMs; ECO build 119,723 (24,389 in each partition, run 121) | `make placed_cells` at e4eb044 on run 112, `make eco-placed_cells` at 9e84aaa on run 121 |
 | SRAMs | 12 | 12 | synthesis |
 | Profile time | 256 cycles | 256 | bench `test=workload` |
 | Input to pair sum latency | 13 cycles | 10 at worst (9 to 10 over the four phases) | `scripts/latency.sh` at 806e5f3 (the present RTL) |
 | Four-state run from reset through two frames | no unknown control output | none, on the frozen and on the ECO RTL | `make four_state_sim eco-four_state_sim` at 806e5f3 (the present RTL) |
-| Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches; ECO build 20 chains, 16,128 flops (run 110) | `scripts/scan_shift_sim.sh` at e4eb044 on run 112, `make eco-scan_shift_sim` at 9cb10ac on run 110 |
-| Idle power ratio, standard cells, slow corner | 15% | 14.95% (6.739 mW idle against 45.087 mW sustained workload); ECO build 14.54% (6.747 mW against 46.398 mW, run 110) | `make idle_power` at e4eb044 on run 112, `make eco-idle_power` at 9cb10ac on run 110 |
-| Flat timing across both levels, sign-off's extraction at each corner | slack >= 0 | setup +0.106 ns (func, slow), hold +0.046 ns (run 107: +0.108 ns); ECO build on run 110, with the old compare: +0.018 ns (the ECO partition's own path) and +0.047 ns | `make flat_timing` at e4eb044 on run 112, `make eco-flat_timing` at 9cb10ac on run 110 |
-| Hand-off SDC read alone | the resolving session's slack | all 8 files equal to 0.1 ps; the ECO top's session reads setup -0.1433 ns and hold -0.0195 ns on its partly unannotated SPEF, sign-off +0.029 ns and +0.047 ns | `make handoff` (ECO build) at 9cb10ac on runs 106 and 110 |
-| Mutants, all modules and control | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20 (run 103), ECO partition 29 of 30, 19 of 20 (runs 106 and 115); top 29 of 30, 17 of 20 (90% and 85% by the design's bench alone, run 108); ECO top 27 of 30, 18 of 20 with the gate bench (80% of 30 by the design's bench alone, which fails the release bar; run 110) | runs 103, 106, 108 and 110 |
+| Scan shift, every chain | pattern back after the chain's length | 20 chains, 15,480 flops, 13 lockup latches; ECO build 20 chains, 16,128 flops (run 121) | `scripts/scan_shift_sim.sh` at e4eb044 on run 112, `make eco-scan_shift_sim` at 9e84aaa on run 121 |
+| Idle power ratio, standard cells, slow corner | 15% | 14.95% (6.739 mW idle against 45.087 mW sustained workload); ECO build 14.55% (6.747 mW against 46.373 mW, run 121) | `make idle_power` at e4eb044 on run 112, `make eco-idle_power` at 9e84aaa on run 121 |
+| Flat timing across both levels, sign-off's extraction at each corner | slack >= 0 | setup +0.106 ns (func, slow), hold +0.046 ns (run 107: +0.108 ns); ECO build +0.023 ns (the ECO partition's own path) and +0.047 ns (run 121) | `make flat_timing` at e4eb044 on run 112, `make eco-flat_timing` at 9e84aaa on run 121 |
+| Hand-off SDC read alone | the resolving session's slack | all 8 files equal to 0.1 ps; on SPEF with unannotated pins the ECO partition's session reads hold +0.0151 ns (sign-off +0.0698 ns) and the ECO top's setup -0.0063 ns and hold -0.0195 ns (sign-off +0.134 ns and +0.047 ns) | `make handoff` (ECO build) at 9e84aaa on runs 120 and 121 |
+| Mutants, all modules and control | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20 (run 103), ECO partition 29 of 30, 19 of 20 (runs 106, 115 and 120); top 29 of 30, 17 of 20 (90% and 85% by the design's bench alone, run 108); ECO top 27 of 30, 18 of 20 with the gate bench (80% of 30 by the design's bench alone, which fails the release bar; run 121) | runs 103, 108, 120 and 121 |
 | Clock gates closed through the idle trace, line gates through A shots | every gate | all 17 gates: 37,320 `clk_smp`, 3,499 `hclk` and 4,496 line-gate edges judged | `make gate_bench` in `.ci/run` at eeea81e |
-| Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL and in the gate-level runs (frozen RTL: 32 ghost records, 0 flagged) | ECO top sign-off, run 110 (bench and gatesim) |
+| Retroreflector case, ECO RTL and netlists | no ghost record, every clipped peak flagged | 0 ghost records, 16 flagged on the ECO RTL and in the gate-level runs of both ECO levels (frozen RTL: 32 ghost records, 0 flagged) | ECO partition and ECO top sign-off, runs 120 and 121 (bench and gatesim) |
 | Coverage, lines and branches | 90% | 100% and 100% (partition); 99.8% and 99.7% (whole RTL) | partition run 78, top run 108 |
 
 ## Use
@@ -272,7 +285,7 @@ inputs changes.
 - `runs/`: the run table and a record of each run that decided something.
 - `runs/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, their sign-off and release runs.
 - `runs/threshold.rst`: the detector's threshold compare, its fix by the
-  threshold stage on both builds, and runs 111 to 115.
+  threshold stage on both builds, and runs 111 to 121.
 - `runs/corners.rst`: the restart fix, sign-off's extraction at each corner in
   the flow, the partition rebuilt, the top's relayout that stopped at its
   first global route, run 98's top rebuilt, and the top on the present RTL
